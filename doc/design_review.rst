@@ -1,0 +1,157 @@
+Tsunami-SRE Design Review
+=========================
+
+The architecture of Tsunami-SRE was reviewed once before any design work, by
+reviewers who had no part in it and read only the requirements and the plan.
+They worked concrete cases through the plan and reported only faults that
+they could show with a failing case. Nine faults were shown, all serious, and
+the plan was changed for each. The Specification describes the design after
+these fixes. A later change to the architecture is reviewed the same way, and
+its findings are added here.
+
+.. admonition:: Placeholder
+
+   Entries written as ``test=NAME`` in the last column are placeholder names
+   of testbench runs. They are replaced by the final run names when the
+   testbench lands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Latency exceeds 20 cycles for sparse tiles. An all-zero tile arrives in
+       two beats that are both taken at once, and its 32 records then align
+       one a cycle, for about 48 cycles. A 25% tile (10-halfword records)
+       leaves 9 records in the window at its last beat, for about 26. A
+       sparse tile behind a dense one waits for 35 egress beats.
+     - serious
+     - ``s_axis_tready`` admits a beat only when the window needs it, and the
+       pacing guard holds it while the previous tile's egress would delay
+       this one. The first payload beat closes after record 0. Column group 0
+       reads rows 0 to 23 early, and a half is released by row group. Empty
+       rows skip the bank write, and the last row is forwarded past its bank.
+     - Testbench latency assertion on every tile, with tiles whose tail rows
+       are empty, tiles whose tail rows hold one nonzero each, a 25% tile and
+       a sparse tile after a dense one (``test=latency``)
+   * - 2
+     - The window is one halfword short and the offset sum one bit short. Row
+       0 with 29 nonzeros (31 halfwords) puts a dense row 1 at halfwords 31
+       to 64, outside a two-beat window, and the unpacker waits forever. In a
+       dense tile record 15 starts at halfword 30, and 30 + 34 wraps to 0 in
+       a 6-bit sum.
+     - serious
+     - The funnel also reads the first two halfwords of the register slice,
+       and the next-offset sum is 7 bits wide.
+     - Testbench cases with both tiles (``test=window_edge``)
+   * - 3
+     - The ping-pong handover costs a cycle or more per tile. With
+       back-to-back 2:4 tiles, tile C wants half 0 at cycle 64 but the last
+       reads of tile A end at cycle 66, so a tile takes 33 to 33.5 cycles.
+     - serious
+     - Row r of the next tile is written once column group 7 has issued its
+       read k = r div 8 (the generation bits per row group). Early reads of
+       group 0 shorten the tail.
+     - ``bench_tile_cycles_85pct`` and ``bench_tile_cycles_dense`` goals of
+       the workload run, over back-to-back tiles of each format
+   * - 4
+     - One format register cannot serve a window that holds two tiles. A
+       bitmap tile followed by a 2:4 tile has the first length of the 2:4
+       tile computed as bitmap (10 halfwords instead of 18), which misaligns
+       the rest of that tile, or the last masks of the bitmap tile expanded
+       as 2:4.
+     - serious
+     - Each beat is tagged with its tile's format at the register slice, and
+       the format bit travels with every record.
+     - Testbench run with the two formats alternating back to back
+       (``test=alternate_formats``)
+   * - 5
+     - Synchronous resets do not reach clock-gated registers. A register bit
+       whose clock gate opens only on its write strobe keeps its value
+       through a cfg reset, because the reset holds the AXI4-Lite ready
+       outputs low and no strobe arrives. The pointers of the packer's record
+       buffer survive a core reset the same way.
+     - serious
+     - Every clock gate in front of registers with a reset is enabled by its
+       group enable or by the reset of its domain.
+     - Four-state simulation after reset, and the mid-traffic reset runs
+       checking every control output (``test=reset_core``,
+       ``test=reset_cfg``)
+   * - 6
+     - A cfg reset loses a prefetched descriptor and can corrupt the
+       pointers. Tile N runs, N+1 is prefetched with the read pointer already
+       moved, and N+2 is queued. A cfg reset sets the write pointer to the
+       read pointer, software posts N+1 and N+2 again, and every later tile
+       carries the tag of the tile before. With both resets together each
+       pointer copies the other, so both stay unknown.
+     - serious
+     - The read pointer advances when a tile's first beat is taken. Either
+       reset clears both pointers, each domain seeing the other's reset as a
+       registered level, and a prefetched descriptor whose tile has not
+       started is dropped.
+     - Testbench runs with a cfg reset while a descriptor is prefetched, both
+       resets together, one-cycle resets, and an access in the first cycle
+       after each reset (``test=reset_prefetch``, ``test=reset_both``,
+       ``test=reset_short``, ``test=reset_access``)
+   * - 7
+     - A core reset in mid-tile misaligns both streams. After a core reset at
+       beat 12 of a 30-beat tile, an ingress source that was not reset offers
+       beat 13, which is parsed as a new tile under the next descriptor. An
+       egress sink never sees the ``m_axis_tlast`` of the cut tile.
+     - serious
+     - Both stream peers are placed in the core reset domain, so both streams
+       restart at a tile boundary. The Integration Notes state it.
+     - Core reset in mid-traffic with the testbench's stream models reset
+       alongside and AXI4-Lite traffic running on through it
+       (``test=reset_core``)
+   * - 8
+     - The center cut overflows even after the planned folding of the
+       networks. Seven cross-lane networks put about 3,500 wires across the
+       center against about 2,400 free horizontal tracks (146%), and about
+       2,500 (104%) after folding, before clock, scan and control.
+     - serious
+     - The datapath is laid out bit-major, 16 slices of one bit of all 32
+       lanes, so halfword moves stay inside a slice of about 19 um, and the
+       stream pin order follows. About 1,200 wires cross the center. A trial
+       placement and global route come before RTL freeze.
+     - Trial global route, with the center-cut demand and overflow kept in
+       its run record
+   * - 9
+     - The outline would be sized from a netlist without scan flops. Plain
+       DFFHQNx1 flops (0.29 um2) in place of SDFHx1 (0.36 um2) give 7,506 um2
+       of cells and a 281 x 70 um core, which scan insertion then fills to
+       53.5%.
+     - serious
+     - The flow swaps in scan flops before the floorplan, so the starting
+       utilization counts them.
+     - Utilization figure of the floorplan script, held by the CI floorplan
+       check
+
+The review also recomputed these budgets and found them met. They are
+estimates from Liberty tables, not results of runs, and the bank read rests
+on the macros' typical-only Liberty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Budget
+     - Needed
+     - Available
+   * - ``m_axis_tready`` to the accumulator
+     - about 280 ps
+     - about 380 ps
+   * - bank read through the read rotator
+     - about 600 ps
+     - 889 ps
+   * - hold padding at the macro inputs
+     - about 1.2% of cell area
+     - 8%
+   * - B0 resizing of flop-driven outputs
+     - about 1.1% of cells
+     - 5%

@@ -1,0 +1,168 @@
+Tsunami-SRE Integration Notes
+=============================
+
+Tsunami-SRE is a flat hard block on ASAP7 with a 4:1 outline. It is placed
+between the HBM controller on its north side and the NoC write port on its
+south side, one block beside each HBM stack. The ingress stream enters on the
+north long edge and the egress stream leaves on the south long edge. AXI4-Lite,
+clocks, resets and scan are on the west short edge.
+
+Clocks
+------
+
+You drive ``core_clk`` and ``cfg_clk`` from one source. ``cfg_clk`` is
+``core_clk`` divided by two, and every rising edge of ``cfg_clk`` falls on a
+rising edge of ``core_clk``. The periods are given in the Specification,
+section Clocks. The block times every path between the two clocks in one
+``core_clk`` period and has no synchronizer, so the two clocks must arrive at
+the pins with their rising edges aligned. Any skew between the two pins comes
+out of the slack of those paths. Time the AXI4-Lite master on ``cfg_clk`` at
+the block boundary. No clock of the block is asynchronous to another.
+
+Resets
+------
+
+``core_rst_n`` and ``cfg_rst_n`` are active low and synchronous to their own
+clocks, and either can be asserted alone. Keep these peers in the reset
+domains of the block:
+
+- The ingress stream source and the egress stream sink must be reset with
+  ``core_rst_n``. A core reset drops every tile in flight, so both streams
+  restart at a tile boundary only if both peers restart with it.
+- The AXI4-Lite master must be reset with ``cfg_rst_n``, because an access
+  that is in progress when the cfg reset arrives is dropped and never gets a
+  response.
+
+After a core reset the descriptor queue is empty, so software must push
+again the descriptor of every tile that was dropped or still queued.
+
+Port timing
+-----------
+
+The external delays below are counted from the mean clock arrival at the
+port registers of the block. The block is timed with every input driven by a
+``BUFx2_ASAP7_75t_L`` and every output loaded with 5 fF, so your drivers must
+be no weaker and your loads no larger. The minimum delay of every port is
+0 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 10 16 30
+
+   * - Ports
+     - Dir
+     - Clock
+     - External delay
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``
+     - in
+     - core_clk
+     - 355 ps input delay
+   * - ``s_axis_tready``
+     - out
+     - core_clk
+     - 400 ps output delay
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``,
+       ``m_axis_tid``, ``m_axis_tdest``
+     - out
+     - core_clk
+     - 355 ps output delay
+   * - ``m_axis_tready``
+     - in
+     - core_clk
+     - 400 ps input delay
+   * - ``s_axil_*``
+     - in, out
+     - cfg_clk
+     - 890 ps input and output delay
+
+The ingress data, valid and last inputs go straight into flops, and every
+output comes straight from a flop, so the block's share of those paths is
+short. ``m_axis_tready`` is the exception. It selects the next state of the
+packer's accumulator in the same cycle, so an arrival later than its budget
+fails timing inside the block.
+
+Pin order
+---------
+
+The datapath is laid out bit-major, and the stream pins follow it on both
+long edges. From west to east the data pins run slice by slice, and slice s
+(s = 0 to 15) holds bit s of halfwords 0 to 31. Bit 16h + s of
+``s_axis_tdata`` is therefore the data pin at position 32s + h, counting from
+0 at the west end of the north edge, and the same rule places
+``m_axis_tdata`` on the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Position
+     - North edge
+     - South edge
+   * - 0 to 31
+     - ``s_axis_tdata[0]``, ``[16]``, ... ``[496]``
+     - ``m_axis_tdata[0]``, ``[16]``, ... ``[496]``
+   * - 32 to 63
+     - ``s_axis_tdata[1]``, ``[17]``, ... ``[497]``
+     - ``m_axis_tdata[1]``, ``[17]``, ... ``[497]``
+   * - 32s to 32s + 31
+     - ``s_axis_tdata[s]``, ``[16 + s]``, ... ``[496 + s]``
+     - ``m_axis_tdata[s]``, ``[16 + s]``, ... ``[496 + s]``
+   * - 480 to 511
+     - ``s_axis_tdata[15]``, ``[31]``, ... ``[511]``
+     - ``m_axis_tdata[15]``, ``[31]``, ... ``[511]``
+
+Place the pins of the HBM controller and the NoC write port in the same
+order, so the stream buses run straight across the gap. ``m_axis_tready``
+sits at the middle of the south edge. The exact coordinates of every pin are
+in the LEF view and in the pin order file of the hand-off.
+
+Power
+-----
+
+The block is fed at its M9 pins. Signals inside the block use M2 to M7, and
+M8 and M9 carry its power mesh. The block's static IR drop budget is 2% per rail, measured from its M9 pins. The
+drop of the chip grid to those pins adds to it and must be budgeted at the
+chip level.
+
+Scan
+----
+
+The block has 16 scan chains. Chain 0 shifts on ``cfg_clk`` and chains 1 to
+15 on ``core_clk``. Shift runs at 100 MHz on both clocks with ``scan_en`` at 1.
+Tie ``scan_en`` to 0 in functional mode, because it is also the test enable of
+every clock gate.
+
+DMA credits
+-----------
+
+Size the DMA credits on 20 ``core_clk`` cycles, the latency bound of the
+Specification, section Latency. The bound holds for every tile while
+``m_axis_tready`` stays high.
+
+Hand-off views
+--------------
+
+Every delivered revision (A0 and B0) comes with the views below, built by
+the repository's Makefile from its routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Content
+   * - GDS
+     - layout of the block
+   * - LEF
+     - abstract with outline, pins, blockages and power pins
+   * - Liberty
+     - timing model of the block
+   * - netlist
+     - gate-level Verilog of the routed block
+   * - SPEF
+     - extracted parasitics of the routed block
+   * - SDC
+     - constraints of the block, for the functional and the scan shift mode
+
+The pin order file, the ECO script and the record of what the ECO added and
+moved come with them.

@@ -1,0 +1,592 @@
+Tsunami-SRE Specification
+=========================
+
+Tsunami-SRE turns sparse 32 x 32 tiles of 16-bit elements from row order into
+column order. It takes a tile as 32 row records from a 512-bit AXI4-Stream,
+expands every record into a dense row, stores the tile in eight staging banks,
+reads it back by columns, drops the zero elements of each column and sends the
+columns as 32 new records on a second 512-bit AXI4-Stream, followed by a
+trailer beat that gives the offset of every record. A descriptor queue and a
+small register set sit behind AXI4-Lite. One engine sits beside each HBM stack
+of the accelerator. The block is laid out flat on ASAP7 as the level
+``tsunami_sre``, with nine ``fakeregfile`` macros.
+
+Operation
+---------
+
+You queue one descriptor for every tile. It gives the record format of the
+ingress tile (bitmap or 2:4), a 12-bit tag and a 32-bit destination. Once
+``CTRL.ENABLE`` is set, the engine starts a tile when the descriptor at the
+head of the queue is ready, and the first beat of the tile pops it. Tiles leave
+in the order of their descriptors, and every egress beat of a tile carries its
+tag on ``m_axis_tid`` and its destination on ``m_axis_tdest``. The stream
+formats, the registers and the outcome of every corner case are given in the
+Interface Specification. The Integration Notes give the port timing, the pin
+order and the hand-off views.
+
+Elements are carried opaque. The only operation on their value is the zero
+test, under which both signed zeros are zero and every other code, NaN
+included, is nonzero. An ingress tile is 32 records packed back to back. A
+bitmap record is a 32-bit mask followed by the present elements. A 2:4 record
+is a 32-bit index word followed by 16 values, two in each group of four
+elements. Every record of an egress tile is a bitmap record of one column.
+
+Units and pipeline
+------------------
+
+Every unit is one module in one file. The datapath between the two streams has
+no stall signal. The unpacker takes a record only when the staging rows it
+writes are free, and the column reader starts a column group only when the
+packer has room for four more records, so ``m_axis_tready`` reaches no register
+outside the packer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Unit
+     - Module
+     - Function
+   * - ingress
+     - ``ingress_unpack``
+     - s_axis register slice, alignment window, record length recurrence,
+       funnel to halfword 0, empty-row skip
+   * - expansion
+     - ``expand``
+     - 2:4 index word to mask, prefix counts of the mask, expansion network to
+       a dense row
+   * - write
+     - ``stage_write``
+     - diagonal skew rotator, bank write, row-valid bits, half ownership by
+       row group, last-row forwarding
+   * - staging
+     - ``staging_bank`` (x8)
+     - wrapper around ``fakeregfile_64x64``
+   * - read
+     - ``column_read``
+     - read schedule, skew rotator
+   * - corner turn
+     - ``corner_turn``
+     - gathers the four reads of a column group into four transposed rows
+   * - compaction
+     - ``compact``
+     - zero test, prefix counts, compaction network, new mask
+   * - packer
+     - ``egress_pack``
+     - record buffer, accumulator and fill pointer, trailer, m_axis outputs
+   * - queue
+     - ``desc_queue``
+     - pointers and prefetch, wrapper ``desc_ram`` around
+       ``fakeregfile_32x46``
+   * - registers
+     - ``csr``
+     - AXI4-Lite slave and registers on ``cfg_clk``
+   * - tile control
+     - ``tile_ctrl``
+     - tile start, tile FIFO to the packer, ingress pacing, counters, error
+       bits
+   * - wrappers
+     - ``clock_gate``, ``reset_pipe``
+     - clock gate cell, pipelined reset registers
+
+Front end
+~~~~~~~~~
+
+The ingress register slice takes every beat straight from the port and tags it
+with the record format of its tile. The alignment window behind it holds
+``ALIGN_BEATS`` full beats, and the funnel also reads the first two halfwords of
+the slice. With ``ALIGN_BEATS`` at 2 the funnel sees 66 halfwords. A record
+starts at one of the 32 halfwords of the first window beat and is at most 34
+halfwords long, so it ends at halfword 64 at the latest, which the funnel
+covers. The next offset is the current offset plus the record length, at most
+65, so the sum is 7 bits wide and the window moves by 0, 1 or 2 beats.
+
+The length recurrence is the tight loop of the front end. The length of a
+record starting at each of the 32 offsets is computed one cycle ahead, so the
+loop itself is a 32:1 multiplexer and a 7-bit add. One record is aligned per
+cycle. A bitmap record with a zero mask that directly follows the current
+record is consumed in the same cycle (at most one), so an all-zero tile aligns
+two records a cycle.
+
+The format tag travels with every record, because the window and the expansion
+stages can hold the end of one tile and the start of the next. ``expand``
+turns a 2:4 index word into a mask with two bits in each group, so one
+expansion network serves both formats, and produces a dense row with element j
+in bits 16j+15:16j. ``stage_write`` rotates the row by its bank skew and
+writes it. A row whose mask is zero is not written. Its row-valid bit is
+cleared instead, and the read side returns zeros for it.
+
+Back end
+~~~~~~~~
+
+``column_read`` reads one column group (four columns) in four cycles.
+``corner_turn`` gathers the four reads into four transposed rows and passes
+one a cycle to ``compact``, which drops the zero elements, builds the new mask
+and emits a record of 2 to 34 halfwords. ``egress_pack`` merges the records
+into beats. Its accumulator and fill pointer have both next states computed
+ahead, and ``m_axis_tready`` only selects between them in the same cycle. The
+first payload beat closes after record 0 to shorten the latency.
+
+Memories
+--------
+
+Staging banks
+~~~~~~~~~~~~~
+
+The eight ``fakeregfile_64x64`` banks hold two dense tiles, one in each half.
+A word holds four elements (a chunk), and word address {half, row[4:0]} places
+the half in address bit 5. Chunk c of a row holds elements 4c to 4c+3, with
+element 4c in bits 15:0. Both clock pins take ``core_clk`` and ``wmask_in`` is
+tied high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Access
+     - Bank
+     - Address
+   * - write row r, chunk c, half h
+     - (c + r) mod 8
+     - {h, r}
+   * - read k (0 to 3) of column group c, half h
+     - bank b, every b
+     - {h, 8k + ((b - c) mod 8)}
+
+A row write uses every bank once, and the eight reads of a cycle fall in
+eight different banks. Read k of column group c returns chunk c of rows 8k to
+8k+7, and the read rotator puts them in row order. The four reads of a group
+cover all 32 rows.
+
+Read data is valid after the read edge (clock-to-output 218 ps typical,
+240 ps with the 10% derate, an estimate from the macro's typical-only
+Liberty). It passes the read rotator and is registered before the next edge.
+
+Descriptor queue
+~~~~~~~~~~~~~~~~
+
+The queue is one ``fakeregfile_32x46``, written on ``cfg_clk`` and read on
+``core_clk``. The write pointer ``wptr`` lives in the cfg domain and the read
+pointer ``rptr`` in the core domain. Both are 6 bits wide, and each domain
+holds a registered copy of the other pointer. A push writes entry
+``wptr[4:0]`` and increments ``wptr`` at the same edge. The core prefetches the
+head entry into a head register without moving ``rptr``, which advances only
+when the tile's first beat is taken. An entry is read only after its write is
+seen through the pointer copy, and it is overwritten only after the cfg domain
+has seen ``rptr`` pass it, so no entry is read and written at the same time.
+
+Ping-pong and row-group release
+-------------------------------
+
+Tile n, counted from the last core reset, uses half n mod 2. Writing one half
+and reading the other overlap completely. To avoid a bubble at the handover,
+a half is released to the writer by row group (rows 8g to 8g+7) instead of as
+a whole. Column group 7 is read last, so once its read k = g of the old tile
+is issued, row group g of the next tile in that half can be written.
+
+``stage_write`` and ``column_read`` keep one bit each per half h and row
+group g. Both are cleared by a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Bit
+     - Toggles at the edge where
+     - Permits
+   * - ``wr_gen[h][g]``
+     - row 8g+7 of the tile in h is written or marked empty
+     - the reader to issue read k = g of the tile in h (any column group)
+       while ``wr_gen[h][g] != rd_gen[h][g]``
+   * - ``rd_gen[h][g]``
+     - read k = g of column group 7 of the tile in h is issued
+     - the writer to write row group g of a new tile into h while
+       ``wr_gen[h][g] == rd_gen[h][g]``
+
+Because each side waits for the other's toggle, a bank word is never written
+and read at the same edge, and a read never sees a row of the wrong tile.
+``row_valid[h][31:0]`` tells the reader which rows of the current tile in h
+were written, and rows marked invalid are read as zeros.
+
+Column group 0 reads rows 0 to 23 (k = 0, 1, 2) as soon as their row groups
+are written, while the last row group is still being aligned, and takes k = 3
+after it. Groups 1 to 7 follow. For the last row group the reader can take the
+row from the forwarding port of ``stage_write`` (``wr_fwd_valid``,
+``wr_fwd_half``, ``wr_fwd_row``, ``wr_fwd_row_data``), which presents the dense
+row in the cycle whose closing edge writes it, and so issue that read one
+cycle early.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+     - Use
+   * - ``core_clk``
+     - 889 ps
+     - 10 ns
+     - datapath, banks, queue read side, scan chains 1 to 15
+   * - ``cfg_clk``
+     - 1778 ps
+     - 10 ns
+     - AXI4-Lite, registers, queue write side, scan chain 0
+
+``cfg_clk`` is made outside the block from the same source as ``core_clk``,
+and its rising edges coincide with every other rising edge of ``core_clk``.
+Both are ports with their own clock definition and are timed together, so a
+path between the domains gets one ``core_clk`` period and no synchronizer is
+used. Only levels and counters cross, never single-cycle pulses. A cfg flop
+holds its value for two core cycles, so the core never misses it. The cfg
+clock tree is balanced to the mean insertion delay of the core tree at the
+crossing registers. The constraints add 25 ps of setup and 5 ps of hold
+uncertainty, 5% early and late derates, and a maximum transition of 150 ps on
+signals and 80 ps on clocks. Setup is checked at SS (0.63 V, 100 C) and hold
+also at FF.
+
+Resets
+------
+
+Both resets are synchronous and active low at the port. ``reset_pipe``
+registers each at the port and pipelines it into an active-high level
+(``core_reset`` and ``cfg_reset``). Each domain sees the other's reset as a
+registered level (``cfg_reset_at_core``, ``core_reset_at_cfg``). The delays are
+listed in the Interface Specification, section Resets. A core reset can be as
+short as one ``core_clk`` cycle, so the copy of ``core_reset`` that crosses to
+the cfg domain is stretched to at least two core cycles, which a ``cfg_clk``
+edge always samples.
+
+A reset of one domain leaves the other running.
+
+- A core reset drops every tile in flight (ingress, staging and egress), holds
+  ``s_axis_tready`` and ``m_axis_tvalid`` low, empties the queue and clears
+  ``ERROR``, ``TILES_IN``, ``TILES_OUT``, the tile FIFO and the generation
+  bits. The registers of the cfg domain keep their values.
+- A cfg reset holds the AXI4-Lite ready and valid outputs low, returns
+  ``CTRL`` and ``DESC_DEST`` to their reset values (so no new tile starts),
+  empties the queue and drops a prefetched descriptor whose tile has not
+  started. A tile that has started runs to its trailer with its descriptor.
+- Both resets together clear everything above, and they can be released in
+  either order.
+
+Either reset clears both queue pointers, each domain acting on the other's
+registered reset level, so the pointers never copy each other while unknown.
+The stream peers are in the core reset domain, so after a core reset the
+first ingress beat starts a new tile and egress starts at a tile boundary.
+
+Every clock gate in front of registers with a reset is enabled by its group
+enable or by the reset of its domain, so a synchronous reset always reaches
+the registers behind it.
+
+Clock gating and scan
+---------------------
+
+Every register group with a real enable (wide registers loaded on a
+condition, about 32 bits or more) sits behind a ``clock_gate``. The model is a
+latch-based gate, and the flow maps it to the kit's ICG cell. The test enable
+of every gate is ``scan_en``. The packer's accumulator and fill pointer are
+not gated, because their enable would put ``m_axis_tready`` on a clock gate
+inside the one-cycle loop. Small control registers need no gate.
+
+Every flop is a scan flop. The flow swaps the synthesized flops for scan
+flops before the floorplan, so the starting utilization counts them, and it
+stitches 16 chains by location after placement. Chain 0 holds every
+``cfg_clk`` flop, and chains 1 to 15 share the ``core_clk`` flops, about 1,000
+each. Scan insertion is the project's own script, because the stock
+replacement command fails on this kit. The scan ports exist in the RTL with
+``scan_out`` tied low. Scan shift runs both clocks at 10 ns with ``scan_en``
+at 1. ``scan_en`` is 0 in functional mode.
+
+Throughput
+----------
+
+The unpacker aligns one record per cycle and the column reader issues one
+read per cycle, 32 of each per tile. The streams move one beat per cycle. A
+tile therefore takes as many cycles as the largest of 32, its ingress beats
+and its egress beats. Let N be the number of nonzero elements in the tile.
+
+- Ingress beats are ceil((64 + N) / 32), which is at most 32 while N is at
+  most 960.
+- Egress beats are the payload beats plus the trailer. In the worst case
+  record 0 is empty, so the first payload beat carries 2 halfwords and the
+  remaining 62 + N halfwords follow, for 2 + ceil((62 + N) / 32) beats. That
+  is at most 32 while N is at most 898 (87.7%).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 18 30
+
+   * - Tile
+     - Ingress beats
+     - Egress beats
+     - Cycles per tile
+   * - all zero
+     - 2
+     - 4
+     - 32
+   * - 85% (870 of 1,024 nonzero)
+     - 30
+     - at most 32
+     - 32
+   * - dense (1,024 nonzero)
+     - 34
+     - 35
+     - 35
+
+The 32-cycle requirement up to 85% density therefore holds with 28 elements
+of margin in the worst arrangement, and a dense tile takes 35 cycles (34 payload
+beats and the trailer). No tile needs more than 35. These figures hold for
+back-to-back tiles of either format because the next descriptor and the first
+beat of the next tile are fetched ahead and a half is released by row group.
+The workload run of the testbench measures them as the mean number of cycles
+between trailer handshakes (``FIGURE tile_cycles_85pct`` and ``FIGURE
+tile_cycles_dense``).
+
+Latency
+-------
+
+Latency is counted from the handshake of a tile's last ingress beat to the
+handshake of its first egress beat, in ``core_clk`` cycles, with
+``m_axis_tready`` held high. It is at most 20 cycles for every tile, and the
+testbench asserts this on every tile and reports each tile's figure. For a
+tile with an early ``s_axis_tlast`` the last ingress beat is the beat with
+``s_axis_tlast``. For a late one it is the beat that ends record 31.
+
+The target is about 7 + k cycles, where k is the number of records still to
+align when the last beat is taken (an empty record consumed together with the
+record before it adds no cycle). Four measures keep the fixed part short and
+k small:
+
+- ``s_axis_tready`` admits a beat only when the window will need it, so
+  records do not pile up ahead of the alignment.
+- The pacing guard below keeps a tile from waiting behind the egress of the
+  tile before it.
+- Column group 0 reads rows 0 to 23 early and takes the last row group from
+  the forwarding port, and the half is released by row group.
+- The first payload beat closes after record 0.
+
+A last beat of rows with one nonzero each (3 halfwords, the shortest
+nonempty record) ends 11 records, so k = 11 and the target formula gives about
+18 cycles.
+
+.. admonition:: Placeholder
+
+   The cycle count of each stage below is filled in from the RTL's measured
+   figures. No figure is stated until then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Stage after the last ingress beat is taken
+     - Cycles
+   * - register slice and window
+     - placeholder
+   * - alignment of the k remaining records
+     - k
+   * - expansion
+     - placeholder
+   * - write rotator and forwarding of the last row
+     - placeholder
+   * - column group 0, read k = 3, and read rotator register
+     - placeholder
+   * - corner turn
+     - placeholder
+   * - compaction of record 0
+     - placeholder
+   * - packer and m_axis output register
+     - placeholder
+   * - total
+     - about 7 + k (target)
+
+Pacing guard
+------------
+
+``egress_pack`` reports ``egress_owed``, an upper bound in cycles on the egress
+beats still to send for every tile whose ingress has ended. ``tile_ctrl``
+admits an ingress beat only while ``egress_owed`` is at most ``PACE_LIMIT``. A
+sparse tile behind a dense one would otherwise finish its ingress while up to
+35 egress beats of the dense tile are still owed, and its first egress beat
+would wait for them.
+
+.. admonition:: Placeholder
+
+   ``PACE_LIMIT`` is a parameter of ``tile_ctrl``. Its value is set with the
+   testbench so that the throughput figures above still hold, and is stated
+   here once chosen.
+
+A tile also starts only when the descriptor at the head is valid,
+``CTRL.ENABLE`` is set and the tile FIFO toward the packer (4 entries of tag
+and destination) has room.
+
+Floorplan
+---------
+
+The outline is 4:1, held between the HBM controller to the north and the NoC
+write port to the south. Data flows from north to south. The starting
+utilization of 48% is set low because the networks are wire-bound. It fixes
+the outline at RTL freeze from the synthesized netlist with scan flops, and
+the outline then joins the sign-off limits as ``die_area_um2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Size
+     - Derivation
+     - Value
+   * - standard cells
+     - 15,000 scan flops at 0.36 um2 and 35,000 other cells (about 3,200 um2)
+     - about 8,600 um2
+   * - macros
+     - 8 x 8.36 x 28 um plus 6.08 x 16.8 um
+     - 1,975 um2
+   * - core area
+     - (8,600 + 1,975) / 0.48
+     - about 22,000 um2
+   * - core outline at 4:1
+     - width 4 x height
+     - about 297 x 74 um (300 x 75)
+   * - datapath slice
+     - core width / 16
+     - about 19 um
+   * - bank pitch and channel
+     - core width / 8, less the 8.36 um bank
+     - 37 um, channel about 29 um
+   * - bands north and south of the banks
+     - (74 - 28) / 2
+     - about 23 um each
+
+The datapath is laid out bit-major. Slice s (s = 0 to 15) holds bit s of all
+32 halfword lanes of every stage, so every move of a halfword (funnel,
+expansion, skew rotators, corner turn, compaction, packer) stays inside its
+slice. The stream pins follow the same order on both long edges, bit s of
+halfwords 0 to 31, slice by slice from west to east. The Integration Notes
+give the pin order.
+
+Ingress pins are placed on the north edge and egress pins on the south, with
+``m_axis_tready`` at the middle of the south edge. AXI4-Lite, clocks, resets
+and scan are on the west edge. The eight banks stand in one row at
+mid-height, unrotated, at a pitch of an eighth of the core width, with their
+pins facing the channel between them. The band north of the banks holds the
+ingress register, window, unpacker, expansion network and write rotator. The
+band south holds the read rotator, corner turn, compaction network, packer
+and egress registers. The queue macro, the register block and the cfg clock
+tree sit at the west end beside the AXI4-Lite pins. Signals route on M2 to
+M7, and M8 and M9 carry power.
+
+Power grid
+----------
+
+Power runs on M1 and M2 rails and an M8 and M9 mesh, fed at the block's M9
+pins. Via stacks and short straps are added below M8 only where the drop needs
+them. The static IR drop budget is 2% per rail, measured from the block's M9
+pins. The analysis assumes 2 mW for each staging bank and 1 mW for the
+queue, 17 mW for the macros in all. Standard cell power comes
+from the activity of the workload run.
+
+Sizing
+------
+
+``ALIGN_BEATS`` sets the full beats in the window. It is planned at 2, and 3
+is allowed if trial synthesis needs it. Throughput is the same for both,
+because the unpacker aligns one record per cycle either way. The cell estimate above (about 50,000 placed instances) moves
+mostly with this parameter. Whichever value is chosen, the outline is set from
+the synthesized netlist with scan flops at RTL freeze.
+
+Margins
+-------
+
+Center cut
+~~~~~~~~~~
+
+The first trial placement and global route, before RTL freeze, are judged on
+the horizontal demand at the center cut. The horizontal layers M2, M4 and M6
+offer about 4,600 tracks over the 74 um height (M2 at 7 tracks per 270 nm
+row, M4 at 48 nm, M6 at 64 nm). After cell pin access on M2 and the router's
+derating, about 2,250 are free. This is an estimate that the trial route
+replaces with its own capacity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Wires across the center cut
+     - Count
+     - Share of 2,250 tracks
+   * - control (offsets, masks, prefix counts, shift selects)
+     - about 650
+     -
+   * - bank data
+     - about 512
+     -
+   * - total
+     - about 1,160
+     - about 52%
+
+Without the bit-major layout the cross-lane networks would put about 3,500
+wires across the center, more than the free tracks.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Edge
+     - Pins
+     - Edge length
+     - Mean pin pitch
+   * - north
+     - 515
+     - about 297 um
+     - about 0.58 um
+   * - south
+     - 559
+     - about 297 um
+     - about 0.53 um
+   * - west
+     - 143
+     - about 74 um
+     - about 0.52 um
+
+Port timing
+~~~~~~~~~~~
+
+The outside share of each port path is set in the Integration Notes, section
+Port timing. The inside share is the rest of the period, less 25 ps of setup
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Ports
+     - Inside share
+     - Path inside the block
+   * - s_axis data, valid, last
+     - 509 ps
+     - pin to the ingress register slice
+   * - m_axis data, valid, last, tid, tdest
+     - 509 ps
+     - output flop to pin
+   * - s_axis_tready
+     - 464 ps
+     - flop to pin
+   * - m_axis_tready
+     - 464 ps
+     - pin to the accumulator, through the final 2:1 selection
+   * - s_axil (``cfg_clk``)
+     - 863 ps
+     - pin to flop and flop to pin
+
+The ``m_axis_tready`` path is the tight one. After setup and derates about
+380 ps are available, and the precomputed next states leave about 280 ps of
+path (estimate from Liberty tables). The bank read through the read rotator
+needs about 600 ps of the 889 ps period (estimate, it includes the macro's
+typical-only clock-to-output).
