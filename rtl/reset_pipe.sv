@@ -1,0 +1,23 @@
+// Reset pipeline
+
+module reset_pipe #(
+  parameter int STAGES = 2
+) (
+  input  logic clk,
+  input  logic rst_n,
+  output logic reset
+);
+
+  logic [STAGES-1:0] stage;
+
+  // Register the port and shift toward the fanout tree
+  always_ff @(posedge clk) begin
+    stage[0] <= ~rst_n;
+    for (int i = 1; i < STAGES; i++) begin
+      stage[i] <= stage[i-1];
+    end
+  end
+
+  assign reset = stage[STAGES-1];
+
+endmodule
