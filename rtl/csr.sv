@@ -3,6 +3,7 @@
 module csr (
   input  logic        cfg_clk,
   input  logic        cfg_reset,
+  input  logic        cfg_reset_next,
   input  logic        scan_en,
 
   input  logic [11:2] s_axil_awaddr,
@@ -77,6 +78,11 @@ module csr (
   logic        rdata_clk;
 
   // Handshakes
+  // Drop the handshakes one edge ahead of the reset, so no access is taken by logic in reset
+  logic port_reset;
+
+  assign port_reset = cfg_reset | cfg_reset_next;
+
   assign aw_take = s_axil_awvalid & s_axil_awready;
   assign w_take  = s_axil_wvalid & s_axil_wready;
   assign b_done  = s_axil_bvalid & s_axil_bready;
@@ -85,7 +91,7 @@ module csr (
 
   // Hold the write address until the response is taken
   always_ff @(posedge cfg_clk) begin
-    if (cfg_reset) begin
+    if (port_reset) begin
       aw_held        <= 1'b0;
       s_axil_awready <= 1'b0;
     end else if (aw_take) begin
@@ -107,7 +113,7 @@ module csr (
 
   // Hold the write data until the response is taken
   always_ff @(posedge cfg_clk) begin
-    if (cfg_reset) begin
+    if (port_reset) begin
       w_held        <= 1'b0;
       s_axil_wready <= 1'b0;
     end else if (w_take) begin
@@ -137,7 +143,7 @@ module csr (
   end
 
   // Perform the write once address and data are both held
-  assign write_go = aw_held & w_held & ~s_axil_bvalid & ~cfg_reset;
+  assign write_go = aw_held & w_held & ~s_axil_bvalid & ~port_reset;
 
   // Push a descriptor unless its format, the queue or the core refuses it
   assign push_hit     = write_go & (aw_word == REG_DESC_PUSH);
@@ -147,7 +153,7 @@ module csr (
 
   // Write response
   always_ff @(posedge cfg_clk) begin
-    if (cfg_reset) begin
+    if (port_reset) begin
       s_axil_bvalid <= 1'b0;
       bresp_error   <= 1'b0;
     end else if (write_go) begin
@@ -200,7 +206,7 @@ module csr (
 
   // Hold the read address until the data is taken
   always_ff @(posedge cfg_clk) begin
-    if (cfg_reset) begin
+    if (port_reset) begin
       ar_held        <= 1'b0;
       s_axil_arready <= 1'b0;
     end else if (ar_take) begin
@@ -244,10 +250,10 @@ module csr (
   end
 
   // Read data and response
-  assign read_go = ar_held & ~s_axil_rvalid;
+  assign read_go = ar_held & ~s_axil_rvalid & ~port_reset;
 
   always_ff @(posedge cfg_clk) begin
-    if (cfg_reset) begin
+    if (port_reset) begin
       s_axil_rvalid <= 1'b0;
     end else if (read_go) begin
       s_axil_rvalid <= 1'b1;

@@ -5,7 +5,8 @@ module reset_pipe #(
 ) (
   input  logic clk,
   input  logic rst_n,
-  output logic reset
+  output logic reset,
+  output logic reset_next
 );
 
   logic [STAGES-1:0] stage;
@@ -19,5 +20,8 @@ module reset_pipe #(
   end
 
   assign reset = stage[STAGES-1];
+
+  // Value of reset after the next edge, for outputs that must drop with it
+  assign reset_next = stage[STAGES-2];
 
 endmodule

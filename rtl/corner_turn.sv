@@ -1,0 +1,190 @@
+// Corner turn
+
+module corner_turn (
+  input  logic              clk,
+  input  logic              core_reset,
+  input  logic              scan_en,
+  input  logic              read_valid,
+  input  logic [1:0]        read_step,
+  input  logic [2:0]        read_group,
+  input  logic [7:0][63:0]  read_data,
+  output logic              column_valid,
+  output logic [4:0]        column_index,
+  output logic [31:0][15:0] column_data,
+  output logic [31:0]       column_nonzero,
+  output logic [31:0][2:0]  column_prefix,
+  output logic [3:1][4:0]   column_base
+);
+
+  logic [3:0][7:0][15:0] arrive_value;
+  logic [3:0][7:0]       arrive_nonzero;
+  logic [3:0][3:0]       arrive_zeros;
+  logic [3:0][4:0]       arrive_base;
+  logic [3:0][4:0]       arrive_total;
+  logic [3:0][4:0]       running;
+
+  logic [127:0]          cell_value   [4][4];
+  logic [7:0]            cell_nonzero [4][4];
+  logic [4:0]            cell_base    [4][4];
+  logic                  fill_turn;
+
+  logic                  start;
+  logic                  drain_active;
+  logic                  drain_turn;
+  logic [1:0]            drain_column;
+  logic [2:0]            drain_group;
+  logic                  out_active;
+  logic                  out_turn;
+  logic [1:0]            out_column;
+  logic [3:0][7:0][15:0] pick_value;
+  logic [3:0][7:0]       pick_nonzero;
+  logic [3:0][4:0]       pick_base;
+  logic [31:0][2:0]      pick_prefix;
+  logic                  column_clk;
+
+  function automatic logic [3:0] count_zeros(input logic [7:0] nonzero);
+    count_zeros = 4'd0;
+    for (int lane = 0; lane < 8; lane++) begin
+      count_zeros = count_zeros + (nonzero[lane] ? 4'd0 : 4'd1);
+    end
+  endfunction
+
+  // Split the read into columns and test for zero
+  for (genvar column = 0; column < 4; column++) begin : g_arrive
+    for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+      assign arrive_value[column][lane] = read_data[lane][16*column +: 16];
+      assign arrive_nonzero[column][lane] = |read_data[lane][16*column +: 15];
+    end
+
+    // Count zeros of the column above and inside the arriving block
+    assign arrive_zeros[column] = count_zeros(arrive_nonzero[column]);
+    assign arrive_base[column] = (read_step == 2'd0) ? 5'd0 : running[column];
+    assign arrive_total[column] = arrive_base[column] + 5'(arrive_zeros[column]);
+  end
+
+  // Keep zero counts of earlier blocks; the sum after block 3 is never used, so five bits suffice
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      running <= arrive_total;
+    end
+  end
+
+  // Store blocks in place, alternating the orientation every group.
+  // Group g writes block k of column i to cell [k][i] and group g+1 to cell [i][k], so each read of
+  // the next group lands in cells whose column has just been sent.
+  for (genvar a = 0; a < 4; a++) begin : g_cell_row
+    for (genvar b = 0; b < 4; b++) begin : g_cell_column
+      logic         write;
+      logic         cell_clk;
+      logic [127:0] value;
+      logic [7:0]   nonzero;
+      logic [4:0]   base;
+
+      assign write = read_valid & (fill_turn ? (read_step == 2'(b)) : (read_step == 2'(a)));
+
+      clock_gate u_cell_gate (
+        .clk         (clk),
+        .enable      (write | core_reset),
+        .test_enable (scan_en),
+        .gated_clk   (cell_clk)
+      );
+
+      always_ff @(posedge cell_clk) begin
+        if (fill_turn) begin
+          value <= arrive_value[a];
+          nonzero <= arrive_nonzero[a];
+          base <= arrive_base[a];
+        end else begin
+          value <= arrive_value[b];
+          nonzero <= arrive_nonzero[b];
+          base <= arrive_base[b];
+        end
+      end
+
+      assign cell_value[a][b] = value;
+      assign cell_nonzero[a][b] = nonzero;
+      assign cell_base[a][b] = base;
+    end
+  end
+
+  // Send column 0 as block 3 arrives, then columns 1 to 3
+  assign start = read_valid & (read_step == 2'd3);
+  assign out_active = start | drain_active;
+  assign out_column = start ? 2'd0 : drain_column;
+  assign out_turn = start ? fill_turn : drain_turn;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      fill_turn <= 1'b0;
+      drain_active <= 1'b0;
+      drain_turn <= 1'b0;
+      drain_column <= 2'd0;
+      drain_group <= 3'd0;
+    end else if (start) begin
+      fill_turn <= ~fill_turn;
+      drain_active <= 1'b1;
+      drain_turn <= fill_turn;
+      drain_column <= 2'd1;
+      drain_group <= read_group;
+    end else if (drain_active) begin
+      drain_column <= drain_column + 2'd1;
+      if (drain_column == 2'd3) begin
+        drain_active <= 1'b0;
+      end
+    end
+  end
+
+  // Gather the four blocks of the column, bypassing block 3 at the start
+  for (genvar block = 0; block < 4; block++) begin : g_pick
+    logic [127:0] stored_value;
+    logic [7:0]   stored_nonzero;
+    logic [4:0]   stored_base;
+
+    assign stored_value = out_turn ? cell_value[out_column][block] : cell_value[block][out_column];
+    assign stored_nonzero = out_turn ? cell_nonzero[out_column][block] : cell_nonzero[block][out_column];
+    assign stored_base = out_turn ? cell_base[out_column][block] : cell_base[block][out_column];
+
+    if (block == 3) begin : g_bypass
+      assign pick_value[block] = start ? arrive_value[0] : stored_value;
+      assign pick_nonzero[block] = start ? arrive_nonzero[0] : stored_nonzero;
+      assign pick_base[block] = start ? arrive_base[0] : stored_base;
+    end else begin : g_stored
+      assign pick_value[block] = stored_value;
+      assign pick_nonzero[block] = stored_nonzero;
+      assign pick_base[block] = stored_base;
+    end
+
+    // Count zeros above each element inside its block
+    for (genvar lane = 0; lane < 8; lane++) begin : g_prefix
+      assign pick_prefix[8*block + lane] = 3'(count_zeros(pick_nonzero[block] | (8'hff << lane)));
+    end
+  end
+
+  // Register the transposed row
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      column_valid <= 1'b0;
+      column_index <= 5'd0;
+    end else begin
+      column_valid <= out_active;
+      column_index <= {(start ? read_group : drain_group), out_column};
+    end
+  end
+
+  clock_gate u_column_gate (
+    .clk         (clk),
+    .enable      (out_active | core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (column_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
+    column_data <= pick_value;
+    column_nonzero <= pick_nonzero;
+    column_prefix <= pick_prefix;
+    column_base[1] <= pick_base[1];
+    column_base[2] <= pick_base[2];
+    column_base[3] <= pick_base[3];
+  end
+
+endmodule
