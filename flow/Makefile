@@ -1,0 +1,92 @@
+# Tsunami-SRE flow
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD ?= $(ROOT)/build/flow
+RTL_DIR ?= $(ROOT)/rtl
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+NUM_CORES ?= 8
+OPENROAD ?= openroad
+
+include $(ROOT)/flow/config.mk
+export ROOT BUILD RTL_DIR FLOW_HOME PLATFORM_DIR NUM_CORES
+
+# Draw pictures without a display
+export QT_QPA_PLATFORM := offscreen
+
+# The platform overwrites DONT_USE_CELLS, so it goes on make's command line. DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS_RESULTS := $(BUILD)/orfs/results/asap7/tsunami_sre/base
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+	WORK_HOME=$(BUILD)/orfs FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+
+COMMON := $(ROOT)/flow/config.mk $(ROOT)/flow/setup.tcl $(SDC_FILE)
+STAGES := 2_scan 3_floorplan 4_pins 5_macros 6_taps 7_pdn 8_place 9_stitch 10_detail 11_route
+
+.PHONY: all synth $(STAGES) check clean FORCE
+.DELETE_ON_ERROR:
+
+all: 11_route
+
+RESULTS := $(BUILD)/results
+STAMPS := $(BUILD)/stamps
+
+$(RESULTS) $(STAMPS) $(BUILD)/logs $(BUILD)/reports:
+	mkdir -p $@
+
+# Record the sha256 of every input and the settings, and touch the record only when one of them changed
+SYNTH_SETTINGS := DONT_USE=$(DONT_USE)
+STAGE_SETTINGS := CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT_RATIO=$(CORE_ASPECT_RATIO) \
+	SCAN_CHAINS=$(SCAN_CHAINS) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
+define record
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@echo '$(1)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
+endef
+
+# Synthesis in ORFS
+$(STAMPS)/1_synth.inputs: $(VERILOG_FILES) $(ROOT)/flow/config.mk $(ROOT)/flow/clock_gate.tcl \
+		$(ROOT)/flow/clock_gate_map.v $(SDC_FILE) FORCE | $(RESULTS) $(STAMPS) $(BUILD)/logs $(BUILD)/reports
+	$(call record,$(SYNTH_SETTINGS))
+
+$(RESULTS)/1_synth.v: $(STAMPS)/1_synth.inputs
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(BUILD)/orfs/reports/asap7/tsunami_sre/base/synth_stat.txt $(BUILD)/reports/1_synth_stat.txt
+
+synth: $(RESULTS)/1_synth.v
+
+# OpenROAD stages, each from the database of the one before
+define stage
+$(STAMPS)/$(1).inputs: $(2) $(ROOT)/flow/$(3).tcl $(COMMON) FORCE | $(RESULTS) $(STAMPS) $(BUILD)/logs $(BUILD)/reports
+	$$(call record,$$(STAGE_SETTINGS))
+
+$(RESULTS)/$(1).odb: $(STAMPS)/$(1).inputs
+	@echo "== $(1)"
+	@cd $(BUILD) && STAGE_IN=$(2) STAGE_OUT=$$@ $(OPENROAD) $(4) -exit -no_init -threads $(NUM_CORES) \
+		$(ROOT)/flow/$(3).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -n 20 $(BUILD)/logs/$(1).log; exit 1; }
+	@tail -n 4 $(BUILD)/logs/$(1).log
+
+$(1): $(RESULTS)/$(1).odb
+endef
+
+$(eval $(call stage,2_scan,$(RESULTS)/1_synth.v,scan))
+$(eval $(call stage,3_floorplan,$(RESULTS)/2_scan.odb,floorplan))
+$(eval $(call stage,4_pins,$(RESULTS)/3_floorplan.odb,pins))
+$(eval $(call stage,5_macros,$(RESULTS)/4_pins.odb,macros))
+$(eval $(call stage,6_taps,$(RESULTS)/5_macros.odb,taps))
+$(eval $(call stage,7_pdn,$(RESULTS)/6_taps.odb,pdn))
+$(eval $(call stage,8_place,$(RESULTS)/7_pdn.odb,place))
+$(eval $(call stage,9_stitch,$(RESULTS)/8_place.odb,stitch))
+$(eval $(call stage,10_detail,$(RESULTS)/9_stitch.odb,detail))
+# The route stage draws its congestion map, which needs the GUI
+$(eval $(call stage,11_route,$(RESULTS)/10_detail.odb,route,-gui -no_splash))
+
+# Floorplan and scan targets
+check:
+	$(OPENROAD) -exit -no_init $(ROOT)/scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,44 @@
+# Repair and detailed placement
+
+source $::env(ROOT)/flow/setup.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+estimate_parasitics -placement
+
+# Buffer the ports, then repair slew, capacitance and setup at the slow corner
+buffer_ports
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 10
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report timing at the slow corner with derates and uncertainty
+estimate_parasitics -placement
+set report $::env(BUILD)/reports/10_detail
+report_worst_slack -max > $report.timing.txt
+report_tns >> $report.timing.txt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
+    >> $report.timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report.timing.txt
+report_design_area >> $report.timing.txt
+
+# Count cells by threshold voltage
+set cells 0
+set slvt 0
+set buffers 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    incr cells
+    if {[string match *_SL [$master getName]]} { incr slvt }
+    if {[string match BUF* [$master getName]]} { incr buffers }
+}
+set summary [open $report.txt w]
+puts $summary [format "placed: %d cells, %d buffers, SLVT %.1f%%" $cells $buffers [expr {100.0 * $slvt / $cells}]]
+close $summary
+puts [exec cat $report.txt]
+puts [exec head -4 $report.timing.txt]
+
+write_db $::env(STAGE_OUT)

@@ -1,0 +1,96 @@
+# Trial global route
+
+source $::env(ROOT)/flow/setup.tcl
+
+# Route signals on M2 to M7 and clocks on M4 to M7, with a quarter of each layer held back for detailed routing
+set signal_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $signal_layers -clock M4-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $signal_layers 0.25
+set report $::env(BUILD)/reports/11_route
+global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $report.congestion.rpt -verbose
+
+# Report timing on the routed estimate
+estimate_parasitics -global_routing
+report_worst_slack -max > $report.timing.txt
+report_tns >> $report.timing.txt
+report_checks -path_delay max -group_path_count 5 >> $report.timing.txt
+
+# Count the signal nets that cross the vertical center line on each horizontal layer
+set core [$block getCoreArea]
+set center [expr {([$core xMin] + [$core xMax]) / 2}]
+set horizontal {}
+foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getDirection] eq "HORIZONTAL" && [$layer getRoutingLevel] >= 2
+            && [$layer getRoutingLevel] <= 7} {
+        dict set horizontal [$layer getName] 0
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set name [[$guide getLayer] getName]
+        if {[dict exists $horizontal $name] && [$box xMin] < $center && [$box xMax] > $center} {
+            dict incr horizontal $name
+        }
+    }
+}
+
+# Count the tracks that cross the center line clear of supply wires and macros
+set summary [open $report.txt w]
+set total_demand 0
+set total_free 0
+dict for {name demand} $horizontal {
+    set layer [[[ord::get_db] getTech] findLayer $name]
+    set blocked {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} continue
+        foreach swire [$net getSWires] {
+            foreach wire [$swire getWires] {
+                if {![$wire isVia] && [$wire getTechLayer] eq $layer && [$wire xMin] <= $center && [$wire xMax] >= $center} {
+                    lappend blocked [list [$wire yMin] [$wire yMax]]
+                }
+            }
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[$box xMin] <= $center && [$box xMax] >= $center} {
+            lappend blocked [list [$box yMin] [$box yMax]]
+        }
+    }
+    set grid [$block findTrackGrid $layer]
+    set tracks 0
+    set free 0
+    foreach y [$grid getGridY] {
+        if {$y < [$core yMin] || $y > [$core yMax]} continue
+        incr tracks
+        set clear 1
+        foreach span $blocked {
+            if {$y >= [lindex $span 0] && $y <= [lindex $span 1]} { set clear 0; break }
+        }
+        incr free $clear
+    }
+    puts $summary [format "%-3s demand %5d  tracks %5d  clear %5d  use %5.1f%%" $name $demand $tracks $free \
+        [expr {100.0 * $demand / max($free, 1)}]]
+    incr total_demand $demand
+    incr total_free $free
+}
+puts $summary [format "center cut: demand %d against %d clear tracks (%.1f%%)" $total_demand $total_free \
+    [expr {100.0 * $total_demand / max($total_free, 1)}]]
+close $summary
+puts [exec cat $report.txt]
+
+# Draw the congestion map over the macros
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Instances/Macro" visible true
+gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+gui::set_heatmap Routing ShowLegend 1
+gui::set_heatmap Routing rebuild
+set die [$block getDieArea]
+save_image -width 2400 -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
+    $report.congestion.png
+
+write_db $::env(STAGE_OUT)
+exit

@@ -1,0 +1,41 @@
+# Libraries, parasitics and constraints
+
+# Read the slow corner in every flavor, LVT first
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+        read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+    }
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+read_liberty $lib_dir/fakeregfile_64x64.lib
+read_liberty $lib_dir/fakeregfile_32x46.lib
+
+# Read the design
+if {[file extension $::env(STAGE_IN)] eq ".v"} {
+    read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+    foreach vt {L R SL} {
+        read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    read_lef $::env(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+    read_lef $::env(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+    read_verilog $::env(STAGE_IN)
+    link_design tsunami_sre
+} else {
+    read_db $::env(STAGE_IN)
+}
+read_sdc $::env(SDC_FILE)
+
+# Set wire parasitics
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Give M8 and M9 the extraction rules' resistance, which the platform leaves at zero
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
+
+# Bar the platform's weak cells and flops without a scan twin
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]

@@ -1,0 +1,829 @@
+// Ingress unpacker
+
+module ingress_unpack #(
+  parameter int ALIGN_BEATS = 2,
+  parameter int LEAD = 4,
+  parameter int EAGER_LENGTH = 16
+) (
+  input  logic                core_clk,
+  input  logic                core_reset,
+  input  logic                scan_en,
+
+  input  logic [511:0]        s_axis_tdata,
+  input  logic                s_axis_tvalid,
+  input  logic                s_axis_tlast,
+  output logic                s_axis_tready,
+
+  input  logic                beat_format,
+  input  logic                beat_permit,
+  output logic                beat_taken,
+  output logic                beat_last,
+
+  input  logic [1:0][3:0]     rd_gen,
+
+  output logic                rec_valid,
+  output logic                rec_half,
+  output logic [4:0]          rec_row,
+  output logic                rec_keep,
+  output logic                rec_format,
+  output logic [31:0]         rec_empty,
+  output logic [31:0]         rec_mask,
+  output logic [12:0]         rec_counts,
+  output logic [639:0]        rec_data,
+  output logic [2:0]          rec_shift,
+
+  output logic                err_tlast_early,
+  output logic                err_tlast_late
+);
+
+  // The beat registers form a ring, each written straight from the port. From
+  // the read slot on, ALIGN_BEATS slots are the window, the next one is the
+  // slice whose first halfwords the funnel reads, and one more slot lets a beat
+  // land while the lengths of the older beats are still being precomputed.
+  localparam int SLOTS = ALIGN_BEATS + 2;
+  localparam logic [31:0] GROUP_LAST_ROWS = 32'h8080_8080;
+
+  function automatic logic [SLOTS-1:0] rotate_up(input logic [SLOTS-1:0] value, input int amount);
+    logic [SLOTS-1:0] result;
+    for (int s = 0; s < SLOTS; s++) begin
+      result[(s + amount) % SLOTS] = value[s];
+    end
+    return result;
+  endfunction
+
+  // Beat ring
+  logic [511:0]     slot_data [SLOTS];
+  logic [SLOTS-1:0] slot_valid;
+  logic [SLOTS-1:0] slot_last;
+  logic [SLOTS-1:0] slot_format;
+  logic [SLOTS-1:0] slot_written;
+  logic [SLOTS-1:0] slot_long;
+  logic [SLOTS-1:0] write_slot;
+  logic [SLOTS-1:0] read_slot;
+  logic [3:0]       beat_count;
+  logic             tready_q;
+
+  assign s_axis_tready = tready_q;
+  assign beat_taken = s_axis_tvalid & tready_q;
+  assign beat_last = s_axis_tvalid & tready_q & s_axis_tlast;
+
+  // Halfword and low byte counts of every landed beat
+  logic [31:0][4:0] word_count [SLOTS];
+  logic [31:0][3:0] byte_count [SLOTS];
+  logic [SLOTS-1:0] count_valid;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic slot_clk;
+    logic count_clk;
+
+    clock_gate u_slot_gate (
+      .clk         (core_clk),
+      .enable      ((beat_taken & write_slot[s]) | core_reset),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    logic [511:0] data;
+    logic         last;
+    logic         format;
+
+    always_ff @(posedge slot_clk) begin
+      data <= s_axis_tdata;
+      last <= s_axis_tlast;
+      format <= beat_format;
+    end
+
+    assign slot_data[s] = data;
+    assign slot_last[s] = last;
+    assign slot_format[s] = format;
+    assign slot_long[s] = $countones(data[31:0]) >= EAGER_LENGTH - 2;
+
+    clock_gate u_count_gate (
+      .clk         (core_clk),
+      .enable      (slot_written[s] | core_reset),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
+
+    logic [31:0][4:0] words;
+    logic [31:0][3:0] bytes;
+
+    always_ff @(posedge count_clk) begin
+      for (int h = 0; h < 32; h++) begin
+        logic [3:0] low;
+        logic [3:0] high;
+        low = 4'($countones(data[16*h +: 8]));
+        high = 4'($countones(data[16*h + 8 +: 8]));
+        bytes[h] <= low;
+        words[h] <= 5'(low) + 5'(high);
+      end
+    end
+
+    assign word_count[s] = words;
+    assign byte_count[s] = bytes;
+  end
+
+  // Length table. For a record at every offset of every slot, taking that
+  // slot as the read slot: where the next record starts, whether the record
+  // can be taken with the beats held, whether it runs past a tlast beat or
+  // ends exactly with it, and whether its last beat carries tlast. The flags
+  // see the ring as it was one cycle before they are used.
+  logic [31:0] table_known [SLOTS];
+  logic [31:0] table_go [SLOTS];
+  logic [31:0] table_over [SLOTS];
+  logic [31:0] table_exact [SLOTS];
+  logic [31:0] table_zero [SLOTS];
+  logic [31:0] table_end_last [SLOTS];
+  logic [31:0] table_round [SLOTS];
+  logic [1:0]  table_beat [SLOTS][32];
+  logic [4:0]  table_offset [SLOTS][32];
+
+  always_ff @(posedge core_clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      logic counted_1;
+      logic held_1;
+      logic held_2;
+      logic last_here;
+      logic last_1;
+      logic last_2;
+      counted_1 = count_valid[(s + 1) % SLOTS] & ~read_slot[(s + 1) % SLOTS];
+      held_1 = slot_valid[(s + 1) % SLOTS] & ~read_slot[(s + 1) % SLOTS];
+      held_2 = held_1 & slot_valid[(s + 2) % SLOTS] & ~read_slot[(s + 2) % SLOTS];
+      last_here = slot_last[s];
+      last_1 = held_1 & slot_last[(s + 1) % SLOTS];
+      last_2 = held_2 & slot_last[(s + 2) % SLOTS];
+      for (int o = 0; o < 32; o++) begin
+        logic [4:0] lower;
+        logic [4:0] upper;
+        logic       upper_known;
+        logic       known;
+        logic [6:0] next;
+        logic       end_0;
+        logic       end_1;
+        logic       end_2;
+        logic       over;
+        logic       exact;
+        logic       fits;
+        lower = word_count[s][o];
+        if (o < 31) begin
+          upper = word_count[s][o + 1];
+          upper_known = 1'b1;
+        end else begin
+          upper = word_count[(s + 1) % SLOTS][0];
+          upper_known = last_here | slot_format[s] | counted_1;
+        end
+        known = count_valid[s] & upper_known;
+        next = slot_format[s] ? 7'(o + 18) : 7'(o + 2) + 7'(lower) + 7'(upper);
+        end_0 = next <= 7'd32;
+        end_1 = (next > 7'd32) & (next <= 7'd64);
+        end_2 = next > 7'd64;
+        over = last_here ? ~end_0 : (last_1 & end_2);
+        exact = (next[4:0] == 5'd0) & (last_here ? end_0 : (last_1 & end_1));
+        fits = end_0 | (held_1 & end_1) | (held_2 & end_2);
+        table_known[s][o] <= known;
+        table_go[s][o] <= known & ~over & fits;
+        table_over[s][o] <= known & over;
+        table_exact[s][o] <= exact;
+        table_zero[s][o] <= known & ~slot_format[s] & (lower == 5'd0) & (upper == 5'd0);
+        table_end_last[s][o] <= end_0 ? last_here : end_1 ? last_1 : last_2;
+        table_round[s][o] <= next[4:0] == 5'd0;
+        table_beat[s][o] <= next[6:5];
+        table_offset[s][o] <= next[4:0];
+      end
+    end
+  end
+
+  // Alignment loop state
+  logic [4:0]       offset;
+  logic [31:0]      offset_hot;
+  logic [4:0]       record_index;
+  logic             tile_half;
+  logic [1:0][3:0]  issue_gen;
+  logic             discard;
+  logic             defer_valid;
+  logic             defer_half;
+  logic [31:0]      defer_rows;
+
+  // Slots relative to the read slot
+  logic [SLOTS-1:0] read_slot_1;
+  logic [SLOTS-1:0] read_slot_2;
+  logic             valid_0;
+  logic             last_0;
+  logic             tile_format;
+
+  assign read_slot_1 = rotate_up(read_slot, 1);
+  assign read_slot_2 = rotate_up(read_slot, 2);
+  assign valid_0 = beat_count != 4'd0;
+  assign last_0 = |(read_slot & slot_last & slot_valid);
+  assign tile_format = |(read_slot & slot_format);
+
+  // Look up the current record and, two halfwords on, the record after a zero
+  // record. The read slot's row is selected first and shared by both.
+  logic [31:0] row_known;
+  logic [31:0] row_go;
+  logic [31:0] row_over;
+  logic [31:0] row_exact;
+  logic [31:0] row_zero;
+  logic [31:0] row_end_last;
+  logic [31:0] row_round;
+  logic [1:0]  row_beat [32];
+  logic [4:0]  row_offset [32];
+
+  always_comb begin
+    row_known = '0;
+    row_go = '0;
+    row_over = '0;
+    row_exact = '0;
+    row_zero = '0;
+    row_end_last = '0;
+    row_round = '0;
+    for (int o = 0; o < 32; o++) begin
+      row_beat[o] = '0;
+      row_offset[o] = '0;
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      row_known = row_known | ({32{read_slot[s]}} & table_known[s]);
+      row_go = row_go | ({32{read_slot[s]}} & table_go[s]);
+      row_over = row_over | ({32{read_slot[s]}} & table_over[s]);
+      row_exact = row_exact | ({32{read_slot[s]}} & table_exact[s]);
+      row_zero = row_zero | ({32{read_slot[s]}} & table_zero[s]);
+      row_end_last = row_end_last | ({32{read_slot[s]}} & table_end_last[s]);
+      row_round = row_round | ({32{read_slot[s]}} & table_round[s]);
+      for (int o = 0; o < 32; o++) begin
+        row_beat[o] = row_beat[o] | ({2{read_slot[s]}} & table_beat[s][o]);
+        row_offset[o] = row_offset[o] | ({5{read_slot[s]}} & table_offset[s][o]);
+      end
+    end
+  end
+
+  logic       entry_known;
+  logic       entry_go;
+  logic       entry_over;
+  logic       entry_exact;
+  logic       entry_zero;
+  logic       entry_end_last;
+  logic       entry_round;
+  logic [1:0] entry_beat;
+  logic [4:0] entry_offset;
+  logic       pair_go;
+  logic       pair_exact;
+  logic [1:0] pair_beat;
+  logic [4:0] pair_offset;
+
+  always_comb begin
+    entry_known = |(offset_hot & row_known);
+    entry_go = |(offset_hot & row_go);
+    entry_over = |(offset_hot & row_over);
+    entry_exact = |(offset_hot & row_exact);
+    entry_zero = |(offset_hot & row_zero);
+    entry_end_last = |(offset_hot & row_end_last);
+    entry_round = |(offset_hot & row_round);
+    entry_beat = '0;
+    entry_offset = '0;
+    for (int o = 0; o < 32; o++) begin
+      entry_beat = entry_beat | ({2{offset_hot[o]}} & row_beat[o]);
+      entry_offset = entry_offset | ({5{offset_hot[o]}} & row_offset[o]);
+    end
+    pair_go = |(offset_hot[29:0] & row_go[31:2]);
+    pair_exact = |(offset_hot[29:0] & row_exact[31:2]);
+    pair_beat = '0;
+    pair_offset = '0;
+    for (int o = 0; o < 30; o++) begin
+      pair_beat = pair_beat | ({2{offset_hot[o]}} & row_beat[o + 2]);
+      pair_offset = pair_offset | ({5{offset_hot[o]}} & row_offset[o + 2]);
+    end
+  end
+
+  // Conditions known at the start of the cycle
+  logic [3:0] own;
+  logic [3:0] own_from;
+  logic [4:0] record_after;
+  logic       own_row;
+  logic       own_pair;
+  logic       own_rest;
+  logic       last_record;
+  logic       loop_free;
+  logic       single_free;
+  logic       pair_free;
+  logic       close_free;
+
+  assign own = ~(issue_gen[tile_half] ^ rd_gen[tile_half]);
+  assign own_from[3] = own[3];
+  assign own_from[2] = own[2] & own[3];
+  assign own_from[1] = own[1] & own[2] & own[3];
+  assign own_from[0] = &own;
+  assign record_after = record_index + 5'd1;
+  assign own_row = own[record_index[4:3]];
+  assign own_pair = own_row & own[record_after[4:3]];
+  assign own_rest = own_from[record_index[4:3]];
+  assign last_record = record_index == 5'd31;
+  assign loop_free = ~defer_valid & ~discard;
+  assign single_free = loop_free & own_row;
+  assign close_free = loop_free & own_rest;
+  assign pair_free = loop_free & own_pair & (record_index[2:0] != 3'd6) & ~last_record & (offset <= 5'd29);
+
+  // Step decision
+  logic take_pair;
+  logic take_next;
+  logic take_end;
+  logic close_keep;
+  logic take_close;
+  logic take_drop;
+  logic take_other;
+  logic step_valid;
+
+  assign take_pair = pair_free & entry_zero & pair_go & ~pair_exact;
+  assign take_next = single_free & entry_go & ~last_record & ~entry_exact;
+  assign take_end = single_free & entry_go & last_record;
+  assign close_keep = close_free & entry_go & ~last_record & entry_exact;
+  assign take_close = close_keep | (close_free & entry_over);
+  assign take_drop = discard & valid_0;
+  assign take_other = take_next | take_end | take_close | take_drop;
+  assign step_valid = take_pair | take_next | take_end | take_close | defer_valid;
+
+  // Next loop position; a pair wins over the single record it starts with
+  logic [31:0]      entry_hot;
+  logic [31:0]      pair_hot;
+  logic [1:0]       entry_ceil;
+  logic [1:0]       other_advance;
+  logic [1:0]       advance;
+  logic [31:0]      other_hot;
+  logic [4:0]       other_offset;
+  logic [31:0]      offset_hot_next;
+  logic [4:0]       offset_next;
+  logic [SLOTS-1:0] read_slot_next;
+  logic [SLOTS-1:0] freed;
+
+  assign entry_hot = 32'd1 << entry_offset;
+  assign pair_hot = 32'd1 << pair_offset;
+  assign entry_ceil = entry_beat + {1'b0, ~entry_round};
+
+  always_comb begin
+    other_advance = ({2{take_next}} & entry_beat) | ({2{take_end}} & entry_ceil) |
+                    ({2{take_close}} & (last_0 ? 2'd1 : 2'd2)) | ({2{take_drop}} & 2'd1);
+    other_hot = ({32{take_next}} & entry_hot) | ({32{take_end | take_close | take_drop}} & 32'd1) | ({32{~take_other}} & offset_hot);
+    other_offset = ({5{take_next}} & entry_offset) | ({5{~take_other}} & offset);
+    advance = take_pair ? pair_beat : other_advance;
+    offset_hot_next = take_pair ? pair_hot : other_hot;
+    offset_next = take_pair ? pair_offset : other_offset;
+    read_slot_next = '0;
+    freed = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (advance == 2'(k)) begin
+        read_slot_next = rotate_up(read_slot, k);
+      end
+      if (advance > 2'(k)) begin
+        freed = freed | rotate_up(read_slot, k);
+      end
+    end
+  end
+
+  // Rows completed by the step
+  logic        step_half;
+  logic [4:0]  step_row;
+  logic        step_keep;
+  logic [31:0] step_empty;
+  logic [31:0] rows_after;
+  logic [3:0]  step_groups;
+
+  assign rows_after = ({32{1'b1}} << record_index) << 1;
+
+  always_comb begin
+    step_half = tile_half;
+    step_row = record_index;
+    step_keep = ~entry_zero;
+    step_empty = '0;
+    if (defer_valid) begin
+      // Complete the last rows of the groups closed by an early tlast
+      step_half = defer_half;
+      step_row = 5'd31;
+      step_keep = 1'b0;
+      step_empty = defer_rows & ~(32'd1 << 31);
+    end else if (take_pair) begin
+      step_row = record_after;
+      step_keep = 1'b1;
+      step_empty = 32'd1 << record_index;
+    end else if (take_close) begin
+      // Defer the last row of every group with other rows closed now
+      step_keep = close_keep & ~entry_zero;
+      step_empty = rows_after & ~GROUP_LAST_ROWS;
+    end
+  end
+
+  // A record step completes a group only with row 8g+7 as its first row, the
+  // later rows of a group closed by an early tlast being deferred
+  logic [3:0] record_group;
+
+  assign record_group = (record_index[2:0] == 3'd7) ? 4'd1 << record_index[4:3] : 4'd0;
+  assign step_groups = defer_valid ? {defer_rows[31], defer_rows[23], defer_rows[15], defer_rows[7]} :
+                       ({4{take_pair | take_next | take_end | take_close}} & record_group);
+
+  // Admit a beat only when the loop is about LEAD records away from needing
+  // it, or when the current record already reaches past the beats held. Within
+  // a tile the distance is estimated from the last two step lengths, and steps
+  // of EAGER_LENGTH halfwords or more leave the ring depth as the only limit,
+  // because a few long records cannot add much latency. Once the tile's tlast
+  // beat is held, the records left in the tile are known exactly, and the next
+  // tile is estimated from its record 0, so that a sparse tile behind a dense
+  // one is not taken in one go.
+  logic [6:0]       step_length;
+  logic [6:0]       step_length_prev;
+  logic             length_restart;
+  logic             stepped;
+  logic [1:0]       stepped_advance;
+  logic [4:0]       stepped_offset;
+  logic [6:0]       estimate;
+  logic             eager;
+  logic [8:0]       lead_limit_q;
+  logic [3:0]       tail_index;
+  logic             tail_held;
+  logic [3:0]       tail_next;
+  logic [SLOTS-1:0] next_tile_slot;
+  logic             next_tile_arriving;
+  logic             next_tile_pairs;
+  logic             next_tile_zero;
+  logic             next_tile_long;
+  logic             next_tile_known;
+  logic [6:0]       next_tile_length;
+  logic [5:0]       records_left;
+  logic [3:0]       lead_left;
+  logic             first_lead;
+  logic             next_lead;
+
+  // Until the first step of a tile is measured, record 0 of the tile stands in
+  // for the estimate, and nothing is taken early while it is not counted yet
+  always_comb begin
+    if (!length_restart) begin
+      estimate = (step_length > step_length_prev) ? step_length : step_length_prev;
+    end else if (entry_known) begin
+      estimate = {entry_beat, entry_offset} - 7'(offset);
+    end else begin
+      estimate = 7'd0;
+    end
+  end
+
+  // A held beat with at least three of its four quarters zero may hold many
+  // zero records, so the estimate drops to a pair of zero records while such a
+  // beat is ahead. The test reads the beat itself, so that a beat landed in the
+  // last cycle already counts.
+  logic [SLOTS-1:0] zero_rich;
+  logic             zero_rich_ahead;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      logic [3:0] quarter_zero;
+      for (int q = 0; q < 4; q++) begin
+        quarter_zero[q] = slot_data[s][128*q +: 128] == 128'd0;
+      end
+      zero_rich[s] = (quarter_zero[0] & quarter_zero[1] & (quarter_zero[2] | quarter_zero[3])) |
+                     (quarter_zero[2] & quarter_zero[3] & (quarter_zero[0] | quarter_zero[1]));
+    end
+  end
+
+  logic [3:0] port_quarter_zero;
+  logic       port_zero_rich;
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      port_quarter_zero[q] = s_axis_tdata[128*q +: 128] == 128'd0;
+    end
+  end
+
+  assign port_zero_rich = (port_quarter_zero[0] & port_quarter_zero[1] & (port_quarter_zero[2] | port_quarter_zero[3])) |
+                          (port_quarter_zero[2] & port_quarter_zero[3] & (port_quarter_zero[0] | port_quarter_zero[1]));
+  assign zero_rich_ahead = |(zero_rich & slot_valid & ~read_slot);
+  assign eager = estimate >= 7'(EAGER_LENGTH);
+
+  always_comb begin
+    tail_index = 4'd0;
+    tail_held = 1'b0;
+    for (int k = SLOTS - 1; k >= 0; k--) begin
+      if (4'(k) < beat_count && |(rotate_up(read_slot, k) & slot_last)) begin
+        tail_index = 4'(k);
+        tail_held = 1'b1;
+      end
+    end
+    next_tile_slot = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      if (tail_index == 4'(k)) begin
+        next_tile_slot = rotate_up(read_slot, k + 1);
+      end
+    end
+    // Judge the next tile by its record 0: a 2:4 tile or a zero record is seen
+    // at once, a bitmap length once it is counted, and until then a long
+    // record 0 from the ones of its mask
+    next_tile_pairs = 1'b0;
+    next_tile_zero = 1'b0;
+    next_tile_long = 1'b0;
+    next_tile_known = 1'b0;
+    next_tile_length = estimate;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (next_tile_slot[s] & slot_valid[s]) begin
+        next_tile_pairs = slot_format[s];
+        next_tile_zero = slot_data[s][31:0] == 32'd0;
+        next_tile_long = slot_long[s];
+        next_tile_known = table_known[s][0];
+        next_tile_length = {table_beat[s][0], table_offset[s][0]};
+      end
+    end
+  end
+
+  assign tail_next = tail_index + 4'd1;
+  assign next_tile_arriving = |(next_tile_slot & write_slot & ~slot_valid);
+  assign records_left = 6'd32 - 6'(record_index);
+  assign lead_left = (records_left <= 6'(LEAD)) ? 4'(LEAD - int'(records_left)) : 4'd0;
+  assign first_lead = records_left <= 6'(LEAD + 2);
+  assign next_lead = records_left <= 6'(LEAD);
+
+  always_ff @(posedge core_clk) begin
+    if ((take_end | take_close) & next_tile_known) begin
+      lead_limit_q <= (next_tile_length >= 7'(EAGER_LENGTH)) ? 9'h1ff : 9'(LEAD) * 9'(next_tile_length);
+    end else if (take_end | take_close) begin
+      lead_limit_q <= (next_tile_long | next_tile_pairs) ? 9'h1ff : 9'd0;
+    end else begin
+      lead_limit_q <= eager ? 9'h1ff : 9'(LEAD) * 9'(estimate);
+    end
+  end
+
+  // Test whether the next-tile beats held, n of them, fit in the lead left
+  // (lead_left records of record 0's length): 32 n <= lead_left * length
+  function automatic logic length_covers(input logic [3:0] beats, input logic [3:0] records, input logic [6:0] length);
+    return 9'({beats, 5'd0}) <= 9'(records) * 9'(length);
+  endfunction
+
+  // Lazy test for both outcomes of this cycle's handshake. A beat landing now
+  // as the first of the next tile is judged by its record 0, seen at the port.
+  logic       lazy_ok [2];
+  logic       starved [2];
+  logic       lazy_now;
+
+  for (genvar t = 0; t < 2; t++) begin : g_lazy
+    logic [8:0] frontier;
+    logic [8:0] ahead;
+    logic [3:0] next_tile_beats;
+    logic       next_tile_held;
+    logic       pairs;
+    logic       zero;
+    logic       known;
+    logic       long;
+    logic       rich;
+    logic       next_tile_fits;
+
+    assign frontier = {beat_count + 4'(t), 5'd0};
+    assign ahead = frontier - 9'(offset) - 9'd2;
+    assign next_tile_beats = beat_count + 4'(t) - tail_next;
+    assign next_tile_held = next_tile_beats != 4'd0;
+    if (t == 1) begin : g_arriving
+      assign rich = zero_rich_ahead | port_zero_rich;
+      assign pairs = next_tile_arriving ? beat_format : next_tile_pairs;
+      assign zero = next_tile_arriving ? (s_axis_tdata[31:0] == 32'd0) : next_tile_zero;
+      assign known = ~next_tile_arriving & next_tile_known;
+      assign long = ~next_tile_arriving & next_tile_long;
+    end else begin : g_held
+      assign rich = zero_rich_ahead;
+      assign pairs = next_tile_pairs;
+      assign zero = next_tile_zero;
+      assign known = next_tile_known;
+      assign long = next_tile_long;
+    end
+    assign next_tile_fits = pairs ? length_covers(next_tile_beats, lead_left, 7'd18) :
+                            zero ? length_covers(next_tile_beats, lead_left, 7'd2) :
+                            rich ? length_covers(next_tile_beats, lead_left, 7'd4) :
+                            known ? length_covers(next_tile_beats, lead_left, next_tile_length) : long | (next_tile_beats <= 4'd1);
+    assign starved[t] = entry_known ? ({entry_beat, entry_offset} + 9'd2 > frontier) : (frontier == 9'd0) | ((frontier == 9'd32) & (offset == 5'd31));
+    assign lazy_ok[t] = discard | starved[t] |
+                        (~tail_held & (rich ? (ahead <= 9'(4 * LEAD)) : (ahead <= lead_limit_q))) |
+                        (~tail_held & first_lead) |
+                        (tail_held & ~next_tile_held & first_lead) |
+                        (tail_held & next_tile_held & next_lead & next_tile_fits);
+  end
+
+  assign lazy_now = beat_taken ? lazy_ok[1] : lazy_ok[0];
+
+  // Keep a slot free for the beat of the next cycle. The count is prepared
+  // for every advance, which is known late in the cycle.
+  logic [3:0] count_by_advance [4];
+  logic [3:0] room_by_advance;
+  logic [3:0] count_after;
+  logic       room;
+  logic       tready_next;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      count_by_advance[k] = beat_count + 4'(beat_taken) - 4'(k);
+      room_by_advance[k] = count_by_advance[k] < 4'(SLOTS);
+    end
+  end
+
+  assign count_after = count_by_advance[advance];
+  assign room = room_by_advance[advance];
+  assign tready_next = beat_permit & lazy_now & room;
+
+  // Ring registers
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      slot_valid <= '0;
+      slot_written <= '0;
+      write_slot <= SLOTS'(1);
+      read_slot <= SLOTS'(1);
+      beat_count <= '0;
+      tready_q <= 1'b0;
+      count_valid <= '0;
+    end else begin
+      slot_valid <= (slot_valid & ~freed) | ({SLOTS{beat_taken}} & write_slot);
+      slot_written <= {SLOTS{beat_taken}} & write_slot;
+      if (beat_taken) begin
+        write_slot <= rotate_up(write_slot, 1);
+      end
+      read_slot <= read_slot_next;
+      beat_count <= count_after;
+      tready_q <= tready_next;
+      count_valid <= slot_valid & ~freed;
+    end
+  end
+
+  // Loop registers
+  logic tile_end;
+
+  assign tile_end = take_end | take_close;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      offset <= '0;
+      offset_hot <= 32'd1;
+      record_index <= '0;
+      tile_half <= 1'b0;
+      issue_gen <= '0;
+      discard <= 1'b0;
+      defer_valid <= 1'b0;
+      defer_half <= 1'b0;
+      defer_rows <= '0;
+      stepped <= 1'b0;
+      stepped_advance <= '0;
+      stepped_offset <= '0;
+      step_length <= 7'd0;
+      step_length_prev <= 7'd0;
+      length_restart <= 1'b1;
+    end else begin
+      offset <= offset_next;
+      offset_hot <= offset_hot_next;
+      if (tile_end) begin
+        record_index <= 5'd0;
+        tile_half <= ~tile_half;
+      end else if (take_pair) begin
+        record_index <= record_index + 5'd2;
+      end else if (take_next) begin
+        record_index <= record_after;
+      end
+      if (step_valid) begin
+        issue_gen[step_half] <= issue_gen[step_half] ^ step_groups;
+      end
+      if (take_end) begin
+        discard <= ~entry_end_last;
+      end else if (take_drop) begin
+        discard <= ~last_0;
+      end
+      if (defer_valid) begin
+        defer_valid <= 1'b0;
+      end else if (take_close & ~last_record) begin
+        defer_valid <= 1'b1;
+        defer_half <= tile_half;
+        defer_rows <= rows_after & GROUP_LAST_ROWS;
+      end
+      // Measure a step from the positions before and after it
+      stepped <= take_pair | take_next;
+      stepped_advance <= advance;
+      stepped_offset <= offset;
+      if (tile_end & next_tile_known) begin
+        step_length <= next_tile_length;
+        step_length_prev <= next_tile_length;
+        length_restart <= 1'b0;
+      end else if (tile_end) begin
+        length_restart <= 1'b1;
+      end else if (stepped) begin
+        step_length <= {stepped_advance, offset} - 7'(stepped_offset);
+        step_length_prev <= length_restart ? {stepped_advance, offset} - 7'(stepped_offset) : step_length;
+        length_restart <= 1'b0;
+      end
+    end
+  end
+
+  // Funnel the record by whole groups of four halfwords. The last two bits of
+  // the offset, and the two halfwords skipped after a zero record, are shifted
+  // out in the expansion stage.
+  logic [511:0]  beat_0;
+  logic [511:0]  beat_1;
+  logic [31:0]   head_2;
+  logic [1055:0] window;
+  logic [1055:0] coarse_4;
+  logic [1055:0] coarse_16;
+  logic [639:0]  record_next;
+  logic [2:0]    shift_next;
+
+  always_comb begin
+    beat_0 = '0;
+    beat_1 = '0;
+    head_2 = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      beat_0 = beat_0 | ({512{read_slot[s]}} & slot_data[s]);
+      beat_1 = beat_1 | ({512{read_slot_1[s]}} & slot_data[s]);
+      head_2 = head_2 | ({32{read_slot_2[s]}} & slot_data[s][31:0]);
+    end
+  end
+
+  assign window = {head_2, beat_1, beat_0};
+
+  always_comb begin
+    case (offset[3:2])
+      2'd0: coarse_4 = window;
+      2'd1: coarse_4 = {64'd0, window[1055:64]};
+      2'd2: coarse_4 = {128'd0, window[1055:128]};
+      default: coarse_4 = {192'd0, window[1055:192]};
+    endcase
+  end
+
+  assign coarse_16 = offset[4] ? {256'd0, coarse_4[1055:256]} : coarse_4;
+  assign record_next = coarse_16[639:0];
+  assign shift_next = 3'(offset[1:0]) + (entry_zero ? 3'd4 : 3'd2);
+
+  // Funnel the mask and its counts
+  logic [15:0] mask_window [35];
+  logic [4:0]  word_window [33];
+  logic [3:0]  byte_window [34];
+  logic [31:0] mask_entry;
+  logic [31:0] mask_pair;
+  logic [12:0] counts_entry;
+  logic [12:0] counts_pair;
+
+  always_comb begin
+    for (int h = 0; h < 32; h++) begin
+      mask_window[h] = beat_0[16*h +: 16];
+    end
+    for (int h = 0; h < 3; h++) begin
+      mask_window[32 + h] = beat_1[16*h +: 16];
+    end
+    for (int h = 0; h < 33; h++) begin
+      word_window[h] = '0;
+    end
+    for (int h = 0; h < 34; h++) begin
+      byte_window[h] = '0;
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int h = 0; h < 32; h++) begin
+        word_window[h] = word_window[h] | ({5{read_slot[s]}} & word_count[s][h]);
+        byte_window[h] = byte_window[h] | ({4{read_slot[s]}} & byte_count[s][h]);
+      end
+      word_window[32] = word_window[32] | ({5{read_slot_1[s]}} & word_count[s][0]);
+      for (int h = 0; h < 2; h++) begin
+        byte_window[32 + h] = byte_window[32 + h] | ({4{read_slot_1[s]}} & byte_count[s][h]);
+      end
+    end
+    mask_entry = '0;
+    mask_pair = '0;
+    counts_entry = '0;
+    counts_pair = '0;
+    for (int o = 0; o < 32; o++) begin
+      mask_entry = mask_entry | ({32{offset_hot[o]}} & {mask_window[o + 1], mask_window[o]});
+      counts_entry = counts_entry | ({13{offset_hot[o]}} & {byte_window[o + 1], byte_window[o], word_window[o]});
+    end
+    for (int o = 0; o < 30; o++) begin
+      mask_pair = mask_pair | ({32{offset_hot[o]}} & {mask_window[o + 3], mask_window[o + 2]});
+      counts_pair = counts_pair | ({13{offset_hot[o]}} & {byte_window[o + 3], byte_window[o + 2], word_window[o + 2]});
+    end
+  end
+
+  // Record output
+  logic record_clk;
+
+  clock_gate u_record_gate (
+    .clk         (core_clk),
+    .enable      (step_valid | core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    rec_data <= record_next;
+    rec_shift <= shift_next;
+    rec_mask <= entry_zero ? mask_pair : mask_entry;
+    rec_counts <= entry_zero ? counts_pair : counts_entry;
+    rec_format <= tile_format;
+    rec_row <= step_row;
+    rec_half <= step_half;
+    rec_keep <= step_keep;
+    rec_empty <= step_empty;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      rec_valid <= 1'b0;
+      err_tlast_early <= 1'b0;
+      err_tlast_late <= 1'b0;
+    end else begin
+      rec_valid <= step_valid;
+      err_tlast_early <= take_close;
+      err_tlast_late <= take_end & ~entry_end_last;
+    end
+  end
+
+endmodule

@@ -1,0 +1,2231 @@
+// Tsunami-SRE top-level testbench
+
+`timescale 1ns/1ps
+
+module tsunami_sre_tb;
+
+  // Register map
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CTRL = 12'h004;
+  localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_ERROR = 12'h00C;
+  localparam logic [11:0] ADDR_DESC_DEST = 12'h010;
+  localparam logic [11:0] ADDR_DESC_PUSH = 12'h014;
+  localparam logic [11:0] ADDR_TILES_IN = 12'h018;
+  localparam logic [11:0] ADDR_TILES_OUT = 12'h01C;
+  localparam logic [31:0] ID_VALUE = 32'h5352_0100;
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+  localparam int STATUS_FULL = 8;
+  localparam int STATUS_EMPTY = 9;
+  localparam int STATUS_CORE_RESET = 16;
+  localparam int STATUS_BUSY = 17;
+
+  // Case files
+  localparam int VEC_WORDS = 4096;
+  localparam int MAX_TILES = 64;
+  localparam int MAX_PLAN = 512;
+  localparam int MAX_OUT_BEATS = 40;
+  localparam logic [15:0] KIND_TILE = 16'h0001;
+  localparam logic [15:0] KIND_IN = 16'h0002;
+  localparam logic [15:0] KIND_OUT = 16'h0003;
+  localparam logic [15:0] KIND_END = 16'h00FF;
+  localparam int KIND_LAST_BIT = 520;
+  localparam int CLASS_85PCT = 1;
+  localparam int CLASS_DENSE = 2;
+
+  // Limits
+  localparam int LATENCY_LIMIT = 20;
+  localparam int MAX_CHECK_PRINTS = 40;
+
+  // Stream models
+  localparam int IN_ALWAYS = 0;
+  localparam int IN_RANDOM = 1;
+  localparam int IN_BOUNDARY = 2;
+  localparam int OUT_ALWAYS = 0;
+  localparam int OUT_RANDOM = 1;
+  localparam int OUT_TOGGLE = 2;
+  localparam int OUT_BOUNDARY = 3;
+
+  // Ports
+  logic core_clk;
+  logic cfg_clk;
+  logic core_rst_n;
+  logic cfg_rst_n;
+  logic [511:0] s_axis_tdata;
+  logic s_axis_tvalid;
+  logic s_axis_tlast;
+  logic s_axis_tready;
+  logic [511:0] m_axis_tdata;
+  logic m_axis_tvalid;
+  logic m_axis_tlast;
+  logic [11:0] m_axis_tid;
+  logic [31:0] m_axis_tdest;
+  logic m_axis_tready;
+  logic [11:0] s_axil_awaddr;
+  logic s_axil_awvalid;
+  logic s_axil_awready;
+  logic [31:0] s_axil_wdata;
+  logic [3:0] s_axil_wstrb;
+  logic s_axil_wvalid;
+  logic s_axil_wready;
+  logic [1:0] s_axil_bresp;
+  logic s_axil_bvalid;
+  logic s_axil_bready;
+  logic [11:0] s_axil_araddr;
+  logic s_axil_arvalid;
+  logic s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0] s_axil_rresp;
+  logic s_axil_rvalid;
+  logic s_axil_rready;
+  logic scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  tsunami_sre dut (
+    .core_clk(core_clk),
+    .cfg_clk(cfg_clk),
+    .core_rst_n(core_rst_n),
+    .cfg_rst_n(cfg_rst_n),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tready(s_axis_tready),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tid(m_axis_tid),
+    .m_axis_tdest(m_axis_tdest),
+    .m_axis_tready(m_axis_tready),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run state
+  string test_name;
+  string case_name;
+  string phase;
+  int seed;
+  int fails;
+  longint cycle;
+  longint watchdog_limit;
+  bit ready_to_run;
+
+  // Checks
+  function automatic void fail(input string message);
+    fails++;
+    if (fails <= MAX_CHECK_PRINTS)
+      $display("[%0d] CHECK FAILED (%s): %s", cycle, phase, message);
+  endfunction
+
+  function automatic void note(input string message);
+    $display("[%0d] %s: %s", cycle, phase, message);
+  endfunction
+
+  // Random numbers
+  logic [31:0] rng_in;
+  logic [31:0] rng_out;
+  logic [31:0] rng_axil;
+  logic [31:0] rng_test;
+
+  function automatic logic [31:0] next_random(input logic [31:0] state);
+    logic [31:0] value;
+    value = state;
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  function automatic int random_in(input int range);
+    rng_in = next_random(rng_in);
+    return int'(rng_in % range);
+  endfunction
+
+  function automatic int random_out(input int range);
+    rng_out = next_random(rng_out);
+    return int'(rng_out % range);
+  endfunction
+
+  function automatic int random_axil(input int range);
+    rng_axil = next_random(rng_axil);
+    return int'(rng_axil % range);
+  endfunction
+
+  function automatic int random_test(input int range);
+    rng_test = next_random(rng_test);
+    return int'(rng_test % range);
+  endfunction
+
+  function automatic logic [511:0] junk_beat();
+    logic [511:0] value;
+    for (int i = 0; i < 16; i++) begin
+      rng_in = next_random(rng_in);
+      value[32 * i +: 32] = rng_in;
+    end
+    return value;
+  endfunction
+
+  // Clocks
+  real period_ns;
+  int half_low_ps;
+  int half_high_ps;
+
+  // Rising edges of cfg_clk fall on every other core_clk rising edge, set in the same step
+  initial begin
+    core_clk = 1'b0;
+    cfg_clk = 1'b0;
+    period_ns = 0.889;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.889;
+    half_high_ps = $rtoi(period_ns * 1000.0 + 0.5) / 2;
+    half_low_ps = $rtoi(period_ns * 1000.0 + 0.5) - half_high_ps;
+    forever begin
+      #(half_low_ps * 1ps);
+      core_clk = 1'b1;
+      cfg_clk = ~cfg_clk;
+      #(half_high_ps * 1ps);
+      core_clk = 1'b0;
+    end
+  end
+
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  // Reset history
+  logic [7:0] core_history;
+  logic [7:0] cfg_history;
+
+  always @(posedge core_clk)
+    core_history <= {core_history[6:0], core_rst_n};
+
+  always @(posedge cfg_clk)
+    cfg_history <= {cfg_history[6:0], cfg_rst_n};
+
+  // The stream peers and the AXI4-Lite master sit in the reset domains of the block. They stay quiet
+  // while their reset input is low and until the block's own reset level has risen (core_reset three
+  // core_clk edges, cfg_reset two cfg_clk edges after the first low sample), so a pulse shorter than
+  // the reset pipeline cannot hand a beat to logic that is about to be reset.
+  function automatic bit core_quiet();
+    return !core_rst_n || (!core_history[0] && core_history[1]) || (!core_history[1] && core_history[2]);
+  endfunction
+
+  function automatic bit cfg_quiet();
+    return !cfg_rst_n || (!cfg_history[0] && cfg_history[1]);
+  endfunction
+
+  // Reset levels inside the block, as sampled at this edge
+  function automatic bit core_reset_level();
+    return !core_history[2];
+  endfunction
+
+  function automatic bit cfg_reset_level();
+    return !cfg_history[1];
+  endfunction
+
+  // Case file
+  logic [527:0] vec [VEC_WORDS];
+  int tile_count;
+  int tile_header_word [MAX_TILES];
+  int tile_in_first [MAX_TILES];
+  int tile_in_count [MAX_TILES];
+  int tile_out_first [MAX_TILES];
+  int tile_out_count [MAX_TILES];
+
+  function automatic logic [511:0] tile_header(input int tile);
+    return vec[tile_header_word[tile]][511:0];
+  endfunction
+
+  function automatic logic [1:0] tile_form(input int tile);
+    logic [511:0] header;
+    header = tile_header(tile);
+    return header[45:44];
+  endfunction
+
+  function automatic logic [2:0] tile_errors(input int tile);
+    logic [511:0] header;
+    header = tile_header(tile);
+    return header[82:80];
+  endfunction
+
+  function automatic int tile_close_beat(input int tile);
+    logic [511:0] header;
+    header = tile_header(tile);
+    return int'(header[95:88]);
+  endfunction
+
+  function automatic int tile_class(input int tile);
+    logic [511:0] header;
+    header = tile_header(tile);
+    return int'(header[103:96]);
+  endfunction
+
+  function automatic int tile_tail_records(input int tile);
+    logic [511:0] header;
+    header = tile_header(tile);
+    return int'(header[151:144]);
+  endfunction
+
+  function automatic int tile_nonzeros(input int tile);
+    logic [511:0] header;
+    header = tile_header(tile);
+    return int'(header[143:128]);
+  endfunction
+
+  task automatic load_case(input string name);
+    string path;
+    int word;
+    logic [15:0] kind;
+    path = {"tests/cases/", name, ".hex"};
+    for (int i = 0; i < VEC_WORDS; i++)
+      vec[i] = '0;
+    $readmemh(path, vec);
+    tile_count = 0;
+    word = 0;
+    while (word < VEC_WORDS) begin
+      kind = vec[word][527:512];
+      if (kind == KIND_END)
+        break;
+      if (kind != KIND_TILE || tile_count == MAX_TILES) begin
+        fail($sformatf("%s: unexpected word %0d (kind %h)", path, word, kind));
+        tile_count = 0;
+        return;
+      end
+      tile_header_word[tile_count] = word;
+      word++;
+      tile_in_first[tile_count] = word;
+      while (word < VEC_WORDS && vec[word][519:512] == KIND_IN[7:0])
+        word++;
+      tile_in_count[tile_count] = word - tile_in_first[tile_count];
+      tile_out_first[tile_count] = word;
+      while (word < VEC_WORDS && vec[word][519:512] == KIND_OUT[7:0])
+        word++;
+      tile_out_count[tile_count] = word - tile_out_first[tile_count];
+      tile_count++;
+    end
+    if (word >= VEC_WORDS || tile_count == 0)
+      fail($sformatf("%s: missing, empty or without an end word", path));
+    note($sformatf("loaded %s: %0d tiles", path, tile_count));
+  endtask
+
+  // Transform of the bench, cross-checked against the model's expected beats
+  logic [15:0] ref_rows [32][32];
+  logic [15:0] ref_records [32][34];
+  int ref_lengths [32];
+  int ref_offsets [32];
+  logic [511:0] ref_beats [MAX_OUT_BEATS];
+  int ref_beat_count;
+  logic [2:0] ref_errors;
+  int ref_close;
+
+  function automatic logic [15:0] tile_halfword(input int tile, input int index);
+    logic [527:0] word;
+    word = vec[tile_in_first[tile] + index / 32];
+    return word[16 * (index % 32) +: 16];
+  endfunction
+
+  function automatic bit tile_beat_last(input int tile, input int beat);
+    logic [527:0] word;
+    word = vec[tile_in_first[tile] + beat];
+    return word[KIND_LAST_BIT];
+  endfunction
+
+  // Keep these loops rolled, because unrolled they make up most of the compiled bench
+  function automatic void ref_parse(input int tile);
+    int available;
+    int position;
+    int row;
+    int length;
+    int k;
+    logic [31:0] mask;
+    logic [1:0] p0;
+    logic [1:0] p1;
+    bit form24;
+    form24 = tile_form(tile) == 2'd1;
+    for (int i = 0; i < 32; i++) begin
+      /* verilator unroll_disable */
+      for (int j = 0; j < 32; j++) begin
+        /* verilator unroll_disable */
+        ref_rows[i][j] = 16'h0;
+      end
+    end
+    ref_errors = 3'b000;
+    ref_close = -1;
+    available = 0;
+    position = 0;
+    row = 0;
+    for (int beat = 0; beat < tile_in_count[tile]; beat++) begin
+      available += 32;
+      while (row < 32 && position + 2 <= available) begin
+        mask = {tile_halfword(tile, position + 1), tile_halfword(tile, position)};
+        length = form24 ? 18 : 2 + $countones(mask);
+        if (position + length > available)
+          break;
+        if (form24) begin
+          for (int g = 0; g < 8; g++) begin
+            /* verilator unroll_disable */
+            p0 = mask[4 * g +: 2];
+            p1 = mask[4 * g + 2 +: 2];
+            if (p0 >= p1) begin
+              ref_errors[2] = 1'b1;
+            end else begin
+              ref_rows[row][4 * g + int'(p0)] = tile_halfword(tile, position + 2 + 2 * g);
+              ref_rows[row][4 * g + int'(p1)] = tile_halfword(tile, position + 3 + 2 * g);
+            end
+          end
+        end else begin
+          k = 2;
+          for (int j = 0; j < 32; j++) begin
+            /* verilator unroll_disable */
+            if (mask[j]) begin
+              ref_rows[row][j] = tile_halfword(tile, position + k);
+              k++;
+            end
+          end
+        end
+        position += length;
+        row++;
+      end
+      if (row == 32) begin
+        ref_close = beat;
+        if (!tile_beat_last(tile, beat))
+          ref_errors[1] = 1'b1;
+        break;
+      end
+      if (tile_beat_last(tile, beat)) begin
+        ref_close = beat;
+        ref_errors[0] = 1'b1;
+        break;
+      end
+    end
+  endfunction
+
+  function automatic void ref_pack();
+    int count;
+    int index;
+    int end_halfword;
+    logic [15:0] element;
+    logic [31:0] mask;
+    for (int j = 0; j < 32; j++) begin
+      /* verilator unroll_disable */
+      count = 0;
+      mask = 32'h0;
+      for (int i = 0; i < 32; i++) begin
+        /* verilator unroll_disable */
+        element = ref_rows[i][j];
+        if (element[14:0] != 15'h0) begin
+          mask[i] = 1'b1;
+          ref_records[j][2 + count] = element;
+          count++;
+        end
+      end
+      ref_records[j][0] = mask[15:0];
+      ref_records[j][1] = mask[31:16];
+      ref_lengths[j] = 2 + count;
+    end
+
+    // Record 1 starts on the second payload beat, or right after a record 0 longer than a beat
+    ref_offsets[0] = 0;
+    ref_offsets[1] = ref_lengths[0] > 32 ? ref_lengths[0] : 32;
+    for (int j = 2; j < 32; j++) begin
+      /* verilator unroll_disable */
+      ref_offsets[j] = ref_offsets[j - 1] + ref_lengths[j - 1];
+    end
+    end_halfword = ref_offsets[31] + ref_lengths[31];
+    ref_beat_count = (end_halfword + 31) / 32;
+    for (int b = 0; b < MAX_OUT_BEATS; b++) begin
+      /* verilator unroll_disable */
+      ref_beats[b] = '0;
+    end
+    for (int j = 0; j < 32; j++) begin
+      /* verilator unroll_disable */
+      for (int k = 0; k < ref_lengths[j]; k++) begin
+        /* verilator unroll_disable */
+        index = ref_offsets[j] + k;
+        ref_beats[index / 32][16 * (index % 32) +: 16] = ref_records[j][k];
+      end
+    end
+    for (int j = 0; j < 32; j++) begin
+      /* verilator unroll_disable */
+      ref_beats[ref_beat_count][16 * j +: 16] = 16'(ref_offsets[j]);
+    end
+    ref_beat_count++;
+  endfunction
+
+  task automatic cross_check_case();
+    int agreed;
+    logic [527:0] word;
+    agreed = 0;
+    for (int t = 0; t < tile_count; t++) begin
+      ref_parse(t);
+      ref_pack();
+      if (ref_errors != tile_errors(t) || ref_close != tile_close_beat(t)) begin
+        fail($sformatf("case tile %0d: bench transform gives errors %b close beat %0d, model %b and %0d",
+                       t, ref_errors, ref_close, tile_errors(t), tile_close_beat(t)));
+        continue;
+      end
+      if (ref_beat_count != tile_out_count[t]) begin
+        fail($sformatf("case tile %0d: bench transform gives %0d egress beats, model %0d",
+                       t, ref_beat_count, tile_out_count[t]));
+        continue;
+      end
+      for (int b = 0; b < ref_beat_count; b++) begin
+        word = vec[tile_out_first[t] + b];
+        if (word[511:0] != ref_beats[b] || word[KIND_LAST_BIT] != (b == ref_beat_count - 1)) begin
+          fail($sformatf("case tile %0d beat %0d: bench transform and model differ", t, b));
+          break;
+        end
+        if (b == ref_beat_count - 1)
+          agreed++;
+      end
+    end
+    note($sformatf("bench transform agrees with the model on %0d of %0d tiles", agreed, tile_count));
+  endtask
+
+  // Plan of tiles to send, one descriptor each
+  int plan_length;
+  int plan_tile [MAX_PLAN];
+  logic [11:0] plan_tag [MAX_PLAN];
+  logic [31:0] plan_dest [MAX_PLAN];
+  bit plan_latency_check [MAX_PLAN];
+  longint plan_close_cycle [MAX_PLAN];
+  longint plan_first_out_cycle [MAX_PLAN];
+  longint plan_trailer_cycle [MAX_PLAN];
+  int plan_latency [MAX_PLAN];
+  logic [11:0] tag_counter;
+
+  function automatic logic [11:0] fresh_tag();
+    tag_counter = tag_counter + 12'h9E3;
+    return tag_counter;
+  endfunction
+
+  function automatic int plan_add(input int tile, input bit latency_check);
+    int p;
+    logic [511:0] header;
+    p = plan_length;
+    plan_tile[p] = tile;
+    plan_tag[p] = fresh_tag();
+    header = tile_header(tile);
+    plan_dest[p] = header[31:0] ^ {20'h0, plan_tag[p]} ^ (32'h1 << (p % 32));
+    plan_latency_check[p] = latency_check;
+    plan_close_cycle[p] = -1;
+    plan_first_out_cycle[p] = -1;
+    plan_trailer_cycle[p] = -1;
+    plan_latency[p] = -1;
+    plan_length++;
+    return p;
+  endfunction
+
+  function automatic void plan_retag(input int p);
+    plan_tag[p] = fresh_tag();
+    plan_dest[p] = ~plan_dest[p];
+  endfunction
+
+  // Ingress master
+  int in_mode;
+  int in_valid_percent;
+  int in_gap_max;
+  int in_ptr;
+  int in_beat;
+  int started;
+  int send_limit;
+  bit in_stop_on;
+  int in_stop_ptr;
+  int in_stop_beat;
+  int in_gap_left;
+  int in_gap_mark;
+  longint last_start_cycle;
+  int count_in;
+
+  always @(posedge core_clk) begin : ingress_master
+    int p;
+    int b;
+    int t;
+    int next_started;
+    int next_count;
+    int mark;
+    bit take;
+    bit present;
+    logic [527:0] word;
+    if (!ready_to_run) begin
+      s_axis_tvalid <= 1'b0;
+    end else if (core_quiet()) begin
+      s_axis_tvalid <= 1'b0;
+      s_axis_tlast <= 1'b0;
+      s_axis_tdata <= junk_beat();
+      if (in_beat != 0) begin
+        in_ptr <= in_ptr + 1;
+        in_beat <= 0;
+      end
+      count_in <= 0;
+    end else begin
+      p = in_ptr;
+      b = in_beat;
+      next_started = started;
+      next_count = count_in;
+      take = s_axis_tvalid && s_axis_tready;
+
+      // Record the beat taken
+      if (take) begin
+        t = plan_tile[p];
+        if (b == 0) begin
+          next_started = started + 1;
+          last_start_cycle = cycle;
+        end
+        if (b == tile_close_beat(t))
+          plan_close_cycle[p] = cycle;
+        if (tile_beat_last(t, b))
+          next_count = next_count + 1;
+        if (b == tile_in_count[t] - 1) begin
+          p = p + 1;
+          b = 0;
+        end else begin
+          b = b + 1;
+        end
+      end
+      in_ptr <= p;
+      in_beat <= b;
+      started <= next_started;
+      count_in <= next_count;
+
+      // Hold a beat not yet taken, else pick the next one
+      if (s_axis_tvalid && !take) begin
+        present = 1'b1;
+      end else if (p < send_limit && p < plan_length && !(in_stop_on && p == in_stop_ptr && b == in_stop_beat)) begin
+        present = 1'b1;
+        case (in_mode)
+          IN_RANDOM:
+            present = random_in(100) < in_valid_percent;
+          IN_BOUNDARY: begin
+            mark = p * 256 + b;
+            if ((b == 0 || b == tile_in_count[plan_tile[p]] - 1) && in_gap_mark != mark) begin
+              in_gap_mark = mark;
+              in_gap_left = 1 + random_in(in_gap_max);
+            end
+            if (in_gap_left > 0) begin
+              in_gap_left = in_gap_left - 1;
+              present = 1'b0;
+            end
+          end
+          default:
+            present = 1'b1;
+        endcase
+      end else begin
+        present = 1'b0;
+      end
+      if (present && !(s_axis_tvalid && !take)) begin
+        word = vec[tile_in_first[plan_tile[p]] + b];
+        s_axis_tdata <= word[511:0];
+        s_axis_tlast <= word[KIND_LAST_BIT];
+        s_axis_tvalid <= 1'b1;
+      end else if (!present) begin
+        s_axis_tvalid <= 1'b0;
+        s_axis_tlast <= random_in(2) == 1;
+        s_axis_tdata <= junk_beat();
+      end
+    end
+  end
+
+  // Egress slave and scoreboard
+  int out_mode;
+  int out_ready_percent;
+  int out_stall;
+  int out_stall_left;
+  int out_stall_mark;
+  int exp_ptr;
+  int out_beat;
+  int count_out;
+  bit out_pending;
+  logic [511:0] out_held_data;
+  logic out_held_last;
+  logic [11:0] out_held_id;
+  logic [31:0] out_held_dest;
+  bit latency_report;
+
+  function automatic int first_difference(input logic [511:0] got, input logic [511:0] expected);
+    for (int h = 0; h < 32; h++)
+      if (got[16 * h +: 16] != expected[16 * h +: 16])
+        return h;
+    return -1;
+  endfunction
+
+  always @(posedge core_clk) begin : egress_slave
+    int p;
+    int b;
+    int t;
+    int h;
+    int latency;
+    int mark;
+    bit ready;
+    bit take;
+    logic [527:0] word;
+    logic [511:0] expected;
+    if (!ready_to_run) begin
+      m_axis_tready <= 1'b0;
+      out_pending <= 1'b0;
+    end else if (core_quiet()) begin
+      m_axis_tready <= 1'b0;
+      exp_ptr <= started;
+      out_beat <= 0;
+      count_out <= 0;
+      out_pending <= 1'b0;
+    end else begin
+      p = exp_ptr;
+      b = out_beat;
+      take = m_axis_tvalid && m_axis_tready;
+
+      // Hold an offered beat until it is taken
+      if (out_pending) begin
+        if (!m_axis_tvalid)
+          fail("m_axis_tvalid fell before its beat was taken");
+        else if (m_axis_tdata != out_held_data || m_axis_tlast != out_held_last || m_axis_tid != out_held_id ||
+                 m_axis_tdest != out_held_dest)
+          fail("m_axis beat changed while waiting for m_axis_tready");
+      end
+      out_pending <= m_axis_tvalid && !m_axis_tready;
+      out_held_data <= m_axis_tdata;
+      out_held_last <= m_axis_tlast;
+      out_held_id <= m_axis_tid;
+      out_held_dest <= m_axis_tdest;
+
+      if (m_axis_tvalid && p >= started)
+        fail($sformatf("m_axis_tvalid with no tile started (expecting plan entry %0d)", p));
+
+      // Compare the beat taken
+      if (take && p < started) begin
+        t = plan_tile[p];
+        word = vec[tile_out_first[t] + b];
+        expected = word[511:0];
+        if (m_axis_tdata != expected) begin
+          h = first_difference(m_axis_tdata, expected);
+          fail($sformatf("tile %0d (case tile %0d) beat %0d: tdata differs from halfword %0d (got %h, expected %h)",
+                         p, t, b, h, m_axis_tdata[16 * h +: 16], expected[16 * h +: 16]));
+        end
+        if (m_axis_tlast != word[KIND_LAST_BIT])
+          fail($sformatf("tile %0d beat %0d: tlast %b, expected %b", p, b, m_axis_tlast, word[KIND_LAST_BIT]));
+        if (m_axis_tid != plan_tag[p] || m_axis_tdest != plan_dest[p])
+          fail($sformatf("tile %0d beat %0d: tid %h tdest %h, expected %h and %h", p, b, m_axis_tid, m_axis_tdest,
+                         plan_tag[p], plan_dest[p]));
+        if (b == 0) begin
+          plan_first_out_cycle[p] = cycle;
+          if (plan_close_cycle[p] < 0) begin
+            fail($sformatf("tile %0d: first egress beat before its last ingress beat", p));
+          end else begin
+            latency = int'(cycle - plan_close_cycle[p]);
+            plan_latency[p] = latency;
+            if (latency_report)
+              $display("[%0d] %s: tile %0d (case tile %0d, %0d records in the last beat) latency %0d cycles%s",
+                       cycle, phase, p, t, tile_tail_records(t), latency, plan_latency_check[p] ? "" : " (backpressure)");
+            if (plan_latency_check[p] && latency > LATENCY_LIMIT)
+              fail($sformatf("tile %0d (case tile %0d): latency %0d cycles over %0d", p, t, latency, LATENCY_LIMIT));
+          end
+        end
+        if (word[KIND_LAST_BIT] || b == tile_out_count[t] - 1) begin
+          plan_trailer_cycle[p] = cycle;
+          count_out <= count_out + 1;
+          p = p + 1;
+          b = 0;
+        end else begin
+          b = b + 1;
+        end
+      end else if (take) begin
+        fail("egress beat taken with no tile expected");
+      end
+      exp_ptr <= p;
+      out_beat <= b;
+
+      // Pick m_axis_tready for the next cycle
+      case (out_mode)
+        OUT_RANDOM:
+          ready = random_out(100) < out_ready_percent;
+        OUT_TOGGLE:
+          ready = !m_axis_tready;
+        OUT_BOUNDARY: begin
+          ready = 1'b1;
+          if (p < plan_length) begin
+            mark = p * 256 + b;
+            if ((b == 0 || b == tile_out_count[plan_tile[p]] - 1) && out_stall_mark != mark) begin
+              out_stall_mark = mark;
+              out_stall_left = out_stall;
+            end
+            if (out_stall_mark == mark && out_stall_left > 0) begin
+              ready = 1'b0;
+              if (m_axis_tvalid && !take)
+                out_stall_left = out_stall_left - 1;
+            end
+          end
+        end
+        default:
+          ready = 1'b1;
+      endcase
+      m_axis_tready <= ready;
+    end
+  end
+
+  // Reset windows of the control outputs
+  // Edges since the first low sample of the latest reset pulse
+  int core_reset_age;
+  int cfg_reset_age;
+
+  always @(posedge core_clk)
+    core_reset_age <= (!core_rst_n && core_history[0]) ? 1 : core_reset_age + 1;
+
+  always @(posedge cfg_clk)
+    cfg_reset_age <= (!cfg_rst_n && cfg_history[0]) ? 1 : cfg_reset_age + 1;
+
+  always @(posedge core_clk) begin : core_reset_outputs
+    if (ready_to_run && core_reset_level()) begin
+      if (s_axis_tready)
+        fail($sformatf("s_axis_tready high while core_reset is high (edge %0d of the reset, core_rst_n history %b)",
+                       core_reset_age, core_history[3:0]));
+      if (m_axis_tvalid)
+        fail($sformatf("m_axis_tvalid high while core_reset is high (edge %0d of the reset, core_rst_n history %b)",
+                       core_reset_age, core_history[3:0]));
+    end
+  end
+
+  always @(posedge cfg_clk) begin : cfg_reset_outputs
+    if (ready_to_run && cfg_reset_level()) begin
+      if (s_axil_awready || s_axil_wready || s_axil_arready)
+        fail($sformatf("AXI4-Lite ready high while cfg_reset is high (aw %b w %b ar %b, cfg edge %0d of the reset)",
+                       s_axil_awready, s_axil_wready, s_axil_arready, cfg_reset_age));
+      if (s_axil_bvalid || s_axil_rvalid)
+        fail($sformatf("AXI4-Lite response valid while cfg_reset is high (b %b r %b, cfg edge %0d of the reset)",
+                       s_axil_bvalid, s_axil_rvalid, cfg_reset_age));
+    end
+  end
+
+  // AXI4-Lite protocol
+  bit aw_held;
+  bit w_held;
+  bit read_held;
+  int idle_cycles;
+  bit b_pending;
+  logic [1:0] b_held_resp;
+  bit r_pending;
+  logic [31:0] r_held_data;
+
+  always @(posedge cfg_clk) begin : axil_monitor
+    if (!ready_to_run || cfg_quiet() || cfg_reset_level()) begin
+      aw_held <= 1'b0;
+      w_held <= 1'b0;
+      read_held <= 1'b0;
+      idle_cycles <= 0;
+      b_pending <= 1'b0;
+      r_pending <= 1'b0;
+    end else begin
+      if (aw_held && s_axil_awready)
+        fail("awready high before the B handshake of the previous write");
+      if (w_held && s_axil_wready)
+        fail("wready high before the B handshake of the previous write");
+      if (read_held && s_axil_arready)
+        fail("arready high while a read is outstanding");
+      if (s_axil_bvalid && !(aw_held && w_held))
+        fail("bvalid without a write address and data taken");
+      if (s_axil_rvalid && !read_held)
+        fail("rvalid without a read outstanding");
+      if (b_pending && (!s_axil_bvalid || s_axil_bresp != b_held_resp))
+        fail("B response dropped or changed before bready");
+      if (r_pending && (!s_axil_rvalid || s_axil_rdata != r_held_data))
+        fail("R response dropped or changed before rready");
+      if (s_axil_rvalid && s_axil_rresp != RESP_OKAY)
+        fail($sformatf("rresp %b, expected OKAY", s_axil_rresp));
+      if (idle_cycles >= 2 && !(s_axil_awready && s_axil_wready && s_axil_arready))
+        fail($sformatf("AXI4-Lite idle but ready low (aw %b w %b ar %b)", s_axil_awready, s_axil_wready,
+                       s_axil_arready));
+      b_pending <= s_axil_bvalid && !s_axil_bready;
+      b_held_resp <= s_axil_bresp;
+      r_pending <= s_axil_rvalid && !s_axil_rready;
+      r_held_data <= s_axil_rdata;
+      if (s_axil_bvalid && s_axil_bready) begin
+        aw_held <= 1'b0;
+        w_held <= 1'b0;
+      end else begin
+        if (s_axil_awvalid && s_axil_awready)
+          aw_held <= 1'b1;
+        if (s_axil_wvalid && s_axil_wready)
+          w_held <= 1'b1;
+      end
+      if (s_axil_rvalid && s_axil_rready)
+        read_held <= 1'b0;
+      else if (s_axil_arvalid && s_axil_arready)
+        read_held <= 1'b1;
+      if (aw_held || w_held || read_held || s_axil_awvalid || s_axil_wvalid || s_axil_arvalid ||
+          s_axil_bvalid || s_axil_rvalid)
+        idle_cycles <= 0;
+      else
+        idle_cycles <= idle_cycles + 1;
+    end
+  end
+
+  // AXI4-Lite master. The channels are driven by clocked processes, because a task resumed by a
+  // clock edge may see the flops of that edge already updated. Tasks post a request and wait for it.
+  bit axil_random_timing;
+  bit write_lock;
+  bit read_lock;
+
+  bit write_request;
+  bit write_done;
+  bit write_active;
+  logic [11:0] write_address;
+  logic [31:0] write_data;
+  logic [3:0] write_strobe;
+  bit write_send_address;
+  bit write_send_data;
+  logic [1:0] write_response;
+  bit write_aborted;
+  bit write_address_done;
+  bit write_data_done;
+  int write_address_delay;
+  int write_data_delay;
+  int write_response_delay;
+  int write_guard;
+
+  always @(posedge cfg_clk) begin : axil_write_engine
+    if (!ready_to_run) begin
+      s_axil_awvalid <= 1'b0;
+      s_axil_wvalid <= 1'b0;
+      s_axil_bready <= 1'b0;
+      write_active = 1'b0;
+    end else if (cfg_quiet()) begin
+      s_axil_awvalid <= 1'b0;
+      s_axil_wvalid <= 1'b0;
+      s_axil_bready <= 1'b0;
+      if (write_active) begin
+        write_active = 1'b0;
+        write_aborted = 1'b1;
+        write_done = 1'b1;
+      end
+    end else begin
+      if (!write_active && write_request && !write_done) begin
+        write_active = 1'b1;
+        write_aborted = 1'b0;
+        write_response = 2'bxx;
+        write_address_done = !write_send_address;
+        write_data_done = !write_send_data;
+        write_address_delay = axil_random_timing ? random_axil(4) : 0;
+        write_data_delay = axil_random_timing ? random_axil(4) : 0;
+        write_response_delay = axil_random_timing ? random_axil(3) : 0;
+        write_guard = 0;
+      end else if (write_active) begin
+        if (s_axil_awvalid && s_axil_awready)
+          write_address_done = 1'b1;
+        if (s_axil_wvalid && s_axil_wready)
+          write_data_done = 1'b1;
+        if (s_axil_bvalid && s_axil_bready) begin
+          write_response = s_axil_bresp;
+          write_active = 1'b0;
+          write_done = 1'b1;
+        end else if (write_address_done && write_data_done && !(write_send_address && write_send_data)) begin
+          write_active = 1'b0;
+          write_done = 1'b1;
+        end
+        write_guard++;
+        if (write_active && write_guard > 200) begin
+          fail($sformatf("AXI4-Lite write to %h timed out", write_address));
+          write_active = 1'b0;
+          write_aborted = 1'b1;
+          write_done = 1'b1;
+        end
+      end
+      if (write_active && !write_address_done && write_address_delay == 0) begin
+        s_axil_awvalid <= 1'b1;
+        s_axil_awaddr <= write_address;
+      end else begin
+        s_axil_awvalid <= 1'b0;
+        if (write_active && write_address_delay > 0)
+          write_address_delay--;
+      end
+      if (write_active && !write_data_done && write_data_delay == 0) begin
+        s_axil_wvalid <= 1'b1;
+        s_axil_wdata <= write_data;
+        s_axil_wstrb <= write_strobe;
+      end else begin
+        s_axil_wvalid <= 1'b0;
+        if (write_active && write_data_delay > 0)
+          write_data_delay--;
+      end
+      if (write_active && write_address_done && write_data_done && write_response_delay == 0) begin
+        s_axil_bready <= 1'b1;
+      end else begin
+        s_axil_bready <= 1'b0;
+        if (write_active && write_address_done && write_data_done)
+          write_response_delay--;
+      end
+    end
+  end
+
+  bit read_request;
+  bit read_done;
+  bit read_active;
+  logic [11:0] read_address;
+  bit read_address_only;
+  logic [31:0] read_data;
+  bit read_aborted;
+  bit read_address_done;
+  int read_response_delay;
+  int read_guard;
+
+  always @(posedge cfg_clk) begin : axil_read_engine
+    if (!ready_to_run) begin
+      s_axil_arvalid <= 1'b0;
+      s_axil_rready <= 1'b0;
+      read_active = 1'b0;
+    end else if (cfg_quiet()) begin
+      s_axil_arvalid <= 1'b0;
+      s_axil_rready <= 1'b0;
+      if (read_active) begin
+        read_active = 1'b0;
+        read_aborted = 1'b1;
+        read_done = 1'b1;
+      end
+    end else begin
+      if (!read_active && read_request && !read_done) begin
+        read_active = 1'b1;
+        read_aborted = 1'b0;
+        read_data = 32'hx;
+        read_address_done = 1'b0;
+        read_response_delay = axil_random_timing ? random_axil(3) : 0;
+        read_guard = 0;
+      end else if (read_active) begin
+        if (s_axil_arvalid && s_axil_arready)
+          read_address_done = 1'b1;
+        if (s_axil_rvalid && s_axil_rready) begin
+          read_data = s_axil_rdata;
+          read_active = 1'b0;
+          read_done = 1'b1;
+        end else if (read_address_done && read_address_only) begin
+          read_active = 1'b0;
+          read_done = 1'b1;
+        end
+        read_guard++;
+        if (read_active && read_guard > 200) begin
+          fail($sformatf("AXI4-Lite read of %h timed out", read_address));
+          read_active = 1'b0;
+          read_aborted = 1'b1;
+          read_done = 1'b1;
+        end
+      end
+      s_axil_arvalid <= read_active && !read_address_done;
+      s_axil_araddr <= read_address;
+      if (read_active && read_address_done && !read_address_only && read_response_delay == 0) begin
+        s_axil_rready <= 1'b1;
+      end else begin
+        s_axil_rready <= 1'b0;
+        if (read_active && read_address_done)
+          read_response_delay--;
+      end
+    end
+  end
+
+  task automatic axil_write_raw(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                input bit send_address, input bit send_data, output logic [1:0] response,
+                                output bit aborted);
+    write_address = address;
+    write_data = data;
+    write_strobe = strobe;
+    write_send_address = send_address;
+    write_send_data = send_data;
+    write_done = 1'b0;
+    write_request = 1'b1;
+    wait (write_done);
+    write_request = 1'b0;
+    write_done = 1'b0;
+    response = write_response;
+    aborted = write_aborted;
+  endtask
+
+  task automatic axil_write(input logic [11:0] address, input logic [31:0] data, output logic [1:0] response,
+                            output bit aborted);
+    while (write_lock)
+      @(posedge cfg_clk);
+    write_lock = 1'b1;
+    axil_write_raw(address, data, 4'hF, 1'b1, 1'b1, response, aborted);
+    write_lock = 1'b0;
+  endtask
+
+  task automatic axil_read_raw(input logic [11:0] address, input bit address_only, output logic [31:0] data,
+                               output bit aborted);
+    while (read_lock)
+      @(posedge cfg_clk);
+    read_lock = 1'b1;
+    read_address = address;
+    read_address_only = address_only;
+    read_done = 1'b0;
+    read_request = 1'b1;
+    wait (read_done);
+    read_request = 1'b0;
+    read_done = 1'b0;
+    data = read_data;
+    aborted = read_aborted;
+    read_lock = 1'b0;
+  endtask
+
+  task automatic axil_read(input logic [11:0] address, output logic [31:0] data, output bit aborted);
+    axil_read_raw(address, 1'b0, data, aborted);
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    bit aborted;
+    axil_write(address, data, response, aborted);
+    if (aborted)
+      fail($sformatf("write of %h to %h cut by reset", data, address));
+    else if (response != RESP_OKAY)
+      fail($sformatf("write of %h to %h: bresp %b, expected OKAY", data, address, response));
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    bit aborted;
+    axil_read(address, data, aborted);
+    if (aborted)
+      fail($sformatf("read of %h cut by reset", address));
+  endtask
+
+  task automatic expect_reg(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value,
+                            input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) != (value & mask))
+      fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, data, value, mask));
+  endtask
+
+  task automatic expect_level(input int level, input string what);
+    logic [31:0] status;
+    reg_read(ADDR_STATUS, status);
+    if (status[5:0] != 6'(level) || status[STATUS_FULL] != (level == 32) || status[STATUS_EMPTY] != (level == 0))
+      fail($sformatf("%s: STATUS %h, expected LEVEL %0d", what, status, level));
+  endtask
+
+  function automatic logic [31:0] push_word(input logic [1:0] form, input logic [11:0] tag, input bit junk);
+    logic [31:0] word;
+    word = {4'h0, tag, 14'h0, form};
+    if (junk) begin
+      word[15:2] = 14'h2A55;
+      word[31:28] = 4'hB;
+    end
+    return word;
+  endfunction
+
+  task automatic push_descriptor(input logic [1:0] form, input logic [11:0] tag, input logic [31:0] dest,
+                                 output logic [1:0] response, output bit aborted);
+    logic [1:0] dest_response;
+    while (write_lock)
+      @(posedge cfg_clk);
+    write_lock = 1'b1;
+    axil_write_raw(ADDR_DESC_DEST, dest, 4'hF, 1'b1, 1'b1, dest_response, aborted);
+    if (!aborted && dest_response != RESP_OKAY)
+      fail($sformatf("DESC_DEST write: bresp %b", dest_response));
+    if (!aborted)
+      axil_write_raw(ADDR_DESC_PUSH, push_word(form, tag, random_axil(2) == 1), 4'hF, 1'b1, 1'b1, response, aborted);
+    write_lock = 1'b0;
+  endtask
+
+  task automatic push_plan(input int p, output logic [1:0] response, output bit aborted);
+    push_descriptor(tile_form(plan_tile[p]), plan_tag[p], plan_dest[p], response, aborted);
+  endtask
+
+  // Descriptor pusher
+  bit pusher_on;
+  bit pusher_busy;
+  int push_ptr;
+  int push_limit;
+  logic [31:0] last_dest;
+
+  initial begin : pusher
+    logic [1:0] response;
+    bit aborted;
+    pusher_on = 1'b0;
+    pusher_busy = 1'b0;
+    forever begin
+      @(posedge cfg_clk);
+      if (pusher_on && !cfg_quiet() && push_ptr < push_limit && push_ptr < plan_length && push_ptr - started < 32) begin
+        pusher_busy = 1'b1;
+        push_plan(push_ptr, response, aborted);
+        if (!aborted) begin
+          last_dest = plan_dest[push_ptr];
+          if (response != RESP_OKAY)
+            fail($sformatf("descriptor push of plan entry %0d: bresp %b", push_ptr, response));
+          else
+            push_ptr++;
+        end
+        pusher_busy = 1'b0;
+      end
+    end
+  end
+
+  task automatic pusher_pause();
+    pusher_on = 1'b0;
+    while (pusher_busy)
+      @(posedge cfg_clk);
+  endtask
+
+  // Background register reads
+  bit reader_on;
+  int reader_reads;
+
+  initial begin : reader
+    logic [31:0] data;
+    bit aborted;
+    reader_on = 1'b0;
+    reader_reads = 0;
+    forever begin
+      @(posedge cfg_clk);
+      if (reader_on && !cfg_quiet()) begin
+        axil_read(ADDR_ID, data, aborted);
+        if (!aborted && data != ID_VALUE)
+          fail($sformatf("ID reads %h during traffic", data));
+        axil_read(ADDR_STATUS, data, aborted);
+        if (!aborted) begin
+          reader_reads++;
+          if (data[5:0] > 6'd32 || data[STATUS_FULL] != (data[5:0] == 6'd32) ||
+              data[STATUS_EMPTY] != (data[5:0] == 6'd0))
+            fail($sformatf("STATUS %h is not consistent", data));
+        end
+      end
+    end
+  end
+
+  // Waits
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_cfg(input int cycles);
+    repeat (cycles) @(posedge cfg_clk);
+  endtask
+
+  task automatic wait_tiles_out(input int target, input int limit);
+    int waited;
+    waited = 0;
+    while (exp_ptr < target) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("timed out waiting for tile %0d on egress (at %0d, %0d started, %0d pushed)", target - 1,
+                       exp_ptr, started, push_ptr));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_ingress_done(input int target, input int limit);
+    int waited;
+    waited = 0;
+    while (in_ptr < target) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("timed out waiting for the ingress of tile %0d (at %0d beat %0d)", target - 1, in_ptr,
+                       in_beat));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_in_position(input int p, input int b, input int limit);
+    int waited;
+    waited = 0;
+    while (in_ptr < p || (in_ptr == p && in_beat < b)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("timed out waiting for tile %0d beat %0d on ingress", p, b));
+        break;
+      end
+    end
+  endtask
+
+  // Send plan entries up to the limit and wait for them
+  task automatic run_plan(input int upto, input int limit);
+    push_limit = upto;
+    pusher_on = 1'b1;
+    send_limit = upto;
+    wait_tiles_out(upto, limit);
+    wait_ingress_done(upto, limit);
+  endtask
+
+  // Check that nothing is in flight and the counters match
+  task automatic check_idle(input logic [2:0] errors, input string what);
+    logic [31:0] status;
+    wait_core(30);
+    reg_read(ADDR_STATUS, status);
+    if (status[STATUS_BUSY] || status[STATUS_CORE_RESET])
+      fail($sformatf("%s: STATUS %h shows BUSY or CORE_RESET when idle", what, status));
+    if (status[5:0] != 6'(push_ptr - started))
+      fail($sformatf("%s: STATUS LEVEL %0d, expected %0d", what, status[5:0], push_ptr - started));
+    expect_reg(ADDR_TILES_IN, 32'hFFFF_FFFF, 32'(count_in), {what, ", TILES_IN"});
+    expect_reg(ADDR_TILES_OUT, 32'hFFFF_FFFF, 32'(count_out), {what, ", TILES_OUT"});
+    expect_reg(ADDR_ERROR, 32'h7, {29'h0, errors}, {what, ", ERROR"});
+    note($sformatf("idle: %0d tiles in, %0d out, STATUS %h", count_in, count_out, status));
+  endtask
+
+  // Registers after a reset of both domains
+  task automatic check_reset_values(input string what);
+    logic [31:0] status;
+    expect_reg(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, {what, ", ID"});
+    expect_reg(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0, {what, ", CTRL"});
+    expect_reg(ADDR_DESC_DEST, 32'hFFFF_FFFF, 32'h0, {what, ", DESC_DEST"});
+    expect_reg(ADDR_ERROR, 32'hFFFF_FFFF, 32'h0, {what, ", ERROR"});
+    expect_reg(ADDR_TILES_IN, 32'hFFFF_FFFF, 32'h0, {what, ", TILES_IN"});
+    expect_reg(ADDR_TILES_OUT, 32'hFFFF_FFFF, 32'h0, {what, ", TILES_OUT"});
+    expect_reg(ADDR_DESC_PUSH, 32'hFFFF_FFFF, 32'h0, {what, ", DESC_PUSH"});
+    reg_read(ADDR_STATUS, status);
+    if (status != 32'h0000_0200)
+      fail($sformatf("%s: STATUS %h, expected 00000200", what, status));
+  endtask
+
+  // Reset driver. Both reset inputs change only at core_clk edges between cfg_clk edges, or at
+  // any core_clk edge for a core pulse alone, so every domain samples them one edge later.
+  bit reset_go;
+  bit reset_release;
+  int reset_align;
+  int reset_core_cycles;
+  int reset_core_delay;
+  int reset_cfg_cycles;
+  int reset_cfg_delay;
+  int reset_step;
+  longint reset_start_cycle;
+
+  always @(posedge core_clk) begin : reset_driver
+    int span;
+    if (reset_release) begin
+      if (cfg_clk == 1'b0) begin
+        core_rst_n <= 1'b1;
+        cfg_rst_n <= 1'b1;
+        reset_release = 1'b0;
+      end
+    end else if (reset_go) begin
+      if (reset_step < 0 && (reset_align < 0 || cfg_clk == reset_align[0])) begin
+        reset_step = 0;
+        reset_start_cycle = cycle;
+      end
+      if (reset_step >= 0) begin
+        core_rst_n <= !(reset_core_cycles > 0 && reset_step >= reset_core_delay &&
+                        reset_step < reset_core_delay + reset_core_cycles);
+        cfg_rst_n <= !(reset_cfg_cycles > 0 && reset_step >= reset_cfg_delay &&
+                       reset_step < reset_cfg_delay + 2 * reset_cfg_cycles);
+        span = reset_core_delay + reset_core_cycles;
+        if (reset_cfg_delay + 2 * reset_cfg_cycles > span)
+          span = reset_cfg_delay + 2 * reset_cfg_cycles;
+        if (reset_step >= span)
+          reset_go = 1'b0;
+        else
+          reset_step++;
+      end
+    end
+  end
+
+  // Pulse the resets: core cycles and cfg cycles low, each after a delay in core cycles from the start.
+  // With align 0 the first low sample falls on a cfg_clk edge, with 1 between cfg_clk edges.
+  task automatic pulse_resets(input int core_cycles, input int core_delay, input int cfg_cycles, input int cfg_delay,
+                              input int align);
+    reset_core_cycles = core_cycles;
+    reset_core_delay = core_delay;
+    reset_cfg_cycles = cfg_cycles;
+    reset_cfg_delay = cfg_delay;
+    reset_align = cfg_cycles > 0 ? 0 : align;
+    reset_step = -1;
+    reset_go = 1'b1;
+    wait (!reset_go);
+  endtask
+
+  task automatic wait_core_out_of_reset(input string what);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      reg_read(ADDR_STATUS, status);
+      polls++;
+    end while (status[STATUS_CORE_RESET] && polls < 20);
+    if (status[STATUS_CORE_RESET])
+      fail($sformatf("%s: STATUS.CORE_RESET still set", what));
+  endtask
+
+  // Start-up: both resets, then the registers at their reset values
+  task automatic start_up();
+    phase = "start-up";
+    repeat (12) @(posedge core_clk);
+    ready_to_run = 1'b1;
+    reset_release = 1'b1;
+    wait (!reset_release);
+    wait_core(10);
+    check_reset_values("after start-up reset");
+  endtask
+
+  task automatic print_latency_summary();
+    int worst;
+    int count;
+    longint total;
+    worst = 0;
+    count = 0;
+    total = 0;
+    for (int p = 0; p < plan_length; p++)
+      if (plan_latency[p] >= 0 && plan_latency_check[p]) begin
+        count++;
+        total += longint'(plan_latency[p]);
+        if (plan_latency[p] > worst)
+          worst = plan_latency[p];
+      end
+    if (count > 0)
+      note($sformatf("latency without m_axis backpressure: %0d tiles, mean %0.2f, worst %0d cycles (limit %0d)",
+                     count, real'(total) / count, worst, LATENCY_LIMIT));
+  endtask
+
+  // Tests
+
+  task automatic test_workload();
+    int p;
+    int first_p [3];
+    int last_p [3];
+    int tiles [3];
+    real mean;
+    start_up();
+    phase = "workload";
+    for (int c = 0; c < 3; c++) begin
+      first_p[c] = -1;
+      last_p[c] = -1;
+      tiles[c] = 0;
+    end
+    for (int t = 0; t < tile_count; t++)
+      p = plan_add(t, 1'b1);
+
+    // Queue 32 descriptors before enabling, so the ingress never waits for one
+    push_limit = 32;
+    pusher_on = 1'b1;
+    while (push_ptr < 32)
+      @(posedge cfg_clk);
+    expect_level(32, "32 descriptors queued");
+    send_limit = plan_length;
+    reg_write(ADDR_CTRL, 32'h1);
+    note($sformatf("%0d tiles back to back, ingress always valid, m_axis_tready high", plan_length));
+    run_plan(plan_length, 6000);
+
+    // Mean cycles per tile between trailer handshakes of one class
+    for (p = 0; p < plan_length; p++) begin
+      int c;
+      c = tile_class(plan_tile[p]);
+      if (c >= 1 && c <= 2 && plan_trailer_cycle[p] >= 0) begin
+        if (first_p[c] < 0)
+          first_p[c] = p;
+        last_p[c] = p;
+        tiles[c]++;
+      end
+    end
+    for (int c = 1; c <= 2; c++) begin
+      if (tiles[c] < 2) begin
+        fail($sformatf("workload class %0d has %0d tiles out", c, tiles[c]));
+        continue;
+      end
+      mean = real'(plan_trailer_cycle[last_p[c]] - plan_trailer_cycle[first_p[c]]) / (last_p[c] - first_p[c]);
+      if (c == CLASS_85PCT)
+        $display("FIGURE tile_cycles_85pct %0.2f", mean);
+      else
+        $display("FIGURE tile_cycles_dense %0.2f", mean);
+      if ((c == CLASS_85PCT && mean > 32.0) || (c == CLASS_DENSE && mean > 35.0))
+        note($sformatf("class %0d takes %0.2f cycles a tile, above the target", c, mean));
+    end
+    print_latency_summary();
+    check_idle(3'b000, "after the workload");
+  endtask
+
+  task automatic test_latency();
+    int p;
+    start_up();
+    phase = "latency back to back";
+    reg_write(ADDR_CTRL, 32'h1);
+    for (int t = 0; t < tile_count; t++)
+      p = plan_add(t, 1'b1);
+    run_plan(plan_length, 4000);
+    check_idle(3'b000, "after back-to-back tiles");
+
+    // Each tile alone
+    phase = "latency one tile at a time";
+    for (int t = 0; t < 12; t++) begin
+      p = plan_add(t, 1'b1);
+      run_plan(plan_length, 400);
+      wait_core(30);
+    end
+
+    // Ingress gaps, m_axis_tready high
+    phase = "latency with ingress gaps";
+    in_mode = IN_RANDOM;
+    in_valid_percent = 60;
+    for (int t = 0; t < tile_count; t += 2)
+      p = plan_add(t, 1'b1);
+    run_plan(plan_length, 4000);
+    in_mode = IN_ALWAYS;
+    print_latency_summary();
+    check_idle(3'b000, "after the latency cases");
+  endtask
+
+  task automatic test_window();
+    int p;
+    start_up();
+    phase = "window back to back";
+    reg_write(ADDR_CTRL, 32'h1);
+    for (int t = 0; t < tile_count; t++)
+      p = plan_add(t, 1'b1);
+    run_plan(plan_length, 4000);
+
+    // Same tiles with the window filled at other times
+    phase = "window with ingress gaps";
+    in_mode = IN_RANDOM;
+    in_valid_percent = 50;
+    for (int t = 0; t < tile_count; t++)
+      p = plan_add(t, 1'b1);
+    run_plan(plan_length, 6000);
+    in_mode = IN_ALWAYS;
+    print_latency_summary();
+    check_idle(3'b000, "after the window cases");
+  endtask
+
+  task automatic test_errors();
+    int p;
+    logic [2:0] sticky;
+    logic [2:0] all_errors;
+    logic [31:0] data;
+    start_up();
+    reg_write(ADDR_CTRL, 32'h1);
+
+    // One tile at a time, ERROR read after each
+    phase = "errors one tile at a time";
+    sticky = 3'b000;
+    all_errors = 3'b000;
+    for (int t = 0; t < tile_count; t++) begin
+      p = plan_add(t, 1'b1);
+      run_plan(plan_length, 1000);
+      wait_core(12);
+      sticky = sticky | tile_errors(t);
+      all_errors = all_errors | tile_errors(t);
+      note($sformatf("case tile %0d sets %b, ERROR expected %b", t, tile_errors(t), sticky));
+      expect_reg(ADDR_ERROR, 32'hFFFF_FFFF, {29'h0, sticky}, $sformatf("ERROR after case tile %0d", t));
+
+      // Clear in several ways, sometimes after the next tile
+      if (sticky != 3'b000 && t % 3 != 1) begin
+        reg_write(ADDR_ERROR, 32'h0);
+        expect_reg(ADDR_ERROR, 32'h7, {29'h0, sticky}, "ERROR after writing 0");
+        for (int bit_index = 0; bit_index < 3; bit_index++)
+          if (sticky[bit_index]) begin
+            reg_write(ADDR_ERROR, 32'h1 << bit_index);
+            sticky[bit_index] = 1'b0;
+            expect_reg(ADDR_ERROR, 32'hFFFF_FFFF, {29'h0, sticky}, $sformatf("ERROR after clearing bit %0d", bit_index));
+          end
+      end
+    end
+    reg_write(ADDR_ERROR, 32'hFFFF_FFFF);
+    expect_reg(ADDR_ERROR, 32'h7, 32'h0, "ERROR after writing all ones");
+
+    // Back to back, every error tile followed at once by the next tile
+    phase = "errors back to back";
+    for (int t = 0; t < tile_count; t++)
+      p = plan_add(t, 1'b1);
+    run_plan(plan_length, 3000);
+    wait_core(12);
+    expect_reg(ADDR_ERROR, 32'h7, {29'h0, all_errors}, "ERROR after the back-to-back error tiles");
+    reg_write(ADDR_ERROR, 32'h7);
+    print_latency_summary();
+    check_idle(3'b000, "after the error cases");
+  endtask
+
+  task automatic test_registers();
+    int p;
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [1:0] response;
+    bit aborted;
+    start_up();
+    phase = "register map";
+    axil_random_timing = 1'b1;
+
+    // Read-only and unmapped registers
+    expect_reg(12'h003, 32'hFFFF_FFFF, ID_VALUE, "ID with address bits 1:0 set");
+    reg_write(ADDR_ID, 32'hFFFF_FFFF);
+    expect_reg(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+    reg_write(ADDR_TILES_IN, 32'h1234_5678);
+    reg_write(ADDR_TILES_OUT, 32'h1234_5678);
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    expect_reg(ADDR_TILES_IN, 32'hFFFF_FFFF, 32'h0, "TILES_IN after a write");
+    expect_reg(ADDR_TILES_OUT, 32'hFFFF_FFFF, 32'h0, "TILES_OUT after a write");
+    expect_level(0, "STATUS after a write");
+    expect_reg(ADDR_DESC_PUSH, 32'hFFFF_FFFF, 32'h0, "DESC_PUSH read");
+    for (int i = 0; i < 5; i++) begin
+      logic [11:0] address;
+      address = i == 0 ? 12'h020 : i == 1 ? 12'h03C : i == 2 ? 12'h100 : i == 3 ? 12'h800 : 12'hFFF;
+      reg_write(address, 32'hFFFF_FFFF);
+      expect_reg(address, 32'hFFFF_FFFF, 32'h0, $sformatf("unmapped address %h", address));
+    end
+    expect_reg(ADDR_CTRL, 32'h1, 32'h0, "CTRL after unmapped writes");
+    expect_reg(ADDR_DESC_DEST, 32'hFFFF_FFFF, 32'h0, "DESC_DEST after unmapped writes");
+
+    // Read-write registers, with both orders of address and data
+    for (int i = 0; i < 6; i++) begin
+      data = 32'hA5A5_5A5A ^ (32'h1111_1111 * i);
+      reg_write(ADDR_DESC_DEST | 12'(i % 4), data);
+      expect_reg(ADDR_DESC_DEST, 32'hFFFF_FFFF, data, "DESC_DEST read back");
+    end
+    while (write_lock)
+      @(posedge cfg_clk);
+    write_lock = 1'b1;
+    axil_write_raw(ADDR_CTRL, 32'h1, 4'h0, 1'b1, 1'b1, response, aborted);
+    write_lock = 1'b0;
+    if (aborted || response != RESP_OKAY)
+      fail("CTRL write with no strobes did not complete with OKAY");
+    expect_reg(ADDR_CTRL, 32'hFFFF_FFFF, 32'h1, "CTRL written with wstrb 0");
+    reg_write(ADDR_CTRL, 32'hFFFF_FFFE);
+    expect_reg(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL written with bit 0 clear");
+    reg_write(ADDR_CTRL, 32'hFFFF_FFFF);
+    expect_reg(ADDR_CTRL, 32'hFFFF_FFFF, 32'h1, "CTRL written with all ones");
+    reg_write(ADDR_CTRL, 32'h0);
+    expect_reg(ADDR_CTRL, 32'h1, 32'h0, "CTRL cleared");
+
+    // Reserved formats are refused
+    phase = "descriptor queue";
+    for (int form = 2; form < 4; form++) begin
+      push_descriptor(2'(form), 12'h5A5, 32'hCAFE_0000, response, aborted);
+      if (aborted || response != RESP_SLVERR)
+        fail($sformatf("push of format %0d: bresp %b, expected SLVERR", form, response));
+    end
+    expect_level(0, "after pushes of reserved formats");
+
+    // Fill the queue, then one more
+    for (int t = 0; t < 33; t++)
+      p = plan_add(t, 1'b1);
+    for (int i = 0; i < 32; i++) begin
+      push_plan(i, response, aborted);
+      if (aborted || response != RESP_OKAY)
+        fail($sformatf("push %0d: bresp %b, expected OKAY", i + 1, response));
+      if (i == 0 || i == 15 || i == 30 || i == 31)
+        expect_level(i + 1, $sformatf("after push %0d", i + 1));
+    end
+    push_ptr = 32;
+    push_plan(32, response, aborted);
+    if (aborted || response != RESP_SLVERR)
+      fail($sformatf("push to a full queue: bresp %b, expected SLVERR", response));
+    expect_level(32, "after a push to the full queue");
+    expect_reg(ADDR_STATUS, 32'h1 << STATUS_BUSY, 32'h0, "BUSY with CTRL.ENABLE clear");
+
+    // Nothing starts while CTRL.ENABLE is clear
+    send_limit = 1;
+    wait_core(40);
+    if (started != 0)
+      fail("a tile started with CTRL.ENABLE clear");
+
+    // Drain the queue, BUSY seen in a paused tile
+    phase = "queue drain";
+    in_stop_on = 1'b1;
+    in_stop_ptr = 1;
+    in_stop_beat = 1;
+    send_limit = 32;
+    reg_write(ADDR_CTRL, 32'h1);
+    wait_in_position(1, 1, 400);
+    wait_core(10);
+    expect_reg(ADDR_STATUS, 32'h1 << STATUS_BUSY, 32'h1 << STATUS_BUSY, "BUSY in a paused tile");
+    in_stop_on = 1'b0;
+    reader_on = 1'b1;
+    push_limit = 32;
+    wait_tiles_out(32, 3000);
+    wait_ingress_done(32, 100);
+    reader_on = 1'b0;
+    check_idle(3'b000, "after draining the queue");
+
+    // The refused descriptor is pushed again
+    phase = "queue refill";
+    run_plan(plan_length, 500);
+    for (int t = 33; t < tile_count; t++)
+      p = plan_add(t, 1'b1);
+    run_plan(plan_length, 1000);
+    print_latency_summary();
+    check_idle(3'b000, "after the queue run");
+  endtask
+
+  task automatic test_backpressure();
+    int p;
+    start_up();
+    axil_random_timing = 1'b1;
+    reader_on = 1'b1;
+    reg_write(ADDR_CTRL, 32'h1);
+
+    // Random valid and ready
+    phase = $sformatf("random backpressure, seed %0d", seed);
+    in_mode = IN_RANDOM;
+    in_valid_percent = 55 + random_test(30);
+    out_mode = OUT_RANDOM;
+    out_ready_percent = 45 + random_test(40);
+    note($sformatf("s_axis_tvalid %0d%%, m_axis_tready %0d%%", in_valid_percent, out_ready_percent));
+    for (int t = 0; t < tile_count; t++)
+      p = plan_add(t, 1'b0);
+    run_plan(plan_length, 12000);
+
+    // m_axis_tready toggling every cycle
+    phase = "m_axis_tready toggling";
+    in_mode = IN_ALWAYS;
+    out_mode = OUT_TOGGLE;
+    for (int t = 0; t < 10; t++)
+      p = plan_add(t, 1'b0);
+    run_plan(plan_length, 3000);
+
+    // Slow consumer and a fast one
+    phase = "m_axis_tready mostly low";
+    out_mode = OUT_RANDOM;
+    out_ready_percent = 15;
+    for (int t = 10; t < 14; t++)
+      p = plan_add(t, 1'b0);
+    run_plan(plan_length, 4000);
+    out_mode = OUT_ALWAYS;
+    reader_on = 1'b0;
+    check_idle(3'b000, "after the backpressure runs");
+  endtask
+
+  task automatic test_boundaries();
+    int p;
+    start_up();
+    reg_write(ADDR_CTRL, 32'h1);
+
+    // m_axis_tready low when the first payload beat and the trailer are offered
+    for (int stall = 1; stall <= 6; stall += 5) begin
+      phase = $sformatf("m_axis_tready low %0d cycles at tile boundaries", stall);
+      out_mode = OUT_BOUNDARY;
+      out_stall = stall;
+      out_stall_mark = -1;
+      for (int t = 0; t < tile_count; t++)
+        p = plan_add(t, 1'b0);
+      run_plan(plan_length, 3000);
+    end
+
+    // s_axis_tvalid gaps before the first and the last beat, m_axis_tready high
+    phase = "s_axis_tvalid gaps at tile boundaries";
+    out_mode = OUT_ALWAYS;
+    in_mode = IN_BOUNDARY;
+    in_gap_max = 5;
+    in_gap_mark = -1;
+    for (int t = 0; t < tile_count; t++)
+      p = plan_add(t, 1'b1);
+    run_plan(plan_length, 3000);
+
+    // Both at once
+    phase = "gaps and stalls at tile boundaries";
+    out_mode = OUT_BOUNDARY;
+    out_stall = 2;
+    in_gap_max = 2;
+    for (int t = 0; t < tile_count; t++)
+      p = plan_add(t, 1'b0);
+    run_plan(plan_length, 3000);
+    in_mode = IN_ALWAYS;
+    out_mode = OUT_ALWAYS;
+    print_latency_summary();
+    check_idle(3'b000, "after the boundary cases");
+  endtask
+
+  // Resync the descriptor pusher after the queue was emptied by a reset
+  task automatic pusher_resync();
+    wait_core(2);
+    push_ptr = started;
+  endtask
+
+  task automatic test_core_reset();
+    int p;
+    int fresh;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+    start_up();
+    reader_on = 1'b1;
+    reg_write(ADDR_CTRL, 32'h1);
+    for (int t = 0; t < tile_count; t++)
+      p = plan_add(t, 1'b1);
+
+    // Core reset after beat 12 of tile 3, AXI4-Lite reads running on
+    phase = "core reset in mid-tile";
+    push_limit = plan_length;
+    pusher_on = 1'b1;
+    send_limit = plan_length;
+    wait_in_position(3, 12, 600);
+    pusher_pause();
+    note($sformatf("core reset with %0d tiles started, %0d out, egress at beat %0d", started, exp_ptr, out_beat));
+    fork
+      pulse_resets(80, 0, 0, 0, -1);
+      begin
+        wait_cfg(5);
+        expect_reg(ADDR_STATUS, (32'h1 << STATUS_CORE_RESET) | 32'h3F, 32'h1 << STATUS_CORE_RESET,
+                   "STATUS during core reset");
+        expect_reg(ADDR_TILES_IN, 32'hFFFF_FFFF, 32'h0, "TILES_IN during core reset");
+        push_descriptor(2'd0, 12'h777, 32'h7777_7777, response, aborted);
+        if (aborted || response != RESP_SLVERR)
+          fail($sformatf("push during core reset: bresp %b, expected SLVERR", response));
+        last_dest = 32'h7777_7777;
+        expect_reg(ADDR_STATUS, 32'h3F, 32'h0, "LEVEL after a push during core reset");
+      end
+    join
+    wait_core_out_of_reset("after the mid-tile core reset");
+    expect_reg(ADDR_CTRL, 32'h1, 32'h1, "CTRL kept through core reset");
+    expect_reg(ADDR_DESC_DEST, 32'hFFFF_FFFF, last_dest, "DESC_DEST kept through core reset");
+    expect_reg(ADDR_ERROR, 32'h7, 32'h0, "ERROR after core reset");
+    expect_reg(ADDR_TILES_IN, 32'hFFFF_FFFF, 32'h0, "TILES_IN after core reset");
+    expect_reg(ADDR_TILES_OUT, 32'hFFFF_FFFF, 32'h0, "TILES_OUT after core reset");
+    expect_level(0, "queue after core reset");
+    pusher_resync();
+    note($sformatf("resuming at plan entry %0d", push_ptr));
+    pusher_on = 1'b1;
+    wait_tiles_out(push_ptr + 4, 800);
+
+    // Core reset while egress is in mid-tile, then a push and a beat in the first cycle after it
+    phase = "core reset in mid-egress";
+    while (out_beat < 5)
+      @(posedge core_clk);
+    pusher_pause();
+    pulse_resets(6, 0, 0, 0, -1);
+    fresh = started;
+    send_limit = fresh + 3;
+    push_limit = fresh + 3;
+    fork
+      begin
+        push_plan(fresh, response, aborted);
+        note($sformatf("push in the first cycle after core reset: bresp %b", response));
+        push_ptr = (!aborted && response == RESP_OKAY) ? fresh + 1 : fresh;
+        if (aborted || (response != RESP_OKAY && response != RESP_SLVERR))
+          fail($sformatf("push right after core reset: bresp %b", response));
+      end
+      begin
+        axil_read(ADDR_STATUS, data, aborted);
+        if (aborted)
+          fail("STATUS read right after core reset cut");
+      end
+    join
+    wait_core_out_of_reset("after the mid-egress core reset");
+    pusher_on = 1'b1;
+    wait_tiles_out(fresh + 3, 800);
+    check_idle(3'b000, "after the mid-egress core reset");
+    send_limit = plan_length;
+
+    // One-cycle core resets on both cfg_clk phases, with descriptors queued
+    for (int cfg_phase = 0; cfg_phase < 2; cfg_phase++) begin
+      phase = $sformatf("one-cycle core reset, cfg phase %0d", cfg_phase);
+      pusher_pause();
+      wait_tiles_out(push_ptr, 1500);
+      reg_write(ADDR_CTRL, 32'h0);
+      push_limit = push_ptr + 3;
+      pusher_on = 1'b1;
+      while (push_ptr < push_limit)
+        @(posedge cfg_clk);
+      pusher_pause();
+      wait_core(10);
+      expect_level(3, "three descriptors queued");
+      pulse_resets(1, 0, 0, 0, cfg_phase);
+      wait_core(12);
+      wait_core_out_of_reset("after a one-cycle core reset");
+      expect_level(0, "queue after a one-cycle core reset");
+      expect_reg(ADDR_TILES_IN, 32'hFFFF_FFFF, 32'h0, "TILES_IN after a one-cycle core reset");
+      expect_reg(ADDR_TILES_OUT, 32'hFFFF_FFFF, 32'h0, "TILES_OUT after a one-cycle core reset");
+      fresh = started;
+      for (int i = fresh; i < fresh + 3; i++)
+        plan_retag(i);
+      push_ptr = fresh;
+      push_limit = plan_length;
+      pusher_on = 1'b1;
+      reg_write(ADDR_CTRL, 32'h1);
+      wait_tiles_out(fresh + 3, 800);
+    end
+
+    // One-cycle core reset in mid-traffic, in a bitmap tile and in a 2:4 tile
+    for (int form = 0; form < 2; form++) begin
+      phase = $sformatf("one-cycle core reset in mid-traffic, format %0d", form);
+      fresh = started;
+      while (tile_form(plan_tile[fresh]) != 2'(form))
+        fresh++;
+      wait_in_position(fresh, 5, 1500);
+      pusher_pause();
+      note($sformatf("one-cycle core reset at beat %0d of tile %0d", in_beat, in_ptr));
+      pulse_resets(1, 0, 0, 0, -1);
+      wait_core(6);
+      wait_core_out_of_reset("after a one-cycle core reset in traffic");
+      expect_reg(ADDR_ERROR, 32'hFFFF_FFFF, 32'h0, "ERROR after a one-cycle core reset in traffic");
+      pusher_resync();
+      pusher_on = 1'b1;
+      wait_tiles_out(push_ptr + 2, 800);
+    end
+
+    // The rest of the tiles
+    phase = "core reset, remaining tiles";
+    run_plan(plan_length, 8000);
+    reader_on = 1'b0;
+    print_latency_summary();
+    check_idle(3'b000, "after the core reset run");
+  endtask
+
+  task automatic test_cfg_reset();
+    int p;
+    int first;
+    longint reset_cycle;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+    start_up();
+    reg_write(ADDR_CTRL, 32'h1);
+
+    // Tile 0 paused at beat 6, tile 1's descriptor prefetched
+    phase = "cfg reset with a prefetched descriptor";
+    p = plan_add(0, 1'b1);
+    p = plan_add(1, 1'b1);
+    push_limit = 1;
+    pusher_on = 1'b1;
+    in_stop_on = 1'b1;
+    in_stop_ptr = 0;
+    in_stop_beat = 6;
+    send_limit = 2;
+    wait_in_position(0, 6, 400);
+    push_limit = 2;
+    while (push_ptr < 2)
+      @(posedge cfg_clk);
+    pusher_pause();
+    wait_core(16);
+    reg_read(ADDR_STATUS, data);
+    if (data[5:0] != 6'd1 || !data[STATUS_BUSY])
+      fail($sformatf("STATUS %h before cfg reset, expected LEVEL 1 and BUSY", data));
+
+    // Tile 0 resumes during the reset and ends with its own descriptor
+    fork
+      pulse_resets(0, 0, 5, 0, 0);
+      begin
+        wait_cfg(2);
+        in_stop_on = 1'b0;
+        in_stop_ptr = 1;
+        in_stop_beat = 0;
+        in_stop_on = 1'b1;
+      end
+    join
+    expect_reg(ADDR_CTRL, 32'h1, 32'h0, "CTRL after cfg reset");
+    expect_reg(ADDR_DESC_DEST, 32'hFFFF_FFFF, 32'h0, "DESC_DEST after cfg reset");
+    expect_level(0, "queue after cfg reset");
+    wait_tiles_out(1, 400);
+    expect_reg(ADDR_TILES_IN, 32'hFFFF_FFFF, 32'h1, "TILES_IN kept through cfg reset");
+    expect_reg(ADDR_TILES_OUT, 32'hFFFF_FFFF, 32'h1, "TILES_OUT kept through cfg reset");
+
+    // Tile 1 offered with no descriptor and CTRL.ENABLE clear
+    in_stop_on = 1'b0;
+    wait_core(40);
+    if (started != 1)
+      fail("a tile started after cfg reset without a descriptor");
+    plan_retag(1);
+    push_ptr = 1;
+    push_limit = 2;
+    pusher_on = 1'b1;
+    while (push_ptr < 2)
+      @(posedge cfg_clk);
+    wait_core(40);
+    if (started != 1)
+      fail("a tile started after cfg reset with CTRL.ENABLE clear");
+    expect_level(1, "new descriptor queued");
+    reg_write(ADDR_CTRL, 32'h1);
+    wait_tiles_out(2, 400);
+    check_idle(3'b000, "after the prefetch case");
+
+    // An access in the first cycle after cfg reset
+    phase = "access right after cfg reset";
+    pulse_resets(0, 0, 4, 0, 0);
+    fork
+      begin
+        axil_read(ADDR_ID, data, aborted);
+        if (aborted || data != ID_VALUE)
+          fail($sformatf("ID read right after cfg reset: %h", data));
+      end
+      begin
+        axil_write(ADDR_CTRL, 32'h1, response, aborted);
+        if (aborted || response != RESP_OKAY)
+          fail($sformatf("CTRL write right after cfg reset: bresp %b", response));
+      end
+    join
+    expect_reg(ADDR_CTRL, 32'h1, 32'h1, "CTRL written right after cfg reset");
+
+    // Half-done accesses are dropped by cfg reset
+    phase = "half-done accesses and cfg reset";
+    while (write_lock)
+      @(posedge cfg_clk);
+    write_lock = 1'b1;
+    axil_write_raw(ADDR_DESC_DEST, 32'hDEAD_0001, 4'hF, 1'b1, 1'b0, response, aborted);
+    write_lock = 1'b0;
+    pulse_resets(0, 0, 2, 0, 0);
+    reg_write(ADDR_CTRL, 32'h1);
+    expect_reg(ADDR_DESC_DEST, 32'hFFFF_FFFF, 32'h0, "DESC_DEST after an address-only write and cfg reset");
+    expect_reg(ADDR_CTRL, 32'h1, 32'h1, "CTRL written after an address-only write and cfg reset");
+    while (write_lock)
+      @(posedge cfg_clk);
+    write_lock = 1'b1;
+    axil_write_raw(ADDR_CTRL, 32'hDEAD_0003, 4'hF, 1'b0, 1'b1, response, aborted);
+    write_lock = 1'b0;
+    pulse_resets(0, 0, 2, 0, 0);
+    reg_write(ADDR_DESC_DEST, 32'h0BAD_F00D);
+    expect_reg(ADDR_DESC_DEST, 32'hFFFF_FFFF, 32'h0BAD_F00D, "DESC_DEST after a data-only write and cfg reset");
+    expect_reg(ADDR_CTRL, 32'h1, 32'h0, "CTRL after a data-only write and cfg reset");
+    axil_read_raw(ADDR_ID, 1'b1, data, aborted);
+    pulse_resets(0, 0, 2, 0, 0);
+    wait_cfg(12);
+    expect_reg(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a read cut by cfg reset");
+
+    // One-cycle cfg reset with descriptors queued and CTRL.ENABLE set
+    phase = "one-cycle cfg reset";
+    for (int t = 2; t < 5; t++)
+      p = plan_add(t, 1'b1);
+    push_limit = 5;
+    pusher_on = 1'b1;
+    while (push_ptr < 5)
+      @(posedge cfg_clk);
+    pusher_pause();
+    reg_write(ADDR_CTRL, 32'h1);
+    reg_write(ADDR_DESC_DEST, 32'h55AA_55AA);
+    wait_core(10);
+    expect_level(3, "three descriptors queued");
+    pulse_resets(0, 0, 1, 0, 0);
+    wait_cfg(4);
+    expect_reg(ADDR_CTRL, 32'h1, 32'h0, "CTRL after a one-cycle cfg reset");
+    expect_reg(ADDR_DESC_DEST, 32'hFFFF_FFFF, 32'h0, "DESC_DEST after a one-cycle cfg reset");
+    expect_level(0, "queue after a one-cycle cfg reset");
+    for (int i = 2; i < 5; i++)
+      plan_retag(i);
+    push_ptr = 2;
+    pusher_on = 1'b1;
+    while (push_ptr < 5)
+      @(posedge cfg_clk);
+    reg_write(ADDR_CTRL, 32'h1);
+    send_limit = 5;
+    wait_tiles_out(5, 600);
+
+    // cfg reset in back-to-back traffic: started tiles finish, the rest wait for new descriptors
+    phase = "cfg reset in traffic";
+    for (int t = 5; t < 20; t++)
+      p = plan_add(t, 1'b1);
+    push_limit = plan_length;
+    send_limit = plan_length;
+    wait_in_position(8, 3, 1200);
+    pusher_pause();
+    pulse_resets(0, 0, 3, 0, 0);
+    reset_cycle = reset_start_cycle;
+    wait_cfg(30);
+    first = started;
+    note($sformatf("%0d tiles started before cfg reset took effect", first));
+    if (last_start_cycle > reset_cycle + 8)
+      fail($sformatf("a tile started %0d cycles after cfg_rst_n fell", last_start_cycle - reset_cycle));
+    wait_tiles_out(first, 1500);
+    wait_core(40);
+    if (started != first)
+      fail("a tile started after cfg reset with no descriptor");
+    for (int i = first; i < plan_length; i++)
+      plan_retag(i);
+    push_ptr = first;
+    pusher_on = 1'b1;
+    reg_write(ADDR_CTRL, 32'h1);
+    run_plan(plan_length, 3000);
+    print_latency_summary();
+    check_idle(3'b000, "after the cfg reset run");
+  endtask
+
+  task automatic test_both_resets();
+    int p;
+    int fresh;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+    start_up();
+    reader_on = 1'b1;
+    reg_write(ADDR_CTRL, 32'h1);
+    for (int t = 0; t < tile_count; t++)
+      p = plan_add(t, 1'b1);
+    push_limit = plan_length;
+    pusher_on = 1'b1;
+    send_limit = plan_length;
+
+    for (int round = 0; round < 4; round++) begin
+      case (round)
+        0: phase = "both resets together";
+        1: phase = "both resets for one cycle";
+        2: phase = "cfg reset inside core reset";
+        default: phase = "core reset inside cfg reset";
+      endcase
+      wait_in_position(started + 1, 4, 1500);
+      pusher_pause();
+
+      case (round)
+        0: pulse_resets(8, 0, 4, 0, 0);
+        1: pulse_resets(1, 0, 1, 0, 0);
+        2: pulse_resets(12, 0, 2, 4, 0);
+        default: pulse_resets(4, 4, 6, 0, 0);
+      endcase
+
+      // Accesses in the first cycle after the resets end
+      fresh = started;
+      fork
+        begin
+          axil_read(ADDR_ID, data, aborted);
+          if (aborted || data != ID_VALUE)
+            fail($sformatf("ID read right after the resets: %h", data));
+        end
+        begin
+          axil_write(ADDR_DESC_DEST, 32'h0, response, aborted);
+          if (aborted || response != RESP_OKAY)
+            fail($sformatf("DESC_DEST write right after the resets: bresp %b", response));
+        end
+      join
+      wait_core(8);
+      wait_core_out_of_reset(phase);
+      check_reset_values({"after ", phase});
+      pusher_resync();
+      reg_write(ADDR_CTRL, 32'h1);
+      pusher_on = 1'b1;
+      wait_tiles_out(fresh + 2, 1000);
+    end
+
+    phase = "both resets, remaining tiles";
+    run_plan(plan_length, 8000);
+    reader_on = 1'b0;
+    print_latency_summary();
+    check_idle(3'b000, "after the reset runs");
+  endtask
+
+  // Watchdog
+  initial begin : watchdog
+    watchdog_limit = 40000;
+    forever begin
+      @(posedge core_clk);
+      if (cycle > watchdog_limit) begin
+        $display("BENCH FAIL watchdog: %0d cycles in %s, %0d tiles started, %0d out", cycle, phase, started, exp_ptr);
+        $fatal(1, "watchdog");
+      end
+    end
+  end
+
+  // Main sequence
+  initial begin : main
+    fails = 0;
+    cycle = 0;
+    ready_to_run = 1'b0;
+    phase = "set-up";
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    rng_in = 32'h1234_5678 ^ (32'(seed) * 32'h9E37_79B9);
+    rng_out = 32'h8765_4321 ^ (32'(seed) * 32'h85EB_CA6B);
+    rng_axil = 32'h0BAD_CAFE ^ (32'(seed) * 32'hC2B2_AE35);
+    rng_test = 32'h5EED_0001 ^ (32'(seed) * 32'h27D4_EB2F);
+    core_history = 8'hFF;
+    cfg_history = 8'hFF;
+    core_reset_age = 0;
+    cfg_reset_age = 0;
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    s_axis_tdata = '0;
+    s_axis_tvalid = 1'b0;
+    s_axis_tlast = 1'b0;
+    m_axis_tready = 1'b0;
+    s_axil_awaddr = '0;
+    s_axil_awvalid = 1'b0;
+    s_axil_wdata = '0;
+    s_axil_wstrb = 4'hF;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    s_axil_araddr = '0;
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    tile_count = 0;
+    plan_length = 0;
+    tag_counter = 12'(seed * 7);
+    in_mode = IN_ALWAYS;
+    in_valid_percent = 100;
+    in_gap_max = 1;
+    in_ptr = 0;
+    in_beat = 0;
+    started = 0;
+    send_limit = 0;
+    in_stop_on = 1'b0;
+    in_stop_ptr = 0;
+    in_stop_beat = 0;
+    in_gap_left = 0;
+    in_gap_mark = -1;
+    last_start_cycle = 0;
+    count_in = 0;
+    out_mode = OUT_ALWAYS;
+    out_ready_percent = 100;
+    out_stall = 0;
+    out_stall_left = 0;
+    out_stall_mark = -1;
+    exp_ptr = 0;
+    out_beat = 0;
+    count_out = 0;
+    out_pending = 1'b0;
+    latency_report = 1'b1;
+    axil_random_timing = 1'b0;
+    write_lock = 1'b0;
+    read_lock = 1'b0;
+    write_request = 1'b0;
+    write_done = 1'b0;
+    write_active = 1'b0;
+    read_request = 1'b0;
+    read_done = 1'b0;
+    read_active = 1'b0;
+    push_ptr = 0;
+    push_limit = 0;
+    reset_go = 1'b0;
+    reset_release = 1'b0;
+    reset_step = -1;
+    reset_start_cycle = 0;
+    last_dest = 32'h0;
+    $display("[0] bench: test %s, seed %0d, core_clk period %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload", "latency", "window", "errors": case_name = test_name;
+      "registers": case_name = "queue";
+      "backpressure": case_name = seed % 2 == 0 ? "random_2" : "random_1";
+      "boundaries": case_name = "worst";
+      default: case_name = "resets";
+    endcase
+    load_case(case_name);
+    cross_check_case();
+
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "window": test_window();
+      "errors": test_errors();
+      "registers": test_registers();
+      "backpressure": test_backpressure();
+      "boundaries": test_boundaries();
+      "core_reset": test_core_reset();
+      "cfg_reset": test_cfg_reset();
+      "both_resets": test_both_resets();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_core(20);
+    phase = "end";
+    if (fails == 0) begin
+      $display("[%0d] bench: %s done, %0d tiles checked", cycle, test_name, plan_length);
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL %s: %0d checks failed", test_name, fails);
+      $fatal(1, "bench failed");
+    end
+  end
+
+endmodule

@@ -1,0 +1,259 @@
+"""Reference model tests against hand-worked cases"""
+
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+
+import tsunami_model as model  # noqa: E402
+
+
+def tile_of(rows):
+    return [list(row) for row in rows]
+
+
+def zero_tile():
+    return [[0] * 32 for _ in range(32)]
+
+
+def bitmap_tile_in(rows_present, tlast_beat=None, extra_beats=0):
+    """Pack rows given with None for absent elements and return parse_tile's result."""
+    records = [model.bitmap_record(row) for row in rows_present]
+    beats, _ = model.pack_records(records)
+    tlasts = [0] * len(beats)
+    if tlast_beat is not None:
+        beats = beats[:tlast_beat + 1]
+        tlasts = [0] * len(beats)
+    beats += [[0xAAAA] * 32 for _ in range(extra_beats)]
+    tlasts += [0] * extra_beats
+    tlasts[-1] = 1
+    return model.parse_tile(model.BITMAP, beats, tlasts)
+
+
+# Elements
+
+def test_zero_codes():
+    assert model.is_zero(0x0000)
+    assert model.is_zero(0x8000)
+    assert not model.is_zero(0x0001)
+    assert not model.is_zero(0x7E00)
+    assert not model.is_zero(0xFFFF)
+
+
+# Ingress records
+
+def test_bitmap_record_expands_in_mask_order():
+    row, error = model.decode_record(model.BITMAP, [0x0005, 0x0000, 0x1111, 0x2222])
+    assert row[0] == 0x1111
+    assert row[2] == 0x2222
+    assert sum(1 for e in row if e) == 2
+    assert not error
+    assert model.record_length(model.BITMAP, 0x0005, 0x0000) == 4
+
+
+def test_bitmap_record_high_mask_half():
+    row, _ = model.decode_record(model.BITMAP, [0x0000, 0x8000, 0x4242])
+    assert row[31] == 0x4242
+    assert model.record_length(model.BITMAP, 0xFFFF, 0xFFFF) == 34
+
+
+def test_sparse24_record_positions():
+    # Group 0 has p0 = 1 and p1 = 3 (nibble 0xD), the others p0 = 0 and p1 = 1 (nibble 0x4)
+    values = []
+    for g in range(8):
+        values += [0x1000 + g, 0x2000 + g]
+    row, error = model.decode_record(model.SPARSE24, [0x444D, 0x4444] + values)
+    assert not error
+    assert row[0:4] == [0, 0x1000, 0, 0x2000]
+    assert row[4:8] == [0x1001, 0x2001, 0, 0]
+    assert row[28:32] == [0x1007, 0x2007, 0, 0]
+    assert model.record_length(model.SPARSE24, 0x444D, 0x4444) == 18
+
+
+def test_sparse24_pair_out_of_order_zeroes_the_group():
+    # Group 0 p0 = 2 and p1 = 2 (nibble 0xA), group 1 p0 = 3 and p1 = 1 (nibble 0x7)
+    values = [0x5555] * 16
+    row, error = model.decode_record(model.SPARSE24, [0x447A, 0x4444] + values)
+    assert error
+    assert row[0:8] == [0] * 8
+    assert row[8:10] == [0x5555, 0x5555]
+
+
+def test_encoders_round_trip():
+    row = [None] * 32
+    row[3] = 0x0001
+    row[17] = 0x8000
+    record = model.bitmap_record(row)
+    assert record == [0x0008, 0x0002, 0x0001, 0x8000]
+    groups = [(0, 3, 0x1111, 0x2222)] + [(1, 2, 0x3333, 0x4444)] * 7
+    record = model.sparse24_record(groups)
+    assert record[0] == 0x999C
+    assert record[1] == 0x9999
+
+
+# Ingress tiles and tlast errors
+
+def test_dense_tile_takes_34_beats_with_record_15_at_halfword_30():
+    records = [model.bitmap_record([0x3C00] * 32) for _ in range(32)]
+    beats, ends = model.pack_records(records)
+    assert len(beats) == 34
+    assert ends[14] == 510
+    assert 510 % 32 == 30
+
+
+def test_all_zero_tile_is_two_beats():
+    tile = bitmap_tile_in([[None] * 32] * 32)
+    assert tile.beats == 2
+    assert tile.errors == 0
+    assert tile.close_beat == 1
+
+
+def test_early_tlast_drops_the_cut_record():
+    # Records of 3 halfwords: ten end by halfword 30, the eleventh is cut at the end of beat 0
+    rows = []
+    for r in range(32):
+        row = [None] * 32
+        row[r] = 0x3C00 + r
+        rows.append(row)
+    tile = bitmap_tile_in(rows, tlast_beat=0)
+    assert tile.errors == model.ERR_TLAST_EARLY
+    assert tile.records == 10
+    assert tile.rows[9][9] == 0x3C09
+    assert tile.rows[10] == [0] * 32
+    assert tile.beats == 1
+
+
+def test_late_tlast_discards_up_to_the_tlast_beat():
+    tile = bitmap_tile_in([[None] * 32] * 32, extra_beats=2)
+    assert tile.errors == model.ERR_TLAST_LATE
+    assert tile.close_beat == 1
+    assert tile.beats == 4
+    assert tile.rows == zero_tile()
+
+
+def test_padding_after_record_31_is_ignored():
+    records = [model.bitmap_record([None] * 32) for _ in range(31)]
+    records.append(model.bitmap_record([0x1234] + [None] * 31))
+    beats, _ = model.pack_records(records, lambda n: [0xFFFF] * n)
+    # 31 empty records of 2 halfwords and one of 3 end at halfword 65, in the third beat
+    assert len(beats) == 3
+    tile = model.parse_tile(model.BITMAP, beats, [0, 0, 1])
+    assert tile.errors == 0
+    assert tile.rows[31][0] == 0x1234
+    assert beats[2][1:] == [0xFFFF] * 31
+
+
+# Egress
+
+def test_all_zero_tile_egress():
+    beats = model.egress_beats(zero_tile())
+    assert len(beats) == 4
+    trailer, tlast = beats[-1]
+    assert tlast == 1
+    assert trailer == [0] + [32 + 2 * (j - 1) for j in range(1, 32)]
+    assert trailer[31] == 92
+    assert all(h == 0 for beat, _ in beats[:-1] for h in beat)
+    assert [last for _, last in beats] == [0, 0, 0, 1]
+
+
+def test_dense_tile_egress():
+    rows = [[0x3C00 + 32 * i + j for j in range(32)] for i in range(32)]
+    beats = model.egress_beats(rows)
+    assert len(beats) == 35
+    trailer, _ = beats[-1]
+    assert trailer == [34 * j for j in range(32)]
+    assert trailer[31] == 1054
+    first, _ = beats[0]
+    assert first[0:2] == [0xFFFF, 0xFFFF]
+    assert first[2:32] == [0x3C00 + 32 * i for i in range(30)]
+    second, _ = beats[1]
+    assert second[0:2] == [0x3C00 + 32 * 30, 0x3C00 + 32 * 31]
+    assert second[2:4] == [0xFFFF, 0xFFFF]
+
+
+def test_diagonal_tile_egress():
+    rows = zero_tile()
+    for i in range(32):
+        rows[i][i] = 0x4000 + i
+    beats = model.egress_beats(rows)
+    assert len(beats) == 5
+    first, _ = beats[0]
+    assert first[0:3] == [0x0001, 0x0000, 0x4000]
+    assert first[3:] == [0] * 29
+    second, _ = beats[1]
+    assert second[0:6] == [0x0002, 0x0000, 0x4001, 0x0004, 0x0000, 0x4002]
+    trailer, _ = beats[-1]
+    assert trailer[1] == 32
+    assert trailer[2] == 35
+    assert trailer[31] == 32 + 3 * 30
+    fourth, _ = beats[3]
+    assert fourth[26:29] == [0x0000, 0x8000, 0x401F]
+    assert fourth[29:] == [0, 0, 0]
+
+
+def test_negative_zero_is_dropped_at_egress():
+    rows = zero_tile()
+    rows[0][0] = 0x8000
+    rows[1][0] = 0x8001
+    beats = model.egress_beats(rows)
+    first, _ = beats[0]
+    assert first[0:4] == [0x0002, 0x0000, 0x8001, 0x0000]
+
+
+def test_record_0_of_33_halfwords_runs_into_the_second_beat():
+    rows = zero_tile()
+    for i in range(31):
+        rows[i][0] = 0x1000 + i
+    beats = model.egress_beats(rows)
+    trailer, _ = beats[-1]
+    assert trailer[1] == 33
+    second, _ = beats[1]
+    assert second[0] == 0x101E
+    assert second[1:3] == [0x0000, 0x0000]
+
+
+def test_egress_beats_for_85_percent_fit_in_32():
+    # 870 nonzeros with an empty record 0, the worst arrangement: 2 + ceil((62 + 870) / 32)
+    rows = zero_tile()
+    count = 0
+    for j in range(1, 32):
+        for i in range(32):
+            if count < 870:
+                rows[i][j] = 0x3C00
+                count += 1
+    beats = model.egress_beats(rows)
+    assert len(beats) == 2 + (62 + 870 + 31) // 32
+    assert len(beats) <= 32
+
+
+def test_case_file_round_trip(tmp_path=None):
+    import tempfile
+    directory = tmp_path if tmp_path is not None else tempfile.mkdtemp()
+    path = os.path.join(str(directory), "round_trip.hex")
+    gen = model.Generator(9)
+    tiles = [gen.sparse24_tile(bad_rows=(2,)), gen.bitmap_tile([0] * 32, late_beats=1)]
+    model.write_case(path, tiles, "test", "round trip")
+    with open(path) as handle:
+        assert handle.readline().startswith("// Generated by test")
+    read = model.read_case(path)
+    assert len(read) == 2
+    assert read[0]["header"] >> 80 & 7 == model.ERR_PAIR_ORDER
+    assert read[1]["header"] >> 80 & 7 == model.ERR_TLAST_LATE
+    assert [last for _, last in read[1]["in"]] == [0, 0, 1]
+    assert read[0]["out"][-1][1] == 1
+
+
+if __name__ == "__main__":
+    passed = 0
+    failed = 0
+    for name, function in sorted(globals().items()):
+        if name.startswith("test_") and callable(function):
+            try:
+                function()
+                passed += 1
+                print("PASS %s" % name)
+            except AssertionError as error:
+                failed += 1
+                print("FAIL %s %s" % (name, error))
+    print("%d passed, %d failed" % (passed, failed))
+    sys.exit(1 if failed else 0)
