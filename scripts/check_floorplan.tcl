@@ -120,21 +120,33 @@ foreach inst $macros {
     result [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "macro [$inst getName] fixed ([$inst getPlacementStatus])"
 }
 
-# Check that no cell sits in a keep-out
-set intruders 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
+# Check that no row reaches into a keep-out, so that legalization keeps cells out of it
+proc in_keepout {box macros keepout} {
     foreach macro $macros {
         set zone [$macro getBBox]
         if {[$box xMax] > [$zone xMin] - $keepout && [$box xMin] < [$zone xMax] + $keepout
                 && [$box yMax] > [$zone yMin] - $keepout && [$box yMin] < [$zone yMax] + $keepout} {
-            incr intruders
-            break
+            return 1
         }
     }
+    return 0
 }
-result [expr {$intruders == 0}] "$intruders cells in the macros' keep-outs"
+set rows 0
+foreach row [$block getRows] {
+    incr rows [in_keepout [$row getBBox] $macros $keepout]
+}
+result [expr {$rows == 0}] "$rows rows in the macros' keep-outs"
+
+# Check the cells once they are legalized
+if {[file tail $placed_file] eq "10_detail.odb"} {
+    set intruders 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} { incr intruders [in_keepout [$inst getBBox] $macros $keepout] }
+    }
+    result [expr {$intruders == 0}] "$intruders cells in the macros' keep-outs"
+} else {
+    puts "     cells not legalized yet in $placed_file"
+}
 
 # Check the pins: side, layer and the stream buses' bit-major order
 set tech [[ord::get_db] getTech]

@@ -36,3 +36,52 @@ reason = "scan flops are swapped in before the floorplan and the chains are stit
 
 [power]
 workload = "test=workload"
+
+# Resets, registered at the port like the streams
+[[timing.port]]
+name = "core_rst_n"
+input_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "cfg_rst_n"
+input_ns = [0.0, 0.890]
+
+# Scan ports in the functional mode reach only the chain ends
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+# Shift mode keeps the functional budgets; the scan ports get 40% of the 10 ns shift period
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "s_axis_tready"
+modes = ["shift"]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "m_axis_tready"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["shift"]
+input_ns = [0.0, 0.890]
+output_ns = [0.0, 0.890]

@@ -1,0 +1,41 @@
+Runs
+====
+
+Every run that decided something has a record in this folder. Figures are at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates, 10% on the macros and 25 ps of setup uncertainty, from
+placement-based parasitics with ideal clocks. The macros have a typical-only Liberty view, so
+every figure that includes a macro arc is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Source
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Cells
+   * - :doc:`r01_first_placement`
+     - working tree after 9161c98
+     - global placement
+     - -4,814 (-200 with scan_en held)
+     - -29,370 (-108 with scan_en held)
+     - not timed
+     - not routed
+     - not run
+     - 16,351 (synthesis, macros included)
+     - 112,805 (synthesis)
+   * - :doc:`r02_repaired_placement`
+     - working tree between 9161c98 and a8762c9
+     - detailed placement with repair
+     - -310
+     - -8.3
+     - not timed
+     - not routed
+     - not run
+     - 19,055 (52% of the core)
+     - 120,781 placed
