@@ -7,6 +7,7 @@ module ingress_unpack #(
 ) (
   input  logic                core_clk,
   input  logic                core_reset,
+  input  logic                core_reset_next,
   input  logic                scan_en,
 
   input  logic [511:0]        s_axis_tdata,
@@ -73,8 +74,13 @@ module ingress_unpack #(
   logic [SLOTS-1:0] count_valid;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    logic slot_clk;
-    logic count_clk;
+    logic             slot_clk;
+    logic             count_clk;
+    logic [511:0]     data;
+    logic             last;
+    logic             format;
+    logic [31:0][4:0] words;
+    logic [31:0][3:0] bytes;
 
     clock_gate u_slot_gate (
       .clk         (core_clk),
@@ -82,10 +88,6 @@ module ingress_unpack #(
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
-
-    logic [511:0] data;
-    logic         last;
-    logic         format;
 
     always_ff @(posedge slot_clk) begin
       data <= s_axis_tdata;
@@ -105,9 +107,7 @@ module ingress_unpack #(
       .gated_clk   (count_clk)
     );
 
-    logic [31:0][4:0] words;
-    logic [31:0][3:0] bytes;
-
+    // Count the ones of every halfword and of its low byte
     always_ff @(posedge count_clk) begin
       for (int h = 0; h < 32; h++) begin
         logic [3:0] low;
@@ -138,6 +138,7 @@ module ingress_unpack #(
   logic [1:0]  table_beat [SLOTS][32];
   logic [4:0]  table_offset [SLOTS][32];
 
+  // Clear the flags in reset, so that no stale entry steps the loop after it
   always_ff @(posedge core_clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       logic counted_1;
@@ -180,11 +181,11 @@ module ingress_unpack #(
         over = last_here ? ~end_0 : (last_1 & end_2);
         exact = (next[4:0] == 5'd0) & (last_here ? end_0 : (last_1 & end_1));
         fits = end_0 | (held_1 & end_1) | (held_2 & end_2);
-        table_known[s][o] <= known;
-        table_go[s][o] <= known & ~over & fits;
-        table_over[s][o] <= known & over;
+        table_known[s][o] <= known & ~core_reset;
+        table_go[s][o] <= known & ~over & fits & ~core_reset;
+        table_over[s][o] <= known & over & ~core_reset;
         table_exact[s][o] <= exact;
-        table_zero[s][o] <= known & ~slot_format[s] & (lower == 5'd0) & (upper == 5'd0);
+        table_zero[s][o] <= known & ~slot_format[s] & (lower == 5'd0) & (upper == 5'd0) & ~core_reset;
         table_end_last[s][o] <= end_0 ? last_here : end_1 ? last_1 : last_2;
         table_round[s][o] <= next[4:0] == 5'd0;
         table_beat[s][o] <= next[6:5];
@@ -294,18 +295,30 @@ module ingress_unpack #(
     end
   end
 
-  // Conditions known at the start of the cycle
-  logic [3:0] own;
-  logic [3:0] own_from;
-  logic [4:0] record_after;
-  logic       own_row;
-  logic       own_pair;
-  logic       own_rest;
-  logic       last_record;
-  logic       loop_free;
-  logic       single_free;
-  logic       pair_free;
-  logic       close_free;
+  // Conditions known at the start of the cycle. The record index is also
+  // kept one-hot, with the rows after it, to keep it off the loop.
+  logic [31:0] record_hot;
+  logic [31:0] rows_after;
+  logic [3:0]  record_group_hot;
+  logic [3:0]  after_group_hot;
+  logic [3:0]  own;
+  logic [3:0]  own_from;
+  logic [4:0]  record_after;
+  logic        own_row;
+  logic        own_pair;
+  logic        own_rest;
+  logic        last_record;
+  logic        loop_free;
+  logic        single_free;
+  logic        pair_free;
+  logic        close_free;
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      record_group_hot[g] = |record_hot[8*g +: 8];
+      after_group_hot[g] = (g == 0) ? |record_hot[6:0] : |record_hot[8*g - 1 +: 8];
+    end
+  end
 
   assign own = ~(issue_gen[tile_half] ^ rd_gen[tile_half]);
   assign own_from[3] = own[3];
@@ -313,14 +326,14 @@ module ingress_unpack #(
   assign own_from[1] = own[1] & own[2] & own[3];
   assign own_from[0] = &own;
   assign record_after = record_index + 5'd1;
-  assign own_row = own[record_index[4:3]];
-  assign own_pair = own_row & own[record_after[4:3]];
-  assign own_rest = own_from[record_index[4:3]];
-  assign last_record = record_index == 5'd31;
+  assign own_row = |(own & record_group_hot);
+  assign own_pair = own_row & |(own & after_group_hot);
+  assign own_rest = |(own_from & record_group_hot);
+  assign last_record = record_hot[31];
   assign loop_free = ~defer_valid & ~discard;
   assign single_free = loop_free & own_row;
   assign close_free = loop_free & own_rest;
-  assign pair_free = loop_free & own_pair & (record_index[2:0] != 3'd6) & ~last_record & (offset <= 5'd29);
+  assign pair_free = loop_free & own_pair & ~(|(record_hot & 32'hc040_4040)) & ~offset_hot[30] & ~offset_hot[31];
 
   // Step decision
   logic take_pair;
@@ -383,10 +396,7 @@ module ingress_unpack #(
   logic [4:0]  step_row;
   logic        step_keep;
   logic [31:0] step_empty;
-  logic [31:0] rows_after;
   logic [3:0]  step_groups;
-
-  assign rows_after = ({32{1'b1}} << record_index) << 1;
 
   always_comb begin
     step_half = tile_half;
@@ -402,7 +412,7 @@ module ingress_unpack #(
     end else if (take_pair) begin
       step_row = record_after;
       step_keep = 1'b1;
-      step_empty = 32'd1 << record_index;
+      step_empty = record_hot;
     end else if (take_close) begin
       // Defer the last row of every group with other rows closed now
       step_keep = close_keep & ~entry_zero;
@@ -414,7 +424,7 @@ module ingress_unpack #(
   // later rows of a group closed by an early tlast being deferred
   logic [3:0] record_group;
 
-  assign record_group = (record_index[2:0] == 3'd7) ? 4'd1 << record_index[4:3] : 4'd0;
+  assign record_group = {record_hot[31], record_hot[23], record_hot[15], record_hot[7]};
   assign step_groups = defer_valid ? {defer_rows[31], defer_rows[23], defer_rows[15], defer_rows[7]} :
                        ({4{take_pair | take_next | take_end | take_close}} & record_group);
 
@@ -455,7 +465,7 @@ module ingress_unpack #(
   always_comb begin
     if (!length_restart) begin
       estimate = (step_length > step_length_prev) ? step_length : step_length_prev;
-    end else if (entry_known) begin
+    end else if (entry_known & ~discard) begin
       estimate = {entry_beat, entry_offset} - 7'(offset);
     end else begin
       estimate = 7'd0;
@@ -535,20 +545,39 @@ module ingress_unpack #(
   assign first_lead = records_left <= 6'(LEAD + 2);
   assign next_lead = records_left <= 6'(LEAD);
 
+  // Restart the limit at a tile end from record 0 of the next tile, and hold
+  // back after a tile that ended without tlast, where the next tile is unknown
+  logic [8:0] limit_step;
+  logic [8:0] limit_tile;
+
+  assign limit_step = eager ? 9'h1ff : 9'(LEAD) * 9'(estimate);
+  assign limit_tile = next_tile_known ? ((next_tile_length >= 7'(EAGER_LENGTH)) ? 9'h1ff : 9'(LEAD) * 9'(next_tile_length)) :
+                      (next_tile_long | next_tile_pairs) ? 9'h1ff : 9'd0;
+
   always_ff @(posedge core_clk) begin
-    if ((take_end | take_close) & next_tile_known) begin
-      lead_limit_q <= (next_tile_length >= 7'(EAGER_LENGTH)) ? 9'h1ff : 9'(LEAD) * 9'(next_tile_length);
+    if (take_end & ~entry_end_last) begin
+      lead_limit_q <= 9'd0;
     end else if (take_end | take_close) begin
-      lead_limit_q <= (next_tile_long | next_tile_pairs) ? 9'h1ff : 9'd0;
+      lead_limit_q <= limit_tile;
     end else begin
-      lead_limit_q <= eager ? 9'h1ff : 9'(LEAD) * 9'(estimate);
+      lead_limit_q <= limit_step;
     end
   end
 
-  // Test whether the next-tile beats held, n of them, fit in the lead left
-  // (lead_left records of record 0's length): 32 n <= lead_left * length
+  // Test whether the next-tile beats held fit in the lead left, taking every
+  // record as long as record 0 (32 beats <= records * length). The product is
+  // spelled out as thresholds on the length to keep it off the tready path.
   function automatic logic length_covers(input logic [3:0] beats, input logic [3:0] records, input logic [6:0] length);
-    return 9'({beats, 5'd0}) <= 9'(records) * 9'(length);
+    logic covers;
+    covers = 1'b0;
+    for (int k = 1; k < LEAD; k++) begin
+      for (int n = 1; n <= SLOTS; n++) begin
+        if (records == 4'(k) && beats == 4'(n) && length >= 7'((32 * n + k - 1) / k)) begin
+          covers = 1'b1;
+        end
+      end
+    end
+    return covers;
   endfunction
 
   // Lazy test for both outcomes of this cycle's handshake. A beat landing now
@@ -558,6 +587,7 @@ module ingress_unpack #(
   logic       lazy_now;
 
   for (genvar t = 0; t < 2; t++) begin : g_lazy
+    logic [3:0] held;
     logic [8:0] frontier;
     logic [8:0] ahead;
     logic [3:0] next_tile_beats;
@@ -569,7 +599,8 @@ module ingress_unpack #(
     logic       rich;
     logic       next_tile_fits;
 
-    assign frontier = {beat_count + 4'(t), 5'd0};
+    assign held = beat_count + 4'(t);
+    assign frontier = {held, 5'd0};
     assign ahead = frontier - 9'(offset) - 9'd2;
     assign next_tile_beats = beat_count + 4'(t) - tail_next;
     assign next_tile_held = next_tile_beats != 4'd0;
@@ -590,8 +621,10 @@ module ingress_unpack #(
                             zero ? length_covers(next_tile_beats, lead_left, 7'd2) :
                             rich ? length_covers(next_tile_beats, lead_left, 7'd4) :
                             known ? length_covers(next_tile_beats, lead_left, next_tile_length) : long | (next_tile_beats <= 4'd1);
-    assign starved[t] = entry_known ? ({entry_beat, entry_offset} + 9'd2 > frontier) : (frontier == 9'd0) | ((frontier == 9'd32) & (offset == 5'd31));
-    assign lazy_ok[t] = discard | starved[t] |
+    // The next record start plus its mask reaches past the held beats
+    assign starved[t] = entry_known ? ((4'(entry_beat) >= held) | ((4'(entry_beat) + 4'd1 == held) & (entry_offset[4:1] == 4'hf))) :
+                        (held == 4'd0) | ((held == 4'd1) & (offset == 5'd31));
+    assign lazy_ok[t] = (discard & ~tail_held) | starved[t] |
                         (~tail_held & (rich ? (ahead <= 9'(4 * LEAD)) : (ahead <= lead_limit_q))) |
                         (~tail_held & first_lead) |
                         (tail_held & ~next_tile_held & first_lead) |
@@ -600,23 +633,23 @@ module ingress_unpack #(
 
   assign lazy_now = beat_taken ? lazy_ok[1] : lazy_ok[0];
 
-  // Keep a slot free for the beat of the next cycle. The count is prepared
-  // for every advance, which is known late in the cycle.
+  // Keep a slot free for the beat of the next cycle. A full ring has room
+  // again only if the loop leaves its read slot in this cycle.
   logic [3:0] count_by_advance [4];
-  logic [3:0] room_by_advance;
   logic [3:0] count_after;
+  logic       leaving;
   logic       room;
   logic       tready_next;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       count_by_advance[k] = beat_count + 4'(beat_taken) - 4'(k);
-      room_by_advance[k] = count_by_advance[k] < 4'(SLOTS);
     end
   end
 
   assign count_after = count_by_advance[advance];
-  assign room = room_by_advance[advance];
+  assign leaving = (take_pair & (pair_beat != 2'd0)) | (take_next & ~take_pair & (entry_beat != 2'd0)) | take_end | take_close | take_drop;
+  assign room = (beat_count + 4'(beat_taken) < 4'(SLOTS)) | leaving;
   assign tready_next = beat_permit & lazy_now & room;
 
   // Ring registers
@@ -637,7 +670,7 @@ module ingress_unpack #(
       end
       read_slot <= read_slot_next;
       beat_count <= count_after;
-      tready_q <= tready_next;
+      tready_q <= tready_next & ~core_reset_next;
       count_valid <= slot_valid & ~freed;
     end
   end
@@ -652,6 +685,8 @@ module ingress_unpack #(
       offset <= '0;
       offset_hot <= 32'd1;
       record_index <= '0;
+      record_hot <= 32'd1;
+      rows_after <= 32'hffff_fffe;
       tile_half <= 1'b0;
       issue_gen <= '0;
       discard <= 1'b0;
@@ -669,11 +704,17 @@ module ingress_unpack #(
       offset_hot <= offset_hot_next;
       if (tile_end) begin
         record_index <= 5'd0;
+        record_hot <= 32'd1;
+        rows_after <= 32'hffff_fffe;
         tile_half <= ~tile_half;
       end else if (take_pair) begin
         record_index <= record_index + 5'd2;
+        record_hot <= record_hot << 2;
+        rows_after <= rows_after << 2;
       end else if (take_next) begin
         record_index <= record_after;
+        record_hot <= record_hot << 1;
+        rows_after <= rows_after << 1;
       end
       if (step_valid) begin
         issue_gen[step_half] <= issue_gen[step_half] ^ step_groups;
@@ -694,7 +735,7 @@ module ingress_unpack #(
       stepped <= take_pair | take_next;
       stepped_advance <= advance;
       stepped_offset <= offset;
-      if (tile_end & next_tile_known) begin
+      if (tile_end & next_tile_known & ~(take_end & ~entry_end_last)) begin
         step_length <= next_tile_length;
         step_length_prev <= next_tile_length;
         length_restart <= 1'b0;

@@ -34,9 +34,11 @@ module stage_write (
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
+      logic [2:0] chunk;
+      chunk = 3'(b) - skew;
       bank_wen[b] = row_step & row_present;
       bank_waddr[b] = {row_half, row_index};
-      bank_wdata[b] = row_data[64*(3'(b) - skew) +: 64];
+      bank_wdata[b] = row_data[64*chunk +: 64];
     end
   end
 

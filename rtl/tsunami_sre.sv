@@ -203,6 +203,7 @@ module tsunami_sre #(
   ingress_unpack #(.ALIGN_BEATS(ALIGN_BEATS)) u_ingress_unpack (
     .core_clk        (core_clk),
     .core_reset      (core_reset),
+    .core_reset_next (core_reset_next),
     .scan_en         (scan_en),
     .s_axis_tdata    (s_axis_tdata),
     .s_axis_tvalid   (s_axis_tvalid),
