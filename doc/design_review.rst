@@ -5,15 +5,10 @@ The architecture of Tsunami-SRE was reviewed once before any design work, by
 reviewers who had no part in it and read only the requirements and the plan.
 They worked concrete cases through the plan and reported only faults that
 they could show with a failing case. Nine faults were shown, all serious, and
-the plan was changed for each. The Specification describes the design after
+the plan was changed for each. Finding 10 came from the testbench's latency
+assertions on the RTL and is still open. The Specification describes the design after
 these fixes. A later change to the architecture is reviewed the same way, and
 its findings are added here.
-
-.. admonition:: Placeholder
-
-   Entries written as ``test=NAME`` in the last column are placeholder names
-   of testbench runs. They are replaced by the final run names when the
-   testbench lands.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +43,7 @@ its findings are added here.
      - serious
      - The funnel also reads the first two halfwords of the register slice,
        and the next-offset sum is 7 bits wide.
-     - Testbench cases with both tiles (``test=window_edge``)
+     - Testbench cases with both tiles (``test=window``)
    * - 3
      - The ping-pong handover costs a cycle or more per tile. With
        back-to-back 2:4 tiles, tile C wants half 0 at cycle 64 but the last
@@ -69,7 +64,7 @@ its findings are added here.
      - Each beat is tagged with its tile's format at the register slice, and
        the format bit travels with every record.
      - Testbench run with the two formats alternating back to back
-       (``test=alternate_formats``)
+       (``test=window``)
    * - 5
      - Synchronous resets do not reach clock-gated registers. A register bit
        whose clock gate opens only on its write strobe keeps its value
@@ -80,8 +75,8 @@ its findings are added here.
      - Every clock gate in front of registers with a reset is enabled by its
        group enable or by the reset of its domain.
      - Four-state simulation after reset, and the mid-traffic reset runs
-       checking every control output (``test=reset_core``,
-       ``test=reset_cfg``)
+       checking every control output (``test=core_reset``,
+       ``test=cfg_reset``)
    * - 6
      - A cfg reset loses a prefetched descriptor and can corrupt the
        pointers. Tile N runs, N+1 is prefetched with the read pointer already
@@ -96,8 +91,8 @@ its findings are added here.
        started is dropped.
      - Testbench runs with a cfg reset while a descriptor is prefetched, both
        resets together, one-cycle resets, and an access in the first cycle
-       after each reset (``test=reset_prefetch``, ``test=reset_both``,
-       ``test=reset_short``, ``test=reset_access``)
+       after each reset (``test=cfg_reset``, ``test=both_resets`` and
+       ``test=core_reset``)
    * - 7
      - A core reset in mid-tile misaligns both streams. After a core reset at
        beat 12 of a 30-beat tile, an ingress source that was not reset offers
@@ -108,7 +103,7 @@ its findings are added here.
        restart at a tile boundary. The Integration Notes state it.
      - Core reset in mid-traffic with the testbench's stream models reset
        alongside and AXI4-Lite traffic running on through it
-       (``test=reset_core``)
+       (``test=core_reset``)
    * - 8
      - The center cut overflows even after the planned folding of the
        networks. Seven cross-lane networks put about 3,500 wires across the
@@ -131,6 +126,21 @@ its findings are added here.
        utilization counts them.
      - Utilization figure of the floorplan script, held by the CI floorplan
        check
+   * - 10
+     - The latency bound and the throughput figures cannot both hold for
+       every sequence of tiles. The back end takes 32 read cycles a tile, and
+       a tile whose last beat can come early (an all-zero tile ends after two
+       beats) cannot be told apart at its first beats from a long one. Back to
+       back all-zero tiles measure 34 to 41 cycles, an all-zero tile behind a
+       dense one 41. A guard low enough to hold such tiles back holds every
+       tile and stretches the period to about 50 cycles.
+     - serious
+     - None in this revision. Throughput is kept, the pacing guard is
+       disabled, and the latency misses stay listed as open. A back end that
+       passes empty or short columns at two records a cycle would remove the
+       cause.
+     - ``test=latency``, ``test=window``, ``test=errors``,
+       ``test=registers`` and ``test=boundaries`` (failing, listed)
 
 The review also recomputed these budgets and found them met. They are
 estimates from Liberty tables, not results of runs, and the bank read rests

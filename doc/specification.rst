@@ -373,51 +373,54 @@ A last beat of rows with one nonzero each (3 halfwords, the shortest
 nonempty record) ends 11 records, so k = 11 and the target formula gives about
 18 cycles.
 
-.. admonition:: Placeholder
-
-   The cycle count of each stage below is filled in from the RTL's measured
-   figures. No figure is stated until then.
-
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - Stage after the last ingress beat is taken
+   * - Stage after the last ingress beat is taken (edge W)
      - Cycles
-   * - register slice and window
-     - placeholder
-   * - alignment of the k remaining records
-     - k
-   * - expansion
-     - placeholder
-   * - write rotator and forwarding of the last row
-     - placeholder
-   * - column group 0, read k = 3, and read rotator register
-     - placeholder
-   * - corner turn
-     - placeholder
-   * - compaction of record 0
-     - placeholder
-   * - packer and m_axis output register
-     - placeholder
-   * - total
-     - about 7 + k (target)
+   * - beat ring and per-offset decision table: the record that needs the
+       last beat is aligned at edge W + 2
+     - 2
+   * - alignment of the other k - 1 records, one a cycle (two a cycle for a
+       zero record and its follower)
+     - k - 1
+   * - expansion register, then the write rotator into the bank write
+     - 2
+   * - read k = 3 of column group 0 at the write edge, with the last row
+       taken from the forwarding port, read register, corner turn, compaction
+       and packer head register, m_axis output register
+     - 4
+   * - handshake of the first payload beat
+     - 1
+   * - total, engine otherwise idle
+     - k + 8
+
+These counts were measured on the RTL with the units' own testbenches. A tile
+whose last beat holds the ends of 12 short records therefore measures 20 or 21
+cycles, so the bound is not met for every such tile. The top-level testbench
+reports the figure of every tile, and the open misses are listed with the
+sign-off configuration.
 
 Pacing guard
 ------------
 
 ``egress_pack`` reports ``egress_owed``, an upper bound in cycles on the egress
-beats still to send for every tile whose ingress has ended. ``tile_ctrl``
-admits an ingress beat only while ``egress_owed`` is at most ``PACE_LIMIT``. A
-sparse tile behind a dense one would otherwise finish its ingress while up to
-35 egress beats of the dense tile are still owed, and its first egress beat
-would wait for them.
+beats still to send for every tile whose rows are all written. ``tile_ctrl``
+admits an ingress beat only while ``egress_owed`` is at most ``PACE_LIMIT``.
 
-.. admonition:: Placeholder
-
-   ``PACE_LIMIT`` is a parameter of ``tile_ctrl``. Its value is set with the
-   testbench so that the throughput figures above still hold, and is stated
-   here once chosen.
+The guard is disabled (``PACE_LIMIT`` at its all-ones value), because no limit
+serves both the latency bound and the throughput figures. The back end needs
+32 read cycles for every tile whatever its density, and at one tile per 32
+cycles the next tile's ingress overlaps the current tile's reads almost
+completely, so about 35 to 40 cycles of work are owed when the next tile's
+first beat arrives. A limit low enough to protect a short tile (an all-zero
+tile takes two beats) holds every tile's first beat for about 20 cycles and
+stretches the tile period to about 50 cycles. Because any beat after the first
+can be a tile's last, the guard cannot wait for the last beat alone. Short
+tiles sent back to back, or right behind a long tile, therefore wait for the
+back end, and their latency reaches about 40 cycles. The design review table
+lists this as finding 10.
 
 A tile also starts only when the descriptor at the head is valid,
 ``CTRL.ENABLE`` is set and the tile FIFO toward the packer (4 entries of tag

@@ -31,11 +31,11 @@ every figure that includes a macro arc is an estimate.
      - 112,805 (synthesis)
    * - :doc:`r02_repaired_placement`
      - working tree between 9161c98 and a8762c9
-     - detailed placement with repair
-     - -310
-     - -8.3
+     - trial global route
+     - -310 (placed), -493 (global route)
+     - -8.3 (placed), -210 (global route)
      - not timed
-     - not routed
+     - 4,720 gcells; center cut 110%
      - not run
      - 19,055 (52% of the core)
      - 120,781 placed

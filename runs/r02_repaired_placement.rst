@@ -33,4 +33,20 @@ buffers to about 1,600 flops::
 The write-mask pins of all eight banks hang on one constant net, whose transition reads 16 ns:
 the tie cells must be split per pin before repair.
 
-Not run: clock tree, routing, hold, the trial global route.
+The trial global route on M2 to M7 did not converge after 30 congestion iterations and left
+4,720 overflowing gcells (M6 2,072, M4 1,453, M2 1,036). Its setup read -493 ps WNS and -210 ns
+TNS with the route's parasitics. The horizontal demand across the center cut was counted from the
+route guides, which include pin-access gcells, so it overstates the wires that cross::
+
+    M2  demand  2936  tracks  2486  clear  2130  use 137.8%
+    M4  demand  2125  tracks  1997  clear  1997  use 106.4%
+    M6  demand  1117  tracks  1498  clear  1498  use  74.6%
+    center cut: demand 6178 against 5625 clear tracks (109.8%)
+
+The congestion map shows the hot band in the middle third of the core, darkest in the columns
+over banks 2 and 3, where the unpacker's and packer's wide buses meet the bank channels:
+
+.. image:: img/r02_congestion.png
+
+Not run: clock tree, hold, detailed routing. The center cut is over its clear tracks, so the
+floorplan and the bit-major placement of the lanes need work before detailed routing starts.
