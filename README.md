@@ -9,19 +9,21 @@ The block is one flat level, `tsunami_sre`, on ASAP7 at 889 ps (SS, 0.63 V, 100 
 
 ![placed layout](runs/img/latest.png)
 
-The design is not signed off. `signoff/pending` lists every open item with its figure and cause.
+The design is not signed off, and it has not been routed. `signoff/pending` lists every open
+item with its figure and cause. The RTL is not frozen: the unpacker misses the clock by about
+300 ps, the global route overflows and some tiles exceed the latency bound.
 
 ## Targets and results
 
 | target | limit | measured | run | source |
 |---|---|---|---|---|
 | core_clk setup at SS, placed, ideal clocks | WNS >= 0 (placement aim: >= -45 ps) | -310 ps WNS, -8.3 ns TNS | [r02](runs/r02_repaired_placement.rst) | working tree between 9161c98 and a8762c9 |
-| throughput, up to 85% density | <= 32 cycles a tile | 32.95 | signoff bench, `test=workload` | a8762c9 plus later unpacker edits |
-| throughput, dense | <= 35 cycles a tile | 35.00 | signoff bench, `test=workload` | same |
-| latency, last ingress beat to first egress beat | <= 20 cycles | 15 worst in the workload; up to 41 for short tiles back to back (see pending) | bench `test=latency` and others | same |
-| port budgets, drivers, loads, derates, uncertainty | as specified | sdc, constrained and exceptions pass | `signoff run --early` on the placed database | this commit |
-| starting utilization | 48% | 47.91% | [r02](runs/r02_repaired_placement.rst) | as r02 |
-| placed instances | about 50,000 (estimate) | 111,585 after synthesis, 120,781 placed | [r02](runs/r02_repaired_placement.rst) | as r02 |
+| throughput, up to 85% density | <= 32 cycles a tile | 32.95 (32.63 with ALIGN_BEATS = 3) | signoff bench, `test=workload` | b0d0bb1 |
+| throughput, dense | <= 35 cycles a tile | 35.00 | signoff bench, `test=workload` | b0d0bb1 |
+| latency, last ingress beat to first egress beat | <= 20 cycles | 15 worst in the workload; up to 43 for short tiles back to back, 21 for one isolated tile (finding 10, see pending) | signoff bench, every run | b0d0bb1 |
+| port budgets, drivers, loads, derates, uncertainty | as specified | sdc, constrained and exceptions pass | `signoff run --early` on the r02 placed database | 008d29f |
+| starting utilization | 48% | 47.93%, core 385.6 x 96.4 um | [r03](runs/r03_committed_placement.rst) | 04d1e1b |
+| placed instances | about 50,000 (estimate) | 113,212 after synthesis (r03, 04d1e1b), 120,781 placed (r02) | [r02](runs/r02_repaired_placement.rst), [r03](runs/r03_committed_placement.rst) | as named |
 | SLVT share of cells | <= 25% | 5.6% | [r02](runs/r02_repaired_placement.rst) | as r02 |
 | max transition | 150 ps signals, 80 ps clocks | not met: the banks' constant write-mask net reads 16 ns | [r02](runs/r02_repaired_placement.rst) | as r02 |
 | hold, hold buffers under 8% of cell area | slack >= 0 at FF | not measured: no clock tree yet | | |
@@ -36,13 +38,17 @@ platform in `$FLOW_HOME`, Verilator 5 and Python 3.
 
 | command | what it does |
 |---|---|
-| `make test` | the continuous-integration checks, which `.ci/run` calls: model tests, signoff's lock, design, bench and mutants, the flow through global placement, the floorplan check and `signoff run --early` |
+| `make test` (the test command) | the continuous-integration checks, which `.ci/run` calls: model tests, signoff's lock, design, bench and mutants, the flow through global placement, the floorplan check and `signoff run --early` |
 | `make bench` | every bench run on the RTL with Verilator |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make synth`, `make place`, `make route` | the physical flow up to that stage, in `build/flow/` |
 
 `build/` is scratch space and is never committed. A stage reruns when the content of its inputs
-changes.
+changes. CI takes about an hour, most of it timing-driven global placement of 113,000 cells.
+
+`signoff` reports the bench, mutant and early checks; the project's own checks are
+`scripts/check_floorplan.tcl` (floorplan, pins, macros, layers and chains, run in CI) and the model
+tests in `tests/`.
 
 ## Layout of the repository
 
