@@ -356,22 +356,20 @@ testbench asserts this on every tile and reports each tile's figure. For a
 tile with an early ``s_axis_tlast`` the last ingress beat is the beat with
 ``s_axis_tlast``. For a late one it is the beat that ends record 31.
 
-The target is about 7 + k cycles, where k is the number of records still to
-align when the last beat is taken (an empty record consumed together with the
-record before it adds no cycle). Four measures keep the fixed part short and
-k small:
+The latency of a tile is k + 8 cycles when the engine is otherwise idle, where
+k is the number of records still to align when the last beat is taken. An
+empty record is taken in the same cycle as the record after it, so a zero
+record and its follower count as one. Three measures keep the fixed part
+short and k small:
 
 - ``s_axis_tready`` admits a beat only when the window will need it, so
   records do not pile up ahead of the alignment.
-- The pacing guard below keeps a tile from waiting behind the egress of the
-  tile before it.
 - Column group 0 reads rows 0 to 23 early and takes the last row group from
   the forwarding port, and the half is released by row group.
 - The first payload beat closes after record 0.
 
 A last beat of rows with one nonzero each (3 halfwords, the shortest
-nonempty record) ends 11 records, so k = 11 and the target formula gives about
-18 cycles.
+nonempty record) ends 11 records, so k = 11 and the tile takes 19 cycles.
 
 .. list-table::
    :header-rows: 1
