@@ -11,9 +11,8 @@ repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 global_placement -timing_driven -density 0.60
 
 # Stop on a supply pin that the grid does not reach
-foreach net {VDD VSS} {
-    check_power_grid -net $net
-}
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 estimate_parasitics -placement
 report_worst_slack -max
