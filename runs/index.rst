@@ -19,7 +19,7 @@ every figure that includes a macro arc is an estimate.
      - DRC
      - Cell area (um2)
      - Cells
-   * - :doc:`r01_first_placement`
+   * - `r01_first_placement <r01_first_placement.rst>`__
      - working tree after 9161c98
      - global placement
      - -4,814 (-200 with scan_en held)
@@ -29,7 +29,7 @@ every figure that includes a macro arc is an estimate.
      - not run
      - 16,351 (synthesis, macros included)
      - 112,805 (synthesis)
-   * - :doc:`r02_repaired_placement`
+   * - `r02_repaired_placement <r02_repaired_placement.rst>`__
      - working tree between 9161c98 and a8762c9
      - trial global route
      - -310 (placed), -493 (global route)
@@ -39,3 +39,13 @@ every figure that includes a macro arc is an estimate.
      - not run
      - 19,055 (52% of the core)
      - 120,781 placed
+   * - `r03_committed_placement <r03_committed_placement.rst>`__
+     - 04d1e1b (flow 61459d0)
+     - global placement (first attempt stopped on a script error)
+     - -412 (before repair)
+     - -10.9 (before repair)
+     - not timed
+     - not routed
+     - not run
+     - 18,358 (placed)
+     - 113,212 (synthesis)
