@@ -48,7 +48,10 @@ changes. CI takes about an hour, most of it timing-driven global placement of 11
 
 `signoff` reports the bench, mutant and early checks; the project's own checks are
 `scripts/check_floorplan.tcl` (floorplan, pins, macros, layers and chains, run in CI) and the model
-tests in `tests/`.
+tests in `tests/`. The floorplan check was seen to fail on a database with one bank rotated and
+two ingress pins swapped (9 failures, exit 1), and a model test on a changed trailer expectation.
+The scan shift simulation, the four-state reset simulation, the SLVT and hold-buffer shares and
+the B0 count are not written yet.
 
 ## Layout of the repository
 
