@@ -8,7 +8,7 @@ export TMPDIR := /tmp
 
 .PHONY: ci test model-test vectors bench synth place route flow check-floorplan early signoff-function signoff views clean
 
-# Continuous integration: model, function checks, flow through global placement and chain stitching, early sign-off
+# Continuous integration: model, function checks, flow through placement, chain stitching and repair, early sign-off
 ci: model-test signoff-function place check-floorplan early
 	@echo "ci: all steps passed"
 
@@ -35,7 +35,7 @@ synth:
 	$(FLOW) synth
 
 place:
-	$(FLOW) 9_stitch
+	$(FLOW) 10_detail
 
 route:
 	$(FLOW) 11_route
@@ -44,7 +44,7 @@ check-floorplan: place
 	$(FLOW) check
 
 early: place
-	signoff run $(CONFIG) --early build/flow/results/9_stitch.odb --out build/signoff/early -j $(JOBS)
+	signoff run $(CONFIG) --early build/flow/results/10_detail.odb --out build/signoff/early -j $(JOBS)
 
 clean:
 	rm -rf build/*

@@ -14,6 +14,10 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Stop on a supply pin that the grid does not reach, now that every cell sits on its rails
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 # Report timing at the slow corner with derates and uncertainty
 estimate_parasitics -placement
 set report $::env(BUILD)/reports/10_detail

@@ -10,10 +10,6 @@ repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 # Place for timing at a density a little above the cells' share of the free area
 global_placement -timing_driven -density 0.60
 
-# Stop on a supply pin that the grid does not reach
-check_power_grid -net VDD
-check_power_grid -net VSS
-
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

@@ -41,7 +41,7 @@ every figure that includes a macro arc is an estimate.
      - 120,781 placed
    * - `r03_committed_placement <r03_committed_placement.rst>`__
      - 04d1e1b (flow 61459d0)
-     - global placement (first attempt stopped on a script error)
+     - global placement (two attempts stopped in the supply check)
      - -412 (before repair)
      - -10.9 (before repair)
      - not timed

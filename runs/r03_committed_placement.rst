@@ -21,3 +21,9 @@ input.
 
 Not run at the time of this record: chain stitching, repair and detailed placement of the second
 attempt, clock tree, routing.
+
+The second attempt stopped at the same place with ``PSM-0069``: after global placement the cells
+are not yet on their rows, so their supply pins miss the rails (``PSM-0038``, unconnected M1
+shapes). The supply check now runs after detailed placement, where it passes on the r02 database,
+and ``signoff run --early`` passes on that legalized and stitched database (74,100 timed
+endpoints). A third attempt of this run was not started.

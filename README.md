@@ -44,7 +44,8 @@ platform in `$FLOW_HOME`, Verilator 5 and Python 3.
 | `make synth`, `make place`, `make route` | the physical flow up to that stage, in `build/flow/` |
 
 `build/` is scratch space and is never committed. A stage reruns when the content of its inputs
-changes. CI takes about an hour, most of it timing-driven global placement of 113,000 cells.
+changes. CI takes about 75 minutes, most of it timing-driven global placement (about 40 minutes) and
+repair (about 15) of 113,000 cells.
 
 `signoff` reports the bench, mutant and early checks; the project's own checks are
 `scripts/check_floorplan.tcl` (floorplan, pins, macros, layers and chains, run in CI) and the model
