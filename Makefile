@@ -6,7 +6,7 @@ FLOW := $(MAKE) --no-print-directory -C flow
 JOBS ?= 4
 export TMPDIR := /tmp
 
-.PHONY: ci test model-test vectors bench synth place route flow check-floorplan early signoff-function signoff views clean
+.PHONY: ci test model-test vectors bench synth place route check-floorplan early signoff-function clean
 
 # Continuous integration: model, function checks, flow through placement, chain stitching and repair, early sign-off
 ci: model-test signoff-function place check-floorplan early
