@@ -6,10 +6,11 @@ FLOW := $(MAKE) --no-print-directory -C flow
 JOBS ?= 4
 export TMPDIR := /tmp
 
-.PHONY: ci test model-test vectors bench synth place route check-floorplan early signoff-function clean
+.PHONY: ci test model-test vectors bench synth place gds handoff check-floorplan early signoff-function signoff \
+	four-state scan-shift metrics b0-count own-checks clean
 
 # Continuous integration: model, function checks, flow through placement, chain stitching and repair, early sign-off
-ci: model-test signoff-function place check-floorplan early
+ci: model-test four-state signoff-function place check-floorplan early
 	@echo "ci: all steps passed"
 
 test: ci
@@ -37,14 +38,39 @@ synth:
 place:
 	$(FLOW) 10_detail
 
-route:
-	$(FLOW) 11_route
+gds:
+	$(FLOW) gds
+
+handoff:
+	$(FLOW) handoff
 
 check-floorplan: place
 	$(FLOW) check
 
 early: place
 	signoff run $(CONFIG) --early build/flow/results/10_detail.odb --out build/signoff/early -j $(JOBS)
+
+# Own checks: reset values on the RTL, then chains, shares and the B0 count on the layout
+CHECK_TIMEOUT := timeout 3600
+
+four-state:
+	python3 scripts/four_state
+
+scan-shift: gds
+	$(CHECK_TIMEOUT) python3 scripts/scan_shift --netlist build/flow/results/final.v --chains build/flow/reports/9_stitch.txt
+
+metrics: gds
+	$(CHECK_TIMEOUT) openroad -exit -no_init -threads 4 scripts/metrics.tcl
+
+b0-count: gds
+	B0_DB=build/flow/results/13_groute.odb $(CHECK_TIMEOUT) openroad -exit -no_init -threads 4 scripts/b0_count.tcl
+
+own-checks: four-state scan-shift metrics b0-count
+
+# Everything from a clean checkout to GDS, the whole sign-off run, then the own checks
+signoff: gds
+	signoff run $(CONFIG) --out build/signoff/full -j $(JOBS)
+	$(MAKE) -k own-checks
 
 clean:
 	rm -rf build/*

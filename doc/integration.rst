@@ -15,9 +15,13 @@ You drive ``core_clk`` and ``cfg_clk`` from one source. ``cfg_clk`` is
 rising edge of ``core_clk``. The periods are given in the Specification,
 section Clocks. The block times every path between the two clocks in one
 ``core_clk`` period and has no synchronizer, so the two clocks must arrive at
-the pins with their rising edges aligned. Any skew between the two pins comes
-out of the slack of those paths. Time the AXI4-Lite master on ``cfg_clk`` at
-the block boundary. No clock of the block is asynchronous to another.
+the pins with their rising edges aligned. The skew between the rising edges
+of the two pins must be at most 10 ps at every corner, in either direction.
+The block's constraints add these 10 ps to the setup and the hold uncertainty
+of every path between the two clocks (35 ps and 15 ps in A0, 35 ps and 20 ps
+in B0), so a larger skew is not covered by sign-off. Time the AXI4-Lite master
+on ``cfg_clk`` at the block boundary. No clock of the block is asynchronous to
+another.
 
 Resets
 ------

@@ -22,12 +22,13 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(RO
 	WORK_HOME=$(BUILD)/orfs FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
 COMMON := $(ROOT)/flow/config.mk $(ROOT)/flow/setup.tcl $(SDC_FILE)
-STAGES := 2_scan 3_floorplan 4_pins 5_macros 6_taps 7_pdn 8_place 9_stitch 10_detail 11_route
+STAGES := 2_scan 3_floorplan 4_pins 5_macros 6_taps 7_pdn 8_place 9_stitch 10_detail 11_cts 12_shift 13_groute \
+	14_droute 15_final
 
-.PHONY: all synth $(STAGES) check clean FORCE
+.PHONY: all synth gds handoff $(STAGES) check clean FORCE
 .DELETE_ON_ERROR:
 
-all: 11_route
+all: gds
 
 RESULTS := $(BUILD)/results
 STAMPS := $(BUILD)/stamps
@@ -81,8 +82,42 @@ $(eval $(call stage,7_pdn,$(RESULTS)/6_taps.odb,pdn))
 $(eval $(call stage,8_place,$(RESULTS)/7_pdn.odb,place))
 $(eval $(call stage,9_stitch,$(RESULTS)/8_place.odb,stitch))
 $(eval $(call stage,10_detail,$(RESULTS)/9_stitch.odb,detail))
-# The route stage draws its congestion map, which needs the GUI
-$(eval $(call stage,11_route,$(RESULTS)/10_detail.odb,route,-gui -no_splash))
+$(eval $(call stage,11_cts,$(RESULTS)/10_detail.odb,cts))
+$(eval $(call stage,12_shift,$(RESULTS)/11_cts.odb,shift_hold))
+# The global route stage draws its congestion map, which needs the GUI
+$(eval $(call stage,13_groute,$(RESULTS)/12_shift.odb,groute,-gui -no_splash))
+$(eval $(call stage,14_droute,$(RESULTS)/13_groute.odb,droute))
+$(eval $(call stage,15_final,$(RESULTS)/14_droute.odb,final))
+
+# Stream the GDS from the final DEF, with the kit's cell layouts, in a run-time layer file
+# The fakeregfile macros have no layout, so their cells stay empty.
+KLAYOUT_DIR := $(BUILD)/klayout
+$(RESULTS)/final.gds: $(RESULTS)/15_final.odb
+	mkdir -p $(KLAYOUT_DIR)
+	cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(KLAYOUT_DIR)/tech.lef
+	cd $(KLAYOUT_DIR) && $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(KLAYOUT_DIR)/asap7.lyt \
+		--lef-files $(KLAYOUT_DIR)/tech.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+		$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef \
+		--reference-dir $(RESULTS) --map-files $(wildcard $(PLATFORM_DIR)/*map)
+	GDS_ALLOW_EMPTY='fake.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=tsunami_sre \
+		-rd in_def=$(RESULTS)/final.def \
+		-rd in_files="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)" \
+		-rd seal_file= -rd out_file=$@ -rd tech_file=$(KLAYOUT_DIR)/asap7.lyt \
+		-rd layer_map=$(wildcard $(PLATFORM_DIR)/*map) \
+		-r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/16_gds.log 2>&1 || { tail -n 20 $(BUILD)/logs/16_gds.log; exit 1; }
+	cp $(RESULTS)/15_final.odb $(RESULTS)/final.odb
+
+gds: $(RESULTS)/final.gds
+
+# Hand-off views: abstract, timing models at both corners, netlist, parasitics, constraints and GDS
+handoff: $(RESULTS)/final.gds
+	cd $(BUILD) && for corner in slow fast; do \
+		HANDOFF_CORNER=$$corner STAGE_IN=$(RESULTS)/final.odb $(OPENROAD) -exit -no_init -threads $(NUM_CORES) \
+			$(ROOT)/flow/handoff.tcl > $(BUILD)/logs/17_handoff_$$corner.log 2>&1 || \
+			{ tail -n 20 $(BUILD)/logs/17_handoff_$$corner.log; exit 1; }; \
+	done
+	ls -l $(BUILD)/handoff
 
 # Floorplan and scan targets
 check:

@@ -46,3 +46,4 @@ puts [exec cat $report.txt]
 puts [exec head -4 $report.timing.txt]
 
 write_db $::env(STAGE_OUT)
+write_def [file rootname $::env(STAGE_OUT)].def

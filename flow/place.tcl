@@ -7,8 +7,132 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 
+# Place the datapath registers in their bit slices
+# The datapath is bit-major like the stream pins: slice s holds bit s of every halfword lane of every stage, so
+# halfword moves stay inside a slice and only control and bank data cross it. The placer does not find this order
+# by itself: left free, it lays the units out west to east and the center cut needs more tracks than it has. The
+# registers of each slice are therefore placed down a column in its middle, by stage from north to south, and held
+# while the logic between them is placed. The placer's fences are not usable here: with regions smaller than the
+# fixed area it diverges (GPL-0305).
+set bands {
+    north {
+        {^u_ingress_unpack\.slot_data$} 0
+        {^u_ingress_unpack\.rec_data$} 0
+        {^u_expand\.values$} 0
+    }
+    middle {
+        {^u_column_read\.(read_data|forward_chunk)$} 0
+        {^u_corner_turn\..*value$} 0
+        {^u_corner_turn\.column_data$} 0
+    }
+    south {
+        {^u_egress_pack\.head_data$} 0
+        {^u_egress_pack\.g_spare.*data$} 0
+        {^u_egress_pack\.acc$} 0
+        {^u_egress_pack\.queue_beat$} 45
+        {^u_egress_pack\.m_axis_tdata$} 0
+    }
+}
+
+# Split the core at the banks' keep-outs
+set core [$block getCoreArea]
+set row_height [expr {round(0.27 * $dbu)}]
+set site_width [expr {round(0.054 * $dbu)}]
+set macro_boxes {}
+set bank_bottom [$core yMax]
+set bank_top [$core yMin]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set halo [expr {round(2.0 * $dbu)}]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+        set bank_bottom [expr {min($bank_bottom, [$box yMin] - $halo)}]
+        set bank_top [expr {max($bank_top, [$box yMax] + $halo)}]
+    }
+}
+set band_range [dict create north [list $bank_top [$core yMax]] middle [list $bank_bottom $bank_top] \
+    south [list [$core yMin] $bank_bottom]]
+
+# Sort the datapath flops by band, slice and stage
+set slice_width [expr {[$core dx] / 16}]
+set flops [dict create]
+set found 0
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {![regexp {^(.+)\\\[([0-9]+)\\\]\$} [$inst getName] -> register bit]} continue
+    foreach {band patterns} $bands {
+        set stage 0
+        foreach {pattern offset} $patterns {
+            if {[regexp $pattern $register] && $bit >= $offset} {
+                dict lappend flops [list $band [expr {($bit - $offset) % 16}]] [list $stage $register $bit $inst]
+                incr found
+                break
+            }
+            incr stage
+        }
+    }
+}
+puts "found $found datapath flops"
+if {$found < 10000} {
+    error "only $found datapath flops found for the bit slices"
+}
+
+# Lay each slice's flops on a grid of five columns down the middle third of the slice, spread evenly over the
+# band's free sites, first stage on top
+set flop_width [expr {round(1.35 * $dbu)}]
+set column_pitch [expr {(int($slice_width / 3 / 5) / $site_width) * $site_width}]
+dict for {key members} $flops {
+    lassign $key band slice
+    lassign [dict get $band_range $band] low high
+    set x0 [expr {[$core xMin] + $slice * $slice_width + $slice_width / 3}]
+    set x0 [expr {[$core xMin] + (($x0 - [$core xMin]) / $site_width) * $site_width}]
+    set points {}
+    set first_row [expr {($high - [$core yMin]) / $row_height - 1}]
+    for {set row $first_row} {[$core yMin] + $row * $row_height >= $low} {incr row -1} {
+        set y [expr {[$core yMin] + $row * $row_height}]
+        for {set column 0} {$column < 5} {incr column} {
+            set x [expr {$x0 + $column * $column_pitch}]
+            set clear 1
+            foreach box $macro_boxes {
+                lassign $box bx0 by0 bx1 by1
+                if {$x < $bx1 && $x + $flop_width > $bx0 && $y < $by1 && $y + $row_height > $by0} {
+                    set clear 0
+                    break
+                }
+            }
+            if {$clear} {
+                lappend points [list $x $y]
+            }
+        }
+    }
+    set members [lsort -integer -index 2 $members]
+    set members [lsort -integer -index 0 $members]
+    if {[llength $members] > [llength $points]} {
+        error "slice $slice of the $band band has [llength $members] flops for [llength $points] sites"
+    }
+    set spacing [expr {double([llength $points]) / [llength $members]}]
+    set index 0
+    foreach member $members {
+        set inst [lindex $member 3]
+        lassign [lindex $points [expr {int($index * $spacing)}]] x y
+        $inst setOrient R0
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        incr index
+    }
+}
+
 # Place for timing at a density a little above the cells' share of the free area
 global_placement -timing_driven -density 0.60
+
+# Release the datapath flops for repair and legalization
+dict for {key members} $flops {
+    foreach member $members {
+        [lindex $member 3] setPlacementStatus PLACED
+    }
+}
 
 estimate_parasitics -placement
 report_worst_slack -max

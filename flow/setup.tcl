@@ -1,16 +1,25 @@
 # Libraries, parasitics and constraints
 
-# Read the slow corner in every flavor, LVT first
+# Read the slow corner in every flavor, LVT first, and the fast corner in the stages that repair hold
+if {![info exists corners]} {
+    set corners {slow}
+}
+define_corners {*}$corners
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-        read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+foreach corner $corners {
+    set process [dict get {slow SS fast FF} $corner]
+    foreach vt {LVT RVT SLVT} {
+        foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_${date}.lib.gz
+        }
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
     }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+
+    # The macros have a typical view only, which both corners read
+    read_liberty -corner $corner $lib_dir/fakeregfile_64x64.lib
+    read_liberty -corner $corner $lib_dir/fakeregfile_32x46.lib
 }
-read_liberty $lib_dir/fakeregfile_64x64.lib
-read_liberty $lib_dir/fakeregfile_32x46.lib
 
 # Read the design
 if {[file extension $::env(STAGE_IN)] eq ".v"} {

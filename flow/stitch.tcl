@@ -101,7 +101,7 @@ proc buffer_pins {iterms master name} {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm Y] connect $net
     foreach iterm $iterms {
         $iterm disconnect

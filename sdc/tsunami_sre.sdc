@@ -28,6 +28,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 5 [all_clocks]
 
+# Port skew between the clocks
+# Integration delivers core_clk and cfg_clk to their ports within 10 ps of each other. The block balances only its
+# own trees, so paths between the clocks carry that skew on top of the uncertainty, in both directions.
+set port_skew 10
+foreach {launch capture} {core_clk cfg_clk cfg_clk core_clk} {
+    set_clock_uncertainty -from $launch -to $capture -setup [expr {25 + $port_skew}]
+    set_clock_uncertainty -from $launch -to $capture -hold [expr {5 + $port_skew}]
+}
+
 # Scan enable
 if {$mode in {flow func}} {
     # Hold scan_en low in the functional mode: it selects the scan input of every flop and opens every clock gate.

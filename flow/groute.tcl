@@ -1,19 +1,59 @@
-# Trial global route
+# Global route
 
+set corners {slow fast}
+set ::clock_tree_built 1
 source $::env(ROOT)/flow/setup.tcl
 
-# Route signals on M2 to M7 and clocks on M4 to M7, with a quarter of each layer held back for detailed routing
+# Route signals on M2 to M7 and clocks on M4 to M7
+# Hold back a quarter of M2 and M3 for pin access, and less above, where detailed routing needs no room for it. The
+# trial route of the unit-major placement overflowed on the horizontal layers (M2, M4, M6) only.
 set signal_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $signal_layers -clock M4-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $signal_layers 0.25
-set report $::env(BUILD)/reports/11_route
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.15
+set report $::env(BUILD)/reports/13_groute
 global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $report.congestion.rpt -verbose
 
-# Report timing on the routed estimate
+# Count the overflowing gcells in a congestion report
+proc overflow {file} {
+    set gcells 0
+    set tracks 0
+    if {[file exists $file]} {
+        foreach line [split [exec cat $file] "\n"] {
+            if {[regexp {overflow:([0-9]+)} $line -> amount]} {
+                incr gcells
+                incr tracks $amount
+            }
+        }
+    }
+    return "$gcells gcells, $tracks tracks"
+}
+set summary [open $report.txt w]
+puts $summary "overflow before repair: [overflow $report.congestion.rpt]"
+
+# Report timing on the routed estimate before repair
 estimate_parasitics -global_routing
 report_worst_slack -max > $report.timing.txt
+report_worst_slack -min >> $report.timing.txt
 report_tns >> $report.timing.txt
-report_checks -path_delay max -group_path_count 5 >> $report.timing.txt
+
+# Repair setup and hold on the routed estimate, rerouting the nets that change
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 5
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $report.congestion_after.rpt
+puts $summary "overflow: [overflow $report.congestion_after.rpt]"
+
+# Report timing after repair
+estimate_parasitics -global_routing
+report_worst_slack -max >> $report.timing.txt
+report_worst_slack -min >> $report.timing.txt
+report_tns >> $report.timing.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded >> $report.timing.txt
+report_checks -path_delay min -group_path_count 5 -corner fast >> $report.timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report.timing.txt
 
 # Count the signal nets that cross the vertical center line on each horizontal layer
 set core [$block getCoreArea]
@@ -37,7 +77,6 @@ foreach net [$block getNets] {
 }
 
 # Count the tracks that cross the center line clear of supply wires and macros
-set summary [open $report.txt w]
 set total_demand 0
 set total_free 0
 dict for {name demand} $horizontal {

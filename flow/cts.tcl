@@ -1,0 +1,173 @@
+# Clock trees
+
+set corners {slow fast}
+source $::env(ROOT)/flow/setup.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+
+# Take the macros' clock pins off the tree
+# The tree builder would put the nine macros on a tree of their own, clocked well ahead of the flops. They go back
+# onto the register tree, at its nearest leaf, once the tree is built.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {wclk rclk}} continue
+        lappend macro_clock_pins [list $iterm [[$iterm getNet] getName]]
+        $iterm disconnect
+    }
+}
+puts "disconnected [llength $macro_clock_pins] macro clock pins"
+
+# Estimate clock wires on M5, where the trunks run
+set_wire_rc -clock -layer M5
+
+# Build both trees from strong LVT buffers
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -balance_levels \
+    -repair_clock_nets -apply_ndr root_only
+
+# Find the leaf nets below a clock net
+proc leaf_nets {net_name} {
+    set block [ord::get_db_block]
+    set leaves {}
+    set nets [list [$block findNet $net_name]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        set below 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[[$iterm getMTerm] getIoType] eq "INPUT" && [regexp {^(BUF|CKINV|INV)} [$master getName]]} {
+                set output [[[$iterm getInst] findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend nets $output
+                    set below 1
+                }
+            }
+        }
+        if {!$below} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+# Hang every macro clock pin on the nearest leaf buffer of its own clock
+foreach entry $macro_clock_pins {
+    lassign $entry iterm root
+    set box [[$iterm getInst] getBBox]
+    set x [$box xMin]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance 0
+    foreach net [leaf_nets $root] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    $iterm connect $best
+    puts [format "%s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [$best getName] [expr {double($best_distance) / $dbu}]]
+}
+
+# Legalize the tree buffers and keep the tree before balancing and repair
+detailed_placement
+write_db [file rootname $::env(STAGE_OUT)]_tree.odb
+
+# Time the built tree with the port budgets counted from the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# Read the mean clock arrival of each clock at the registers that cross between the clocks, at the slow corner
+proc crossing_latency {} {
+    set file [file join $::env(BUILD) reports crossing_paths.txt]
+    set sum [dict create core_clk 0.0 cfg_clk 0.0]
+    set count [dict create core_clk 0 cfg_clk 0]
+    foreach {launch capture} {core_clk cfg_clk cfg_clk core_clk} {
+        report_checks -from [get_clocks $launch] -to [get_clocks $capture] -corner slow -path_delay max \
+            -group_path_count 2000 -endpoint_path_count 1 > $file
+        set side $launch
+        foreach line [split [exec cat $file] "\n"] {
+            if {[regexp {^\s*([-0-9.]+)\s+[-0-9.]+\s+clock network delay \(propagated\)} $line -> delay]} {
+                dict set sum $side [expr {[dict get $sum $side] + $delay}]
+                dict incr count $side
+                set side [expr {$side eq $launch ? $capture : $launch}]
+            }
+        }
+    }
+    foreach clock {core_clk cfg_clk} {
+        if {[dict get $count $clock] == 0} {
+            error "no propagated clock delay read for $clock from the paths between the clocks"
+        }
+    }
+    return [list [expr {[dict get $sum core_clk] / [dict get $count core_clk]}] \
+        [expr {[dict get $sum cfg_clk] / [dict get $count cfg_clk]}] [dict get $count core_clk]]
+}
+
+# Balance the cfg tree to the core tree at the crossing registers
+# The cfg tree drives 144 flops and one macro port, so its insertion delay is far below the core tree's. Delay
+# buffers at its root close the gap to within half a buffer.
+set cfg_root [[$block findBTerm cfg_clk] getNet]
+set delay_buffer BUFx4_ASAP7_75t_L
+set cfg_port_box [[$block findBTerm cfg_clk] getBBox]
+lassign [crossing_latency] core_latency cfg_latency paths
+puts [format "crossing registers: core %.1f ps, cfg %.1f ps over %d paths" $core_latency $cfg_latency $paths]
+set added 0
+proc add_delay {count} {
+    global added cfg_root delay_buffer cfg_port_box dbu
+    for {set i 0} {$i < $count} {incr i} {
+        set location [list [expr {double([$cfg_port_box xMax]) / $dbu + 2.0 + 0.5 * $added}] \
+            [expr {double([$cfg_port_box yMin]) / $dbu}]]
+        insert_buffer -buffer_cell $delay_buffer -net [$cfg_root getName] -location $location \
+            -buffer_name cfg_balance_$added -net_name cfg_balance_net
+        incr added
+    }
+    estimate_parasitics -placement
+}
+
+# Measure one buffer, then add seven tenths of the remaining gap at a time
+# The delay per buffer differs along the chain, so it is measured again after each round.
+set start $cfg_latency
+add_delay 1
+lassign [crossing_latency] core_latency cfg_latency paths
+set step [expr {$cfg_latency - $start}]
+if {$step <= 0} {
+    error "a delay buffer at the cfg_clk root added no delay"
+}
+while {$cfg_latency + $step / 2 < $core_latency && $added < 40} {
+    add_delay [expr {max(1, int(0.7 * ($core_latency - $cfg_latency) / $step))}]
+    lassign [crossing_latency] core_latency cfg_latency paths
+    set step [expr {($cfg_latency - $start) / $added}]
+}
+puts [format "balanced with %d buffers: core %.1f ps, cfg %.1f ps" $added $core_latency $cfg_latency]
+detailed_placement
+
+# Repair setup, then hold at both corners with a margin
+repair_timing -setup -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin 5
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report timing on the placement estimate
+estimate_parasitics -placement
+set report $::env(BUILD)/reports/11_cts
+report_clock_latency -clocks {core_clk cfg_clk} -digits 1 > $report.clocks.txt
+lassign [crossing_latency] core_latency cfg_latency paths
+set clocks [open $report.clocks.txt a]
+puts $clocks [format "crossing registers: core %.1f ps, cfg %.1f ps" $core_latency $cfg_latency]
+close $clocks
+report_worst_slack -max > $report.timing.txt
+report_worst_slack -min >> $report.timing.txt
+report_tns >> $report.timing.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded >> $report.timing.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -corner fast >> $report.timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report.timing.txt
+puts [exec head -3 $report.timing.txt]
+
+write_db $::env(STAGE_OUT)

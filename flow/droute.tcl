@@ -1,0 +1,31 @@
+# Detailed route
+
+set ::clock_tree_built 1
+source $::env(ROOT)/flow/setup.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+
+# Refuse a global route that overflows
+set global [exec cat $::env(BUILD)/reports/13_groute.txt]
+if {![regexp {(?n)^overflow: ([0-9]+) gcells} $global -> gcells]} {
+    error "no overflow line in 13_groute.txt"
+}
+if {$gcells > 0} {
+    error "global route overflows in $gcells gcells: detailed routing would not converge"
+}
+
+# Route on M2 to M7
+set report $::env(BUILD)/reports/14_droute
+detailed_route -output_drc $report.drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter 64 -drc_report_iter_step 8 -verbose 1
+
+# Count what is left
+set violations 0
+if {[file exists $report.drc.rpt]} {
+    set violations [regexp -all {violation type} [exec cat $report.drc.rpt]]
+}
+set summary [open $report.txt w]
+puts $summary "detailed route violations: $violations"
+close $summary
+puts [exec cat $report.txt]
+
+write_db $::env(STAGE_OUT)

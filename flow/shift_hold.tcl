@@ -1,0 +1,25 @@
+# Shift-mode hold
+
+# The other stages time the functional mode with scan_en held low, where the scan inputs are not timed. Repair
+# hold on the chains here, in the shift mode, where every flop takes its scan input.
+set corners {slow fast}
+set ::env(MODE) shift
+set ::clock_tree_built 1
+source $::env(ROOT)/flow/setup.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+estimate_parasitics -placement
+
+# Repair hold on the chains
+report_worst_slack -min
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+
+# Report the shift mode
+estimate_parasitics -placement
+set report $::env(BUILD)/reports/12_shift
+report_worst_slack -min > $report.timing.txt
+report_checks -path_delay min -group_path_count 5 -corner fast >> $report.timing.txt
+puts [exec head -1 $report.timing.txt]
+
+write_db $::env(STAGE_OUT)
