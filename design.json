@@ -64,7 +64,8 @@
       "+test=boundaries",
       "+test=core_reset",
       "+test=cfg_reset",
-      "+test=both_resets"
+      "+test=both_resets",
+      "+test=directed"
     ]
   },
   "spec": "doc/specification.rst",

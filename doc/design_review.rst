@@ -165,3 +165,109 @@ on the macros' typical-only Liberty.
    * - B0 resizing of flop-driven outputs
      - about 1.1% of cells
      - 5%
+
+Cases from the second review
+----------------------------
+
+A second reading of the plan, made after the RTL existed, sent six cases
+found by reading alone. Each case that concerns the function has a directed
+test in the top-level testbench, and a test that fails stays in its run and
+makes the run fail. The table gives the outcome on the RTL before and after
+the rework of the ingress admission (two registered permits selected by
+``s_axis_tlast``, a beat FIFO and last-beat pacing). Latency is in
+``core_clk`` cycles and the cycle figures are the mean time between trailer
+handshakes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 24 32 20 20
+
+   * - No.
+     - Case
+     - Test
+     - Before the rework
+     - After the rework
+   * - 1
+     - A tile that reuses a half marks its empty rows while the previous
+       tile in that half still reads them, so the previous tile loses data
+       in columns 28 to 31.
+     - ``test=directed``, phases "half reuse behind a held dense tile". A
+       dense tile, an all-zero tile and a tile with data in row 0 alone
+       (row 0 dense or short, then 31 zero masks, or cut by an early
+       ``s_axis_tlast`` on beat 0 or beat 1). ``m_axis_tready`` is held low
+       for 8 or 40 cycles from each of the dense tile's egress beats 16 to
+       34, and every beat is compared with the model.
+     - passes, 190 sequences
+     - passes, 190 sequences
+   * - 2
+     - A registered ``s_axis_tready`` cannot hold back a last beat, so a
+       short tile right behind a long one misses the latency bound.
+     - ``test=directed``, phases "tile of 16 zero rows after a 29-beat
+       tile" and "29-beat tiles back to back". The long tile has rows of 28
+       then 26 nonzeros (864, 29 ingress and 31 egress beats), the short one
+       the same first 16 rows and 16 zero masks in its last beat.
+     - fails, latency 28 after one long tile and 30 after three, 33.00
+       cycles a tile for the long tiles
+     - latency 18 in both, passes, but 33.00 cycles a tile for the long
+       tiles, fails
+   * - 3
+     - A core reset of one or two cycles brings old descriptors back.
+     - ``test=core_reset``, phases "1-cycle core reset after 5
+       descriptors" and "2-cycle ...". Five descriptors are pushed and used,
+       a tile is offered with none queued, and ``core_rst_n`` falls on
+       either ``cfg_clk`` phase at four offsets against back-to-back
+       ``STATUS`` reads. Three new descriptors follow.
+     - fails. No old descriptor starts a tile and the new tiles carry their
+       own tags, but one read on cfg phase 0 shows ``STATUS`` 0x0001_0005
+       (LEVEL 5 with CORE_RESET set) for both widths
+     - fails the same way
+   * - 4
+     - Tiles just under 85% with clustered dense rows take more than 32
+       cycles.
+     - Rows 0 to 4 with one nonzero each and rows 5 to 31 dense (869
+       nonzeros, 30 beats), and the nearest 2:4 tile (rows 0 to 4 with one
+       nonzero value). Two of each join the 85% mix of ``test=workload``,
+       and ``test=directed`` sends 12 of each back to back
+       (``FIGURE tile_cycles_clustered`` and ``tile_cycles_clustered_24``,
+       limit 32).
+     - fails, 41.00 for the bitmap tile, 32.00 for the 2:4 tile, 33.74 for
+       the 85% mix
+     - passes, 32.00 for both and 32.00 for the 85% mix
+   * - 5
+     - Ingress pacing against the column reads makes short tiles miss the
+       latency bound.
+     - ``test=directed``, phases "all-zero tiles back to back" and
+       "all-zero tile after a dense tile", latency asserted on every tile.
+     - fails, 19 and 33, 9 and 35
+     - passes, 18 and 18, 9 and 18
+   * - 6
+     - Skew between the ``core_clk`` and ``cfg_clk`` ports is not in the
+       constraints, so a path between the clocks that signs off with no hold
+       slack fails when one clock arrives 20 ps after the other.
+     - The Integration Notes limit the skew between the two ports to 10 ps,
+       and the constraints add 10 ps to the setup and hold uncertainty of
+       every path between the clocks, in both directions. Sign-off's timing
+       checks then cover it.
+     - not constrained
+     - fixed in the constraints
+
+For case 1 the column reader waits for packer room only before read k = 3
+of a group, so the worst moment it can reach is column group 7 stopped
+between reads k = 2 and k = 3. Eight of the 38 holds of each variant stop it
+there, which was confirmed by tracing the RTL outside the committed
+testbench. Before the rework the third tile is written into the half during
+every such stop, up to row 23 at most. After the rework only the tiles with
+31 zero masks are, and the tiles cut by an early ``s_axis_tlast`` are not
+written before read k = 3. No row from 24 to 31 is written or marked empty
+before read k = 3 on either RTL.
+
+The Interface Specification does not say what ``STATUS.LEVEL`` reads while
+the cfg domain sees a core reset. The test of case 3 requires 0, because the
+queue is empty before and after the reset. The RTL reads 5 for one
+``cfg_clk`` cycle because the cfg copy of the read pointer takes the cleared
+core pointer one ``cfg_clk`` edge before the write pointer is cleared.
+
+In the stream of long tiles of case 2, ``m_axis_tvalid`` drops for two
+cycles after the first payload beat of every tile, which holds record 0
+alone (2 halfwords). A tile of 31 egress beats has one spare cycle in 32, so
+the period becomes 33.

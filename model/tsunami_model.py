@@ -307,6 +307,12 @@ class Generator:
                 row[j] = self.value()
         return row
 
+    def column_row(self, columns):
+        row = [None] * 32
+        for j in columns:
+            row[j] = self.value()
+        return row
+
     def bitmap_rows(self, counts, zero_codes=0.0):
         return [self.bitmap_row(count, zero_codes) for count in counts]
 
@@ -361,6 +367,14 @@ class Generator:
             records.append(sparse24_record(self.groups(1 + r % 3 if r in bad_rows else 0, zero_codes)))
         return self.tile(SPARSE24, records, **options)
 
+    def sparse24_sparse_row(self, group):
+        """A 2:4 record whose only nonzero value is v0 of the given group."""
+        groups = []
+        for g in range(8):
+            p0, p1 = sorted(self.rng.sample(range(4), 2))
+            groups.append((p0, p1, self.value() if g == group else 0, 0))
+        return sparse24_record(groups)
+
     def dense_tile(self, **options):
         return self.bitmap_tile([32] * TILE_ROWS, **options)
 
@@ -391,7 +405,40 @@ def case_workload(seed):
                                          random_padding=False, note="bitmap %s%%" % shape))
     for _ in range(20):
         tiles.append(gen.dense_tile(klass=CLASS_DENSE, random_padding=False, note="dense"))
+
+    # Mix two clustered tiles of each format into the 85% set
+    tiles.insert(5, clustered_bitmap_tile(gen, klass=CLASS_85PCT, random_padding=False))
+    tiles.insert(9, clustered_sparse24_tile(gen, klass=CLASS_85PCT, random_padding=False))
+    tiles.insert(14, clustered_bitmap_tile(gen, klass=CLASS_85PCT, random_padding=False))
+    tiles.insert(18, clustered_sparse24_tile(gen, klass=CLASS_85PCT, random_padding=False))
     return tiles
+
+
+def clustered_bitmap_tile(gen, **options):
+    """Rows 0 to 4 with one nonzero each and rows 5 to 31 dense: 869 nonzeros in 30 beats."""
+    rows = [gen.column_row([r + 1]) for r in range(5)] + [gen.column_row(range(32)) for _ in range(27)]
+    return gen.tile(BITMAP, [bitmap_record(row) for row in rows], note="clustered 84.9%, rows 0 to 4 sparse",
+                    **options)
+
+
+def clustered_sparse24_tile(gen, **options):
+    """The 2:4 tile nearest to it: rows 0 to 4 with one nonzero value, rows 5 to 31 with 16."""
+    records = [gen.sparse24_sparse_row(r) for r in range(5)]
+    records += [sparse24_record(gen.groups()) for _ in range(27)]
+    return gen.tile(SPARSE24, records, note="2:4 clustered, rows 0 to 4 with one value", **options)
+
+
+def split_density_rows(gen, tail_zero):
+    """Rows 0 to 15 with 28 nonzeros, rows 16 to 31 with 26, or empty when tail_zero is set.
+
+    Column 0 stays empty, so egress record 0 is short and the first payload beat is padded.
+    """
+    rows = [gen.column_row(range(4, 32)) for _ in range(16)]
+    if tail_zero:
+        rows += [[None] * 32 for _ in range(16)]
+    else:
+        rows += [gen.column_row(range(6, 32)) for _ in range(16)]
+    return [bitmap_record(row) for row in rows]
 
 
 def case_latency(seed):
@@ -502,6 +549,8 @@ def case_errors(seed):
     tiles.append(gen.sparse24_tile(bad_rows=tuple(range(32)), note="2:4, every row with bad pairs"))
     tiles.append(gen.sparse24_tile(bad_rows=(3,), early_beats=4, note="2:4 bad pair and early tlast"))
     tiles.append(gen.bitmap_tile(counts, note="normal"))
+    tiles.append(gen.dense_tile(late_beats=30, note="dense, tlast 30 beats late (64 beats)"))
+    tiles.append(gen.bitmap_tile([1] * TILE_ROWS, note="normal after 30 discarded beats"))
     return tiles
 
 
@@ -551,8 +600,36 @@ def case_resets(seed):
     return tiles
 
 
+def case_directed(seed):
+    gen = Generator(seed)
+    tiles = []
+
+    # Half reuse: a dense tile, an all-zero tile, then tiles with data in row 0 only
+    tiles.append(gen.dense_tile(note="dense"))
+    tiles.append(gen.bitmap_tile([0] * TILE_ROWS, note="all zero"))
+    tiles.append(gen.bitmap_tile([32] + [0] * 31, note="row 0 dense, 31 zero masks"))
+    tiles.append(gen.bitmap_tile([5] + [0] * 31, note="row 0 with 5 nonzeros, 31 zero masks"))
+    records = [bitmap_record(row) for row in gen.bitmap_rows([28, 12] + [8] * 30)]
+    tiles.append(gen.tile(BITMAP, records, early_beats=1, note="row 0 with 28 nonzeros, tlast early on beat 0"))
+    records = [bitmap_record(row) for row in gen.bitmap_rows([3, 3, 30] + [8] * 29)]
+    tiles.append(gen.tile(BITMAP, records, early_beats=1, note="rows 0 and 1 short, tlast early on beat 0"))
+
+    # Last-beat pacing: 84.4% in 29 beats, then the same top half with empty rows in one beat
+    tiles.append(gen.tile(BITMAP, split_density_rows(gen, False), note="rows of 28 then 26 nonzeros, 29 beats"))
+    tiles.append(gen.tile(BITMAP, split_density_rows(gen, True), note="rows of 28 then 16 zero masks, 16 beats"))
+
+    # Clustered dense rows in both formats
+    tiles.append(clustered_bitmap_tile(gen))
+    tiles.append(clustered_sparse24_tile(gen))
+
+    # Half reuse again, with row 0 in the first beat and the early tlast on the second
+    records = [bitmap_record(row) for row in gen.bitmap_rows([32, 32] + [8] * 30)]
+    tiles.append(gen.tile(BITMAP, records, early_beats=2, note="row 0 dense, tlast early on beat 1"))
+    return tiles
+
+
 CASES = {
-    "workload": (case_workload, 1, "sustained workload, 20 tiles up to 85% then 20 dense"),
+    "workload": (case_workload, 1, "sustained workload, 24 tiles up to 85% then 20 dense"),
     "latency": (case_latency, 2, "latency cases"),
     "window": (case_window, 3, "alignment window cases and alternating forms"),
     "errors": (case_errors, 4, "tlast and 2:4 pair errors"),
@@ -561,6 +638,7 @@ CASES = {
     "worst": (case_worst, 5, "tiles for backpressure at tile boundaries"),
     "resets": (case_resets, 6, "tiles for the reset runs"),
     "queue": (case_queue, 7, "small tiles for the register and queue run"),
+    "directed": (case_directed, 8, "directed tiles for half reuse, last-beat pacing and clustered rows"),
 }
 
 

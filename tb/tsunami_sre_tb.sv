@@ -46,6 +46,20 @@ module tsunami_sre_tb;
   localparam int OUT_RANDOM = 1;
   localparam int OUT_TOGGLE = 2;
   localparam int OUT_BOUNDARY = 3;
+  localparam int OUT_HOLD = 4;
+
+  // Tiles of the directed case file
+  localparam int DIR_DENSE = 0;
+  localparam int DIR_ZERO = 1;
+  localparam int DIR_ROW0_DENSE = 2;
+  localparam int DIR_ROW0_SHORT = 3;
+  localparam int DIR_EARLY_LONG = 4;
+  localparam int DIR_EARLY_SHORT = 5;
+  localparam int DIR_SPLIT = 6;
+  localparam int DIR_SPLIT_TOP = 7;
+  localparam int DIR_CLUSTERED = 8;
+  localparam int DIR_CLUSTERED_24 = 9;
+  localparam int DIR_EARLY_SECOND = 10;
 
   // Ports
   logic core_clk;
@@ -130,10 +144,18 @@ module tsunami_sre_tb;
   longint watchdog_limit;
   bit ready_to_run;
 
-  // Checks
+  // Checks, with the printed failures limited in each phase
+  string print_phase;
+  int phase_prints;
+
   function automatic void fail(input string message);
     fails++;
-    if (fails <= MAX_CHECK_PRINTS)
+    if (phase != print_phase) begin
+      print_phase = phase;
+      phase_prints = 0;
+    end
+    phase_prints++;
+    if (phase_prints <= MAX_CHECK_PRINTS)
       $display("[%0d] CHECK FAILED (%s): %s", cycle, phase, message);
   endfunction
 
@@ -651,6 +673,8 @@ module tsunami_sre_tb;
   int out_stall;
   int out_stall_left;
   int out_stall_mark;
+  int out_hold_ptr;
+  int out_hold_beat;
   int exp_ptr;
   int out_beat;
   int count_out;
@@ -759,6 +783,15 @@ module tsunami_sre_tb;
           ready = random_out(100) < out_ready_percent;
         OUT_TOGGLE:
           ready = !m_axis_tready;
+        OUT_HOLD: begin
+          if (p == out_hold_ptr && b == out_hold_beat && out_stall_mark != p) begin
+            out_stall_mark = p;
+            out_stall_left = out_stall;
+          end
+          ready = out_stall_left == 0;
+          if (out_stall_left > 0)
+            out_stall_left = out_stall_left - 1;
+        end
         OUT_BOUNDARY: begin
           ready = 1'b1;
           if (p < plan_length) begin
@@ -1391,6 +1424,34 @@ module tsunami_sre_tb;
                      count, real'(total) / count, worst, LATENCY_LIMIT));
   endtask
 
+  // Mean cycles between the trailer handshakes of plan entries first to last
+  function automatic real tile_period(input int first, input int last);
+    if (last <= first || plan_trailer_cycle[first] < 0 || plan_trailer_cycle[last] < 0)
+      return 1.0e6;
+    return real'(plan_trailer_cycle[last] - plan_trailer_cycle[first]) / (last - first);
+  endfunction
+
+  function automatic int worst_latency(input int first, input int last);
+    int worst;
+    worst = -1;
+    for (int p = first; p <= last; p++)
+      if (plan_latency[p] > worst)
+        worst = plan_latency[p];
+    return worst;
+  endfunction
+
+  // Phases that report their own count of failed checks
+  int phase_first_fail;
+
+  task automatic phase_begin(input string name);
+    phase = name;
+    phase_first_fail = fails;
+  endtask
+
+  task automatic phase_end();
+    note($sformatf("%0d checks failed", fails - phase_first_fail));
+  endtask
+
   // Tests
 
   task automatic test_workload();
@@ -1868,6 +1929,60 @@ module tsunami_sre_tb;
     phase = "core reset, remaining tiles";
     run_plan(plan_length, 8000);
     reader_on = 1'b0;
+
+    // Short core resets with an empty queue and both pointers at 5. A wrong LEVEL can last a single cfg
+    // cycle, so the pulse is moved over four cfg cycles against STATUS reads running back to back.
+    for (int width = 1; width <= 2; width++) begin
+      for (int cfg_phase = 0; cfg_phase < 2; cfg_phase++) begin
+        phase_begin($sformatf("%0d-cycle core reset after 5 descriptors, cfg phase %0d", width, cfg_phase));
+        for (int offset = 0; offset < 4; offset++) begin
+          // Clear the pointers, then push and use five descriptors
+          pusher_pause();
+          wait_tiles_out(push_ptr, 1500);
+          pulse_resets(8, 0, 0, 0, -1);
+          wait_core(6);
+          wait_core_out_of_reset(phase);
+          pusher_resync();
+          fresh = started;
+          for (int i = 0; i < 8; i++)
+            p = plan_add((fresh + i) % tile_count, 1'b1);
+          push_limit = fresh + 5;
+          send_limit = fresh + 5;
+          pusher_on = 1'b1;
+          wait_tiles_out(fresh + 5, 1500);
+          wait_ingress_done(fresh + 5, 100);
+          pusher_pause();
+          wait_core(20);
+          expect_level(0, "five descriptors pushed and used");
+
+          // Offer the next tile with nothing queued, then pulse the reset
+          send_limit = fresh + 8;
+          wait_core(20);
+          fork
+            pulse_resets(width, 2 * offset + 4, 0, 0, cfg_phase);
+            for (int poll = 0; poll < 8; poll++) begin
+              reg_read(ADDR_STATUS, data);
+              if (data[5:0] != 6'd0 || !data[STATUS_EMPTY])
+                fail($sformatf("STATUS %h in read %0d around the reset (offset %0d), expected LEVEL 0", data, poll,
+                               offset));
+            end
+          join
+          wait_core_out_of_reset(phase);
+          wait_core(40);
+          expect_level(0, "queue after the reset");
+          if (started != fresh + 5)
+            fail($sformatf("%0d tiles started after the reset with no descriptor pushed", started - fresh - 5));
+
+          // Fresh descriptors carry the next tiles
+          pusher_resync();
+          push_limit = fresh + 8;
+          pusher_on = 1'b1;
+          wait_tiles_out(fresh + 8, 1500);
+          wait_ingress_done(fresh + 8, 100);
+        end
+        phase_end();
+      end
+    end
     print_latency_summary();
     check_idle(3'b000, "after the core reset run");
   endtask
@@ -2100,6 +2215,112 @@ module tsunami_sre_tb;
     check_idle(3'b000, "after the reset runs");
   endtask
 
+  task automatic test_directed();
+    int p;
+    int first;
+    int fails_before;
+    int reuse [5];
+    int holds [2];
+    real mean;
+    start_up();
+    watchdog_limit = 60000;
+    reg_write(ADDR_CTRL, 32'h1);
+
+    // The dense tile's last column groups are held by m_axis_tready while a tile with data in row 0
+    // only waits for the same half. Its empty rows must not clear rows that the dense tile still reads.
+    reuse = '{DIR_ROW0_DENSE, DIR_ROW0_SHORT, DIR_EARLY_LONG, DIR_EARLY_SHORT, DIR_EARLY_SECOND};
+    holds = '{8, 40};
+    out_mode = OUT_HOLD;
+    for (int c = 0; c < 5; c++) begin
+      phase_begin($sformatf("half reuse behind a held dense tile, case tile %0d", reuse[c]));
+      for (int beat = 16; beat < 35; beat++) begin
+        for (int h = 0; h < 2; h++) begin
+          fails_before = fails;
+
+          // Keep the dense tile in half 0
+          if (plan_length % 2 == 1)
+            p = plan_add(DIR_ZERO, 1'b0);
+          out_hold_ptr = plan_add(DIR_DENSE, 1'b0);
+          out_hold_beat = beat;
+          out_stall = holds[h];
+          p = plan_add(DIR_ZERO, 1'b0);
+          p = plan_add(reuse[c], 1'b0);
+          run_plan(plan_length, 1500);
+          if (fails > fails_before)
+            note($sformatf("m_axis_tready low for %0d cycles from dense beat %0d (plan entry %0d): %0d checks failed",
+                           holds[h], beat, out_hold_ptr, fails - fails_before));
+        end
+      end
+      phase_end();
+    end
+    out_mode = OUT_ALWAYS;
+    out_hold_ptr = -1;
+
+    // A last beat of 16 zero records right behind a tile of 31 egress beats
+    phase_begin("tile of 16 zero rows after a 29-beat tile");
+    for (int run = 0; run < 2; run++) begin
+      first = plan_length;
+      for (int i = 0; i < 1 + 2 * run; i++)
+        p = plan_add(DIR_SPLIT, 1'b1);
+      p = plan_add(DIR_SPLIT_TOP, 1'b1);
+      run_plan(plan_length, 1000);
+      note($sformatf("16-beat tile after %0d tiles of 29 beats: latency %0d cycles (limit %0d)", 1 + 2 * run,
+                     plan_latency[p], LATENCY_LIMIT));
+      wait_core(30);
+    end
+    phase_end();
+
+    phase_begin("29-beat tiles back to back");
+    first = plan_length;
+    for (int i = 0; i < 16; i++)
+      p = plan_add(DIR_SPLIT, 1'b1);
+    run_plan(plan_length, 2000);
+    mean = tile_period(first, p);
+    $display("FIGURE tile_cycles_split_rows %0.2f", mean);
+    if (mean > 32.0)
+      fail($sformatf("tiles of 29 ingress and 31 egress beats take %0.2f cycles each, over 32", mean));
+    note($sformatf("worst latency %0d cycles", worst_latency(first, p)));
+    phase_end();
+    wait_core(30);
+
+    // Clustered dense rows just under 85%, and the nearest 2:4 tile
+    for (int form = 0; form < 2; form++) begin
+      phase_begin(form == 0 ? "clustered 84.9% tiles back to back" : "clustered 2:4 tiles back to back");
+      first = plan_length;
+      for (int i = 0; i < 12; i++)
+        p = plan_add(form == 0 ? DIR_CLUSTERED : DIR_CLUSTERED_24, 1'b1);
+      run_plan(plan_length, 2000);
+      mean = tile_period(first, p);
+      if (form == 0)
+        $display("FIGURE tile_cycles_clustered %0.2f", mean);
+      else
+        $display("FIGURE tile_cycles_clustered_24 %0.2f", mean);
+      if (mean > 32.0)
+        fail($sformatf("%0.2f cycles a tile, over 32", mean));
+      phase_end();
+      wait_core(30);
+    end
+
+    // Two-beat tiles straight after another short tile and after a dense one
+    phase_begin("all-zero tiles back to back");
+    p = plan_add(DIR_ZERO, 1'b1);
+    p = plan_add(DIR_ZERO, 1'b1);
+    run_plan(plan_length, 600);
+    note($sformatf("latency %0d and %0d cycles", plan_latency[p - 1], plan_latency[p]));
+    phase_end();
+    wait_core(30);
+    phase_begin("all-zero tile after a dense tile");
+    p = plan_add(DIR_DENSE, 1'b1);
+    p = plan_add(DIR_ZERO, 1'b1);
+    run_plan(plan_length, 600);
+    note($sformatf("latency %0d and %0d cycles", plan_latency[p - 1], plan_latency[p]));
+    phase_end();
+
+    phase = "directed";
+    print_latency_summary();
+    check_idle(3'b001, "after the directed cases");
+  endtask
+
   // Watchdog
   initial begin : watchdog
     watchdog_limit = 40000;
@@ -2112,9 +2333,104 @@ module tsunami_sre_tb;
     end
   end
 
+  // Run each test in a process of its own. Verilator inlines every task into the process that calls
+  // it, and one process holding all tests compiles far more slowly than several smaller ones.
+  bit test_go = 1'b0;
+  bit test_done = 1'b0;
+
+  initial begin : run_workload
+    wait (test_go);
+    if (test_name == "workload") begin
+      test_workload();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_latency
+    wait (test_go);
+    if (test_name == "latency") begin
+      test_latency();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_window
+    wait (test_go);
+    if (test_name == "window") begin
+      test_window();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_errors
+    wait (test_go);
+    if (test_name == "errors") begin
+      test_errors();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_registers
+    wait (test_go);
+    if (test_name == "registers") begin
+      test_registers();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_backpressure
+    wait (test_go);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_boundaries
+    wait (test_go);
+    if (test_name == "boundaries") begin
+      test_boundaries();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_core_reset
+    wait (test_go);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_cfg_reset
+    wait (test_go);
+    if (test_name == "cfg_reset") begin
+      test_cfg_reset();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_both_resets
+    wait (test_go);
+    if (test_name == "both_resets") begin
+      test_both_resets();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_directed
+    wait (test_go);
+    if (test_name == "directed") begin
+      test_directed();
+      test_done = 1'b1;
+    end
+  end
+
   // Main sequence
   initial begin : main
     fails = 0;
+    print_phase = "";
+    phase_prints = 0;
     cycle = 0;
     ready_to_run = 1'b0;
     phase = "set-up";
@@ -2169,6 +2485,8 @@ module tsunami_sre_tb;
     out_stall = 0;
     out_stall_left = 0;
     out_stall_mark = -1;
+    out_hold_ptr = -1;
+    out_hold_beat = 0;
     exp_ptr = 0;
     out_beat = 0;
     count_out = 0;
@@ -2193,7 +2511,7 @@ module tsunami_sre_tb;
     $display("[0] bench: test %s, seed %0d, core_clk period %0.3f ns", test_name, seed, period_ns);
 
     case (test_name)
-      "workload", "latency", "window", "errors": case_name = test_name;
+      "workload", "latency", "window", "errors", "directed": case_name = test_name;
       "registers": case_name = "queue";
       "backpressure": case_name = seed % 2 == 0 ? "random_2" : "random_1";
       "boundaries": case_name = "worst";
@@ -2203,16 +2521,11 @@ module tsunami_sre_tb;
     cross_check_case();
 
     case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "window": test_window();
-      "errors": test_errors();
-      "registers": test_registers();
-      "backpressure": test_backpressure();
-      "boundaries": test_boundaries();
-      "core_reset": test_core_reset();
-      "cfg_reset": test_cfg_reset();
-      "both_resets": test_both_resets();
+      "workload", "latency", "window", "errors", "registers", "backpressure", "boundaries", "core_reset",
+      "cfg_reset", "both_resets", "directed": begin
+        test_go = 1'b1;
+        wait (test_done);
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -3,7 +3,7 @@
 set -u
 
 cd "$(dirname "$0")/.."
-out=build/bench
+out=${BENCH_OUT:-build/bench}
 mkdir -p "$out"
 
 runs=(
@@ -18,6 +18,7 @@ runs=(
   "+test=core_reset"
   "+test=cfg_reset"
   "+test=both_resets"
+  "+test=directed"
 )
 
 # Build

@@ -226,6 +226,65 @@ def test_egress_beats_for_85_percent_fit_in_32():
     assert len(beats) <= 32
 
 
+def nonzeros(tile):
+    return sum(1 for row in tile.parsed.rows for e in row if not model.is_zero(e))
+
+
+def test_split_density_tiles():
+    # 16 records of 30 halfwords and 16 of 28 fill 29 beats exactly, 864 nonzeros (84.4%)
+    gen = model.Generator(8)
+    full = gen.tile(model.BITMAP, model.split_density_rows(gen, False))
+    assert len(full.beats) == 29
+    assert nonzeros(full) == 864
+    # Column 0 is empty, so record 0 is 2 halfwords and 30 payload beats hold 32 + 926 halfwords
+    assert full.out[0][0][0:2] == [0, 0]
+    assert full.out[-1][0][1] == 32
+    assert len(full.out) == 31
+
+    # The same top half, then 16 zero masks, all in beat 15
+    top = gen.tile(model.BITMAP, model.split_density_rows(gen, True))
+    assert len(top.beats) == 16
+    assert top.parsed.tail_records == 16
+    assert top.beats[15] == [0] * 32
+    assert nonzeros(top) == 448
+
+
+def test_clustered_tiles():
+    gen = model.Generator(8)
+    tile = model.clustered_bitmap_tile(gen)
+    # 5 records of 3 halfwords and 27 of 34 take 933 halfwords
+    assert len(tile.beats) == 30
+    assert nonzeros(tile) == 869
+    assert [sum(1 for e in row if not model.is_zero(e)) for row in tile.parsed.rows[:6]] == [1, 1, 1, 1, 1, 32]
+    assert len(tile.out) == 31
+    tile = model.clustered_sparse24_tile(gen)
+    assert tile.form == model.SPARSE24
+    assert len(tile.beats) == 18
+    assert nonzeros(tile) == 5 + 27 * 16
+    assert tile.parsed.errors == 0
+
+
+def test_directed_case_set():
+    tiles = model.case_directed(8)
+    assert len(tiles) == 11
+    assert [len(t.beats) for t in tiles[:4]] == [34, 2, 3, 3]
+    assert len(tiles[10].beats) == 2
+    assert tiles[10].parsed.records == 1
+    # Tlast on beat 0 keeps the records that end in it and zero-fills the rest
+    assert tiles[4].parsed.errors == model.ERR_TLAST_EARLY
+    assert tiles[4].parsed.records == 1
+    assert tiles[5].parsed.records == 2
+    assert all(e == 0 for row in tiles[4].parsed.rows[1:] for e in row)
+
+
+def test_workload_mix_holds_the_clustered_tiles():
+    tiles = model.case_workload(1)
+    mix = [t for t in tiles if t.klass == model.CLASS_85PCT]
+    assert len(mix) == 24
+    assert sum(1 for t in mix if t.note.startswith("clustered")) == 2
+    assert sum(1 for t in mix if t.note.startswith("2:4 clustered")) == 2
+
+
 def test_case_file_round_trip(tmp_path=None):
     import tempfile
     directory = tmp_path if tmp_path is not None else tempfile.mkdtemp()
