@@ -6,7 +6,7 @@ reviewers who had no part in it and read only the requirements and the plan.
 They worked concrete cases through the plan and reported only faults that
 they could show with a failing case. Nine faults were shown, all serious, and
 the plan was changed for each. Finding 10 came from the testbench's latency
-assertions on the RTL and is still open. The Specification describes the design after
+assertions on the RTL. The Specification describes the design after
 these fixes. A later change to the architecture is reviewed the same way, and
 its findings are added here.
 
@@ -135,12 +135,16 @@ its findings are added here.
        dense one 41. A guard low enough to hold such tiles back holds every
        tile and stretches the period to about 50 cycles.
      - serious
-     - None in this revision. Throughput is kept, the pacing guard is
-       disabled, and the latency misses stay listed as open. A back end that
-       passes empty or short columns at two records a cycle would remove the
-       cause.
-     - ``test=latency``, ``test=window``, ``test=errors``,
-       ``test=registers`` and ``test=boundaries`` (failing, listed)
+     - ``s_axis_tlast`` is seen at the port in the cycle the beat is
+       offered, so a beat that ends a tile can be held alone. Two registered
+       permits, for beats that end a tile and for the others, are selected by
+       ``s_axis_tlast`` in one gate, and the last beat is paced by the
+       previous tiles' owed column reads and egress beats. A bitmap tile that
+       ends late cannot be told at the port, and is held only while the ring
+       holds six beats.
+     - every bench run asserts the bound on every tile (all pass); a late
+       bitmap tile whose last beat arrives while the ring holds fewer than six
+       beats stays a known weakness
 
 The review also recomputed these budgets and found them met. They are
 estimates from Liberty tables, not results of runs, and the bank read rests
@@ -174,7 +178,8 @@ found by reading alone. Each case that concerns the function has a directed
 test in the top-level testbench, and a test that fails stays in its run and
 makes the run fail. The table gives the outcome on the RTL before and after
 the rework of the ingress admission (two registered permits selected by
-``s_axis_tlast``, a beat FIFO and last-beat pacing). Latency is in
+``s_axis_tlast``, a deeper beat ring and last-beat pacing) and of the packer's
+accumulator and the queue's reset. Latency is in
 ``core_clk`` cycles and the cycle figures are the mean time between trailer
 handshakes.
 
@@ -208,8 +213,9 @@ handshakes.
        the same first 16 rows and 16 zero masks in its last beat.
      - fails, latency 28 after one long tile and 30 after three, 33.00
        cycles a tile for the long tiles
-     - latency 18 in both, passes, but 33.00 cycles a tile for the long
-       tiles, fails
+     - fixed: latency 18 in both and 32.00 cycles a tile. The packer's
+       accumulator holds three beats, so records 6 to 31 (34 halfwords each)
+       no longer stall it
    * - 3
      - A core reset of one or two cycles brings old descriptors back.
      - ``test=core_reset``, phases "1-cycle core reset after 5
@@ -220,7 +226,8 @@ handshakes.
      - fails. No old descriptor starts a tile and the new tiles carry their
        own tags, but one read on cfg phase 0 shows ``STATUS`` 0x0001_0005
        (LEVEL 5 with CORE_RESET set) for both widths
-     - fails the same way
+     - fixed: the cfg side clears both of its pointers at the edge that
+       first sees the core reset, so LEVEL reads 0 from then on
    * - 4
      - Tiles just under 85% with clustered dense rows take more than 32
        cycles.
@@ -261,13 +268,13 @@ every such stop, up to row 23 at most. After the rework only the tiles with
 written before read k = 3. No row from 24 to 31 is written or marked empty
 before read k = 3 on either RTL.
 
-The Interface Specification does not say what ``STATUS.LEVEL`` reads while
-the cfg domain sees a core reset. The test of case 3 requires 0, because the
-queue is empty before and after the reset. The RTL reads 5 for one
-``cfg_clk`` cycle because the cfg copy of the read pointer takes the cleared
-core pointer one ``cfg_clk`` edge before the write pointer is cleared.
+The Interface Specification now states that ``STATUS.LEVEL`` reads 0 from
+the ``cfg_clk`` edge at which ``STATUS.CORE_RESET`` turns 1. Before the fix the
+cfg copy of the read pointer took the cleared core pointer one ``cfg_clk``
+edge before the write pointer was cleared, and LEVEL read 5 for one cycle.
 
-In the stream of long tiles of case 2, ``m_axis_tvalid`` drops for two
-cycles after the first payload beat of every tile, which holds record 0
-alone (2 halfwords). A tile of 31 egress beats has one spare cycle in 32, so
-the period becomes 33.
+In the stream of long tiles of case 2, ``m_axis_tvalid`` dropped for two
+cycles after the first payload beat of every tile, because the packer's
+accumulator filled during the 34-halfword records and the column reader then
+lost a read to the credit check. A tile of 31 egress beats has one spare
+cycle in 32, so the period was 33.

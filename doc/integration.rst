@@ -79,11 +79,16 @@ be no weaker and your loads no larger. The minimum delay of every port is
      - cfg_clk
      - 890 ps input and output delay
 
-The ingress data, valid and last inputs go straight into flops, and every
-output comes straight from a flop, so the block's share of those paths is
-short. ``m_axis_tready`` is the exception. It selects the next state of the
-packer's accumulator in the same cycle, so an arrival later than its budget
-fails timing inside the block.
+The ingress data and valid inputs go straight into flops, and every output
+but ``s_axis_tready`` comes straight from a flop, so the block's share of
+those paths is short. There are two exceptions. ``m_axis_tready`` selects the
+next state of the packer's accumulator in the same cycle, so an arrival later
+than its budget fails timing inside the block. ``s_axis_tlast`` selects
+``s_axis_tready`` between two registered permits in one gate, so the block
+can hold a beat that ends a tile and take the others. That path runs from
+port to port in one cycle and leaves the block 109 ps (889 - 25 - 355 - 400).
+Your ingress source must not derive ``s_axis_tlast`` from ``s_axis_tready``,
+or the two form a loop.
 
 Pin order
 ---------

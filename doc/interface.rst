@@ -58,7 +58,7 @@ Ports
      - out
      - 1
      - core_clk
-     - ingress beat accepted, driven from a flop
+     - ingress beat accepted, one of two flops selected by ``s_axis_tlast``
    * - ``m_axis_tdata``
      - out
      - 512
@@ -193,7 +193,9 @@ Ports
      - chain outputs, tied low in the RTL
 
 Every AXI4-Lite output comes from a flop, and every ``s_axis`` input goes
-straight into a flop. The top-level parameter ``ALIGN_BEATS`` (default 2,
+straight into a flop. ``s_axis_tlast`` also selects ``s_axis_tready`` through
+one multiplexer, so a beat that ends a tile can be held while other beats are
+taken. The top-level parameter ``ALIGN_BEATS`` (default 2,
 allowed 2 or 3) changes neither what the ports carry nor the throughput and
 latency bounds.
 
@@ -360,7 +362,8 @@ meet). Bits not listed read 0.
      - LEVEL
      - RO
      - 0
-     - descriptors queued, 0 to 32, the prefetched one included
+     - descriptors queued, 0 to 32, the prefetched one included, and 0 from
+       the ``cfg_clk`` edge at which a core reset sets CORE_RESET
    * -
      -
      - 8
@@ -523,7 +526,9 @@ section Resets. At the ports the cases below follow from it.
        runs to its trailer with its tag and destination
    * - ``core_rst_n`` low for a single ``core_clk`` cycle
      - a full core reset, which the cfg domain also sees, so the queue is
-       emptied on both sides
+       emptied on both sides, ``STATUS.LEVEL`` reads 0 once
+       ``STATUS.CORE_RESET`` reads 1, and no descriptor pushed before the
+       reset starts a tile
    * - both resets together, released in either order
      - both domains start empty, and pushes are accepted once
        ``STATUS.CORE_RESET`` reads 0
@@ -615,8 +620,9 @@ Streams
        at 0 or the tile FIFO full
      - ``s_axis_tready`` stays low until the tile can start
    * - ``s_axis_tready`` low in mid-tile
-     - normal, beats are admitted only when the alignment window needs them
-       and while the egress backlog is within the pacing limit
+     - normal, beats are taken while the ingress ring has room, and a beat
+       that can end a tile waits until its first egress beat can follow
+       within the latency bound (Specification, section Pacing guard)
    * - ``m_axis_tready`` low at any beat (first payload, middle, last
        payload or trailer)
      - the beat and its ``tid``, ``tdest`` and ``tlast`` stay unchanged until

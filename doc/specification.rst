@@ -92,10 +92,23 @@ outside the packer.
 Front end
 ~~~~~~~~~
 
-The ingress register slice takes every beat straight from the port and tags it
-with the record format of its tile. The alignment window behind it holds
-``ALIGN_BEATS`` full beats, and the funnel also reads the first two halfwords of
-the slice. With ``ALIGN_BEATS`` at 2 the funnel sees 66 halfwords. A record
+Ingress beats are written straight from the port into a ring of beat
+registers, and each is tagged with the record format of its tile. From the
+oldest beat on, ``ALIGN_BEATS`` beats form the alignment window, the next one
+is the slice whose first two halfwords the funnel also reads, and one more
+lets a beat land while the lengths of the older beats are computed. A further
+``SPARE_BEATS`` (3) beats let the ring run ahead while short records are
+aligned, so that long records behind them find their beats in place. With
+``ALIGN_BEATS`` at 2 the ring holds 7 beats and the funnel sees 66 halfwords.
+
+A beat without ``s_axis_tlast`` is taken whenever the ring has room, unless
+the pacing guard holds it. A beat with ``s_axis_tlast`` ends the tile at the
+port and is paced as described in section Pacing guard. Both decisions are made one cycle ahead and held in two
+flops, and ``s_axis_tlast`` selects between them in a single multiplexer in
+front of ``s_axis_tready``. Nothing else depends on the offered beat before it
+is registered. The data and the format tag are loaded into the next free ring
+slot in every cycle in which a beat may arrive, and the handshake only marks
+the slot valid. A record
 starts at one of the 32 halfwords of the first window beat and is at most 34
 halfwords long, so it ends at halfword 64 at the latest, which the funnel
 covers. The next offset is the current offset plus the record length, at most
@@ -125,7 +138,11 @@ one a cycle to ``compact``, which drops the zero elements, builds the new mask
 and emits a record of 2 to 34 halfwords. ``egress_pack`` merges the records
 into beats. Its accumulator and fill pointer have both next states computed
 ahead, and ``m_axis_tready`` only selects between them in the same cycle. The
-first payload beat closes after record 0 to shorten the latency.
+first payload beat closes after record 0 to shorten the latency. The
+accumulator holds three beats (96 halfwords), and a record is taken whenever
+it fits behind the fill pointer. Long records arrive faster than the stream
+sends them, so they build a backlog that the stream sends while the short
+records at the start of the next tile arrive.
 
 Memories
 --------
@@ -245,7 +262,9 @@ holds its value for two core cycles, so the core never misses it. The cfg
 clock tree is balanced to the mean insertion delay of the core tree at the
 crossing registers. The constraints add 25 ps of setup and 5 ps of hold
 uncertainty, 5% early and late derates, and a maximum transition of 150 ps on
-signals and 80 ps on clocks. Setup is checked at SS (0.63 V, 100 C) and hold
+signals and 80 ps on clocks. The two clock ports may arrive up to 10 ps apart
+(Integration Notes, section Clocks), so paths between the clocks carry 10 ps
+more uncertainty in both directions, 35 ps for setup and 15 ps for hold. Setup is checked at SS (0.63 V, 100 C) and hold
 also at FF.
 
 Resets
@@ -275,6 +294,13 @@ A reset of one domain leaves the other running.
 
 Either reset clears both queue pointers, each domain acting on the other's
 registered reset level, so the pointers never copy each other while unknown.
+The core clears ``rptr`` and the head register at the first edge of a core
+reset and ignores its copy of ``wptr`` until that copy has taken the cleared
+value. The cfg domain clears ``wptr`` and its copy of ``rptr`` together at the
+first ``cfg_clk`` edge that sees the core reset, which is also the edge at
+which ``STATUS.CORE_RESET`` turns 1. ``STATUS.LEVEL`` therefore never counts a
+descriptor that a core reset has dropped, and no descriptor queued before a
+core reset of any length, one cycle included, is used after it.
 The stream peers are in the core reset domain, so after a core reset the
 first ingress beat starts a new tile and egress starts at a tile boundary.
 
@@ -339,12 +365,55 @@ and its egress beats. Let N be the number of nonzero elements in the tile.
 
 The 32-cycle requirement up to 85% density therefore holds with 28 elements
 of margin in the worst arrangement, and a dense tile takes 35 cycles (34 payload
-beats and the trailer). No tile needs more than 35. These figures hold for
+beats and the trailer).
+
+The ingress side keeps this rate only if the ring can run ahead of short
+records. In a tile whose rows 0 to 4 hold one element each and whose other 27
+rows are dense (869 nonzero, 30 beats), the first five records take five
+cycles and consume half a beat, and every later record consumes 34 halfwords,
+more than the beat that arrives in the same cycle. The beats that arrive during
+the short records must therefore be held, which needs 3 spare beats in the
+ring. With 2 spare beats such tiles take 33 cycles. No tile needs more than 35. These figures hold for
 back-to-back tiles of either format because the next descriptor and the first
 beat of the next tile are fetched ahead and a half is released by row group.
 The workload run of the testbench measures them as the mean number of cycles
 between trailer handshakes (``FIGURE tile_cycles_85pct`` and ``FIGURE
 tile_cycles_dense``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Back-to-back tiles (testbench figure)
+     - Goal
+     - Measured
+   * - workload up to 85% (``tile_cycles_85pct``)
+     - 32.0
+     - 32.00
+   * - dense (``tile_cycles_dense``)
+     - 35.0
+     - 35.00
+   * - rows 0 to 4 short, 27 dense rows (``tile_cycles_clustered``)
+     - 32.0
+     - 32.00
+   * - the same in 2:4 form (``tile_cycles_clustered_24``)
+     - 32.0
+     - 32.00
+   * - 16 rows of 28 and 16 rows of 26 nonzero, columns 0 to 3 empty
+       (``tile_cycles_split_rows``)
+     - 32.0
+     - 32.00
+
+The last case sets the size of the packer's accumulator. Its tiles have 31
+egress beats, so the stream may idle for one cycle a tile. Records 0 to 3 hold
+2 halfwords and records 4 and 5 hold 18, so the second payload beat needs
+records 1 to 5, which arrive one a cycle, and the stream would idle for two
+cycles. Records 6 to 31 hold 34 halfwords each and arrive faster than the
+stream sends them. A three-beat accumulator keeps this backlog and sends it
+while records 1 to 5 arrive, so the stream idles once a tile. With two beats
+the packer stalls a record once a tile, the column reader then loses a read to
+the record credit, and such tiles take 33 cycles (80 to 88 halfwords give
+33.00 as well).
 
 Latency
 -------
@@ -356,69 +425,150 @@ testbench asserts this on every tile and reports each tile's figure. For a
 tile with an early ``s_axis_tlast`` the last ingress beat is the beat with
 ``s_axis_tlast``. For a late one it is the beat that ends record 31.
 
-The latency of a tile is k + 8 cycles when the engine is otherwise idle, where
-k is the number of records still to align when the last beat is taken. An
-empty record is taken in the same cycle as the record after it, so a zero
-record and its follower count as one. Three measures keep the fixed part
-short and k small:
+Let W be the cycle of the last beat's handshake and C the cycle in which the
+unpacker aligns record 31. When the back end is free, the latency is
 
-- ``s_axis_tready`` admits a beat only when the window will need it, so
-  records do not pile up ahead of the alignment.
-- Column group 0 reads rows 0 to 23 early and takes the last row group from
-  the forwarding port, and the half is released by row group.
-- The first payload beat closes after record 0.
+    latency = (C - W) + 7
 
-A last beat of rows with one nonzero each (3 halfwords, the shortest
-nonempty record) ends 11 records, so k = 11 and the tile takes 19 cycles.
+A record that needs the last beat can be aligned in cycle W + 2 at the
+earliest, and the other records follow one a cycle (an empty record and its
+follower together). If S steps of the loop remain at W and Q of them need the
+last beat, C - W is at most the larger of S - 1 and Q + 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Stage after cycle C
+     - Cycles
+   * - expansion register, then the write rotator, with read k = 3 of
+       column group 0 taking row 31 from the forwarding port
+     - 2
+   * - read register, corner turn, compaction and packer head register,
+       m_axis output register
+     - 4
+   * - handshake of the first payload beat
+     - 1
+   * - total after C
+     - 7
+
+The pacing guard takes a last beat only while at most 12 records of the tile
+remain, or when the unpacker has nothing else to align, so S is at most 12
+or S equals Q. A last beat ends at most 12 loop steps (for example 11 records
+of one element each and the end of the record before them), so the front end
+contributes at most 20 cycles. The back-end terms are given in section Pacing
+guard.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Tile, engine otherwise idle (measured)
+     - Records ended in the last beat
+     - Latency
+   * - dense
+     - 1
+     - 9
+   * - rows 20 to 31 with one element each
+     - 4
+     - 18
+   * - all zero
+     - 16
+     - 18
+   * - one element in every row
+     - 11
+     - 20
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - Stage after the last ingress beat is taken (edge W)
-     - Cycles
-   * - beat ring and per-offset decision table: the record that needs the
-       last beat is aligned at edge W + 2
-     - 2
-   * - alignment of the other k - 1 records, one a cycle (two a cycle for a
-       zero record and its follower)
-     - k - 1
-   * - expansion register, then the write rotator into the bank write
-     - 2
-   * - read k = 3 of column group 0 at the write edge, with the last row
-       taken from the forwarding port, read register, corner turn, compaction
-       and packer head register, m_axis output register
-     - 4
-   * - handshake of the first payload beat
-     - 1
-   * - total, engine otherwise idle
-     - k + 8
-
-These counts were measured on the RTL with the units' own testbenches. A tile
-whose last beat holds the ends of 12 short records therefore measures 20 or 21
-cycles, so the bound is not met for every such tile. The top-level testbench
-reports the figure of every tile, and the open misses are listed with the
-sign-off configuration.
+   * - Testbench run (back-to-back and gapped tiles)
+     - Worst latency
+   * - workload, window, directed, both resets, core reset, cfg reset
+     - 19
+   * - latency, registers, boundaries
+     - 20
+   * - errors
+     - 20
 
 Pacing guard
 ------------
 
-``egress_pack`` reports ``egress_owed``, an upper bound in cycles on the egress
-beats still to send for every tile whose rows are all written. ``tile_ctrl``
-admits an ingress beat only while ``egress_owed`` is at most ``PACE_LIMIT``.
+The guard holds a beat that can end a tile until the tile's first egress beat
+can follow within the bound. It acts on every beat with ``s_axis_tlast``, on
+beat 17 of a 2:4 tile, and on beat 1 of a bitmap tile whose beat 0 is all
+zero. Every 2:4 record is 18 halfwords, so record 31 of a 2:4 tile ends with
+its 18th beat whatever ``s_axis_tlast`` says. A bitmap tile can end in its
+second beat only if all its records are empty. Beat 1 of a bitmap tile is
+therefore taken one cycle after beat 0 has landed, so that the ring can show
+whether beat 0 is zero. Other beats are taken whenever the ring has room,
+except for the bitmap beats held near the end of a tile as described below.
 
-The guard is disabled (``PACE_LIMIT`` at its all-ones value), because no limit
-serves both the latency bound and the throughput figures. The back end needs
-32 read cycles for every tile whatever its density, and at one tile per 32
-cycles the next tile's ingress overlaps the current tile's reads almost
-completely, so about 35 to 40 cycles of work are owed when the next tile's
-first beat arrives. A limit low enough to protect a short tile (an all-zero
-tile takes two beats) holds every tile's first beat for about 20 cycles and
-stretches the tile period to about 50 cycles. Because any beat after the first
-can be a tile's last, the guard cannot wait for the last beat alone. Short
-tiles sent back to back, or right behind a long tile, therefore wait for the
-back end, and their latency reaches about 40 cycles. The design review table
-lists this as finding 10.
+A guarded beat is taken in a cycle only if all of the following held in the
+cycle before:
+
+- No beat with ``s_axis_tlast`` is held in the ring, so the unpacker is in the
+  tile at the port.
+- At most ``LAST_RECORDS`` (12) records of the tile remain, or the unpacker
+  waits for data and no beat has arrived in the two cycles before, so that
+  the length table has seen every beat held.
+- ``tile_ctrl`` reports ``pace_ok``.
+
+While the unpacker discards the tail of a tile with a late
+``s_axis_tlast``, that tile's own ``s_axis_tlast`` beat is taken without
+these conditions.
+
+``pace_ok`` compares two sums kept by ``tile_ctrl`` for the tiles whose
+``s_axis_tlast`` beat was taken and whose trailer is not yet sent. Both sums
+are taken one cycle late from registered handshakes, which only makes them
+larger.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Sum
+     - Content
+     - Limit
+   * - reads owed
+     - 32 for every such tile, less the column reads issued. It goes below
+       zero while column group 0 of the tile at the port is read.
+     - ``READ_LIMIT`` (11). The first egress beat follows about 9 cycles
+       after the last read of the tiles before, 4 reads of column group 0
+       and 5 pipeline stages.
+   * - egress beats due
+     - for every such tile its ingress beats plus 2 (record 0 alone in the
+       first payload beat, and the trailer), less the beats already sent of
+       the oldest tile. A tile that leaves before its late ``s_axis_tlast``
+       is not counted.
+     - ``EGRESS_LIMIT`` (19). The first egress beat can follow only after
+       these beats.
+
+The ingress-beat bound is exact for an all-zero tile (2 and 4 beats) and one
+beat high for a dense tile (34 and 35). With the limits at 11 and 19, a tile
+of 16 zero rows right behind a tile of 31 egress beats measures 18 cycles,
+and a stream of such long tiles is not slowed, because the guard only acts on
+their last beat.
+
+A bitmap beat without ``s_axis_tlast`` can end record 31 ahead of a late
+``s_axis_tlast``, and this cannot be recognized at the port. Every bitmap beat
+is therefore held while all of the following hold:
+
+- No beat with ``s_axis_tlast`` is held in the ring.
+- At most ``LAST_RECORDS`` records of the tile remain.
+- ``pace_ok`` is low.
+- The ring holds at least 6 beats.
+
+With 6 beats held the unpacker has work for several cycles, so the hold does
+not slow tiles with a correct ``s_axis_tlast``, and the throughput figures
+above are unchanged for ``ALIGN_BEATS`` at 2 and 3. A late tile whose last beat
+arrives while the ring has more room is not held, and behind a busy back end
+it can miss the bound. The errors run measures 20 cycles for a bitmap tile one
+beat late behind a 2:4 tile, which took 21 cycles without the hold. With
+``ALIGN_BEATS`` at 2, holding from 5 beats leaves the testbench figures
+unchanged as well, while holding from 4 beats slows the clustered tiles to
+33.91 cycles and the 85% mix to 32.09.
 
 A tile also starts only when the descriptor at the head is valid,
 ``CTRL.ENABLE`` is set and the tile FIFO toward the packer (4 entries of tag

@@ -17,7 +17,6 @@ module column_read #(
   output logic [7:0][5:0]  bank_raddr,
   input  logic [7:0][63:0] bank_rdata,
   input  logic             record_popped,
-  output logic             tile_written,
   output logic             read_valid,
   output logic [1:0]       read_step,
   output logic [2:0]       read_group,
@@ -50,7 +49,6 @@ module column_read #(
   logic [7:0][63:0]       rotated;
   logic [7:0][63:0]       masked;
   logic                   read_clk;
-  logic [1:0]             last_written;
 
   // Find written row groups of the half being read
   assign written = half ? (wr_gen[1] ^ rd_gen[1]) : (wr_gen[0] ^ rd_gen[0]);
@@ -175,17 +173,6 @@ module column_read #(
       read_valid <= issued;
       read_step <= issued_step;
       read_group <= issued_group;
-    end
-  end
-
-  // Flag tiles whose last row group is written
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      last_written <= 2'd0;
-      tile_written <= 1'b0;
-    end else begin
-      last_written <= {wr_gen[1][3], wr_gen[0][3]};
-      tile_written <= (wr_gen[1][3] ^ last_written[1]) | (wr_gen[0][3] ^ last_written[0]);
     end
   end
 

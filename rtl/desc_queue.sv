@@ -21,6 +21,7 @@ module desc_queue (
 );
 
   logic [2:0]  core_reset_delay;
+  logic        core_reset_seen;
   logic        cfg_clear;
   logic        core_clear;
 
@@ -40,8 +41,10 @@ module desc_queue (
     core_reset_delay <= {core_reset_delay[1:0], core_reset};
   end
 
+  assign core_reset_seen = core_reset | core_reset_delay[0];
+
   always_ff @(posedge cfg_clk) begin
-    core_reset_at_cfg <= core_reset | core_reset_delay[0];
+    core_reset_at_cfg <= core_reset_seen;
   end
 
   always_ff @(posedge core_clk) begin
@@ -49,10 +52,11 @@ module desc_queue (
   end
 
   // Clear both sides on either reset
-  // Hold the core side clear for three cycles after core reset, because the cfg side clears the
-  // write pointer up to four core cycles after core reset rises and the core must not pick up the
-  // stale value in between.
-  assign cfg_clear  = cfg_reset | core_reset_at_cfg;
+  // The core clears rptr at once, so the cfg side clears wptr and its copy of rptr at the same cfg edge
+  // that first sees the core reset. Clearing wptr a cfg cycle later would let LEVEL count the dropped
+  // entries against the cleared copy. The core side stays clear for three cycles after core reset,
+  // until its copy of wptr has taken the cleared value.
+  assign cfg_clear  = cfg_reset | core_reset_at_cfg | core_reset_seen;
   assign core_clear = core_reset | cfg_reset_at_core | (|core_reset_delay);
 
   // Write side

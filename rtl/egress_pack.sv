@@ -12,7 +12,6 @@ module egress_pack #(
   input  logic [5:0]        record_length,
   input  logic [33:0][15:0] record_data,
   output logic              record_popped,
-  input  logic              tile_written,
   input  logic              egress_tile_valid,
   input  logic [11:0]       egress_tile_tag,
   input  logic [31:0]       egress_tile_dest,
@@ -20,7 +19,7 @@ module egress_pack #(
   input  logic [11:0]       egress_tile_next_tag,
   input  logic [31:0]       egress_tile_next_dest,
   output logic              egress_tile_pop,
-  output logic [7:0]        egress_owed,
+  output logic              beat_sent,
   output logic [511:0]      m_axis_tdata,
   output logic              m_axis_tvalid,
   output logic              m_axis_tlast,
@@ -32,7 +31,7 @@ module egress_pack #(
   localparam int SPARES = RECORD_DEPTH - 1;
   localparam int SPARE_BITS = (SPARES > 1) ? $clog2(SPARES) : 1;
   localparam int COUNT_BITS = $clog2(SPARES + 1);
-  localparam int SLOTS = 68;
+  localparam int SLOTS = 96;
 
   typedef struct packed {
     logic [31:0][15:0] data;
@@ -45,6 +44,9 @@ module egress_pack #(
   logic                  head_valid;
   logic [4:0]            head_index;
   logic [5:0]            head_length;
+  logic [6:0]            head_room;
+  logic [4:0]            load_index;
+  logic [5:0]            load_length;
   logic [33:0][15:0]     head_data;
   logic                  head_clk;
   logic [33:0][15:0]     spare_data   [SPARES];
@@ -104,9 +106,6 @@ module egress_pack #(
   logic [31:0][15:0]     trailer_data;
   logic                  offsets_clk;
   logic                  trailer_clk;
-  logic [6:0]            records_owed;
-  logic [2:0]            tiles_open;
-  logic [7:0]            owed_sum;
 
   // Offered beats
   beat_t                 acc_offer;
@@ -196,16 +195,15 @@ module egress_pack #(
     .gated_clk   (head_clk)
   );
 
+  assign load_index = spare_empty ? record_index : spare_index[spare_read];
+  assign load_length = spare_empty ? record_length : spare_length[spare_read];
+
+  // Keep the room the head record needs in the accumulator, so the pop compares two registers
   always_ff @(posedge head_clk) begin
-    if (spare_empty) begin
-      head_data <= record_data;
-      head_index <= record_index;
-      head_length <= record_length;
-    end else begin
-      head_data <= spare_data[spare_read];
-      head_index <= spare_index[spare_read];
-      head_length <= spare_length[spare_read];
-    end
+    head_data <= spare_empty ? record_data : spare_data[spare_read];
+    head_index <= load_index;
+    head_length <= load_length;
+    head_room <= 7'(SLOTS) - ((load_index == 5'd0 && load_length < 6'd32) ? 7'd32 : 7'(load_length));
   end
 
   always_ff @(posedge clk) begin
@@ -221,17 +219,19 @@ module egress_pack #(
   assign fifo_tag = (claimed == 2'd0) ? egress_tile_tag : egress_tile_next_tag;
   assign fifo_dest = (claimed == 2'd0) ? egress_tile_dest : egress_tile_next_dest;
 
-  // Decide the pop from registered state only
+  // Record 0 spans a whole beat, so record 1 starts at halfword 32 or right after a longer record 0
   assign head_first = (head_index == 5'd0);
   assign head_last = (head_index == 5'd31);
-  assign pop = head_valid & (fill <= 7'd34) & ~(head_last & tail) & (~head_first | tag_ready);
-  assign closing = pop & head_last;
-
-  // Record 0 spans a whole beat, so record 1 starts at halfword 32 or right after a longer record 0
   assign head_span = (head_first && head_length < 6'd32) ? 6'd32 : head_length;
 
+  // Decide the pop from registered state only.
+  // The accumulator holds three beats, so that the long records of a tile can build a backlog that
+  // covers the short records at the start of the next one.
+  assign pop = head_valid & (fill <= head_room) & ~(head_last & tail) & (~head_first | tag_ready);
+  assign closing = pop & head_last;
+
   // Place the head record at the fill pointer
-  assign placed = (SLOTS*16)'(head_data) << {fill[5:0], 4'd0};
+  assign placed = (SLOTS*16)'(head_data) << {fill, 4'd0};
   assign merged = pop ? (acc | placed) : acc;
   assign merged_shifted = {512'd0, merged[SLOTS-1:32]};
   assign merged_fill = fill + (pop ? 7'(head_span) : 7'd0);
@@ -348,6 +348,7 @@ module egress_pack #(
       queue_valid <= go_queue_valid;
       queue_beat <= go_queue_beat;
       egress_tile_pop <= go_tile_pop;
+      beat_sent <= out_valid;
     end else begin
       acc <= stop_acc;
       fill <= stop_fill;
@@ -358,6 +359,7 @@ module egress_pack #(
       queue_valid <= stop_queue_valid;
       queue_beat <= stop_queue_beat;
       egress_tile_pop <= 1'b0;
+      beat_sent <= 1'b0;
     end
   end
 
@@ -434,33 +436,6 @@ module egress_pack #(
 
   always_ff @(posedge trailer_clk) begin
     trailer <= {this_offset, offsets};
-  end
-
-  // Bound the egress backlog of written tiles in cycles:
-  // records + ceil(records / 16) covers 34 halfwords a record, each open tile adds its trailer and a
-  // padded last beat, and beats already in the accumulator and output registers are added as they are.
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      records_owed <= 7'd0;
-      tiles_open <= 3'd0;
-    end else begin
-      records_owed <= records_owed + (tile_written ? 7'd32 : 7'd0) - 7'(pop);
-      tiles_open <= tiles_open + 3'(tile_written) - 3'(closing);
-    end
-  end
-
-  assign owed_sum = 8'(records_owed)
-                  + 8'(records_owed[6:4]) + 8'(records_owed[3:0] != 4'd0)
-                  + {4'd0, tiles_open, 1'b0} + 8'(tail)
-                  + 8'(fill[6:5]) + 8'(fill[4:0] != 5'd0)
-                  + 8'(out_valid) + 8'(queue_valid);
-
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      egress_owed <= 8'd0;
-    end else begin
-      egress_owed <= owed_sum;
-    end
   end
 
 endmodule

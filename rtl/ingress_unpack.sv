@@ -2,8 +2,8 @@
 
 module ingress_unpack #(
   parameter int ALIGN_BEATS = 2,
-  parameter int LEAD = 4,
-  parameter int EAGER_LENGTH = 16
+  parameter int SPARE_BEATS = 3,
+  parameter int LAST_RECORDS = 12
 ) (
   input  logic                core_clk,
   input  logic                core_reset,
@@ -16,7 +16,13 @@ module ingress_unpack #(
   output logic                s_axis_tready,
 
   input  logic                beat_format,
-  input  logic                beat_permit,
+  input  logic                beat_permit_idle,
+  input  logic                beat_permit_next,
+  input  logic                beat_closes_idle,
+  input  logic                beat_closes_body,
+  input  logic                beat_second_idle,
+  input  logic                beat_second_body,
+  input  logic                pace_ok,
   output logic                beat_taken,
   output logic                beat_last,
 
@@ -41,7 +47,9 @@ module ingress_unpack #(
   // the read slot on, ALIGN_BEATS slots are the window, the next one is the
   // slice whose first halfwords the funnel reads, and one more slot lets a beat
   // land while the lengths of the older beats are still being precomputed.
-  localparam int SLOTS = ALIGN_BEATS + 2;
+  // SPARE_BEATS more slots let the ring run ahead of a slow stretch of short
+  // records, so that long records behind them find their beats in place.
+  localparam int SLOTS = ALIGN_BEATS + 2 + SPARE_BEATS;
   localparam logic [31:0] GROUP_LAST_ROWS = 32'h8080_8080;
 
   function automatic logic [SLOTS-1:0] rotate_up(input logic [SLOTS-1:0] value, input int amount);
@@ -58,15 +66,14 @@ module ingress_unpack #(
   logic [SLOTS-1:0] slot_last;
   logic [SLOTS-1:0] slot_format;
   logic [SLOTS-1:0] slot_written;
-  logic [SLOTS-1:0] slot_long;
   logic [SLOTS-1:0] write_slot;
   logic [SLOTS-1:0] read_slot;
   logic [3:0]       beat_count;
-  logic             tready_q;
+  logic             permit_body_q;
+  logic             permit_last_q;
 
-  assign s_axis_tready = tready_q;
-  assign beat_taken = s_axis_tvalid & tready_q;
-  assign beat_last = s_axis_tvalid & tready_q & s_axis_tlast;
+  assign beat_taken = s_axis_tvalid & s_axis_tready;
+  assign beat_last = beat_taken & s_axis_tlast;
 
   // Halfword and low byte counts of every landed beat
   logic [31:0][4:0] word_count [SLOTS];
@@ -82,9 +89,11 @@ module ingress_unpack #(
     logic [31:0][4:0] words;
     logic [31:0][3:0] bytes;
 
+    // Load the write slot whenever a beat may arrive, so that the port reaches
+    // only the data pins. A beat that is not taken leaves the slot invalid.
     clock_gate u_slot_gate (
       .clk         (core_clk),
-      .enable      ((beat_taken & write_slot[s]) | core_reset),
+      .enable      (((permit_body_q | permit_last_q) & write_slot[s]) | core_reset),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
@@ -98,7 +107,6 @@ module ingress_unpack #(
     assign slot_data[s] = data;
     assign slot_last[s] = last;
     assign slot_format[s] = format;
-    assign slot_long[s] = $countones(data[31:0]) >= EAGER_LENGTH - 2;
 
     clock_gate u_count_gate (
       .clk         (core_clk),
@@ -428,229 +436,106 @@ module ingress_unpack #(
   assign step_groups = defer_valid ? {defer_rows[31], defer_rows[23], defer_rows[15], defer_rows[7]} :
                        ({4{take_pair | take_next | take_end | take_close}} & record_group);
 
-  // Admit a beat only when the loop is about LEAD records away from needing
-  // it, or when the current record already reaches past the beats held. Within
-  // a tile the distance is estimated from the last two step lengths, and steps
-  // of EAGER_LENGTH halfwords or more leave the ring depth as the only limit,
-  // because a few long records cannot add much latency. Once the tile's tlast
-  // beat is held, the records left in the tile are known exactly, and the next
-  // tile is estimated from its record 0, so that a sparse tile behind a dense
-  // one is not taken in one go.
-  logic [6:0]       step_length;
-  logic [6:0]       step_length_prev;
-  logic             length_restart;
-  logic             stepped;
-  logic [1:0]       stepped_advance;
-  logic [4:0]       stepped_offset;
-  logic [6:0]       estimate;
-  logic             eager;
-  logic [8:0]       lead_limit_q;
-  logic [3:0]       tail_index;
-  logic             tail_held;
-  logic [3:0]       tail_next;
-  logic [SLOTS-1:0] next_tile_slot;
-  logic             next_tile_arriving;
-  logic             next_tile_pairs;
-  logic             next_tile_zero;
-  logic             next_tile_long;
-  logic             next_tile_known;
-  logic [6:0]       next_tile_length;
-  logic [5:0]       records_left;
-  logic [3:0]       lead_left;
-  logic             first_lead;
-  logic             next_lead;
+  logic tile_end;
 
-  // Until the first step of a tile is measured, record 0 of the tile stands in
-  // for the estimate, and nothing is taken early while it is not counted yet
-  always_comb begin
-    if (!length_restart) begin
-      estimate = (step_length > step_length_prev) ? step_length : step_length_prev;
-    end else if (entry_known & ~discard) begin
-      estimate = {entry_beat, entry_offset} - 7'(offset);
-    end else begin
-      estimate = 7'd0;
-    end
-  end
+  assign tile_end = take_end | take_close;
 
-  // A held beat with at least three of its four quarters zero may hold many
-  // zero records, so the estimate drops to a pair of zero records while such a
-  // beat is ahead. The test reads the beat itself, so that a beat landed in the
-  // last cycle already counts.
-  logic [SLOTS-1:0] zero_rich;
-  logic             zero_rich_ahead;
+  // Admission. Beats that do not carry tlast are taken whenever the ring has
+  // room, apart from the bitmap hold below. A tlast beat ends the tile at the port, so it is taken only when the
+  // tile can still make its first egress beat in time: the loop must be in
+  // that tile with at most LAST_RECORDS records left, or be waiting for data
+  // with nothing else to align, and tile_ctrl must see the back end close
+  // enough to done (pace_ok). Both permits are registered and s_axis_tlast
+  // selects between them at the port.
+  localparam int LAST_INDEX = 32 - LAST_RECORDS;
+  localparam int HOLD_BEATS = 6;
+
+  logic       taken_1;
+  logic       taken_2;
+  logic       tail_held;
+  logic [5:0] index_after;
+  logic       near_end;
+  logic       data_wait;
+  logic       settled;
+  logic       last_ok_idle;
+  logic       last_ok_body;
+  logic       bitmap_ok;
+
+  assign s_axis_tready = s_axis_tlast ? permit_last_q : permit_body_q;
+
+  // A tlast beat held in the ring means the loop is still in an older tile
+  assign tail_held = |(slot_valid & slot_last);
+
+  assign index_after = 6'(record_index) + {4'd0, take_pair, take_next & ~take_pair};
+  assign near_end = ~tile_end & (index_after >= 6'(LAST_INDEX));
+
+  // The loop waits for data, and the table has seen every beat held
+  assign data_wait = ~defer_valid & ~discard & ~(entry_known & (entry_go | entry_over));
+  assign settled = ~taken_1 & ~taken_2;
+
+  // A discarded tail ends with the late tile's own tlast beat, which is let in
+  assign last_ok_idle = ~tail_held & (discard | (pace_ok & (near_end | (data_wait & settled))));
+  assign last_ok_body = ~tail_held & (discard | (pace_ok & near_end));
+
+  // Check the beat taken last for all zeros once it has landed, and keep the
+  // result, because the loop can use the beat up before the next one comes
+  logic [SLOTS-1:0] newest_slot;
+  logic [SLOTS-1:0] slot_zero;
+  logic             newest_zero;
+  logic             newest_zero_q;
+
+  assign newest_slot = rotate_up(write_slot, SLOTS - 1);
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      logic [3:0] quarter_zero;
-      for (int q = 0; q < 4; q++) begin
-        quarter_zero[q] = slot_data[s][128*q +: 128] == 128'd0;
-      end
-      zero_rich[s] = (quarter_zero[0] & quarter_zero[1] & (quarter_zero[2] | quarter_zero[3])) |
-                     (quarter_zero[2] & quarter_zero[3] & (quarter_zero[0] | quarter_zero[1]));
+      slot_zero[s] = slot_data[s] == 512'd0;
     end
   end
 
-  logic [3:0] port_quarter_zero;
-  logic       port_zero_rich;
+  assign newest_zero = taken_1 ? |(newest_slot & slot_zero) : newest_zero_q;
 
-  always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      port_quarter_zero[q] = s_axis_tdata[128*q +: 128] == 128'd0;
-    end
-  end
-
-  assign port_zero_rich = (port_quarter_zero[0] & port_quarter_zero[1] & (port_quarter_zero[2] | port_quarter_zero[3])) |
-                          (port_quarter_zero[2] & port_quarter_zero[3] & (port_quarter_zero[0] | port_quarter_zero[1]));
-  assign zero_rich_ahead = |(zero_rich & slot_valid & ~read_slot);
-  assign eager = estimate >= 7'(EAGER_LENGTH);
-
-  always_comb begin
-    tail_index = 4'd0;
-    tail_held = 1'b0;
-    for (int k = SLOTS - 1; k >= 0; k--) begin
-      if (4'(k) < beat_count && |(rotate_up(read_slot, k) & slot_last)) begin
-        tail_index = 4'(k);
-        tail_held = 1'b1;
-      end
-    end
-    next_tile_slot = '0;
-    for (int k = 0; k < SLOTS; k++) begin
-      if (tail_index == 4'(k)) begin
-        next_tile_slot = rotate_up(read_slot, k + 1);
-      end
-    end
-    // Judge the next tile by its record 0: a 2:4 tile or a zero record is seen
-    // at once, a bitmap length once it is counted, and until then a long
-    // record 0 from the ones of its mask
-    next_tile_pairs = 1'b0;
-    next_tile_zero = 1'b0;
-    next_tile_long = 1'b0;
-    next_tile_known = 1'b0;
-    next_tile_length = estimate;
-    for (int s = 0; s < SLOTS; s++) begin
-      if (next_tile_slot[s] & slot_valid[s]) begin
-        next_tile_pairs = slot_format[s];
-        next_tile_zero = slot_data[s][31:0] == 32'd0;
-        next_tile_long = slot_long[s];
-        next_tile_known = table_known[s][0];
-        next_tile_length = {table_beat[s][0], table_offset[s][0]};
-      end
-    end
-  end
-
-  assign tail_next = tail_index + 4'd1;
-  assign next_tile_arriving = |(next_tile_slot & write_slot & ~slot_valid);
-  assign records_left = 6'd32 - 6'(record_index);
-  assign lead_left = (records_left <= 6'(LEAD)) ? 4'(LEAD - int'(records_left)) : 4'd0;
-  assign first_lead = records_left <= 6'(LEAD + 2);
-  assign next_lead = records_left <= 6'(LEAD);
-
-  // Restart the limit at a tile end from record 0 of the next tile, and hold
-  // back after a tile that ended without tlast, where the next tile is unknown
-  logic [8:0] limit_step;
-  logic [8:0] limit_tile;
-
-  assign limit_step = eager ? 9'h1ff : 9'(LEAD) * 9'(estimate);
-  assign limit_tile = next_tile_known ? ((next_tile_length >= 7'(EAGER_LENGTH)) ? 9'h1ff : 9'(LEAD) * 9'(next_tile_length)) :
-                      (next_tile_long | next_tile_pairs) ? 9'h1ff : 9'd0;
-
-  always_ff @(posedge core_clk) begin
-    if (take_end & ~entry_end_last) begin
-      lead_limit_q <= 9'd0;
-    end else if (take_end | take_close) begin
-      lead_limit_q <= limit_tile;
-    end else begin
-      lead_limit_q <= limit_step;
-    end
-  end
-
-  // Test whether the next-tile beats held fit in the lead left, taking every
-  // record as long as record 0 (32 beats <= records * length). The product is
-  // spelled out as thresholds on the length to keep it off the tready path.
-  function automatic logic length_covers(input logic [3:0] beats, input logic [3:0] records, input logic [6:0] length);
-    logic covers;
-    covers = 1'b0;
-    for (int k = 1; k < LEAD; k++) begin
-      for (int n = 1; n <= SLOTS; n++) begin
-        if (records == 4'(k) && beats == 4'(n) && length >= 7'((32 * n + k - 1) / k)) begin
-          covers = 1'b1;
-        end
-      end
-    end
-    return covers;
-  endfunction
-
-  // Lazy test for both outcomes of this cycle's handshake. A beat landing now
-  // as the first of the next tile is judged by its record 0, seen at the port.
-  logic       lazy_ok [2];
-  logic       starved [2];
-  logic       lazy_now;
-
-  for (genvar t = 0; t < 2; t++) begin : g_lazy
-    logic [3:0] held;
-    logic [8:0] frontier;
-    logic [8:0] ahead;
-    logic [3:0] next_tile_beats;
-    logic       next_tile_held;
-    logic       pairs;
-    logic       zero;
-    logic       known;
-    logic       long;
-    logic       rich;
-    logic       next_tile_fits;
-
-    assign held = beat_count + 4'(t);
-    assign frontier = {held, 5'd0};
-    assign ahead = frontier - 9'(offset) - 9'd2;
-    assign next_tile_beats = beat_count + 4'(t) - tail_next;
-    assign next_tile_held = next_tile_beats != 4'd0;
-    if (t == 1) begin : g_arriving
-      assign rich = zero_rich_ahead | port_zero_rich;
-      assign pairs = next_tile_arriving ? beat_format : next_tile_pairs;
-      assign zero = next_tile_arriving ? (s_axis_tdata[31:0] == 32'd0) : next_tile_zero;
-      assign known = ~next_tile_arriving & next_tile_known;
-      assign long = ~next_tile_arriving & next_tile_long;
-    end else begin : g_held
-      assign rich = zero_rich_ahead;
-      assign pairs = next_tile_pairs;
-      assign zero = next_tile_zero;
-      assign known = next_tile_known;
-      assign long = next_tile_long;
-    end
-    assign next_tile_fits = pairs ? length_covers(next_tile_beats, lead_left, 7'd18) :
-                            zero ? length_covers(next_tile_beats, lead_left, 7'd2) :
-                            rich ? length_covers(next_tile_beats, lead_left, 7'd4) :
-                            known ? length_covers(next_tile_beats, lead_left, next_tile_length) : long | (next_tile_beats <= 4'd1);
-    // The next record start plus its mask reaches past the held beats
-    assign starved[t] = entry_known ? ((4'(entry_beat) >= held) | ((4'(entry_beat) + 4'd1 == held) & (entry_offset[4:1] == 4'hf))) :
-                        (held == 4'd0) | ((held == 4'd1) & (offset == 5'd31));
-    assign lazy_ok[t] = (discard & ~tail_held) | starved[t] |
-                        (~tail_held & (rich ? (ahead <= 9'(4 * LEAD)) : (ahead <= lead_limit_q))) |
-                        (~tail_held & first_lead) |
-                        (tail_held & ~next_tile_held & first_lead) |
-                        (tail_held & next_tile_held & next_lead & next_tile_fits);
-  end
-
-  assign lazy_now = beat_taken ? lazy_ok[1] : lazy_ok[0];
-
-  // Keep a slot free for the beat of the next cycle. A full ring has room
-  // again only if the loop leaves its read slot in this cycle.
-  logic [3:0] count_by_advance [4];
+  // Room for the beat of the next cycle, for both outcomes of this cycle's handshake
+  logic [3:0] count_idle;
+  logic [3:0] count_taken;
   logic [3:0] count_after;
-  logic       leaving;
-  logic       room;
-  logic       tready_next;
+  logic       room_idle;
+  logic       room_taken;
+  logic       permit_body_next;
+  logic       permit_last_next;
 
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      count_by_advance[k] = beat_count + 4'(beat_taken) - 4'(k);
-    end
-  end
+  // The candidates are kept as nets so that synthesis leaves the handshake
+  // and s_axis_tlast at the last multiplexer before the registers
+  (* keep *) logic [3:0] count_idle_kept;
+  (* keep *) logic [3:0] count_taken_kept;
+  (* keep *) logic       body_idle;
+  (* keep *) logic       body_after_body;
+  (* keep *) logic       body_after_last;
+  (* keep *) logic       last_idle;
+  (* keep *) logic       last_after_body;
 
-  assign count_after = count_by_advance[advance];
-  assign leaving = (take_pair & (pair_beat != 2'd0)) | (take_next & ~take_pair & (entry_beat != 2'd0)) | take_end | take_close | take_drop;
-  assign room = (beat_count + 4'(beat_taken) < 4'(SLOTS)) | leaving;
-  assign tready_next = beat_permit & lazy_now & room;
+  assign count_idle = beat_count - 4'(advance);
+  assign count_taken = count_idle + 4'd1;
+  assign count_idle_kept = count_idle;
+  assign count_taken_kept = count_taken;
+  assign count_after = beat_taken ? count_taken_kept : count_idle_kept;
+  assign room_idle = count_idle < 4'(SLOTS);
+  assign room_taken = count_taken < 4'(SLOTS);
+
+  // Hold a bitmap beat near the end of the tile while pace_ok is low and the ring holds HOLD_BEATS
+  // beats. Any such beat can end record 31 ahead of a late tlast. With that many beats held the
+  // unpacker has work for several cycles, so the hold does not slow tiles with a correct tlast.
+  assign bitmap_ok = beat_format | tail_held | ~near_end | pace_ok | (count_idle < 4'(HOLD_BEATS));
+
+  assign body_idle = room_idle & beat_permit_idle & bitmap_ok &
+                     (~(beat_closes_idle | (beat_second_idle & newest_zero)) | last_ok_idle);
+  assign body_after_body = room_taken & bitmap_ok & ~beat_second_body & (~beat_closes_body | last_ok_body);
+  assign body_after_last = room_taken & beat_permit_next;
+  assign last_idle = room_idle & beat_permit_idle & last_ok_idle;
+  assign last_after_body = room_taken & last_ok_body;
+
+  // Select by the handshake last, so that the port reaches only a multiplexer
+  assign permit_body_next = beat_taken ? (s_axis_tlast ? body_after_last : body_after_body) : body_idle;
+  assign permit_last_next = beat_taken ? ~s_axis_tlast & last_after_body : last_idle;
 
   // Ring registers
   always_ff @(posedge core_clk) begin
@@ -660,7 +545,11 @@ module ingress_unpack #(
       write_slot <= SLOTS'(1);
       read_slot <= SLOTS'(1);
       beat_count <= '0;
-      tready_q <= 1'b0;
+      permit_body_q <= 1'b0;
+      permit_last_q <= 1'b0;
+      taken_1 <= 1'b0;
+      taken_2 <= 1'b0;
+      newest_zero_q <= 1'b0;
       count_valid <= '0;
     end else begin
       slot_valid <= (slot_valid & ~freed) | ({SLOTS{beat_taken}} & write_slot);
@@ -670,16 +559,16 @@ module ingress_unpack #(
       end
       read_slot <= read_slot_next;
       beat_count <= count_after;
-      tready_q <= tready_next & ~core_reset_next;
+      permit_body_q <= permit_body_next & ~core_reset_next;
+      permit_last_q <= permit_last_next & ~core_reset_next;
+      taken_1 <= beat_taken;
+      taken_2 <= taken_1;
+      newest_zero_q <= newest_zero;
       count_valid <= slot_valid & ~freed;
     end
   end
 
   // Loop registers
-  logic tile_end;
-
-  assign tile_end = take_end | take_close;
-
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       offset <= '0;
@@ -693,12 +582,6 @@ module ingress_unpack #(
       defer_valid <= 1'b0;
       defer_half <= 1'b0;
       defer_rows <= '0;
-      stepped <= 1'b0;
-      stepped_advance <= '0;
-      stepped_offset <= '0;
-      step_length <= 7'd0;
-      step_length_prev <= 7'd0;
-      length_restart <= 1'b1;
     end else begin
       offset <= offset_next;
       offset_hot <= offset_hot_next;
@@ -730,21 +613,6 @@ module ingress_unpack #(
         defer_valid <= 1'b1;
         defer_half <= tile_half;
         defer_rows <= rows_after & GROUP_LAST_ROWS;
-      end
-      // Measure a step from the positions before and after it
-      stepped <= take_pair | take_next;
-      stepped_advance <= advance;
-      stepped_offset <= offset;
-      if (tile_end & next_tile_known & ~(take_end & ~entry_end_last)) begin
-        step_length <= next_tile_length;
-        step_length_prev <= next_tile_length;
-        length_restart <= 1'b0;
-      end else if (tile_end) begin
-        length_restart <= 1'b1;
-      end else if (stepped) begin
-        step_length <= {stepped_advance, offset} - 7'(stepped_offset);
-        step_length_prev <= length_restart ? {stepped_advance, offset} - 7'(stepped_offset) : step_length;
-        length_restart <= 1'b0;
       end
     end
   end

@@ -1,8 +1,8 @@
 // Tile control
 
 module tile_ctrl #(
-  parameter int OWED_WIDTH = 8,
-  parameter logic [OWED_WIDTH-1:0] PACE_LIMIT = '1
+  parameter int READ_LIMIT = 11,
+  parameter int EGRESS_LIMIT = 19
 ) (
   input  logic                  core_clk,
   input  logic                  core_reset,
@@ -17,9 +17,16 @@ module tile_ctrl #(
   input  logic                  beat_taken,
   input  logic                  beat_last,
   output logic                  beat_format,
-  output logic                  beat_permit,
+  output logic                  beat_permit_idle,
+  output logic                  beat_permit_next,
+  output logic                  beat_closes_idle,
+  output logic                  beat_closes_body,
+  output logic                  beat_second_idle,
+  output logic                  beat_second_body,
+  output logic                  pace_ok,
 
-  input  logic [OWED_WIDTH-1:0] egress_owed,
+  input  logic                  read_issue,
+  input  logic                  egress_beat_sent,
   output logic                  egress_tile_valid,
   output logic [11:0]           egress_tile_tag,
   output logic [31:0]           egress_tile_dest,
@@ -66,14 +73,17 @@ module tile_ctrl #(
     end
   end
 
-  // Permit the beat of the next cycle
-  logic pace_ok;
-  logic start_ok;
+  // Permit the beat of the next cycle, once for no beat taken in this cycle
+  // and once for a tlast beat taken in an open tile. After any other beat the
+  // tile is open and the next beat needs no descriptor.
+  logic [2:0] fifo_count_kept;
+  logic       start_ready;
 
-  assign fifo_count_next = fifo_count + 3'(tile_start) - 3'(egress_tile_pop);
-  assign pace_ok = egress_owed <= PACE_LIMIT;
-  assign start_ok = head_valid & ~tile_start & ctrl_enable & ~cfg_reset_at_core & (fifo_count_next < 3'd4);
-  assign beat_permit = pace_ok & (in_tile_next | start_ok);
+  assign fifo_count_kept = fifo_count - 3'(egress_tile_pop);
+  assign fifo_count_next = tile_start ? fifo_count_kept + 3'd1 : fifo_count_kept;
+  assign start_ready = head_valid & ctrl_enable & ~cfg_reset_at_core & (fifo_count_kept < 3'd4);
+  assign beat_permit_idle = in_tile | start_ready;
+  assign beat_permit_next = in_tile & start_ready;
 
   // Tile FIFO toward the packer
   logic [43:0] fifo_entry [4];
@@ -111,7 +121,7 @@ module tile_ctrl #(
       if (egress_tile_pop) begin
         fifo_read <= fifo_read + 2'd1;
       end
-      busy <= fifo_count_next != 3'd0;
+      busy <= tile_start | (fifo_count_kept != 3'd0);
     end
   end
 
@@ -126,6 +136,111 @@ module tile_ctrl #(
   assign egress_tile_next_valid = fifo_count > 3'd1;
   assign egress_tile_next_tag = fifo_entry[fifo_read_next][43:32];
   assign egress_tile_next_dest = fifo_entry[fifo_read_next][31:0];
+
+  // Pacing of tlast beats. A tile's first egress beat waits for the column
+  // reads and the egress beats of every tile before it. Reads are owed 32 for
+  // every tile whose tlast beat was taken, less the reads issued, and may go
+  // below zero while the open tile's first column group is read. Egress beats
+  // are bounded by the tile's ingress beats plus two (record 0 alone in the
+  // first payload beat, and the trailer), kept with the tile's FIFO entry and
+  // dropped when its trailer is taken. Both sums are one cycle late, which
+  // only makes them larger.
+  logic [1:0]      open_entry;
+  logic [1:0]      close_entry;
+  logic [5:0]      open_beats;
+  logic [5:0]      beats_after;
+  logic [6:0]      tile_bound;
+  logic [6:0]      bound [4];
+  logic [3:0]      closed;
+  logic [3:0]      out;
+  logic [1:0]      pace_read;
+  logic [6:0]      head_sent;
+  logic            issue_seen;
+  logic            pop_seen;
+  logic signed [8:0] reads_owed;
+  logic signed [8:0] reads_left;
+  logic [8:0]      bound_sum;
+  logic [8:0]      egress_due;
+
+  assign close_entry = in_tile ? open_entry : fifo_write;
+  assign beats_after = ~in_tile ? 6'd1 : (open_beats == 6'h3f) ? open_beats : open_beats + 6'd1;
+  assign reads_left = reads_owed - (issue_seen ? 9'sd1 : 9'sd0);
+  assign tile_bound = in_tile ? 7'(open_beats) + 7'd3 : 7'd3;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      open_entry <= '0;
+      open_beats <= '0;
+      closed <= '0;
+      out <= '0;
+      pace_read <= '0;
+      head_sent <= '0;
+      issue_seen <= 1'b0;
+      pop_seen <= 1'b0;
+      reads_owed <= '0;
+    end else begin
+      issue_seen <= read_issue;
+      pop_seen <= egress_tile_pop;
+
+      // Count the beats of the open tile
+      if (tile_start) begin
+        open_entry <= fifo_write;
+      end
+      if (beat_last) begin
+        open_beats <= '0;
+      end else if (beat_taken) begin
+        open_beats <= beats_after;
+      end
+
+      // Retire the head tile's bound once its trailer is taken, without counting the trailer
+      if (pop_seen) begin
+        out[pace_read] <= 1'b1;
+        pace_read <= pace_read + 2'd1;
+        head_sent <= '0;
+      end else if (egress_beat_sent & (head_sent != 7'h7f)) begin
+        head_sent <= head_sent + 7'd1;
+      end
+
+      // Open an entry at the first beat, close it at the tlast beat. A late tile can leave
+      // before its tlast beat, so its entry is marked out and never counted.
+      if (tile_start) begin
+        closed[fifo_write] <= 1'b0;
+        out[fifo_write] <= 1'b0;
+      end
+      if (beat_last) begin
+        closed[close_entry] <= 1'b1;
+        bound[close_entry] <= tile_bound;
+      end
+
+      reads_owed <= beat_last ? reads_left + 9'sd32 : reads_left;
+    end
+  end
+
+  always_comb begin
+    bound_sum = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (closed[i] & ~out[i]) begin
+        bound_sum = bound_sum + 9'(bound[i]);
+      end
+    end
+  end
+
+  // Every 2:4 record is 18 halfwords, so record 31 of a 2:4 tile ends exactly
+  // with its 18th beat (index 17). That beat is paced like a tlast beat, which
+  // also covers a 2:4 tile whose tlast comes late.
+  localparam logic [5:0] PAIRS_LAST_BEAT = 6'd17;
+
+  assign beat_closes_idle = in_tile & tile_format & (open_beats == PAIRS_LAST_BEAT);
+  assign beat_closes_body = in_tile ? tile_format & (open_beats + 6'd1 == PAIRS_LAST_BEAT) : 1'b0;
+
+  // A bitmap tile can end in its second beat only when every record is empty,
+  // so the first beat is all zero. That beat is held for one cycle after it
+  // lands, to be checked in the ring.
+  assign beat_second_idle = in_tile & ~tile_format & (open_beats == 6'd1);
+  assign beat_second_body = ~in_tile & ~head_desc[44];
+
+  assign egress_due = (closed[pace_read] & ~out[pace_read]) ? bound_sum - 9'(head_sent) : bound_sum;
+  assign pace_ok = (reads_owed <= $signed(9'(READ_LIMIT))) & (egress_due <= 9'(EGRESS_LIMIT));
 
   // Tile counters
   logic in_clk;

@@ -142,8 +142,14 @@ module tsunami_sre #(
   logic        beat_taken;
   logic        beat_last;
   logic        beat_format;
-  logic        beat_permit;
-  logic [7:0]  egress_owed;
+  logic        beat_permit_idle;
+  logic        beat_permit_next;
+  logic        beat_closes_idle;
+  logic        beat_closes_body;
+  logic        beat_second_idle;
+  logic        beat_second_body;
+  logic        pace_ok;
+  logic        read_issue;
   logic        egress_tile_valid;
   logic [11:0] egress_tile_tag;
   logic [31:0] egress_tile_dest;
@@ -151,6 +157,7 @@ module tsunami_sre #(
   logic [11:0] egress_tile_next_tag;
   logic [31:0] egress_tile_next_dest;
   logic        egress_tile_pop;
+  logic        egress_beat_sent;
   logic        err_tlast_early;
   logic        err_tlast_late;
   logic        err_pair_order;
@@ -167,8 +174,15 @@ module tsunami_sre #(
     .beat_taken             (beat_taken),
     .beat_last              (beat_last),
     .beat_format            (beat_format),
-    .beat_permit            (beat_permit),
-    .egress_owed            (egress_owed),
+    .beat_permit_idle       (beat_permit_idle),
+    .beat_permit_next       (beat_permit_next),
+    .beat_closes_idle       (beat_closes_idle),
+    .beat_closes_body       (beat_closes_body),
+    .beat_second_idle       (beat_second_idle),
+    .beat_second_body       (beat_second_body),
+    .pace_ok                (pace_ok),
+    .read_issue             (read_issue),
+    .egress_beat_sent       (egress_beat_sent),
     .egress_tile_valid      (egress_tile_valid),
     .egress_tile_tag        (egress_tile_tag),
     .egress_tile_dest       (egress_tile_dest),
@@ -201,31 +215,37 @@ module tsunami_sre #(
   logic [2:0]      rec_shift;
 
   ingress_unpack #(.ALIGN_BEATS(ALIGN_BEATS)) u_ingress_unpack (
-    .core_clk        (core_clk),
-    .core_reset      (core_reset),
-    .core_reset_next (core_reset_next),
-    .scan_en         (scan_en),
-    .s_axis_tdata    (s_axis_tdata),
-    .s_axis_tvalid   (s_axis_tvalid),
-    .s_axis_tlast    (s_axis_tlast),
-    .s_axis_tready   (s_axis_tready),
-    .beat_format     (beat_format),
-    .beat_permit     (beat_permit),
-    .beat_taken      (beat_taken),
-    .beat_last       (beat_last),
-    .rd_gen          (rd_gen),
-    .rec_valid       (rec_valid),
-    .rec_half        (rec_half),
-    .rec_row         (rec_row),
-    .rec_keep        (rec_keep),
-    .rec_format      (rec_format),
-    .rec_empty       (rec_empty),
-    .rec_mask        (rec_mask),
-    .rec_counts      (rec_counts),
-    .rec_data        (rec_data),
-    .rec_shift       (rec_shift),
-    .err_tlast_early (err_tlast_early),
-    .err_tlast_late  (err_tlast_late)
+    .core_clk         (core_clk),
+    .core_reset       (core_reset),
+    .core_reset_next  (core_reset_next),
+    .scan_en          (scan_en),
+    .s_axis_tdata     (s_axis_tdata),
+    .s_axis_tvalid    (s_axis_tvalid),
+    .s_axis_tlast     (s_axis_tlast),
+    .s_axis_tready    (s_axis_tready),
+    .beat_format      (beat_format),
+    .beat_permit_idle (beat_permit_idle),
+    .beat_permit_next (beat_permit_next),
+    .beat_closes_idle (beat_closes_idle),
+    .beat_closes_body (beat_closes_body),
+    .beat_second_idle (beat_second_idle),
+    .beat_second_body (beat_second_body),
+    .pace_ok          (pace_ok),
+    .beat_taken       (beat_taken),
+    .beat_last        (beat_last),
+    .rd_gen           (rd_gen),
+    .rec_valid        (rec_valid),
+    .rec_half         (rec_half),
+    .rec_row          (rec_row),
+    .rec_keep         (rec_keep),
+    .rec_format       (rec_format),
+    .rec_empty        (rec_empty),
+    .rec_mask         (rec_mask),
+    .rec_counts       (rec_counts),
+    .rec_data         (rec_data),
+    .rec_shift        (rec_shift),
+    .err_tlast_early  (err_tlast_early),
+    .err_tlast_late   (err_tlast_late)
   );
 
   // Expansion network
@@ -308,7 +328,6 @@ module tsunami_sre #(
 
   // Column reader
   logic             record_popped;
-  logic             tile_written;
   logic             read_valid;
   logic [1:0]       read_step;
   logic [2:0]       read_group;
@@ -329,12 +348,14 @@ module tsunami_sre #(
     .bank_raddr      (bank_raddr),
     .bank_rdata      (bank_rdata),
     .record_popped   (record_popped),
-    .tile_written    (tile_written),
     .read_valid      (read_valid),
     .read_step       (read_step),
     .read_group      (read_group),
     .read_data       (read_data)
   );
+
+  // Column reads for the pacing of tlast beats
+  assign read_issue = bank_ren[0];
 
   // Corner turn
   logic              column_valid;
@@ -390,7 +411,6 @@ module tsunami_sre #(
     .record_length          (record_length),
     .record_data            (record_data),
     .record_popped          (record_popped),
-    .tile_written           (tile_written),
     .egress_tile_valid      (egress_tile_valid),
     .egress_tile_tag        (egress_tile_tag),
     .egress_tile_dest       (egress_tile_dest),
@@ -398,7 +418,7 @@ module tsunami_sre #(
     .egress_tile_next_tag   (egress_tile_next_tag),
     .egress_tile_next_dest  (egress_tile_next_dest),
     .egress_tile_pop        (egress_tile_pop),
-    .egress_owed            (egress_owed),
+    .beat_sent              (egress_beat_sent),
     .m_axis_tdata           (m_axis_tdata),
     .m_axis_tvalid          (m_axis_tvalid),
     .m_axis_tlast           (m_axis_tlast),
