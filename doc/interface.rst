@@ -158,7 +158,8 @@ Ports
      - out
      - 32
      - cfg_clk
-     - read data
+     - read data, held from one read response to the next and cleared by a
+       cfg reset
    * - ``s_axil_rresp``
      - out
      - 2

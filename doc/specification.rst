@@ -117,9 +117,11 @@ covers. The next offset is the current offset plus the record length, at most
 The length recurrence is the tight loop of the front end. The length of a
 record starting at each of the 32 offsets is computed one cycle ahead, so the
 loop itself is a 32:1 multiplexer and a 7-bit add. One record is aligned per
-cycle. A bitmap record with a zero mask that directly follows the current
-record is consumed in the same cycle (at most one), so an all-zero tile aligns
-two records a cycle.
+cycle. A bitmap record with a zero mask is aligned together with the record
+after it (at most one pair a cycle), so an all-zero tile aligns two records a
+cycle. A pair never starts at records 6, 14, 22, 30 or 31, where it would
+take the last row of a row group or run past the tile, nor at halfwords 30 and
+31 of a beat, so such a zero record takes a cycle of its own.
 
 The format tag travels with every record, because the window and the expansion
 stages can hold the end of one tile and the start of the next. ``expand``
@@ -619,6 +621,33 @@ slice. The stream pins follow the same order on both long edges, bit s of
 halfwords 0 to 31, slice by slice from west to east. The Integration Notes
 give the pin order.
 
+The placer does not find this order by itself. Left free, it lays the units
+out from west to east (the ingress ring at the west end, the corner turn at
+the east end), and the trial route of such a placement needed 6,178 tracks
+across the center cut against 5,625 clear ones. The flow therefore places the
+datapath registers before global placement and holds them while the rest is
+placed. The registers of each slice stand in a column in the middle third of
+the slice, ordered by stage from north to south:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Band
+     - Registers, north to south
+   * - north of the banks
+     - ingress beat ring, aligned record, expanded row
+   * - between the banks
+     - bank read data and forwarded chunk, corner turn cells, transposed
+       column
+   * - south of the banks
+     - packer head record, record buffer, accumulator, output queue,
+       ``m_axis_tdata``
+
+The placer's own fences are not used, because with regions smaller than the
+fixed area it diverges. The columns are released for repair and
+legalization after global placement.
+
 Ingress pins are placed on the north edge and egress pins on the south, with
 ``m_axis_tready`` at the middle of the south edge. AXI4-Lite, clocks, resets
 and scan are on the west edge. The eight banks stand in one row at
@@ -648,6 +677,30 @@ is allowed if trial synthesis needs it. Throughput is the same for both,
 because the unpacker aligns one record per cycle either way. The cell estimate above (about 50,000 placed instances) moves
 mostly with this parameter. Whichever value is chosen, the outline is set from
 the synthesized netlist with scan flops at RTL freeze.
+
+The RTL is frozen with ``ALIGN_BEATS`` at 2. Its synthesized netlist has
+135,738 cells (123,107 without buffers) and 22,084 flops, 2.7 times the
+planned 50,000 cells. The estimate left out the unpacker's per-offset tables
+over a ring of seven beats and the packer's record buffer and three-beat
+accumulator, which hold most of the flops. The outline follows from the
+netlist with scan flops:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - standard cells with scan flops
+     - 19,429.7 um2
+   * - macros
+     - 1,974.8 um2
+   * - starting utilization
+     - 48.01%
+   * - core (4:1)
+     - 422.280 x 105.570 um
+   * - die
+     - 430.920 x 107.730 um, 46,423 um2
 
 Margins
 -------

@@ -600,6 +600,9 @@ def case_resets(seed):
     return tiles
 
 
+CUT_STARTS = (5, 14, 25, 31)
+
+
 def case_directed(seed):
     gen = Generator(seed)
     tiles = []
@@ -625,7 +628,20 @@ def case_directed(seed):
     # Half reuse again, with row 0 in the first beat and the early tlast on the second
     records = [bitmap_record(row) for row in gen.bitmap_rows([32, 32] + [8] * 30)]
     tiles.append(gen.tile(BITMAP, records, early_beats=2, note="row 0 dense, tlast early on beat 1"))
+
+    # Zero masks that start a pair at halfwords 9 and 12 of the last beat
+    tiles.append(gen.bitmap_tile([32] * 18 + [31, 31, 1, 0, 1] + [0] * 9,
+                                 note="row 21 empty at halfword 9 of the last beat, 22 beats"))
+    tiles.append(gen.bitmap_tile([32] * 21 + [15, 15] + [0] * 9,
+                                 note="row 23 empty at halfword 12 of the last beat, 24 beats"))
+
+    # Tlast on beat 0 cutting row 1, which starts at one of several halfwords
+    for start in CUT_STARTS:
+        records = [bitmap_record(row) for row in gen.bitmap_rows([start - 2, 32] + [8] * 30)]
+        tiles.append(gen.tile(BITMAP, records, early_beats=1,
+                              note="tlast early on beat 0, row 1 cut at halfword %d" % start))
     return tiles
+
 
 
 CASES = {
@@ -638,7 +654,7 @@ CASES = {
     "worst": (case_worst, 5, "tiles for backpressure at tile boundaries"),
     "resets": (case_resets, 6, "tiles for the reset runs"),
     "queue": (case_queue, 7, "small tiles for the register and queue run"),
-    "directed": (case_directed, 8, "directed tiles for half reuse, last-beat pacing and clustered rows"),
+    "directed": (case_directed, 8, "directed tiles for half reuse, last-beat pacing, clustered rows and ring slots"),
 }
 
 

@@ -24,7 +24,7 @@ module tsunami_sre_tb;
   // Case files
   localparam int VEC_WORDS = 4096;
   localparam int MAX_TILES = 64;
-  localparam int MAX_PLAN = 512;
+  localparam int MAX_PLAN = 1024;
   localparam int MAX_OUT_BEATS = 40;
   localparam logic [15:0] KIND_TILE = 16'h0001;
   localparam logic [15:0] KIND_IN = 16'h0002;
@@ -60,6 +60,11 @@ module tsunami_sre_tb;
   localparam int DIR_CLUSTERED = 8;
   localparam int DIR_CLUSTERED_24 = 9;
   localparam int DIR_EARLY_SECOND = 10;
+  localparam int DIR_ZERO_AT_9 = 11;
+  localparam int DIR_ZERO_AT_12 = 12;
+  localparam int DIR_CUT_FIRST = 13;
+  localparam int DIR_CUT_COUNT = 4;
+  localparam int RING_SLOTS = 7;
 
   // Ports
   logic core_clk;
@@ -908,6 +913,18 @@ module tsunami_sre_tb;
       else
         idle_cycles <= idle_cycles + 1;
     end
+  end
+
+  // Check that s_axil_rdata changes only with a read response or to 0 in a cfg reset. A read dropped by
+  // the reset must leave no value on the R channel.
+  logic [31:0] rdata_before;
+  logic rvalid_before;
+
+  always @(posedge cfg_clk) begin : rdata_monitor
+    if (ready_to_run && s_axil_rdata != rdata_before && !(s_axil_rvalid && !rvalid_before) && s_axil_rdata != 32'h0)
+      fail($sformatf("s_axil_rdata changed from %h to %h with no read answered", rdata_before, s_axil_rdata));
+    rdata_before <= s_axil_rdata;
+    rvalid_before <= s_axil_rvalid;
   end
 
   // AXI4-Lite master. The channels are driven by clocked processes, because a task resumed by a
@@ -2096,6 +2113,24 @@ module tsunami_sre_tb;
     wait_cfg(12);
     expect_reg(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a read cut by cfg reset");
 
+    // Read address taken at each edge around the first cfg_clk edge that samples cfg_rst_n low
+    for (int delay = 0; delay < 6; delay++) begin
+      fork
+        axil_read_raw(ADDR_ID, 1'b1, data, aborted);
+        begin
+          wait_core(delay);
+          pulse_resets(0, 0, 2, 0, 0);
+        end
+      join
+
+      // Drop the response of a read taken after the reset
+      wait_cfg(4);
+      if (s_axil_rvalid)
+        pulse_resets(0, 0, 2, 0, 0);
+      wait_cfg(8);
+    end
+    expect_reg(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after reads dropped by cfg reset");
+
     // One-cycle cfg reset with descriptors queued and CTRL.ENABLE set
     phase = "one-cycle cfg reset";
     for (int t = 2; t < 5; t++)
@@ -2314,6 +2349,36 @@ module tsunami_sre_tb;
     p = plan_add(DIR_ZERO, 1'b1);
     run_plan(plan_length, 600);
     note($sformatf("latency %0d and %0d cycles", plan_latency[p - 1], plan_latency[p]));
+    phase_end();
+
+    // An empty row that starts a pair late in the last beat, once in every ingress ring slot. Each tile
+    // runs alone, so its latency must not depend on where its beats land in the ring.
+    for (int c = 0; c < 2; c++) begin
+      int tile;
+      int latency;
+      tile = c == 0 ? DIR_ZERO_AT_9 : DIR_ZERO_AT_12;
+      phase_begin($sformatf("empty row paired at halfword %0d of the last beat, every ring slot", c == 0 ? 9 : 12));
+      latency = -1;
+      for (int slot = 0; slot < RING_SLOTS; slot++) begin
+        wait_core(30);
+        p = plan_add(tile, 1'b1);
+        run_plan(plan_length, 600);
+        if (latency < 0)
+          latency = plan_latency[p];
+        else if (plan_latency[p] != latency)
+          fail($sformatf("tile %0d (case tile %0d) alone: latency %0d cycles, %0d for the same tile before", p, tile,
+                         plan_latency[p], latency));
+      end
+      note($sformatf("latency %0d cycles at every ring slot", latency));
+      phase_end();
+    end
+
+    // Tlast on beat 0 cutting row 1, one-beat tiles back to back so the cut lands in every ring slot
+    phase_begin("early tlast cutting a record, every ring slot");
+    for (int c = 0; c < DIR_CUT_COUNT; c++)
+      for (int slot = 0; slot < RING_SLOTS; slot++)
+        p = plan_add(DIR_CUT_FIRST + c, 1'b1);
+    run_plan(plan_length, 3000);
     phase_end();
 
     phase = "directed";

@@ -266,7 +266,7 @@ def test_clustered_tiles():
 
 def test_directed_case_set():
     tiles = model.case_directed(8)
-    assert len(tiles) == 11
+    assert len(tiles) >= 11
     assert [len(t.beats) for t in tiles[:4]] == [34, 2, 3, 3]
     assert len(tiles[10].beats) == 2
     assert tiles[10].parsed.records == 1
@@ -275,6 +275,39 @@ def test_directed_case_set():
     assert tiles[4].parsed.records == 1
     assert tiles[5].parsed.records == 2
     assert all(e == 0 for row in tiles[4].parsed.rows[1:] for e in row)
+
+
+def record_starts(tile):
+    halfwords = [h for beat in tile.beats for h in beat]
+    starts = []
+    position = 0
+    while len(starts) < 32 and position + 2 <= len(halfwords):
+        starts.append(position)
+        position += model.record_length(tile.form, halfwords[position], halfwords[position + 1])
+    return starts
+
+
+def test_directed_ring_slot_tiles():
+    tiles = model.case_directed(8)
+    assert len(tiles) == 11 + 2 + len(model.CUT_STARTS)
+
+    # An empty row starts a pair at halfword 9 or 12 of the last beat
+    for tile, row, halfword, beats in ((tiles[11], 21, 9, 22), (tiles[12], 23, 12, 24)):
+        starts = record_starts(tile)
+        assert len(tile.beats) == beats
+        assert starts[row] == 32 * (beats - 1) + halfword
+        assert tile.beats[-1][halfword:halfword + 2] == [0, 0]
+        assert starts[row - 1] < starts[row] - 2
+        assert tile.parsed.errors == 0
+        assert tile.parsed.tail_records <= 13
+
+    # Tlast on beat 0 cuts row 1 at each start
+    for tile, start in zip(tiles[13:], model.CUT_STARTS):
+        assert len(tile.beats) == 1
+        beat = tile.beats[0]
+        assert model.record_length(model.BITMAP, beat[0], beat[1]) == start
+        assert tile.parsed.records == 1
+        assert tile.parsed.errors == model.ERR_TLAST_EARLY
 
 
 def test_workload_mix_holds_the_clustered_tiles():
