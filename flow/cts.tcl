@@ -147,8 +147,10 @@ while {$cfg_latency + $step / 2 < $core_latency && $added < 40} {
 puts [format "balanced with %d buffers: core %.1f ps, cfg %.1f ps" $added $core_latency $cfg_latency]
 detailed_placement
 
-# Repair setup, then hold at both corners with a margin
-repair_timing -setup -repair_tns 100 -max_passes 10
+# Repair the worst setup paths, then hold at both corners with a margin
+# Setup repair here takes the worst path only. The misses that remain come from the RTL, and repairing every
+# violating endpoint after the tree (3,600 of them on the unit-major placement) took over 20 minutes a pass.
+repair_timing -setup -repair_tns 0 -max_passes 2
 repair_timing -hold -hold_margin 5
 detailed_placement
 optimize_mirroring

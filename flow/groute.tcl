@@ -40,7 +40,7 @@ report_tns >> $report.timing.txt
 # Repair setup and hold on the routed estimate, rerouting the nets that change
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100 -max_passes 5
+repair_timing -setup -repair_tns 10 -max_passes 3
 repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report.congestion_after.rpt
