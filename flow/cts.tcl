@@ -26,7 +26,7 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L 
     -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -balance_levels \
     -repair_clock_nets -apply_ndr root_only
 
-# Find the leaf nets below a clock net
+# Find the leaf nets below a clock net that clock flops, so that a macro never lands on a delay chain
 proc leaf_nets {net_name} {
     set block [ord::get_db_block]
     set leaves {}
@@ -44,8 +44,12 @@ proc leaf_nets {net_name} {
                 }
             }
         }
-        if {!$below} {
-            lappend leaves $net
+        if {$below} continue
+        foreach iterm [$net getITerms] {
+            if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+                lappend leaves $net
+                break
+            }
         }
     }
     return $leaves
@@ -130,7 +134,7 @@ proc add_delay {count} {
     estimate_parasitics -placement
 }
 
-# Measure one buffer, then add seven tenths of the remaining gap at a time
+# Measure one buffer, then add seven tenths of the remaining gap at a time, and single buffers near the end
 # The delay per buffer differs along the chain, so it is measured again after each round.
 set start $cfg_latency
 add_delay 1
@@ -140,7 +144,8 @@ if {$step <= 0} {
     error "a delay buffer at the cfg_clk root added no delay"
 }
 while {$cfg_latency + $step / 2 < $core_latency && $added < 40} {
-    add_delay [expr {max(1, int(0.7 * ($core_latency - $cfg_latency) / $step))}]
+    set gap [expr {$core_latency - $cfg_latency}]
+    add_delay [expr {$gap > 3 * $step ? int(0.7 * $gap / $step) : 1}]
     lassign [crossing_latency] core_latency cfg_latency paths
     set step [expr {($cfg_latency - $start) / $added}]
 }
