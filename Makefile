@@ -27,9 +27,9 @@ vectors:
 bench:
 	bash tests/run_bench.sh
 
-# Sign-off's function checks: lock, design, bench and mutants
+# Sign-off's function checks: lock, design, bench, coverage (from RTL freeze on) and mutants
 signoff-function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j $(JOBS)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(JOBS)
 
 # Physical flow stages
 synth:

@@ -12,7 +12,9 @@ set_routing_layers -signal $signal_layers -clock M4-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.15
 set report $::env(BUILD)/reports/13_groute
-global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $report.congestion.rpt -verbose
+# The router relaxes the clock trunks' non-default rule a few nets at a time and then runs its congestion
+# iterations again, so ten iterations a round keep an overflowing route to well under an hour.
+global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $report.congestion.rpt -verbose
 
 # Count the overflowing gcells in a congestion report
 proc overflow {file} {
