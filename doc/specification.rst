@@ -678,12 +678,13 @@ because the unpacker aligns one record per cycle either way. The cell estimate a
 mostly with this parameter. Whichever value is chosen, the outline is set from
 the synthesized netlist with scan flops at RTL freeze.
 
-The RTL is frozen with ``ALIGN_BEATS`` at 2. Its synthesized netlist has
-135,738 cells (123,107 without buffers) and 22,084 flops, 2.7 times the
-planned 50,000 cells. The estimate left out the unpacker's per-offset tables
+With ``ALIGN_BEATS`` at 2 the synthesized netlist has 135,738 cells (123,107
+without buffers) and 22,084 flops, 2.7 times the planned 50,000 cells. The estimate left out the unpacker's per-offset tables
 over a ring of seven beats and the packer's record buffer and three-beat
-accumulator, which hold most of the flops. The outline follows from the
-netlist with scan flops:
+accumulator, which hold most of the flops. The outline that this netlist with
+scan flops gives is below. It is fixed at RTL freeze, which waits for a
+shorter loop through the seven-beat ring (its placement misses the clock by
+518 ps).
 
 .. list-table::
    :header-rows: 1

@@ -86,7 +86,3 @@ modes = ["shift"]
 input_ns = [0.0, 0.890]
 output_ns = [0.0, 0.890]
 
-# Outline fixed at RTL freeze from the synthesized netlist with scan flops at 48% (430.920 x 107.730 um)
-[[goal]]
-figure = "die_area_um2"
-max = 46424
