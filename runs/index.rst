@@ -49,3 +49,23 @@ every figure that includes a macro arc is an estimate.
      - not run
      - 18,358 (placed)
      - 113,212 (synthesis)
+   * - `r04_sliced_placement <r04_sliced_placement.rst>`__
+     - 04d1e1b (flow 3daf9b2 and f523fea)
+     - global route (detailed route refused)
+     - -409 (placed), -425 (after the tree)
+     - -5.1 (placed), -89 (after the tree)
+     - -27.8 ps at FF after 13,027 hold buffers (5.1% of cell area); shift +2.5 ps
+     - overflowing after 100 minutes of congestion rounds (count not reported)
+     - not run
+     - 20,980 (54.0% of the core, after the tree)
+     - 140,666 (after the tree)
+   * - `r05_current_rtl_placement <r05_current_rtl_placement.rst>`__
+     - 937a05f (flow 079b865)
+     - global placement (repair stopped)
+     - -518 (before repair)
+     - -771 (before repair)
+     - not timed
+     - not routed
+     - not run
+     - 19,430 (synthesis with scan flops)
+     - 135,738 (synthesis)
