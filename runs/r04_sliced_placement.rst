@@ -89,9 +89,10 @@ buffers.
 10 ps of clock-port skew included), constrained (19 items) and exceptions over 74,352 endpoints.
 
 ``scripts/scan_shift`` on the netlist written from that database (clock trees and hold buffers
-in) shifts its pattern through all 16 chains with the expected length and inversion::
+in) shifts its pattern through all 16 chains with the expected length and inversion (netlist path
+shortened)::
 
-    scan_shift: PASS: 16 chains shift their pattern, 17917 flops (build/lead/r04_12_shift.v)
+    scan_shift: PASS: 16 chains shift their pattern, 17917 flops (r04_12_shift.v)
 
 Global route
 ------------
