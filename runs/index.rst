@@ -55,7 +55,7 @@ every figure that includes a macro arc is an estimate.
      - -409 (placed), -425 (after the tree)
      - -5.1 (placed), -89 (after the tree)
      - -27.8 ps at FF after 13,027 hold buffers (5.1% of cell area); shift +2.5 ps
-     - overflowing after 100 minutes of congestion rounds (count not reported)
+     - overflowing when stopped after 134 minutes of congestion rounds (count not reported)
      - not run
      - 20,980 (54.0% of the core, after the tree)
      - 140,666 (after the tree)

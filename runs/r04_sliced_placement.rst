@@ -105,8 +105,8 @@ overflow, the router relaxed the non-default rule of a few clock trunks and star
 
 It was stopped after 78 minutes in its fourth round. The stage was run again outside make (the
 tree stage's script had changed after this run's tree) with 10 iterations a round (commit
-7a8aadd). That run relaxed 45 trunks in rounds of about five minutes and still overflowed after
-100 minutes, so the horizontal demand of the bit-slice placement still exceeds the M2, M4 and M6
+7a8aadd). That run relaxed 51 trunks in rounds of about five minutes, still overflowed after
+134 minutes and was stopped, so the horizontal demand of the bit-slice placement still exceeds the M2, M4 and M6
 capacity in places. Its overflow count, center cut and congestion map are not reported here.
 The capacity per layer, from the router::
 

@@ -52,7 +52,7 @@ the netlist's area unchanged, and is set again from the netlist otherwise.
 | SLVT share of cells | <= 25% | 12.98% after the tree (scripts/metrics.tcl) | [r04](runs/r04_sliced_placement.rst) | as r04 |
 | starting utilization | 48% | 48.01% for the current RTL (47.93% in r04) | [r05](runs/r05_current_rtl_placement.rst), [r04](runs/r04_sliced_placement.rst) | 937a05f, 04d1e1b |
 | placed instances | about 50,000 (estimate) | 135,738 after synthesis of the current RTL; 125,501 placed in r04 (old RTL) | [r05](runs/r05_current_rtl_placement.rst), [r04](runs/r04_sliced_placement.rst) | as named |
-| global route | no overflow | still overflowing after 100 minutes of congestion rounds (count not reported) | [r04](runs/r04_sliced_placement.rst) | as r04 |
+| global route | no overflow | still overflowing when stopped after 134 minutes of congestion rounds (count not reported) | [r04](runs/r04_sliced_placement.rst) | as r04 |
 | B0 count (nets over 100 ps, hold at 10 ps uncertainty) | within 5% of cells | not run: no global-route database of r04 | | |
 | max transition | 150 ps signals, 80 ps clocks | not measured on a routed database | | |
 | static IR drop | 2% per rail | not measured: not routed | | |
