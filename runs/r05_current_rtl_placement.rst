@@ -31,6 +31,11 @@ from the ring's read pointer to the ring's valid bits and beat count::
      1    0.84    9.78   22.73 1354.51 ^ place60914/Y (BUFx3_ASAP7_75t_L)
                                -518.36   slack (VIOLATED)
 
+The stitched placement, registers colored by unit as in r04, shows the unpacker's control
+registers (blue, outside the slice columns) spread over the whole north band and into the south:
+
+.. image:: img/r05_units.png
+
 The read pointer selects among seven slots for the length recurrence and the consumed-beat count,
 and the result updates every slot's valid bit in the same cycle. Four wire buffers in a row show
 the ring spread across the north band. In r04 the four-slot ring's loop read -48 ps. Keeping the
