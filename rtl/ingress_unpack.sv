@@ -63,6 +63,8 @@ module ingress_unpack #(
   // Beat ring
   logic [511:0]     slot_data [SLOTS];
   logic [SLOTS-1:0] slot_valid;
+  logic [SLOTS-1:0] slot_held;
+  logic [SLOTS-1:0] slot_freed;
   logic [SLOTS-1:0] slot_last;
   logic [SLOTS-1:0] slot_format;
   logic [SLOTS-1:0] slot_written;
@@ -79,6 +81,28 @@ module ingress_unpack #(
   logic [31:0][4:0] word_count [SLOTS];
   logic [31:0][3:0] byte_count [SLOTS];
   logic [SLOTS-1:0] count_valid;
+
+  // Count the ones of every halfword and of its low byte once, for the beat that landed last. The
+  // slots share one counter because a halfword's bits lie in all 16 bit slices, so a counter for
+  // every slot would cross the whole block once for each slot.
+  logic [511:0]     landed;
+  logic [31:0][4:0] landed_words;
+  logic [31:0][3:0] landed_bytes;
+
+  always_comb begin
+    landed = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      landed = landed | ({512{slot_written[s]}} & slot_data[s]);
+    end
+    for (int h = 0; h < 32; h++) begin
+      logic [3:0] low;
+      logic [3:0] high;
+      low = 4'($countones(landed[16*h +: 8]));
+      high = 4'($countones(landed[16*h + 8 +: 8]));
+      landed_bytes[h] = low;
+      landed_words[h] = 5'(low) + 5'(high);
+    end
+  end
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic             slot_clk;
@@ -115,16 +139,9 @@ module ingress_unpack #(
       .gated_clk   (count_clk)
     );
 
-    // Count the ones of every halfword and of its low byte
     always_ff @(posedge count_clk) begin
-      for (int h = 0; h < 32; h++) begin
-        logic [3:0] low;
-        logic [3:0] high;
-        low = 4'($countones(data[16*h +: 8]));
-        high = 4'($countones(data[16*h + 8 +: 8]));
-        bytes[h] <= low;
-        words[h] <= 5'(low) + 5'(high);
-      end
+      words <= landed_words;
+      bytes <= landed_bytes;
     end
 
     assign word_count[s] = words;
@@ -479,20 +496,10 @@ module ingress_unpack #(
 
   // Check the beat taken last for all zeros once it has landed, and keep the
   // result, because the loop can use the beat up before the next one comes
-  logic [SLOTS-1:0] newest_slot;
-  logic [SLOTS-1:0] slot_zero;
-  logic             newest_zero;
-  logic             newest_zero_q;
+  logic newest_zero;
+  logic newest_zero_q;
 
-  assign newest_slot = rotate_up(write_slot, SLOTS - 1);
-
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      slot_zero[s] = slot_data[s] == 512'd0;
-    end
-  end
-
-  assign newest_zero = taken_1 ? |(newest_slot & slot_zero) : newest_zero_q;
+  assign newest_zero = taken_1 ? (landed == 512'd0) : newest_zero_q;
 
   // Room for the beat of the next cycle, for both outcomes of this cycle's handshake
   logic [3:0] count_idle;
@@ -537,10 +544,16 @@ module ingress_unpack #(
   assign permit_body_next = beat_taken ? (s_axis_tlast ? body_after_last : body_after_body) : body_idle;
   assign permit_last_next = beat_taken ? ~s_axis_tlast & last_after_body : last_idle;
 
+  // Ring valid bits, with the slots freed by the loop applied one cycle late. This keeps the loop's
+  // result off the valid bits, which every slot's length table reads.
+  assign count_valid = slot_held & ~slot_freed;
+  assign slot_valid = count_valid | slot_written;
+
   // Ring registers
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      slot_valid <= '0;
+      slot_held <= '0;
+      slot_freed <= '0;
       slot_written <= '0;
       write_slot <= SLOTS'(1);
       read_slot <= SLOTS'(1);
@@ -550,9 +563,9 @@ module ingress_unpack #(
       taken_1 <= 1'b0;
       taken_2 <= 1'b0;
       newest_zero_q <= 1'b0;
-      count_valid <= '0;
     end else begin
-      slot_valid <= (slot_valid & ~freed) | ({SLOTS{beat_taken}} & write_slot);
+      slot_held <= slot_valid;
+      slot_freed <= freed;
       slot_written <= {SLOTS{beat_taken}} & write_slot;
       if (beat_taken) begin
         write_slot <= rotate_up(write_slot, 1);
@@ -564,7 +577,6 @@ module ingress_unpack #(
       taken_1 <= beat_taken;
       taken_2 <= taken_1;
       newest_zero_q <= newest_zero;
-      count_valid <= slot_valid & ~freed;
     end
   end
 
