@@ -70,6 +70,7 @@ module ingress_unpack #(
   logic [SLOTS-1:0] slot_written;
   logic [SLOTS-1:0] write_slot;
   logic [SLOTS-1:0] read_slot;
+  logic [3:0]       step_hot;
   logic [3:0]       beat_count;
   logic             permit_body_q;
   logic             permit_last_q;
@@ -148,36 +149,71 @@ module ingress_unpack #(
     assign byte_count[s] = bytes;
   end
 
-  // Length table. For a record at every offset of every slot, taking that
-  // slot as the read slot: where the next record starts, whether the record
-  // can be taken with the beats held, whether it runs past a tlast beat or
-  // ends exactly with it, and whether its last beat carries tlast. The flags
-  // see the ring as it was one cycle before they are used.
-  logic [31:0] table_known [SLOTS];
-  logic [31:0] table_go [SLOTS];
-  logic [31:0] table_over [SLOTS];
-  logic [31:0] table_exact [SLOTS];
-  logic [31:0] table_zero [SLOTS];
-  logic [31:0] table_end_last [SLOTS];
-  logic [31:0] table_round [SLOTS];
-  logic [1:0]  table_beat [SLOTS][32];
-  logic [4:0]  table_offset [SLOTS][32];
+  // Length table. For a record at every offset of each slot that the read
+  // slot can move to in one step (0 to 3 slots on): where the next record
+  // starts, whether the record can be taken with the beats held, whether it
+  // runs past a tlast beat or ends exactly with it, and whether its last beat
+  // carries tlast. The flags see the ring as it was one cycle before they are
+  // used, and the loop picks the candidate by its own last step.
+  localparam int CANDIDATES = 4;
+
+  function automatic logic [SLOTS-1:0] from_read(input logic [SLOTS-1:0] value, input logic [SLOTS-1:0] read);
+    logic [SLOTS-1:0] result;
+    result = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int j = 0; j < SLOTS; j++) begin
+        result[j] = result[j] | (read[s] & value[(s + j) % SLOTS]);
+      end
+    end
+    return result;
+  endfunction
+
+  logic [SLOTS-1:0] ahead_valid;
+  logic [SLOTS-1:0] ahead_counted;
+  logic [SLOTS-1:0] ahead_last;
+  logic [SLOTS-1:0] ahead_format;
+  logic [31:0][4:0] ahead_words [CANDIDATES + 1];
+
+  // Rotate the slot flags and counts so that index 0 is the read slot
+  always_comb begin
+    ahead_valid = from_read(slot_valid, read_slot);
+    ahead_counted = from_read(count_valid, read_slot);
+    ahead_last = from_read(slot_last, read_slot);
+    ahead_format = from_read(slot_format, read_slot);
+    for (int k = 0; k <= CANDIDATES; k++) begin
+      ahead_words[k] = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        ahead_words[k] = ahead_words[k] | ({160{read_slot[s]}} & word_count[(s + k) % SLOTS]);
+      end
+    end
+  end
+
+  logic [31:0] table_known [CANDIDATES];
+  logic [31:0] table_go [CANDIDATES];
+  logic [31:0] table_over [CANDIDATES];
+  logic [31:0] table_exact [CANDIDATES];
+  logic [31:0] table_zero [CANDIDATES];
+  logic [31:0] table_end_last [CANDIDATES];
+  logic [31:0] table_round [CANDIDATES];
+  logic [1:0]  table_beat [CANDIDATES][32];
+  logic [4:0]  table_offset [CANDIDATES][32];
 
   // Clear the flags in reset, so that no stale entry steps the loop after it
   always_ff @(posedge core_clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
+    for (int k = 0; k < CANDIDATES; k++) begin
       logic counted_1;
       logic held_1;
       logic held_2;
       logic last_here;
       logic last_1;
       logic last_2;
-      counted_1 = count_valid[(s + 1) % SLOTS] & ~read_slot[(s + 1) % SLOTS];
-      held_1 = slot_valid[(s + 1) % SLOTS] & ~read_slot[(s + 1) % SLOTS];
-      held_2 = held_1 & slot_valid[(s + 2) % SLOTS] & ~read_slot[(s + 2) % SLOTS];
-      last_here = slot_last[s];
-      last_1 = held_1 & slot_last[(s + 1) % SLOTS];
-      last_2 = held_2 & slot_last[(s + 2) % SLOTS];
+      // A slot that wraps round to the read slot is behind it, not ahead
+      counted_1 = ahead_counted[(k + 1) % SLOTS] & ((k + 1) % SLOTS != 0);
+      held_1 = ahead_valid[(k + 1) % SLOTS] & ((k + 1) % SLOTS != 0);
+      held_2 = held_1 & ahead_valid[(k + 2) % SLOTS] & ((k + 2) % SLOTS != 0);
+      last_here = ahead_last[k];
+      last_1 = held_1 & ahead_last[(k + 1) % SLOTS];
+      last_2 = held_2 & ahead_last[(k + 2) % SLOTS];
       for (int o = 0; o < 32; o++) begin
         logic [4:0] lower;
         logic [4:0] upper;
@@ -190,31 +226,31 @@ module ingress_unpack #(
         logic       over;
         logic       exact;
         logic       fits;
-        lower = word_count[s][o];
+        lower = ahead_words[k][o];
         if (o < 31) begin
-          upper = word_count[s][o + 1];
+          upper = ahead_words[k][o + 1];
           upper_known = 1'b1;
         end else begin
-          upper = word_count[(s + 1) % SLOTS][0];
-          upper_known = last_here | slot_format[s] | counted_1;
+          upper = ahead_words[k + 1][0];
+          upper_known = last_here | ahead_format[k] | counted_1;
         end
-        known = count_valid[s] & upper_known;
-        next = slot_format[s] ? 7'(o + 18) : 7'(o + 2) + 7'(lower) + 7'(upper);
+        known = ahead_counted[k] & upper_known;
+        next = ahead_format[k] ? 7'(o + 18) : 7'(o + 2) + 7'(lower) + 7'(upper);
         end_0 = next <= 7'd32;
         end_1 = (next > 7'd32) & (next <= 7'd64);
         end_2 = next > 7'd64;
         over = last_here ? ~end_0 : (last_1 & end_2);
         exact = (next[4:0] == 5'd0) & (last_here ? end_0 : (last_1 & end_1));
         fits = end_0 | (held_1 & end_1) | (held_2 & end_2);
-        table_known[s][o] <= known & ~core_reset;
-        table_go[s][o] <= known & ~over & fits & ~core_reset;
-        table_over[s][o] <= known & over & ~core_reset;
-        table_exact[s][o] <= exact;
-        table_zero[s][o] <= known & ~slot_format[s] & (lower == 5'd0) & (upper == 5'd0) & ~core_reset;
-        table_end_last[s][o] <= end_0 ? last_here : end_1 ? last_1 : last_2;
-        table_round[s][o] <= next[4:0] == 5'd0;
-        table_beat[s][o] <= next[6:5];
-        table_offset[s][o] <= next[4:0];
+        table_known[k][o] <= known & ~core_reset;
+        table_go[k][o] <= known & ~over & fits & ~core_reset;
+        table_over[k][o] <= known & over & ~core_reset;
+        table_exact[k][o] <= exact;
+        table_zero[k][o] <= known & ~ahead_format[k] & (lower == 5'd0) & (upper == 5'd0) & ~core_reset;
+        table_end_last[k][o] <= end_0 ? last_here : end_1 ? last_1 : last_2;
+        table_round[k][o] <= next[4:0] == 5'd0;
+        table_beat[k][o] <= next[6:5];
+        table_offset[k][o] <= next[4:0];
       end
     end
   end
@@ -244,7 +280,8 @@ module ingress_unpack #(
   assign tile_format = |(read_slot & slot_format);
 
   // Look up the current record and, two halfwords on, the record after a zero
-  // record. The read slot's row is selected first and shared by both.
+  // record. The read slot's row is selected first, by the last step, and
+  // shared by both.
   logic [31:0] row_known;
   logic [31:0] row_go;
   logic [31:0] row_over;
@@ -267,17 +304,17 @@ module ingress_unpack #(
       row_beat[o] = '0;
       row_offset[o] = '0;
     end
-    for (int s = 0; s < SLOTS; s++) begin
-      row_known = row_known | ({32{read_slot[s]}} & table_known[s]);
-      row_go = row_go | ({32{read_slot[s]}} & table_go[s]);
-      row_over = row_over | ({32{read_slot[s]}} & table_over[s]);
-      row_exact = row_exact | ({32{read_slot[s]}} & table_exact[s]);
-      row_zero = row_zero | ({32{read_slot[s]}} & table_zero[s]);
-      row_end_last = row_end_last | ({32{read_slot[s]}} & table_end_last[s]);
-      row_round = row_round | ({32{read_slot[s]}} & table_round[s]);
+    for (int k = 0; k < CANDIDATES; k++) begin
+      row_known = row_known | ({32{step_hot[k]}} & table_known[k]);
+      row_go = row_go | ({32{step_hot[k]}} & table_go[k]);
+      row_over = row_over | ({32{step_hot[k]}} & table_over[k]);
+      row_exact = row_exact | ({32{step_hot[k]}} & table_exact[k]);
+      row_zero = row_zero | ({32{step_hot[k]}} & table_zero[k]);
+      row_end_last = row_end_last | ({32{step_hot[k]}} & table_end_last[k]);
+      row_round = row_round | ({32{step_hot[k]}} & table_round[k]);
       for (int o = 0; o < 32; o++) begin
-        row_beat[o] = row_beat[o] | ({2{read_slot[s]}} & table_beat[s][o]);
-        row_offset[o] = row_offset[o] | ({5{read_slot[s]}} & table_offset[s][o]);
+        row_beat[o] = row_beat[o] | ({2{step_hot[k]}} & table_beat[k][o]);
+        row_offset[o] = row_offset[o] | ({5{step_hot[k]}} & table_offset[k][o]);
       end
     end
   end
@@ -557,6 +594,7 @@ module ingress_unpack #(
       slot_written <= '0;
       write_slot <= SLOTS'(1);
       read_slot <= SLOTS'(1);
+      step_hot <= 4'd1;
       beat_count <= '0;
       permit_body_q <= 1'b0;
       permit_last_q <= 1'b0;
@@ -571,6 +609,7 @@ module ingress_unpack #(
         write_slot <= rotate_up(write_slot, 1);
       end
       read_slot <= read_slot_next;
+      step_hot <= 4'd1 << advance;
       beat_count <= count_after;
       permit_body_q <= permit_body_next & ~core_reset_next;
       permit_last_q <= permit_last_next & ~core_reset_next;
@@ -714,11 +753,14 @@ module ingress_unpack #(
   end
 
   // Record output
+  // The record registers load whenever the ring holds a beat, not only on a step. The step decision
+  // is the loop's last result and comes too late for a clock gate, whose clock runs ahead of the
+  // registers' own, and the expansion stage reads the record only with rec_valid.
   logic record_clk;
 
   clock_gate u_record_gate (
     .clk         (core_clk),
-    .enable      (step_valid | core_reset),
+    .enable      (valid_0 | defer_valid | core_reset),
     .test_enable (scan_en),
     .gated_clk   (record_clk)
   );
