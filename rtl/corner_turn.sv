@@ -34,7 +34,6 @@ module corner_turn (
   logic [1:0]            drain_column;
   logic [2:0]            drain_group;
   logic                  out_active;
-  logic                  out_turn;
   logic [1:0]            out_column;
   logic [3:0][7:0][15:0] pick_value;
   logic [3:0][7:0]       pick_nonzero;
@@ -42,11 +41,17 @@ module corner_turn (
   logic [31:0][2:0]      pick_prefix;
   logic                  column_clk;
 
+  // Count in a balanced tree rather than a chain
   function automatic logic [3:0] count_zeros(input logic [7:0] nonzero);
-    count_zeros = 4'd0;
-    for (int lane = 0; lane < 8; lane++) begin
-      count_zeros = count_zeros + (nonzero[lane] ? 4'd0 : 4'd1);
+    logic [1:0] pair [4];
+    logic [2:0] quad [2];
+    for (int i = 0; i < 4; i++) begin
+      pair[i] = (nonzero[2*i] ? 2'd0 : 2'd1) + (nonzero[2*i + 1] ? 2'd0 : 2'd1);
     end
+    for (int i = 0; i < 2; i++) begin
+      quad[i] = 3'(pair[2*i]) + 3'(pair[2*i + 1]);
+    end
+    count_zeros = 4'(quad[0]) + 4'(quad[1]);
   endfunction
 
   // Split the read into columns and test for zero
@@ -111,7 +116,6 @@ module corner_turn (
   assign start = read_valid & (read_step == 2'd3);
   assign out_active = start | drain_active;
   assign out_column = start ? 2'd0 : drain_column;
-  assign out_turn = start ? fill_turn : drain_turn;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -134,25 +138,33 @@ module corner_turn (
     end
   end
 
-  // Gather the four blocks of the column, bypassing block 3 at the start
+  // Gather the four blocks of the column, bypassing block 3 at the start.
+  // Both the start and the drain selections are formed ahead, so the late start only picks between them.
   for (genvar block = 0; block < 4; block++) begin : g_pick
-    logic [127:0] stored_value;
-    logic [7:0]   stored_nonzero;
-    logic [4:0]   stored_base;
-
-    assign stored_value = out_turn ? cell_value[out_column][block] : cell_value[block][out_column];
-    assign stored_nonzero = out_turn ? cell_nonzero[out_column][block] : cell_nonzero[block][out_column];
-    assign stored_base = out_turn ? cell_base[out_column][block] : cell_base[block][out_column];
+    logic [127:0] start_value;
+    logic [7:0]   start_nonzero;
+    logic [4:0]   start_base;
+    logic [127:0] drain_value;
+    logic [7:0]   drain_nonzero;
+    logic [4:0]   drain_base;
 
     if (block == 3) begin : g_bypass
-      assign pick_value[block] = start ? arrive_value[0] : stored_value;
-      assign pick_nonzero[block] = start ? arrive_nonzero[0] : stored_nonzero;
-      assign pick_base[block] = start ? arrive_base[0] : stored_base;
+      assign start_value = arrive_value[0];
+      assign start_nonzero = arrive_nonzero[0];
+      assign start_base = arrive_base[0];
     end else begin : g_stored
-      assign pick_value[block] = stored_value;
-      assign pick_nonzero[block] = stored_nonzero;
-      assign pick_base[block] = stored_base;
+      assign start_value = fill_turn ? cell_value[0][block] : cell_value[block][0];
+      assign start_nonzero = fill_turn ? cell_nonzero[0][block] : cell_nonzero[block][0];
+      assign start_base = fill_turn ? cell_base[0][block] : cell_base[block][0];
     end
+
+    assign drain_value = drain_turn ? cell_value[drain_column][block] : cell_value[block][drain_column];
+    assign drain_nonzero = drain_turn ? cell_nonzero[drain_column][block] : cell_nonzero[block][drain_column];
+    assign drain_base = drain_turn ? cell_base[drain_column][block] : cell_base[block][drain_column];
+
+    assign pick_value[block] = start ? start_value : drain_value;
+    assign pick_nonzero[block] = start ? start_nonzero : drain_nonzero;
+    assign pick_base[block] = start ? start_base : drain_base;
 
     // Count zeros above each element inside its block
     for (genvar lane = 0; lane < 8; lane++) begin : g_prefix
