@@ -21,9 +21,12 @@ puts "disconnected [llength $macro_clock_pins] macro clock pins"
 # Estimate clock wires on M5, where the trunks run
 set_wire_rc -clock -layer M5
 
-# Build both trees from strong LVT buffers
+# Build both trees from strong LVT buffers, in clusters of at most 10 flops within 25 um
+# The builder stops splitting a branch once a region holds 15 clusters or fewer. With clusters of 20, the branch of
+# each large clock gate (290 to 710 flops over half the core) stopped after one split and ended on 170 um nets,
+# with clock slews up to 240 ps.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
-    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -balance_levels \
+    -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 25 \
     -repair_clock_nets -apply_ndr root_only
 
 # Find the leaf nets below a clock net that clock flops, so that a macro never lands on a delay chain
@@ -77,6 +80,58 @@ foreach entry $macro_clock_pins {
     puts [format "%s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
         [$best getName] [expr {double($best_distance) / $dbu}]]
 }
+
+# Collect the clock pins of a clock's flops by the net that drives them
+proc sink_groups {clock} {
+    set groups {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[string match SDF* [[[$pin instance] cell] name]]} {
+            dict lappend groups [$pin net] $pin
+        }
+    }
+    return $groups
+}
+
+# Read the mean late clock arrival of each group
+proc group_arrivals {groups} {
+    set arrivals {}
+    dict for {net pins} $groups {
+        set sum 0.0
+        foreach pin $pins {
+            set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        }
+        dict set arrivals $net [expr {$sum / [llength $pins]}]
+    }
+    return $arrivals
+}
+
+# Delay the early leaves of the core tree
+# The builder balances each gated branch as a whole, but inside the wide ones the leaves nearest the trunk still
+# clock up to 130 ps ahead of the latest flops. Each round puts one more leaf buffer between such a leaf and its
+# flops, until every leaf is within 75 ps of the latest. The macros stay on the leaf net where they hang.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set groups [sink_groups [get_clocks core_clk]]
+set arrivals [group_arrivals $groups]
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+set floor [expr {$latest - 75.0}]
+set skew_buffers 0
+for {set round 1} {$round <= 8} {incr round} {
+    set early 0
+    dict for {net time} $arrivals {
+        if {$time >= $floor} continue
+        insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net $net -load_pins [dict get $groups $net] \
+            -buffer_name clk_skew_$skew_buffers -net_name clk_skew_net
+        incr skew_buffers
+        incr early
+    }
+    puts [format "round %d: delayed %d leaves under %.1f ps (latest %.1f ps)" $round $early $floor $latest]
+    if {!$early} break
+    estimate_parasitics -placement
+    set groups [sink_groups [get_clocks core_clk]]
+    set arrivals [group_arrivals $groups]
+}
+puts "delayed the early leaves with $skew_buffers buffers"
 
 # Legalize the tree buffers and keep the tree before balancing and repair
 detailed_placement
