@@ -124,14 +124,55 @@ dict for {key members} $flops {
     }
 }
 
+# Hold the ingress ready multiplexer and its two permit registers under the ready pin
+# The port path from s_axis_tlast to s_axis_tready has about 100 ps. Left free, the placer pulls the multiplexer
+# toward the other loads of s_axis_tlast, and the wire out and back costs twice that.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+set ready_pin [[$block findBTerm s_axis_tready] getBBox]
+set pending [list [driver_of [[$block findBTerm s_axis_tready] getNet]]]
+set port_cone {}
+while {[llength $pending]} {
+    set inst [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$inst eq "" || $inst in $port_cone} continue
+    lappend port_cone $inst
+    if {[string match SDF* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend pending [driver_of [$iterm getNet]]
+        }
+    }
+}
+if {[llength $port_cone] < 3 || [llength $port_cone] > 12} {
+    error "the s_axis_tready cone has [llength $port_cone] cells"
+}
+set top_row [expr {[$core yMin] + (([$core yMax] - [$core yMin]) / $row_height - 1) * $row_height}]
+set x [expr {[$core xMin] + (([$ready_pin xMin] - [$core xMin]) / $site_width - 4) * $site_width}]
+set row 0
+foreach inst $port_cone {
+    $inst setOrient [expr {$row % 2 ? "MX" : "R0"}]
+    $inst setLocation $x [expr {$top_row - $row * $row_height}]
+    $inst setPlacementStatus FIRM
+    incr row
+}
+puts "held [llength $port_cone] cells under s_axis_tready"
+
 # Place for timing at a density a little above the cells' share of the free area
 global_placement -timing_driven -density 0.60
 
-# Release the datapath flops for repair and legalization
+# Release the held cells for repair and legalization
 dict for {key members} $flops {
     foreach member $members {
         [lindex $member 3] setPlacementStatus PLACED
     }
+}
+foreach inst $port_cone {
+    $inst setPlacementStatus PLACED
 }
 
 estimate_parasitics -placement
