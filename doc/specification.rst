@@ -116,8 +116,15 @@ covers. The next offset is the current offset plus the record length, at most
 
 The length recurrence is the tight loop of the front end. The length of a
 record starting at each of the 32 offsets is computed one cycle ahead, so the
-loop itself is a 32:1 multiplexer and a 7-bit add. One record is aligned per
-cycle. A bitmap record with a zero mask is aligned together with the record
+loop itself is a 32:1 multiplexer and a 7-bit add. The table covers the read
+slot and the three slots after it, because one step moves the read slot by at
+most three, and the loop selects the row by the size of its own last step. The ones of every halfword
+are counted once, in the cycle after its beat lands, by one counter that reads
+the slot written last, and each slot keeps its counts. A halfword's 16 bits lie
+in all 16 bit slices, so a counter for every slot would cross the whole block
+once for each slot. The slots freed by a step reach the ring's valid bits a
+cycle later through a register, which keeps the loop's last gate off the
+ring's valid bits. One record is aligned per cycle. A bitmap record with a zero mask is aligned together with the record
 after it (at most one pair a cycle), so an all-zero tile aligns two records a
 cycle. A pair never starts at records 6, 14, 22, 30 or 31, where it would
 take the last row of a row group or run past the tile, nor at halfwords 30 and
@@ -318,7 +325,11 @@ condition, about 32 bits or more) sits behind a ``clock_gate``. The model is a
 latch-based gate, and the flow maps it to the kit's ICG cell. The test enable
 of every gate is ``scan_en``. The packer's accumulator and fill pointer are
 not gated, because their enable would put ``m_axis_tready`` on a clock gate
-inside the one-cycle loop. Small control registers need no gate.
+inside the one-cycle loop. A gate's clock arrives ahead of its registers'
+clock by its own delay and its branch of the tree, so an enable must be known
+early in the cycle. The unpacker's record registers are therefore gated by
+"the ring holds a beat" and not by the step itself, which the expansion stage
+reads as ``rec_valid``. Small control registers need no gate.
 
 Every flop is a scan flop. The flow swaps the synthesized flops for scan
 flops before the floorplan, so the starting utilization counts them, and it

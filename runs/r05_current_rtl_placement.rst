@@ -43,7 +43,72 @@ ring at four slots and putting the spare beats into a data-only FIFO ahead of it
 unpacker reads only when a slot frees, would take this loop back to its r04 depth and remove most
 of the added tables.
 
-Repair and detailed placement were stopped after their first repair pass had started on 6,988
-endpoints: the loop is in the RTL, and repair cannot close half a period.
+Repair and detailed placement had in fact completed when the run was stopped, and
+``10_detail.odb`` was written. Its report reads -311 ps WNS and -287 ns TNS with 5,020 failing
+endpoints (repair at the slow corner, placement parasitics)::
 
-Not run: repair, clock trees, routing. The RTL is not frozen because of this path.
+    [INFO RSZ-0094] Found 6988 endpoints with setup violations.
+    final |  682 | 5931 | 497 | 17 | 88 | +0.0% | -311.173 | -191781.8 | -285644.8 | 5020 | s_axis_tready
+    placed: 154380 cells, 30693 buffers, SLVT 7.2%
+
+The worst path is now the port path from ``s_axis_tlast`` to ``s_axis_tready`` (-311 ps): the
+placer pulled the ready multiplexer toward the other loads of ``s_axis_tlast``, and the wire out
+and back takes 144 ps and 74 ps. The ring loop follows at -256 ps. Grouped by start and end
+register, the failing endpoints spread over every unit, much further than in r04 after the same
+repair (478 endpoints, all but one at -48 ps or better):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start -> end
+     - Endpoints
+     - Worst (ps), r05
+     - Worst (ps), r04
+   * - ``read_slot`` -> ring valid bits and counts
+     - 14
+     - -256
+     - -14
+   * - ``u_corner_turn.column_base`` -> packer record buffer
+     - 1,603
+     - -164
+     - -35
+   * - ``u_expand.values`` -> bank write data
+     - 133
+     - -160
+     - -36
+   * - ``u_column_read.read_data`` -> ``u_corner_turn.running``
+     - 17
+     - -148
+     - -29
+   * - ``m_axis_tready`` -> packer accumulator
+     - 935
+     - -115
+     - -20
+
+A trial global route of this database (``global_route -allow_congestion`` with three congestion
+iterations, 4 threads, 3 minutes 38 seconds; layer adjustments as in the flow) overflows on the
+horizontal layers only, and the whole middle half of the die is full:
+
+.. code-block:: text
+
+    Layer   Resource    Demand   Usage (%)   Overflow
+    M2       1103481    745772     67.58%      27669
+    M4       1329299    911148     68.54%      19650
+    M6        949345    570112     60.05%      16762
+    M7        881812     67481      7.65%        186
+    Total    6919931   3535857     51.10%      64662
+
+.. image:: img/r05_congestion.png
+
+The same trial route of r04's database overflows by 55,816, so the congestion is not new with the
+seven-beat ring. Counting the nets whose horizontal route guides cross the vertical center line,
+and naming each by the first register behind it, gives 4,440 nets, of which 2,001 come from the
+ring slots' registers (``g_slot``). Each slot had its own halfword counters, and every counter
+gathers a halfword whose 16 bits lie in all 16 bit slices, so 224 counter trees spanned the
+block. The next largest sources are the bank write data (262 from the banks, 256 and 216 from
+the expansion registers), the ingress data ports (189) and the funnel's offset (273).
+
+Commit 12cd564 counts the landed beat once for all slots and applies the freed slots to the valid
+bits a cycle late. Every bench log line stays the same.
+
+Not run: clock trees and routing of this database. The RTL is not frozen.
