@@ -21,6 +21,10 @@ HDR_OUT = 0x0003
 HDR_LAST = 0x0100
 HDR_END = 0x00FF
 
+LAST_RECORDS = 12
+PAIR_BARRED_ROWS = (6, 14, 22, 30, 31)
+CYCLES_AFTER_ALIGN = 7
+
 CLASS_PLAIN = 0
 CLASS_85PCT = 1
 CLASS_DENSE = 2
@@ -111,6 +115,9 @@ class TileIn:
         self.close_beat = 0
         self.records = 0
         self.tail_records = 0
+        self.starts = []
+        self.ends = []
+        self.zeros = []
 
 
 def parse_tile(form, beats, tlasts):
@@ -130,6 +137,9 @@ def parse_tile(form, beats, tlasts):
                 break
             values, pair_error = decode_record(form, halfwords[position:position + length])
             tile.rows[row] = values
+            tile.starts.append(position)
+            tile.ends.append(position + length)
+            tile.zeros.append(form == BITMAP and length == 2)
             if pair_error:
                 tile.errors |= ERR_PAIR_ORDER
             position += length
@@ -152,6 +162,47 @@ def parse_tile(form, beats, tlasts):
             tile.beats = beat + 1
             return tile
         beat += 1
+
+
+def last_beat_steps(tile):
+    """Loop steps that need the close beat, a zero record and its follower taking one step.
+
+    Returns None where the pairing depends on timing, which is when a zero record ends before the
+    close beat and its follower ends in it.
+    """
+    close_start = BEAT_HALFWORDS * tile.close_beat
+    steps = 0
+    row = 0
+    while row < tile.records:
+        take = 1
+        if (tile.zeros[row] and row + 1 < tile.records and row not in PAIR_BARRED_ROWS
+                and tile.starts[row] % BEAT_HALFWORDS < BEAT_HALFWORDS - 2):
+            take = 2
+            if tile.ends[row] <= close_start < tile.ends[row + 1]:
+                return None
+        if tile.ends[row + take - 1] > close_start:
+            steps += 1
+        row += take
+    return steps
+
+
+def alone_latency(tile):
+    """Latency of a tile sent alone to an idle engine, where the specification fixes it.
+
+    With more than LAST_RECORDS records ending in the close beat, the pacing guard takes that beat
+    only once the loop waits for it, so every step left needs it. When the first of them starts in
+    an earlier beat, it is aligned two cycles after the beat and the rest follow one a cycle.
+    Other tiles give 0.
+    """
+    if tile.errors or tile.tail_records <= LAST_RECORDS:
+        return 0
+    first = tile.records - tile.tail_records
+    if tile.starts[first] >= BEAT_HALFWORDS * tile.close_beat:
+        return 0
+    steps = last_beat_steps(tile)
+    if steps is None:
+        return 0
+    return steps + 1 + CYCLES_AFTER_ALIGN
 
 
 # Egress
@@ -233,6 +284,7 @@ def header_hex(tile, number):
         (128, 16, nonzeros),
         (144, 8, tile.parsed.tail_records),
         (152, 8, tile.parsed.records),
+        (160, 8, alone_latency(tile.parsed)),
     ]
     value = 0
     for low, width, field in fields:
@@ -640,6 +692,11 @@ def case_directed(seed):
         records = [bitmap_record(row) for row in gen.bitmap_rows([start - 2, 32] + [8] * 30)]
         tiles.append(gen.tile(BITMAP, records, early_beats=1,
                               note="tlast early on beat 0, row 1 cut at halfword %d" % start))
+
+    # Tlast on beat 1 cutting a dense row 1 that starts at halfword 31 and would end in beat 2
+    records = [bitmap_record(row) for row in gen.bitmap_rows([29, 32] + [8] * 30)]
+    tiles.append(gen.tile(BITMAP, records, early_beats=2,
+                          note="tlast early on beat 1, dense row 1 from halfword 31 cut"))
     return tiles
 
 

@@ -63,7 +63,7 @@ module tsunami_sre_tb;
   localparam int DIR_ZERO_AT_9 = 11;
   localparam int DIR_ZERO_AT_12 = 12;
   localparam int DIR_CUT_FIRST = 13;
-  localparam int DIR_CUT_COUNT = 4;
+  localparam int DIR_CUT_COUNT = 5;
   localparam int RING_SLOTS = 7;
 
   // Ports
@@ -310,6 +310,13 @@ module tsunami_sre_tb;
     logic [511:0] header;
     header = tile_header(tile);
     return int'(header[151:144]);
+  endfunction
+
+  // Latency of the tile sent alone, or 0 where the specification leaves it open
+  function automatic int tile_alone_latency(input int tile);
+    logic [511:0] header;
+    header = tile_header(tile);
+    return int'(header[167:160]);
   endfunction
 
   function automatic int tile_nonzeros(input int tile);
@@ -2368,12 +2375,17 @@ module tsunami_sre_tb;
         else if (plan_latency[p] != latency)
           fail($sformatf("tile %0d (case tile %0d) alone: latency %0d cycles, %0d for the same tile before", p, tile,
                          plan_latency[p], latency));
+
+        // Check the exact figure where the loop waits for the last beat
+        if (tile_alone_latency(tile) > 0 && plan_latency[p] != tile_alone_latency(tile))
+          fail($sformatf("tile %0d (case tile %0d) alone: latency %0d cycles, expected exactly %0d", p, tile,
+                         plan_latency[p], tile_alone_latency(tile)));
       end
       note($sformatf("latency %0d cycles at every ring slot", latency));
       phase_end();
     end
 
-    // Tlast on beat 0 cutting row 1, one-beat tiles back to back so the cut lands in every ring slot
+    // Tlast on beat 0 or 1 cutting row 1, short tiles back to back so the cut lands in every ring slot
     phase_begin("early tlast cutting a record, every ring slot");
     for (int c = 0; c < DIR_CUT_COUNT; c++)
       for (int slot = 0; slot < RING_SLOTS; slot++)

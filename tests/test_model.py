@@ -289,7 +289,7 @@ def record_starts(tile):
 
 def test_directed_ring_slot_tiles():
     tiles = model.case_directed(8)
-    assert len(tiles) == 11 + 2 + len(model.CUT_STARTS)
+    assert len(tiles) == 11 + 2 + len(model.CUT_STARTS) + 1
 
     # An empty row starts a pair at halfword 9 or 12 of the last beat
     for tile, row, halfword, beats in ((tiles[11], 21, 9, 22), (tiles[12], 23, 12, 24)):
@@ -308,6 +308,32 @@ def test_directed_ring_slot_tiles():
         assert model.record_length(model.BITMAP, beat[0], beat[1]) == start
         assert tile.parsed.records == 1
         assert tile.parsed.errors == model.ERR_TLAST_EARLY
+
+    # Tlast on beat 1 cuts a dense row 1 that would end two beats after its start
+    tile = tiles[13 + len(model.CUT_STARTS)]
+    starts = record_starts(tile)
+    assert len(tile.beats) == 2
+    assert starts[1] == 31
+    assert model.record_length(model.BITMAP, tile.beats[0][31], tile.beats[1][0]) == 34
+    assert tile.parsed.records == 1
+    assert tile.parsed.errors == model.ERR_TLAST_EARLY
+    assert all(e == 0 for row in tile.parsed.rows[1:] for e in row)
+
+
+def test_last_beat_steps_pair_zero_records():
+    tiles = model.case_directed(8)
+
+    # Rows 19 and 20 alone, 21 with 22, four pairs of zero rows and row 31 alone
+    assert model.last_beat_steps(tiles[11].parsed) == 8
+    assert model.alone_latency(tiles[11].parsed) == 16
+
+    # Ten records end in the last beat, so the guard may take it before the loop waits for it
+    assert model.last_beat_steps(tiles[12].parsed) == 6
+    assert model.alone_latency(tiles[12].parsed) == 0
+
+    # Row 16 of the all-zero tile starts in the last beat, so its length is counted after the beat lands
+    assert model.last_beat_steps(tiles[1].parsed) == 9
+    assert model.alone_latency(tiles[1].parsed) == 0
 
 
 def test_workload_mix_holds_the_clustered_tiles():
