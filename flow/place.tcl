@@ -162,8 +162,10 @@ foreach inst $port_cone {
 }
 puts "held [llength $port_cone] cells under s_axis_tready"
 
-# Place for timing at a density a little above the cells' share of the free area
-global_placement -timing_driven -density 0.60
+# Place for timing at a density close to the cells' share of the free area
+# At 0.60 (0.65 once timing-driven buffering is counted) the cells used only about 70% of the free area, and
+# the middle half of the die overflowed in the trial route (r06) while its ends stayed at 40 to 60%.
+global_placement -timing_driven -density 0.52
 
 # Release the held cells for repair and legalization
 dict for {key members} $flops {
