@@ -198,6 +198,13 @@ module ingress_unpack #(
   logic [1:0]  table_beat [CANDIDATES][32];
   logic [4:0]  table_offset [CANDIDATES][32];
 
+  // A step of two or three slots ends at halfword 0 or 1 (a record ends at
+  // halfword 65 at the latest), so those candidates need only the entries
+  // that a record and a zero pair starting there read
+  function automatic int reach(input int k);
+    return (k < 2) ? 32 : 4;
+  endfunction
+
   // Clear the flags in reset, so that no stale entry steps the loop after it
   always_ff @(posedge core_clk) begin
     for (int k = 0; k < CANDIDATES; k++) begin
@@ -214,7 +221,7 @@ module ingress_unpack #(
       last_here = ahead_last[k];
       last_1 = held_1 & ahead_last[(k + 1) % SLOTS];
       last_2 = held_2 & ahead_last[(k + 2) % SLOTS];
-      for (int o = 0; o < 32; o++) begin
+      for (int o = 0; o < reach(k); o++) begin
         logic [4:0] lower;
         logic [4:0] upper;
         logic       upper_known;
@@ -305,14 +312,14 @@ module ingress_unpack #(
       row_offset[o] = '0;
     end
     for (int k = 0; k < CANDIDATES; k++) begin
-      row_known = row_known | ({32{step_hot[k]}} & table_known[k]);
-      row_go = row_go | ({32{step_hot[k]}} & table_go[k]);
-      row_over = row_over | ({32{step_hot[k]}} & table_over[k]);
-      row_exact = row_exact | ({32{step_hot[k]}} & table_exact[k]);
-      row_zero = row_zero | ({32{step_hot[k]}} & table_zero[k]);
-      row_end_last = row_end_last | ({32{step_hot[k]}} & table_end_last[k]);
-      row_round = row_round | ({32{step_hot[k]}} & table_round[k]);
-      for (int o = 0; o < 32; o++) begin
+      for (int o = 0; o < reach(k); o++) begin
+        row_known[o] = row_known[o] | (step_hot[k] & table_known[k][o]);
+        row_go[o] = row_go[o] | (step_hot[k] & table_go[k][o]);
+        row_over[o] = row_over[o] | (step_hot[k] & table_over[k][o]);
+        row_exact[o] = row_exact[o] | (step_hot[k] & table_exact[k][o]);
+        row_zero[o] = row_zero[o] | (step_hot[k] & table_zero[k][o]);
+        row_end_last[o] = row_end_last[o] | (step_hot[k] & table_end_last[k][o]);
+        row_round[o] = row_round[o] | (step_hot[k] & table_round[k][o]);
         row_beat[o] = row_beat[o] | ({2{step_hot[k]}} & table_beat[k][o]);
         row_offset[o] = row_offset[o] | ({5{step_hot[k]}} & table_offset[k][o]);
       end
