@@ -9,6 +9,10 @@ source $::env(ROOT)/flow/setup.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 
+# Buffer scan_en, which the functional mode holds constant and so never repairs
+# In r06 the net from the port to the chains' trunk buffers crossed the die unbuffered, with 3.4 ns of slew.
+repair_design
+
 # Repair hold on the chains
 report_worst_slack -min
 repair_timing -hold -hold_margin 5
