@@ -689,13 +689,12 @@ because the unpacker aligns one record per cycle either way. The cell estimate a
 mostly with this parameter. Whichever value is chosen, the outline is set from
 the synthesized netlist with scan flops at RTL freeze.
 
-With ``ALIGN_BEATS`` at 2 the synthesized netlist has 135,738 cells (123,107
-without buffers) and 22,084 flops, 2.7 times the planned 50,000 cells. The estimate left out the unpacker's per-offset tables
-over a ring of seven beats and the packer's record buffer and three-beat
-accumulator, which hold most of the flops. The outline that this netlist with
-scan flops gives is below. It is fixed at RTL freeze, which waits for a
-shorter loop through the seven-beat ring (its placement misses the clock by
-518 ps).
+With ``ALIGN_BEATS`` at 2 the synthesized netlist of the frozen RTL has
+111,901 cells (100,787 without buffers) and 20,104 flops, 2.2 times the
+planned 50,000 cells. The estimate left out the unpacker's seven-beat ring
+with its stored halfword counts and length tables and the packer's record
+buffer and three-beat accumulator, which hold most of the flops. The outline
+that this netlist with scan flops gives is fixed at RTL freeze:
 
 .. list-table::
    :header-rows: 1
@@ -704,15 +703,15 @@ shorter loop through the seven-beat ring (its placement misses the clock by
    * - Figure
      - Value
    * - standard cells with scan flops
-     - 19,429.7 um2
+     - 16,293.6 um2
    * - macros
      - 1,974.8 um2
    * - starting utilization
-     - 48.01%
+     - 48.07%
    * - core (4:1)
-     - 422.280 x 105.570 um
+     - 389.880 x 97.470 um
    * - die
-     - 430.920 x 107.730 um, 46,423 um2
+     - 398.520 x 99.630 um, 39,705 um2
 
 Margins
 -------

@@ -39,7 +39,8 @@ $(RESULTS) $(STAMPS) $(BUILD)/logs $(BUILD)/reports:
 # Record the sha256 of every input and the settings, and touch the record only when one of them changed
 SYNTH_SETTINGS := DONT_USE=$(DONT_USE)
 STAGE_SETTINGS := CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT_RATIO=$(CORE_ASPECT_RATIO) \
-	SCAN_CHAINS=$(SCAN_CHAINS) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
+	SCAN_CHAINS=$(SCAN_CHAINS) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	LOOP_ISLAND=$(LOOP_ISLAND)
 define record
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@echo '$(1)' >> $@.new

@@ -40,3 +40,6 @@ export SCAN_CHAINS = 16
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Placement: hold the unpacker's alignment loop in the middle of the north band (1) or leave it free (0)
+export LOOP_ISLAND ?= 0

@@ -124,6 +124,69 @@ dict for {key members} $flops {
     }
 }
 
+# Place the unpacker's alignment loop and its length tables together in the middle of the north band
+# The loop runs from its state registers through the tables' row and entry multiplexers back to its state in one
+# cycle. Left free, the placer spreads these registers over the band, and in r07 the loop's wires and buffers took
+# more than half of its 1.4 ns. They are laid here on the free sites between the slice columns of a box of about a
+# quarter of the core width, and held while the rest is placed.
+# Off by default: in r09 the loop paths left the worst list, but the logic they drew to the middle of the die raised the
+# trial route's overflow from 6,991 to 53,398. LOOP_ISLAND=1 repeats that run.
+set loop_flops {}
+if {[info exists ::env(LOOP_ISLAND)] && $::env(LOOP_ISLAND)} {
+    set loop_pattern {^u_ingress_unpack\.(offset|offset_hot|record_index|record_hot|rows_after|tile_half|issue_gen|discard|defer_valid|defer_half|defer_rows|read_slot|step_hot|beat_count|slot_freed|slot_held|slot_written|write_slot|taken_1|taken_2|newest_zero_q|table_[a-z_]+|g_slot\\\[[0-9]+\\\]\.(last|format)|rec_(valid|row|half|keep|empty|format|shift)|err_tlast_(early|late))(\\\[[0-9]+\\\])*\$}
+    foreach inst [$block getInsts] {
+        if {[string match SDF* [[$inst getMaster] getName]] && [regexp $loop_pattern [$inst getName]]} {
+            lappend loop_flops $inst
+        }
+    }
+    if {[llength $loop_flops] < 500} {
+        error "only [llength $loop_flops] alignment loop registers found"
+    }
+    lassign [dict get $band_range north] low high
+    set center [expr {([$core xMin] + [$core xMax]) / 2}]
+    set island_x0 [expr {$center - [$core dx] / 8}]
+    set island_x1 [expr {$center + [$core dx] / 8}]
+    set island_pitch [expr {(round(2.0 * $dbu) / $site_width) * $site_width}]
+    set columns {}
+    for {set slice 0} {$slice < 16} {incr slice} {
+        set x0 [expr {[$core xMin] + $slice * $slice_width + $slice_width / 3}]
+        set x0 [expr {[$core xMin] + (($x0 - [$core xMin]) / $site_width) * $site_width}]
+        lappend columns [list [expr {$x0 - $site_width}] [expr {$x0 + 4 * $column_pitch + $flop_width + $site_width}]]
+    }
+    set points {}
+    set first_row [expr {($high - [$core yMin]) / $row_height - 4}]
+    for {set row $first_row} {[$core yMin] + $row * $row_height >= $low + $row_height} {incr row -1} {
+        set y [expr {[$core yMin] + $row * $row_height}]
+        set x [expr {[$core xMin] + (($island_x0 - [$core xMin]) / $site_width) * $site_width}]
+        for {} {$x + $flop_width < $island_x1} {incr x $island_pitch} {
+            set clear 1
+            foreach span $columns {
+                if {$x + $flop_width > [lindex $span 0] && $x < [lindex $span 1]} {
+                    set clear 0
+                    break
+                }
+            }
+            if {$clear} {
+                lappend points [list $x $y]
+            }
+        }
+    }
+    if {[llength $loop_flops] > [llength $points]} {
+        error "[llength $loop_flops] alignment loop registers for [llength $points] sites"
+    }
+    set loop_flops [lmap item [lsort -dictionary -index 0 [lmap inst $loop_flops { list [$inst getName] $inst }]] { lindex $item 1 }]
+    set spacing [expr {double([llength $points]) / [llength $loop_flops]}]
+    set index 0
+    foreach inst $loop_flops {
+        lassign [lindex $points [expr {int($index * $spacing)}]] x y
+        $inst setOrient R0
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        incr index
+    }
+    puts "held [llength $loop_flops] alignment loop registers on [llength $points] sites"
+}
+
 # Hold the ingress ready multiplexer and its two permit registers under the ready pin
 # The port path from s_axis_tlast to s_axis_tready has about 100 ps. Left free, the placer pulls the multiplexer
 # toward the other loads of s_axis_tlast, and the wire out and back costs twice that.
@@ -173,7 +236,7 @@ dict for {key members} $flops {
         [lindex $member 3] setPlacementStatus PLACED
     }
 }
-foreach inst $port_cone {
+foreach inst [concat $port_cone $loop_flops] {
     $inst setPlacementStatus PLACED
 }
 

@@ -69,3 +69,33 @@ every figure that includes a macro arc is an estimate.
      - not run
      - 19,430 (synthesis with scan flops)
      - 135,738 (synthesis)
+   * - `r06_shared_counter <r06_shared_counter.rst>`__
+     - 12cd564 (flow 47084a0, density 0.60)
+     - clock trees and shift-mode hold (global route stopped)
+     - -275 (placed), -534 (after the tree)
+     - -246 (placed), -459 (after the tree)
+     - -86.6 ps at FF after 11,325 hold buffers; shift +2.9 ps
+     - 15,262 (trial, stitched); 11,637 after 30 iterations
+     - not run
+     - 16,407 (synthesis), 18,017 with scan flops
+     - 138,479 placed
+   * - `r07_four_slot_table <r07_four_slot_table.rst>`__
+     - 1f3f4ff and a5a3cb7 (density 0.52)
+     - detailed placement and repair
+     - -541
+     - -620
+     - not timed
+     - 7,875 (trial, stitched)
+     - not run
+     - 17,219 (synthesis with scan flops)
+     - 138,276 placed
+   * - `r08_frozen_placement <r08_frozen_placement.rst>`__
+     - a25e773, frozen RTL (density 0.52)
+     - detailed placement and repair
+     - -366 (r09 with the loop held: -355)
+     - -422 (r09: -278)
+     - not timed
+     - 6,538 (trial, repaired); r09 53,398
+     - not run
+     - 16,294 (synthesis with scan flops)
+     - 129,810 placed

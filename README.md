@@ -9,55 +9,59 @@ The block is one flat level, `tsunami_sre`, on ASAP7 at 889 ps (SS, 0.63 V, 100 
 
 ![placed layout, registers colored by unit](runs/img/latest.png)
 
-The picture shows run r04 after detailed placement: the datapath registers stand in 16 bit-slice
+The picture shows run r08 after detailed placement: the datapath registers stand in 16 bit-slice
 columns (north band: unpacker ring in blue and expanded row in cyan; between the banks: corner
 turn in orange; south band: packer in red), the banks and the queue in black, and all other cells
 in gray.
 
-The design is not signed off, and the RTL is not frozen. Every bench run, coverage and the mutant
-bars pass at commit 7b80e50, but its placement (run r05) shows the reworked unpacker's ring loop
-at -518 ps, so one more RTL change is due before the freeze. The first full pass (run r04, on the
-RTL before the ingress rework) stopped at global routing: the route overflows and setup is 425 ps
-short, so detailed routing, fill, GDS and the layout sign-off checks have not run.
-`signoff/pending` lists every open item with its figure and cause.
+The design is not signed off. The RTL is frozen at commit a25e773: every bench run, coverage and
+the mutant bars pass there. Its placement still misses the clock (the unpacker's alignment loop and
+the wire-bound paths to the banks and the packer), and its trial global route still overflows in
+the middle of the die, so clock trees, routing, GDS and the layout sign-off checks have not run on
+it. The first full pass reached the clock trees and the shift-mode hold pass (run r06, RTL 12cd564)
+and stopped at global routing. `signoff/pending` lists every open item with its figure and cause.
 
-## Outline of the current RTL
+## Outline at RTL freeze
 
-The outline follows from the synthesized netlist with scan flops at 48% starting utilization
-(commit 7b80e50, `ALIGN_BEATS` = 2, run r05). It becomes the frozen outline if the ring fix leaves
-the netlist's area unchanged, and is set again from the netlist otherwise.
+The outline follows from the synthesized netlist of commit a25e773 with scan flops at 48% starting
+utilization (`ALIGN_BEATS` = 2, run r08). It is held by the goal `die_area_um2` in
+`signoff/tsunami_sre.toml`. Later RTL changes need a reason from a report, a review or a failing
+test.
 
 | figure | value |
 |---|---|
-| synthesized cells | 135,738 (123,107 without buffers), 22,084 flops |
-| standard-cell area with scan flops | 19,429.7 um2, macros 1,974.8 um2 |
-| starting utilization | 48.01% |
-| core | 422.280 x 105.570 um |
-| die | 430.920 x 107.730 um, 46,423 um2 |
+| synthesized cells | 111,901 (100,787 without buffers), 20,104 flops |
+| standard-cell area with scan flops | 16,293.6 um2, macros 1,974.8 um2 |
+| starting utilization | 48.07% |
+| core | 389.880 x 97.470 um |
+| die | 398.520 x 99.630 um, 39,705 um2 |
 
 ## Targets and results
 
 | target | limit | measured | run | source |
 |---|---|---|---|---|
-| throughput, up to 85% density (clustered and split-row tiles included) | <= 32 cycles a tile | 32.00 (split rows 32.00, clustered 32.00 and 32.00) | signoff bench, `test=workload` and `test=directed` | 7b80e50 |
-| throughput, dense | <= 35 cycles a tile | 35.00 | signoff bench, `test=workload` | 7b80e50 |
-| latency, last ingress beat to first egress beat | <= 20 cycles, every tile | 20 worst, every tile of all 12 runs within the bound | signoff bench, every run | 7b80e50 |
-| coverage | 90% of lines and branches | 100% of lines and of branches | signoff coverage | 7b80e50 |
-| mutants | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 18 of 20 | signoff mutants | 7b80e50 |
-| core_clk setup at SS, placed, ideal clocks | WNS >= 0 (placement aim: >= -45 ps) | -409 ps on the old unpacker's ready path; every other path -48 ps or better; TNS -5.1 ns | [r04](runs/r04_sliced_placement.rst) | 04d1e1b RTL, flow 3daf9b2 |
-| core_clk setup at SS, current RTL, placed before repair | WNS >= 0 (placement aim: >= -45 ps) | -518 ps WNS, -771 ns TNS (the seven-beat ring's loop, 6,988 endpoints) | [r05](runs/r05_current_rtl_placement.rst) | 937a05f |
-| setup after the clock tree | WNS >= 0 | -425 ps WNS, -89 ns TNS (clock skew up to 464 ps); cfg tree 45 ps after the core tree at the crossing registers | [r04](runs/r04_sliced_placement.rst) | as r04 |
-| hold at FF after the tree, both modes | slack >= 0 | func -27.8 ps after 13,027 hold buffers, shift +2.5 ps after 196 | [r04](runs/r04_sliced_placement.rst) | as r04 |
-| hold buffers | under 8% of cell area | 5.11% after the tree and the shift-mode pass (scripts/metrics.tcl) | [r04](runs/r04_sliced_placement.rst) | as r04 |
-| SLVT share of cells | <= 25% | 12.98% after the tree (scripts/metrics.tcl) | [r04](runs/r04_sliced_placement.rst) | as r04 |
-| starting utilization | 48% | 48.01% for the current RTL (47.93% in r04) | [r05](runs/r05_current_rtl_placement.rst), [r04](runs/r04_sliced_placement.rst) | 937a05f, 04d1e1b |
-| placed instances | about 50,000 (estimate) | 135,738 after synthesis of the current RTL; 125,501 placed in r04 (old RTL) | [r05](runs/r05_current_rtl_placement.rst), [r04](runs/r04_sliced_placement.rst) | as named |
-| global route | no overflow | still overflowing when stopped after 134 minutes of congestion rounds (count not reported) | [r04](runs/r04_sliced_placement.rst) | as r04 |
-| B0 count (nets over 100 ps, hold at 10 ps uncertainty) | within 5% of cells | not run: no global-route database of r04 | | |
-| max transition | 150 ps signals, 80 ps clocks | not measured on a routed database | | |
+| throughput, up to 85% density (clustered and split-row tiles included) | <= 32 cycles a tile | 32.00 (split rows 32.00, clustered 32.00 and 32.00) | signoff bench, `test=workload` and `test=directed` | a25e773 |
+| throughput, dense | <= 35 cycles a tile | 35.00 | signoff bench, `test=workload` | a25e773 |
+| latency, last ingress beat to first egress beat | <= 20 cycles, every tile | every tile of all 12 runs within the bound (the bench checks each tile) | signoff bench, every run | a25e773 |
+| coverage | 90% of lines and branches | 100% of lines (945) and of branches (352) | signoff coverage | a25e773 |
+| mutants | 85% over all modules, 70% in control | 28 of 30 (93.3%), 18 of 20 (90%) | signoff mutants | a25e773 |
+| core_clk setup at SS, placed, ideal clocks | WNS >= 0 (placement aim: >= -45 ps) | -366 ps WNS, -422 ns TNS, 6,580 endpoints (the alignment loop; r09 with the loop held together: -355 ps, -278 ns) | [r08](runs/r08_frozen_placement.rst) | a25e773 |
+| same, best so far | WNS >= 0 (placement aim: >= -45 ps) | -275 ps WNS, -246 ns TNS, 5,407 endpoints | [r06](runs/r06_shared_counter.rst) | 12cd564, density 0.60 |
+| setup after the clock tree | WNS >= 0 | -534 ps WNS, -459 ns TNS (the record gate's enable, changed in 1f3f4ff) | [r06](runs/r06_shared_counter.rst) | 12cd564 |
+| hold at FF after the tree, both modes | slack >= 0 | func -86.6 ps after 11,325 hold buffers; shift +2.9 ps after 149 more | [r06](runs/r06_shared_counter.rst) | 12cd564 |
+| hold buffers | under 8% of cell area | 5.11% (r04); not measured on r06 | [r04](runs/r04_sliced_placement.rst) | 04d1e1b |
+| SLVT share of cells | <= 25% | 7.0% placed (r07); 12.98% after the tree (r04) | [r07](runs/r07_four_slot_table.rst), [r04](runs/r04_sliced_placement.rst) | as named |
+| starting utilization | 48% | 48.07% | [r08](runs/r08_frozen_placement.rst) | a25e773 |
+| placed instances | about 50,000 (estimate) | 111,901 after synthesis of the frozen RTL; 129,810 placed | [r08](runs/r08_frozen_placement.rst) | a25e773 |
+| global route | no overflow | 6,538 overflow in a trial route of three congestion iterations (r08); r06 11,637 after 30 congestion iterations | [r08](runs/r08_frozen_placement.rst), [r06](runs/r06_shared_counter.rst) | as named |
+| B0 count (nets over 100 ps, hold at 10 ps uncertainty) | within 5% of cells | not run: no global-route database | | |
+| max transition | 150 ps signals, 80 ps clocks | not measured on a routed database; r06 after the tree: clock pins up to 202 ps | [r06](runs/r06_shared_counter.rst) | 12cd564 |
 | static IR drop | 2% per rail | not measured: not routed | | |
 | DRC, LVS | no class beyond a stock block's | not run: not routed | | |
 | B0 ECO | item 8 limits | not started | | |
+
+The macros have a typical-only timing view, so every timing figure that includes a macro arc is an
+estimate.
 
 ## Using the repository
 
@@ -76,8 +80,9 @@ platform in `$FLOW_HOME`, Verilator 5 and Python 3.
 | `make signoff` | everything from a clean checkout to GDS, the whole `signoff run`, then the own checks (hours) |
 
 `build/` is scratch space and is never committed. A stage reruns when the content of its inputs
-changes. CI takes well over an hour, most of it timing-driven global placement (about 55 minutes in
-r04) and repair of about 125,000 cells.
+changes. CI takes over two hours (8,492 s at the last landing), most of it timing-driven global
+placement (about 75 minutes in r08) and repair. Placement without the timing-driven mode takes
+about a minute but repairs to -645 ps (r07), so it is not used.
 
 `signoff` is the sign-off. The project's own checks cover what it does not measure, and each was
 seen to fail once on a bad input:
