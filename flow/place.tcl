@@ -83,11 +83,15 @@ if {$found < 10000} {
 # band's free sites, first stage on top
 set flop_width [expr {round(1.35 * $dbu)}]
 set column_pitch [expr {(int($slice_width / 3 / 5) / $site_width) * $site_width}]
+set column_x {}
+for {set slice 0} {$slice < 16} {incr slice} {
+    set x0 [expr {[$core xMin] + $slice * $slice_width + $slice_width / 3}]
+    lappend column_x [expr {[$core xMin] + (($x0 - [$core xMin]) / $site_width) * $site_width}]
+}
 dict for {key members} $flops {
     lassign $key band slice
     lassign [dict get $band_range $band] low high
-    set x0 [expr {[$core xMin] + $slice * $slice_width + $slice_width / 3}]
-    set x0 [expr {[$core xMin] + (($x0 - [$core xMin]) / $site_width) * $site_width}]
+    set x0 [lindex $column_x $slice]
     set points {}
     set first_row [expr {($high - [$core yMin]) / $row_height - 1}]
     for {set row $first_row} {[$core yMin] + $row * $row_height >= $low} {incr row -1} {
@@ -147,12 +151,9 @@ if {[info exists ::env(LOOP_ISLAND)] && $::env(LOOP_ISLAND)} {
     set island_x0 [expr {$center - [$core dx] / 8}]
     set island_x1 [expr {$center + [$core dx] / 8}]
     set island_pitch [expr {(round(2.0 * $dbu) / $site_width) * $site_width}]
-    set columns {}
-    for {set slice 0} {$slice < 16} {incr slice} {
-        set x0 [expr {[$core xMin] + $slice * $slice_width + $slice_width / 3}]
-        set x0 [expr {[$core xMin] + (($x0 - [$core xMin]) / $site_width) * $site_width}]
-        lappend columns [list [expr {$x0 - $site_width}] [expr {$x0 + 4 * $column_pitch + $flop_width + $site_width}]]
-    }
+    set columns [lmap x0 $column_x {
+        list [expr {$x0 - $site_width}] [expr {$x0 + 4 * $column_pitch + $flop_width + $site_width}]
+    }]
     set points {}
     set first_row [expr {($high - [$core yMin]) / $row_height - 4}]
     for {set row $first_row} {[$core yMin] + $row * $row_height >= $low + $row_height} {incr row -1} {
