@@ -25,6 +25,8 @@ iterations) overflows by 7,875, half of r06's 15,262:
     M6        851086    483075     56.76%       2792
     Total    6195425   2688477     43.39%       7875
 
+.. image:: img/r07_congestion.png
+
 The same trial route on the repaired placement stopped in its second congestion iteration with
 ``[ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (186, 173) usage=65535
 limit=3400``. The cause was not found; the usage figure is the largest 16-bit value.
