@@ -446,7 +446,12 @@ unpacker aligns record 31. When the back end is free, the latency is
 A record that needs the last beat can be aligned in cycle W + 2 at the
 earliest, and the other records follow one a cycle (an empty record and its
 follower together). If S steps of the loop remain at W and Q of them need the
-last beat, C - W is at most the larger of S - 1 and Q + 1.
+last beat, C - W is at most the larger of S - 1 and Q + 1, and one cycle more,
+Q + 2, when the first record that needs the last beat also starts in it. The
+last case is measured, not derived: the all-zero tile in the table below reads
+18 cycles, one more than Q + 1 gives. A last beat in which every record that
+needs it also starts holds at most 11 loop steps, so that case stays within
+the bound of 20 as well.
 
 .. list-table::
    :header-rows: 1
