@@ -2,10 +2,14 @@ include = "signoff/tsunami_sre.limits.toml"
 design = "design.json"
 patience = 4
 
+# Flow build folder, for example "-D flow=flow_r10" for a run record's own folder
+[vars]
+flow = "flow"
+
 [files]
-synth = "build/flow/results/1_synth.v"
-odb = "build/flow/results/final.odb"
-gds = "build/flow/results/final.gds"
+synth = "build/$flow/results/1_synth.v"
+odb = "build/$flow/results/final.odb"
+gds = "build/$flow/results/final.gds"
 
 # Staging banks and descriptor queue
 [[macro]]
@@ -36,6 +40,9 @@ reason = "scan flops are swapped in before the floorplan and the chains are stit
 
 [power]
 workload = "test=workload"
+# The macros have no power view: the plan's 2 mW for each bank and 1 mW for the queue
+macro_mw.fakeregfile_64x64 = 2.0
+macro_mw.fakeregfile_32x46 = 1.0
 
 # Resets, registered at the port like the streams
 [[timing.port]]
