@@ -134,22 +134,30 @@ dict for {key members} $flops {
 # more than half of its 1.4 ns. They are laid here on the free sites between the slice columns of a box of about a
 # quarter of the core width, and held while the rest is placed.
 # Off by default: in r09 the loop paths left the worst list, but the logic they drew to the middle of the die raised the
-# trial route's overflow from 6,991 to 53,398. LOOP_ISLAND=1 repeats that run.
+# trial route's overflow from 6,991 to 53,398. LOOP_ISLAND=1 repeats that run, and LOOP_ISLAND=2 holds only the loop's
+# state registers, in a box of a sixteenth of the core width, and leaves the length tables with their writers.
 set loop_flops {}
 if {[info exists ::env(LOOP_ISLAND)] && $::env(LOOP_ISLAND)} {
     set loop_pattern {^u_ingress_unpack\.(offset|offset_hot|record_index|record_hot|rows_after|tile_half|issue_gen|discard|defer_valid|defer_half|defer_rows|read_slot|step_hot|beat_count|slot_freed|slot_held|slot_written|write_slot|taken_1|taken_2|newest_zero_q|table_[a-z_]+|g_slot\\\[[0-9]+\\\]\.(last|format)|rec_(valid|row|half|keep|empty|format|shift)|err_tlast_(early|late))(\\\[[0-9]+\\\])*\$}
+    set island_share 8
+    set loop_least 500
+    if {$::env(LOOP_ISLAND) == 2} {
+        set loop_pattern [string map {{|table_[a-z_]+} {}} $loop_pattern]
+        set island_share 32
+        set loop_least 200
+    }
     foreach inst [$block getInsts] {
         if {[string match SDF* [[$inst getMaster] getName]] && [regexp $loop_pattern [$inst getName]]} {
             lappend loop_flops $inst
         }
     }
-    if {[llength $loop_flops] < 500} {
+    if {[llength $loop_flops] < $loop_least} {
         error "only [llength $loop_flops] alignment loop registers found"
     }
     lassign [dict get $band_range north] low high
     set center [expr {([$core xMin] + [$core xMax]) / 2}]
-    set island_x0 [expr {$center - [$core dx] / 8}]
-    set island_x1 [expr {$center + [$core dx] / 8}]
+    set island_x0 [expr {$center - [$core dx] / $island_share}]
+    set island_x1 [expr {$center + [$core dx] / $island_share}]
     set island_pitch [expr {(round(2.0 * $dbu) / $site_width) * $site_width}]
     set columns [lmap x0 $column_x {
         list [expr {$x0 - $site_width}] [expr {$x0 + 4 * $column_pitch + $flop_width + $site_width}]
