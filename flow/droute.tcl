@@ -9,14 +9,21 @@ set global [exec cat $::env(BUILD)/reports/13_groute.txt]
 if {![regexp {(?n)^overflow: ([0-9]+) gcells} $global -> gcells]} {
     error "no overflow line in 13_groute.txt"
 }
+# A first pass may route on regardless with DROUTE_ON_OVERFLOW=1, so that the later checks have a database
 if {$gcells > 0} {
-    error "global route overflows in $gcells gcells: detailed routing would not converge"
+    if {[info exists ::env(DROUTE_ON_OVERFLOW)] && $::env(DROUTE_ON_OVERFLOW)} {
+        puts "global route overflows in $gcells gcells: routing on as DROUTE_ON_OVERFLOW asks"
+    } else {
+        error "global route overflows in $gcells gcells: detailed routing would not converge"
+    }
 }
 
 # Route on M2 to M7
+# A first pass may stop the router's repair early with DROUTE_END_ITER, and keeps what is left as violations.
+set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
 set report $::env(BUILD)/reports/14_droute
 detailed_route -output_drc $report.drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter 64 -drc_report_iter_step 8 -verbose 1
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter $end_iteration -drc_report_iter_step 8 -verbose 1
 
 # Count what is left
 set violations 0

@@ -5,15 +5,50 @@ set ::clock_tree_built 1
 source $::env(ROOT)/flow/setup.tcl
 
 # Route signals on M2 to M7 and clocks on M4 to M7
-# Hold back a quarter of M2 and M3 for pin access, and less above, where detailed routing needs no room for it. The
-# trial route of the unit-major placement overflowed on the horizontal layers (M2, M4, M6) only.
+# Hold back a quarter of M2 and M3 for pin access, and nothing above, where the derated capacity already leaves out
+# the supply via stacks and the macros. On r08's placement a reserve of 0.15 on M4 to M7 left 6,538 overflowing
+# gcells after three congestion iterations and a reserve of 0 left 1,008, all on the horizontal layers.
 set signal_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $signal_layers -clock M4-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.15
+set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.0
 set report $::env(BUILD)/reports/13_groute
-# The router relaxes the clock trunks' non-default rule a few nets at a time and then runs its congestion
-# iterations again, so ten iterations a round keep an overflowing route to well under an hour.
+
+# Keep the non-default rule on the trunks from the clock ports only
+# The tree builder also gives one to the root net below each clock gate. In r10 the router then relaxed those a net
+# or two a round, with a full round of congestion iterations after each, and had not finished after 90 minutes.
+proc below_clock_gate {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return 0 }
+        set master [[$driver getInst] getMaster]
+        if {[string match ICG* [$master getName]]} { return 1 }
+        set input ""
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [$iterm getNet] }
+        }
+        if {$input eq ""} { return 0 }
+        set net $input
+    }
+}
+set relaxed 0
+set kept 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    if {[below_clock_gate $net]} {
+        $net setNonDefaultRule NULL
+        incr relaxed
+    } else {
+        incr kept
+    }
+}
+puts "non-default rule kept on $kept trunk nets and taken off $relaxed nets below clock gates"
+if {$kept == 0} {
+    error "no clock trunk keeps its non-default rule"
+}
+
+# Run ten congestion iterations a round. The router relaxes the clock trunks' non-default rule a few nets at a time
+# and then runs its iterations again, and with 50 a round r10 was still in its second round after 90 minutes.
 global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $report.congestion.rpt -verbose
 
 # Count the overflowing gcells in a congestion report
@@ -42,7 +77,8 @@ report_tns >> $report.timing.txt
 # Repair setup and hold on the routed estimate, rerouting the nets that change
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 10 -max_passes 3
+# Repair the worst setup path only, as after the tree, since the misses that remain come from the RTL and placement
+repair_timing -setup -repair_tns 0 -max_passes 2
 repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report.congestion_after.rpt
