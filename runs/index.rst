@@ -99,3 +99,23 @@ every figure that includes a macro arc is an estimate.
      - not run
      - 16,294 (synthesis with scan flops)
      - 129,810 placed
+   * - `r10_trees_and_route <r10_trees_and_route.rst>`__
+     - r08's placement (a25e773), stages of b3dde31
+     - global route (repair cut off with the machine)
+     - -396 (after the tree), -606 (global route, before repair)
+     - -440 (after the tree), -1,037 (global route)
+     - -58.8 ps at FF after 11,232 hold buffers (3.9%); shift -0.83 ps; -141 ps on the route
+     - 1,135 (10 iterations, two trunks relaxed)
+     - not run
+     - not recorded
+     - not recorded
+   * - `r11_state_island <r11_state_island.rst>`__
+     - a25e773, LOOP_ISLAND=2 (af35bc1)
+     - detailed placement and repair
+     - -2,799
+     - -3,646
+     - not timed
+     - not routed
+     - not run
+     - not recorded
+     - 155,334 placed
