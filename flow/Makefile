@@ -40,7 +40,7 @@ $(RESULTS) $(STAMPS) $(BUILD)/logs $(BUILD)/reports:
 SYNTH_SETTINGS := DONT_USE=$(DONT_USE)
 STAGE_SETTINGS := CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT_RATIO=$(CORE_ASPECT_RATIO) \
 	SCAN_CHAINS=$(SCAN_CHAINS) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
-	LOOP_ISLAND=$(LOOP_ISLAND)
+	LOOP_ISLAND=$(LOOP_ISLAND) DENSITY_CAP=$(DENSITY_CAP)
 define record
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@echo '$(1)' >> $@.new

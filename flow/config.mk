@@ -43,3 +43,6 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement: hold the unpacker's alignment loop in the middle of the north band (1) or leave it free (0)
 export LOOP_ISLAND ?= 0
+
+# Placement: partial blockages, "x0 y0 x1 y1 percent ..." in um, empty for none
+export DENSITY_CAP ?=

@@ -234,6 +234,18 @@ foreach inst $port_cone {
 }
 puts "held [llength $port_cone] cells under s_axis_tready"
 
+# Cap the cell density in given boxes, "x0 y0 x1 y1 percent ..." in um, with partial placement blockages
+# In r10 the global route overflowed next to the two middle banks in the south band, where repaired placement left
+# 78-84% local density against 53-57% elsewhere. DENSITY_CAP is empty by default.
+set caps [expr {[info exists ::env(DENSITY_CAP)] ? $::env(DENSITY_CAP) : ""}]
+if {[llength $caps] % 5} {
+    error "DENSITY_CAP needs five numbers a box: $caps"
+}
+foreach {x0 y0 x1 y1 percent} $caps {
+    create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $percent
+    puts "cell density capped at $percent% in $x0 $y0 $x1 $y1"
+}
+
 # Place for timing at a density close to the cells' share of the free area
 # At 0.60 (0.65 once timing-driven buffering is counted) the cells used only about 70% of the free area, and
 # the middle half of the die overflowed in the trial route (r06) while its ends stayed at 40 to 60%.

@@ -80,7 +80,7 @@ platform in `$FLOW_HOME`, Verilator 5 and Python 3.
 | `make signoff` | everything from a clean checkout to GDS, the whole `signoff run`, then the own checks (hours) |
 
 `build/` is scratch space and is never committed. A stage reruns when the content of its inputs
-changes. CI takes over two hours (8,492 s at the last landing), most of it timing-driven global
+changes. CI takes well over the 20-minute aim (6,285 s at the last landing), most of it timing-driven global
 placement (about 75 minutes in r08) and repair. Placement without the timing-driven mode takes
 about a minute but repairs to -645 ps (r07), so it is not used.
 
