@@ -241,6 +241,7 @@ set caps [expr {[info exists ::env(DENSITY_CAP)] ? $::env(DENSITY_CAP) : ""}]
 if {[llength $caps] % 5} {
     error "DENSITY_CAP needs five numbers a box: $caps"
 }
+set hard_blockages [$block getBlockages]
 foreach {x0 y0 x1 y1 percent} $caps {
     create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $percent
     puts "cell density capped at $percent% in $x0 $y0 $x1 $y1"
@@ -250,6 +251,14 @@ foreach {x0 y0 x1 y1 percent} $caps {
 # At 0.60 (0.65 once timing-driven buffering is counted) the cells used only about 70% of the free area, and
 # the middle half of the die overflowed in the trial route (r06) while its ends stayed at 40 to 60%.
 global_placement -timing_driven -density 0.52
+
+# Take the density caps off again: the detailed placer's check counts a partial blockage as a hard one and fails
+# the taps inside it (DPL-0004 in r12b)
+foreach blockage [$block getBlockages] {
+    if {$blockage ni $hard_blockages} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
 
 # Release the held cells for repair and legalization
 dict for {key members} $flops {
