@@ -119,3 +119,13 @@ every figure that includes a macro arc is an estimate.
      - not run
      - not recorded
      - 155,334 placed
+   * - `r12b_density_cap <r12b_density_cap.rst>`__
+     - a25e773, DENSITY_CAP 70% in two boxes (8e73c14, caps removed as in 2bb8474)
+     - detailed placement and repair; trial route stopped by GRT-0228
+     - -641 (global placement), -411 (detailed)
+     - -753 (global placement), -637 (detailed)
+     - not timed
+     - none: the router failed
+     - not run
+     - not recorded
+     - 129,732 placed
