@@ -129,3 +129,13 @@ every figure that includes a macro arc is an estimate.
      - not run
      - not recorded
      - 129,732 placed
+   * - `r12_rebuilt_route <r12_rebuilt_route.rst>`__
+     - a25e773, flow 8e73c14 (r08's settings, rebuilt)
+     - global route; the incremental route after repair stopped with GRT-0232
+     - -366 (placed), -396 (after the tree), -606 (global route, before repair)
+     - -422 (placed), -440 (after the tree), -1,037 (global route)
+     - -58.8 ps at FF after 11,232 hold buffers; shift -0.83 ps; -141 ps on the route
+     - 1,135 (10 iterations)
+     - not run
+     - 16,294 (synthesis with scan flops)
+     - 129,810 placed, 145,072 after the tree
