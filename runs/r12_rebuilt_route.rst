@@ -13,7 +13,8 @@ minutes of global placement. The stages now run from a checkout of their own.
 Reproduction
 ------------
 
-Every figure that r08 and r10 recorded came out the same::
+Every figure below that r08 and r10 recorded came out the same as theirs; r08 recorded no figure
+for global placement::
 
     scan: 111901 cells, 20104 scan flops, 16293.6 um2
     core 389.880 x 97.470 um, die 398.520 x 99.630 um, starting utilization 48.07%
@@ -31,6 +32,10 @@ Clock latency after the tree (``reports/11_cts.clocks.txt``, rising edges)::
 
 The latency spread includes the macros' clock pins and the gated branches; at the crossing
 registers the two trees meet at 562.4 ps (core) and 569.1 ps (cfg).
+
+The placement is r08's, whose picture stands in its record:
+
+.. image:: img/r08_units.png
 
 Global route
 ------------
@@ -60,10 +65,11 @@ from its run.
 Repair after global routing
 ---------------------------
 
-``repair_design``, the short setup repair and the hold repair ran from 22:42 to 00:49 and added
-about 440 cells (145,511 after legalization). The incremental route that follows them then stopped
+``repair_design``, the short setup repair and the hold repair ran from 22:42 to 00:49. The log
+shows no summary of what they changed; legalization then counted 145,511 cells, about as many as
+after the shift-mode pass (145,072 after the tree and 438 added in shift mode). The incremental route that follows them then stopped
 with ``GRT-0232 Routing congestion too high``, although ``-allow_congestion`` was given, so the
-stage wrote no database: there is no global-route database of r12, and detailed routing, the B0
+stage wrote no database and drew no congestion map: there is no global-route database of r12, and detailed routing, the B0
 count and the later stages did not run. The next attempt needs either no repair inside the
 incremental route (repair on the tree's database and one full route after it) or a route with less
 overflow to start from.

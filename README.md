@@ -18,8 +18,8 @@ The design is not signed off. The RTL is frozen at commit a25e773: every bench r
 the mutant bars pass there. Its placement still misses the clock (the unpacker's alignment loop and
 the wire-bound paths to the banks and the packer). Run r12 took it through the clock trees, the
 shift-mode hold pass and global routing, which leaves 1,135 overflowing gcells in the columns above
-and below the banks; the incremental route after its repair stopped with GRT-0232, so detailed routing, GDS and the layout and
-timing sign-off checks have not run on it. `signoff/pending` lists every open item with its figure
+and below the banks; the incremental route after its repair stopped with GRT-0232, so detailed
+routing, GDS and the layout and timing sign-off checks have not run on it. `signoff/pending` lists every open item with its figure
 and cause.
 
 ## Outline at RTL freeze
@@ -49,13 +49,13 @@ test.
 | core_clk setup at SS, placed, ideal clocks | WNS >= 0 (placement aim: >= -45 ps) | -366 ps WNS, -422 ns TNS, 6,580 endpoints (the alignment loop; r09 with the loop held together: -355 ps, -278 ns) | [r08](runs/r08_frozen_placement.rst) | a25e773 |
 | same, best so far | WNS >= 0 (placement aim: >= -45 ps) | -275 ps WNS, -246 ns TNS, 5,407 endpoints | [r06](runs/r06_shared_counter.rst) | 12cd564, density 0.60 |
 | setup after the clock tree | WNS >= 0 | -396 ps WNS, -440 ns TNS (the alignment loop; before repair a packer clock gate's enable at -621 ps, r10) | [r12](runs/r12_rebuilt_route.rst), same in [r10](runs/r10_trees_and_route.rst) | a25e773, flow 8e73c14 |
-| hold at FF after the tree, both modes | slack >= 0 | func -58.8 ps after 11,232 hold buffers (12,255 endpoints failed before, most of them scan inputs); shift -0.83 ps after 141 more | [r12](runs/r12_rebuilt_route.rst) | a25e773, flow 8e73c14 |
+| hold at FF after the tree, both modes | slack >= 0 | func -58.8 ps after 11,232 hold buffers (12,255 endpoints failed before; the worst left is a scan input); shift -0.83 ps after 141 more | [r12](runs/r12_rebuilt_route.rst) | a25e773, flow 8e73c14 |
 | hold buffers | under 8% of cell area | +3.9% of area added by the func hold repair (the repair's own figure, r12); `scripts/metrics.tcl` not run on r12; 5.11% measured on r04 | [r12](runs/r12_rebuilt_route.rst), [r04](runs/r04_sliced_placement.rst) | as named |
 | SLVT share of cells | <= 25% | 7.0% placed (r07); 12.98% after the tree (r04) | [r07](runs/r07_four_slot_table.rst), [r04](runs/r04_sliced_placement.rst) | as named |
 | starting utilization | 48% | 48.07% | [r08](runs/r08_frozen_placement.rst) | a25e773 |
 | placed instances | about 50,000 (estimate) | 111,901 after synthesis of the frozen RTL; 129,810 placed | [r08](runs/r08_frozen_placement.rst) | a25e773 |
 | global route | no overflow | 1,135 overflowing gcells after 10 congestion iterations with the clock trees (M2 330, M4 219, M6 570); -606 ps WNS, -141 ps hold on the route estimate before repair | [r12](runs/r12_rebuilt_route.rst), same in [r10](runs/r10_trees_and_route.rst) | a25e773, flow 8e73c14 |
-| B0 count (nets over 100 ps, hold at 10 ps uncertainty) | within 5% of cells | not run: r12's global-route stage stopped with GRT-0232 after repair and wrote no database | [r12](runs/r12_rebuilt_route.rst) | |
+| B0 count (nets over 100 ps, hold at 10 ps uncertainty) | within 5% of cells | not run: r12's global-route stage stopped with GRT-0232 after repair and wrote no database | [r12](runs/r12_rebuilt_route.rst) | a25e773, flow 8e73c14 |
 | max transition | 150 ps signals, 80 ps clocks | not measured on a routed database; r06 after the tree: clock pins up to 202 ps | [r06](runs/r06_shared_counter.rst) | 12cd564 |
 | static IR drop | 2% per rail | not measured: not routed | | |
 | DRC, LVS | no class beyond a stock block's | not run: not routed | | |
