@@ -41,6 +41,16 @@ SYNTH_SETTINGS := DONT_USE=$(DONT_USE)
 STAGE_SETTINGS := CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT_RATIO=$(CORE_ASPECT_RATIO) \
 	SCAN_CHAINS=$(SCAN_CHAINS) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 	LOOP_ISLAND=$(LOOP_ISLAND) DENSITY_CAP=$(DENSITY_CAP)
+# Route settings, recorded only by the route stages, so that changing them reruns nothing before global route
+# GROUTE_ITERATIONS: congestion iterations of the global router. DROUTE_ON_OVERFLOW=1 lets detailed routing start on an
+# overflowing global route, and DROUTE_END_ITER stops its repair early; both are for a first pass only.
+GROUTE_ITERATIONS ?= 40
+DROUTE_ON_OVERFLOW ?= 0
+DROUTE_END_ITER ?= 64
+export GROUTE_ITERATIONS DROUTE_ON_OVERFLOW DROUTE_END_ITER
+SETTINGS_13_groute := GROUTE_ITERATIONS=$(GROUTE_ITERATIONS)
+SETTINGS_14_droute := DROUTE_ON_OVERFLOW=$(DROUTE_ON_OVERFLOW) DROUTE_END_ITER=$(DROUTE_END_ITER)
+
 define record
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@echo '$(1)' >> $@.new
@@ -63,7 +73,7 @@ synth: $(RESULTS)/1_synth.v
 # OpenROAD stages, each from the database of the one before
 define stage
 $(STAMPS)/$(1).inputs: $(2) $(ROOT)/flow/$(3).tcl $(COMMON) FORCE | $(RESULTS) $(STAMPS) $(BUILD)/logs $(BUILD)/reports
-	$$(call record,$$(STAGE_SETTINGS))
+	$$(call record,$$(STAGE_SETTINGS)$$(if $$(SETTINGS_$(1)), $$(SETTINGS_$(1))))
 
 $(RESULTS)/$(1).odb: $(STAMPS)/$(1).inputs
 	@echo "== $(1)"

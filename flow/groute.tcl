@@ -47,11 +47,19 @@ if {$kept == 0} {
     error "no clock trunk keeps its non-default rule"
 }
 
-# Run ten congestion iterations a round. The router relaxes the clock trunks' non-default rule a few nets at a time
-# and then runs its iterations again, and with 50 a round r10 was still in its second round after 90 minutes.
-global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $report.congestion.rpt -verbose
+# Congestion iterations a round (GROUTE_ITERATIONS, recorded in the stage's stamp)
+# The router relaxes the clock trunks' non-default rule a few nets at a time and then runs its iterations again. With
+# 10 a round r12 ended at 1,135 overflowing gcells in 25.6 minutes; with 40, r08's placement without the tree reached
+# 180 in 36 minutes.
+set iterations $::env(GROUTE_ITERATIONS)
+if {![string is integer -strict $iterations] || $iterations < 1} {
+    error "GROUTE_ITERATIONS must be a positive integer, not '$iterations'"
+}
+file delete -force $report.congestion.rpt
+global_route -allow_congestion -congestion_iterations $iterations -congestion_report_file $report.congestion.rpt -verbose
 
 # Count the overflowing gcells in a congestion report
+# The router writes the report only where gcells overflow; its own summary line says whether it did.
 proc overflow {file} {
     set gcells 0
     set tracks 0
@@ -66,27 +74,14 @@ proc overflow {file} {
     return "$gcells gcells, $tracks tracks"
 }
 set summary [open $report.txt w]
-puts $summary "overflow before repair: [overflow $report.congestion.rpt]"
+puts $summary "overflow: [overflow $report.congestion.rpt]"
 
-# Report timing on the routed estimate before repair
+# Timing on the routed estimate
+# No repair runs here. In r12, repair_design, setup and hold repair inside an incremental route took two hours and
+# the incremental route then stopped with GRT-0232 on the overflowing route, leaving no database. The misses left
+# after the tree's repair go to the ECO on the routed database.
 estimate_parasitics -global_routing
 report_worst_slack -max > $report.timing.txt
-report_worst_slack -min >> $report.timing.txt
-report_tns >> $report.timing.txt
-
-# Repair setup and hold on the routed estimate, rerouting the nets that change
-global_route -start_incremental
-repair_design
-# Repair the worst setup path only, as after the tree, since the misses that remain come from the RTL and placement
-repair_timing -setup -repair_tns 0 -max_passes 2
-repair_timing -hold -hold_margin 5
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $report.congestion_after.rpt
-puts $summary "overflow: [overflow $report.congestion_after.rpt]"
-
-# Report timing after repair
-estimate_parasitics -global_routing
-report_worst_slack -max >> $report.timing.txt
 report_worst_slack -min >> $report.timing.txt
 report_tns >> $report.timing.txt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded >> $report.timing.txt
