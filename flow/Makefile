@@ -42,13 +42,15 @@ STAGE_SETTINGS := CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT_RATIO=$(CORE_
 	SCAN_CHAINS=$(SCAN_CHAINS) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 	LOOP_ISLAND=$(LOOP_ISLAND) DENSITY_CAP=$(DENSITY_CAP)
 # Route settings, recorded only by the route stages, so that changing them reruns nothing before global route
-# GROUTE_ITERATIONS: congestion iterations of the global router. DROUTE_ON_OVERFLOW=1 lets detailed routing start on an
-# overflowing global route, and DROUTE_END_ITER stops its repair early; both are for a first pass only.
+# GROUTE_ITERATIONS: congestion iterations of the global router; GROUTE_RESERVE_LOW: the share of M2 and M3 held back.
+# DROUTE_ON_OVERFLOW=1 lets detailed routing start on an overflowing global route, and DROUTE_END_ITER stops its
+# repair early; both are for a first pass only.
 GROUTE_ITERATIONS ?= 40
+GROUTE_RESERVE_LOW ?= 0.25
 DROUTE_ON_OVERFLOW ?= 0
 DROUTE_END_ITER ?= 64
-export GROUTE_ITERATIONS DROUTE_ON_OVERFLOW DROUTE_END_ITER
-SETTINGS_13_groute := GROUTE_ITERATIONS=$(GROUTE_ITERATIONS)
+export GROUTE_ITERATIONS GROUTE_RESERVE_LOW DROUTE_ON_OVERFLOW DROUTE_END_ITER
+SETTINGS_13_groute := GROUTE_ITERATIONS=$(GROUTE_ITERATIONS) GROUTE_RESERVE_LOW=$(GROUTE_RESERVE_LOW)
 SETTINGS_14_droute := DROUTE_ON_OVERFLOW=$(DROUTE_ON_OVERFLOW) DROUTE_END_ITER=$(DROUTE_END_ITER)
 
 define record

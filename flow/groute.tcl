@@ -5,12 +5,16 @@ set ::clock_tree_built 1
 source $::env(ROOT)/flow/setup.tcl
 
 # Route signals on M2 to M7 and clocks on M4 to M7
-# Hold back a quarter of M2 and M3 for pin access, and nothing above, where the derated capacity already leaves out
-# the supply via stacks and the macros. On r08's placement a reserve of 0.15 on M4 to M7 left 6,538 overflowing
+# Hold back a share of M2 and M3 for pin access (GROUTE_RESERVE_LOW, a quarter by default), and nothing above, where
+# the derated capacity already leaves out the supply via stacks and the macros. On r08's placement a reserve of 0.15 on M4 to M7 left 6,538 overflowing
 # gcells after three congestion iterations and a reserve of 0 left 1,008, all on the horizontal layers.
 set signal_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $signal_layers -clock M4-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment M2-M3 0.25
+set reserve $::env(GROUTE_RESERVE_LOW)
+if {![string is double -strict $reserve] || $reserve < 0 || $reserve >= 1} {
+    error "GROUTE_RESERVE_LOW must be a share from 0 to below 1, not '$reserve'"
+}
+set_global_routing_layer_adjustment M2-M3 $reserve
 set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.0
 set report $::env(BUILD)/reports/13_groute
 
