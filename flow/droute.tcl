@@ -22,8 +22,8 @@ if {$gcells > 0} {
 # A first pass may stop the router's repair early with DROUTE_END_ITER, and keeps what is left as violations.
 set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
 set report $::env(BUILD)/reports/14_droute
-detailed_route -output_drc $report.drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter $end_iteration -drc_report_iter_step 8 -verbose 1
+# The layers come from set_routing_layers above.
+detailed_route -output_drc $report.drc.rpt -droute_end_iter $end_iteration -drc_report_iter_step 8 -verbose 1
 
 # Count what is left
 set violations 0
