@@ -26,12 +26,14 @@ set report $::env(BUILD)/reports/14_droute
 detailed_route -output_drc $report.drc.rpt -droute_end_iter $end_iteration -drc_report_iter_step 8 -verbose 1
 
 # Count what is left
-set violations 0
+# The router's own count: its report lists at most 10,000 violations of each type.
+set violations [drt::detailed_route_num_drvs]
+set listed 0
 if {[file exists $report.drc.rpt]} {
-    set violations [regexp -all {violation type} [exec cat $report.drc.rpt]]
+    set listed [regexp -all {violation type} [exec cat $report.drc.rpt]]
 }
 set summary [open $report.txt w]
-puts $summary "detailed route violations: $violations"
+puts $summary "detailed route violations: $violations ($listed listed in 14_droute.drc.rpt)"
 close $summary
 puts [exec cat $report.txt]
 
