@@ -5,8 +5,10 @@ set ::clock_tree_built 1
 source $::env(ROOT)/flow/setup.tcl
 
 # Fill the empty sites
-# Filler cells only: decap cells carry metal that can break spacing to the routed wires.
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+# Filler cells only: decap cells carry metal that can break spacing to the routed wires. Each threshold voltage has its
+# own implant, so a gap between cells of one flavor takes that flavor's filler (DPL-0050 with RVT fillers alone).
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+    FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 check_placement -verbose
 
 # Connect every supply pin, fill included
