@@ -38,6 +38,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before the floorplan and the chains are stitched after placement"
 
+# Interface behavior that the specification states (interface notes, AXI4-Lite ports and the table of ignored inputs)
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wstrb", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "every write writes all 32 bits, and address bits 1:0 are ignored: registers are 32-bit words"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp"]
+reason = "bresp is OKAY (2'b00) or SLVERR (2'b10), so its bit 0 is always 0; rresp is always OKAY"
+
 [power]
 workload = "test=workload"
 # The macros have no power view: the plan's 2 mW for each bank and 1 mW for the queue
