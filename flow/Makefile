@@ -42,10 +42,12 @@ STAGE_SETTINGS := CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT_RATIO=$(CORE_
 	SCAN_CHAINS=$(SCAN_CHAINS) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 	LOOP_ISLAND=$(LOOP_ISLAND) DENSITY_CAP=$(DENSITY_CAP)
 # Route settings, recorded only by the route stages, so that changing them reruns nothing before global route
-# GROUTE_ITERATIONS: congestion iterations of the global router; GROUTE_RESERVE_LOW: the share of M2 and M3 held back.
+# GROUTE_ITERATIONS: congestion iterations of the global router (10: in r13, 40 took twice the time for 5% less
+# overflow); GROUTE_RESERVE_LOW: the share of M2 and M3 held back.
 # DROUTE_ON_OVERFLOW=1 lets detailed routing start on an overflowing global route, and DROUTE_END_ITER stops its
-# repair early; both are for a first pass only.
-GROUTE_ITERATIONS ?= 40
+# repair early (it counts from iteration 0: 0 runs iteration 0 alone); both are for a first pass only. On this
+# design each iteration after the first needs more than 48 GB (r13).
+GROUTE_ITERATIONS ?= 10
 GROUTE_RESERVE_LOW ?= 0.25
 DROUTE_ON_OVERFLOW ?= 0
 DROUTE_END_ITER ?= 64
