@@ -139,3 +139,13 @@ every figure that includes a macro arc is an estimate.
      - not run
      - 16,294 (synthesis with scan flops)
      - 129,810 placed, 145,072 after the tree
+   * - `r13_first_route <r13_first_route.rst>`__
+     - a25e773, flow 608da16 to the tree, route stages of 592df36 with f473aa0's fill (10 iterations, reserve 0.25, one detailed-route iteration)
+     - GDS and the whole signoff run
+     - -366 (placed), -396 (after the tree), -606 (global route), -821 (extracted)
+     - -422 (placed), -440 (after the tree), -1,037 (global route), -1,626 (extracted)
+     - -58.8 ps at FF after the tree; -148.6 ps extracted; B0 count 13,613 cells against 7,275
+     - 1,135 total overflow in 598 gcells (10 iterations); 1,079 in 406 with 40 iterations and reserve 0.15
+     - 145,973 router violations after one iteration, 41,789 of them shorts
+     - 20,186 (after the tree, 56.0% of the free core)
+     - 145,510 after the tree

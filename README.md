@@ -7,20 +7,20 @@ reads them back by columns and sends the columns, compacted to bitmap records wi
 record offsets, on a second 512-bit AXI4-Stream. Descriptors and control sit behind AXI4-Lite.
 The block is one flat level, `tsunami_sre`, on ASAP7 at 889 ps (SS, 0.63 V, 100 C).
 
-![placed layout, registers colored by unit](runs/img/latest.png)
+![routed layout, registers colored by unit](runs/img/latest.png)
 
-The picture shows run r08 after detailed placement: the datapath registers stand in 16 bit-slice
-columns (north band: unpacker ring in blue and expanded row in cyan; between the banks: corner
-turn in orange; south band: packer in red), the banks and the queue in black, and all other cells
-in gray.
+The picture shows run r13's final layout: the datapath registers stand in 16 bit-slice columns
+(north band: unpacker ring in blue and expanded row in cyan; between the banks: corner turn in
+orange; south band: packer in red), the banks and the queue in black, and all other cells in gray.
 
 The design is not signed off. The RTL is frozen at commit a25e773: every bench run, coverage and
 the mutant bars pass there. Its placement still misses the clock (the unpacker's alignment loop and
-the wire-bound paths to the banks and the packer). Run r12 took it through the clock trees, the
-shift-mode hold pass and global routing, which leaves 1,135 overflowing gcells in the columns above
-and below the banks; the incremental route after its repair stopped with GRT-0232, so detailed
-routing, GDS and the layout and timing sign-off checks have not run on it. `signoff/pending` lists every open item with its figure
-and cause.
+the wire-bound paths to the banks and the packer). Run r13 took it through the clock trees, global
+and detailed routing, fill and GDS, and through the whole `signoff run`. That layout is a first
+pass, not a layout to repair: global routing leaves a total overflow of 1,135 in 598 gcells above
+and below the banks, and the detailed router stopped after its first iteration with 145,973
+violations, since its next iteration needs more memory than the machine's 48 GB. `signoff/pending`
+lists every open item with its figure and cause.
 
 ## Outline at RTL freeze
 
@@ -48,17 +48,18 @@ test.
 | mutants | 85% over all modules, 70% in control | 28 of 30 (93.3%), 18 of 20 (90%) | signoff mutants | a25e773 |
 | core_clk setup at SS, placed, ideal clocks | WNS >= 0 (placement aim: >= -45 ps) | -366 ps WNS, -422 ns TNS, 6,580 endpoints (the alignment loop; r09 with the loop held together: -355 ps, -278 ns) | [r08](runs/r08_frozen_placement.rst) | a25e773 |
 | same, best so far | WNS >= 0 (placement aim: >= -45 ps) | -275 ps WNS, -246 ns TNS, 5,407 endpoints | [r06](runs/r06_shared_counter.rst) | 12cd564, density 0.60 |
-| setup after the clock tree | WNS >= 0 | -396 ps WNS, -440 ns TNS (the alignment loop; before repair a packer clock gate's enable at -621 ps, r10) | [r12](runs/r12_rebuilt_route.rst), same in [r10](runs/r10_trees_and_route.rst) | a25e773, flow 8e73c14 |
-| hold at FF after the tree, both modes | slack >= 0 | func -58.8 ps after 11,232 hold buffers (12,255 endpoints failed before; the worst left is a scan input); shift -0.83 ps after 141 more | [r12](runs/r12_rebuilt_route.rst) | a25e773, flow 8e73c14 |
-| hold buffers | under 8% of cell area | +3.9% of area added by the func hold repair (the repair's own figure, r12); `scripts/metrics.tcl` not run on r12; 5.11% measured on r04 | [r12](runs/r12_rebuilt_route.rst), [r04](runs/r04_sliced_placement.rst) | as named |
-| SLVT share of cells | <= 25% | 7.0% placed (r07); 12.98% after the tree (r04) | [r07](runs/r07_four_slot_table.rst), [r04](runs/r04_sliced_placement.rst) | as named |
+| setup after the clock tree | WNS >= 0 | -396 ps WNS, -440 ns TNS (the alignment loop; before repair a packer clock gate's enable at -621 ps, r10) | [r13](runs/r13_first_route.rst), same in r12 and r10 | a25e773, flow 608da16 |
+| setup and hold on extracted parasitics, every mode and corner | slack >= 0 | setup -820.9 ps at SS (11,042 of 40,943 endpoints), hold -148.6 ps at SS and -137.9 ps at FF; estimates where a path meets a macro | [r13](runs/r13_first_route.rst), signoff slack | a25e773, flow 592df36 with f473aa0's fill |
+| hold at FF after the tree, both modes | slack >= 0 | func -58.8 ps after 11,232 hold buffers (12,255 endpoints failed before; the worst left is a scan input); shift -0.83 ps after 141 more | [r13](runs/r13_first_route.rst), same in r12 | a25e773, flow 608da16 |
+| hold buffers | under 8% of cell area | 4.14% (11,373 hold buffers, 829.6 of 20,048.9 um2; `scripts/metrics.tcl` on 12_shift.odb) | [r13](runs/r13_first_route.rst) | a25e773, flow 608da16 |
+| SLVT share of cells | <= 25% | 6.1% after the tree (8,870 of 145,510; `scripts/metrics.tcl`) | [r13](runs/r13_first_route.rst) | a25e773, flow 608da16 |
 | starting utilization | 48% | 48.07% | [r08](runs/r08_frozen_placement.rst) | a25e773 |
 | placed instances | about 50,000 (estimate) | 111,901 after synthesis of the frozen RTL; 129,810 placed | [r08](runs/r08_frozen_placement.rst) | a25e773 |
-| global route | no overflow | 1,135 overflowing gcells after 10 congestion iterations with the clock trees (M2 330, M4 219, M6 570); -606 ps WNS, -141 ps hold on the route estimate before repair | [r12](runs/r12_rebuilt_route.rst), same in [r10](runs/r10_trees_and_route.rst) | a25e773, flow 8e73c14 |
-| B0 count (nets over 100 ps, hold at 10 ps uncertainty) | within 5% of cells | not run: r12's global-route stage stopped with GRT-0232 after repair and wrote no database | [r12](runs/r12_rebuilt_route.rst) | a25e773, flow 8e73c14 |
-| max transition | 150 ps signals, 80 ps clocks | not measured on a routed database; r06 after the tree: clock pins up to 202 ps | [r06](runs/r06_shared_counter.rst) | 12cd564 |
-| static IR drop | 2% per rail | not measured: not routed | | |
-| DRC, LVS | no class beyond a stock block's | not run: not routed | | |
+| global route | no overflow | total overflow 1,135 in 598 gcells after 10 congestion iterations (M2 330, M4 219, M6 570); 1,079 in 406 with 40 iterations and a 0.15 reserve; -606 ps WNS, -141 ps hold on the route estimate | [r13](runs/r13_first_route.rst) | a25e773, flow 592df36 with f473aa0's fill |
+| B0 count (nets over 100 ps, hold at 10 ps uncertainty) | within 5% of cells | 13,613 cells against 7,275: fails (10,150 hold endpoints, 3,463 nets over 100 ps at SS) | [r13](runs/r13_first_route.rst) | a25e773, flow 592df36 with f473aa0's fill |
+| max transition | 150 ps signals, 80 ps clocks | signals: 5,505 pins over at SS, worst 5.52 ns (scan-enable buffers); clock pins 205 ps at TT (signoff's clock bar 60 ps) | [r13](runs/r13_first_route.rst), signoff electrical and clocks | a25e773, flow 592df36 with f473aa0's fill |
+| static IR drop | 2% per rail | 1.61% VDD, 1.51% VSS at 144.6 mW on the workload (estimate: the macros have no power view) | [r13](runs/r13_first_route.rst), signoff ir and power | a25e773, flow 592df36 with f473aa0's fill |
+| DRC, LVS | no class beyond a stock block's | DRC: 4,430 markers in 24 rules that stock blocks pass; LVS: 3,428 shorts; routing: 109,512 violations after one detailed-route iteration | [r13](runs/r13_first_route.rst), signoff drc, lvs, routing | a25e773, flow 592df36 with f473aa0's fill |
 | B0 ECO | item 8 limits | not started | | |
 
 The macros have a typical-only timing view, so every timing figure that includes a macro arc is an
@@ -81,7 +82,7 @@ platform in `$FLOW_HOME`, Verilator 5 and Python 3.
 | `make signoff` | everything from a clean checkout to GDS, the whole `signoff run`, then the own checks (hours) |
 
 `build/` is scratch space and is never committed. A stage reruns when the content of its inputs
-changes. CI takes well over the 20-minute aim (6,285 s at the last landing), most of it timing-driven global
+changes. CI takes well over the 20-minute aim (6,913 s at the last landing), most of it timing-driven global
 placement (about 75 minutes in r08) and repair. Placement without the timing-driven mode takes
 about a minute but repairs to -645 ps (r07), so it is not used.
 
@@ -112,4 +113,4 @@ seen to fail once on a bad input:
 | `scripts/` | the project's own checks |
 | `signoff/` | the signoff configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and the design review table |
-| `runs/` | the run table and a record of each run that decided something |
+| `runs/` | the run table and a record of each run that decided something; `runs/signoff.csv` is written by `signoff run --record` (r13's whole run) |
