@@ -125,7 +125,10 @@ Own checks
   13,613 cells against a budget of 7,275 (5% of 145,510). At SS 3,463 nets are over 100 ps and
   4,383 hold endpoints fail with 10 ps of hold uncertainty (worst -146.3 ps); at FF 977 nets and
   10,149 endpoints (worst -116.6 ps).
-- ``scripts/metrics.tcl`` on ``12_shift.odb``: the figures above.
+- ``scripts/metrics.tcl`` on ``12_shift.odb``: the figures above. On ``final.odb`` with
+  ``final.spef``: the same cell counts and shares (145,510 cells, 517,618 fillers), and the
+  crossing registers at 602.5 ps (core) and 548.3 ps (cfg), a skew of -54.2 ps, against 10.0 ps on
+  the placement estimate; the extracted nets include the router's shorts.
 - ``scripts/scan_shift`` on ``final.v`` passes: all 16 chains shift their pattern through 20,104
   flops (Icarus, 1,589 cycles at 10 ns).
 - ``scripts/four_state`` was not run on this run: it reads the RTL, which is unchanged, and runs in CI.
