@@ -39,28 +39,28 @@ test.
 
 ## Targets and results
 
-| target | limit | measured | run | source |
-|---|---|---|---|---|
-| throughput, up to 85% density (clustered and split-row tiles included) | <= 32 cycles a tile | 32.00 (split rows 32.00, clustered 32.00 and 32.00) | signoff bench, `test=workload` and `test=directed` | a25e773 |
-| throughput, dense | <= 35 cycles a tile | 35.00 | signoff bench, `test=workload` | a25e773 |
-| latency, last ingress beat to first egress beat | <= 20 cycles, every tile | every tile of all 12 runs within the bound (the bench checks each tile) | signoff bench, every run | a25e773 |
-| coverage | 90% of lines and branches | 100% of lines (945) and of branches (352) | signoff coverage | a25e773 |
-| mutants | 85% over all modules, 70% in control | 28 of 30 (93.3%), 18 of 20 (90%) | signoff mutants | a25e773 |
-| core_clk setup at SS, placed, ideal clocks | WNS >= 0 (placement aim: >= -45 ps) | -366 ps WNS, -422 ns TNS, 6,580 endpoints (the alignment loop; r09 with the loop held together: -355 ps, -278 ns) | [r08](runs/r08_frozen_placement.rst) | a25e773 |
-| same, best so far | WNS >= 0 (placement aim: >= -45 ps) | -275 ps WNS, -246 ns TNS, 5,407 endpoints | [r06](runs/r06_shared_counter.rst) | 12cd564, density 0.60 |
-| setup after the clock tree | WNS >= 0 | -396 ps WNS, -440 ns TNS (the alignment loop; before repair a packer clock gate's enable at -621 ps, r10) | [r13](runs/r13_first_route.rst), same in r12 and r10 | a25e773, flow 608da16 |
-| setup and hold on extracted parasitics, every mode and corner | slack >= 0 | setup -820.9 ps at SS (11,042 of 40,943 endpoints), hold -148.6 ps at SS and -137.9 ps at FF; estimates where a path meets a macro | [r13](runs/r13_first_route.rst), signoff slack | a25e773, flow 592df36 with f473aa0's fill |
-| hold at FF after the tree, both modes | slack >= 0 | func -58.8 ps after 11,232 hold buffers (12,255 endpoints failed before; the worst left is a scan input); shift -0.83 ps after 141 more | [r13](runs/r13_first_route.rst), same in r12 | a25e773, flow 608da16 |
-| hold buffers | under 8% of cell area | 4.14% (11,373 hold buffers, 829.6 of 20,048.9 um2; `scripts/metrics.tcl` on 12_shift.odb) | [r13](runs/r13_first_route.rst) | a25e773, flow 608da16 |
-| SLVT share of cells | <= 25% | 6.1% after the tree (8,870 of 145,510; `scripts/metrics.tcl`) | [r13](runs/r13_first_route.rst) | a25e773, flow 608da16 |
-| starting utilization | 48% | 48.07% | [r08](runs/r08_frozen_placement.rst) | a25e773 |
-| placed instances | about 50,000 (estimate) | 111,901 after synthesis of the frozen RTL; 129,810 placed | [r08](runs/r08_frozen_placement.rst) | a25e773 |
-| global route | no overflow | total overflow 1,135 in 598 gcells after 10 congestion iterations (M2 330, M4 219, M6 570); 1,079 in 406 with 40 iterations and a 0.15 reserve; -606 ps WNS, -141 ps hold on the route estimate | [r13](runs/r13_first_route.rst) | a25e773, flow 592df36 with f473aa0's fill |
-| B0 count (nets over 100 ps, hold at 10 ps uncertainty) | within 5% of cells | 13,613 cells against 7,275: fails (10,150 hold endpoints, 3,463 nets over 100 ps at SS) | [r13](runs/r13_first_route.rst) | a25e773, flow 592df36 with f473aa0's fill |
-| max transition | 150 ps signals, 80 ps clocks | signals: 5,505 pins over at SS, worst 5.52 ns (scan-enable buffers); clock pins 205 ps at TT (signoff's clock bar 60 ps) | [r13](runs/r13_first_route.rst), signoff electrical and clocks | a25e773, flow 592df36 with f473aa0's fill |
-| static IR drop | 2% per rail | 1.61% VDD, 1.51% VSS at 144.6 mW on the workload (estimate: the macros have no power view) | [r13](runs/r13_first_route.rst), signoff ir and power | a25e773, flow 592df36 with f473aa0's fill |
-| DRC, LVS | no class beyond a stock block's | DRC: 4,430 markers in 24 rules that stock blocks pass; LVS: 3,428 shorts; routing: 109,512 violations after one detailed-route iteration | [r13](runs/r13_first_route.rst), signoff drc, lvs, routing | a25e773, flow 592df36 with f473aa0's fill |
-| B0 ECO | item 8 limits | not started | | |
+| target | limit | measured | run | source | status |
+|---|---|---|---|---|---|
+| throughput, up to 85% density (clustered and split-row tiles included) | <= 32 cycles a tile | 32.00 (split rows 32.00, clustered 32.00 and 32.00) | signoff bench, `test=workload` and `test=directed` | a25e773 | met |
+| throughput, dense | <= 35 cycles a tile | 35.00 | signoff bench, `test=workload` | a25e773 | met |
+| latency, last ingress beat to first egress beat | <= 20 cycles, every tile | every tile of all 12 runs within the bound (the bench checks each tile) | signoff bench, every run | a25e773 | met |
+| coverage | 90% of lines and branches | 100% of lines (945) and of branches (352) | signoff coverage | a25e773 | met |
+| mutants | 85% over all modules, 70% in control | 28 of 30 (93.3%), 18 of 20 (90%) | signoff mutants | a25e773 | met |
+| core_clk setup at SS, placed, ideal clocks | WNS >= 0 (placement aim: >= -45 ps) | -366 ps WNS, -422 ns TNS, 6,580 endpoints (the alignment loop; r09 with the loop held together: -355 ps, -278 ns) | [r08](runs/r08_frozen_placement.rst) | a25e773 | open |
+| same, best so far | WNS >= 0 (placement aim: >= -45 ps) | -275 ps WNS, -246 ns TNS, 5,407 endpoints | [r06](runs/r06_shared_counter.rst) | 12cd564, density 0.60 | open |
+| setup after the clock tree | WNS >= 0 | -396 ps WNS, -440 ns TNS (the alignment loop; before repair a packer clock gate's enable at -621 ps, r10) | [r13](runs/r13_first_route.rst), same in r12 and r10 | a25e773, flow 608da16 | open |
+| setup and hold on extracted parasitics, every mode and corner | slack >= 0 | setup -820.9 ps at SS (11,042 of 40,943 endpoints), hold -148.6 ps at SS and -137.9 ps at FF; estimates where a path meets a macro | [r13](runs/r13_first_route.rst), signoff slack | a25e773, flow 592df36 with f473aa0's fill | open |
+| hold at FF after the tree, both modes | slack >= 0 | func -58.8 ps after 11,232 hold buffers (12,255 endpoints failed before; the worst left is a scan input); shift -0.83 ps after 141 more | [r13](runs/r13_first_route.rst), same in r12 | a25e773, flow 608da16 | open |
+| hold buffers | under 8% of cell area | 4.14% (11,373 hold buffers, 829.6 of 20,048.9 um2; `scripts/metrics.tcl` on 12_shift.odb) | [r13](runs/r13_first_route.rst) | a25e773, flow 608da16 | met |
+| SLVT share of cells | <= 25% | 6.1% after the tree (8,870 of 145,510; `scripts/metrics.tcl`) | [r13](runs/r13_first_route.rst) | a25e773, flow 608da16 | met |
+| starting utilization | 48% | 48.07% | [r08](runs/r08_frozen_placement.rst) | a25e773 | met |
+| placed instances | about 50,000 (estimate) | 111,901 after synthesis of the frozen RTL; 129,810 placed | [r08](runs/r08_frozen_placement.rst) | a25e773 | open: the plan's estimate is exceeded |
+| global route | no overflow | total overflow 1,135 in 598 gcells after 10 congestion iterations (M2 330, M4 219, M6 570); 1,079 in 406 with 40 iterations and a 0.15 reserve; -606 ps WNS, -141 ps hold on the route estimate | [r13](runs/r13_first_route.rst) | a25e773, flow 592df36 with f473aa0's fill | open |
+| B0 count (nets over 100 ps, hold at 10 ps uncertainty) | within 5% of cells | 13,613 cells against 7,275: fails (10,150 hold endpoints, 3,463 nets over 100 ps at SS) | [r13](runs/r13_first_route.rst) | a25e773, flow 592df36 with f473aa0's fill | open |
+| max transition | 150 ps signals, 80 ps clocks | signals: 5,505 pins over at SS, worst 5.52 ns (scan-enable buffers); clock pins 205 ps at TT (signoff's clock bar 60 ps) | [r13](runs/r13_first_route.rst), signoff electrical and clocks | a25e773, flow 592df36 with f473aa0's fill | open |
+| static IR drop | 2% per rail | 1.61% VDD, 1.51% VSS at 144.6 mW on the workload (estimate: the macros have no power view) | [r13](runs/r13_first_route.rst), signoff ir and power | a25e773, flow 592df36 with f473aa0's fill | met (estimate) |
+| DRC, LVS | no class beyond a stock block's | DRC: 4,430 markers in 24 rules that stock blocks pass; LVS: 3,428 shorts; routing: 109,512 violations after one detailed-route iteration | [r13](runs/r13_first_route.rst), signoff drc, lvs, routing | a25e773, flow 592df36 with f473aa0's fill | open |
+| B0 ECO | item 8 limits | not started | | | open: not started |
 
 The macros have a typical-only timing view, so every timing figure that includes a macro arc is an
 estimate.
