@@ -196,6 +196,123 @@ if {[info exists ::env(LOOP_ISLAND)] && $::env(LOOP_ISLAND)} {
     puts "held [llength $loop_flops] alignment loop registers on [llength $points] sites"
 }
 
+# Hold the control registers of the core units on a spine down the middle of the die
+# Control fans out to all 16 bit slices, so its shortest wires start from the middle, where the stream control
+# pins also stand (s_axis_tvalid, s_axis_tready and s_axis_tlast at x 198-200 um, the m_axis control pins at
+# 183-215 um). Left free, the placer splits it between the ends: in r13's placement the corner turn, packer and
+# descriptor control sat at x 20-125 um and the expansion, write and read control at 315-350 um, and the paths
+# from one end to the data at the other failed (corner turn -172 ps, packer -155 ps). CONTROL_SPINE=1 holds the
+# control of expansion, bank write, column read, corner turn, packer and tile control in the middle of their bands
+# and leaves the unpacker free; CONTROL_SPINE=2 holds the unpacker's alignment loop, ring control and length
+# tables there too. Off (0) by default.
+set spine_flops {}
+if {[info exists ::env(CONTROL_SPINE)] && $::env(CONTROL_SPINE)} {
+    set spine_registers {
+        north {
+            u_expand {err_pair_order mask row_empty row_half row_index row_present row_step}
+            u_stage_write {g_half wr_gen}
+        }
+        middle {
+            u_column_read {credit group half issued issued_forward issued_group issued_rows issued_step rd_gen
+                read_group read_step read_valid step}
+            u_corner_turn {column_base column_index column_nonzero column_prefix column_valid drain_active
+                drain_column drain_group drain_turn fill_turn running}
+        }
+        south {
+            u_egress_pack {beat_sent claimed cur_dest cur_tag egress_tile_pop fill head_index head_length head_room
+                head_valid next_offset old_dest old_tag queue_valid record_popped spare_count spare_read
+                spare_write tail tail_slots m_axis_tvalid m_axis_tlast m_axis_tdest m_axis_tid}
+            u_tile_ctrl {bound busy closed fifo_count fifo_read fifo_write g_entry head_sent in_tile open_beats
+                open_entry out pace_read pop_seen reads_owed tile_format}
+        }
+    }
+    if {$::env(CONTROL_SPINE) == 2} {
+        dict set spine_registers north u_ingress_unpack {offset offset_hot record_index record_hot rows_after
+            tile_half issue_gen discard defer_valid defer_half defer_rows read_slot step_hot beat_count slot_freed
+            slot_held slot_written write_slot taken_1 taken_2 newest_zero_q table_known table_go table_over
+            table_exact table_zero table_end_last table_round table_beat table_offset rec_valid rec_row rec_half
+            rec_keep rec_empty rec_format rec_shift err_tlast_early err_tlast_late slot_tag}
+    }
+    set spine_members [dict create north {} middle {} south {}]
+    foreach inst [$block getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]] || [$inst getPlacementStatus] eq "FIRM"} continue
+        set name [$inst getName]
+        if {![regexp {^([a-z_]+)\.([A-Za-z_0-9]+)} $name -> unit register]} continue
+        if {$unit eq "u_ingress_unpack" && [regexp {^u_ingress_unpack\.g_slot\\\[[0-9]+\\\]\.(last|format)} $name]} {
+            set register slot_tag
+        }
+        dict for {band units} $spine_registers {
+            if {[dict exists $units $unit] && $register in [dict get $units $unit]} {
+                dict lappend spine_members $band $inst
+                break
+            }
+        }
+    }
+    # Sites at a pitch of 3 um on every row of the band, off the slice columns and the macros' halos, in a box
+    # about the middle of the core that widens until it has twice the sites that the band's registers need
+    set spine_pitch [expr {(round(3.0 * $dbu) / $site_width) * $site_width}]
+    set columns [lmap x0 $column_x {
+        list [expr {$x0 - $site_width}] [expr {$x0 + 4 * $column_pitch + $flop_width + $site_width}]
+    }]
+    set center [expr {([$core xMin] + [$core xMax]) / 2}]
+    dict for {band members} $spine_members {
+        if {[llength $members] == 0} continue
+        lassign [dict get $band_range $band] low high
+        set half_width [expr {round(8.0 * $dbu)}]
+        while 1 {
+            set points {}
+            set first_row [expr {($high - [$core yMin]) / $row_height - 2}]
+            for {set row $first_row} {[$core yMin] + $row * $row_height >= $low + $row_height} {incr row -1} {
+                set y [expr {[$core yMin] + $row * $row_height}]
+                set x [expr {[$core xMin] + (($center - $half_width - [$core xMin]) / $site_width) * $site_width}]
+                for {} {$x + $flop_width < $center + $half_width} {incr x $spine_pitch} {
+                    set clear 1
+                    foreach span $columns {
+                        if {$x + $flop_width > [lindex $span 0] && $x < [lindex $span 1]} {
+                            set clear 0
+                            break
+                        }
+                    }
+                    foreach box $macro_boxes {
+                        lassign $box bx0 by0 bx1 by1
+                        if {$x < $bx1 && $x + $flop_width > $bx0 && $y < $by1 && $y + $row_height > $by0} {
+                            set clear 0
+                            break
+                        }
+                    }
+                    if {$clear} {
+                        lappend points [list $x $y]
+                    }
+                }
+            }
+            if {[llength $points] >= 2 * [llength $members] || 2 * $half_width > [$core dx]} break
+            set half_width [expr {$half_width + round(4.0 * $dbu)}]
+        }
+        if {[llength $members] > [llength $points]} {
+            error "[llength $members] $band spine registers for [llength $points] sites"
+        }
+        # Order by name, so that the bits of a register stand together
+        set members [lmap item [lsort -dictionary -index 0 [lmap inst $members { list [$inst getName] $inst }]] {
+            lindex $item 1
+        }]
+        set spacing [expr {double([llength $points]) / [llength $members]}]
+        set index 0
+        foreach inst $members {
+            lassign [lindex $points [expr {int($index * $spacing)}]] x y
+            $inst setOrient R0
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+            lappend spine_flops $inst
+            incr index
+        }
+        puts [format "held %d %s control registers on a spine %.1f um wide" [llength $members] $band \
+            [expr {2.0 * $half_width / $dbu}]]
+    }
+    if {[llength $spine_flops] < 600} {
+        error "only [llength $spine_flops] control registers found for the spine"
+    }
+}
+
 # Hold the ingress ready multiplexer and its two permit registers under the ready pin
 # The port path from s_axis_tlast to s_axis_tready has about 100 ps. Left free, the placer pulls the multiplexer
 # toward the other loads of s_axis_tlast, and the wire out and back costs twice that.
@@ -266,7 +383,7 @@ dict for {key members} $flops {
         [lindex $member 3] setPlacementStatus PLACED
     }
 }
-foreach inst [concat $port_cone $loop_flops] {
+foreach inst [concat $port_cone $loop_flops $spine_flops] {
     $inst setPlacementStatus PLACED
 }
 
