@@ -54,9 +54,11 @@ DROUTE_END_ITER ?= 64
 export GROUTE_ITERATIONS GROUTE_RESERVE_LOW DROUTE_ON_OVERFLOW DROUTE_END_ITER
 # CONTROL_SPINE: hold the core units' control registers down the middle of the die during global placement (1), with
 # the unpacker's alignment loop and tables as well (2), or not (0). Recorded by the placement stage alone.
+# CONTROL_SPINE_WIDTH: the spine's least width in um.
 CONTROL_SPINE ?= 0
-export CONTROL_SPINE
-SETTINGS_8_place := CONTROL_SPINE=$(CONTROL_SPINE)
+CONTROL_SPINE_WIDTH ?= 16
+export CONTROL_SPINE CONTROL_SPINE_WIDTH
+SETTINGS_8_place := CONTROL_SPINE=$(CONTROL_SPINE) CONTROL_SPINE_WIDTH=$(CONTROL_SPINE_WIDTH)
 SETTINGS_13_groute := GROUTE_ITERATIONS=$(GROUTE_ITERATIONS) GROUTE_RESERVE_LOW=$(GROUTE_RESERVE_LOW)
 SETTINGS_14_droute := DROUTE_ON_OVERFLOW=$(DROUTE_ON_OVERFLOW) DROUTE_END_ITER=$(DROUTE_END_ITER)
 

@@ -249,7 +249,14 @@ if {[info exists ::env(CONTROL_SPINE)] && $::env(CONTROL_SPINE)} {
         }
     }
     # Sites at a pitch of 3 um on every row of the band, off the slice columns and the macros' halos, in a box
-    # about the middle of the core that widens until it has twice the sites that the band's registers need
+    # about the middle of the core, CONTROL_SPINE_WIDTH um wide at least (16 by default), that widens until it has
+    # twice the sites that the band's registers need. The registers are spread evenly over the box's sites.
+    # In r14 the 16 to 40 um spine drew the logic between control and data into the middle of the die, and the trial
+    # route overflowed there (5,180 against 1,156 without the spine).
+    set spine_width [expr {[info exists ::env(CONTROL_SPINE_WIDTH)] ? $::env(CONTROL_SPINE_WIDTH) : 16}]
+    if {![string is double -strict $spine_width] || $spine_width < 4 || $spine_width > [$core dx] / $dbu} {
+        error "CONTROL_SPINE_WIDTH must be a width in um within the core, not '$spine_width'"
+    }
     set spine_pitch [expr {(round(3.0 * $dbu) / $site_width) * $site_width}]
     set columns [lmap x0 $column_x {
         list [expr {$x0 - $site_width}] [expr {$x0 + 4 * $column_pitch + $flop_width + $site_width}]
@@ -258,7 +265,7 @@ if {[info exists ::env(CONTROL_SPINE)] && $::env(CONTROL_SPINE)} {
     dict for {band members} $spine_members {
         if {[llength $members] == 0} continue
         lassign [dict get $band_range $band] low high
-        set half_width [expr {round(8.0 * $dbu)}]
+        set half_width [expr {round($spine_width / 2.0 * $dbu)}]
         while 1 {
             set points {}
             set first_row [expr {($high - [$core yMin]) / $row_height - 2}]
