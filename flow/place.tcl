@@ -204,13 +204,17 @@ if {[info exists ::env(LOOP_ISLAND)] && $::env(LOOP_ISLAND)} {
 # from one end to the data at the other failed (corner turn -172 ps, packer -155 ps). CONTROL_SPINE=1 holds the
 # control of expansion, bank write, column read, corner turn, packer and tile control in the middle of their bands
 # and leaves the unpacker free; CONTROL_SPINE=2 holds the unpacker's alignment loop, ring control and length
-# tables there too. Off (0) by default.
+# tables there too. Off (0) by default. Tile control stands in the north band, because its admission outputs
+# (pace_ok, the beat permits and closes) reach the ingress permit registers under s_axis_tready in the same cycle:
+# in r14, with tile control on the south spine, that path ran south and back and missed by 236 ps.
 set spine_flops {}
 if {[info exists ::env(CONTROL_SPINE)] && $::env(CONTROL_SPINE)} {
     set spine_registers {
         north {
             u_expand {err_pair_order mask row_empty row_half row_index row_present row_step}
             u_stage_write {g_half wr_gen}
+            u_tile_ctrl {bound busy closed fifo_count fifo_read fifo_write g_entry head_sent in_tile open_beats
+                open_entry out pace_read pop_seen reads_owed tile_format}
         }
         middle {
             u_column_read {credit group half issued issued_forward issued_group issued_rows issued_step rd_gen
@@ -222,8 +226,6 @@ if {[info exists ::env(CONTROL_SPINE)] && $::env(CONTROL_SPINE)} {
             u_egress_pack {beat_sent claimed cur_dest cur_tag egress_tile_pop fill head_index head_length head_room
                 head_valid next_offset old_dest old_tag queue_valid record_popped spare_count spare_read
                 spare_write tail tail_slots m_axis_tvalid m_axis_tlast m_axis_tdest m_axis_tid}
-            u_tile_ctrl {bound busy closed fifo_count fifo_read fifo_write g_entry head_sent in_tile open_beats
-                open_entry out pace_read pop_seen reads_owed tile_format}
         }
     }
     if {$::env(CONTROL_SPINE) == 2} {
