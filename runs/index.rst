@@ -149,3 +149,23 @@ every figure that includes a macro arc is an estimate.
      - 145,973 router violations after one iteration, 41,789 of them shorts
      - 20,186 (after the tree, 56.0% of the free core)
      - 145,510 after the tree
+   * - `r14_control_spine <r14_control_spine.rst>`__
+     - a25e773, flow 20748be, ``CONTROL_SPINE=1`` (tile control south, spine at least 16 um wide)
+     - detailed placement and repair; trial global route
+     - -316 (global placement), -236 (detailed)
+     - -288 (global placement), -43 (detailed)
+     - not timed
+     - 5,063 (trial, repaired, 3 iterations); center cut 90.2%
+     - not run
+     - not recorded
+     - 129,412 placed
+   * - `r14b <r14_control_spine.rst>`__
+     - a25e773, flow 20748be, ``CONTROL_SPINE=2`` (the unpacker's loop and tables on the spine too)
+     - detailed placement and repair; trial global route
+     - -290 (global placement), -189 (detailed)
+     - -427 (global placement), -202 (detailed)
+     - not timed
+     - 48,019 (trial, repaired, 3 iterations); center cut 115.2%
+     - not run
+     - not recorded
+     - 129,967 placed
