@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 CONFIG := signoff/tsunami_sre.toml
-# Settings for the flow, for example FLOW_ARGS="DROUTE_ON_OVERFLOW=1 DROUTE_END_ITER=0" for r13's first pass
+# Settings for the flow, for example FLOW_ARGS="CONTROL_SPINE=0 DROUTE_ON_OVERFLOW=1 DROUTE_END_ITER=0" for r13's first pass
 FLOW_ARGS ?=
 FLOW := $(MAKE) --no-print-directory -C flow $(FLOW_ARGS)
 JOBS ?= 4

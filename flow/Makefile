@@ -52,10 +52,10 @@ GROUTE_RESERVE_LOW ?= 0.25
 DROUTE_ON_OVERFLOW ?= 0
 DROUTE_END_ITER ?= 64
 export GROUTE_ITERATIONS GROUTE_RESERVE_LOW DROUTE_ON_OVERFLOW DROUTE_END_ITER
-# CONTROL_SPINE: hold the core units' control registers down the middle of the die during global placement (1), with
-# the unpacker's alignment loop and tables as well (2), or not (0). Recorded by the placement stage alone.
-# CONTROL_SPINE_WIDTH: the spine's least width in um.
-CONTROL_SPINE ?= 0
+# CONTROL_SPINE: hold the core units' control registers down the middle of the die during global placement (1, from
+# run r16 on), with the unpacker's alignment loop and tables as well (2, r14b), or not (0, every run up to r13).
+# CONTROL_SPINE_WIDTH: the spine's least width in um. Both are recorded by the placement stage alone.
+CONTROL_SPINE ?= 1
 CONTROL_SPINE_WIDTH ?= 16
 export CONTROL_SPINE CONTROL_SPINE_WIDTH
 SETTINGS_8_place := CONTROL_SPINE=$(CONTROL_SPINE) CONTROL_SPINE_WIDTH=$(CONTROL_SPINE_WIDTH)

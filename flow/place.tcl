@@ -204,9 +204,10 @@ if {[info exists ::env(LOOP_ISLAND)] && $::env(LOOP_ISLAND)} {
 # from one end to the data at the other failed (corner turn -172 ps, packer -155 ps). CONTROL_SPINE=1 holds the
 # control of expansion, bank write, column read, corner turn, packer and tile control in the middle of their bands
 # and leaves the unpacker free; CONTROL_SPINE=2 holds the unpacker's alignment loop, ring control and length
-# tables there too. Off (0) by default. Tile control stands in the north band, because its admission outputs
-# (pace_ok, the beat permits and closes) reach the ingress permit registers under s_axis_tready in the same cycle:
-# in r14, with tile control on the south spine, that path ran south and back and missed by 236 ps.
+# tables there too (r14b: 48,019 trial overflow). 1 is the default (r16), and 0 repeats the runs up to r13. Tile
+# control stands in the north band, because its admission outputs (pace_ok, the beat permits and closes) reach the
+# ingress permit registers under s_axis_tready in the same cycle: in r14, with tile control on the south spine, that
+# path ran south and back and missed by 236 ps.
 set spine_flops {}
 if {[info exists ::env(CONTROL_SPINE)] && $::env(CONTROL_SPINE)} {
     set spine_registers {
@@ -254,7 +255,8 @@ if {[info exists ::env(CONTROL_SPINE)] && $::env(CONTROL_SPINE)} {
     # about the middle of the core, CONTROL_SPINE_WIDTH um wide at least (16 by default), that widens until it has
     # twice the sites that the band's registers need. The registers are spread evenly over the box's sites.
     # In r14 the 16 to 40 um spine drew the logic between control and data into the middle of the die, and the trial
-    # route overflowed there (5,180 against 1,156 without the spine).
+    # route overflowed there (5,180 against 1,156 without the spine). At 96 um (r15) it overflowed 1,873 and the worst
+    # path read -200 ps; with tile control in the north band at 16 um (r16), 1,768 and -154 ps.
     set spine_width [expr {[info exists ::env(CONTROL_SPINE_WIDTH)] ? $::env(CONTROL_SPINE_WIDTH) : 16}]
     if {![string is double -strict $spine_width] || $spine_width < 4 || $spine_width > [$core dx] / $dbu} {
         error "CONTROL_SPINE_WIDTH must be a width in um within the core, not '$spine_width'"

@@ -169,3 +169,23 @@ every figure that includes a macro arc is an estimate.
      - not run
      - not recorded
      - 129,967 placed
+   * - `r15 <r14_control_spine.rst>`__
+     - a25e773, flow ee9a8b9, ``CONTROL_SPINE=1 CONTROL_SPINE_WIDTH=96`` (tile control south)
+     - detailed placement and repair; trial global route of the stitched placement
+     - -395 (global placement), -200 (detailed)
+     - -780 (global placement), -336 (detailed)
+     - not timed
+     - 1,873 (trial, stitched, 3 iterations); center cut 78.2%
+     - not run
+     - not recorded
+     - 127,885 placed
+   * - `r16 <r14_control_spine.rst>`__
+     - a25e773, flow 2fd69b8, ``CONTROL_SPINE=1`` (tile control north; the default from then on)
+     - detailed placement and repair; trial global route
+     - -301 (global placement), -154 (detailed)
+     - -620 (global placement), -242 (detailed)
+     - not timed
+     - 1,768 (trial, stitched, 3 iterations); repaired: GRT-0228 at 3 iterations, 9,435 after 1; center cut 85.0%
+     - not run
+     - not recorded
+     - 127,213 placed

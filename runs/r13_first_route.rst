@@ -180,5 +180,6 @@ Rebuilding this run from committed files::
 
     make signoff FLOW_ARGS="DROUTE_ON_OVERFLOW=1 DROUTE_END_ITER=0"
 
-Commit 6be0874 makes 10 congestion iterations the default; d2f5a0b changes only the detailed
+From r16 on the flow holds a control spine by default; add ``CONTROL_SPINE=0`` to FLOW_ARGS to repeat
+this run's placement. Commit 6be0874 makes 10 congestion iterations the default; d2f5a0b changes only the detailed
 route's summary line, so the stage reruns there with the same routing.

@@ -105,11 +105,103 @@ center cut 115%):
 
 .. image:: img/r14b_congestion.png
 
+Decision after r14
+------------------
+
+r14 was the best placement of the frozen RTL at the time: WNS 130 ps and TNS ten times better than
+r12, and 39 ps better than r06's -275 ps, but 191 ps short of the placement aim of -45 ps and with
+four times r12's trial overflow. ``CONTROL_SPINE=2`` stays unused. Two runs followed, each with one
+change that r14's reports call for, side by side with 8 (r15) and 7 threads (r16).
+
+r15: a wider spine
+------------------
+
+``CONTROL_SPINE=1 CONTROL_SPINE_WIDTH=96`` (commit ee9a8b9, tile control still south) spreads the same
+772 registers evenly over boxes 96 um wide, to spread the logic that r14 drew into the middle.
+
+r16: tile control beside the ingress permits
+--------------------------------------------
+
+Commit 2fd69b8 moves tile control to the north spine (394 north, 189 middle, 189 south registers),
+because its admission outputs (``pace_ok``, the beat permits and closes) reach the permit registers
+under ``s_axis_tready`` in the same cycle. ``CONTROL_SPINE=1``, spine at least 16 um wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Global placement
+     - Detailed placement and repair
+     - Trial route, total overflow
+     - Center cut
+   * - r14 (16 um, tile control south)
+     - -315.6 ps, -287.6 ns
+     - -235.9 ps, -43.2 ns, 2,562 endpoints
+     - 5,180 (stitched); 5,063 (repaired)
+     - 87.9%; 90.2%
+   * - r15 (96 um, tile control south)
+     - -395.2 ps, -780.0 ns
+     - -199.7 ps, -336.4 ns, 7,252 endpoints, 127,885 cells, 26,518 buffers, SLVT 8.1%
+     - 1,873 in 930 gcells (stitched)
+     - 78.2%
+   * - r16 (16 um, tile control north)
+     - -300.9 ps, -619.7 ns
+     - -154.1 ps, -241.8 ns, 6,067 endpoints, 127,213 cells, 25,846 buffers, SLVT 7.6%
+     - 1,768 in 995 gcells (stitched); repaired: the router stopped in its second extra iteration
+       with GRT-0228, the fault that r12b met; after 1 iteration 9,435 in 3,349 gcells
+     - 85.4%; 85.0% (1 iteration)
+
+r16's failing registers, worst first (``scripts/register_report.tcl``)::
+
+    -154.1 ps     1  u_ingress_unpack.permit_body_q
+    -152.8 ps     8  u_ingress_unpack.rec_counts
+    -152.4 ps    32  u_ingress_unpack.offset_hot
+    -152.0 ps   310  bank write data
+    -149.9 ps    15  u_corner_turn.running
+    -149.2 ps   945  u_ingress_unpack.g_slot (halfword counts)
+    -146.3 ps    27  u_corner_turn.column_prefix
+    -141.5 ps    32  u_ingress_unpack.rec_mask
+    -135.4 ps   308  u_egress_pack.head_data
+    -123.2 ps  1952  u_egress_pack.g_spare
+
+.. image:: img/r16_units.png
+
+The trial route of r16's repaired placement after one congestion iteration (route estimate: -208 ps,
+-514 ns); with three, the router stopped with ``GRT-0228 Horizontal edge usage exceeds the maximum
+allowed. (345, 79) usage=65535 limit=3300``, a count below zero inside the router:
+
+.. image:: img/r16_congestion.png
+
+What the three runs show
+------------------------
+
+- Every spine beat the placement without one: WNS -154 to -236 ps against -366 ps, TNS -43 to
+  -336 ns against -422 ns.
+- With tile control beside the permits (r16) the worst path read -154 ps against r14's -236 ps, and
+  with a spine of the same width the trial overflow was 1,768 against 5,180, near the 1,156 without a
+  spine. These are single runs each.
+- The wide spine (r15) relieved the middle of the die too (1,873) but left the paths 50 ps longer
+  than r16.
+- The runs differ by up to 100 ps in each register group after repair (r14's packer at -60 to
+  -68 ps, r16's at -123 to -135 ps). No setting moves every group at once: what remains is one cycle
+  of wire and logic in five places, each about -100 to -150 ps in the better runs:
+
+  - the ingress permits: the unpacker's step, the ring count and tile control's pace in one cycle;
+  - the bank write data: the write rotator's carry chain and up to 300 um of wire to the bank;
+  - the corner turn's running counts: read data from across the die, an adder tree and the count;
+  - the halfword counts of a landed beat (``g_slot``): a 7-slot multiplexer driven from the ring
+    control, then a popcount that gathers all 16 slices;
+  - the unpacker's length tables and loop (r16's offset_hot at -152 ps).
+
+  Read from the paths, each needs a register in the RTL, which changes the frozen RTL and its bench
+  figures. None of these RTL changes was tried in these runs.
+
 Decision
 --------
 
-r14 is the best placement of the frozen RTL so far: WNS 130 ps and TNS ten times better than r12,
-and 39 ps better than r06's -275 ps, but still 191 ps short of the placement aim of -45 ps and with
-four times r12's trial overflow. ``CONTROL_SPINE=2`` stays unused. The next runs move tile control
-to the north spine, beside the permits (r16), and spread the spine over a wider box to relieve the
-middle (r15).
+``CONTROL_SPINE=1`` with tile control in the north band (r16) becomes the flow's default: the best WNS
+of the three, TNS better than without a spine, and a trial overflow of the stitched placement close
+to that of no spine (1,768 against 1,156). Its repaired placement is not yet shown to route: the
+trial met the router's GRT-0228 fault, and the next full pass routes it with the clock trees.
+Run r13 and every run before it had no spine; ``CONTROL_SPINE=0`` repeats them. The placement aim of
+-45 ps stays missed, now by 109 ps, and the five paths above are the RTL work that it needs.

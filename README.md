@@ -14,8 +14,11 @@ The picture shows run r13's final layout: the datapath registers stand in 16 bit
 orange; south band: packer in red), the banks and the queue in black, and all other cells in gray.
 
 The design is not signed off. The RTL is frozen at commit a25e773: every bench run, coverage and
-the mutant bars pass there. Its placement still misses the clock (the unpacker's alignment loop and
-the wire-bound paths to the banks and the packer). Run r13 took it through the clock trees, global
+the mutant bars pass there. Its placement still misses the clock: with the control registers held
+down the middle of the die (run r16, now the flow's default) the worst placed slack is -154 ps, in five
+places that each need a register in the RTL (the ingress permits, the bank write data, the corner
+turn's running counts, the halfword counts and the unpacker's loop). Run r13, placed without that
+spine, took the design through the clock trees, global
 and detailed routing, fill and GDS, and through the whole `signoff run`. That layout is a first
 pass, not a layout to repair: global routing leaves a total overflow of 1,135 in 598 gcells above
 and below the banks, and the detailed router stopped after its first iteration with 145,973
@@ -46,15 +49,16 @@ test.
 | latency, last ingress beat to first egress beat | <= 20 cycles, every tile | every tile of all 12 runs within the bound (the bench checks each tile) | signoff bench, every run | a25e773 | met |
 | coverage | 90% of lines and branches | 100% of lines (945) and of branches (352) | signoff coverage | a25e773 | met |
 | mutants | 85% over all modules, 70% in control | 28 of 30 (93.3%), 18 of 20 (90%) | signoff mutants | a25e773 | met |
-| core_clk setup at SS, placed, ideal clocks | WNS >= 0 (placement aim: >= -45 ps) | -366 ps WNS, -422 ns TNS, 6,580 endpoints (the alignment loop; r09 with the loop held together: -355 ps, -278 ns) | [r08](runs/r08_frozen_placement.rst) | a25e773 | open |
-| same, best so far | WNS >= 0 (placement aim: >= -45 ps) | -275 ps WNS, -246 ns TNS, 5,407 endpoints | [r06](runs/r06_shared_counter.rst) | 12cd564, density 0.60 | open |
+| core_clk setup at SS, placed, ideal clocks | WNS >= 0 (placement aim: >= -45 ps) | -154 ps WNS, -242 ns TNS, 6,067 endpoints (the ingress permits, bank write data, corner turn counts, halfword counts and the loop, each -120 to -154 ps) | [r16](runs/r14_control_spine.rst) | a25e773, flow 2fd69b8 with `CONTROL_SPINE=1` | open |
+| same, least TNS | WNS >= 0 (placement aim: >= -45 ps) | -236 ps WNS, -43 ns TNS, 2,562 endpoints (one path worse than -99 ps) | [r14](runs/r14_control_spine.rst) | a25e773, flow 20748be with `CONTROL_SPINE=1` | open |
+| same, without the control spine | WNS >= 0 (placement aim: >= -45 ps) | -366 ps WNS, -422 ns TNS, 6,580 endpoints (the alignment loop) | [r08](runs/r08_frozen_placement.rst), same in r12 and r13 | a25e773 | open |
 | setup after the clock tree | WNS >= 0 | -396 ps WNS, -440 ns TNS (the alignment loop; before repair a packer clock gate's enable at -621 ps, r10) | [r13](runs/r13_first_route.rst), same in r12 and r10 | a25e773, flow 608da16 | open |
 | setup and hold on extracted parasitics, every mode and corner | slack >= 0 | setup -820.9 ps at SS (11,042 of 40,943 endpoints), hold -148.6 ps at SS and -137.9 ps at FF; estimates where a path meets a macro | [r13](runs/r13_first_route.rst), signoff slack | a25e773, flow 592df36 with f473aa0's fill | open |
 | hold at FF after the tree, both modes | slack >= 0 | func -58.8 ps after 11,232 hold buffers (12,255 endpoints failed before; the worst left is a scan input); shift -0.83 ps after 141 more | [r13](runs/r13_first_route.rst), same in r12 | a25e773, flow 608da16 | open |
 | hold buffers | under 8% of cell area | 4.14% (11,373 hold buffers, 829.6 of 20,048.9 um2; `scripts/metrics.tcl` on 12_shift.odb) | [r13](runs/r13_first_route.rst) | a25e773, flow 608da16 | met |
 | SLVT share of cells | <= 25% | 6.1% after the tree (8,870 of 145,510; `scripts/metrics.tcl`) | [r13](runs/r13_first_route.rst) | a25e773, flow 608da16 | met |
 | starting utilization | 48% | 48.07% | [r08](runs/r08_frozen_placement.rst) | a25e773 | met |
-| placed instances | about 50,000 (estimate) | 111,901 after synthesis of the frozen RTL; 129,810 placed | [r08](runs/r08_frozen_placement.rst) | a25e773 | open: the plan's estimate is exceeded |
+| placed instances | about 50,000 (estimate) | 111,901 after synthesis of the frozen RTL; 127,213 placed (129,810 without the control spine, r08) | [r16](runs/r14_control_spine.rst) | a25e773, flow 2fd69b8 | open: the plan's estimate is exceeded |
 | global route | no overflow | total overflow 1,135 in 598 gcells after 10 congestion iterations (M2 330, M4 219, M6 570); 1,079 in 406 with 40 iterations and a 0.15 reserve; -606 ps WNS, -141 ps hold on the route estimate | [r13](runs/r13_first_route.rst) | a25e773, flow 592df36 with f473aa0's fill | open |
 | B0 count (nets over 100 ps, hold at 10 ps uncertainty) | within 5% of cells | 13,613 cells against 7,275: fails (10,150 hold endpoints, 3,463 nets over 100 ps at SS) | [r13](runs/r13_first_route.rst) | a25e773, flow 592df36 with f473aa0's fill | open |
 | max transition | 150 ps signals, 80 ps clocks | signals: 5,505 pins over at SS, worst 5.52 ns (scan-enable buffers); clock pins 205 ps at TT (signoff's clock bar 60 ps) | [r13](runs/r13_first_route.rst), signoff electrical and clocks | a25e773, flow 592df36 with f473aa0's fill | open |
@@ -82,8 +86,9 @@ platform in `$FLOW_HOME`, Verilator 5 and Python 3.
 | `make signoff` | everything from a clean checkout to GDS, the whole `signoff run`, then the own checks (hours) |
 
 `build/` is scratch space and is never committed. A stage reruns when the content of its inputs
-changes. CI takes well over the 20-minute aim (6,913 s at the last landing), most of it timing-driven global
-placement (about 75 minutes in r08) and repair. Placement without the timing-driven mode takes
+changes. CI takes well over the 20-minute aim (5,604 s at the last landing, before the control spine
+became the default), most of it timing-driven global placement (about 60 minutes at 7 threads in r16)
+and repair (20 to 40 minutes). Placement without the timing-driven mode takes
 about a minute but repairs to -645 ps (r07), so it is not used.
 
 `signoff` is the sign-off. The project's own checks cover what it does not measure, and each was
