@@ -88,6 +88,46 @@ for {set slice 0} {$slice < 16} {incr slice} {
     set x0 [expr {[$core xMin] + $slice * $slice_width + $slice_width / 3}]
     lappend column_x [expr {[$core xMin] + (($x0 - [$core xMin]) / $site_width) * $site_width}]
 }
+# The slice columns' extent in x, a site to either side, which the loop island and the control spine keep clear of
+set column_spans [lmap x0 $column_x {
+    list [expr {$x0 - $site_width}] [expr {$x0 + 4 * $column_pitch + $flop_width + $site_width}]
+}]
+
+# Whether a flop at x y stays off the given spans in x and boxes
+proc site_clear {x y spans boxes} {
+    global flop_width row_height
+    foreach span $spans {
+        if {$x + $flop_width > [lindex $span 0] && $x < [lindex $span 1]} {
+            return 0
+        }
+    }
+    foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$x < $bx1 && $x + $flop_width > $bx0 && $y < $by1 && $y + $row_height > $by0} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Order instances by name, so that the bits of a register stand together
+proc by_name {insts} {
+    return [lmap item [lsort -dictionary -index 0 [lmap inst $insts { list [$inst getName] $inst }]] { lindex $item 1 }]
+}
+
+# Spread instances evenly over a list of sites in their order, and hold them there
+proc hold_on_sites {insts points} {
+    set spacing [expr {double([llength $points]) / [llength $insts]}]
+    set index 0
+    foreach inst $insts {
+        lassign [lindex $points [expr {int($index * $spacing)}]] x y
+        $inst setOrient R0
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        incr index
+    }
+}
+
 dict for {key members} $flops {
     lassign $key band slice
     lassign [dict get $band_range $band] low high
@@ -98,15 +138,7 @@ dict for {key members} $flops {
         set y [expr {[$core yMin] + $row * $row_height}]
         for {set column 0} {$column < 5} {incr column} {
             set x [expr {$x0 + $column * $column_pitch}]
-            set clear 1
-            foreach box $macro_boxes {
-                lassign $box bx0 by0 bx1 by1
-                if {$x < $bx1 && $x + $flop_width > $bx0 && $y < $by1 && $y + $row_height > $by0} {
-                    set clear 0
-                    break
-                }
-            }
-            if {$clear} {
+            if {[site_clear $x $y {} $macro_boxes]} {
                 lappend points [list $x $y]
             }
         }
@@ -116,16 +148,7 @@ dict for {key members} $flops {
     if {[llength $members] > [llength $points]} {
         error "slice $slice of the $band band has [llength $members] flops for [llength $points] sites"
     }
-    set spacing [expr {double([llength $points]) / [llength $members]}]
-    set index 0
-    foreach member $members {
-        set inst [lindex $member 3]
-        lassign [lindex $points [expr {int($index * $spacing)}]] x y
-        $inst setOrient R0
-        $inst setLocation $x $y
-        $inst setPlacementStatus FIRM
-        incr index
-    }
+    hold_on_sites [lmap member $members { lindex $member 3 }] $points
 }
 
 # Place the unpacker's alignment loop and its length tables together in the middle of the north band
@@ -159,23 +182,13 @@ if {[info exists ::env(LOOP_ISLAND)] && $::env(LOOP_ISLAND)} {
     set island_x0 [expr {$center - [$core dx] / $island_share}]
     set island_x1 [expr {$center + [$core dx] / $island_share}]
     set island_pitch [expr {(round(2.0 * $dbu) / $site_width) * $site_width}]
-    set columns [lmap x0 $column_x {
-        list [expr {$x0 - $site_width}] [expr {$x0 + 4 * $column_pitch + $flop_width + $site_width}]
-    }]
     set points {}
     set first_row [expr {($high - [$core yMin]) / $row_height - 4}]
     for {set row $first_row} {[$core yMin] + $row * $row_height >= $low + $row_height} {incr row -1} {
         set y [expr {[$core yMin] + $row * $row_height}]
         set x [expr {[$core xMin] + (($island_x0 - [$core xMin]) / $site_width) * $site_width}]
         for {} {$x + $flop_width < $island_x1} {incr x $island_pitch} {
-            set clear 1
-            foreach span $columns {
-                if {$x + $flop_width > [lindex $span 0] && $x < [lindex $span 1]} {
-                    set clear 0
-                    break
-                }
-            }
-            if {$clear} {
+            if {[site_clear $x $y $column_spans {}]} {
                 lappend points [list $x $y]
             }
         }
@@ -183,16 +196,8 @@ if {[info exists ::env(LOOP_ISLAND)] && $::env(LOOP_ISLAND)} {
     if {[llength $loop_flops] > [llength $points]} {
         error "[llength $loop_flops] alignment loop registers for [llength $points] sites"
     }
-    set loop_flops [lmap item [lsort -dictionary -index 0 [lmap inst $loop_flops { list [$inst getName] $inst }]] { lindex $item 1 }]
-    set spacing [expr {double([llength $points]) / [llength $loop_flops]}]
-    set index 0
-    foreach inst $loop_flops {
-        lassign [lindex $points [expr {int($index * $spacing)}]] x y
-        $inst setOrient R0
-        $inst setLocation $x $y
-        $inst setPlacementStatus FIRM
-        incr index
-    }
+    set loop_flops [by_name $loop_flops]
+    hold_on_sites $loop_flops $points
     puts "held [llength $loop_flops] alignment loop registers on [llength $points] sites"
 }
 
@@ -262,9 +267,6 @@ if {[info exists ::env(CONTROL_SPINE)] && $::env(CONTROL_SPINE)} {
         error "CONTROL_SPINE_WIDTH must be a width in um within the core, not '$spine_width'"
     }
     set spine_pitch [expr {(round(3.0 * $dbu) / $site_width) * $site_width}]
-    set columns [lmap x0 $column_x {
-        list [expr {$x0 - $site_width}] [expr {$x0 + 4 * $column_pitch + $flop_width + $site_width}]
-    }]
     set center [expr {([$core xMin] + [$core xMax]) / 2}]
     dict for {band members} $spine_members {
         if {[llength $members] == 0} continue
@@ -277,21 +279,7 @@ if {[info exists ::env(CONTROL_SPINE)] && $::env(CONTROL_SPINE)} {
                 set y [expr {[$core yMin] + $row * $row_height}]
                 set x [expr {[$core xMin] + (($center - $half_width - [$core xMin]) / $site_width) * $site_width}]
                 for {} {$x + $flop_width < $center + $half_width} {incr x $spine_pitch} {
-                    set clear 1
-                    foreach span $columns {
-                        if {$x + $flop_width > [lindex $span 0] && $x < [lindex $span 1]} {
-                            set clear 0
-                            break
-                        }
-                    }
-                    foreach box $macro_boxes {
-                        lassign $box bx0 by0 bx1 by1
-                        if {$x < $bx1 && $x + $flop_width > $bx0 && $y < $by1 && $y + $row_height > $by0} {
-                            set clear 0
-                            break
-                        }
-                    }
-                    if {$clear} {
+                    if {[site_clear $x $y $column_spans $macro_boxes]} {
                         lappend points [list $x $y]
                     }
                 }
@@ -302,20 +290,9 @@ if {[info exists ::env(CONTROL_SPINE)] && $::env(CONTROL_SPINE)} {
         if {[llength $members] > [llength $points]} {
             error "[llength $members] $band spine registers for [llength $points] sites"
         }
-        # Order by name, so that the bits of a register stand together
-        set members [lmap item [lsort -dictionary -index 0 [lmap inst $members { list [$inst getName] $inst }]] {
-            lindex $item 1
-        }]
-        set spacing [expr {double([llength $points]) / [llength $members]}]
-        set index 0
-        foreach inst $members {
-            lassign [lindex $points [expr {int($index * $spacing)}]] x y
-            $inst setOrient R0
-            $inst setLocation $x $y
-            $inst setPlacementStatus FIRM
-            lappend spine_flops $inst
-            incr index
-        }
+        set members [by_name $members]
+        hold_on_sites $members $points
+        lappend spine_flops {*}$members
         puts [format "held %d %s control registers on a spine %.1f um wide" [llength $members] $band \
             [expr {2.0 * $half_width / $dbu}]]
     }
