@@ -161,7 +161,7 @@ dict for {key members} $flops {
 # state registers, in a box of a sixteenth of the core width, and leaves the length tables with their writers.
 set loop_flops {}
 if {[info exists ::env(LOOP_ISLAND)] && $::env(LOOP_ISLAND)} {
-    set loop_pattern {^u_ingress_unpack\.(offset|offset_hot|record_index|record_hot|rows_after|tile_half|issue_gen|discard|defer_valid|defer_half|defer_rows|read_slot|step_hot|beat_count|slot_freed|slot_held|slot_written|write_slot|taken_1|taken_2|newest_zero_q|table_[a-z_]+|g_slot\\\[[0-9]+\\\]\.(last|format)|rec_(valid|row|half|keep|empty|format|shift)|err_tlast_(early|late))(\\\[[0-9]+\\\])*\$}
+    set loop_pattern {^u_ingress_unpack\.(offset|offset_hot|record_index|record_hot|rows_after|tile_half|own_groups|discard|defer_valid|defer_half|defer_rows|read_slot|step_hot|step_hot_high_n|beat_count|slot_freed|slot_held|slot_written|write_slot|taken_1|taken_2|newest_zero_q|table_[a-z_]+|g_slot\\\[[0-9]+\\\]\.(last|format)|rec_(valid|row|half|keep|empty|format|offset|zero)|err_tlast_(early|late))(\\\[[0-9]+\\\])*\$}
     set island_share 8
     set loop_least 500
     if {$::env(LOOP_ISLAND) == 2} {
@@ -225,8 +225,8 @@ if {[info exists ::env(CONTROL_SPINE)] && $::env(CONTROL_SPINE)} {
         middle {
             u_column_read {credit group half issued issued_forward issued_group issued_rows issued_step rd_gen
                 read_group read_step read_valid step}
-            u_corner_turn {column_base column_index column_nonzero column_prefix column_valid drain_active
-                drain_column drain_group drain_turn fill_turn running}
+            u_corner_turn {column_distance column_index column_nonzero column_valid drain_active drain_column
+                drain_group drain_turn fill_turn running_base running_zeros}
         }
         south {
             u_egress_pack {beat_sent claimed cur_dest cur_tag egress_tile_pop fill head_index head_length head_room
@@ -236,10 +236,11 @@ if {[info exists ::env(CONTROL_SPINE)] && $::env(CONTROL_SPINE)} {
     }
     if {$::env(CONTROL_SPINE) == 2} {
         dict set spine_registers north u_ingress_unpack {offset offset_hot record_index record_hot rows_after
-            tile_half issue_gen discard defer_valid defer_half defer_rows read_slot step_hot beat_count slot_freed
-            slot_held slot_written write_slot taken_1 taken_2 newest_zero_q table_known table_go table_over
-            table_exact table_zero table_end_last table_round table_beat table_offset rec_valid rec_row rec_half
-            rec_keep rec_empty rec_format rec_shift err_tlast_early err_tlast_late slot_tag}
+            tile_half own_groups discard defer_valid defer_half defer_rows read_slot step_hot step_hot_high_n
+            beat_count slot_freed slot_held slot_written write_slot taken_1 taken_2 newest_zero_q table_known
+            table_go table_over table_exact table_zero table_end_last table_round table_beat table_offset rec_valid
+            rec_row rec_half rec_keep rec_empty rec_format rec_offset rec_zero err_tlast_early err_tlast_late
+            slot_tag}
     }
     set spine_members [dict create north {} middle {} south {}]
     foreach inst [$block getInsts] {

@@ -7,7 +7,7 @@ module column_read #(
   input  logic             core_reset,
   input  logic             scan_en,
   input  logic [1:0][3:0]  wr_gen,
-  output logic [1:0][3:0]  rd_gen,
+  output logic [1:0][3:0]  rd_release,
   input  logic [1:0][31:0] row_valid,
   input  logic             wr_fwd_valid,
   input  logic             wr_fwd_half,
@@ -20,7 +20,8 @@ module column_read #(
   output logic             read_valid,
   output logic [1:0]       read_step,
   output logic [2:0]       read_group,
-  output logic [7:0][63:0] read_data
+  output logic [7:0][63:0] read_data,
+  output logic [7:0][3:0]  read_nonzero
 );
 
   localparam int CREDIT_BITS = $clog2(CREDITS + 2);
@@ -38,6 +39,7 @@ module column_read #(
   logic                   issue;
   logic [31:0]            half_valid;
   logic [7:0]             rows_live;
+  logic [1:0][3:0]        rd_gen;
 
   logic                   issued;
   logic [1:0]             issued_step;
@@ -89,12 +91,15 @@ module column_read #(
     end
   end
 
-  // Release row groups after group 7
+  // Release row groups after group 7. rd_release shows the release in the cycle of the read, for
+  // the unpacker's own copy of the comparison of its issues with these releases.
+  assign rd_release = (issue && group == 3'd7) ? (8'd1 << {half, step}) : 8'd0;
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       rd_gen <= '0;
-    end else if (issue && group == 3'd7) begin
-      rd_gen <= rd_gen ^ (8'd1 << {half, step});
+    end else begin
+      rd_gen <= rd_gen ^ rd_release;
     end
   end
 
@@ -160,8 +165,34 @@ module column_read #(
     .gated_clk   (read_clk)
   );
 
+  // Test every element of the read for nonzero (bits 14 to 0) at its bank, where the 15 bits lie
+  // together, and rotate and mask the tests with the data, so that the corner turn need not gather
+  // them from across the data
+  logic [7:0][3:0] bank_nonzero;
+  logic [7:0][3:0] rotated_nonzero;
+  logic [7:0][3:0] masked_nonzero;
+  logic [3:0]      forward_nonzero;
+
+  for (genvar column = 0; column < 4; column++) begin : g_nonzero
+    for (genvar bank = 0; bank < 8; bank++) begin : g_bank
+      assign bank_nonzero[bank][column] = |bank_rdata[bank][16*column +: 15];
+    end
+    assign forward_nonzero[column] = |forward_chunk[16*column +: 15];
+  end
+
+  assign rotated_nonzero = 32'({bank_nonzero, bank_nonzero} >> {issued_group, 2'd0});
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_mask_nonzero
+    if (lane == 7) begin : g_forward
+      assign masked_nonzero[lane] = issued_rows[lane] ? (issued_forward ? forward_nonzero : rotated_nonzero[lane]) : 4'd0;
+    end else begin : g_bank
+      assign masked_nonzero[lane] = issued_rows[lane] ? rotated_nonzero[lane] : 4'd0;
+    end
+  end
+
   always_ff @(posedge read_clk) begin
     read_data <= masked;
+    read_nonzero <= masked_nonzero;
   end
 
   always_ff @(posedge clk) begin

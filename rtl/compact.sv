@@ -5,31 +5,24 @@ module compact (
   input  logic [4:0]        column_index,
   input  logic [31:0][15:0] column_data,
   input  logic [31:0]       column_nonzero,
-  input  logic [31:0][2:0]  column_prefix,
-  input  logic [3:1][4:0]   column_base,
+  input  logic [31:0][4:0]  column_distance,
   output logic              record_valid,
   output logic [4:0]        record_index,
   output logic [5:0]        record_length,
   output logic [33:0][15:0] record_data
 );
 
-  logic [3:0][4:0]        block_base;
   logic [5:0][31:0][15:0] value;
   logic [5:0][31:0]       live;
   logic [5:0][31:0][4:0]  distance;
   logic [4:0][31:0]       fetch;
   logic [4:0][31:0]       keep;
 
-  // Complete the zero counts
-  assign block_base[0] = 5'd0;
-  assign block_base[1] = column_base[1];
-  assign block_base[2] = column_base[2];
-  assign block_base[3] = column_base[3];
-
+  // The corner turn sends each row's zero count above it, the distance it slides
   for (genvar row = 0; row < 32; row++) begin : g_start
     assign value[0][row] = column_data[row];
     assign live[0][row] = column_nonzero[row];
-    assign distance[0][row] = block_base[row / 8] + 5'(column_prefix[row]);
+    assign distance[0][row] = column_distance[row];
   end
 
   // Slide each nonzero toward row 0 by its zero count, least significant bit first.

@@ -8,20 +8,20 @@ module corner_turn (
   input  logic [1:0]        read_step,
   input  logic [2:0]        read_group,
   input  logic [7:0][63:0]  read_data,
+  input  logic [7:0][3:0]   read_nonzero,
   output logic              column_valid,
   output logic [4:0]        column_index,
   output logic [31:0][15:0] column_data,
   output logic [31:0]       column_nonzero,
-  output logic [31:0][2:0]  column_prefix,
-  output logic [3:1][4:0]   column_base
+  output logic [31:0][4:0]  column_distance
 );
 
   logic [3:0][7:0][15:0] arrive_value;
   logic [3:0][7:0]       arrive_nonzero;
   logic [3:0][3:0]       arrive_zeros;
   logic [3:0][4:0]       arrive_base;
-  logic [3:0][4:0]       arrive_total;
-  logic [3:0][4:0]       running;
+  logic [3:0][4:0]       running_base;
+  logic [3:0][3:0]       running_zeros;
 
   logic [127:0]          cell_value   [4][4];
   logic [7:0]            cell_nonzero [4][4];
@@ -38,7 +38,7 @@ module corner_turn (
   logic [3:0][7:0][15:0] pick_value;
   logic [3:0][7:0]       pick_nonzero;
   logic [3:0][4:0]       pick_base;
-  logic [31:0][2:0]      pick_prefix;
+  logic [31:0][4:0]      pick_distance;
   logic                  column_clk;
 
   // Count in a balanced tree rather than a chain
@@ -58,19 +58,21 @@ module corner_turn (
   for (genvar column = 0; column < 4; column++) begin : g_arrive
     for (genvar lane = 0; lane < 8; lane++) begin : g_lane
       assign arrive_value[column][lane] = read_data[lane][16*column +: 16];
-      assign arrive_nonzero[column][lane] = |read_data[lane][16*column +: 15];
+      assign arrive_nonzero[column][lane] = read_nonzero[lane][column];
     end
 
-    // Count zeros of the column above and inside the arriving block
+    // Count zeros of the column above and inside the arriving block. The zeros of the blocks before
+    // are kept as the base and the count of the last block, and added when the next block arrives,
+    // so that the read data reach only the count.
     assign arrive_zeros[column] = count_zeros(arrive_nonzero[column]);
-    assign arrive_base[column] = (read_step == 2'd0) ? 5'd0 : running[column];
-    assign arrive_total[column] = arrive_base[column] + 5'(arrive_zeros[column]);
+    assign arrive_base[column] = (read_step == 2'd0) ? 5'd0 : running_base[column] + 5'(running_zeros[column]);
   end
 
   // Keep zero counts of earlier blocks; the sum after block 3 is never used, so five bits suffice
   always_ff @(posedge clk) begin
     if (read_valid) begin
-      running <= arrive_total;
+      running_base <= arrive_base;
+      running_zeros <= arrive_zeros;
     end
   end
 
@@ -166,9 +168,15 @@ module corner_turn (
     assign pick_nonzero[block] = start ? start_nonzero : drain_nonzero;
     assign pick_base[block] = start ? start_base : drain_base;
 
-    // Count zeros above each element inside its block
+    // Count zeros above each element inside its block, and add the zeros of the blocks above
     for (genvar lane = 0; lane < 8; lane++) begin : g_prefix
-      assign pick_prefix[8*block + lane] = 3'(count_zeros(pick_nonzero[block] | (8'hff << lane)));
+      logic [2:0] prefix;
+      assign prefix = 3'(count_zeros(pick_nonzero[block] | (8'hff << lane)));
+      if (block == 0) begin : g_first
+        assign pick_distance[8*block + lane] = 5'(prefix);
+      end else begin : g_later
+        assign pick_distance[8*block + lane] = pick_base[block] + 5'(prefix);
+      end
     end
   end
 
@@ -193,10 +201,7 @@ module corner_turn (
   always_ff @(posedge column_clk) begin
     column_data <= pick_value;
     column_nonzero <= pick_nonzero;
-    column_prefix <= pick_prefix;
-    column_base[1] <= pick_base[1];
-    column_base[2] <= pick_base[2];
-    column_base[3] <= pick_base[3];
+    column_distance <= pick_distance;
   end
 
 endmodule

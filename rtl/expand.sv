@@ -11,10 +11,11 @@ module expand (
   input  logic         rec_keep,
   input  logic         rec_format,
   input  logic [31:0]  rec_empty,
-  input  logic [31:0]  rec_mask,
-  input  logic [12:0]  rec_counts,
+  input  logic         rec_zero,
+  input  logic [1:0][31:0] rec_mask,
+  input  logic [1:0][12:0] rec_counts,
   input  logic [639:0] rec_data,
-  input  logic [2:0]   rec_shift,
+  input  logic [1:0]   rec_offset,
 
   output logic         row_step,
   output logic         row_half,
@@ -40,11 +41,35 @@ module expand (
     return ~(high ^ (6'(low) < c));
   endfunction
 
+  // The unpacker sends the mask and counts of both the record at its offset (index 0) and the
+  // record two halfwords on, after a zero record (index 1); rec_zero selects
+  // One stage of the network on 32 lanes of 16 bits
+  function automatic logic [31:0][15:0] network_stage(input int k, input logic [31:0][15:0] lanes,
+                                                      input logic [79:0] swap_bits);
+    logic [31:0][15:0] result;
+    result = lanes;
+    for (int b = 0; b < (32 >> k); b++) begin
+      for (int j = 0; j < (1 << (k - 1)); j++) begin
+        int lower;
+        int upper;
+        lower = b * (1 << k) + j;
+        upper = lower + (1 << (k - 1));
+        if (swap_bits[16*(k-1) + b*(1 << (k - 1)) + j]) begin
+          result[lower] = lanes[upper];
+          result[upper] = lanes[lower];
+        end
+      end
+    end
+    return result;
+  endfunction
+
   logic [31:0] mask_in;
   logic [31:0] index_in;
+  logic [12:0] counts_in;
 
-  assign mask_in = rec_mask;
-  assign index_in = rec_mask;
+  assign mask_in = rec_zero ? rec_mask[1] : rec_mask[0];
+  assign index_in = mask_in;
+  assign counts_in = rec_zero ? rec_counts[1] : rec_counts[0];
 
   // Count the mask ones in aligned blocks. The ones of the lower mask
   // halfword and of the low byte of each mask halfword (count_8) come with the
@@ -61,9 +86,9 @@ module expand (
     for (int i = 0; i < 8; i++) begin
       count_4[i] = 3'(count_2[2*i]) + 3'(count_2[2*i + 1]);
     end
-    count_16 = rec_counts[4:0];
-    count_8[0] = rec_counts[8:5];
-    count_8[1] = rec_counts[12:9];
+    count_16 = counts_in[4:0];
+    count_8[0] = counts_in[8:5];
+    count_8[1] = counts_in[12:9];
   end
 
   // Count the mask ones below every block, modulo the block size
@@ -162,14 +187,16 @@ module expand (
     end
   end
 
-  // Register the values, the mask and the swap bits
+  // Register the values, the mask and the swap bits. Stages 5 and 4 of the network are applied
+  // before the register: their swap bits follow from the counts that come with the record, so they
+  // are ready early, and stages 3 to 1 are left for the cycle of the bank write.
   logic [31:0]      mask_next;
   logic [79:0]      swap_next;
   logic             present_next;
   logic             data_clk;
   logic [511:0]     values;
   logic [31:0]      mask;
-  logic [79:0]      swap;
+  logic [47:0]      swap;
 
   assign mask_next = rec_format ? mask_pairs : mask_in;
   assign swap_next = rec_format ? swap_pairs : swap_bitmap;
@@ -182,15 +209,20 @@ module expand (
     .gated_clk   (data_clk)
   );
 
-  // Finish the funnel shift of the values
+  // Finish the funnel shift of the values: the offset's last two bits, then the two halfwords of
+  // the record's mask, or four after a zero record
+  logic [639:0] values_offset;
   logic [639:0] values_shifted;
+  logic [31:0][15:0] lanes_4;
 
-  assign values_shifted = rec_data >> {rec_shift, 4'd0};
+  assign values_offset = rec_data >> {rec_offset, 4'd0};
+  assign values_shifted = rec_zero ? (values_offset >> 64) : (values_offset >> 32);
+  assign lanes_4 = network_stage(4, network_stage(5, values_shifted[511:0], swap_next), swap_next);
 
   always_ff @(posedge data_clk) begin
-    values <= values_shifted[511:0];
+    values <= lanes_4;
     mask <= mask_next;
-    swap <= swap_next;
+    swap <= swap_next[47:0];
     row_half <= rec_half;
     row_index <= rec_row;
     row_present <= present_next;
@@ -207,32 +239,14 @@ module expand (
     end
   end
 
-  // Expansion network
-  logic [15:0] lanes [6][32];
+  // Expansion network, stages 3 to 1
+  logic [31:0][15:0] lanes_0;
+
+  assign lanes_0 = network_stage(1, network_stage(2, network_stage(3, values, 80'(swap)), 80'(swap)), 80'(swap));
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      lanes[5][i] = values[16*i +: 16];
-    end
-    for (int k = 5; k >= 1; k--) begin
-      for (int b = 0; b < (32 >> k); b++) begin
-        for (int j = 0; j < (1 << (k - 1)); j++) begin
-          int lower;
-          int upper;
-          lower = b * (1 << k) + j;
-          upper = lower + (1 << (k - 1));
-          if (swap[16*(k-1) + b*(1 << (k - 1)) + j]) begin
-            lanes[k-1][lower] = lanes[k][upper];
-            lanes[k-1][upper] = lanes[k][lower];
-          end else begin
-            lanes[k-1][lower] = lanes[k][lower];
-            lanes[k-1][upper] = lanes[k][upper];
-          end
-        end
-      end
-    end
-    for (int i = 0; i < 32; i++) begin
-      row_data[16*i +: 16] = mask[i] ? lanes[0][i] : 16'd0;
+      row_data[16*i +: 16] = mask[i] ? lanes_0[i] : 16'd0;
     end
   end
 

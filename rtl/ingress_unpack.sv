@@ -26,7 +26,7 @@ module ingress_unpack #(
   output logic                beat_taken,
   output logic                beat_last,
 
-  input  logic [1:0][3:0]     rd_gen,
+  input  logic [1:0][3:0]     rd_release,
 
   output logic                rec_valid,
   output logic                rec_half,
@@ -34,10 +34,11 @@ module ingress_unpack #(
   output logic                rec_keep,
   output logic                rec_format,
   output logic [31:0]         rec_empty,
-  output logic [31:0]         rec_mask,
-  output logic [12:0]         rec_counts,
+  output logic                rec_zero,
+  output logic [1:0][31:0]    rec_mask,
+  output logic [1:0][12:0]    rec_counts,
   output logic [639:0]        rec_data,
-  output logic [2:0]          rec_shift,
+  output logic [1:0]          rec_offset,
 
   output logic                err_tlast_early,
   output logic                err_tlast_late
@@ -71,6 +72,7 @@ module ingress_unpack #(
   logic [SLOTS-1:0] write_slot;
   logic [SLOTS-1:0] read_slot;
   logic [3:0]       step_hot;
+  logic [3:0]       step_hot_high_n;
   logic [3:0]       beat_count;
   logic             permit_body_q;
   logic             permit_last_q;
@@ -85,16 +87,26 @@ module ingress_unpack #(
 
   // Count the ones of every halfword and of its low byte once, for the beat that landed last. The
   // slots share one counter because a halfword's bits lie in all 16 bit slices, so a counter for
-  // every slot would cross the whole block once for each slot.
+  // every slot would cross the whole block once for each slot. The counter reads a register of its
+  // own, loaded from the port whenever a beat may arrive, as the write slot is. In the cycle after a
+  // handshake it holds the beat that landed, and only then are the counts and the zero test used.
+  logic             landed_clk;
   logic [511:0]     landed;
   logic [31:0][4:0] landed_words;
   logic [31:0][3:0] landed_bytes;
 
+  clock_gate u_landed_gate (
+    .clk         (core_clk),
+    .enable      (permit_body_q | permit_last_q | core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (landed_clk)
+  );
+
+  always_ff @(posedge landed_clk) begin
+    landed <= s_axis_tdata;
+  end
+
   always_comb begin
-    landed = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      landed = landed | ({512{slot_written[s]}} & slot_data[s]);
-    end
     for (int h = 0; h < 32; h++) begin
       logic [3:0] low;
       logic [3:0] high;
@@ -267,7 +279,11 @@ module ingress_unpack #(
   logic [31:0]      offset_hot;
   logic [4:0]       record_index;
   logic             tile_half;
-  logic [1:0][3:0]  issue_gen;
+  // A row group is the loop's to write once the column reader has released it as often as the loop
+  // has issued it. The loop keeps that comparison itself, one bit a group and half, toggled by its
+  // own issues and by the reader's releases (rd_release), so that no counter of the reader is on
+  // the loop.
+  logic [1:0][3:0]  own_groups;
   logic             discard;
   logic             defer_valid;
   logic             defer_half;
@@ -299,6 +315,15 @@ module ingress_unpack #(
   logic [1:0]  row_beat [32];
   logic [4:0]  row_offset [32];
 
+  // The last step selects a row of every table entry. The entries of offsets 16 to 31 read a copy
+  // of it, kept inverted so that synthesis does not merge the two registers, which halves the load
+  // and the span of each.
+  logic [3:0] step_low;
+  logic [3:0] step_high;
+
+  assign step_low = step_hot;
+  assign step_high = ~step_hot_high_n;
+
   always_comb begin
     row_known = '0;
     row_go = '0;
@@ -313,15 +338,17 @@ module ingress_unpack #(
     end
     for (int k = 0; k < CANDIDATES; k++) begin
       for (int o = 0; o < reach(k); o++) begin
-        row_known[o] = row_known[o] | (step_hot[k] & table_known[k][o]);
-        row_go[o] = row_go[o] | (step_hot[k] & table_go[k][o]);
-        row_over[o] = row_over[o] | (step_hot[k] & table_over[k][o]);
-        row_exact[o] = row_exact[o] | (step_hot[k] & table_exact[k][o]);
-        row_zero[o] = row_zero[o] | (step_hot[k] & table_zero[k][o]);
-        row_end_last[o] = row_end_last[o] | (step_hot[k] & table_end_last[k][o]);
-        row_round[o] = row_round[o] | (step_hot[k] & table_round[k][o]);
-        row_beat[o] = row_beat[o] | ({2{step_hot[k]}} & table_beat[k][o]);
-        row_offset[o] = row_offset[o] | ({5{step_hot[k]}} & table_offset[k][o]);
+        logic step;
+        step = (o < 16) ? step_low[k] : step_high[k];
+        row_known[o] = row_known[o] | (step & table_known[k][o]);
+        row_go[o] = row_go[o] | (step & table_go[k][o]);
+        row_over[o] = row_over[o] | (step & table_over[k][o]);
+        row_exact[o] = row_exact[o] | (step & table_exact[k][o]);
+        row_zero[o] = row_zero[o] | (step & table_zero[k][o]);
+        row_end_last[o] = row_end_last[o] | (step & table_end_last[k][o]);
+        row_round[o] = row_round[o] | (step & table_round[k][o]);
+        row_beat[o] = row_beat[o] | ({2{step}} & table_beat[k][o]);
+        row_offset[o] = row_offset[o] | ({5{step}} & table_offset[k][o]);
       end
     end
   end
@@ -389,7 +416,7 @@ module ingress_unpack #(
     end
   end
 
-  assign own = ~(issue_gen[tile_half] ^ rd_gen[tile_half]);
+  assign own = own_groups[tile_half];
   assign own_from[3] = own[3];
   assign own_from[2] = own[2] & own[3];
   assign own_from[1] = own[1] & own[2] & own[3];
@@ -514,7 +541,7 @@ module ingress_unpack #(
   logic       taken_1;
   logic       taken_2;
   logic       tail_held;
-  logic [5:0] index_after;
+  logic [2:0] near_by;
   logic       near_end;
   logic       data_wait;
   logic       settled;
@@ -527,8 +554,14 @@ module ingress_unpack #(
   // A tlast beat held in the ring means the loop is still in an older tile
   assign tail_held = |(slot_valid & slot_last);
 
-  assign index_after = 6'(record_index) + {4'd0, take_pair, take_next & ~take_pair};
-  assign near_end = ~tile_end & (index_after >= 6'(LAST_INDEX));
+  // The record index after the step is compared for each step in advance, and the step selects
+  always_comb begin
+    for (int n = 0; n < 3; n++) begin
+      near_by[n] = 6'(record_index) + 6'(n) >= 6'(LAST_INDEX);
+    end
+  end
+
+  assign near_end = ~tile_end & (take_pair ? near_by[2] : take_next ? near_by[1] : near_by[0]);
 
   // The loop waits for data, and the table has seen every beat held
   assign data_wait = ~defer_valid & ~discard & ~(entry_known & (entry_go | entry_over));
@@ -549,8 +582,12 @@ module ingress_unpack #(
   logic [3:0] count_idle;
   logic [3:0] count_taken;
   logic [3:0] count_after;
+  logic [3:0] room_idle_by;
+  logic [3:0] room_taken_by;
+  logic [3:0] few_by;
   logic       room_idle;
   logic       room_taken;
+  logic       few_held;
   logic       permit_body_next;
   logic       permit_last_next;
 
@@ -569,13 +606,25 @@ module ingress_unpack #(
   assign count_idle_kept = count_idle;
   assign count_taken_kept = count_taken;
   assign count_after = beat_taken ? count_taken_kept : count_idle_kept;
-  assign room_idle = count_idle < 4'(SLOTS);
-  assign room_taken = count_taken < 4'(SLOTS);
+
+  // The room tests are formed for each advance of the loop in advance, from the count at the start of
+  // the cycle, and the loop's advance only selects among them
+  always_comb begin
+    for (int a = 0; a < 4; a++) begin
+      room_idle_by[a] = beat_count - 4'(a) < 4'(SLOTS);
+      room_taken_by[a] = beat_count - 4'(a) + 4'd1 < 4'(SLOTS);
+      few_by[a] = beat_count - 4'(a) < 4'(HOLD_BEATS);
+    end
+  end
+
+  assign room_idle = room_idle_by[advance];
+  assign room_taken = room_taken_by[advance];
+  assign few_held = few_by[advance];
 
   // Hold a bitmap beat near the end of the tile while pace_ok is low and the ring holds HOLD_BEATS
   // beats. Any such beat can end record 31 ahead of a late tlast. With that many beats held the
   // unpacker has work for several cycles, so the hold does not slow tiles with a correct tlast.
-  assign bitmap_ok = beat_format | tail_held | ~near_end | pace_ok | (count_idle < 4'(HOLD_BEATS));
+  assign bitmap_ok = beat_format | tail_held | ~near_end | pace_ok | few_held;
 
   assign body_idle = room_idle & beat_permit_idle & bitmap_ok &
                      (~(beat_closes_idle | (beat_second_idle & newest_zero)) | last_ok_idle);
@@ -602,6 +651,7 @@ module ingress_unpack #(
       write_slot <= SLOTS'(1);
       read_slot <= SLOTS'(1);
       step_hot <= 4'd1;
+      step_hot_high_n <= ~4'd1;
       beat_count <= '0;
       permit_body_q <= 1'b0;
       permit_last_q <= 1'b0;
@@ -617,6 +667,7 @@ module ingress_unpack #(
       end
       read_slot <= read_slot_next;
       step_hot <= 4'd1 << advance;
+      step_hot_high_n <= ~(4'd1 << advance);
       beat_count <= count_after;
       permit_body_q <= permit_body_next & ~core_reset_next;
       permit_last_q <= permit_last_next & ~core_reset_next;
@@ -635,7 +686,7 @@ module ingress_unpack #(
       record_hot <= 32'd1;
       rows_after <= 32'hffff_fffe;
       tile_half <= 1'b0;
-      issue_gen <= '0;
+      own_groups <= '1;
       discard <= 1'b0;
       defer_valid <= 1'b0;
       defer_half <= 1'b0;
@@ -657,9 +708,7 @@ module ingress_unpack #(
         record_hot <= record_hot << 1;
         rows_after <= rows_after << 1;
       end
-      if (step_valid) begin
-        issue_gen[step_half] <= issue_gen[step_half] ^ step_groups;
-      end
+      own_groups <= own_groups ^ rd_release ^ (step_valid ? (8'(step_groups) << {step_half, 2'd0}) : 8'd0);
       if (take_end) begin
         discard <= ~entry_end_last;
       end else if (take_drop) begin
@@ -685,7 +734,6 @@ module ingress_unpack #(
   logic [1055:0] coarse_4;
   logic [1055:0] coarse_16;
   logic [639:0]  record_next;
-  logic [2:0]    shift_next;
 
   always_comb begin
     beat_0 = '0;
@@ -711,7 +759,6 @@ module ingress_unpack #(
 
   assign coarse_16 = offset[4] ? {256'd0, coarse_4[1055:256]} : coarse_4;
   assign record_next = coarse_16[639:0];
-  assign shift_next = 3'(offset[1:0]) + (entry_zero ? 3'd4 : 3'd2);
 
   // Funnel the mask and its counts
   logic [15:0] mask_window [35];
@@ -763,6 +810,9 @@ module ingress_unpack #(
   // The record registers load whenever the ring holds a beat, not only on a step. The step decision
   // is the loop's last result and comes too late for a clock gate, whose clock runs ahead of the
   // registers' own, and the expansion stage reads the record only with rec_valid.
+  // Whether the record is a zero record comes from the loop's table lookup and reaches the mask and
+  // count registers too late, so both candidates are registered and the expansion stage selects
+  // them by rec_zero, and finishes the funnel shift from the offset's last two bits.
   logic record_clk;
 
   clock_gate u_record_gate (
@@ -774,9 +824,10 @@ module ingress_unpack #(
 
   always_ff @(posedge record_clk) begin
     rec_data <= record_next;
-    rec_shift <= shift_next;
-    rec_mask <= entry_zero ? mask_pair : mask_entry;
-    rec_counts <= entry_zero ? counts_pair : counts_entry;
+    rec_offset <= offset[1:0];
+    rec_zero <= entry_zero;
+    rec_mask <= {mask_pair, mask_entry};
+    rec_counts <= {counts_pair, counts_entry};
     rec_format <= tile_format;
     rec_row <= step_row;
     rec_half <= step_half;

@@ -202,17 +202,18 @@ module tsunami_sre #(
 
   // Ingress unpacker
   logic [1:0][3:0] wr_gen;
-  logic [1:0][3:0] rd_gen;
+  logic [1:0][3:0] rd_release;
   logic            rec_valid;
   logic            rec_half;
   logic [4:0]      rec_row;
   logic            rec_keep;
   logic            rec_format;
   logic [31:0]     rec_empty;
-  logic [31:0]     rec_mask;
-  logic [12:0]     rec_counts;
+  logic            rec_zero;
+  logic [1:0][31:0] rec_mask;
+  logic [1:0][12:0] rec_counts;
   logic [639:0]    rec_data;
-  logic [2:0]      rec_shift;
+  logic [1:0]      rec_offset;
 
   ingress_unpack #(.ALIGN_BEATS(ALIGN_BEATS)) u_ingress_unpack (
     .core_clk         (core_clk),
@@ -233,7 +234,7 @@ module tsunami_sre #(
     .pace_ok          (pace_ok),
     .beat_taken       (beat_taken),
     .beat_last        (beat_last),
-    .rd_gen           (rd_gen),
+    .rd_release       (rd_release),
     .rec_valid        (rec_valid),
     .rec_half         (rec_half),
     .rec_row          (rec_row),
@@ -243,7 +244,8 @@ module tsunami_sre #(
     .rec_mask         (rec_mask),
     .rec_counts       (rec_counts),
     .rec_data         (rec_data),
-    .rec_shift        (rec_shift),
+    .rec_offset       (rec_offset),
+    .rec_zero         (rec_zero),
     .err_tlast_early  (err_tlast_early),
     .err_tlast_late   (err_tlast_late)
   );
@@ -269,7 +271,8 @@ module tsunami_sre #(
     .rec_mask       (rec_mask),
     .rec_counts     (rec_counts),
     .rec_data       (rec_data),
-    .rec_shift      (rec_shift),
+    .rec_offset     (rec_offset),
+    .rec_zero       (rec_zero),
     .row_step       (row_step),
     .row_half       (row_half),
     .row_index      (row_index),
@@ -332,13 +335,14 @@ module tsunami_sre #(
   logic [1:0]       read_step;
   logic [2:0]       read_group;
   logic [7:0][63:0] read_data;
+  logic [7:0][3:0]  read_nonzero;
 
   column_read u_column_read (
     .clk             (core_clk),
     .core_reset      (core_reset),
     .scan_en         (scan_en),
     .wr_gen          (wr_gen),
-    .rd_gen          (rd_gen),
+    .rd_release      (rd_release),
     .row_valid       (row_valid),
     .wr_fwd_valid    (wr_fwd_valid),
     .wr_fwd_half     (wr_fwd_half),
@@ -351,7 +355,8 @@ module tsunami_sre #(
     .read_valid      (read_valid),
     .read_step       (read_step),
     .read_group      (read_group),
-    .read_data       (read_data)
+    .read_data       (read_data),
+    .read_nonzero    (read_nonzero)
   );
 
   // Column reads for the pacing of tlast beats
@@ -362,8 +367,7 @@ module tsunami_sre #(
   logic [4:0]        column_index;
   logic [31:0][15:0] column_data;
   logic [31:0]       column_nonzero;
-  logic [31:0][2:0]  column_prefix;
-  logic [3:1][4:0]   column_base;
+  logic [31:0][4:0]  column_distance;
 
   corner_turn u_corner_turn (
     .clk            (core_clk),
@@ -373,12 +377,12 @@ module tsunami_sre #(
     .read_step      (read_step),
     .read_group     (read_group),
     .read_data      (read_data),
+    .read_nonzero   (read_nonzero),
     .column_valid   (column_valid),
     .column_index   (column_index),
     .column_data    (column_data),
     .column_nonzero (column_nonzero),
-    .column_prefix  (column_prefix),
-    .column_base    (column_base)
+    .column_distance (column_distance)
   );
 
   // Compaction network
@@ -392,8 +396,7 @@ module tsunami_sre #(
     .column_index   (column_index),
     .column_data    (column_data),
     .column_nonzero (column_nonzero),
-    .column_prefix  (column_prefix),
-    .column_base    (column_base),
+    .column_distance (column_distance),
     .record_valid   (record_valid),
     .record_index   (record_index),
     .record_length  (record_length),
