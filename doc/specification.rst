@@ -119,8 +119,11 @@ record starting at each of the 32 offsets is computed one cycle ahead, so the
 loop itself is a 32:1 multiplexer and a 7-bit add. The table covers the read
 slot and the three slots after it, because one step moves the read slot by at
 most three, and the loop selects the row by the size of its own last step. The ones of every halfword
-are counted once, in the cycle after its beat lands, by one counter that reads
-the slot written last, and each slot keeps its counts. A halfword's 16 bits lie
+are counted once, in the cycle after its beat lands, by one counter, and each
+slot keeps its counts. The counter reads a 512-bit register of its own, loaded
+from the port in every cycle in which a beat may arrive, as the write slot is,
+so that no multiplexer over the slots lies before it; the zero test of the beat
+that landed last reads the same register. A halfword's 16 bits lie
 in all 16 bit slices, so a counter for every slot would cross the whole block
 once for each slot. The slots freed by a step reach the ring's valid bits a
 cycle later through a register, which keeps the loop's last gate off the
@@ -131,20 +134,30 @@ take the last row of a row group or run past the tile, nor at halfwords 30 and
 31 of a beat, so such a zero record takes a cycle of its own.
 
 The format tag travels with every record, because the window and the expansion
-stages can hold the end of one tile and the start of the next. ``expand``
+stages can hold the end of one tile and the start of the next. Whether a
+record is a zero record, to be aligned with the record after it, is the loop's
+table lookup and comes late in the cycle, so the unpacker registers the mask
+and halfword counts of both candidates and ``rec_zero``, and ``expand`` selects
+them and finishes the funnel shift. ``expand``
 turns a 2:4 index word into a mask with two bits in each group, so one
 expansion network serves both formats, and produces a dense row with element j
-in bits 16j+15:16j. ``stage_write`` rotates the row by its bank skew and
+in bits 16j+15:16j. Stages 5 and 4 of the network (distances 16 and 8) take
+their swap bits from the counts that come with the record and are applied
+before the expansion register; stages 3 to 1 follow in the cycle of the bank
+write. ``stage_write`` rotates the row by its bank skew and
 writes it. A row whose mask is zero is not written. Its row-valid bit is
 cleared instead, and the read side returns zeros for it.
 
 Back end
 ~~~~~~~~
 
-``column_read`` reads one column group (four columns) in four cycles.
+``column_read`` reads one column group (four columns) in four cycles. It
+tests every element for nonzero (bits 14 to 0) at its bank, where the element's
+bits lie together, and rotates and registers the tests with the data.
 ``corner_turn`` gathers the four reads into four transposed rows and passes
-one a cycle to ``compact``, which drops the zero elements, builds the new mask
-and emits a record of 2 to 34 halfwords. ``egress_pack`` merges the records
+one a cycle to ``compact``, with each row's zero count above it (the distance
+that the element slides), and ``compact`` drops the zero elements, builds the
+new mask and emits a record of 2 to 34 halfwords. ``egress_pack`` merges the records
 into beats. Its accumulator and fill pointer have both next states computed
 ahead, and ``m_axis_tready`` only selects between them in the same cycle. The
 first payload beat closes after record 0 to shorten the latency. The
@@ -231,6 +244,13 @@ group g. Both are cleared by a core reset.
 
 Because each side waits for the other's toggle, a bank word is never written
 and read at the same edge, and a read never sees a row of the wrong tile.
+The unpacker issues the records of a row group only while the reader has
+released that group as often as the unpacker has issued it, since the writer
+acts two cycles after the issue. It keeps this comparison as one bit per half
+and group (``own_groups``, all set by a core reset), toggled by its own issue of
+the group's last row and by the reader's release (``rd_release``, the toggle of
+``rd_gen`` in the cycle of the read), so that the reader's register is not on
+the unpacker's loop.
 ``row_valid[h][31:0]`` tells the reader which rows of the current tile in h
 were written, and rows marked invalid are read as zeros.
 
