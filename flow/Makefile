@@ -54,11 +54,14 @@ DROUTE_END_ITER ?= 64
 export GROUTE_ITERATIONS GROUTE_RESERVE_LOW DROUTE_ON_OVERFLOW DROUTE_END_ITER
 # CONTROL_SPINE: hold the core units' control registers down the middle of the die during global placement (1, from
 # run r16 on), with the unpacker's alignment loop and tables as well (2, r14b), or not (0, every run up to r13).
-# CONTROL_SPINE_WIDTH: the spine's least width in um. Both are recorded by the placement stage alone.
+# CONTROL_SPINE_WIDTH: the spine's least width in um. CONTROL_SPINE_UNITS: the units whose control the spine holds
+# (all of them when empty). All three are recorded by the placement stage alone.
 CONTROL_SPINE ?= 1
 CONTROL_SPINE_WIDTH ?= 16
-export CONTROL_SPINE CONTROL_SPINE_WIDTH
-SETTINGS_8_place := CONTROL_SPINE=$(CONTROL_SPINE) CONTROL_SPINE_WIDTH=$(CONTROL_SPINE_WIDTH)
+CONTROL_SPINE_UNITS ?=
+export CONTROL_SPINE CONTROL_SPINE_WIDTH CONTROL_SPINE_UNITS
+SETTINGS_8_place := CONTROL_SPINE=$(CONTROL_SPINE) CONTROL_SPINE_WIDTH=$(CONTROL_SPINE_WIDTH) \
+	CONTROL_SPINE_UNITS="$(CONTROL_SPINE_UNITS)"
 SETTINGS_13_groute := GROUTE_ITERATIONS=$(GROUTE_ITERATIONS) GROUTE_RESERVE_LOW=$(GROUTE_RESERVE_LOW)
 SETTINGS_14_droute := DROUTE_ON_OVERFLOW=$(DROUTE_ON_OVERFLOW) DROUTE_END_ITER=$(DROUTE_END_ITER)
 

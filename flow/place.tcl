@@ -242,6 +242,25 @@ if {[info exists ::env(CONTROL_SPINE)] && $::env(CONTROL_SPINE)} {
             rec_row rec_half rec_keep rec_empty rec_format rec_offset rec_zero err_tlast_early err_tlast_late
             slot_tag}
     }
+    # Keep only the units named in CONTROL_SPINE_UNITS, when it is set
+    if {[info exists ::env(CONTROL_SPINE_UNITS)] && [string trim $::env(CONTROL_SPINE_UNITS)] ne ""} {
+        set kept_units {}
+        dict for {band units} $spine_registers {
+            foreach unit [dict keys $units] {
+                if {$unit ni $::env(CONTROL_SPINE_UNITS)} {
+                    dict unset units $unit
+                } else {
+                    lappend kept_units $unit
+                }
+            }
+            dict set spine_registers $band $units
+        }
+        foreach unit $::env(CONTROL_SPINE_UNITS) {
+            if {$unit ni $kept_units} {
+                error "CONTROL_SPINE_UNITS names $unit, which has no registers on the spine"
+            }
+        }
+    }
     set spine_members [dict create north {} middle {} south {}]
     foreach inst [$block getInsts] {
         if {![string match SDF* [[$inst getMaster] getName]] || [$inst getPlacementStatus] eq "FIRM"} continue

@@ -545,9 +545,6 @@ module ingress_unpack #(
   logic       near_end;
   logic       data_wait;
   logic       settled;
-  logic       last_ok_idle;
-  logic       last_ok_body;
-  logic       bitmap_ok;
 
   assign s_axis_tready = s_axis_tlast ? permit_last_q : permit_body_q;
 
@@ -567,10 +564,6 @@ module ingress_unpack #(
   assign data_wait = ~defer_valid & ~discard & ~(entry_known & (entry_go | entry_over));
   assign settled = ~taken_1 & ~taken_2;
 
-  // A discarded tail ends with the late tile's own tlast beat, which is let in
-  assign last_ok_idle = ~tail_held & (discard | (pace_ok & (near_end | (data_wait & settled))));
-  assign last_ok_body = ~tail_held & (discard | (pace_ok & near_end));
-
   // Check the beat taken last for all zeros once it has landed, and keep the
   // result, because the loop can use the beat up before the next one comes
   logic newest_zero;
@@ -582,19 +575,19 @@ module ingress_unpack #(
   logic [3:0] count_idle;
   logic [3:0] count_taken;
   logic [3:0] count_after;
-  logic [3:0] room_idle_by;
-  logic [3:0] room_taken_by;
-  logic [3:0] few_by;
-  logic       room_idle;
-  logic       room_taken;
-  logic       few_held;
   logic       permit_body_next;
   logic       permit_last_next;
 
   // The candidates are kept as nets so that synthesis leaves the handshake
-  // and s_axis_tlast at the last multiplexer before the registers
+  // and s_axis_tlast at the last multiplexer before the registers, and the
+  // loop's step just before it
   (* keep *) logic [3:0] count_idle_kept;
   (* keep *) logic [3:0] count_taken_kept;
+  (* keep *) logic [7:0] body_idle_by;
+  (* keep *) logic [7:0] body_after_body_by;
+  (* keep *) logic [3:0] body_after_last_by;
+  (* keep *) logic [7:0] last_idle_by;
+  (* keep *) logic [7:0] last_after_body_by;
   (* keep *) logic       body_idle;
   (* keep *) logic       body_after_body;
   (* keep *) logic       body_after_last;
@@ -607,31 +600,48 @@ module ingress_unpack #(
   assign count_taken_kept = count_taken;
   assign count_after = beat_taken ? count_taken_kept : count_idle_kept;
 
-  // The room tests are formed for each advance of the loop in advance, from the count at the start of
-  // the cycle, and the loop's advance only selects among them
+  // Form the permits for every outcome of the loop's step (its advance a and near_end n) from the
+  // state at the start of the cycle, so that the step only selects among them
   always_comb begin
     for (int a = 0; a < 4; a++) begin
-      room_idle_by[a] = beat_count - 4'(a) < 4'(SLOTS);
-      room_taken_by[a] = beat_count - 4'(a) + 4'd1 < 4'(SLOTS);
-      few_by[a] = beat_count - 4'(a) < 4'(HOLD_BEATS);
+      logic room_idle;
+      logic room_taken;
+      logic few_held;
+      room_idle = beat_count - 4'(a) < 4'(SLOTS);
+      room_taken = beat_count - 4'(a) + 4'd1 < 4'(SLOTS);
+      few_held = beat_count - 4'(a) < 4'(HOLD_BEATS);
+      body_after_last_by[a] = room_taken & beat_permit_next;
+      for (int n = 0; n < 2; n++) begin
+        logic near;
+        logic last_ok_idle;
+        logic last_ok_body;
+        logic bitmap_ok;
+        near = n[0];
+
+        // Let in a discarded tail's own tlast beat
+        last_ok_idle = ~tail_held & (discard | (pace_ok & (near | (data_wait & settled))));
+        last_ok_body = ~tail_held & (discard | (pace_ok & near));
+
+        // Hold a bitmap beat near the end of the tile while pace_ok is low and the ring holds HOLD_BEATS
+        // beats. Any such beat can end record 31 ahead of a late tlast. With that many beats held the
+        // unpacker has work for several cycles, so the hold does not slow tiles with a correct tlast.
+        bitmap_ok = beat_format | tail_held | ~near | pace_ok | few_held;
+
+        body_idle_by[2*a + n] = room_idle & beat_permit_idle & bitmap_ok &
+                                (~(beat_closes_idle | (beat_second_idle & newest_zero)) | last_ok_idle);
+        body_after_body_by[2*a + n] = room_taken & bitmap_ok & ~beat_second_body &
+                                      (~beat_closes_body | last_ok_body);
+        last_idle_by[2*a + n] = room_idle & beat_permit_idle & last_ok_idle;
+        last_after_body_by[2*a + n] = room_taken & last_ok_body;
+      end
     end
   end
 
-  assign room_idle = room_idle_by[advance];
-  assign room_taken = room_taken_by[advance];
-  assign few_held = few_by[advance];
-
-  // Hold a bitmap beat near the end of the tile while pace_ok is low and the ring holds HOLD_BEATS
-  // beats. Any such beat can end record 31 ahead of a late tlast. With that many beats held the
-  // unpacker has work for several cycles, so the hold does not slow tiles with a correct tlast.
-  assign bitmap_ok = beat_format | tail_held | ~near_end | pace_ok | few_held;
-
-  assign body_idle = room_idle & beat_permit_idle & bitmap_ok &
-                     (~(beat_closes_idle | (beat_second_idle & newest_zero)) | last_ok_idle);
-  assign body_after_body = room_taken & bitmap_ok & ~beat_second_body & (~beat_closes_body | last_ok_body);
-  assign body_after_last = room_taken & beat_permit_next;
-  assign last_idle = room_idle & beat_permit_idle & last_ok_idle;
-  assign last_after_body = room_taken & last_ok_body;
+  assign body_idle = body_idle_by[{advance, near_end}];
+  assign body_after_body = body_after_body_by[{advance, near_end}];
+  assign body_after_last = body_after_last_by[advance];
+  assign last_idle = last_idle_by[{advance, near_end}];
+  assign last_after_body = last_after_body_by[{advance, near_end}];
 
   // Select by the handshake last, so that the port reaches only a multiplexer
   assign permit_body_next = beat_taken ? (s_axis_tlast ? body_after_last : body_after_body) : body_idle;
