@@ -262,6 +262,7 @@ if {[info exists ::env(CONTROL_SPINE)] && $::env(CONTROL_SPINE)} {
         }
     }
     set spine_members [dict create north {} middle {} south {}]
+    set spine_found [dict create]
     foreach inst [$block getInsts] {
         if {![string match SDF* [[$inst getMaster] getName]] || [$inst getPlacementStatus] eq "FIRM"} continue
         set name [$inst getName]
@@ -272,7 +273,19 @@ if {[info exists ::env(CONTROL_SPINE)] && $::env(CONTROL_SPINE)} {
         dict for {band units} $spine_registers {
             if {[dict exists $units $unit] && $register in [dict get $units $unit]} {
                 dict lappend spine_members $band $inst
+                dict set spine_found $unit.$register 1
                 break
+            }
+        }
+    }
+
+    # Fail on a listed register that the netlist no longer has
+    dict for {band units} $spine_registers {
+        dict for {unit registers} $units {
+            foreach register $registers {
+                if {![dict exists $spine_found $unit.$register]} {
+                    error "no flop of $unit.$register found for the $band spine"
+                }
             }
         }
     }
@@ -315,9 +328,6 @@ if {[info exists ::env(CONTROL_SPINE)] && $::env(CONTROL_SPINE)} {
         lappend spine_flops {*}$members
         puts [format "held %d %s control registers on a spine %.1f um wide" [llength $members] $band \
             [expr {2.0 * $half_width / $dbu}]]
-    }
-    if {[llength $spine_flops] < 600} {
-        error "only [llength $spine_flops] control registers found for the spine"
     }
 }
 
