@@ -54,11 +54,12 @@ DROUTE_END_ITER ?= 64
 export GROUTE_ITERATIONS GROUTE_RESERVE_LOW DROUTE_ON_OVERFLOW DROUTE_END_ITER
 # CONTROL_SPINE: hold the core units' control registers down the middle of the die during global placement (1, from
 # run r16 on), with the unpacker's alignment loop and tables as well (2, r14b), or not (0, every run up to r13).
-# CONTROL_SPINE_WIDTH: the spine's least width in um. CONTROL_SPINE_UNITS: the units whose control the spine holds
-# (all of them when empty). All three are recorded by the placement stage alone.
+# CONTROL_SPINE_WIDTH: the spine's least width in um. CONTROL_SPINE_UNITS: the units whose control the spine holds,
+# all of them when empty (r16, r17); tile control and the packer from r18 on. All three are recorded by the placement
+# stage alone.
 CONTROL_SPINE ?= 1
 CONTROL_SPINE_WIDTH ?= 16
-CONTROL_SPINE_UNITS ?=
+CONTROL_SPINE_UNITS ?= u_tile_ctrl u_egress_pack
 export CONTROL_SPINE CONTROL_SPINE_WIDTH CONTROL_SPINE_UNITS
 SETTINGS_8_place := CONTROL_SPINE=$(CONTROL_SPINE) CONTROL_SPINE_WIDTH=$(CONTROL_SPINE_WIDTH) \
 	CONTROL_SPINE_UNITS="$(CONTROL_SPINE_UNITS)"
