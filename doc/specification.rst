@@ -122,9 +122,8 @@ most three, and the loop selects the row by the size of its own last step. The o
 are counted once, in the cycle after its beat lands, by one counter, and each
 slot keeps its counts. The counter reads a 512-bit register of its own, loaded
 from the port in every cycle in which a beat may arrive, as the write slot is,
-so that no multiplexer over the slots lies before it. The zero test of the
-beat that landed last is made at the port by bit slice, where the 32 bits of a
-slice lie together, and the 16 results are registered with the beat. A halfword's 16 bits lie
+so that no multiplexer over the slots lies before it; the zero test of the beat
+that landed last reads the same register. A halfword's 16 bits lie
 in all 16 bit slices, so a counter for every slot would cross the whole block
 once for each slot. The slots freed by a step reach the ring's valid bits a
 cycle later through a register, which keeps the loop's last gate off the

@@ -92,8 +92,6 @@ module ingress_unpack #(
   // handshake it holds the beat that landed, and only then are the counts and the zero test used.
   logic             landed_clk;
   logic [511:0]     landed;
-  logic [15:0]      slice_clear;
-  logic [15:0]      landed_clear;
   logic [31:0][4:0] landed_words;
   logic [31:0][3:0] landed_bytes;
 
@@ -104,19 +102,8 @@ module ingress_unpack #(
     .gated_clk   (landed_clk)
   );
 
-  // Test the beat for zero by bit slice at the port, where the 32 bits of a slice lie together, so
-  // that only 16 registered tests cross the die to the permits
-  for (genvar b = 0; b < 16; b++) begin : g_clear
-    logic [31:0] bits;
-    for (genvar h = 0; h < 32; h++) begin : g_halfword
-      assign bits[h] = s_axis_tdata[16*h + b];
-    end
-    assign slice_clear[b] = ~|bits;
-  end
-
   always_ff @(posedge landed_clk) begin
     landed <= s_axis_tdata;
-    landed_clear <= slice_clear;
   end
 
   always_comb begin
@@ -582,7 +569,7 @@ module ingress_unpack #(
   logic newest_zero;
   logic newest_zero_q;
 
-  assign newest_zero = taken_1 ? (&landed_clear) : newest_zero_q;
+  assign newest_zero = taken_1 ? (landed == 512'd0) : newest_zero_q;
 
   // Room for the beat of the next cycle, for both outcomes of this cycle's handshake
   logic [3:0] count_idle;

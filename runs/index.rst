@@ -189,3 +189,53 @@ every figure that includes a macro arc is an estimate.
      - not run
      - not recorded
      - 127,213 placed
+   * - `r17 <r17_early_selects.rst>`__
+     - 955bf7a (registers and early selects on r16's paths), ``CONTROL_SPINE=1``, whole spine
+     - detailed placement and repair
+     - -337 (global placement), -138 (detailed)
+     - -130 (global placement), -32.6 (detailed)
+     - not timed
+     - not run
+     - not run
+     - not recorded
+     - 125,677 placed (112,614 synthesized)
+   * - `r17b <r17_early_selects.rst>`__
+     - 955bf7a, ``CONTROL_SPINE=0``
+     - detailed placement and repair; trial global route
+     - -268 (global placement), -111 (detailed), -185 (route estimate)
+     - -75.8 (global placement), -2.2 (detailed), -52.2 (route estimate)
+     - not timed
+     - 1,439 tracks in 828 gcells (trial, repaired, 3 iterations); center cut 74.7%
+     - not run
+     - not recorded
+     - 124,658 placed
+   * - `r18 <r17_early_selects.rst>`__
+     - 7ca5ffb (permits for every step outcome), flow 07ebc11, ``CONTROL_SPINE_UNITS="u_tile_ctrl u_egress_pack"`` (the default from then on)
+     - detailed placement and repair; trial global route
+     - -104 (global placement), -46.3 (detailed), -137 (route estimate)
+     - -45.4 (global placement), -0.17 (detailed), -84.9 (route estimate)
+     - not timed
+     - 2,614 tracks in 1,466 gcells (trial, repaired, 3 iterations); center cut 84.2%
+     - not run
+     - not recorded
+     - 123,987 placed
+   * - `r18b <r17_early_selects.rst>`__
+     - 7ca5ffb, ``CONTROL_SPINE=0``
+     - detailed placement and repair
+     - -464 (global placement), -276 (detailed)
+     - -208 (global placement), -46.4 (detailed)
+     - not timed
+     - not run
+     - not run
+     - not recorded
+     - 124,394 placed
+   * - `r19 <r17_early_selects.rst>`__
+     - 31133d6 (zero test of the landed beat by bit slice; RTL change taken back after this run), flow defaults
+     - detailed placement and repair
+     - -218 (global placement), -54.7 (detailed)
+     - -114 (global placement), -0.18 (detailed)
+     - not timed
+     - not run
+     - not run
+     - not recorded
+     - 122,779 placed

@@ -13,12 +13,13 @@ The picture shows run r13's final layout: the datapath registers stand in 16 bit
 (north band: unpacker ring in blue and expanded row in cyan; between the banks: corner turn in
 orange; south band: packer in red), the banks and the queue in black, and all other cells in gray.
 
-The design is not signed off. The RTL is frozen at commit a25e773: every bench run, coverage and
-the mutant bars pass there. Its placement still misses the clock: with the control registers held
-down the middle of the die (run r16, now the flow's default) the worst placed slack is -154 ps, in five
-places that each need a register in the RTL (the ingress permits, the bank write data, the corner
-turn's running counts, the halfword counts and the unpacker's loop). Run r13, placed without that
-spine, took the design through the clock trees, global
+The design is not signed off. The RTL was frozen at commit a25e773, and the five places where its
+placement missed the clock (run r16, -154 ps) were then given registers and early selects that keep
+every cycle at the ports: the 12 bench logs are unchanged, and coverage and the mutant bars pass.
+Placed with the control of tile control and the packer held down the middle of the die (the flow's
+default), the worst slack after repair is -46.3 ps, 5.2% of the period, with 49 failing endpoints
+(run r18, commit 7ca5ffb). That placement is not yet routed. Run r13, the frozen RTL placed without
+a spine, took the design through the clock trees, global
 and detailed routing, fill and GDS, and through the whole `signoff run`. That layout is a first
 pass, not a layout to repair: global routing leaves a total overflow of 1,135 in 598 gcells above
 and below the banks, and the detailed router stopped after its first iteration with 145,973
@@ -30,7 +31,9 @@ lists every open item with its figure and cause.
 The outline follows from the synthesized netlist of commit a25e773 with scan flops at 48% starting
 utilization (`ALIGN_BEATS` = 2, run r08). It is held by the goal `die_area_um2` in
 `signoff/tsunami_sre.toml`. Later RTL changes need a reason from a report, a review or a failing
-test.
+test. The changes from commit 955bf7a on follow from the placed paths of r16 to r18 (record
+[r17](runs/r17_early_selects.rst)) and add 594 flops: 112,614 cells and 20,698 flops at synthesis
+of 955bf7a.
 
 | figure | value |
 |---|---|
@@ -44,21 +47,22 @@ test.
 
 | target | limit | measured | run | source | status |
 |---|---|---|---|---|---|
-| throughput, up to 85% density (clustered and split-row tiles included) | <= 32 cycles a tile | 32.00 (split rows 32.00, clustered 32.00 and 32.00) | signoff bench, `test=workload` and `test=directed` | a25e773 | met |
-| throughput, dense | <= 35 cycles a tile | 35.00 | signoff bench, `test=workload` | a25e773 | met |
-| latency, last ingress beat to first egress beat | <= 20 cycles, every tile | every tile of all 12 runs within the bound (the bench checks each tile) | signoff bench, every run | a25e773 | met |
-| coverage | 90% of lines and branches | 100% of lines (945) and of branches (352) | signoff coverage | a25e773 | met |
-| mutants | 85% over all modules, 70% in control | 28 of 30 (93.3%), 18 of 20 (90%) | signoff mutants | a25e773 | met |
-| core_clk setup at SS, placed, ideal clocks | WNS >= 0 (placement aim: >= -45 ps) | -154 ps WNS, -242 ns TNS, 6,067 endpoints (the ingress permits, bank write data, corner turn counts, halfword counts and the loop, each -120 to -154 ps) | [r16](runs/r14_control_spine.rst) | a25e773, flow 2fd69b8 with `CONTROL_SPINE=1` | open |
-| same, least TNS | WNS >= 0 (placement aim: >= -45 ps) | -236 ps WNS, -43 ns TNS, 2,562 endpoints (one path worse than -99 ps) | [r14](runs/r14_control_spine.rst) | a25e773, flow 20748be with `CONTROL_SPINE=1` | open |
-| same, without the control spine | WNS >= 0 (placement aim: >= -45 ps) | -366 ps WNS, -422 ns TNS, 6,580 endpoints (the alignment loop) | [r08](runs/r08_frozen_placement.rst), same in r12 and r13 | a25e773 | open |
+| throughput, up to 85% density (clustered and split-row tiles included) | <= 32 cycles a tile | 32.00 (split rows 32.00, clustered 32.00 and 32.00) | signoff bench, `test=workload` and `test=directed` | 7ca5ffb (same in a25e773) | met |
+| throughput, dense | <= 35 cycles a tile | 35.00 | signoff bench, `test=workload` | 7ca5ffb (same in a25e773) | met |
+| latency, last ingress beat to first egress beat | <= 20 cycles, every tile | every tile of all 12 runs within the bound (the bench checks each tile) | signoff bench, every run | 7ca5ffb (same in a25e773) | met |
+| coverage | 90% of lines and branches | 100% of lines (977) and of branches (361) | signoff coverage | 7ca5ffb | met |
+| mutants | 85% over all modules, 70% in control | 29 of 30 (96.7%), 18 of 20 (90%); the three survivors show at no port (traced at every port for one, read from the design for two; [r17](runs/r17_early_selects.rst)) | signoff mutants | 7ca5ffb | met |
+| core_clk setup at SS, placed, ideal clocks | WNS >= 0 (placement aim: about -45 ps, 5% of the period) | -46.3 ps WNS (5.2%), -0.17 ns TNS, 49 endpoints (worst the landed beat's zero test into the ingress permits; next -21.0 ps) | [r18](runs/r17_early_selects.rst) | 7ca5ffb, flow 07ebc11 with `CONTROL_SPINE_UNITS="u_tile_ctrl u_egress_pack"` (the default from then on) | placement aim met to within 1.3 ps; WNS >= 0 open |
+| same, zero test by bit slice | same | -54.7 ps WNS (6.2%), -0.18 ns TNS, 28 endpoints (worst tile control's pace_ok into the permits) | [r19](runs/r17_early_selects.rst) | 31133d6 (RTL change taken back) | open |
+| same, without a control spine | same | -110.6 ps, -2.2 ns, 91 endpoints (r17b); -276.3 ps, -46.4 ns (r18b, RTL of r18) | [r17b, r18b](runs/r17_early_selects.rst) | 955bf7a, 7ca5ffb | open |
+| same, frozen RTL | same | -154 ps WNS, -242 ns TNS, 6,067 endpoints (r16, whole spine); -366 ps without a spine (r08, r12, r13) | [r16](runs/r14_control_spine.rst) | a25e773 | superseded |
 | setup after the clock tree | WNS >= 0 | -396 ps WNS, -440 ns TNS (the alignment loop; before repair a packer clock gate's enable at -621 ps, r10) | [r13](runs/r13_first_route.rst), same in r12 and r10 | a25e773, flow 608da16 | open |
 | setup and hold on extracted parasitics, every mode and corner | slack >= 0 | setup -820.9 ps at SS (11,042 of 40,943 endpoints), hold -148.6 ps at SS and -137.9 ps at FF; estimates where a path meets a macro | [r13](runs/r13_first_route.rst), signoff slack | a25e773, flow 592df36 with f473aa0's fill | open |
 | hold at FF after the tree, both modes | slack >= 0 | func -58.8 ps after 11,232 hold buffers (12,255 endpoints failed before; the worst left is a scan input); shift -0.83 ps after 141 more | [r13](runs/r13_first_route.rst), same in r12 | a25e773, flow 608da16 | open |
 | hold buffers | under 8% of cell area | 4.14% (11,373 hold buffers, 829.6 of 20,048.9 um2; `scripts/metrics.tcl` on 12_shift.odb) | [r13](runs/r13_first_route.rst) | a25e773, flow 608da16 | met |
 | SLVT share of cells | <= 25% | 6.1% after the tree (8,870 of 145,510; `scripts/metrics.tcl`) | [r13](runs/r13_first_route.rst) | a25e773, flow 608da16 | met |
 | starting utilization | 48% | 48.07% | [r08](runs/r08_frozen_placement.rst) | a25e773 | met |
-| placed instances | about 50,000 (estimate) | 111,901 after synthesis of the frozen RTL; 127,213 placed (129,810 without the control spine, r08) | [r16](runs/r14_control_spine.rst) | a25e773, flow 2fd69b8 | open: the plan's estimate is exceeded |
+| placed instances | about 50,000 (estimate) | 112,614 after synthesis of 955bf7a (111,901 for the frozen RTL); 123,987 placed | [r18](runs/r17_early_selects.rst) | 7ca5ffb | open: the plan's estimate is exceeded |
 | global route | no overflow | total overflow 1,135 in 598 gcells after 10 congestion iterations (M2 330, M4 219, M6 570); 1,079 in 406 with 40 iterations and a 0.15 reserve; -606 ps WNS, -141 ps hold on the route estimate | [r13](runs/r13_first_route.rst) | a25e773, flow 592df36 with f473aa0's fill | open |
 | B0 count (nets over 100 ps, hold at 10 ps uncertainty) | within 5% of cells | 13,613 cells against 7,275: fails (10,150 hold endpoints, 3,463 nets over 100 ps at SS) | [r13](runs/r13_first_route.rst) | a25e773, flow 592df36 with f473aa0's fill | open |
 | max transition | 150 ps signals, 80 ps clocks | signals: 5,505 pins over at SS, worst 5.52 ns (scan-enable buffers); clock pins 205 ps at TT (signoff's clock bar 60 ps) | [r13](runs/r13_first_route.rst), signoff electrical and clocks | a25e773, flow 592df36 with f473aa0's fill | open |
