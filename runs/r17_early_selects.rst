@@ -189,8 +189,8 @@ when tlast beats are let in, and that change was not made.
 Decision
 --------
 
-r18's placement is the best of these runs and meets the placement aim to within 1.3 ps (-46.3 ps,
-5.2% of the period, against about 5%). The RTL of 31133d6 measured worse in its one run, so its RTL
+r18's placement is the best of these runs and reaches the placement aim of about -45 ps but for
+1.3 ps (-46.3 ps, 5.2% of the period). The RTL of 31133d6 measured worse in its one run, so its RTL
 change is taken back and the repository's RTL is 7ca5ffb's again; the flow's default keeps r18's
 spine of tile control and the packer, so the placement stage rebuilds r18 at 8 threads. The zero
 test by bit slice stays a candidate together with a later ``pace_ok``. Neither placement is routed
