@@ -104,8 +104,3 @@ modes = ["shift"]
 input_ns = [0.0, 0.890]
 output_ns = [0.0, 0.890]
 
-
-# Outline fixed at RTL freeze (a25e773): synthesized netlist with scan flops at 48% starting utilization
-[[goal]]
-figure = "die_area_um2"
-max = 39705
