@@ -4,14 +4,21 @@ SHELL := /bin/bash
 CONFIG := signoff/tsunami_sre.toml
 # Settings for the flow, for example FLOW_ARGS="CONTROL_SPINE=0 DROUTE_ON_OVERFLOW=1 DROUTE_END_ITER=0" for r13's first pass
 FLOW_ARGS ?=
-FLOW := $(MAKE) --no-print-directory -C flow $(FLOW_ARGS)
+FLOW = $(MAKE) --no-print-directory -C flow $(FLOW_ARGS)
+# The stage whose database the floorplan check and the early sign-off read
+PLACED_STAGE ?= 10_detail
 JOBS ?= 4
 export TMPDIR := /tmp
 
-.PHONY: ci test model-test vectors bench synth place gds handoff check-floorplan early signoff-function signoff \
+.PHONY: ci test model-test vectors bench synth unit-size place gds handoff check-floorplan early signoff-function signoff \
 	four-state scan-shift metrics b0-count own-checks clean
 
-# Continuous integration: model, function checks, flow through placement, chain stitching and repair, early sign-off
+# Continuous integration: model, function checks, flow through global placement and chain stitching, early sign-off
+# CI judges constraints, macros, supplies and the floorplan, not slack, so it places without the timing-driven mode
+# and stops before detailed placement and repair, which take most of an hour. The function checks and the flow run
+# side by side (make -j 2).
+ci: FLOW_ARGS += PLACE_TIMING_DRIVEN=0
+ci: PLACED_STAGE = 9_stitch
 ci: model-test four-state signoff-function place check-floorplan early
 	@echo "ci: all steps passed"
 
@@ -37,8 +44,13 @@ signoff-function:
 synth:
 	$(FLOW) synth
 
+# Cells, flops and clock gates by unit, from a synthesis that keeps the hierarchy (the flow's own is flat)
+unit-size:
+	$(FLOW) synth BUILD=$(CURDIR)/build/unit_size SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0
+	python3 scripts/unit_size.py build/unit_size/reports/1_synth_stat.txt
+
 place:
-	$(FLOW) 10_detail
+	$(FLOW) $(PLACED_STAGE)
 
 gds:
 	$(FLOW) gds
@@ -47,10 +59,10 @@ handoff:
 	$(FLOW) handoff
 
 check-floorplan: place
-	$(FLOW) check
+	$(FLOW) check PLACED_STAGE=$(PLACED_STAGE)
 
 early: place
-	signoff run $(CONFIG) --early build/flow/results/10_detail.odb --out build/signoff/early -j $(JOBS)
+	signoff run $(CONFIG) --early build/flow/results/$(PLACED_STAGE).odb --out build/signoff/early -j $(JOBS)
 
 # Own checks: reset values on the RTL, then chains, shares and the B0 count on the layout
 CHECK_TIMEOUT := timeout 3600

@@ -629,26 +629,30 @@ the outline then joins the sign-off limits as ``die_area_um2``.
      - Derivation
      - Value
    * - standard cells
-     - 15,000 scan flops at 0.36 um2 and 35,000 other cells (about 3,200 um2)
-     - about 8,600 um2
+     - synthesized netlist of the frozen RTL with scan flops (see Sizing)
+     - 16,294 um2
    * - macros
      - 8 x 8.36 x 28 um plus 6.08 x 16.8 um
      - 1,975 um2
    * - core area
-     - (8,600 + 1,975) / 0.48
-     - about 22,000 um2
+     - (16,294 + 1,975) / 0.48
+     - about 38,000 um2
    * - core outline at 4:1
      - width 4 x height
-     - about 297 x 74 um (300 x 75)
+     - 389.88 x 97.47 um
    * - datapath slice
      - core width / 16
-     - about 19 um
+     - 24.4 um
    * - bank pitch and channel
      - core width / 8, less the 8.36 um bank
-     - 37 um, channel about 29 um
+     - 48.7 um, channel 40.4 um
    * - bands north and south of the banks
-     - (74 - 28) / 2
-     - about 23 um each
+     - (97.47 - 28) / 2
+     - 34.7 um each
+
+The first plan estimated the standard cells at 15,000 scan flops and 35,000
+other cells (about 8,600 um2, a core of about 300 x 75 um). Synthesis gave
+2.2 times that, and the sizes above follow the synthesized netlist.
 
 The datapath is laid out bit-major. Slice s (s = 0 to 15) holds bit s of all
 32 halfword lanes of every stage, so every move of a halfword (funnel,
@@ -710,9 +714,9 @@ Sizing
 
 ``ALIGN_BEATS`` sets the full beats in the window. It is planned at 2, and 3
 is allowed if trial synthesis needs it. Throughput is the same for both,
-because the unpacker aligns one record per cycle either way. The cell estimate above (about 50,000 placed instances) moves
-mostly with this parameter. Whichever value is chosen, the outline is set from
-the synthesized netlist with scan flops at RTL freeze.
+because the unpacker aligns one record per cycle either way. The cell count
+moves mostly with this parameter. Whichever value is chosen, the outline is
+set from the synthesized netlist with scan flops at RTL freeze.
 
 With ``ALIGN_BEATS`` at 2 the synthesized netlist of the frozen RTL has
 111,901 cells (100,787 without buffers) and 20,104 flops, 2.2 times the
@@ -737,6 +741,99 @@ that this netlist with scan flops gives is fixed at RTL freeze:
      - 389.880 x 97.470 um
    * - die
      - 398.520 x 99.630 um, 39,705 um2
+
+The current RTL (7ca5ffb) synthesizes to 112,614 cells and 20,698 flops in
+the flow's flat synthesis, 2.3 times the planned 50,000 cells, and these
+figures replace the plan's estimate. The table gives the size by unit, from a
+synthesis of the same RTL that keeps the hierarchy (``make unit-size``,
+``scripts/unit_size.py``). It counts 116,433 cells, because the flat
+synthesis shares logic and equal registers across units. The cell area
+includes the macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 16 16 16
+
+   * - Unit
+     - Cells
+     - Flops
+     - Clock gates
+     - Cell area (um2)
+   * - ``u_egress_pack``
+     - 36,672
+     - 7,916
+     - 12
+     - 4,860
+   * - ``u_ingress_unpack``
+     - 34,113
+     - 8,015
+     - 16
+     - 5,190
+   * - ``u_corner_turn``
+     - 15,656
+     - 2,980
+     - 17
+     - 1,970
+   * - ``u_expand``
+     - 11,638
+     - 633
+     - 1
+     - 1,183
+   * - ``u_column_read``
+     - 6,004
+     - 647
+     - 2
+     - 670
+   * - ``u_stage_write``
+     - 5,028
+     - 72
+     - 2
+     - 567
+   * - ``u_compact``
+     - 4,721
+     - 0
+     - 0
+     - 490
+   * - ``u_tile_ctrl``
+     - 1,818
+     - 320
+     - 6
+     - 228
+   * - ``u_csr``
+     - 586
+     - 129
+     - 3
+     - 77
+   * - ``u_desc_queue``
+     - 152
+     - 30
+     - 0
+     - 103
+   * - top level (ties)
+     - 17
+     - 0
+     - 0
+     - 1
+   * - ``g_bank`` (8 banks, macros)
+     - 16
+     - 0
+     - 0
+     - 1,835
+   * - ``u_core_reset``
+     - 7
+     - 3
+     - 0
+     - 1
+   * - ``u_cfg_reset``
+     - 5
+     - 2
+     - 0
+     - 1
+   * - total
+     - 116,433
+     - 20,747
+     - 59
+     - 17,178
 
 Margins
 -------

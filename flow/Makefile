@@ -61,8 +61,14 @@ CONTROL_SPINE ?= 1
 CONTROL_SPINE_WIDTH ?= 16
 CONTROL_SPINE_UNITS ?= u_tile_ctrl u_egress_pack
 export CONTROL_SPINE CONTROL_SPINE_WIDTH CONTROL_SPINE_UNITS
+# SLICE_COLUMN_SHARE: the share of a bit slice's width, in percent, over which its register columns are spread (33, the
+# middle third, up to r18). PLACE_TIMING_DRIVEN=0 places without the timing-driven mode, as CI does.
+SLICE_COLUMN_SHARE ?= 33
+PLACE_TIMING_DRIVEN ?= 1
+export SLICE_COLUMN_SHARE PLACE_TIMING_DRIVEN
 SETTINGS_8_place := CONTROL_SPINE=$(CONTROL_SPINE) CONTROL_SPINE_WIDTH=$(CONTROL_SPINE_WIDTH) \
-	CONTROL_SPINE_UNITS="$(CONTROL_SPINE_UNITS)"
+	CONTROL_SPINE_UNITS="$(CONTROL_SPINE_UNITS)" SLICE_COLUMN_SHARE=$(SLICE_COLUMN_SHARE) \
+	PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN)
 SETTINGS_13_groute := GROUTE_ITERATIONS=$(GROUTE_ITERATIONS) GROUTE_RESERVE_LOW=$(GROUTE_RESERVE_LOW)
 SETTINGS_14_droute := DROUTE_ON_OVERFLOW=$(DROUTE_ON_OVERFLOW) DROUTE_END_ITER=$(DROUTE_END_ITER)
 
@@ -147,7 +153,7 @@ handoff: $(RESULTS)/final.gds
 
 # Floorplan and scan targets
 check:
-	$(OPENROAD) -exit -no_init $(ROOT)/scripts/check_floorplan.tcl
+	$(if $(PLACED_STAGE),PLACED_STAGE=$(PLACED_STAGE)) $(OPENROAD) -exit -no_init $(ROOT)/scripts/check_floorplan.tcl
 
 clean:
 	rm -rf $(BUILD)

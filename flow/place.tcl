@@ -79,19 +79,31 @@ if {$found < 10000} {
     error "only $found datapath flops found for the bit slices"
 }
 
-# Lay each slice's flops on a grid of five columns down the middle third of the slice, spread evenly over the
-# band's free sites, first stage on top
+# Lay each slice's flops on a grid of five columns about the middle of the slice, spread evenly over the band's free
+# sites, first stage on top
+# SLICE_COLUMN_SHARE is the share of the slice's width, in percent, that the five columns span: 33 (the middle third,
+# every run up to r18) packs the flops nearly side by side, and 100 gives each column a fifth of the slice.
+set column_share [expr {[info exists ::env(SLICE_COLUMN_SHARE)] ? $::env(SLICE_COLUMN_SHARE) : 33}]
+if {![string is integer -strict $column_share] || $column_share < 20 || $column_share > 100} {
+    error "SLICE_COLUMN_SHARE must be a percentage from 20 to 100, not '$column_share'"
+}
 set flop_width [expr {round(1.35 * $dbu)}]
-set column_pitch [expr {(int($slice_width / 3 / 5) / $site_width) * $site_width}]
+set column_span [expr {$column_share == 33 ? $slice_width / 3 : $slice_width * $column_share / 100}]
+set column_pitch [expr {(int($column_span / 5) / $site_width) * $site_width}]
+set column_offset [expr {$column_share == 33 ? $slice_width / 3 : ($slice_width - $column_span) / 2}]
 set column_x {}
 for {set slice 0} {$slice < 16} {incr slice} {
-    set x0 [expr {[$core xMin] + $slice * $slice_width + $slice_width / 3}]
+    set x0 [expr {[$core xMin] + $slice * $slice_width + $column_offset}]
     lappend column_x [expr {[$core xMin] + (($x0 - [$core xMin]) / $site_width) * $site_width}]
 }
-# The slice columns' extent in x, a site to either side, which the loop island and the control spine keep clear of
-set column_spans [lmap x0 $column_x {
-    list [expr {$x0 - $site_width}] [expr {$x0 + 4 * $column_pitch + $flop_width + $site_width}]
-}]
+# The columns' extent in x, a site to either side, which the loop island and the control spine keep clear of
+set column_spans {}
+foreach x0 $column_x {
+    for {set column 0} {$column < 5} {incr column} {
+        set x [expr {$x0 + $column * $column_pitch}]
+        lappend column_spans [list [expr {$x - $site_width}] [expr {$x + $flop_width + $site_width}]]
+    }
+}
 
 # Whether a flop at x y stays off the given spans in x and boxes
 proc site_clear {x y spans boxes} {
@@ -385,7 +397,13 @@ foreach {x0 y0 x1 y1 percent} $caps {
 # Place for timing at a density close to the cells' share of the free area
 # At 0.60 (0.65 once timing-driven buffering is counted) the cells used only about 70% of the free area, and
 # the middle half of the die overflowed in the trial route (r06) while its ends stayed at 40 to 60%.
-global_placement -timing_driven -density 0.52
+# PLACE_TIMING_DRIVEN=0 leaves out the timing-driven mode, whose virtual repairs take most of the stage's hour. CI
+# places so, since it judges constraints, macros, supplies and the floorplan, and not slack.
+set timing_driven [expr {[info exists ::env(PLACE_TIMING_DRIVEN)] ? $::env(PLACE_TIMING_DRIVEN) : 1}]
+if {$timing_driven ni {0 1}} {
+    error "PLACE_TIMING_DRIVEN must be 0 or 1, not '$timing_driven'"
+}
+global_placement {*}[expr {$timing_driven ? "-timing_driven" : ""}] -density 0.52
 
 # Take the density caps off again: the detailed placer's check counts a partial blockage as a hard one and fails
 # the taps inside it (DPL-0004 in r12b)

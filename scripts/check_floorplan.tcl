@@ -52,7 +52,8 @@ result [expr {abs($utilization - 48.0) <= 1.0}] [format "starting utilization %.
 
 # Read the latest placed database
 set placed_file ""
-foreach stage {10_detail 9_stitch 8_place} {
+set stages [expr {[info exists ::env(PLACED_STAGE)] ? $::env(PLACED_STAGE) : {10_detail 9_stitch 8_place}}]
+foreach stage $stages {
     if {[file exists $results/$stage.odb]} {
         set placed_file $results/$stage.odb
         break
