@@ -207,11 +207,11 @@ while {$cfg_latency + $step / 2 < $core_latency && $added < 40} {
 puts [format "balanced with %d buffers: core %.1f ps, cfg %.1f ps" $added $core_latency $cfg_latency]
 detailed_placement
 
-# Repair the worst setup paths, then hold at both corners with a margin
-# Setup repair here takes the worst path only. The misses that remain come from the RTL, and repairing every
-# violating endpoint after the tree (3,600 of them on the unit-major placement) took over 20 minutes a pass.
-repair_timing -setup -repair_tns 0 -max_passes 2
-repair_timing -hold -hold_margin 5
+# Repair setup, then hold at both corners with a margin
+# The hold margin of 10 ps holds 5 ps for the B0 stepping's hold uncertainty, 10 ps against A0's 5 ps, and 5 ps for
+# the difference between the placement estimate and the extracted route.
+repair_timing -setup -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -11,11 +11,11 @@ estimate_parasitics -placement
 
 # Buffer scan_en, which the functional mode holds constant and so never repairs
 # In r06 the net from the port to the chains' trunk buffers crossed the die unbuffered, with 3.4 ns of slew.
-repair_design
+repair_design -slew_margin 35
 
 # Repair hold on the chains
 report_worst_slack -min
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 
