@@ -360,6 +360,115 @@ replacement command fails on this kit. The scan ports exist in the RTL with
 ``scan_out`` tied low. Scan shift runs both clocks at 10 ns with ``scan_en``
 at 1. ``scan_en`` is 0 in functional mode.
 
+Scan enable tree
+~~~~~~~~~~~~~~~~
+
+``scan_en`` drives the SE pin of every scan flop and the test enable of every
+clock gate, 20,757 loads on the r18 placement (20,698 flops and 59 gates).
+Both modes hold it constant by case analysis, so the repair steps of the flow
+never buffer it. The detailed placement stage therefore builds a buffer tree
+for it on the placement, right after the ports are buffered and before repair
+and the clock trees. The tree is designed for a maximum transition of 100 ps
+at the slow corner with placement parasitics, which is the limit of the next
+stepping. Its delay does not matter, because ``scan_en`` has a whole 10 ns
+shift cycle to settle.
+
+The tree has four levels of LVT buffers, named ``scan_en_tree_root``,
+``scan_en_tree_trunk_<slice>``, ``scan_en_tree_tap_<n>`` and
+``scan_en_tree_leaf_<n>``. Every buffer is placed on the row site nearest its
+target and is legalized with the rest of the stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Level
+     - Cell
+     - Placement and loads
+   * - root
+     - BUFx12f
+     - at the ``scan_en`` pin on the west edge, drives the first trunk stop
+   * - trunk
+     - BUFx12f
+     - one stop for each of the 16 datapath slices, along the middle of the
+       core, each driving the taps of its slice and the next stop east
+   * - tap
+     - BUFx12f
+     - at the centroid of at most 24 leaves of one slice within a
+       half-perimeter of 60 um
+   * - leaf
+     - BUFx8
+     - at the centroid of at most 24 loads within a half-perimeter of 30 um
+
+The clusters are formed by halving the loads at the median of the longer side
+until each part meets its limits. The leaf size follows from the load. With SE
+pins of about 1.05 fF, a full leaf carries about 25 fF of pins and 5 fF of
+wire, which a BUFx8 switches in about 60 ps. Leaves of 41 loads were tried
+and reached 98 ps, which leaves no room for the routed wire. The trunk is
+chained because signal wire on the kit has about 32 ohm and 0.17 fF per um.
+A single net across the 400 um die would have 13 kohm and 69 fF, an RC product
+of about 0.9 ns, while a trunk segment of one slice (25 um) has 0.8 kohm and
+4 fF.
+
+On the r18 placement, the tree measures as follows at the slow corner with
+placement parasitics. The loads are 4 to 19 buffers from the port. The worst
+slew is 57.4 ps on a leaf net before legalization and 57.0 ps after it.
+Legalization moves the tree buffers by 0.23 um on average and 1.35 um at
+most. The figures are the same in the functional and the shift mode, because
+the case value on ``scan_en`` does not change the slews.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 18 26 26
+
+   * - Net level
+     - Nets
+     - Fanout (max)
+     - Slew, max (ps)
+     - Capacitance, max (fF)
+   * - port
+     - 1
+     - 1
+     - 55.4
+     - 8.5
+   * - root
+     - 1
+     - 1
+     - 16.6
+     - 6.0
+   * - trunk
+     - 16
+     - 5
+     - 49.2
+     - 30.3
+   * - tap
+     - 63
+     - 23
+     - 50.0
+     - 38.1
+   * - leaf
+     - 1,046
+     - 21
+     - 57.4
+     - 30.4
+
+The script first removes every buffer already on ``scan_en``, such as a port
+buffer or the chain buffers of the stitch stage. It can therefore also be run
+again on its own result. After building the tree, it stops the stage with an
+error in any of these cases:
+
+- a load is not reached, is reached more than once, or the tree reaches a pin
+  that was not a load,
+- any pin of the tree sees more than 100 ps of slew,
+- a tree net breaks a slew, capacitance or fanout limit of the constraints or
+  the libraries.
+
+The table above is written to ``scan_en_tree.txt`` among the stage reports,
+and the limit violations, if any, to ``scan_en_tree.checks.txt``. The
+``repair_design`` step that follows leaves the tree as it is in both modes. To try another leaf size
+or limit, you can set ``scan_en_leaf_size`` or ``scan_en_max_slew`` before the
+script is sourced.
+
 Throughput
 ----------
 

@@ -4,10 +4,11 @@ source $::env(ROOT)/flow/setup.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 
-# Buffer the ports, then repair slew, capacitance and setup at the slow corner
+# Buffer the ports and build the scan enable tree, then repair slew, capacitance and setup at the slow corner
 # The slew margin of 35% repairs to about 97 ps against the 150 ps limit, so that the B0 stepping's 100 ps limit
 # leaves the ECO little to do.
 buffer_ports
+source $::env(ROOT)/flow/scan_tree.tcl
 repair_design -slew_margin 35
 repair_timing -setup -repair_tns 100 -max_passes 10
 
