@@ -38,7 +38,7 @@ $(RESULTS) $(STAMPS) $(BUILD)/logs $(BUILD)/reports:
 
 # Record the sha256 of every input and the settings, and touch the record only when one of them changed
 SYNTH_SETTINGS := DONT_USE=$(DONT_USE)
-STAGE_SETTINGS := CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT_RATIO=$(CORE_ASPECT_RATIO) \
+STAGE_SETTINGS := CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT_RATIO=$(CORE_ASPECT_RATIO) DIE_OUTLINE="$(DIE_OUTLINE)" \
 	SCAN_CHAINS=$(SCAN_CHAINS) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 	LOOP_ISLAND=$(LOOP_ISLAND) DENSITY_CAP=$(DENSITY_CAP)
 # Route settings, recorded only by the route stages, so that changing them reruns nothing before global route

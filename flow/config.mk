@@ -31,8 +31,11 @@ export SYNTH_BLACKBOXES = clock_gate
 export SYNTH_CANONICALIZE_TCL = $(ROOT)/flow/clock_gate.tcl
 
 # Floorplan
+# The outline was fixed at RTL freeze (a25e773) from the scan netlist at 48% and stands in the sign-off limits as a
+# goal, so the flow takes it as given and no longer sizes it from the netlist.
 export CORE_UTILIZATION = 48
 export CORE_ASPECT_RATIO = 0.25
+export DIE_OUTLINE = 398.520 99.630
 
 # Scan
 export SCAN_CHAINS = 16

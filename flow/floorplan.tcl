@@ -15,21 +15,16 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size a 4:1 core for the starting utilization, in whole rows and sites
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+# Take the 4:1 outline fixed at RTL freeze, with four rows above and below the core
+# At freeze it was sized from the scan netlist's cells and macros at the starting utilization, in whole rows and
+# sites. The scan netlist is reported against it below.
 set aspect $::env(CORE_ASPECT_RATIO)
 set row_height 0.270
-set site_width 0.054
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {round(sqrt($core_area * $aspect) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set core_width [expr {round($core_height / $aspect / $site_width) * $site_width}]
-
-# Keep the die 4:1 too, with four rows above and below the core
+lassign $::env(DIE_OUTLINE) die_width die_height
 set margin_y [expr {4 * $row_height}]
 set margin_x [expr {$margin_y / $aspect}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

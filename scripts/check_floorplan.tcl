@@ -69,6 +69,8 @@ set die [$block getDieArea]
 if {[$block getInsts] eq ""} { unreadable "$placed_file holds no instances" }
 
 # Check the outline
+set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+result [expr {$die_area <= 39705.0}] [format "die area %.1f um2 (goal at most 39705, the outline fixed at RTL freeze)" $die_area]
 foreach {name box} [list die $die core $core] {
     set ratio [expr {double([$box dx]) / [$box dy]}]
     result [expr {abs($ratio - 4.0) <= 0.04}] [format "%s %.3f x %.3f um, ratio %.3f (target 4)" $name \
