@@ -81,9 +81,13 @@ b0-count: gds
 
 own-checks: four-state scan-shift metrics b0-count
 
-# Everything from a clean checkout to GDS, the whole sign-off run, then the own checks
+# B0 ECO on the routed A0 database: b0, b0-gds, signoff-b0
+include eco/eco.mk
+
+# Everything from a clean checkout to GDS for both revisions, the whole sign-off run of each, then the own checks
 signoff: gds
 	signoff run $(CONFIG) --out build/signoff/full -j $(JOBS)
+	$(MAKE) signoff-b0
 	$(MAKE) -k own-checks
 
 clean:

@@ -141,6 +141,45 @@ The block has 16 scan chains. Chain 0 shifts on ``cfg_clk`` and chains 1 to
 Tie ``scan_en`` to 0 in functional mode, because it is also the test enable of
 every clock gate.
 
+B0 stepping
+-----------
+
+B0 is the second stepping of the block. Its function, ports, pin order,
+outline, macros and clock trees are those of A0, so the LEF view, the pin
+order file, the port timing and the scan setup hold for both steppings. B0
+tightens two constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Constraint
+     - A0
+     - B0
+   * - hold uncertainty on each clock
+     - 5 ps
+     - 10 ps
+   * - hold uncertainty between the two clocks
+     - 15 ps
+     - 20 ps
+   * - signal transition
+     - 150 ps
+     - 100 ps
+   * - clock transition
+     - 80 ps
+     - 80 ps
+
+B0 is made from A0's routed layout by an ECO. It adds hold buffers, and it
+resizes or buffers the drivers of nets that are slower than 100 ps. At most 5%
+of A0's standard cells are added, resized or moved, and only the wires of the
+nets whose pins changed are routed again. The B0 netlist is proved equivalent
+to the same RTL as A0.
+
+Time B0 with its own views, because its Liberty model, netlist, parasitics and
+constraints differ from A0's. The B0 constraints are A0's with the two changes
+above. The ECO record lists every cell that B0 added, resized or moved, with
+its location and the reason.
+
 DMA credits
 -----------
 

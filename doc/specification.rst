@@ -1036,3 +1036,66 @@ The ``m_axis_tready`` path is the tight one. After setup and derates about
 path (estimate from Liberty tables). The bank read through the read rotator
 needs about 600 ps of the 889 ps period (estimate, it includes the macro's
 typical-only clock-to-output).
+
+B0 margins
+~~~~~~~~~~
+
+B0 raises the hold uncertainty from 5 ps to 10 ps at both corners (from 15 ps
+to 20 ps between the two clocks) and lowers the signal transition limit from
+150 ps to 100 ps. The clock transition limit stays at 80 ps. B0 is made by an
+ECO on A0's routed database, which may add, resize and move at most 5% of A0's
+standard cells. Setup slack at SS must stay non-negative, and hold buffers must
+stay under 8% of the cell area.
+
+The B0 count estimates the ECO as one cell for each hold endpoint that fails
+with 10 ps of uncertainty and one for each signal net over 100 ps, each counted
+once over both corners. On the global route of the first routed layout it gave
+the figures below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - B0 count
+     - SS
+     - FF
+   * - hold endpoints failing with 10 ps of uncertainty
+     - 4,383
+     - 10,149
+   * - signal nets over 100 ps
+     - 3,463
+     - 977
+   * - cells, both corners counted once
+     - 13,613
+     -
+   * - budget, 5% of 145,510 standard cells
+     - 7,275
+     -
+
+The count is almost twice the budget, so the ECO cannot carry B0 alone. A0's
+own repair works to the B0 limits instead, and the ECO only takes up what
+moves between that repair and the extracted parasitics. The hold margin holds
+5 ps for B0's higher uncertainty and 5 ps for the difference between the
+placement estimate and the extracted route. The slew margin repairs to just
+under B0's 100 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - A0 repair
+     - A0 limit
+     - Repair target
+     - Margin
+   * - hold, after the clock trees and in the shift mode
+     - 5 ps uncertainty
+     - 15 ps
+     - hold margin of 10 ps
+   * - signal transition
+     - 150 ps
+     - 97.5 ps
+     - slew margin of 35%
+
+A0 is ready for B0 when the B0 count on its routed database is within
+7,275 cells. The ECO itself repairs with a hold margin of 2 ps and a slew
+margin of 5%.

@@ -1,0 +1,65 @@
+# B0 ECO targets
+
+ECO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ECO_A0 ?= $(ECO_ROOT)/build/flow/results
+ECO_BUILD ?= $(ECO_ROOT)/build/eco
+FLOW_HOME ?= /opt/orfs/flow
+ECO_PLATFORM := $(FLOW_HOME)/platforms/asap7
+NUM_CORES ?= 8
+
+# Parasitics of the A0 database at each corner: the flow's extraction, or sign-off's parasitics/SS.spef and FF.spef
+ECO_SPEF_SLOW ?= $(ECO_A0)/final.spef
+ECO_SPEF_FAST ?= $(ECO_A0)/final.spef
+
+# Route as the A0 flow does
+ECO_LAYER = $(shell sed -n 's/^export $(1) *= *//p' $(ECO_ROOT)/flow/config.mk)
+GROUTE_ITERATIONS ?= 10
+GROUTE_RESERVE_LOW ?= 0.25
+
+.PHONY: b0 b0-gds signoff-b0
+
+$(ECO_A0)/final.odb $(ECO_A0)/final.spef:
+	@echo "b0: $@ is missing: build the A0 layout first (make gds)"
+	@exit 1
+
+# Run the ECO stage on the routed A0 database
+$(ECO_BUILD)/final.odb: $(ECO_A0)/final.odb $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) $(ECO_ROOT)/eco/b0_eco.tcl \
+		$(ECO_ROOT)/sdc/tsunami_sre_b0.sdc $(ECO_ROOT)/sdc/tsunami_sre.sdc $(ECO_ROOT)/flow/setup.tcl
+	mkdir -p $(ECO_BUILD)/logs
+	cp $(ECO_A0)/1_synth.v $(ECO_BUILD)/1_synth.v
+	@echo "== b0 ECO on $(ECO_A0)/final.odb"
+	@cd $(ECO_BUILD) && ECO_IN=$(ECO_A0)/final.odb ECO_OUT=$(ECO_BUILD) \
+		ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
+		PLATFORM_DIR=$(ECO_PLATFORM) SDC_FILE=$(ECO_ROOT)/sdc/tsunami_sre_b0.sdc \
+		MIN_ROUTING_LAYER=$(call ECO_LAYER,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call ECO_LAYER,MAX_ROUTING_LAYER) \
+		GROUTE_ITERATIONS=$(GROUTE_ITERATIONS) GROUTE_RESERVE_LOW=$(GROUTE_RESERVE_LOW) \
+		openroad -exit -no_init -threads $(NUM_CORES) $(ECO_ROOT)/eco/b0_eco.tcl > $(ECO_BUILD)/logs/b0_eco.log 2>&1 || \
+		{ rm -f $@; tail -n 20 $(ECO_BUILD)/logs/b0_eco.log; exit 1; }
+	@cat $(ECO_BUILD)/b0_eco.txt
+
+b0: $(ECO_BUILD)/final.odb
+
+# Stream the GDS from the ECO's DEF, with the kit's cell layouts, in a run-time layer file
+# The layer file finds its LEFs relative to the DEF's folder, so it is generated for build/eco.
+ECO_KLAYOUT := $(ECO_BUILD)/klayout
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb
+	mkdir -p $(ECO_KLAYOUT)
+	cp $(ECO_PLATFORM)/lef/asap7_tech_1x_201209.lef $(ECO_KLAYOUT)/tech.lef
+	cd $(ECO_KLAYOUT) && $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(ECO_PLATFORM)/KLayout/asap7.lyt --output $(ECO_KLAYOUT)/asap7.lyt \
+		--lef-files $(ECO_KLAYOUT)/tech.lef $(wildcard $(ECO_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+		$(ECO_PLATFORM)/lef/fakeregfile_64x64.lef $(ECO_PLATFORM)/lef/fakeregfile_32x46.lef \
+		--reference-dir $(ECO_BUILD) --map-files $(wildcard $(ECO_PLATFORM)/*map)
+	GDS_ALLOW_EMPTY='fake.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=tsunami_sre \
+		-rd in_def=$(ECO_BUILD)/final.def \
+		-rd in_files="$(wildcard $(ECO_PLATFORM)/gds/asap7sc7p5t_28_*_220121a.gds)" \
+		-rd seal_file= -rd out_file=$@ -rd tech_file=$(ECO_KLAYOUT)/asap7.lyt \
+		-rd layer_map=$(wildcard $(ECO_PLATFORM)/*map) \
+		-r $(FLOW_HOME)/util/def2stream.py > $(ECO_BUILD)/logs/b0_gds.log 2>&1 || \
+		{ rm -f $@; tail -n 20 $(ECO_BUILD)/logs/b0_gds.log; exit 1; }
+
+b0-gds: $(ECO_BUILD)/final.gds
+
+# Sign off B0
+signoff-b0: b0-gds
+	signoff run signoff/tsunami_sre_b0.toml --out build/signoff/b0 -j 4
