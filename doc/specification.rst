@@ -775,8 +775,8 @@ out from west to east (the ingress ring at the west end, the corner turn at
 the east end), and the trial route of such a placement needed 6,178 tracks
 across the center cut against 5,625 clear ones. The flow therefore places the
 datapath registers before global placement and holds them while the rest is
-placed. The registers of each slice stand in a column in the middle third of
-the slice, ordered by stage from north to south:
+placed. The registers of each slice stand on five columns spread over the
+whole width of the slice, ordered by stage from north to south:
 
 .. list-table::
    :header-rows: 1
@@ -793,8 +793,10 @@ the slice, ordered by stage from north to south:
      - packer head record, record buffer, accumulator, output queue,
        ``m_axis_tdata``
 
-The placer's own fences are not used, because with regions smaller than the
-fixed area it diverges. The columns are released for repair and
+Packed into the slice's middle third, as in the runs up to r21, the columns
+of the odd slices met the banks' pin edges, and the trial route overflowed in
+those columns of the die. The placer's own fences are not used, because with
+regions smaller than the fixed area it diverges. The columns are released for repair and
 legalization after global placement.
 
 Ingress pins are placed on the north edge and egress pins on the south, with

@@ -5,7 +5,8 @@ BUILD ?= $(ROOT)/build/flow
 RTL_DIR ?= $(ROOT)/rtl
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-NUM_CORES ?= 8
+# Runs repeat exactly only at one thread count: 7 from r21b on (8 up to r21)
+NUM_CORES ?= 7
 OPENROAD ?= openroad
 
 include $(ROOT)/flow/config.mk
@@ -61,9 +62,11 @@ CONTROL_SPINE ?= 1
 CONTROL_SPINE_WIDTH ?= 16
 CONTROL_SPINE_UNITS ?= u_tile_ctrl u_egress_pack
 export CONTROL_SPINE CONTROL_SPINE_WIDTH CONTROL_SPINE_UNITS
-# SLICE_COLUMN_SHARE: the share of a bit slice's width, in percent, over which its register columns are spread (33, the
-# middle third, up to r18). PLACE_TIMING_DRIVEN=0 places without the timing-driven mode, as CI does.
-SLICE_COLUMN_SHARE ?= 33
+# SLICE_COLUMN_SHARE: the share of a bit slice's width, in percent, over which its register columns are spread. Up to
+# r21 they stood in the middle third (33), where the odd slices' columns meet the banks' pin edges; spread over the
+# whole slice (100, r21b) the trial route's overflow fell from 2,834 to 290 tracks. PLACE_TIMING_DRIVEN=0 places
+# without the timing-driven mode, as CI does.
+SLICE_COLUMN_SHARE ?= 100
 PLACE_TIMING_DRIVEN ?= 1
 export SLICE_COLUMN_SHARE PLACE_TIMING_DRIVEN
 SETTINGS_8_place := CONTROL_SPINE=$(CONTROL_SPINE) CONTROL_SPINE_WIDTH=$(CONTROL_SPINE_WIDTH) \
