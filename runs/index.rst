@@ -239,3 +239,23 @@ every figure that includes a macro arc is an estimate.
      - not run
      - not recorded
      - 122,779 placed
+   * - `r21 <r21_supply_grid.rst>`__
+     - 7ca5ffb, flow a979cb3 (frozen outline, new macro grid, B0 repair margins, scan enable tree), columns in the slices' middle third, 8 threads
+     - detailed placement and repair; trial global route
+     - -111 (global placement), -34.1 (detailed), -102 (route estimate)
+     - -37.5 (global placement), -0.30 (detailed), -88.6 (route estimate)
+     - not timed
+     - 2,834 tracks in 1,591 gcells (trial, repaired, 3 iterations); center cut 93.4%
+     - not run
+     - not recorded
+     - 124,513 placed
+   * - `r21b <r21_supply_grid.rst>`__
+     - 7ca5ffb, flow a979cb3 with ``SLICE_COLUMN_SHARE=100`` (the default from b3e59f2 on), 7 threads
+     - detailed placement and repair; trial global route
+     - -104 (global placement), -27.2 (detailed), -97.8 (route estimate)
+     - -51.4 (global placement), -0.077 (detailed), -31.8 (route estimate)
+     - not timed
+     - 290 tracks in 179 gcells (trial, repaired, 3 iterations; M2 152, M4 77, M6 59); center cut 79.8%
+     - not run
+     - not recorded
+     - 123,504 placed

@@ -88,7 +88,8 @@ platform in `$FLOW_HOME`, Verilator 5 and Python 3.
 | `make unit-size` | cells, flops and clock gates by unit, from a synthesis that keeps the hierarchy |
 | `make handoff` | abstract, timing models at both corners, netlist, parasitics, constraints and GDS in `build/flow/handoff/` |
 | `make own-checks` | four-state reset check, scan shift simulation, cell and clock metrics and the B0 count |
-| `make signoff` | everything from a clean checkout to GDS, the whole `signoff run`, then the own checks (hours) |
+| `make b0`, `make b0-gds`, `make signoff-b0` | the B0 ECO on the routed A0 database, its GDS, and its `signoff run` |
+| `make signoff` | everything from a clean checkout to GDS for A0 and B0, the whole `signoff run` of each, then the own checks (hours) |
 
 `build/` is scratch space and is never committed. A stage reruns when the content of its inputs
 changes. CI judges constraints, macros, supplies and the floorplan, not slack, so it stops after
@@ -101,7 +102,8 @@ seen to fail once on a bad input:
 
 | check | what it judges | seen to fail on |
 |---|---|---|
-| `scripts/check_floorplan.tcl` | utilization, keep-outs, pin sides and order, macro orientation, chains, routing layers (CI) | one bank rotated and two ingress pins swapped |
+| `scripts/check_floorplan.tcl` | utilization, die area against the frozen outline, keep-outs, pin sides and order, macro orientation, chains, routing layers (CI) | one bank rotated and two ingress pins swapped; r18's die of 39,920 um2 |
+| `flow/scan_tree.tcl` (in the detailed placement stage) | every `scan_en` load reached exactly once, at most 100 ps of slew on the tree | leaves of 400 loads (320 ps) |
 | `scripts/four_state` | no control output is X or Z after reset, in Icarus, for three release orders (CI) | `s_axil_bvalid` without its reset |
 | `scripts/scan_shift` | a pattern shifts through every chain of a netlist with the chain's length and inversion | one clock gate's test enable tied low |
 | `scripts/metrics.tcl` | SLVT share, hold-buffer share of cell area, utilization, placed instances, skew between the cfg and core trees at the crossing registers | a database without a clock tree |
@@ -118,9 +120,10 @@ seen to fail once on a bad input:
 | `tb/` | the top-level testbench and the behavioral models of the two register-file macros |
 | `model/` | the Python reference model |
 | `tests/` | model tests, generated test vectors (`tests/cases/`) and the bench runner |
-| `sdc/` | constraints for the `func` and `shift` modes |
+| `sdc/` | constraints for the `func` and `shift` modes, A0 and B0 |
 | `flow/` | synthesis settings and the Tcl stages from scan insertion to routing |
+| `eco/` | the B0 ECO stage on the routed A0 database and its make targets |
 | `scripts/` | the project's own checks |
-| `signoff/` | the signoff configuration, the locked limits and the pending list |
+| `signoff/` | the signoff configurations of A0 and B0, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and the design review table |
 | `runs/` | the run table and a record of each run that decided something; `runs/signoff.csv` is written by `signoff run --record` (r13's whole run) |
