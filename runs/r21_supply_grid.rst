@@ -78,6 +78,10 @@ buffers. Traced back through the buffers, 40% comes from unnamed logic, 17% from
 ingress data and its landed register), 12.6% from ``u_expand.values`` (the bank write data, which
 fans out to all eight banks by design) and 4.4% from the unpacker's ``offset_hot``.
 
+.. image:: img/r18_macro_grid_congestion.png
+
+The picture is the trial route of r18's placement with the new macro grid.
+
 The drop of the new macro grid was estimated with OpenROAD's own analysis (activity 0.1, the
 macros at their Liberty power of about 6 mW each, fed over all M9 straps): 5.72% worst against
 4.39% with the old grid, both at a macro, where the sign-off assumes 2 mW. Scaled to the
@@ -194,3 +198,45 @@ CI
 CI now stops after global placement and chain stitching and places without the timing-driven mode.
 From a clean clone of acbc95f with an empty HOME, ``.ci/run`` passed in 11 minutes 54 seconds
 (``NUM_CORES=3`` and ``JOBS=2`` on this machine while two placements ran).
+
+Clock trees and global route of r21b
+------------------------------------
+
+r21b went on through the tree stage (commit a979cb3, 7 threads, about 50 minutes) and the
+shift-mode hold stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure (placement estimate)
+     - r21b
+   * - setup after the tree, before repair
+     - -203.5 ps at 4,292 endpoints
+   * - setup after repair on every endpoint
+     - -71.1 ps WNS, -67.2 ns TNS
+   * - worst setup paths
+     - ``m_axis_tready`` into the packer accumulator (-71.1 ps), ``s_axis_tvalid`` into tile
+       control's clock gate (-69.4 ps)
+   * - hold at FF in func mode
+     - -83.1 ps after 15,159 hold buffers (16,409 endpoints before), RSZ-0064 on the corner
+       turn's ``running_base[15]``
+   * - hold in shift mode
+     - +2.0 ps after 324 more buffers
+   * - mean clock arrival at the crossing registers
+     - core 564.5 ps, cfg 544.2 ps (-20.3 ps)
+   * - hold buffers
+     - 15,483, 5.65% of cell area
+   * - SLVT share
+     - 6.05% of 144,375 cells
+   * - scan enable tree
+     - 60.5 ps worst slew
+
+A trial route of the shift stage's database (three congestion iterations a round, with the trees)
+overflowed by 576 tracks in 374 gcells (M2 151, M4 144, M6 276), 366 of them in the columns of
+banks 3 and 4 (x 180 to 200 and 230 to 240 um). The center cut rose from 79.8% to 95.2% with the
+trees and repairs, and the route estimate read -138.6 ps.
+
+.. image:: img/r21b_tree_congestion.png
+
+The global route stage (ten congestion iterations a round) was still running when this record was written.

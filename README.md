@@ -7,23 +7,25 @@ reads them back by columns and sends the columns, compacted to bitmap records wi
 record offsets, on a second 512-bit AXI4-Stream. Descriptors and control sit behind AXI4-Lite.
 The block is one flat level, `tsunami_sre`, on ASAP7 at 889 ps (SS, 0.63 V, 100 C).
 
-![routed layout, registers colored by unit](runs/img/latest.png)
+![placed layout, registers colored by unit](runs/img/r21b_units.png)
 
-The picture shows run r13's final layout: the datapath registers stand in 16 bit-slice columns
-(north band: unpacker ring in blue and expanded row in cyan; between the banks: corner turn in
-orange; south band: packer in red), the banks and the queue in black, and all other cells in gray.
+The picture shows run r21b's placement: the datapath registers stand on five columns in each of
+the 16 bit slices (north band: unpacker ring in blue and expanded row in cyan; between the banks:
+column reader in yellow and corner turn in orange; south band: packer in red), tile control's registers in purple on the spine,
+the banks and the queue in black, and all other cells in gray.
 
 The design is not signed off. The RTL was frozen at commit a25e773, and the five places where its
 placement missed the clock (run r16, -154 ps) were then given registers and early selects that keep
 every cycle at the ports: the 12 bench logs are unchanged, and coverage and the mutant bars pass.
-Placed with the control of tile control and the packer held down the middle of the die (the flow's
-default), the worst slack after repair is -46.3 ps, 5.2% of the period, with 49 failing endpoints
-(run r18, commit 7ca5ffb). That placement is not yet routed. Run r13, the frozen RTL placed without
-a spine, took the design through the clock trees, global
-and detailed routing, fill and GDS, and through the whole `signoff run`. That layout is a first
-pass, not a layout to repair: global routing leaves a total overflow of 1,135 in 598 gcells above
-and below the banks, and the detailed router stopped after its first iteration with 145,973
-violations, since its next iteration needs more memory than the machine's 48 GB. `signoff/pending`
+The current flow places that RTL (7ca5ffb) in the outline fixed at RTL freeze, with the control of
+tile control and the packer held down the middle of the die and each bit slice's registers spread
+over the whole slice. Run r21b reaches -27.2 ps after placement repair (3.1% of the period, 0.08 ns
+TNS), and its trial global route without clock trees overflows by 290 tracks, against 2,614 for
+r18's placement on the old supply grid (record [r21](runs/r21_supply_grid.rst)). After the clock
+trees r21b reads -71.1 ps of setup and -83.1 ps of hold at FF; the tree clocks the clock gates
+about 300 ps ahead of their registers, and that is the next thing to design. r21b is not yet
+routed in detail. Run r13, the frozen RTL on the old flow, was taken once through detailed
+routing, GDS and the whole `signoff run` as a first pass with 41,789 shorts. `signoff/pending`
 lists every open item with its figure and cause.
 
 ## Outline at RTL freeze
@@ -51,24 +53,25 @@ of 955bf7a.
 | throughput, dense | <= 35 cycles a tile | 35.00 | signoff bench, `test=workload` | 7ca5ffb (same in a25e773) | met |
 | latency, last ingress beat to first egress beat | <= 20 cycles, every tile | every tile of all 12 runs within the bound (the bench checks each tile) | signoff bench, every run | 7ca5ffb (same in a25e773) | met |
 | coverage | 90% of lines and branches | 100% of lines (977) and of branches (361) | signoff coverage | 7ca5ffb | met |
-| mutants | 85% over all modules, 70% in control | 29 of 30 (96.7%), 18 of 20 (90%); the three survivors show at no port (traced at every port for one, read from the design for two; [r17](runs/r17_early_selects.rst)) | signoff mutants | 7ca5ffb | met |
-| core_clk setup at SS, placed, ideal clocks | WNS >= 0 (placement aim: about -45 ps, 5% of the period) | -46.3 ps WNS (5.2%), -0.17 ns TNS, 49 endpoints (worst the landed beat's zero test into the ingress permits; next -21.0 ps) | [r18](runs/r17_early_selects.rst) | 7ca5ffb, flow 07ebc11 with `CONTROL_SPINE_UNITS="u_tile_ctrl u_egress_pack"` (the default from then on) | placement aim of about -45 ps reached but for 1.3 ps; WNS >= 0 open |
+| mutants | 85% over all modules, 70% in control | 29 of 30 (96.7%), 18 of 20 (90%); the three survivors show at no port (128 stress runs each beyond the 12 bench runs, every port trace identical; [r21](runs/r21_supply_grid.rst)) | signoff mutants | 7ca5ffb | met |
+| core_clk setup at SS, placed, ideal clocks | WNS >= 0 (placement aim: about -45 ps, 5% of the period) | -27.2 ps WNS (3.1%), -0.077 ns TNS (worst the unpacker step into the ingress permits, then -15.5 ps, and -11.6 ps from s_axis_tlast to s_axis_tready) | [r21b](runs/r21_supply_grid.rst) | 7ca5ffb, flow a979cb3 with `SLICE_COLUMN_SHARE=100` (the default from b3e59f2 on), 7 threads | placement aim met; WNS >= 0 open |
+| same, columns in the middle third of each slice, old outline and grid | WNS >= 0 (placement aim: about -45 ps, 5% of the period) | -46.3 ps WNS (5.2%), -0.17 ns TNS, 49 endpoints (worst the landed beat's zero test into the ingress permits; next -21.0 ps) | [r18](runs/r17_early_selects.rst) | 7ca5ffb, flow 07ebc11 with `CONTROL_SPINE_UNITS="u_tile_ctrl u_egress_pack"` (the default from then on) | superseded |
 | same, zero test by bit slice | same | -54.7 ps WNS (6.2%), -0.18 ns TNS, 28 endpoints (worst tile control's pace_ok into the permits) | [r19](runs/r17_early_selects.rst) | 31133d6 (RTL change taken back) | open |
 | same, without a control spine | same | -110.6 ps, -2.2 ns, 91 endpoints (r17b); -276.3 ps, -46.4 ns (r18b, RTL of r18) | [r17b, r18b](runs/r17_early_selects.rst) | 955bf7a, 7ca5ffb | open |
 | same, frozen RTL | same | -154 ps WNS, -242 ns TNS, 6,067 endpoints (r16, whole spine); -366 ps without a spine (r08, r12, r13) | [r16](runs/r14_control_spine.rst) | a25e773 | superseded |
-| setup after the clock tree | WNS >= 0 | -396 ps WNS, -440 ns TNS (the alignment loop; before repair a packer clock gate's enable at -621 ps, r10) | [r13](runs/r13_first_route.rst), same in r12 and r10 | a25e773, flow 608da16 | open |
+| setup after the clock tree | WNS >= 0 | -71.1 ps WNS, -67.2 ns TNS after repair on every endpoint (4,292 endpoints at -203.5 ps before it; the worst are m_axis_tready into the packer accumulator and the clock gates, whose clock pins the tree reaches about 300 ps ahead of their registers) | [r21b](runs/r21_supply_grid.rst) | 7ca5ffb, flow a979cb3 with `SLICE_COLUMN_SHARE=100` (the default from b3e59f2 on), 7 threads | open |
 | setup and hold on extracted parasitics, every mode and corner | slack >= 0 | setup -820.9 ps at SS (11,042 of 40,943 endpoints), hold -148.6 ps at SS and -137.9 ps at FF; estimates where a path meets a macro | [r13](runs/r13_first_route.rst), signoff slack | a25e773, flow 592df36 with f473aa0's fill | open |
-| hold at FF after the tree, both modes | slack >= 0 | func -58.8 ps after 11,232 hold buffers (12,255 endpoints failed before; the worst left is a scan input); shift -0.83 ps after 141 more | [r13](runs/r13_first_route.rst), same in r12 | a25e773, flow 608da16 | open |
-| hold buffers | under 8% of cell area | 4.14% (11,373 hold buffers, 829.6 of 20,048.9 um2; `scripts/metrics.tcl` on 12_shift.odb) | [r13](runs/r13_first_route.rst) | a25e773, flow 608da16 | met |
-| SLVT share of cells | <= 25% | 6.1% after the tree (8,870 of 145,510; `scripts/metrics.tcl`) | [r13](runs/r13_first_route.rst) | a25e773, flow 608da16 | met |
-| starting utilization | 48% | 48.07% | [r08](runs/r08_frozen_placement.rst) | a25e773 | met |
-| size | the plan estimated about 50,000 cells; corrected to the synthesized netlist (not a limit) | 112,614 cells and 20,698 flops after synthesis of 7ca5ffb (111,901 for the frozen RTL); 123,987 placed; by unit in the specification (Sizing) | [r18](runs/r17_early_selects.rst), `make unit-size` | 7ca5ffb | corrected |
+| hold at FF after the tree, both modes | slack >= 0 | func -83.1 ps after 15,159 hold buffers (16,409 endpoints failed before); shift +2.0 ps after 324 more | [r21b](runs/r21_supply_grid.rst) | 7ca5ffb, flow a979cb3 with `SLICE_COLUMN_SHARE=100` (the default from b3e59f2 on), 7 threads | open |
+| hold buffers | under 8% of cell area | 5.65% (15,483 hold buffers, 1,131.4 of 20,039.5 um2; `scripts/metrics.tcl` on 12_shift.odb) | [r21b](runs/r21_supply_grid.rst) | 7ca5ffb, flow a979cb3 with `SLICE_COLUMN_SHARE=100` (the default from b3e59f2 on), 7 threads | met |
+| SLVT share of cells | <= 25% | 6.05% after the tree (8,737 of 144,375; `scripts/metrics.tcl`) | [r21b](runs/r21_supply_grid.rst) | 7ca5ffb, flow a979cb3 with `SLICE_COLUMN_SHARE=100` (the default from b3e59f2 on), 7 threads | met |
+| starting utilization | 48% | 48.14% in the frozen outline (48.07% at freeze) | [r21b](runs/r21_supply_grid.rst) | a979cb3 | met |
+| size | the plan estimated about 50,000 cells; corrected to the synthesized netlist (not a limit) | 112,614 cells and 20,698 flops after synthesis of 7ca5ffb (111,901 for the frozen RTL); 123,504 placed, 144,375 after the trees and hold repair (r21b); by unit in the specification (Sizing) | [r21b](runs/r21_supply_grid.rst), `make unit-size` | 7ca5ffb | corrected |
 | global route | no overflow | total overflow 1,135 in 598 gcells after 10 congestion iterations (M2 330, M4 219, M6 570); 1,079 in 406 with 40 iterations and a 0.15 reserve; -606 ps WNS, -141 ps hold on the route estimate | [r13](runs/r13_first_route.rst) | a25e773, flow 592df36 with f473aa0's fill | open |
 | B0 count (nets over 100 ps, hold at 10 ps uncertainty) | within 5% of cells | 13,613 cells against 7,275: fails (10,150 hold endpoints, 3,463 nets over 100 ps at SS) | [r13](runs/r13_first_route.rst) | a25e773, flow 592df36 with f473aa0's fill | open |
-| max transition | 150 ps signals, 80 ps clocks | signals: 5,505 pins over at SS, worst 5.52 ns (scan-enable buffers); clock pins 205 ps at TT (signoff's clock bar 60 ps) | [r13](runs/r13_first_route.rst), signoff electrical and clocks | a25e773, flow 592df36 with f473aa0's fill | open |
+| max transition | 150 ps signals, 80 ps clocks | scan_en: a designed tree, 60.5 ps worst on r21b's placement (flow/scan_tree.tcl); r13: signals 5,505 pins over at SS, worst 5.52 ns (scan-enable buffers); clock pins 205 ps at TT (signoff's clock bar 60 ps) | [r13](runs/r13_first_route.rst), signoff electrical and clocks | a25e773, flow 592df36 with f473aa0's fill | open |
 | static IR drop | 2% per rail | 1.61% VDD, 1.51% VSS at 144.6 mW on the workload (estimate: the macros have no power view) | [r13](runs/r13_first_route.rst), signoff ir and power | a25e773, flow 592df36 with f473aa0's fill | met (estimate) |
 | DRC, LVS | no class beyond a stock block's | DRC: 4,430 markers in 24 rules that stock blocks pass; LVS: 3,428 shorts; routing: 109,512 violations after one detailed-route iteration | [r13](runs/r13_first_route.rst), signoff drc, lvs, routing | a25e773, flow 592df36 with f473aa0's fill | open |
-| B0 ECO | item 8 limits | not started | | | open: not started |
+| B0 ECO | item 8 limits, within 5% of A0's cells | scripts and configuration written (`eco/`, `signoff/tsunami_sre_b0.toml`); tried on r13's shorted database up to the incremental global route: 29,201 cells changed (20.07%), hold buffers 9.72% of cell area, so A0's repair now works to B0's limits | [r21](runs/r21_supply_grid.rst) | 3e2cf4f | open: no routed A0 layout to start from |
 
 The macros have a typical-only timing view, so every timing figure that includes a macro arc is an
 estimate.
