@@ -251,11 +251,11 @@ every figure that includes a macro arc is an estimate.
      - 124,513 placed
    * - `r21b <r21_supply_grid.rst>`__
      - 7ca5ffb, flow a979cb3 with ``SLICE_COLUMN_SHARE=100`` (the default from b3e59f2 on), 7 threads
-     - detailed placement and repair; trial global route
-     - -104 (global placement), -27.2 (detailed), -97.8 (route estimate)
-     - -51.4 (global placement), -0.077 (detailed), -31.8 (route estimate)
-     - not timed
-     - 290 tracks in 179 gcells (trial, repaired, 3 iterations; M2 152, M4 77, M6 59); center cut 79.8%
+     - clock trees, shift-mode hold and global route
+     - -104 (global placement), -27.2 (detailed), -71.1 (after the tree), -373 (route estimate)
+     - -51.4 (global placement), -0.077 (detailed), -67.2 (after the tree), -490 (route estimate)
+     - -83.1 at FF after 15,159 hold buffers (5.65% of cell area), shift +2.0; -232.7 on the route estimate
+     - 420 tracks in 226 gcells (M2 177, M4 109, M6 148) after the stage's rounds of 10 iterations; trial without trees 290 (3 iterations), with trees 576; center cut 94.8%
      - not run
-     - not recorded
-     - 123,504 placed
+     - 20,040 (standard cells after the tree, 56.0% of the free core)
+     - 123,504 placed, 144,375 after the tree and hold repair

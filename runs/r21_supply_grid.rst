@@ -239,4 +239,56 @@ trees and repairs, and the route estimate read -138.6 ps.
 
 .. image:: img/r21b_tree_congestion.png
 
-The global route stage (ten congestion iterations a round) was still running when this record was written.
+The global route stage (ten congestion iterations a round, the trunks' non-default rule relaxed by
+the router where they crowd, 7 threads, 23 minutes) ended with a total overflow of 420 tracks in 226
+gcells:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              923284        479304           51.91%             3 /  0 / 177
+   M4             1360453        854964           62.84%             3 /  0 / 109
+   M6             1063770        487510           45.83%             3 /  0 / 148
+   Total          6807419       2666471           39.17%            11 /  1 / 439
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Global route with the trees
+     - r13 (frozen RTL, old flow)
+     - r21b
+   * - overflow
+     - 1,135 in 598 gcells
+     - 420 in 226 gcells
+   * - by layer
+     - M2 330, M4 219, M6 570
+     - M2 177, M4 109, M6 148
+   * - center cut
+     - not measured on the stage
+     - 94.8%
+   * - setup, route estimate
+     - -606 ps
+     - -372.7 ps
+   * - hold at FF, route estimate
+     - -141 ps
+     - -232.7 ps
+
+394 of the 420 tracks lie just west of banks 3 and 4 (x 180 to 190 and 230 to 240 um), at the pin
+edges of the two banks nearest the center cut. The worst setup paths on the route estimate run
+from bank 0's read data, at the west end, to the column reader's ``read_data`` registers, which now
+stand across all 16 slices (-372.7 ps); the worst hold paths join neighbors on a scan chain from
+different units (``g_slot[4].words[40]`` to ``u_corner_turn.column_index[0]``, -204.5 ps), where
+the routed clock wires move the tree's arrivals.
+
+.. image:: img/r21b_groute_congestion.png
+
+Detailed routing was not started: the route overflows and the route estimate misses setup by
+far more than the 50 ps that a detailed route needs to converge on.
+
+Not run
+-------
+
+Detailed route, fill, GDS, extraction and the whole ``signoff run`` were not run on r21b, so its
+DRC, LVS, slack, clocks, electrical, antenna and IR figures are those of r13. The B0 ECO was not
+run on r21b. The drop of the new macro grid is an OpenROAD estimate, not the sign-off's.

@@ -22,18 +22,20 @@ tile control and the packer held down the middle of the die and each bit slice's
 over the whole slice. Run r21b reaches -27.2 ps after placement repair (3.1% of the period, 0.08 ns
 TNS), and its trial global route without clock trees overflows by 290 tracks, against 2,614 for
 r18's placement on the old supply grid (record [r21](runs/r21_supply_grid.rst)). After the clock
-trees r21b reads -71.1 ps of setup and -83.1 ps of hold at FF; the tree clocks the clock gates
-about 300 ps ahead of their registers, and that is the next thing to design. r21b is not yet
-routed in detail. Run r13, the frozen RTL on the old flow, was taken once through detailed
-routing, GDS and the whole `signoff run` as a first pass with 41,789 shorts. `signoff/pending`
-lists every open item with its figure and cause.
+trees r21b reads -71.1 ps of setup and -83.1 ps of hold at FF; the tree clocks the clock gates about
+300 ps ahead of their registers, and that is the next thing to design. Its global route with the
+trees overflows by 420 tracks in 226 gcells (r13: 1,135 in 598), at the pin edges of the two banks
+nearest the center, so r21b is not routed in detail. Run r13, the frozen RTL on the old flow, was
+taken once through detailed routing, GDS and the whole `signoff run` as a first pass with 41,789
+shorts. `signoff/pending` lists every open item with its figure and cause.
 
 ## Outline at RTL freeze
 
 The outline follows from the synthesized netlist of commit a25e773 with scan flops at 48% starting
 utilization (`ALIGN_BEATS` = 2, run r08). It is held by the goal `die_area_um2` in the locked
-limits, `signoff/tsunami_sre.limits.toml`. Later RTL changes need a reason from a report, a review or a failing
-test. The changes from commit 955bf7a on follow from the placed paths of r16 to r18 (record
+limits, `signoff/tsunami_sre.limits.toml`, and the flow takes it as given (`DIE_OUTLINE` in
+`flow/config.mk`; runs r17 to r19 sized it from the netlist and ran on a die of 39,920 um2). Later
+RTL changes need a reason from a report, a review or a failing test. The changes from commit 955bf7a on follow from the placed paths of r16 to r18 (record
 [r17](runs/r17_early_selects.rst)) and add 594 flops: 112,614 cells and 20,698 flops at synthesis
 of 955bf7a.
 
@@ -66,7 +68,7 @@ of 955bf7a.
 | SLVT share of cells | <= 25% | 6.05% after the tree (8,737 of 144,375; `scripts/metrics.tcl`) | [r21b](runs/r21_supply_grid.rst) | 7ca5ffb, flow a979cb3 with `SLICE_COLUMN_SHARE=100` (the default from b3e59f2 on), 7 threads | met |
 | starting utilization | 48% | 48.14% in the frozen outline (48.07% at freeze) | [r21b](runs/r21_supply_grid.rst) | a979cb3 | met |
 | size | the plan estimated about 50,000 cells; corrected to the synthesized netlist (not a limit) | 112,614 cells and 20,698 flops after synthesis of 7ca5ffb (111,901 for the frozen RTL); 123,504 placed, 144,375 after the trees and hold repair (r21b); by unit in the specification (Sizing) | [r21b](runs/r21_supply_grid.rst), `make unit-size` | 7ca5ffb | corrected |
-| global route | no overflow | total overflow 1,135 in 598 gcells after 10 congestion iterations (M2 330, M4 219, M6 570); 1,079 in 406 with 40 iterations and a 0.15 reserve; -606 ps WNS, -141 ps hold on the route estimate | [r13](runs/r13_first_route.rst) | a25e773, flow 592df36 with f473aa0's fill | open |
+| global route | no overflow | total overflow 420 in 226 gcells with the trees (M2 177, M4 109, M6 148), 394 of them at the pin edges of banks 3 and 4; -372.7 ps setup and -232.7 ps hold on the route estimate (r13: 1,135 in 598 gcells) | [r21b](runs/r21_supply_grid.rst) | 7ca5ffb, flow a979cb3 with `SLICE_COLUMN_SHARE=100`, 7 threads | open |
 | B0 count (nets over 100 ps, hold at 10 ps uncertainty) | within 5% of cells | 13,613 cells against 7,275: fails (10,150 hold endpoints, 3,463 nets over 100 ps at SS) | [r13](runs/r13_first_route.rst) | a25e773, flow 592df36 with f473aa0's fill | open |
 | max transition | 150 ps signals, 80 ps clocks | scan_en: a designed tree, 60.5 ps worst on r21b's placement (flow/scan_tree.tcl); r13: signals 5,505 pins over at SS, worst 5.52 ns (scan-enable buffers); clock pins 205 ps at TT (signoff's clock bar 60 ps) | [r13](runs/r13_first_route.rst), signoff electrical and clocks | a25e773, flow 592df36 with f473aa0's fill | open |
 | static IR drop | 2% per rail | 1.61% VDD, 1.51% VSS at 144.6 mW on the workload (estimate: the macros have no power view) | [r13](runs/r13_first_route.rst), signoff ir and power | a25e773, flow 592df36 with f473aa0's fill | met (estimate) |
