@@ -283,6 +283,11 @@ the routed clock wires move the tree's arrivals.
 
 .. image:: img/r21b_groute_congestion.png
 
+``scripts/b0_count.tcl`` on the global route predicts 13,550 cells for the B0 ECO against a budget
+of 7,218 (5% of 144,375): 12,001 hold endpoints failing with 10 ps of uncertainty (4,369 at SS,
+11,992 at FF, worst -237.7 ps) and 1,549 signal nets over 100 ps at SS. r13 had 3,463 such nets,
+so the slew margin did its part; the hold count follows the tree's skew.
+
 Detailed routing was not started: the route overflows and the route estimate misses setup by
 far more than the 50 ps that a detailed route needs to converge on.
 
