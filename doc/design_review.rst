@@ -278,3 +278,84 @@ cycles after the first payload beat of every tile, because the packer's
 accumulator filled during the 34-halfword records and the column reader then
 lost a read to the credit check. A tile of 31 egress beats has one spare
 cycle in 32, so the period was 33.
+
+Review of the floorplan changes of r21
+--------------------------------------
+
+Three changes to the physical plan were reviewed from the Specification
+alone: the register columns spread over the whole slice, the sparser macro
+grid, and the outline taken as fixed at RTL freeze with the scan enable tree
+built on the placement. Recomputed items that held are left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Spread at a pitch of 4.87 um, one or two columns of each odd slice fall
+       on a bank in the band between the banks, and others stand 2.4 to 3.8 um
+       from a bank's edges, so the wires into the banks meet register columns
+       again at their pin edges.
+     - high
+     - None yet. The placement keeps the columns off the macros and their
+       halos. A keep-out from the pin edges is open.
+     - Run r21b: the global route with the trees overflows by 420 tracks, 394
+       of them just west of banks 3 and 4
+   * - 2
+     - Slice 0's first columns fall where the plan puts the queue macro, the
+       register block and the cfg tree, and the queue's position is not given.
+     - medium
+     - None. The columns skip the macros' halos.
+     - Floorplan check (no cell in a keep-out) on r21b
+   * - 3
+     - The trial route and the scan enable tree figures came from r18, before
+       the columns were spread. Spread columns lengthen the leaves' wires.
+     - medium
+     - Measured on the spread placement.
+     - Run r21b: trial route 290 tracks; scan enable tree 60.5 ps worst
+   * - 4
+     - The Power grid section did not describe the M5 and M8 straps over the
+       macros, and contradicted a regular macro grid.
+     - high
+     - The section now gives every layer of the grid.
+     - This review
+   * - 5
+     - The drop of a bank cannot be derived: each M5 strap and its stack now
+       carry about three times the current, and some banks get two straps of
+       a net.
+     - high
+     - None yet. The drop is an OpenROAD estimate (about 1.1% at the
+       macros when scaled to 2 mW).
+     - Open: signoff's ir check on the routed layout
+   * - 6
+     - Whether 2.88 um is the pitch of a net or between the nets was not said.
+     - medium
+     - The Power grid section gives the pitch of each net.
+     - This review
+   * - 7
+     - The starting utilization of the grown netlist (48.14%) was not given.
+     - medium
+     - The Sizing section gives 16,320.0 um2 and 48.14%.
+     - Floorplan report of r21b
+   * - 8
+     - The center cut and pin pitch margins still use the first plan's 74 um
+       core height.
+     - low
+     - None yet. The errors lie on the safe side.
+     - Open
+   * - 9
+     - The chains hold about 1,370 flops each, not about 1,000.
+     - low
+     - The Clock gating and scan section gives 1,370 or 1,371.
+     - Stitch report of r21b
+   * - 10
+     - The scan enable tree's own check allows 100 ps, above the 97.5 ps that
+       repair works to.
+     - low
+     - None yet. The tree reads 60.5 ps worst.
+     - Run r21b

@@ -354,8 +354,8 @@ reads as ``rec_valid``. Small control registers need no gate.
 Every flop is a scan flop. The flow swaps the synthesized flops for scan
 flops before the floorplan, so the starting utilization counts them, and it
 stitches 16 chains by location after placement. Chain 0 holds every
-``cfg_clk`` flop, and chains 1 to 15 share the ``core_clk`` flops, about 1,000
-each. Scan insertion is the project's own script, because the stock
+``cfg_clk`` flop, and chains 1 to 15 share the ``core_clk`` flops, 1,370 or
+1,371 each with the current RTL. Scan insertion is the project's own script, because the stock
 replacement command fails on this kit. The scan ports exist in the RTL with
 ``scan_out`` tied low. Scan shift runs both clocks at 10 ns with ``scan_en``
 at 1. ``scan_en`` is 0 in functional mode.
@@ -814,11 +814,39 @@ Power grid
 ----------
 
 Power runs on M1 and M2 rails and an M8 and M9 mesh, fed at the block's M9
-pins. Via stacks and short straps are added below M8 only where the drop needs
-them. The static IR drop budget is 2% per rail, measured from the block's M9
+pins. The static IR drop budget is 2% per rail, measured from the block's M9
 pins. The analysis assumes 2 mW for each staging bank and 1 mW for the
 queue, 17 mW for the macros in all. Standard cell power comes
 from the activity of the workload run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Layer
+     - Shapes
+   * - M1, M2
+     - rails on every row, 18 nm wide
+   * - M9
+     - straps 1.6 um wide, 8 um apart for each net (VDD at 2 um, VSS at
+       6 um), fed at the block's M9 pins
+   * - M2 to M9
+     - a via stack at every crossing of a rail and a strap of its net, four
+       cut columns wide, outside the macros and their 2 um halos
+   * - M5 over the macros
+     - straps 0.12 um wide, 2.88 um apart for each net (VSS 0.48 um beside
+       VDD), joined to the macros' M4 supply pins
+   * - M8 over the macros
+     - straps 1.6 um wide, 8 um apart for each net, joined to the M5 straps
+       with two rows of cuts and to the M9 straps above
+
+The macros block M1 to M4, so M6 is the only horizontal signal layer across a
+bank. The stacks from the M5 straps to the M8 straps cross it, and with M5
+straps every 0.96 um and cuts over the whole width of the M8 straps they closed
+about 40% of the M6 tracks over every bank (run r21). Two or three M5 straps
+of each net cross a bank and reach all 18 of its M4 pins of that net. The drop
+of this grid has been estimated with OpenROAD's own analysis only, as
+described in the record of r21.
 
 Sizing
 ------
@@ -853,8 +881,9 @@ that this netlist with scan flops gives is fixed at RTL freeze:
    * - die
      - 398.520 x 99.630 um, 39,705 um2
 
-The current RTL (7ca5ffb) synthesizes to 112,614 cells and 20,698 flops in
-the flow's flat synthesis, 2.3 times the planned 50,000 cells, and these
+In the frozen outline the scan netlist of the current RTL (7ca5ffb) has
+16,320.0 um2 of standard cells and starts at 48.14%. The current RTL
+synthesizes to 112,614 cells and 20,698 flops in the flow's flat synthesis, 2.3 times the planned 50,000 cells, and these
 figures replace the plan's estimate. The table gives the size by unit, from a
 synthesis of the same RTL that keeps the hierarchy (``make unit-size``,
 ``scripts/unit_size.py``). It counts 116,433 cells, because the flat
