@@ -100,7 +100,9 @@ platform in `$FLOW_HOME`, Verilator 5 and Python 3.
 changes. CI judges constraints, macros, supplies and the floorplan, not slack, so it stops after
 global placement and chain stitching and places without the timing-driven mode
 (`PLACE_TIMING_DRIVEN=0`), which takes most of an hour with the repairs after it. `make place` and
-the full flow keep the timing-driven mode.
+the full flow keep the timing-driven mode. From a clean clone of 0a28aa9 with an empty HOME,
+`.ci/run` passed in 11 minutes 50 seconds on this machine (`NUM_CORES=3`, `JOBS=2`). The flow runs
+at 7 threads by default (`NUM_CORES`), the count at which r21b was made.
 
 `signoff` is the sign-off. The project's own checks cover what it does not measure, and each was
 seen to fail once on a bad input:
