@@ -71,7 +71,7 @@ of 955bf7a.
 | global route | no overflow | total overflow 420 in 226 gcells with the trees (M2 177, M4 109, M6 148), 394 of them at the pin edges of banks 3 and 4; -372.7 ps setup and -232.7 ps hold on the route estimate (r13: 1,135 in 598 gcells) | [r21b](runs/r21_supply_grid.rst) | 7ca5ffb, flow a979cb3 with `SLICE_COLUMN_SHARE=100`, 7 threads | open |
 | B0 count (nets over 100 ps, hold at 10 ps uncertainty) | within 5% of cells | 13,550 cells against 7,218: fails (12,001 hold endpoints, worst -237.7 ps at SS; 1,549 nets over 100 ps at SS, against 3,463 in r13) | [r21b](runs/r21_supply_grid.rst), `scripts/b0_count.tcl` on 13_groute.odb | 7ca5ffb, flow a979cb3 with `SLICE_COLUMN_SHARE=100` | open |
 | max transition | 150 ps signals, 80 ps clocks | scan_en: a designed tree, 60.5 ps worst on r21b's placement (flow/scan_tree.tcl); r13: signals 5,505 pins over at SS, worst 5.52 ns (scan-enable buffers); clock pins 205 ps at TT (signoff's clock bar 60 ps) | [r13](runs/r13_first_route.rst), signoff electrical and clocks | a25e773, flow 592df36 with f473aa0's fill | open |
-| static IR drop | 2% per rail | 1.61% VDD, 1.51% VSS at 144.6 mW on the workload (estimate: the macros have no power view) | [r13](runs/r13_first_route.rst), signoff ir and power | a25e773, flow 592df36 with f473aa0's fill | met (estimate) |
+| static IR drop | 2% per rail | 1.61% VDD, 1.51% VSS at 144.6 mW on the workload, on r13's old macro grid (estimate: the macros have no power view) | [r13](runs/r13_first_route.rst), signoff ir and power | a25e773, flow 592df36 with f473aa0's fill | met on r13 (estimate); the sparser macro grid of d73e1a0 has only an OpenROAD estimate ([r21](runs/r21_supply_grid.rst)) |
 | DRC, LVS | no class beyond a stock block's | DRC: 4,430 markers in 24 rules that stock blocks pass; LVS: 3,428 shorts; routing: 109,512 violations after one detailed-route iteration | [r13](runs/r13_first_route.rst), signoff drc, lvs, routing | a25e773, flow 592df36 with f473aa0's fill | open |
 | B0 ECO | item 8 limits, within 5% of A0's cells | scripts and configuration written (`eco/`, `signoff/tsunami_sre_b0.toml`); tried on r13's shorted database up to the incremental global route: 29,201 cells changed (20.07%), hold buffers 9.72% of cell area, so A0's repair now works to B0's limits | [r21](runs/r21_supply_grid.rst) | 3e2cf4f | open: no routed A0 layout to start from |
 
