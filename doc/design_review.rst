@@ -329,7 +329,7 @@ built on the placement. Recomputed items that held are left out.
        carry about three times the current, and some banks get two straps of
        a net.
      - high
-     - None yet. The drop is an OpenROAD estimate (about 1.1% at the
+     - None yet. The drop is an OpenROAD estimate (1.1 to 1.5% at the
        macros when scaled to 2 mW).
      - Open: signoff's ir check on the routed layout
    * - 6

@@ -9,7 +9,7 @@ outline fixed at RTL freeze.
 Cause
 -----
 
-All trial routes here use three congestion iterations, a reserve of 0.25 on M2 and M3 and no
+The trial routes of this section use three congestion iterations, a reserve of 0.25 on M2 and M3 and no
 clock trees, on r18's placement after repair (``10_detail.odb``). The supply shapes above M2 were
 taken out of a copy of the database in parts, and the grid was rebuilt in others.
 
@@ -22,7 +22,7 @@ taken out of a copy of the database in parts, and the grid was rebuilt in others
      - M2
      - M4
      - M6
-   * - as built (flow d73e1a0 and before)
+   * - as built before d73e1a0
      - 2,614 in 1,466 gcells
      - 1,011
      - 487
@@ -84,9 +84,10 @@ The picture is the trial route of r18's placement with the new macro grid.
 
 The drop of the new macro grid was estimated with OpenROAD's own analysis (activity 0.1, the
 macros at their Liberty power of about 6 mW each, fed over all M9 straps): 5.72% worst against
-4.39% with the old grid, both at a macro, where the sign-off assumes 2 mW. Scaled to the
-sign-off's 2 mW and 0.7 V this is about 1.1% at the macros, against the 0.81% that the sign-off
-read there in r13 (an estimate: the macros have no power view).
+4.39% with the old grid, both at a macro, where the sign-off assumes 2 mW. Scaled by power and
+voltage alone (2 mW against 6 mW, 0.7 V against 0.63 V) the 5.72% becomes about 1.5%. Scaled by
+the ratio of the two grids (1.3), the 0.81% that the sign-off read at the macros in r13 becomes
+about 1.1%. Both are estimates, since the macros have no power view, and the limit is 2%.
 
 Outline
 -------
