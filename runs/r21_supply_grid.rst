@@ -168,7 +168,7 @@ Clock trees on r18's placement
 The tree stage of this flow (commit d73e1a0) was tried on r18's placement in a scratch folder (4
 threads, 47 minutes, 3.1 GB). After the tree the worst setup slack read -531 ps at 5,057
 endpoints, and repair on every endpoint took it to -72.6 ps (2,811 endpoints). Hold repair inserted
-14,787 buffers and left -69.8 ps. The worst paths end at clock gates. A gate's clock pin is
+14,787 buffers and left -69.8 ps. Before repair, the worst paths ended at clock gates. A gate's clock pin is
 reached at about 355 ps, while the registers that launch its enable are clocked at 667 to 760 ps,
 because the builder balances each gated branch below its gate (about 310 ps deep on the wide
 gates) against the free branches, and puts eleven delay buffers at the root of the free register
@@ -198,7 +198,8 @@ CI
 
 CI now stops after global placement and chain stitching and places without the timing-driven mode.
 From a clean clone of acbc95f with an empty HOME, ``.ci/run`` passed in 11 minutes 54 seconds
-(``NUM_CORES=3`` and ``JOBS=2`` on this machine while two placements ran).
+(``NUM_CORES=3`` and ``JOBS=2`` on this machine while two placements ran), and from 0a28aa9, with
+the frozen outline and the spread columns, in 11 minutes 50 seconds.
 
 Clock trees and global route of r21b
 ------------------------------------
