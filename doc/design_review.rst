@@ -346,8 +346,9 @@ built on the placement. Recomputed items that held are left out.
      - The center cut and pin pitch margins still use the first plan's 74 um
        core height.
      - low
-     - None yet. The errors lie on the safe side.
-     - Open
+     - The Margins section now counts the tracks and pin pitches of the
+       frozen core.
+     - Trial routes of r21b (center cut 79.8% without trees, 94.8% with)
    * - 9
      - The chains hold about 1,370 flops each, not about 1,000.
      - low

@@ -982,11 +982,15 @@ Center cut
 ~~~~~~~~~~
 
 The first trial placement and global route, before RTL freeze, are judged on
-the horizontal demand at the center cut. The horizontal layers M2, M4 and M6
-offer about 4,600 tracks over the 74 um height (M2 at 7 tracks per 270 nm
-row, M4 at 48 nm, M6 at 64 nm). After cell pin access on M2 and the router's
-derating, about 2,250 are free. This is an estimate that the trial route
-replaces with its own capacity.
+the horizontal demand at the center cut. The first plan's 74 um core offered
+about 4,600 tracks on the horizontal layers M2, M4 and M6 (M2 at 7 tracks per
+270 nm row, M4 at 48 nm, M6 at 64 nm), of which about 2,250 were taken as free
+after cell pin access on M2 and the router's derating. The frozen core, 97.47
+um high, has 6,081 (2,527 on M2, 2,031 on M4 and 1,523 on M6), and 5,719 of
+them are clear of supply wires and macros at the center line. The trial
+routes count the guides that cross that line: 4,561 without clock trees and
+5,422 with them on r21b's placement (79.8% and 94.8%). The table keeps the
+first plan's estimate of the wires that must cross.
 
 .. list-table::
    :header-rows: 1
@@ -1021,16 +1025,16 @@ Pins
      - Mean pin pitch
    * - north
      - 515
-     - about 297 um
-     - about 0.58 um
+     - 389.9 um (core)
+     - about 0.76 um
    * - south
      - 559
-     - about 297 um
-     - about 0.53 um
+     - 389.9 um (core)
+     - about 0.70 um
    * - west
      - 143
-     - about 74 um
-     - about 0.52 um
+     - 97.5 um (core)
+     - about 0.68 um
 
 Port timing
 ~~~~~~~~~~~
