@@ -986,7 +986,7 @@ the horizontal demand at the center cut. The first plan's 74 um core offered
 about 4,600 tracks on the horizontal layers M2, M4 and M6 (M2 at 7 tracks per
 270 nm row, M4 at 48 nm, M6 at 64 nm), of which about 2,250 were taken as free
 after cell pin access on M2 and the router's derating. The frozen core, 97.47
-um high, has 6,081 (2,527 on M2, 2,031 on M4 and 1,523 on M6), and 5,719 of
+um high, has 6,081 (2,528 on M2, 2,030 on M4 and 1,523 on M6), and 5,719 of
 them are clear of supply wires and macros at the center line. The trial
 routes count the guides that cross that line: 4,561 without clock trees and
 5,422 with them on r21b's placement (79.8% and 94.8%). The table keeps the
