@@ -39,24 +39,10 @@ $(ECO_BUILD)/final.odb: $(ECO_A0)/final.odb $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) $(
 
 b0: $(ECO_BUILD)/final.odb
 
-# Stream the GDS from the ECO's DEF, with the kit's cell layouts, in a run-time layer file
-# The layer file finds its LEFs relative to the DEF's folder, so it is generated for build/eco.
-ECO_KLAYOUT := $(ECO_BUILD)/klayout
+# Stream the GDS from the ECO's DEF
+include $(ECO_ROOT)/flow/stream_gds.mk
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb
-	mkdir -p $(ECO_KLAYOUT)
-	cp $(ECO_PLATFORM)/lef/asap7_tech_1x_201209.lef $(ECO_KLAYOUT)/tech.lef
-	cd $(ECO_KLAYOUT) && $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
-		--template $(ECO_PLATFORM)/KLayout/asap7.lyt --output $(ECO_KLAYOUT)/asap7.lyt \
-		--lef-files $(ECO_KLAYOUT)/tech.lef $(wildcard $(ECO_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
-		$(ECO_PLATFORM)/lef/fakeregfile_64x64.lef $(ECO_PLATFORM)/lef/fakeregfile_32x46.lef \
-		--reference-dir $(ECO_BUILD) --map-files $(wildcard $(ECO_PLATFORM)/*map)
-	GDS_ALLOW_EMPTY='fake.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=tsunami_sre \
-		-rd in_def=$(ECO_BUILD)/final.def \
-		-rd in_files="$(wildcard $(ECO_PLATFORM)/gds/asap7sc7p5t_28_*_220121a.gds)" \
-		-rd seal_file= -rd out_file=$@ -rd tech_file=$(ECO_KLAYOUT)/asap7.lyt \
-		-rd layer_map=$(wildcard $(ECO_PLATFORM)/*map) \
-		-r $(FLOW_HOME)/util/def2stream.py > $(ECO_BUILD)/logs/b0_gds.log 2>&1 || \
-		{ rm -f $@; tail -n 20 $(ECO_BUILD)/logs/b0_gds.log; exit 1; }
+	$(call stream_gds,$(ECO_BUILD),$(ECO_BUILD)/klayout,$(ECO_BUILD)/logs/b0_gds.log)
 
 b0-gds: $(ECO_BUILD)/final.gds
 

@@ -125,23 +125,10 @@ $(eval $(call stage,13_groute,$(RESULTS)/12_shift.odb,groute,-gui -no_splash))
 $(eval $(call stage,14_droute,$(RESULTS)/13_groute.odb,droute))
 $(eval $(call stage,15_final,$(RESULTS)/14_droute.odb,final))
 
-# Stream the GDS from the final DEF, with the kit's cell layouts, in a run-time layer file
-# The fakeregfile macros have no layout, so their cells stay empty.
-KLAYOUT_DIR := $(BUILD)/klayout
+# Stream the GDS from the final DEF
+include $(ROOT)/flow/stream_gds.mk
 $(RESULTS)/final.gds: $(RESULTS)/15_final.odb
-	mkdir -p $(KLAYOUT_DIR)
-	cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(KLAYOUT_DIR)/tech.lef
-	cd $(KLAYOUT_DIR) && $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
-		--template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(KLAYOUT_DIR)/asap7.lyt \
-		--lef-files $(KLAYOUT_DIR)/tech.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
-		$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef \
-		--reference-dir $(RESULTS) --map-files $(wildcard $(PLATFORM_DIR)/*map)
-	GDS_ALLOW_EMPTY='fake.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=tsunami_sre \
-		-rd in_def=$(RESULTS)/final.def \
-		-rd in_files="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)" \
-		-rd seal_file= -rd out_file=$@ -rd tech_file=$(KLAYOUT_DIR)/asap7.lyt \
-		-rd layer_map=$(wildcard $(PLATFORM_DIR)/*map) \
-		-r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/16_gds.log 2>&1 || { tail -n 20 $(BUILD)/logs/16_gds.log; exit 1; }
+	$(call stream_gds,$(RESULTS),$(BUILD)/klayout,$(BUILD)/logs/16_gds.log)
 	cp $(RESULTS)/15_final.odb $(RESULTS)/final.odb
 
 gds: $(RESULTS)/final.gds

@@ -24,8 +24,7 @@ for line in open(stat_file):
     if len(words) == 3 and words[2] == "cells" and words[0].isdigit():
         modules[module]["cells"] = int(words[0])
         modules[module]["area"] = float(words[1])
-    elif len(words) == 3 and words[0].isdigit() and words[2].endswith("_ASAP7_75t_L") or \
-            len(words) == 3 and words[0].isdigit() and re.search(r"_ASAP7_75t_(R|SL)$", words[2]):
+    elif len(words) == 3 and words[0].isdigit() and re.search(r"_ASAP7_75t_(L|R|SL)$", words[2]):
         if re.match(r"(DFF|SDF)", words[2]):
             modules[module]["flops"] += int(words[0])
         elif words[2].startswith("ICG"):
