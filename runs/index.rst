@@ -239,6 +239,16 @@ every figure that includes a macro arc is an estimate.
      - not run
      - not recorded
      - 122,779 placed
+   * - `r20, r20b <r21_supply_grid.rst>`__
+     - 7ca5ffb, flow d73e1a0 (new macro grid, B0 repair margins), columns in the middle third (r20, 8 threads) or over the whole slice (r20b, 7 threads)
+     - stopped in global placement when the outline fault was found (die 399.60 x 99.90 um)
+     - not read
+     - not read
+     - not timed
+     - not run
+     - not run
+     - not recorded
+     - not recorded
    * - `r21 <r21_supply_grid.rst>`__
      - 7ca5ffb, flow a979cb3 (frozen outline, new macro grid, B0 repair margins, scan enable tree), columns in the slices' middle third, 8 threads
      - detailed placement and repair; trial global route
