@@ -100,8 +100,8 @@ platform in `$FLOW_HOME`, Verilator 5 and Python 3.
 changes. CI judges constraints, macros, supplies and the floorplan, not slack, so it stops after
 global placement and chain stitching and places without the timing-driven mode
 (`PLACE_TIMING_DRIVEN=0`), which takes most of an hour with the repairs after it. `make place` and
-the full flow keep the timing-driven mode. From a clean clone of 0a28aa9 with an empty HOME,
-`.ci/run` passed in 11 minutes 50 seconds on this machine (`NUM_CORES=3`, `JOBS=2`). The flow runs
+the full flow keep the timing-driven mode. From a clean clone of f46f825 with an empty HOME,
+`.ci/run` passed in 9 minutes 51 seconds on this machine (`NUM_CORES=7`, `JOBS=4`). The flow runs
 at 7 threads by default (`NUM_CORES`), the count at which r21b was made.
 
 `signoff` is the sign-off. The project's own checks cover what it does not measure, and each was
