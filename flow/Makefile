@@ -117,7 +117,7 @@ $(eval $(call stage,7_pdn,$(RESULTS)/6_taps.odb,pdn))
 $(eval $(call stage,8_place,$(RESULTS)/7_pdn.odb,place))
 $(eval $(call stage,9_stitch,$(RESULTS)/8_place.odb,stitch))
 $(eval $(call stage,10_detail,$(RESULTS)/9_stitch.odb,detail))
-$(STAMPS)/10_detail.inputs: $(ROOT)/flow/scan_tree.tcl
+$(STAMPS)/10_detail.inputs: $(ROOT)/flow/gate_clone.tcl $(ROOT)/flow/scan_tree.tcl
 $(eval $(call stage,11_cts,$(RESULTS)/10_detail.odb,cts))
 $(eval $(call stage,12_shift,$(RESULTS)/11_cts.odb,shift_hold))
 # The global route stage draws its congestion map, which needs the GUI

@@ -58,10 +58,23 @@ proc leaf_nets {net_name} {
     return $leaves
 }
 
-# Hang every macro clock pin on the nearest leaf buffer of its own clock
+# Hang every macro on the register tree beside the nearest leaf buffer of its own clock
+# A macro clock pin loads its net with 25 fF, as much as about 40 flops. In r21b each macro was hung on the nearest
+# leaf net itself, which then drove 50 fF more than its cluster: on the global route bank 0's leaf read 90 ps of
+# buffer delay and 55 ps of wire, so that the bank was clocked about 200 ps after the column reader's flops that
+# capture its read data. Each macro's pins of one clock now get a buffer of their own, fed by the net that feeds
+# the nearest leaf buffer, so that the macro is clocked about when that leaf's flops are.
+set macro_groups [dict create]
 foreach entry $macro_clock_pins {
     lassign $entry iterm root
-    set box [[$iterm getInst] getBBox]
+    dict lappend macro_groups [list [[$iterm getInst] getName] $root] $iterm
+}
+set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set macro_number 0
+dict for {key iterms} $macro_groups {
+    lassign $key name root
+    set macro [[lindex $iterms 0] getInst]
+    set box [$macro getBBox]
     set x [$box xMin]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set best ""
@@ -76,9 +89,29 @@ foreach entry $macro_clock_pins {
             set best_distance $distance
         }
     }
-    $iterm connect $best
-    puts [format "%s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-        [$best getName] [expr {double($best_distance) / $dbu}]]
+    if {$best eq ""} {
+        error "no leaf net of $root for $name"
+    }
+    set leaf_buffer [[$best getFirstOutput] getInst]
+    if {![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+        error "the leaf [$best getName] is driven by [[$leaf_buffer getMaster] getName], not a buffer"
+    }
+    set feed [[$leaf_buffer findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$macro_number]
+    set net [odb::dbNet_create $block clknet_macro_$macro_number]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    # Stand the buffer west of the macro's pin edge, outside its 2 um halo; legalization moves it onto a site
+    $buffer setLocation [expr {$x - round(2.5 * $dbu) - [$macro_buffer getWidth]}] $y
+    $buffer setPlacementStatus PLACED
+    puts [format "%s: %s on a buffer of its own beside %s, fed by %s, %.1f um from the leaf buffer" $name \
+        [join [lmap iterm $iterms {[$iterm getMTerm] getName}] " and "] [$leaf_buffer getName] [$feed getName] \
+        [expr {double($best_distance) / $dbu}]]
+    incr macro_number
 }
 
 # Collect the clock pins of a clock's flops by the net that drives them
@@ -210,7 +243,8 @@ detailed_placement
 # Repair setup, then hold at both corners with a margin
 # The hold margin of 10 ps holds 5 ps for the B0 stepping's hold uncertainty, 10 ps against A0's 5 ps, and 5 ps for
 # the difference between the placement estimate and the extracted route.
-repair_timing -setup -repair_tns 100 -max_passes 10
+# As in the placement stage, no buffer is removed: the banks' outputs would be left driving long wires again.
+repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal
 repair_timing -hold -hold_margin 10
 detailed_placement
 optimize_mirroring

@@ -4,13 +4,20 @@ source $::env(ROOT)/flow/setup.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 
-# Buffer the ports and build the scan enable tree, then repair slew, capacitance and setup at the slow corner
+# Buffer the ports, copy the wide clock gates beside their flops, build the scan enable tree over every flop and
+# gate, then repair slew, capacitance, wire length and setup at the slow corner
 # The slew margin of 35% repairs to about 97 ps against the 150 ps limit, so that the B0 stepping's 100 ps limit
-# leaves the ECO little to do.
+# leaves the ECO little to do. The gate copies come before the scan enable tree, so that the tree reaches their
+# test enables as well.
+# Wires longer than 150 um are buffered, and timing repair removes no buffer. The register files' Liberty gives their
+# outputs a delay that does not depend on the load, so the resizer saw no cost in driving a long wire from a bank
+# unbuffered: in r21b setup repair after the tree took the buffers off bank 0's read data, and the 290 um wires to
+# the east slices then read 582 ps on the global route, the worst path of the design (-372.7 ps).
 buffer_ports
+source $::env(ROOT)/flow/gate_clone.tcl
 source $::env(ROOT)/flow/scan_tree.tcl
-repair_design -slew_margin 35
-repair_timing -setup -repair_tns 100 -max_passes 10
+repair_design -slew_margin 35 -max_wire_length 150
+repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal
 
 # Legalize
 detailed_placement

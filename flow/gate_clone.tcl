@@ -1,8 +1,11 @@
 # Clock gate clones
 # Copies each clock gate that drives more than 48 sinks, one copy per group of sinks in a slice column, each with
-# its own enable buffer chain. No stage sources this script: in a trial on r08's database (run record r10) it cut
-# the gap from a gate's clock pin to its flops from 205-310 ps to 83-103 ps, but 329 of the 614 copied enables
-# still failed on the packer's deep enable logic, and the copies' test-enable pins loaded scan_en to 11.7 ns.
+# its own enable buffer chain. The detailed placement stage sources this script ahead of the scan enable tree (from
+# r22 on). In a trial on r08's database (run record r10) it cut the gap from a gate's clock pin to its flops from
+# 205-310 ps to 83-103 ps, but 329 of the 614 copied enables still failed on the packer's deep enable logic, and the
+# copies' test-enable pins, without a designed tree then, loaded scan_en to 11.7 ns. Without copies (r21b), 40 of
+# the 59 gates each drove a tree of their own across the whole core from the middle of the die, and on the global
+# route the gated branches' arrivals differed by up to 260 ps from each other and from the register tree.
 
 # List the clock, enable and scan enable of the gate in front of every gated sink
 proc gate_inputs {} {
@@ -271,5 +274,5 @@ proc clone_gates {threshold smallest largest diameter reach buffer} {
 # Clone the gates of more than 48 sinks into groups of 16 to 48 sinks within 36 um, and chain their enables with a
 # buffer every 48 um
 # The gates of 44 sinks or fewer each sit within two slice columns, while those of 64 or more reach across the core.
+# The copies and enable buffers stand at their groups' centroids; the stage legalizes them with every other cell.
 clone_gates 48 16 48 36 48 BUFx12f_ASAP7_75t_L
-detailed_placement
