@@ -55,8 +55,10 @@ place:
 gds:
 	$(FLOW) gds
 
+# Hand-off views of both revisions, from each revision's sign-off parasitics (make signoff first)
 handoff:
 	$(FLOW) handoff
+	$(MAKE) b0-handoff
 
 check-floorplan: place
 	$(FLOW) check PLACED_STAGE=$(PLACED_STAGE)

@@ -16,7 +16,7 @@ ECO_LAYER = $(shell sed -n 's/^export $(1) *= *//p' $(ECO_ROOT)/flow/config.mk)
 GROUTE_ITERATIONS ?= 10
 GROUTE_RESERVE_LOW ?= 0.25
 
-.PHONY: b0 b0-gds signoff-b0
+.PHONY: b0 b0-gds signoff-b0 b0-handoff
 
 $(ECO_A0)/final.odb $(ECO_A0)/final.spef:
 	@echo "b0: $@ is missing: build the A0 layout first (make gds)"
@@ -49,3 +49,11 @@ b0-gds: $(ECO_BUILD)/final.gds
 # Sign off B0
 signoff-b0: b0-gds
 	signoff run signoff/tsunami_sre_b0.toml --out build/signoff/b0 -j 4
+
+# Hand-off views of B0, from B0's sign-off parasitics and constraints
+OPENROAD ?= openroad
+include $(ECO_ROOT)/flow/handoff.mk
+b0-handoff: export ROOT = $(ECO_ROOT)
+b0-handoff: export PLATFORM_DIR = $(ECO_PLATFORM)
+b0-handoff: b0-gds
+	$(call handoff_views,$(ECO_BUILD)/final.odb,$(ECO_BUILD)/handoff,$(ECO_ROOT)/build/signoff/b0/parasitics,$(ECO_ROOT)/sdc/tsunami_sre_b0.sdc,$(ECO_BUILD)/logs/b0_handoff)

@@ -133,14 +133,13 @@ $(RESULTS)/final.gds: $(RESULTS)/15_final.odb
 
 gds: $(RESULTS)/final.gds
 
-# Hand-off views: abstract, timing models at both corners, netlist, parasitics, constraints and GDS
+# Hand-off views: abstract, timing models at both corners, netlist, parasitics at both corners, the constraints of
+# each mode and GDS, from sign-off's extraction (HANDOFF_SPEF), so the revision's sign-off runs first
+HANDOFF_SPEF ?= $(ROOT)/build/signoff/full/parasitics
+HANDOFF_OUT ?= $(BUILD)/handoff
+include $(ROOT)/flow/handoff.mk
 handoff: $(RESULTS)/final.gds
-	cd $(BUILD) && for corner in slow fast; do \
-		HANDOFF_CORNER=$$corner STAGE_IN=$(RESULTS)/final.odb $(OPENROAD) -exit -no_init -threads $(NUM_CORES) \
-			$(ROOT)/flow/handoff.tcl > $(BUILD)/logs/17_handoff_$$corner.log 2>&1 || \
-			{ tail -n 20 $(BUILD)/logs/17_handoff_$$corner.log; exit 1; }; \
-	done
-	ls -l $(BUILD)/handoff
+	$(call handoff_views,$(RESULTS)/final.odb,$(HANDOFF_OUT),$(HANDOFF_SPEF),$(SDC_FILE),$(BUILD)/logs/17_handoff)
 
 # Floorplan and scan targets
 check:

@@ -91,7 +91,7 @@ platform in `$FLOW_HOME`, Verilator 5 and Python 3.
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make synth`, `make place`, `make gds` | the physical flow up to that stage, in `build/flow/` |
 | `make unit-size` | cells, flops and clock gates by unit, from a synthesis that keeps the hierarchy |
-| `make handoff` | abstract, timing models at both corners, netlist, parasitics, constraints and GDS in `build/flow/handoff/` |
+| `make handoff` | for A0 in `build/flow/handoff/` and B0 in `build/eco/handoff/`: abstract, timing models at both corners (one session a corner, without the SDC's driving cell), netlist, sign-off's parasitics at both corners, the constraints of each mode and GDS; after `make signoff`, whose parasitics they use |
 | `make own-checks` | four-state reset check, scan shift simulation, cell and clock metrics and the B0 count |
 | `make b0`, `make b0-gds`, `make signoff-b0` | the B0 ECO on the routed A0 database, its GDS, and its `signoff run` |
 | `make signoff` | everything from a clean checkout to GDS for A0 and B0, the whole `signoff run` of each, then the own checks (hours) |
