@@ -21,11 +21,13 @@ puts "disconnected [llength $macro_clock_pins] macro clock pins"
 # Estimate clock wires on M5, where the trunks run
 set_wire_rc -clock -layer M5
 
-# Build both trees from strong LVT buffers, in clusters of at most 10 flops within 25 um
+# Build both trees from BUFx12f alone, in clusters of at most 10 flops within 25 um
 # The builder stops splitting a branch once a region holds 15 clusters or fewer. With clusters of 20, the branch of
 # each large clock gate (290 to 710 flops over half the core) stopped after one split and ended on 170 um nets,
-# with clock slews up to 240 ps.
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+# with clock slews up to 240 ps. With BUFx4, BUFx6f and BUFx8 as well (up to r22a), the builder drove the upper
+# levels' nets of 100 to 140 um with BUFx8; on r22a's global route those nets were detoured to up to 350 um, and a
+# leaf behind one read 133 ps, so that its flops launched 168 ps after the flops that they feed.
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 25 \
     -repair_clock_nets -apply_ndr root_only
 
