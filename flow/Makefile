@@ -68,10 +68,13 @@ export CONTROL_SPINE CONTROL_SPINE_WIDTH CONTROL_SPINE_UNITS
 # without the timing-driven mode, as CI does.
 SLICE_COLUMN_SHARE ?= 100
 PLACE_TIMING_DRIVEN ?= 1
-export SLICE_COLUMN_SHARE PLACE_TIMING_DRIVEN
+# SLICE_COLUMN_KEEPOUT: the stretch in um west of each bank's halo that the register columns of the north and south
+# bands leave clear (0 up to r22a)
+SLICE_COLUMN_KEEPOUT ?= 3
+export SLICE_COLUMN_SHARE PLACE_TIMING_DRIVEN SLICE_COLUMN_KEEPOUT
 SETTINGS_8_place := CONTROL_SPINE=$(CONTROL_SPINE) CONTROL_SPINE_WIDTH=$(CONTROL_SPINE_WIDTH) \
 	CONTROL_SPINE_UNITS="$(CONTROL_SPINE_UNITS)" SLICE_COLUMN_SHARE=$(SLICE_COLUMN_SHARE) \
-	PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN)
+	PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) SLICE_COLUMN_KEEPOUT=$(SLICE_COLUMN_KEEPOUT)
 SETTINGS_13_groute := GROUTE_ITERATIONS=$(GROUTE_ITERATIONS) GROUTE_RESERVE_LOW=$(GROUTE_RESERVE_LOW)
 SETTINGS_14_droute := DROUTE_ON_OVERFLOW=$(DROUTE_ON_OVERFLOW) DROUTE_END_ITER=$(DROUTE_END_ITER)
 

@@ -96,6 +96,57 @@ for {set slice 0} {$slice < 16} {incr slice} {
     set x0 [expr {[$core xMin] + $slice * $slice_width + $column_offset}]
     lappend column_x [expr {[$core xMin] + (($x0 - [$core xMin]) / $site_width) * $site_width}]
 }
+# Keep the columns off the banks' pin edges
+# The banks face west, and the wires into a bank's pins turn there, run down or up along the edge and pass under or
+# over the bank. In r21b and r22a the global route overflowed in a 5 um strip of the south band at the pin edges of
+# banks 3 and 4 (x 185 to 190 and 235 to 240), where register columns of slices 7 and 9 stood at the edges. In the
+# north and south bands, a column whose flops would overlap the stretch from SLICE_COLUMN_KEEPOUT um west of a bank's
+# halo to 2 um east of its pin edge moves out of it, to the nearer end. The middle band, where the pins are, keeps
+# its columns, which the halo already holds off the edge. 0 moves no column (up to r22a).
+set keepout [expr {[info exists ::env(SLICE_COLUMN_KEEPOUT)] ? $::env(SLICE_COLUMN_KEEPOUT) : 0}]
+if {![string is double -strict $keepout] || $keepout < 0 || $keepout > 10} {
+    error "SLICE_COLUMN_KEEPOUT must be a width from 0 to 10 um, not '$keepout'"
+}
+set edge_windows {}
+if {$keepout > 0} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
+        if {[$inst getOrient] ne "R0"} {
+            error "bank [$inst getName] is [$inst getOrient]: the column keep-out knows only west-facing banks"
+        }
+        set edge [[$inst getBBox] xMin]
+        lappend edge_windows [list [expr {$edge - round((2.0 + $keepout) * $dbu)}] [expr {$edge + round(2.0 * $dbu)}]]
+    }
+}
+set slice_columns {}
+set columns_moved 0
+foreach x0 $column_x {
+    set columns {}
+    for {set column 0} {$column < 5} {incr column} {
+        set x [expr {$x0 + $column * $column_pitch}]
+        foreach window $edge_windows {
+            lassign $window w0 w1
+            if {$x + $flop_width > $w0 && $x < $w1} {
+                if {$x + $flop_width / 2 < ($w0 + $w1) / 2} {
+                    set x [expr {(($w0 - $flop_width - $site_width - [$core xMin]) / $site_width) * $site_width + [$core xMin]}]
+                } else {
+                    set x [expr {(($w1 + 2 * $site_width - [$core xMin]) / $site_width) * $site_width + [$core xMin]}]
+                }
+                incr columns_moved
+            }
+        }
+        lappend columns $x
+    }
+    set columns [lsort -integer $columns]
+    for {set column 1} {$column < 5} {incr column} {
+        if {[lindex $columns $column] - [lindex $columns [expr {$column - 1}]] < $flop_width + $site_width} {
+            error "moved register columns at x [lindex $columns [expr {$column - 1}]] and [lindex $columns $column] overlap"
+        }
+    }
+    lappend slice_columns $columns
+}
+puts "moved $columns_moved register columns off the banks' pin edges (keep-out $keepout um)"
+
 # The columns' extent in x, a site to either side, which the loop island and the control spine keep clear of
 set column_spans {}
 foreach x0 $column_x {
@@ -143,13 +194,16 @@ proc hold_on_sites {insts points} {
 dict for {key members} $flops {
     lassign $key band slice
     lassign [dict get $band_range $band] low high
-    set x0 [lindex $column_x $slice]
     set points {}
     set first_row [expr {($high - [$core yMin]) / $row_height - 1}]
     for {set row $first_row} {[$core yMin] + $row * $row_height >= $low} {incr row -1} {
         set y [expr {[$core yMin] + $row * $row_height}]
-        for {set column 0} {$column < 5} {incr column} {
-            set x [expr {$x0 + $column * $column_pitch}]
+        if {$band eq "middle"} {
+            set columns [lmap column {0 1 2 3 4} {expr {[lindex $column_x $slice] + $column * $column_pitch}}]
+        } else {
+            set columns [lindex $slice_columns $slice]
+        }
+        foreach x $columns {
             if {[site_clear $x $y {} $macro_boxes]} {
                 lappend points [list $x $y]
             }
