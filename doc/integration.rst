@@ -123,7 +123,9 @@ long edges. From west to east the data pins run slice by slice, and slice s
 Place the pins of the HBM controller and the NoC write port in the same
 order, so the stream buses run straight across the gap. ``m_axis_tready``
 sits at the middle of the south edge. The exact coordinates of every pin are
-in the LEF view and in the pin order file of the hand-off.
+in the LEF view and in the pin order file of the hand-off views,
+``tsunami_sre_pins.csv`` (each pin's edge, center and layer, by edge and
+position along it).
 
 Power
 -----
@@ -191,26 +193,37 @@ Hand-off views
 --------------
 
 Every delivered revision (A0 and B0) comes with the views below, built by
-the repository's Makefile from its routed database.
+``make handoff`` from its routed database after its sign-off run, whose
+extraction the timing views use. A0's views are written to
+``build/flow/handoff/`` and B0's to ``build/eco/handoff/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 24 76
 
    * - View
      - Content
-   * - GDS
-     - layout of the block
-   * - LEF
+   * - ``tsunami_sre.gds``
+     - layout of the block (the register-file macros' cells are empty: their
+       kit views have no layout)
+   * - ``tsunami_sre.lef``
      - abstract with outline, pins, blockages and power pins
-   * - Liberty
-     - timing model of the block
-   * - netlist
-     - gate-level Verilog of the routed block
-   * - SPEF
-     - extracted parasitics of the routed block
-   * - SDC
-     - constraints of the block, for the functional and the scan shift mode
+   * - ``tsunami_sre_slow.lib``, ``tsunami_sre_fast.lib``
+     - timing models at SS and FF in the functional mode, each written in an
+       OpenSTA session of its own with only that corner loaded, on sign-off's
+       parasitics of that corner, and from the constraints without their
+       ``set_driving_cell``, so that the model holds no driving cell of its own
+   * - ``tsunami_sre.v``
+     - gate-level Verilog of the routed block, without taps and fill
+   * - ``tsunami_sre_slow.spef``, ``tsunami_sre_fast.spef``
+     - sign-off's extracted parasitics at SS and FF
+   * - ``tsunami_sre_func.sdc``, ``tsunami_sre_shift.sdc`` (B0:
+       ``tsunami_sre_b0_func.sdc``, ``tsunami_sre_b0_shift.sdc``)
+     - constraints of the functional and the scan shift mode, as OpenSTA reads
+       the revision's constraints with that mode named
 
-The pin order file, the ECO script and the record of what the ECO added and
-moved come with them.
+The register-file macros have a typical-only timing view, so the models'
+arcs through a macro are estimates. The pin order file
+``tsunami_sre_pins.csv`` is written with the views; B0's ECO script
+(``eco/b0_eco.tcl``) and its record of what it added, resized and moved
+(``build/eco/b0_eco.csv``) come with B0's.

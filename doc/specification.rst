@@ -351,6 +351,32 @@ early in the cycle. The unpacker's record registers are therefore gated by
 "the ring holds a beat" and not by the step itself, which the expansion stage
 reads as ``rec_valid``. Small control registers need no gate.
 
+Clock trees
+~~~~~~~~~~~
+
+The trees are built by the flow's tree stage from the floorplan, as follows.
+
+- **Clock gates beside their registers.** A gate whose registers spread over the whole core would
+  sit several buffer levels above them, and the tree would clock it about 300 ps ahead of them
+  (run r21b: 40 of the 59 gates drove trees of their own across the core from the middle of the
+  die). The detailed placement stage therefore copies every gate of more than 48 flops into
+  groups of 16 to 48 flops within 36 um, one group per slice column or part of it, and places each
+  copy at its group's centroid. The copies share the gate's enable, which a chain of BUFx12f
+  carries east and west of its driver with a buffer every 48 um, and its test enable, which the
+  scan enable tree reaches. A check stops the stage unless every gated flop keeps its gate's clock,
+  enable and test enable. On r21b's placement this made 553 copies of 46 gates.
+- **Buffers.** Both trees are built from BUFx12f alone, with the clock wires estimated on M5, in
+  clusters of at most 10 flops within 25 um, on M4 to M7. The trunks from the ports keep a rule
+  of double spacing, which the global route relaxes below the gates.
+- **Macros.** The nine macros' clock pins are taken off before the tree is built and then hung on
+  the register tree: each macro's pins of one clock get a BUFx12f of their own, fed by the net that
+  feeds the nearest leaf buffer, so that the macro is clocked about when that leaf's flops are. A
+  macro clock pin is 25 fF, as much as about 40 flops, and hung on a leaf net itself it made that
+  leaf late (run r21b: bank 0 was clocked 200 ps after the flops that capture its read data).
+- **Balance.** Leaves more than 75 ps ahead of the latest are delayed by one more buffer, and the
+  cfg tree is delayed at its root to the core tree's mean arrival at the crossing registers
+  (section Clocks).
+
 Every flop is a scan flop. The flow swaps the synthesized flops for scan
 flops before the floorplan, so the starting utilization counts them, and it
 stitches 16 chains by location after placement. Chain 0 holds every
@@ -364,10 +390,11 @@ Scan enable tree
 ~~~~~~~~~~~~~~~~
 
 ``scan_en`` drives the SE pin of every scan flop and the test enable of every
-clock gate, 20,757 loads on the r18 placement (20,698 flops and 59 gates).
+clock gate, 20,757 loads on the r18 placement (20,698 flops and 59 gates) and 21,310 with the gate copies of r22a (612 gates).
 Both modes hold it constant by case analysis, so the repair steps of the flow
 never buffer it. The detailed placement stage therefore builds a buffer tree
-for it on the placement, right after the ports are buffered and before repair
+for it on the placement, right after the ports are buffered and the wide clock
+gates are copied, and before repair
 and the clock trees. The tree is designed for a maximum transition of 100 ps
 at the slow corner with placement parasitics, which is the limit of the next
 stepping. Its delay does not matter, because ``scan_en`` has a whole 10 ns
@@ -795,7 +822,13 @@ whole width of the slice, ordered by stage from north to south:
 
 Packed into the slice's middle third, as in the runs up to r21, the columns
 of the odd slices met the banks' pin edges, and the trial route overflowed in
-those columns of the die. The placer's own fences are not used, because with
+those columns of the die. Spread over the slice, a column of slice 7 and one of
+slice 9 still stood at the pin edges of banks 3 and 4, where the wires into the
+banks turn and pass under them, and the global route overflowed in those two
+strips of the south band (runs r21b and r22a). In the north and south bands
+the columns therefore keep clear of the stretch from 3 um west of each bank's
+halo to 2 um east of its pin edge; a column that would overlap it moves to its
+nearer end (16 of the 80 columns, by 1.4 to 3.4 um). The placer's own fences are not used, because with
 regions smaller than the fixed area it diverges. The columns are released for repair and
 legalization after global placement.
 

@@ -63,4 +63,34 @@ if {$corner eq "slow"} {
     file copy -force [dict get $spef_files slow] $views/tsunami_sre_slow.spef
     file copy -force [dict get $spef_files fast] $views/tsunami_sre_fast.spef
     file copy -force $results/final.gds $views/tsunami_sre.gds
+
+    # Write the pin order: each signal pin's edge, center and layer, by edge and position along it, then the supply
+    # pins' shapes
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set die [$block getDieArea]
+    set pins {}
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                set distances [dict create west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
+                    south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
+                set edge [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+                if {[$bterm getSigType] in {POWER GROUND}} {
+                    set edge supply
+                }
+                set along [expr {$edge in {north south} ? $x : $y}]
+                lappend pins [list $edge $along [$bterm getName] $x $y [[$box getTechLayer] getName]]
+            }
+        }
+    }
+    set file [open $views/tsunami_sre_pins.csv w]
+    puts $file "pin,edge,x_um,y_um,layer"
+    foreach pin [lsort -index 0 [lsort -index 1 -integer $pins]] {
+        lassign $pin edge along name x y layer
+        puts $file [format "%s,%s,%.3f,%.3f,%s" $name $edge [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $layer]
+    }
+    close $file
 }

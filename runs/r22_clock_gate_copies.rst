@@ -1,0 +1,153 @@
+Clock gate copies, macro clock buffers and the banks' pin edges
+===============================================================
+
+r21b's global route (record r21) overflowed by 420 tracks and read -372.7 ps of setup and
+-232.7 ps of hold on the route estimate. These runs find the causes on r21b's databases, fix them
+in the tree stage, the repair steps and the placement of the register columns, and judge each fix
+at global route.
+
+Causes read on r21b's global route
+----------------------------------
+
+The route estimate of ``13_groute.odb`` was read with OpenROAD (``estimate_parasitics
+-global_routing``), net by net for the worst paths.
+
+- **Bank 0's read data.** The worst path (-372.7 ps) ran from bank 0's ``rdata_out[31]`` to the
+  column reader's ``read_data[479]`` at x = 330 um. The net had no buffer: 75 fF of wire over 290
+  um, partly on M2 and M3, read 582 ps. At detailed placement the net had a buffer, and setup repair
+  after the tree removed it. The register files' Liberty gives their outputs a delay that does not
+  depend on the load (218 ps at 5 fF and at 500 fF), so the resizer saw no cost in driving a long
+  wire from a bank unbuffered.
+- **The macros' clock pins.** Each macro was hung on the nearest leaf net of the register tree. A
+  macro clock pin is 25 fF, so a bank's two pins are as much load as about 80 flop clock pins. The
+  leaf that took bank 0 read 90 ps of buffer delay and 55 ps of wire, and bank 0 was clocked 200 ps
+  after the column reader's flops that capture its read data. The leaf that took bank 3 read 255 ps
+  of slew at its flops.
+- **The clock gates.** 40 of the 59 clock gates sit in the middle of the die and each drives a tree
+  of its own across the whole core (for example the corner turn's column gate, 682 flops from x = 4
+  to 380 um). On the global route the gated branches' arrivals differed by up to 260 ps from each
+  other and from the register tree: the worst hold path (-204.5 ps) joins a scan neighbor on the
+  unpacker's count branch (clocked at 296 ps at FF) to the corner turn on the register tree (537 ps).
+  Leaf nets of the sparse gated branches spanned up to 156 um.
+- **The overflow.** 394 of the 420 tracks were horizontal overflow in two strips 5 um wide in the
+  south band, x 185 to 190 and 235 to 240, from the core's south edge to the banks: just west of
+  the pin edges of banks 3 and 4. The wires that leave a bank's west pins for slices east of it run
+  down the edge on M5 and east under the bank on M4 (bank 3's ``rdata[23]`` was traced so). Cell
+  density in the strips (68% and 61%) is no higher than around them; the supply stacks are the same
+  as everywhere. A register column of slice 7 (x = 184.6 um) and one of slice 9 (x = 238.3 um)
+  stand in the strips.
+
+Changes
+-------
+
+- a1277e6: the detailed placement stage copies every clock gate of more than 48 flops into groups
+  of 16 to 48 flops within 36 um (``flow/gate_clone.tcl``, written for r10), ahead of the scan
+  enable tree, so that the tree reaches the copies' test enables. Each macro's clock pins of one
+  clock get a BUFx12f of their own, fed by the net that feeds the nearest leaf buffer. Repair
+  buffers wires over 150 um and removes no buffer, at detailed placement and after the tree.
+- e27561e: both trees are built from BUFx12f alone (BUFx4, BUFx6f and BUFx8 before).
+- b21ac82: in the north and south bands, the register columns that would overlap the stretch from
+  3 um west of a bank's halo to 2 um east of its pin edge move out of it (``SLICE_COLUMN_KEEPOUT``,
+  16 of 80 columns, by 1.4 to 3.4 um).
+
+Runs
+----
+
+All runs are at 7 threads. r22a continues r21b's stitched placement (``9_stitch.odb``) with
+a1277e6. r22a2 is r22a's detailed placement with e27561e's tree stage, run in a scratch folder with
+the stage scripts. r22b places a1277e6 again with ``CONTROL_SPINE=0`` and takes e27561e's tree
+stage, which was committed before it reached the trees. r22c places b21ac82.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - r21b
+     - r22a
+     - r22a2
+     - r22b
+   * - clock gates
+     - 59
+     - 612 (553 copies, 378 enable buffers)
+     - same as r22a
+     - 612
+   * - WNS, TNS after detailed placement
+     - -27.2 ps, -0.077 ns
+     - -26.8 ps, -0.091 ns
+     - same as r22a
+     - -138.1 ps, -46.2 ns
+   * - setup after the tree and repair
+     - -71.1 ps, -67.2 ns
+     - -58.0 ps, -4.8 ns
+     - -63.4 ps, -4.4 ns
+     - -147.8 ps, -212.7 ns
+   * - hold at FF after the tree and repair
+     - -83.1 ps after 15,159 buffers
+     - -50.9 ps after 8,953 buffers
+     - -59.0 ps after 9,372 buffers
+     - -54.5 ps
+   * - mean clock at the crossing registers, core and cfg
+     - 564.5 and 544.2 ps
+     - 528.8 and 545.0 ps
+     - 497.5 and 521.5 ps
+     - 495.7 and 493.1 ps
+   * - tree stage
+     - about 48 minutes
+     - 19 minutes
+     - 26 minutes
+     -
+   * - global route overflow
+     - 420 tracks in 226 gcells
+     - 234 in 146 (M2 93, M4 64, M6 75)
+     - 209 in 136 (M2 60, M4 63, M6 83)
+     -
+   * - overflow in the strips at banks 3 and 4
+     - 394
+     - 177 and 52
+     - 156 and 47
+     -
+   * - center cut with the trees
+     - 94.8%
+     - 87.7%
+     - 91.2%
+     -
+   * - setup, route estimate
+     - -372.7 ps, -490 ns
+     - -242.0 ps, -307 ns
+     - -169.6 ps, -199 ns
+     -
+   * - hold at FF, route estimate
+     - -232.7 ps
+     - -93.2 ps
+     - -78.7 ps
+     -
+   * - global route time
+     - 21.4 minutes
+     - 12.4 minutes
+     - 33.1 minutes
+     -
+
+The copies took the hold buffers from 15,159 to 8,953 and the tree stage from 48 to 19 minutes,
+and the route estimate's hold from -232.7 to -93.2 ps. The worst setup path of r22a's route
+estimate (-242.0 ps) launched from a leaf that read 133 ps: the level above it, a net of 12 pins
+over 137 um driven by a BUFx8, was routed over 350 um. With BUFx12f alone (r22a2) the route estimate
+gained 72 ps of setup and 15 ps of hold, and the worst paths became data paths with long wires
+(the expanded row into bank 1's write data, -165.3 ps; the unpacker's read slot into its length
+table, -169.6 ps).
+
+Without the control spine (r22b) the placement missed by -138.1 ps, on the unpacker's step into the
+ingress permits and on ``m_axis_tready`` into the packer's outputs, as in r17b and r18b. The spine
+stays.
+
+Trials
+------
+
+- A global route of r22a's tree stage with ``GROUTE_RESERVE_LOW=0.15`` (the stage script, one
+  thread, 8.4 minutes) overflowed by 156 tracks (M2 61, M4 50, M6 45), against 234 at 0.25; setup
+  read -216.8 ps and hold -74.4 ps. The reserve moves the overflow but does not remove it, and the
+  default stays at 0.25.
+- A trial with the router's ``-use_cugr`` option (40 seconds) ended with 85,331 tracks of wire
+  overflow in its own count. That router writes no congestion report, and the trial script's
+  count, which reads the report, gave 0 overflowing gcells. The flow uses the default router, which
+  writes the report; the flow's count has the same weakness with any router that does not.
