@@ -59,8 +59,12 @@ set iterations $::env(GROUTE_ITERATIONS)
 if {![string is integer -strict $iterations] || $iterations < 1} {
     error "GROUTE_ITERATIONS must be a positive integer, not '$iterations'"
 }
+# The layers are assigned with the wires' resistance in view (-resistance_aware, from r22c on). On r22a2's tree stage
+# it read 10 ps better setup and 27 ps better hold on the route estimate than the default assignment, with the same
+# overflow; giving the 10% most critical nets priority (-critical_nets_percentage 10) changed nothing.
 file delete -force $report.congestion.rpt
-global_route -allow_congestion -congestion_iterations $iterations -congestion_report_file $report.congestion.rpt -verbose
+global_route -allow_congestion -congestion_iterations $iterations -congestion_report_file $report.congestion.rpt -verbose \
+    -resistance_aware
 
 # Count the overflowing gcells in a congestion report
 # The router writes the report only where gcells overflow; its own summary line says whether it did.
