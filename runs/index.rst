@@ -269,3 +269,43 @@ every figure that includes a macro arc is an estimate.
      - not run
      - 20,040 (standard cells after the tree, 56.0% of the free core)
      - 123,504 placed, 144,375 after the tree and hold repair
+   * - `r22a <r22_clock_gate_copies.rst>`__
+     - 7ca5ffb, flow a1277e6 (clock gate copies, macro clock buffers, long wires buffered) on r21b's stitched placement, 7 threads
+     - clock trees, shift-mode hold and global route
+     - -26.8 (detailed), -58.0 (after the tree), -242.0 (route estimate)
+     - -0.091 (detailed), -4.8 (after the tree), -307 (route estimate)
+     - -50.9 at FF after 8,953 hold buffers, shift +4.8; -93.2 on the route estimate
+     - 234 tracks in 146 gcells (M2 93, M4 64, M6 75), 229 of them in the strips at banks 3 and 4; center cut 87.7%
+     - not run
+     - not recorded
+     - 124,468 placed
+   * - `r22a2 <r22_clock_gate_copies.rst>`__
+     - r22a's detailed placement with e27561e's tree stage (BUFx12f alone), scratch folder, 7 threads
+     - clock trees, shift-mode hold and global route; trials of the router's options
+     - -63.4 (after the tree), -169.6 (route estimate); -160.0 with resistance-aware layers
+     - -4.4 (after the tree), -199 (route estimate); -173 with resistance-aware layers
+     - -59.0 at FF after 9,372 hold buffers; -78.7 on the route estimate, -51.7 with resistance-aware layers
+     - 209 tracks in 136 gcells (M2 60, M4 63, M6 83), 203 in the strips; center cut 91.2%
+     - not run
+     - not recorded
+     - as r22a
+   * - `r22b <r22_clock_gate_copies.rst>`__
+     - 7ca5ffb, flow a1277e6 with ``CONTROL_SPINE=0``, tree stage of e27561e, 7 threads
+     - clock trees, shift-mode hold and global route
+     - -138.1 (detailed), -147.8 (after the tree), -304.3 (route estimate)
+     - -46.2 (detailed), -212.7 (after the tree), -786 (route estimate)
+     - -54.5 at FF after 9,516 hold buffers; -73.2 on the route estimate
+     - 3,371 tracks in 1,765 gcells (M2 840, M4 1,006, M6 1,489), 2,523 in x 180 to 200 um; center cut 101.5%
+     - not run
+     - not recorded
+     - 125,910 placed
+   * - `r22c <r22_clock_gate_copies.rst>`__
+     - 7ca5ffb, flow b21ac82 (register columns off the banks' pin edges) with 2de6781's resistance-aware global route, 7 threads
+     - clock trees, shift-mode hold and global route
+     - -37.5 (detailed), -104.1 (after the tree), -151.2 (route estimate; inputs into tile control, the other groups within -77.5)
+     - -0.186 (detailed), -32.5 (after the tree), -106 (route estimate)
+     - -35.3 at FF after 9,226 hold buffers (3.65% of cell area with the shift stage's 678), shift -0.3; -31.5 on the route estimate
+     - 0 on every layer; center cut 78.4%
+     - not run
+     - 19,868 (standard cells after the trees, 55.5% of the free core)
+     - 124,224 placed, 138,887 after the trees and hold repair

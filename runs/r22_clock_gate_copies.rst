@@ -56,77 +56,93 @@ Runs
 All runs are at 7 threads. r22a continues r21b's stitched placement (``9_stitch.odb``) with
 a1277e6. r22a2 is r22a's detailed placement with e27561e's tree stage, run in a scratch folder with
 the stage scripts. r22b places a1277e6 again with ``CONTROL_SPINE=0`` and takes e27561e's tree
-stage, which was committed before it reached the trees. r22c places b21ac82.
+stage, which was committed before it reached the trees. r22c places b21ac82 and routes with
+2de6781's resistance-aware layers, which were committed before it reached the global route. Each
+run's build folder started as a copy of r21b's, and the stages from the first changed one on were
+run again by make.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 24 15 15 15 15 16
 
    * - Figure
      - r21b
      - r22a
      - r22a2
      - r22b
+     - r22c
    * - clock gates
      - 59
      - 612 (553 copies, 378 enable buffers)
-     - same as r22a
+     - as r22a
+     - 612
      - 612
    * - WNS, TNS after detailed placement
      - -27.2 ps, -0.077 ns
      - -26.8 ps, -0.091 ns
-     - same as r22a
+     - as r22a
      - -138.1 ps, -46.2 ns
+     - -37.5 ps, -0.186 ns
    * - setup after the tree and repair
      - -71.1 ps, -67.2 ns
      - -58.0 ps, -4.8 ns
      - -63.4 ps, -4.4 ns
      - -147.8 ps, -212.7 ns
+     - -104.1 ps, -32.5 ns
    * - hold at FF after the tree and repair
      - -83.1 ps after 15,159 buffers
      - -50.9 ps after 8,953 buffers
      - -59.0 ps after 9,372 buffers
-     - -54.5 ps
+     - -54.5 ps after 9,516 buffers
+     - -35.3 ps after 9,226 buffers; shift -0.3 ps after 678 more
    * - mean clock at the crossing registers, core and cfg
      - 564.5 and 544.2 ps
      - 528.8 and 545.0 ps
      - 497.5 and 521.5 ps
      - 495.7 and 493.1 ps
+     - 481.7 and 499.7 ps
    * - tree stage
      - about 48 minutes
      - 19 minutes
      - 26 minutes
-     -
+     - 23 minutes
+     - 27 minutes
    * - global route overflow
      - 420 tracks in 226 gcells
      - 234 in 146 (M2 93, M4 64, M6 75)
      - 209 in 136 (M2 60, M4 63, M6 83)
-     -
+     - 3,371 in 1,765 (M2 840, M4 1,006, M6 1,489)
+     - 0 on every layer (the router's own table)
    * - overflow in the strips at banks 3 and 4
      - 394
      - 177 and 52
      - 156 and 47
-     -
+     - 2,523 in x 180 to 200 um (all bands), 117 at bank 4
+     - 0
    * - center cut with the trees
      - 94.8%
      - 87.7%
      - 91.2%
-     -
+     - 101.5%
+     - 78.4% (M6 98.9%, M2 71.1%, M4 70.7%)
    * - setup, route estimate
      - -372.7 ps, -490 ns
      - -242.0 ps, -307 ns
      - -169.6 ps, -199 ns
-     -
+     - -304.3 ps, -786 ns
+     - -151.2 ps, -106 ns (resistance-aware layers)
    * - hold at FF, route estimate
      - -232.7 ps
      - -93.2 ps
      - -78.7 ps
-     -
+     - -73.2 ps
+     - -31.5 ps
    * - global route time
      - 21.4 minutes
      - 12.4 minutes
      - 33.1 minutes
-     -
+     - 74.9 minutes
+     - 17.9 minutes
 
 The copies took the hold buffers from 15,159 to 8,953 and the tree stage from 48 to 19 minutes,
 and the route estimate's hold from -232.7 to -93.2 ps. The worst setup path of r22a's route
@@ -137,8 +153,58 @@ gained 72 ps of setup and 15 ps of hold, and the worst paths became data paths w
 table, -169.6 ps).
 
 Without the control spine (r22b) the placement missed by -138.1 ps, on the unpacker's step into the
-ingress permits and on ``m_axis_tready`` into the packer's outputs, as in r17b and r18b. The spine
-stays.
+ingress permits and on ``m_axis_tready`` into the packer's outputs, as in r17b and r18b, and the
+global route overflowed by 3,371 tracks, 2,523 of them in x 180 to 200 um around bank 3 in all
+three bands: the control logic that the spine holds together spread into the middle of the die. The
+strips at the banks' pin edges are therefore not the spine's doing, and the spine stays.
+
+The column keep-out (r22c) removed the overflow: the global route of the current RTL with the trees
+ends at 0 on every layer, and the center cut falls to 78.4%. The placement lost 10.7 ps against
+r22a's (-37.5 ps), and the setup repair after the tree ended at -104.1 ps, on input paths into
+tile control.
+
+.. image:: img/r22c_units.png
+
+The south band's register columns (red) now leave a gap at each bank's pin edge.
+
+.. image:: img/r22c_groute_congestion.png
+
+Global route of r22a for comparison:
+
+.. image:: img/r22a_groute_congestion.png
+
+r22c's route estimate
+---------------------
+
+Most register groups end within -80 ps on the route estimate: the packer's accumulator (1,404
+endpoints, worst -77.5 ps), ``m_axis_tdata`` (-72.8 ps), the output queue (-46.2 ps), the spare
+records (-39.8 ps), the banks' inputs (-34.9 ps) and the unpacker's tables (-44.1 ps). Beyond
+-100 ps lie only tile control and the queue's read pointer, behind the stream's input ports: the
+worst path, -151.2 ps, runs from ``s_axis_tlast`` into tile control's input clock gate
+(``u_in_gate``). Three things add up on it:
+
+- the input budget counts from the mean clock arrival at the registers (507 ps), while the gate's
+  clock pin is reached at 332 ps, 175 ps earlier, because the tree clocks gates ahead of their
+  flops, and the gate's setup time is 66 ps;
+- two hold buffers (43 and 28 ps) stand on the ``s_axis_tlast`` input net ahead of every branch:
+  hold repair put them there for a register clocked after the mean;
+- about 300 ps of logic and wire from the port in the north band's middle to tile control.
+
+Checks on r22c's databases:
+
+- ``scripts/b0_count.tcl`` on the global route: 1,738 cells against a budget of 6,944 (591 signal
+  nets over 100 ps at SS and 47 at FF, 1,147 hold endpoints failing at 10 ps of uncertainty, worst
+  -36.5 ps), where r21b's counted 13,550 against 7,218. PASS.
+- ``scripts/metrics.tcl`` on the global route: 138,887 standard cells, SLVT 6.24%, hold buffers
+  3.65% of cell area (9,904), utilization 55.53%, crossing registers core 455.1 ps and cfg
+  488.9 ps (33.8 ps apart). PASS.
+- ``scripts/check_floorplan.tcl`` on the detailed placement: 0 failed.
+- ``signoff run --early`` on the detailed placement: see the end of this record.
+
+Detailed routing was not started. The global route no longer overflows, but its setup misses by
+-151.2 ps, far more than the 50 ps a detailed route should start from. The next steps are the
+input paths into tile control (the gate's clock, the hold buffers on the input nets) and the
+packer's accumulator paths from ``m_axis_tready``, then the detailed route with its memory and time.
 
 Trials
 ------
@@ -151,3 +217,18 @@ Trials
   overflow in its own count. That router writes no congestion report, and the trial script's
   count, which reads the report, gave 0 overflowing gcells. The flow uses the default router, which
   writes the report; the flow's count has the same weakness with any router that does not.
+- Setup repair on the route estimate (``repair_timing -setup`` after ``estimate_parasitics
+  -global_routing``, 6 threads) on r22a2's resistance-aware global route, 5,097 violating
+  endpoints at -160.0 ps, had not finished its first pass after 20 minutes and was stopped. A
+  repair step at global route needs fewer failing endpoints first.
+- The check of ``flow/gate_clone.tcl`` was seen to fail: with one flop of the column reader moved
+  onto a copy of the expansion gate after cloning (r21b's stitched placement), the stage stopped
+  with "cloning changed the gate inputs of 1 sinks".
+
+Not run
+-------
+
+Detailed route, fill, GDS, extraction, the whole ``signoff run``, the B0 ECO and the hand-off views
+were not run on any r22 database. The report folders of r22a, r22b and r22c started as copies of
+r21b's, so each report is r22's only once its stage has run again; the figures above were read
+after that.

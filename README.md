@@ -7,10 +7,10 @@ reads them back by columns and sends the columns, compacted to bitmap records wi
 record offsets, on a second 512-bit AXI4-Stream. Descriptors and control sit behind AXI4-Lite.
 The block is one flat level, `tsunami_sre`, on ASAP7 at 889 ps (SS, 0.63 V, 100 C).
 
-![placed layout, registers colored by unit](runs/img/r21b_units.png)
+![placed layout, registers colored by unit](runs/img/r22c_units.png)
 
-The picture shows run r21b's placement: the datapath registers stand on five columns in each of
-the 16 bit slices (north band: unpacker ring in blue and expanded row in cyan; between the banks:
+The picture shows run r22c's placement: the datapath registers stand on five columns in each of
+the 16 bit slices, clear of the banks' pin edges in the north and south bands (north band: unpacker ring in blue and expanded row in cyan; between the banks:
 column reader in yellow and corner turn in orange; south band: packer in red), tile control's registers in purple on the spine,
 the banks and the queue in black, and all other cells in gray.
 
@@ -19,14 +19,18 @@ placement missed the clock (run r16, -154 ps) were then given registers and earl
 every cycle at the ports: the 12 bench logs are unchanged, and coverage and the mutant bars pass.
 The current flow places that RTL (7ca5ffb) in the outline fixed at RTL freeze, with the control of
 tile control and the packer held down the middle of the die and each bit slice's registers spread
-over the whole slice. Run r21b reaches -27.2 ps after placement repair (3.1% of the period, 0.08 ns
-TNS), and its trial global route without clock trees overflows by 290 tracks, against 2,614 for
-r18's placement on the old supply grid (record [r21](runs/r21_supply_grid.rst)). After the clock
-trees r21b reads -71.1 ps of setup and -83.1 ps of hold at FF; the tree clocks the clock gates about
-300 ps ahead of their registers, and that is the next thing to design. Its global route with the
-trees overflows by 420 tracks in 226 gcells (r13: 1,135 in 598), at the pin edges of the two banks
-nearest the center, so r21b is not routed in detail. Run r13, the frozen RTL on the old flow, was
-taken once through detailed routing, GDS and the whole `signoff run` as a first pass with 41,789
+over the whole slice (run r21b: -27.2 ps after placement repair, record [r21](runs/r21_supply_grid.rst)).
+The runs of record [r22](runs/r22_clock_gate_copies.rst) copy every wide clock gate beside its
+flops, give each macro a clock buffer of its own, keep long wires buffered and build the trees from
+BUFx12f alone. On r21b's placement this took the global route's overflow from 420 to 209 tracks,
+its route estimate from -372.7 to -169.6 ps of setup and from -232.7 to -78.7 ps of hold, and the
+hold buffers from 15,159 to 9,372 (r22a2). What overflows is two strips of the south band at the pin
+edges of banks 3 and 4. Run r22c moves the register columns off those edges, and its global route with the trees is the
+first of the current RTL without overflow (center cut 78.4%), with hold buffers at 3.65% of cell
+area and a B0 count of 1,738 cells against 6,944. Its route estimate still misses setup by
+-151.2 ps, on input paths from `s_axis_tlast` into tile control, and by up to -77.5 ps elsewhere,
+so it is not routed in detail yet: a detailed route should start within about 50 ps. Run r13, the frozen RTL on the old flow,
+was taken once through detailed routing, GDS and the whole `signoff run` as a first pass with 41,789
 shorts. `signoff/pending` lists every open item with its figure and cause.
 
 ## Outline at RTL freeze
@@ -56,20 +60,20 @@ of 955bf7a.
 | latency, last ingress beat to first egress beat | <= 20 cycles, every tile | every tile of all 12 runs within the bound (the bench checks each tile) | signoff bench, every run | 7ca5ffb (same in a25e773) | met |
 | coverage | 90% of lines and branches | 100% of lines (977) and of branches (361) | signoff coverage | 7ca5ffb | met |
 | mutants | 85% over all modules, 70% in control | 29 of 30 (96.7%), 18 of 20 (90%); the three survivors show at no port (128 stress runs each beyond the 12 bench runs, every port trace identical; [r21](runs/r21_supply_grid.rst)) | signoff mutants | 7ca5ffb | met |
-| core_clk setup at SS, placed, ideal clocks | WNS >= 0 (placement aim: about -45 ps, 5% of the period) | -27.2 ps WNS (3.1%), -0.077 ns TNS (worst the unpacker step into the ingress permits, then -15.5 ps, and -11.6 ps from s_axis_tlast to s_axis_tready) | [r21b](runs/r21_supply_grid.rst) | 7ca5ffb, flow a979cb3 with `SLICE_COLUMN_SHARE=100` (the default from b3e59f2 on), 7 threads | placement aim met; WNS >= 0 open |
+| core_clk setup at SS, placed, ideal clocks | WNS >= 0 (placement aim: about -45 ps, 5% of the period) | -27.2 ps WNS (3.1%), -0.077 ns TNS (worst the unpacker step into the ingress permits, then -15.5 ps, and -11.6 ps from s_axis_tlast to s_axis_tready); r22c, with the columns off the pin edges: -37.5 ps, -0.186 ns | [r21b](runs/r21_supply_grid.rst), [r22c](runs/r22_clock_gate_copies.rst) | 7ca5ffb, flow a979cb3 with `SLICE_COLUMN_SHARE=100` (the default from b3e59f2 on), 7 threads; r22c flow b21ac82 | placement aim met; WNS >= 0 open |
 | same, columns in the middle third of each slice, old outline and grid | WNS >= 0 (placement aim: about -45 ps, 5% of the period) | -46.3 ps WNS (5.2%), -0.17 ns TNS, 49 endpoints (worst the landed beat's zero test into the ingress permits; next -21.0 ps) | [r18](runs/r17_early_selects.rst) | 7ca5ffb, flow 07ebc11 with `CONTROL_SPINE_UNITS="u_tile_ctrl u_egress_pack"` (the default from then on) | superseded |
 | same, zero test by bit slice | same | -54.7 ps WNS (6.2%), -0.18 ns TNS, 28 endpoints (worst tile control's pace_ok into the permits) | [r19](runs/r17_early_selects.rst) | 31133d6 (RTL change taken back) | open |
 | same, without a control spine | same | -110.6 ps, -2.2 ns, 91 endpoints (r17b); -276.3 ps, -46.4 ns (r18b, RTL of r18) | [r17b, r18b](runs/r17_early_selects.rst) | 955bf7a, 7ca5ffb | open |
 | same, frozen RTL | same | -154 ps WNS, -242 ns TNS, 6,067 endpoints (r16, whole spine); -366 ps without a spine (r08, r12, r13) | [r16](runs/r14_control_spine.rst) | a25e773 | superseded |
-| setup after the clock tree | WNS >= 0 | -71.1 ps WNS, -67.2 ns TNS after repair on every endpoint (4,292 endpoints at -203.5 ps before it; the worst are m_axis_tready into the packer accumulator and the clock gates, whose clock pins the tree reaches about 300 ps ahead of their registers) | [r21b](runs/r21_supply_grid.rst) | 7ca5ffb, flow a979cb3 with `SLICE_COLUMN_SHARE=100` (the default from b3e59f2 on), 7 threads | open |
+| setup after the clock tree | WNS >= 0 | -63.4 ps WNS, -4.4 ns TNS after repair on every endpoint (r22a2: gate copies, macro clock buffers, BUFx12f trees; r21b -71.1 ps, -67.2 ns); the worst are input paths from `s_axis_tvalid` into tile control's clock gate, whose enable is captured at the gate's early clock; r22c -104.1 ps, -32.5 ns, on `s_axis_tvalid` and `s_axis_tlast` into tile control | [r22](runs/r22_clock_gate_copies.rst) | 7ca5ffb, flow e27561e on r21b's placement (r22a2); b21ac82 (r22c), 7 threads | open |
 | setup and hold on extracted parasitics, every mode and corner | slack >= 0 | setup -820.9 ps at SS (11,042 of 40,943 endpoints), hold -148.6 ps at SS and -137.9 ps at FF; estimates where a path meets a macro | [r13](runs/r13_first_route.rst), signoff slack | a25e773, flow 592df36 with f473aa0's fill | open |
-| hold at FF after the tree, both modes | slack >= 0 | func -83.1 ps after 15,159 hold buffers (16,409 endpoints failed before); shift +2.0 ps after 324 more | [r21b](runs/r21_supply_grid.rst) | 7ca5ffb, flow a979cb3 with `SLICE_COLUMN_SHARE=100` (the default from b3e59f2 on), 7 threads | open |
-| hold buffers | under 8% of cell area | 5.65% (15,483 hold buffers, 1,131.4 of 20,039.5 um2; `scripts/metrics.tcl` on 12_shift.odb) | [r21b](runs/r21_supply_grid.rst) | 7ca5ffb, flow a979cb3 with `SLICE_COLUMN_SHARE=100` (the default from b3e59f2 on), 7 threads | met |
-| SLVT share of cells | <= 25% | 6.05% after the tree (8,737 of 144,375; `scripts/metrics.tcl`) | [r21b](runs/r21_supply_grid.rst) | 7ca5ffb, flow a979cb3 with `SLICE_COLUMN_SHARE=100` (the default from b3e59f2 on), 7 threads | met |
+| hold at FF after the tree, both modes | slack >= 0 | func -59.0 ps after 9,372 hold buffers (r22a2; r21b -83.1 ps after 15,159); r22c -35.3 ps after 9,226, shift -0.3 ps after 678 more | [r22](runs/r22_clock_gate_copies.rst) | 7ca5ffb, flow e27561e (r22a2), b21ac82 (r22c), 7 threads | open |
+| hold buffers | under 8% of cell area | 3.65% (9,904 hold buffers, 725.0 of 19,868.2 um2; `scripts/metrics.tcl` on 13_groute.odb; r21b 5.65%) | [r22c](runs/r22_clock_gate_copies.rst) | 7ca5ffb, flow 2de6781 (r22c), 7 threads | met |
+| SLVT share of cells | <= 25% | 6.24% after the trees (8,660 of 138,887; `scripts/metrics.tcl` on 13_groute.odb) | [r22c](runs/r22_clock_gate_copies.rst) | 7ca5ffb, flow 2de6781 (r22c), 7 threads | met |
 | starting utilization | 48% | 48.14% in the frozen outline (48.07% at freeze) | [r21b](runs/r21_supply_grid.rst) | a979cb3 | met |
-| size | the plan estimated about 50,000 cells; corrected to the synthesized netlist (not a limit) | 112,614 cells and 20,698 flops after synthesis of 7ca5ffb (111,901 for the frozen RTL); 123,504 placed, 144,375 after the trees and hold repair (r21b); by unit in the specification (Sizing) | [r21b](runs/r21_supply_grid.rst), `make unit-size` | 7ca5ffb | corrected |
-| global route | no overflow | total overflow 420 in 226 gcells with the trees (M2 177, M4 109, M6 148), 394 of them at the pin edges of banks 3 and 4; -372.7 ps setup and -232.7 ps hold on the route estimate (r13: 1,135 in 598 gcells) | [r21b](runs/r21_supply_grid.rst) | 7ca5ffb, flow a979cb3 with `SLICE_COLUMN_SHARE=100`, 7 threads | open |
-| B0 count (nets over 100 ps, hold at 10 ps uncertainty) | within 5% of cells | 13,550 cells against 7,218: fails (12,001 hold endpoints, worst -237.7 ps at SS; 1,549 nets over 100 ps at SS, against 3,463 in r13) | [r21b](runs/r21_supply_grid.rst), `scripts/b0_count.tcl` on 13_groute.odb | 7ca5ffb, flow a979cb3 with `SLICE_COLUMN_SHARE=100` | open |
+| size | the plan estimated about 50,000 cells; corrected to the synthesized netlist (not a limit) | 112,614 cells and 20,698 flops after synthesis of 7ca5ffb (111,901 for the frozen RTL); 124,224 placed, 138,887 after the trees and hold repair (r22c; r21b 144,375); by unit in the specification (Sizing) | [r22c](runs/r22_clock_gate_copies.rst), `make unit-size` | 7ca5ffb | corrected |
+| global route | no overflow | 209 tracks in 136 gcells with the trees (M2 60, M4 63, M6 83), 203 of them in two strips at the pin edges of banks 3 and 4; -169.6 ps setup and -78.7 ps hold on the route estimate (r22a2; -160.0 and -51.7 with resistance-aware layers); r21b 420 in 226, r13 1,135 in 598; **r22c: 0** (center cut 78.4%), -151.2 ps setup (inputs into tile control; the other groups within -77.5 ps) and -31.5 ps hold on the route estimate | [r22](runs/r22_clock_gate_copies.rst) | 7ca5ffb, flow e27561e (r22a2), b21ac82 (r22c), 7 threads | open |
+| B0 count (nets over 100 ps, hold at 10 ps uncertainty) | within 5% of cells | 1,738 cells against 6,944 (1,147 hold endpoints, worst -36.5 ps at SS; 591 nets over 100 ps at SS and 47 at FF) on the global route, a prediction; r21b 13,550 against 7,218 | [r22c](runs/r22_clock_gate_copies.rst), `scripts/b0_count.tcl` on 13_groute.odb | 7ca5ffb, flow 2de6781 (r22c), 7 threads | predicted within; the ECO itself not run |
 | max transition | 150 ps signals, 80 ps clocks | scan_en: a designed tree, 60.5 ps worst on r21b's placement (flow/scan_tree.tcl); r13: signals 5,505 pins over at SS, worst 5.52 ns (scan-enable buffers); clock pins 205 ps at TT (signoff's clock bar 60 ps) | [r13](runs/r13_first_route.rst), signoff electrical and clocks | a25e773, flow 592df36 with f473aa0's fill | open |
 | static IR drop | 2% per rail | 1.61% VDD, 1.51% VSS at 144.6 mW on the workload, on r13's old macro grid (estimate: the macros have no power view) | [r13](runs/r13_first_route.rst), signoff ir and power | a25e773, flow 592df36 with f473aa0's fill | met on r13 (estimate); the sparser macro grid of d73e1a0 has only an OpenROAD estimate ([r21](runs/r21_supply_grid.rst)) |
 | DRC, LVS | no class beyond a stock block's | DRC: 4,430 markers in 24 rules that stock blocks pass; LVS: 3,428 shorts; routing: 109,512 violations after one detailed-route iteration | [r13](runs/r13_first_route.rst), signoff drc, lvs, routing | a25e773, flow 592df36 with f473aa0's fill | open |
@@ -101,7 +105,8 @@ changes. CI judges constraints, macros, supplies and the floorplan, not slack, s
 global placement and chain stitching and places without the timing-driven mode
 (`PLACE_TIMING_DRIVEN=0`), which takes most of an hour with the repairs after it. `make place` and
 the full flow keep the timing-driven mode. From a clean clone of f46f825 with an empty HOME,
-`.ci/run` passed in 9 minutes 51 seconds on this machine (`NUM_CORES=7`, `JOBS=4`). The flow runs
+`.ci/run` passed in 11 minutes 29 seconds on this machine (`NUM_CORES=7`, `JOBS=4`, from a clean
+clone of 2de6781 while a placement ran beside it; 9 minutes 51 seconds from f46f825). The flow runs
 at 7 threads by default (`NUM_CORES`), the count at which r21b was made.
 
 `signoff` is the sign-off. The project's own checks cover what it does not measure, and each was
@@ -111,6 +116,7 @@ seen to fail once on a bad input:
 |---|---|---|
 | `scripts/check_floorplan.tcl` | utilization, die area against the frozen outline, keep-outs, pin sides and order, macro orientation, chains, routing layers (CI) | one bank rotated and two ingress pins swapped; r18's die of 39,920 um2 |
 | `flow/scan_tree.tcl` (in the detailed placement stage) | every `scan_en` load reached exactly once, at most 100 ps of slew on the tree | leaves of 400 loads (320 ps) |
+| `flow/gate_clone.tcl` (in the detailed placement stage) | every gated flop keeps its gate's clock, enable and test enable after the gates are copied | one flop of the column reader moved onto a copy of the expansion gate (r21b's stitched placement) |
 | `scripts/four_state` | no control output is X or Z after reset, in Icarus, for three release orders (CI) | `s_axil_bvalid` without its reset |
 | `scripts/scan_shift` | a pattern shifts through every chain of a netlist with the chain's length and inversion | one clock gate's test enable tied low |
 | `scripts/metrics.tcl` | SLVT share, hold-buffer share of cell area, utilization, placed instances, skew between the cfg and core trees at the crossing registers | a database without a clock tree |
