@@ -201,6 +201,21 @@ Checks on r22c's databases:
 - ``scripts/check_floorplan.tcl`` on the detailed placement: 0 failed.
 - ``signoff run --early`` on the detailed placement: see the end of this record.
 
+The shift-mode hold stage costs the functional mode setup. After the tree stage r22c read -104.1 ps;
+after the shift stage's 678 hold buffers the same database reads -146.9 ps in the functional mode
+(placement estimate), because that stage times only the shift mode, whose 10 ns period leaves
+every path room for a buffer, and the hold buffers went onto nets that functional paths share, such
+as the ``s_axis_tlast`` input.
+
+A trial on r22c's shift-stage database (scratch script, 7 threads) gave the 19 clock gates whose
+enables missed setup three BUFx12f more on their clock pins each (about 60 ps of useful skew for the
+gates and their flops): the worst path went from -146.9 to -123.1 ps, now an input path into tile
+control's ``open_beats``, and setup repair after it reached -67.0 ps WNS and -59.6 ns TNS, the worst
+then the packer's accumulator.
+Hold repair then inserted 5,777 more buffers and ended at +9.0 ps, with setup at -68.2 ps and
+-63.1 ns. The skew is a candidate for the tree stage, at the cost of the hold buffers it adds; the
+trial did not route.
+
 Detailed routing was not started. The global route no longer overflows, but its setup misses by
 -151.2 ps, far more than the 50 ps a detailed route should start from. The next steps are the
 input paths into tile control (the gate's clock, the hold buffers on the input nets) and the
@@ -224,6 +239,17 @@ Trials
 - The check of ``flow/gate_clone.tcl`` was seen to fail: with one flop of the column reader moved
   onto a copy of the expansion gate after cloning (r21b's stitched placement), the stage stopped
   with "cloning changed the gate inputs of 1 sinks".
+
+Hand-off views
+--------------
+
+``flow/handoff.tcl`` (90db736, 9d66edf) was run step by step on r13's routed database with r13's
+sign-off parasitics, the only routed database and extraction at hand, at two threads: the slow and
+fast models, the abstract, the pin order file and both constraint files were written (about five
+minutes in all). The models differ as they should: ``m_axis_tdata[0]``'s clock-to-output reads
+750 ps at the slow corner and 459 ps at the fast one. The pin order file lists 515 north, 559 south
+and 143 west signal pins and 97 supply shapes. ``make handoff`` and ``make b0-handoff`` as targets
+were not run, since no routed database of the current RTL exists.
 
 Not run
 -------
