@@ -360,3 +360,99 @@ built on the placement. Recomputed items that held are left out.
      - low
      - None yet. The tree reads 60.5 ps worst.
      - Run r21b
+
+Review of the clock and floorplan changes of r22
+------------------------------------------------
+
+Three changes to the physical plan were reviewed from the Specification
+alone: the clock gate copies and the tree rules of section Clock trees, the
+register columns kept clear of the banks' pin edges, and the scan enable tree
+built after the gates are copied. Recomputed items that held are left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A macro fed from the nearest leaf could end up behind a gate copy and
+       run on a gated clock, and the queue's rule did not say that the leaf
+       must be of the same clock.
+     - high
+     - The tree stage walks each clock's tree through buffers and inverters
+       only, so a macro is fed from the ungated register tree of its own
+       clock. The Clock trees section now says so.
+     - Tree stage log of r22c: every bank on a ``core_clk_regs`` net, the
+       queue's write clock on ``cfg_clk_regs``
+   * - 2
+     - Useful skew moves a gate's flops about 60 ps later with no check of
+       the paths they launch, of port outputs, or of the enable's hold, and
+       a gate that misses by more than 60 ps is left as it is.
+     - high
+     - None yet beyond the setup and hold repair on every endpoint that
+       follows the skew. A recheck of the skewed groups' launch paths is
+       open.
+     - Open: run r22d and its global route
+   * - 3
+     - A copied gate's enable reaches the far copies through a chain of up to
+       eight BUFx12f, about 200 ps across the core, which is not budgeted.
+     - high
+     - None yet. The chain is timed with the rest after the tree; enables
+       from ports should stay off copied gates.
+     - Open: r22c's worst gate enables are tile control's uncopied gates
+   * - 4
+     - The cfg tree is balanced before the skew, and skewed groups may hold
+       crossing registers, whose paths to and from csr then lose 60 ps.
+     - medium
+     - None yet. Crossing registers should be excluded from the skew, or the
+       root delay recomputed after it.
+     - Open: ``scripts/metrics.tcl`` on r22d's tree stage
+   * - 5
+     - A bank's two clock pins (50 fF) on one BUFx12f may come close to the
+       80 ps clock limit, and the nearest leaf does not bound the bank's
+       offset from the flops across the core that use its data.
+     - medium
+     - None yet. Measured on r22c's route estimate, the banks' clock pins
+       read 59 to 62 ps at SS and are clocked 18 to 54 ps after the flops'
+       mean arrival.
+     - Route estimate of r22c
+   * - 6
+     - Registers under 128 bits cannot form groups of 16 within 36 um in the
+       bit-major layout, and gates of 48 flops or fewer that span the core are
+       never copied.
+     - medium
+     - None yet. The copy script takes smaller groups where a slice holds
+       fewer flops; the original gate stays at its group's centroid. Spread
+       rather than count as the rule is open.
+     - Copy log of r22a (the forwarded chunk's 64 flops in 8 groups of 8)
+   * - 7
+     - The leaf balance adds one buffer a round, and its order against the
+       useful skew was not stated.
+     - medium
+     - The stage repeats the round until every leaf is within 75 ps of the
+       latest, before the skew. The Clock trees section gives the order.
+     - Tree stage log of r22c (two rounds)
+   * - 8
+     - The center cut had 297 clear tracks left with the trees on r21b, and
+       the copies, their enable chains and the trunks' rule could use them.
+     - medium
+     - The global route with the copies and chains measures it.
+     - Run r22c: center cut 78.4%, no overflow
+   * - 9
+     - The side of the pin edge and a minimum gap between moved columns were
+       not stated.
+     - low
+     - The banks face west. The placement stops with an error if two moved
+       columns come closer than a flop and a site.
+     - Placement log of r22c (16 columns moved, no overlap)
+   * - 10
+     - Chains stitched by location may hop between skewed and unskewed
+       groups, and the scan enable tree's figures are of r18.
+     - low
+     - None yet for the hops, which shift-mode hold repair covers. The
+       section now gives r22a's load count.
+     - Open: shift stage of r22d

@@ -369,13 +369,15 @@ The trees are built by the flow's tree stage from the floorplan, as follows.
   clusters of at most 10 flops within 25 um, on M4 to M7. The trunks from the ports keep a rule
   of double spacing, which the global route relaxes below the gates.
 - **Macros.** The nine macros' clock pins are taken off before the tree is built and then hung on
-  the register tree: each macro's pins of one clock get a BUFx12f of their own, fed by the net that
-  feeds the nearest leaf buffer, so that the macro is clocked about when that leaf's flops are. A
+  the register tree of their own clock: each macro's pins of one clock get a BUFx12f of their own,
+  fed by the net that feeds the nearest leaf buffer of the ungated tree (the stage walks the tree
+  through buffers only), so that the macro is clocked about when that leaf's flops are. The banks
+  face west. A
   macro clock pin is 25 fF, as much as about 40 flops, and hung on a leaf net itself it made that
   leaf late (run r21b: bank 0 was clocked 200 ps after the flops that capture its read data).
-- **Balance.** Leaves more than 75 ps ahead of the latest are delayed by one more buffer, and the
-  cfg tree is delayed at its root to the core tree's mean arrival at the crossing registers
-  (section Clocks).
+- **Balance.** In rounds, every leaf more than 75 ps ahead of the latest is delayed by one more
+  buffer, until none is (eight rounds at most). The cfg tree is then delayed at its root to the core tree's mean arrival
+  at the crossing registers (section Clocks), and the useful skew below comes last.
 - **Useful skew on late gates.** A gate's clock pin is reached ahead of its flops, while the input
   budgets count from the flops' mean arrival (section Port timing), so an enable decoded from an
   input port has less than the budget leaves. Each gate whose enable misses setup after the tree
