@@ -377,12 +377,7 @@ The trees are built by the flow's tree stage from the floorplan, as follows.
   leaf late (run r21b: bank 0 was clocked 200 ps after the flops that capture its read data).
 - **Balance.** In rounds, every leaf more than 75 ps ahead of the latest is delayed by one more
   buffer, until none is (eight rounds at most). The cfg tree is then delayed at its root to the core tree's mean arrival
-  at the crossing registers (section Clocks), and the useful skew below comes last.
-- **Useful skew on late gates.** A gate's clock pin is reached ahead of its flops, while the input
-  budgets count from the flops' mean arrival (section Port timing), so an enable decoded from an
-  input port has less than the budget leaves. Each gate whose enable misses setup after the tree
-  gets three more BUFx12f on its clock pin, about 60 ps, and its flops move as late. Tile control's
-  gates behind ``s_axis_tvalid`` and ``s_axis_tlast`` are the ones this is for.
+  at the crossing registers (section Clocks).
 
 Every flop is a scan flop. The flow swaps the synthesized flops for scan
 flops before the floorplan, so the starting utilization counts them, and it

@@ -242,35 +242,6 @@ while {$cfg_latency + $step / 2 < $core_latency && $added < 40} {
 puts [format "balanced with %d buffers: core %.1f ps, cfg %.1f ps" $added $core_latency $cfg_latency]
 detailed_placement
 
-# Give the clock gates whose enables miss setup useful skew
-# The tree reaches a gate's clock pin ahead of its flops by the gate's own delay and its branch, and the input
-# budgets count from the flops' mean arrival: in r22c tile control's input gate was clocked 175 ps before it, and
-# the paths from s_axis_tlast and s_axis_tvalid into tile control's gates were the worst of the design. Each gate
-# whose enable misses setup here gets three more BUFx12f on its clock pin, about 60 ps, which moves its flops as
-# late. In a trial on r22c's shift-stage database 19 gates took them, and setup repair after it reached -67.0 ps
-# against -146.9 ps before (record r22).
-estimate_parasitics -placement
-set late_gates {}
-foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
-    set enable [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
-    set paths [find_timing_paths -to $enable -path_delay max -group_path_count 1]
-    if {[llength $paths] && [get_property [lindex $paths 0] slack] < 0} {
-        lappend late_gates $gate
-    }
-}
-set gate_skew_buffers 0
-foreach gate $late_gates {
-    set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
-    for {set buffer 0} {$buffer < 3} {incr buffer} {
-        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_full_name [get_nets -of_objects $clock_pin]] \
-            -load_pins $clock_pin -buffer_name gate_skew_$gate_skew_buffers -net_name gate_skew_net
-        incr gate_skew_buffers
-    }
-}
-puts "gave [llength $late_gates] clock gates useful skew with $gate_skew_buffers buffers"
-detailed_placement
-estimate_parasitics -placement
-
 # Repair setup, then hold at both corners with a margin
 # The hold margin of 10 ps holds 5 ps for the B0 stepping's hold uncertainty, 10 ps against A0's 5 ps, and 5 ps for
 # the difference between the placement estimate and the extracted route.

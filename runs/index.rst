@@ -309,3 +309,13 @@ every figure that includes a macro arc is an estimate.
      - not run
      - 19,868 (standard cells after the trees, 55.5% of the free core)
      - 124,224 placed, 138,887 after the trees and hold repair
+   * - `r22d <r22_clock_gate_copies.rst>`__
+     - 7ca5ffb, flow 46449a7 (useful skew on the 158 clock gates whose enables missed before setup repair) on r22c's detailed placement, 7 threads; the step was taken out again
+     - clock trees, shift-mode hold and global route
+     - -68.2 (after the tree), -143.4 (route estimate)
+     - -33.9 (after the tree), -241 (route estimate)
+     - -87.6 at FF after 8,085 hold buffers (RSZ-0064), shift +0.2; -85.7 on the route estimate
+     - 2 tracks in 2 gcells; center cut 80.1%
+     - not run
+     - not recorded
+     - as r22c before the tree

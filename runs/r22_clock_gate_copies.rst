@@ -216,6 +216,18 @@ Hold repair then inserted 5,777 more buffers and ended at +9.0 ps, with setup at
 -63.1 ns. The skew is a candidate for the tree stage, at the cost of the hold buffers it adds; the
 trial did not route.
 
+r22d put that skew into the tree stage (46449a7) and runs it on r22c's detailed placement. There
+the skew comes before setup repair, when 158 gates' enables still miss, and 474 buffers went onto
+their clock pins. Setup after the tree reached -68.2 ps and -33.9 ns (r22c -104.1 ps), the worst
+still tile control's input gate, then ``m_axis_tready`` into the accumulator (-61.8 ps). Hold
+repair ended at -87.6 ps at FF after 8,085 buffers (RSZ-0064), on the spare records, against
+-35.3 ps in r22c: skewing every gate that misses before repair moves too many flops. The shift stage
+ended at +0.2 ps after 685 buffers.
+Its global route overflowed by 2 tracks in 2 gcells and read -143.4 ps of setup, -240.8 ns of TNS
+and -85.7 ps of hold, against r22c's -151.2 ps, -106 ns and -31.5 ps. The skew step was taken out
+again (revert of 46449a7), and r22c's flow stays the default. A next try should skew only the gates
+that still miss after setup repair, as in the trial.
+
 Detailed routing was not started. The global route no longer overflows, but its setup misses by
 -151.2 ps, far more than the 50 ps a detailed route should start from. The next steps are the
 input paths into tile control (the gate's clock, the hold buffers on the input nets) and the

@@ -29,7 +29,9 @@ edges of banks 3 and 4. Run r22c moves the register columns off those edges, and
 first of the current RTL without overflow (center cut 78.4%), with hold buffers at 3.65% of cell
 area and a B0 count of 1,738 cells against 6,944. Its route estimate still misses setup by
 -151.2 ps, on input paths from `s_axis_tlast` into tile control, and by up to -77.5 ps elsewhere,
-so it is not routed in detail yet: a detailed route should start within about 50 ps. Run r13, the frozen RTL on the old flow,
+so it is not routed in detail yet: a detailed route should start within about 50 ps. Useful skew on
+the 158 clock gates whose enables missed before repair (r22d) gained 8 ps of setup on the route
+estimate but lost 54 ps of hold and 135 ns of TNS, and was taken out again. Run r13, the frozen RTL on the old flow,
 was taken once through detailed routing, GDS and the whole `signoff run` as a first pass with 41,789
 shorts. `signoff/pending` lists every open item with its figure and cause.
 
