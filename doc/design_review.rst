@@ -393,10 +393,11 @@ built after the gates are copied. Recomputed items that held are left out.
        the paths they launch, of port outputs, or of the enable's hold, and
        a gate that misses by more than 60 ps is left as it is.
      - high
-     - None yet beyond the setup and hold repair on every endpoint that
-       follows the skew. A recheck of the skewed groups' launch paths is
-       open.
-     - Open: run r22d and its global route
+     - The skew was taken out of the tree stage again. A next try skews only
+       the gates that still miss after setup repair and rechecks the skewed
+       groups' launch paths and hold.
+     - Run r22d: skew on 158 gates before repair, hold -85.7 ps and TNS
+       -241 ns on the route estimate against r22c's -31.5 ps and -106 ns
    * - 3
      - A copied gate's enable reaches the far copies through a chain of up to
        eight BUFx12f, about 200 ps across the core, which is not budgeted.
@@ -410,7 +411,8 @@ built after the gates are copied. Recomputed items that held are left out.
      - medium
      - None yet. Crossing registers should be excluded from the skew, or the
        root delay recomputed after it.
-     - Open: ``scripts/metrics.tcl`` on r22d's tree stage
+     - Open, with the skew (run r22d: crossing registers core 497.0 ps,
+       cfg 499.7 ps after the skew)
    * - 5
      - A bank's two clock pins (50 fF) on one BUFx12f may come close to the
        80 ps clock limit, and the nearest leaf does not bound the bank's
@@ -455,4 +457,4 @@ built after the gates are copied. Recomputed items that held are left out.
      - low
      - None yet for the hops, which shift-mode hold repair covers. The
        section now gives r22a's load count.
-     - Open: shift stage of r22d
+     - Open (run r22d's shift stage ended at +0.2 ps after 685 buffers)
