@@ -91,10 +91,11 @@ set flop_width [expr {round(1.35 * $dbu)}]
 set column_span [expr {$column_share == 33 ? $slice_width / 3 : $slice_width * $column_share / 100}]
 set column_pitch [expr {(int($column_span / 5) / $site_width) * $site_width}]
 set column_offset [expr {$column_share == 33 ? $slice_width / 3 : ($slice_width - $column_span) / 2}]
-set column_x {}
+set base_columns {}
 for {set slice 0} {$slice < 16} {incr slice} {
     set x0 [expr {[$core xMin] + $slice * $slice_width + $column_offset}]
-    lappend column_x [expr {[$core xMin] + (($x0 - [$core xMin]) / $site_width) * $site_width}]
+    set x0 [expr {[$core xMin] + (($x0 - [$core xMin]) / $site_width) * $site_width}]
+    lappend base_columns [lmap column {0 1 2 3 4} {expr {$x0 + $column * $column_pitch}}]
 }
 # Keep the columns off the banks' pin edges
 # The banks face west, and the wires into a bank's pins turn there, run down or up along the edge and pass under or
@@ -120,10 +121,9 @@ if {$keepout > 0} {
 }
 set slice_columns {}
 set columns_moved 0
-foreach x0 $column_x {
+foreach base $base_columns {
     set columns {}
-    for {set column 0} {$column < 5} {incr column} {
-        set x [expr {$x0 + $column * $column_pitch}]
+    foreach x $base {
         foreach window $edge_windows {
             lassign $window w0 w1
             if {$x + $flop_width > $w0 && $x < $w1} {
@@ -149,11 +149,8 @@ puts "moved $columns_moved register columns off the banks' pin edges (keep-out $
 
 # The columns' extent in x, a site to either side, which the loop island and the control spine keep clear of
 set column_spans {}
-foreach x0 $column_x {
-    for {set column 0} {$column < 5} {incr column} {
-        set x [expr {$x0 + $column * $column_pitch}]
-        lappend column_spans [list [expr {$x - $site_width}] [expr {$x + $flop_width + $site_width}]]
-    }
+foreach x [concat {*}$base_columns] {
+    lappend column_spans [list [expr {$x - $site_width}] [expr {$x + $flop_width + $site_width}]]
 }
 
 # Whether a flop at x y stays off the given spans in x and boxes
@@ -194,15 +191,11 @@ proc hold_on_sites {insts points} {
 dict for {key members} $flops {
     lassign $key band slice
     lassign [dict get $band_range $band] low high
+    set columns [lindex [expr {$band eq "middle" ? $base_columns : $slice_columns}] $slice]
     set points {}
     set first_row [expr {($high - [$core yMin]) / $row_height - 1}]
     for {set row $first_row} {[$core yMin] + $row * $row_height >= $low} {incr row -1} {
         set y [expr {[$core yMin] + $row * $row_height}]
-        if {$band eq "middle"} {
-            set columns [lmap column {0 1 2 3 4} {expr {[lindex $column_x $slice] + $column * $column_pitch}}]
-        } else {
-            set columns [lindex $slice_columns $slice]
-        }
         foreach x $columns {
             if {[site_clear $x $y {} $macro_boxes]} {
                 lappend points [list $x $y]
