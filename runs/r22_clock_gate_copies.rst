@@ -270,3 +270,7 @@ Detailed route, fill, GDS, extraction, the whole ``signoff run``, the B0 ECO and
 were not run on any r22 database. The report folders of r22a, r22b and r22c started as copies of
 r21b's, so each report is r22's only once its stage has run again; the figures above were read
 after that.
+
+Commit f364777 lists each slice's columns once in ``flow/place.tcl``. With ``SLICE_COLUMN_KEEPOUT``
+at 3 and at 0 the 11,605 held cells take the same places and orientations on r22c's floorplan as
+before it, but r22c's placement stamp predates it, so make places that build again.
