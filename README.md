@@ -107,8 +107,8 @@ changes. CI judges constraints, macros, supplies and the floorplan, not slack, s
 global placement and chain stitching and places without the timing-driven mode
 (`PLACE_TIMING_DRIVEN=0`), which takes most of an hour with the repairs after it. `make place` and
 the full flow keep the timing-driven mode. From a clean clone of f46f825 with an empty HOME,
-`.ci/run` passed in 11 minutes 29 seconds on this machine (`NUM_CORES=7`, `JOBS=4`, from a clean
-clone of 2de6781 while a placement ran beside it; 9 minutes 51 seconds from f46f825). The flow runs
+`.ci/run` passed in 10 minutes 1 second on this machine (`NUM_CORES=7`, `JOBS=4`, from a clean
+clone of f364777; 11 minutes 29 seconds from 2de6781 while a placement ran beside it). The flow runs
 at 7 threads by default (`NUM_CORES`), the count at which r21b was made.
 
 `signoff` is the sign-off. The project's own checks cover what it does not measure, and each was
