@@ -10,7 +10,7 @@ PLACED_STAGE ?= 10_detail
 JOBS ?= 4
 export TMPDIR := /tmp
 
-.PHONY: ci test model-test vectors bench synth unit-size place gds handoff check-floorplan early signoff-function signoff \
+.PHONY: ci test model-test vectors bench synth unit-size place gds handoff check-floorplan early signoff-function signoff signoff-a0 signoff-b0-after-a0 \
 	four-state scan-shift metrics b0-count own-checks clean
 
 # Continuous integration: model, function checks, flow through global placement and chain stitching, early sign-off
@@ -86,11 +86,17 @@ own-checks: four-state scan-shift metrics b0-count
 # B0 ECO on the routed A0 database: b0, b0-gds, signoff-b0
 include eco/eco.mk
 
-# Everything from a clean checkout to GDS for both revisions, the whole sign-off run of each, then the own checks
-signoff: gds
+# Everything from a clean checkout to GDS for both revisions, the whole sign-off run of each, and the own checks
+# Run as make -k -j 3 signoff: A0's sign-off, the B0 ECO with its sign-off, and the own checks then run side by side
+# once A0's GDS is built, and each runs to its end where another fails.
+signoff-a0: gds
 	signoff run $(CONFIG) --out build/signoff/full -j $(JOBS)
+
+# The B0 ECO starts from A0's routed database, so it waits for A0's GDS
+signoff-b0-after-a0: gds
 	$(MAKE) signoff-b0
-	$(MAKE) -k own-checks
+
+signoff: signoff-a0 signoff-b0-after-a0 own-checks
 
 clean:
 	rm -rf build/*

@@ -1165,6 +1165,15 @@ under B0's 100 ps.
      - 150 ps
      - 97.5 ps
      - slew margin of 35%
+   * - hold, in the route ECO on the extracted route
+     - 5 ps uncertainty
+     - 10 ps
+     - hold margin of 5 ps
+
+The route ECO repairs A0's detailed route on its extracted parasitics, where
+the difference between the placement estimate and the route no longer applies,
+so its hold margin holds only B0's 5 ps. It repairs transition with the same
+slew margin of 35%, and setup with no margin.
 
 A0 is ready for B0 when the B0 count on its routed database is within
 7,275 cells. The ECO itself repairs with a hold margin of 2 ps and a slew

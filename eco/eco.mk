@@ -5,7 +5,8 @@ ECO_A0 ?= $(ECO_ROOT)/build/flow/results
 ECO_BUILD ?= $(ECO_ROOT)/build/eco
 FLOW_HOME ?= /opt/orfs/flow
 ECO_PLATFORM := $(FLOW_HOME)/platforms/asap7
-NUM_CORES ?= 8
+# The flow's thread count, at which runs repeat exactly
+NUM_CORES ?= 7
 
 # Parasitics of the A0 database at each corner: the flow's extraction, or sign-off's parasitics/SS.spef and FF.spef
 ECO_SPEF_SLOW ?= $(ECO_A0)/final.spef
@@ -24,7 +25,8 @@ $(ECO_A0)/final.odb $(ECO_A0)/final.spef:
 
 # Run the ECO stage on the routed A0 database
 $(ECO_BUILD)/final.odb: $(ECO_A0)/final.odb $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) $(ECO_ROOT)/eco/b0_eco.tcl \
-		$(ECO_ROOT)/sdc/tsunami_sre_b0.sdc $(ECO_ROOT)/sdc/tsunami_sre.sdc $(ECO_ROOT)/flow/setup.tcl
+		$(ECO_ROOT)/sdc/tsunami_sre_b0.sdc $(ECO_ROOT)/sdc/tsunami_sre.sdc $(ECO_ROOT)/flow/setup.tcl \
+		$(ECO_ROOT)/flow/eco_common.tcl
 	mkdir -p $(ECO_BUILD)/logs
 	cp $(ECO_A0)/1_synth.v $(ECO_BUILD)/1_synth.v
 	@echo "== b0 ECO on $(ECO_A0)/final.odb"

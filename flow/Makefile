@@ -24,7 +24,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(RO
 
 COMMON := $(ROOT)/flow/config.mk $(ROOT)/flow/setup.tcl $(SDC_FILE)
 STAGES := 2_scan 3_floorplan 4_pins 5_macros 6_taps 7_pdn 8_place 9_stitch 10_detail 11_cts 12_shift 13_groute \
-	14_droute 15_final
+	14_droute 15_eco 16_final
 
 .PHONY: all synth gds handoff $(STAGES) check clean FORCE
 .DELETE_ON_ERROR:
@@ -77,6 +77,14 @@ SETTINGS_8_place := CONTROL_SPINE=$(CONTROL_SPINE) CONTROL_SPINE_WIDTH=$(CONTROL
 	PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) SLICE_COLUMN_KEEPOUT=$(SLICE_COLUMN_KEEPOUT)
 SETTINGS_13_groute := GROUTE_ITERATIONS=$(GROUTE_ITERATIONS) GROUTE_RESERVE_LOW=$(GROUTE_RESERVE_LOW)
 SETTINGS_14_droute := DROUTE_ON_OVERFLOW=$(DROUTE_ON_OVERFLOW) DROUTE_END_ITER=$(DROUTE_END_ITER)
+# The route ECO's hold margin in ps, the share of failing setup endpoints that it repairs in percent, and its setup
+# passes (flow/route_eco.tcl gives the reasons)
+ROUTE_ECO_HOLD_MARGIN ?= 5
+ROUTE_ECO_SETUP_TNS ?= 20
+ROUTE_ECO_SETUP_PASSES ?= 5
+export ROUTE_ECO_HOLD_MARGIN ROUTE_ECO_SETUP_TNS ROUTE_ECO_SETUP_PASSES
+SETTINGS_15_eco := $(SETTINGS_13_groute) $(SETTINGS_14_droute) ROUTE_ECO_HOLD_MARGIN=$(ROUTE_ECO_HOLD_MARGIN) \
+	ROUTE_ECO_SETUP_TNS=$(ROUTE_ECO_SETUP_TNS) ROUTE_ECO_SETUP_PASSES=$(ROUTE_ECO_SETUP_PASSES)
 
 define record
 	@sha256sum $(filter-out FORCE,$^) > $@.new
@@ -126,13 +134,16 @@ $(eval $(call stage,12_shift,$(RESULTS)/11_cts.odb,shift_hold))
 # The global route stage draws its congestion map, which needs the GUI
 $(eval $(call stage,13_groute,$(RESULTS)/12_shift.odb,groute,-gui -no_splash))
 $(eval $(call stage,14_droute,$(RESULTS)/13_groute.odb,droute))
-$(eval $(call stage,15_final,$(RESULTS)/14_droute.odb,final))
+$(eval $(call stage,15_eco,$(RESULTS)/14_droute.odb,route_eco))
+$(STAMPS)/15_eco.inputs: $(ROOT)/flow/eco_common.tcl
+$(eval $(call stage,16_final,$(RESULTS)/15_eco.odb,final))
+$(STAMPS)/16_final.inputs: $(ROOT)/flow/eco_common.tcl
 
 # Stream the GDS from the final DEF
 include $(ROOT)/flow/stream_gds.mk
-$(RESULTS)/final.gds: $(RESULTS)/15_final.odb
-	$(call stream_gds,$(RESULTS),$(BUILD)/klayout,$(BUILD)/logs/16_gds.log)
-	cp $(RESULTS)/15_final.odb $(RESULTS)/final.odb
+$(RESULTS)/final.gds: $(RESULTS)/16_final.odb
+	$(call stream_gds,$(RESULTS),$(BUILD)/klayout,$(BUILD)/logs/17_gds.log)
+	cp $(RESULTS)/16_final.odb $(RESULTS)/final.odb
 
 gds: $(RESULTS)/final.gds
 
@@ -142,7 +153,7 @@ HANDOFF_SPEF ?= $(ROOT)/build/signoff/full/parasitics
 HANDOFF_OUT ?= $(BUILD)/handoff
 include $(ROOT)/flow/handoff.mk
 handoff: $(RESULTS)/final.gds
-	$(call handoff_views,$(RESULTS)/final.odb,$(HANDOFF_OUT),$(HANDOFF_SPEF),$(SDC_FILE),$(BUILD)/logs/17_handoff)
+	$(call handoff_views,$(RESULTS)/final.odb,$(HANDOFF_OUT),$(HANDOFF_SPEF),$(SDC_FILE),$(BUILD)/logs/18_handoff)
 
 # Floorplan and scan targets
 check:

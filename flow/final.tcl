@@ -3,31 +3,20 @@
 set corners {slow fast}
 set ::clock_tree_built 1
 source $::env(ROOT)/flow/setup.tcl
+set ::eco_name final
+set report $::env(BUILD)/reports/16_final
+set ::eco_report $report
+source $::env(ROOT)/flow/eco_common.tcl
 
-# Fill the empty sites
+# Fill the empty sites, connect every supply pin, and write the database, the netlist and the DEF
 # Filler cells only: decap cells carry metal that can break spacing to the routed wires. Each threshold voltage has its
 # own implant, so a gap between cells of one flavor takes that flavor's filler (DPL-0050 with RVT fillers alone).
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
-    FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
-check_placement -verbose
-
-# Connect every supply pin, fill included
-global_connect
-
-# Write the database, the netlist and the DEF for the GDS merge, before extraction drops the router's patches
 set results [file dirname $::env(STAGE_OUT)]
-write_db $::env(STAGE_OUT)
-write_verilog -remove_cells {TAPCELL* FILLER*} $results/final.v
-write_def $results/final.def
+fill_and_write $::env(STAGE_OUT) $results/final.v $results/final.def
 
 # Extract the routed parasitics and time both corners on them
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/final.spef
-foreach corner $corners {
-    read_spef -corner $corner $results/final.spef
-}
-set report $::env(BUILD)/reports/15_final
+extract_and_read $results/final.spef
+report_state final
 report_worst_slack -max > $report.timing.txt
 report_worst_slack -min >> $report.timing.txt
 report_tns >> $report.timing.txt

@@ -20,7 +20,7 @@ if {[info exists ::env(B0_DB)]} {
     set db_file $::env(B0_DB)
 } else {
     set db_file ""
-    foreach stage {13_groute 14_droute 15_final 11_route} {
+    foreach stage {13_groute 14_droute 15_eco 16_final 11_route} {
         if {[file exists $build/results/$stage.odb]} {
             set db_file $build/results/$stage.odb
             break

@@ -24,7 +24,7 @@ if {[info exists ::env(METRICS_DB)]} {
     set db_file $::env(METRICS_DB)
 } else {
     set db_file ""
-    foreach stage {final 15_final 14_droute 13_groute 12_shift 11_cts 10_detail} {
+    foreach stage {final 16_final 15_eco 14_droute 13_groute 12_shift 11_cts 10_detail} {
         if {[file exists $build/results/$stage.odb]} {
             set db_file $build/results/$stage.odb
             break

@@ -95,12 +95,12 @@ platform in `$FLOW_HOME`, Verilator 5 and Python 3.
 | `make -j 2 test` (the test command) | the continuous-integration checks, which `.ci/run` calls: model tests, the four-state reset check, signoff's lock, design, bench, coverage and mutants, and beside them the flow through global placement without the timing-driven mode and chain stitching, the floorplan check and `signoff run --early` on that database |
 | `make bench` | every bench run on the RTL with Verilator |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
-| `make synth`, `make place`, `make gds` | the physical flow up to that stage, in `build/flow/` |
+| `make synth`, `make place`, `make gds` | the physical flow up to that stage, in `build/flow/`; after the detailed route, the route ECO stage (`flow/route_eco.tcl`) repairs transition, setup and hold on the extracted route and reroutes the nets that it changed, with a record of each change in `reports/15_eco.csv` |
 | `make unit-size` | cells, flops and clock gates by unit, from a synthesis that keeps the hierarchy |
 | `make handoff` | for A0 in `build/flow/handoff/` and B0 in `build/eco/handoff/`: abstract, timing models at both corners (one session a corner, without the SDC's driving cell), netlist, sign-off's parasitics at both corners, the constraints of each mode and GDS; after `make signoff`, whose parasitics they use |
 | `make own-checks` | four-state reset check, scan shift simulation, cell and clock metrics and the B0 count |
 | `make b0`, `make b0-gds`, `make signoff-b0` | the B0 ECO on the routed A0 database, its GDS, and its `signoff run` |
-| `make signoff` | everything from a clean checkout to GDS for A0 and B0, the whole `signoff run` of each, then the own checks (hours) |
+| `make -k -j 3 signoff` | everything from a clean checkout to GDS for A0 and B0, the whole `signoff run` of each, and the own checks; once A0's GDS is built, A0's sign-off, the B0 ECO with its sign-off and the own checks run side by side, and each runs to its end where another fails (hours) |
 
 `build/` is scratch space and is never committed. A stage reruns when the content of its inputs
 changes. CI judges constraints, macros, supplies and the floorplan, not slack, so it stops after
