@@ -72,11 +72,22 @@ PLACE_TIMING_DRIVEN ?= 1
 # bands leave clear (0 up to r22a)
 SLICE_COLUMN_KEEPOUT ?= 3
 export SLICE_COLUMN_SHARE PLACE_TIMING_DRIVEN SLICE_COLUMN_KEEPOUT
+# CORE_GRID: the core's supply grid, via stacks from every rail to M9 ("stacks", up to r23) or rails to M5 straps
+# joined to M9 by M6 straps ("mesh", r25 on); flow/pdn_grid.tcl gives the reasons. Recorded by the grid stage alone.
+CORE_GRID ?= mesh
+export CORE_GRID
+SETTINGS_7_pdn := CORE_GRID=$(CORE_GRID)
 SETTINGS_8_place := CONTROL_SPINE=$(CONTROL_SPINE) CONTROL_SPINE_WIDTH=$(CONTROL_SPINE_WIDTH) \
 	CONTROL_SPINE_UNITS="$(CONTROL_SPINE_UNITS)" SLICE_COLUMN_SHARE=$(SLICE_COLUMN_SHARE) \
 	PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) SLICE_COLUMN_KEEPOUT=$(SLICE_COLUMN_KEEPOUT)
 SETTINGS_13_groute := GROUTE_ITERATIONS=$(GROUTE_ITERATIONS) GROUTE_RESERVE_LOW=$(GROUTE_RESERVE_LOW)
-SETTINGS_14_droute := DROUTE_ON_OVERFLOW=$(DROUTE_ON_OVERFLOW) DROUTE_END_ITER=$(DROUTE_END_ITER)
+# DROUTE_THREADS: the detailed route's own thread count (14 from r25 on; 7 in r23). The router's memory hardly
+# depends on it (46.1 GB at 7 threads in r23, 47.6 GB at 12 in r13), and a detailed route of this design runs alone
+# on the machine, so it takes all but one core.
+DROUTE_THREADS ?= 14
+export DROUTE_THREADS
+SETTINGS_14_droute := DROUTE_ON_OVERFLOW=$(DROUTE_ON_OVERFLOW) DROUTE_END_ITER=$(DROUTE_END_ITER) \
+	DROUTE_THREADS=$(DROUTE_THREADS)
 # The route ECO's hold margin in ps, the share of failing setup endpoints that it repairs in percent, and its setup
 # passes (flow/route_eco.tcl gives the reasons)
 ROUTE_ECO_HOLD_MARGIN ?= 5
@@ -112,7 +123,7 @@ $(STAMPS)/$(1).inputs: $(2) $(ROOT)/flow/$(3).tcl $(COMMON) FORCE | $(RESULTS) $
 
 $(RESULTS)/$(1).odb: $(STAMPS)/$(1).inputs
 	@echo "== $(1)"
-	@cd $(BUILD) && STAGE_IN=$(2) STAGE_OUT=$$@ $(OPENROAD) $(4) -exit -no_init -threads $(NUM_CORES) \
+	@cd $(BUILD) && STAGE_IN=$(2) STAGE_OUT=$$@ $(OPENROAD) $(4) -exit -no_init -threads $$(or $$(THREADS_$(1)),$(NUM_CORES)) \
 		$(ROOT)/flow/$(3).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -n 20 $(BUILD)/logs/$(1).log; exit 1; }
 	@tail -n 4 $(BUILD)/logs/$(1).log
 
@@ -125,6 +136,7 @@ $(eval $(call stage,4_pins,$(RESULTS)/3_floorplan.odb,pins))
 $(eval $(call stage,5_macros,$(RESULTS)/4_pins.odb,macros))
 $(eval $(call stage,6_taps,$(RESULTS)/5_macros.odb,taps))
 $(eval $(call stage,7_pdn,$(RESULTS)/6_taps.odb,pdn))
+$(STAMPS)/7_pdn.inputs: $(ROOT)/flow/pdn_grid.tcl
 $(eval $(call stage,8_place,$(RESULTS)/7_pdn.odb,place))
 $(eval $(call stage,9_stitch,$(RESULTS)/8_place.odb,stitch))
 $(eval $(call stage,10_detail,$(RESULTS)/9_stitch.odb,detail))
@@ -133,6 +145,7 @@ $(eval $(call stage,11_cts,$(RESULTS)/10_detail.odb,cts))
 $(eval $(call stage,12_shift,$(RESULTS)/11_cts.odb,shift_hold))
 # The global route stage draws its congestion map, which needs the GUI
 $(eval $(call stage,13_groute,$(RESULTS)/12_shift.odb,groute,-gui -no_splash))
+THREADS_14_droute = $(DROUTE_THREADS)
 $(eval $(call stage,14_droute,$(RESULTS)/13_groute.odb,droute))
 $(eval $(call stage,15_eco,$(RESULTS)/14_droute.odb,route_eco))
 $(STAMPS)/15_eco.inputs: $(ROOT)/flow/eco_common.tcl
