@@ -345,7 +345,12 @@ condition, about 32 bits or more) sits behind a ``clock_gate``. The model is a
 latch-based gate, and the flow maps it to the kit's ICG cell. The test enable
 of every gate is ``scan_en``. The packer's accumulator and fill pointer are
 not gated, because their enable would put ``m_axis_tready`` on a clock gate
-inside the one-cycle loop. A gate's clock arrives ahead of its registers'
+inside the one-cycle loop. For the same reason tile control's input count and
+its four tile FIFO entries are not gated: their enables (``beat_last`` and the
+tile start) come from ``s_axis_tvalid`` and ``s_axis_tlast`` in the same cycle.
+On the route estimate of run r22c the input count's gate, clocked 175 ps ahead
+of the mean register arrival and with a setup time of 66 ps, was the worst
+setup endpoint (-151.2 ps from ``s_axis_tlast``). A gate's clock arrives ahead of its registers'
 clock by its own delay and its branch of the tree, so an enable must be known
 early in the cycle. The unpacker's record registers are therefore gated by
 "the ring holds a beat" and not by the step itself, which the expansion stage

@@ -88,20 +88,19 @@ module tile_ctrl #(
   // Tile FIFO toward the packer
   logic [43:0] fifo_entry [4];
 
+  // The entries are not gated: their enable, tile_start, comes from s_axis_tvalid in the same
+  // cycle, and a clock gate is clocked ahead of its registers, which would take that margin
+  // from the input path.
   for (genvar i = 0; i < 4; i++) begin : g_entry
-    logic entry_clk;
-
-    clock_gate u_entry_gate (
-      .clk         (core_clk),
-      .enable      ((tile_start & (fifo_write == 2'(i))) | core_reset),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
+    logic entry_load;
     logic [43:0] entry;
 
-    always_ff @(posedge entry_clk) begin
-      entry <= head_desc[43:0];
+    assign entry_load = (tile_start & (fifo_write == 2'(i))) | core_reset;
+
+    always_ff @(posedge core_clk) begin
+      if (entry_load) begin
+        entry <= head_desc[43:0];
+      end
     end
 
     assign fifo_entry[i] = entry;
@@ -243,15 +242,9 @@ module tile_ctrl #(
   assign pace_ok = (reads_owed <= $signed(9'(READ_LIMIT))) & (egress_due <= 9'(EGRESS_LIMIT));
 
   // Tile counters
-  logic in_clk;
+  // The input count is not gated, for the reason that the entries are not: its enable, beat_last,
+  // comes from s_axis_tvalid and s_axis_tlast in the same cycle.
   logic out_clk;
-
-  clock_gate u_in_gate (
-    .clk         (core_clk),
-    .enable      (beat_last | core_reset),
-    .test_enable (scan_en),
-    .gated_clk   (in_clk)
-  );
 
   clock_gate u_out_gate (
     .clk         (core_clk),
@@ -260,10 +253,10 @@ module tile_ctrl #(
     .gated_clk   (out_clk)
   );
 
-  always_ff @(posedge in_clk) begin
+  always_ff @(posedge core_clk) begin
     if (core_reset) begin
       tiles_in <= '0;
-    end else begin
+    end else if (beat_last) begin
       tiles_in <= tiles_in + 32'd1;
     end
   end
