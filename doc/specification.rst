@@ -924,9 +924,12 @@ that this netlist with scan flops gives is fixed at RTL freeze:
 In the frozen outline the scan netlist of the current RTL (7ca5ffb) has
 16,320.0 um2 of standard cells and starts at 48.14%. The current RTL
 synthesizes to 112,614 cells and 20,698 flops in the flow's flat synthesis, 2.3 times the planned 50,000 cells, and these
-figures replace the plan's estimate. The table gives the size by unit, from a
-synthesis of the same RTL that keeps the hierarchy (``make unit-size``,
-``scripts/unit_size.py``). It counts 116,433 cells, because the flat
+figures replace the plan's estimate. With tile control's input count and FIFO entries loaded by
+enable (37022a1) the flat synthesis gives 112,201 cells, 20,698 flops and 54 clock gates (run
+r26; the same tools give 111,732 cells for 7ca5ffb, whose 112,614 came from the tools of r22c).
+The table gives the size by unit, from a
+synthesis of 37022a1 that keeps the hierarchy (``make unit-size``,
+``scripts/unit_size.py``). It counts 116,671 cells, because the flat
 synthesis shares logic and equal registers across units. The cell area
 includes the macros.
 
@@ -940,17 +943,17 @@ includes the macros.
      - Clock gates
      - Cell area (um2)
    * - ``u_egress_pack``
-     - 36,672
+     - 36,413
      - 7,916
      - 12
-     - 4,860
+     - 4,845
    * - ``u_ingress_unpack``
-     - 34,113
+     - 34,108
      - 8,015
      - 16
-     - 5,190
+     - 5,210
    * - ``u_corner_turn``
-     - 15,656
+     - 15,683
      - 2,980
      - 17
      - 1,970
@@ -960,25 +963,25 @@ includes the macros.
      - 1
      - 1,183
    * - ``u_column_read``
-     - 6,004
+     - 5,998
      - 647
      - 2
-     - 670
+     - 661
    * - ``u_stage_write``
-     - 5,028
+     - 5,085
      - 72
      - 2
-     - 567
+     - 524
    * - ``u_compact``
-     - 4,721
+     - 4,706
      - 0
      - 0
-     - 490
+     - 491
    * - ``u_tile_ctrl``
-     - 1,818
+     - 2,257
      - 320
-     - 6
-     - 228
+     - 1
+     - 267
    * - ``u_csr``
      - 586
      - 129
@@ -1010,11 +1013,10 @@ includes the macros.
      - 0
      - 1
    * - total
-     - 116,433
+     - 116,671
      - 20,747
-     - 59
-     - 17,178
-
+     - 54
+     - 17,170
 Margins
 -------
 
