@@ -26,21 +26,28 @@ if {$::env(CORE_GRID) eq "stacks"} {
     # track (scripts/pdn_tracks.tcl counts them).
     add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 4
 } else {
-    # Mesh (r25 on): the rails rise only to M5 straps under the M9 straps, as in the kit's own grid, and M6 straps
-    # every 2.7 um (5.4 um a net) join the M5 straps to M9. Pads then stand at every rail on M3 and M4 alone; M6
-    # keeps all its tracks but those under its straps, and the stacks from M6 to M9, eight cuts wide, stand only where
-    # an M6 strap crosses an M9 strap. With the stacks, 56% of the M6 tracks met a pad every 4 um (r23; with
-    # stacks across the whole M9 strap, 41% of the M7 tracks would). A rail's current runs at most 2.7 um along an
-    # M5 strap 0.216 um wide before it rises.
-    add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 3.784 -pitch 8 -offset 2.692
-    add_pdn_stripe -grid core -layer M6 -width 0.16 -spacing 2.54 -pitch 5.4 -offset 1.27
+    # Mesh (r25 on): straps on every layer from M5 to M9, each joined to the next where they cross, so that the
+    # grid above M4 is continuous straps that the global router sees whole, and not pads that it sees as a small
+    # share of a gcell. The rails rise only to M5 straps under the M9 straps, as in the kit's own grid. With the
+    # stacks, 56% of the M6 tracks met a pad every 4 um, and 12% of the M7 tracks one every 4.5 um; here M5, M6
+    # and M7 lose 12 to 16% of their tracks to straps, M6 and M8 straps stand every 2.7 um (5.4 um a net), and
+    # M3 and M4 keep the stacks' pads at every rail (scripts/pdn_tracks.tcl). The widths hold the drop near the
+    # stacks' on r25's placement (scripts/grid_drop.tcl, OpenROAD's estimate: VDD 2.02% and VSS 2.25% of 0.7 V
+    # at the worst standard cell, against 1.83% and 2.16%; with M5 at 0.216 um, M6 at 0.16 um and stacks from
+    # M6 to M9, 1.97% and 2.81%). The M6 to M7 cuts keep the deck's V6 spacing with a pitch of 0.34 by 0.08 um.
+    add_pdn_stripe -grid core -layer M5 -width 0.408 -spacing 3.592 -pitch 8 -offset 2.596
+    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.206
+    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 3.456 -pitch 8 -offset 2.528
+    add_pdn_stripe -grid core -layer M8 -width 1.2 -spacing 1.5 -pitch 5.4 -offset 0.75
     add_pdn_connect -grid core -layers {M2 M5}
     add_pdn_connect -grid core -layers {M5 M6}
-    add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114 -max_columns 8
+    add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+    add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
+    add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 }
 
 # Reach the macros' M4 supply pins with M5 straps, and join those to M9 through M8 straps over each macro.
-# M8 stays out of the core grid, where pdngen takes a layer parallel to the rails for a gap in the grid.
+# The core grid's straps leave the macros and their halos to this grid.
 # The macros block M2 to M4, so M6 is the only horizontal layer across a bank, and the stacks from M5 to M8 cross
 # it. With M5 straps every 0.96 um and cuts over the whole width of the M8 straps, they closed 40% of the M6 tracks
 # over each bank, and the trial route of r18 overflowed by 2,611. Straps every 2.88 um with two rows of cuts carry

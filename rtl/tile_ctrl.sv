@@ -253,11 +253,20 @@ module tile_ctrl #(
     .gated_clk   (out_clk)
   );
 
+  // The load is written as AND-OR gates on the incremented count, not as a multiplexer:
+  // synthesis turns "load ? count + 1 : count" into "count + load", which puts beat_last
+  // at the head of the 32-bit carry chain (-305 ps on the placement of run r26).
+  logic [31:0] tiles_in_inc;
+  logic [31:0] tiles_in_next;
+
+  assign tiles_in_inc = tiles_in + 32'd1;
+  assign tiles_in_next = (tiles_in_inc & {32{beat_last}}) | (tiles_in & {32{~beat_last}});
+
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       tiles_in <= '0;
-    end else if (beat_last) begin
-      tiles_in <= tiles_in + 32'd1;
+    end else begin
+      tiles_in <= tiles_in_next;
     end
   end
 

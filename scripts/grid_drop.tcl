@@ -45,7 +45,8 @@ set voltage 0.7
 foreach net {VDD VSS} {
     set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $voltage : 0.0}]
     set log [file rootname $::env(DROP_OUT)].$net.log
-    tee -file $log {analyze_power_grid -net $net -corner slow -source_type STRAPS}
+    set volts [file rootname $::env(DROP_OUT)].$net.voltage.csv
+    tee -file $log [list analyze_power_grid -net $net -corner slow -source_type STRAPS -voltage_file $volts]
     set text [exec cat $log]
     if {![regexp {Worstcase IR drop\s*:\s*([-0-9.eE+]+)\s*(m?V)} $text -> drop unit]} {
         puts stderr "grid_drop: no worst-case drop line for $net"
