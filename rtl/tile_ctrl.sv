@@ -253,14 +253,21 @@ module tile_ctrl #(
     .gated_clk   (out_clk)
   );
 
-  // The load is written as AND-OR gates on the incremented count, not as a multiplexer:
-  // synthesis turns "load ? count + 1 : count" into "count + load", which puts beat_last
-  // at the head of the 32-bit carry chain (-305 ps on the placement of run r26).
-  logic [31:0] tiles_in_inc;
+  // The increment is written as gates, each bit toggling when every bit below it is set,
+  // and is kept as a net of its own: synthesis turns "load ? count + 1 : count" into
+  // "count + load", which puts beat_last at the head of the 32-bit carry chain (-305 ps on
+  // the placement of run r26, and the same with the load written as AND-OR gates or the
+  // increment as gates alone).
+  (* keep *) logic [31:0] tiles_in_inc;
   logic [31:0] tiles_in_next;
 
-  assign tiles_in_inc = tiles_in + 32'd1;
-  assign tiles_in_next = (tiles_in_inc & {32{beat_last}}) | (tiles_in & {32{~beat_last}});
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      tiles_in_inc[i] = tiles_in[i] ^ (&(tiles_in | ~((32'd1 << i) - 32'd1)));
+    end
+  end
+
+  assign tiles_in_next = beat_last ? tiles_in_inc : tiles_in;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
