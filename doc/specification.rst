@@ -870,9 +870,19 @@ from the activity of the workload run.
    * - M9
      - straps 1.6 um wide, 8 um apart for each net (VDD at 2 um, VSS at
        6 um), fed at the block's M9 pins
-   * - M2 to M9
-     - a via stack at every crossing of a rail and a strap of its net, four
-       cut columns wide, outside the macros and their 2 um halos
+   * - M5
+     - straps 0.408 um wide under the M9 straps of their net, joined to every
+       rail of that net by a stack through M3 and M4
+   * - M6
+     - straps 0.288 um wide, 5.4 um apart for each net (2.7 um apart in all)
+   * - M7
+     - straps 0.544 um wide under the M9 straps of their net
+   * - M8
+     - straps 1.2 um wide, 5.4 um apart for each net
+   * - M5 to M9
+     - each strap joined to the one above where they cross; the M6 to M7
+       cuts stand 0.34 by 0.08 um apart for the V6 spacing rule. The core's
+       straps stop at the macros and their 2 um halos
    * - M5 over the macros
      - straps 0.12 um wide, 2.88 um apart for each net (VSS 0.48 um beside
        VDD), joined to the macros' M4 supply pins
@@ -887,6 +897,18 @@ about 40% of the M6 tracks over every bank (run r21). Two or three M5 straps
 of each net cross a bank and reach all 18 of its M4 pins of that net. The drop
 of this grid has been estimated with OpenROAD's own analysis only, as
 described in the record of r21.
+
+Up to run r23 the core joined every rail to the M9 straps with its own via
+stack, four cut columns wide, every 4 um along the die. Those stacks put a
+pad on 56% of the M6 tracks and 38% of the M4 tracks at rail after rail, which
+the global router counts only as a small share of each gcell, so its routes
+promised tracks that the detailed router could not use (run r23). The core's
+grid above M4 is therefore made of continuous straps alone
+(``CORE_GRID=mesh``, run r25), which take 12 to 16% of the tracks of M5, M6
+and M7 and leave no pad there; ``CORE_GRID=stacks`` builds the old grid. Their
+widths hold the drop at the worst standard cell within 0.7 mV of the stacks'
+in OpenROAD's estimate on one placement (``scripts/grid_drop.tcl``), and the
+pads of the rails' stacks to M5 on M3 and M4 stay, as in the kit's own grid.
 
 Sizing
 ------
