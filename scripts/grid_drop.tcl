@@ -1,7 +1,8 @@
 # Static drop estimate of a supply grid on a placed database, with OpenROAD's own analysis
 #
 # Usage: DROP_DB=PLACED.odb DROP_OUT=FILE CORE_GRID=stacks|mesh openroad -exit -no_init scripts/grid_drop.tcl
-# (ROOT, PLATFORM_DIR and SDC_FILE as the flow sets them)
+# (ROOT, PLATFORM_DIR and SDC_FILE as the flow sets them; GRID_DB_OUT=FILE also writes the database with the new
+# grid)
 #
 # The grid on the database is ripped up and built again from flow/pdn_grid.tcl with the CORE_GRID given, so that two
 # grids are compared on one placement. The cells' power comes from the SDC's clocks at the slow corner and an
@@ -36,6 +37,11 @@ pdngen -ripup
 pdngen -reset
 source $::env(ROOT)/flow/pdn_grid.tcl
 pdngen
+
+# With GRID_DB_OUT set, keep the database with the new grid, so that a later stage can be run on it
+if {[info exists ::env(GRID_DB_OUT)]} {
+    write_db $::env(GRID_DB_OUT)
+}
 
 # Analyse both nets
 set_power_activity -input -activity 0.1
