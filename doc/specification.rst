@@ -1039,6 +1039,7 @@ includes the macros.
      - 20,747
      - 54
      - 17,170
+
 Margins
 -------
 

@@ -319,3 +319,43 @@ every figure that includes a macro arc is an estimate.
      - not run
      - not recorded
      - as r22c before the tree
+   * - `r23 <r23_first_detailed_route.rst>`__
+     - 7ca5ffb, flow babcf61 on r22c's global route, 7 threads
+     - detailed route, stopped in iteration 5 as not converging
+     - as r22c
+     - as r22c
+     - as r22c
+     - as r22c (0)
+     - router: 109,232 after iteration 0, 29,037 after iteration 4 (46.1 GB peak)
+     - as r22c
+     - as r22c
+   * - `r25 <r25_supply_mesh.rst>`__
+     - 7ca5ffb, flow fb21375 (first supply mesh), 7 threads; detailed route at 14 threads
+     - detailed route (see the record for how far)
+     - -37.5 (detailed), -104.1 (after the tree), -173.3 (route estimate; ``s_axis_tlast`` into ``u_in_gate``)
+     - -0.186 (detailed), -32.5 (after the tree), -225 (route estimate)
+     - -35.3 at FF after the tree, shift -0.3; -36.3 on the route estimate
+     - 14 tracks in 14 gcells (M2 9, M3 1, M6 4); center cut 81.4%
+     - router: 99,052 after iteration 0 (19.8 minutes), 6,729 after iteration 5 (47.2 GB peak); running when this row was written
+     - as r22c
+     - as r22c (placement and trees equal r22c's)
+   * - `r26 <r25_supply_mesh.rst>`__
+     - 37022a1 (tile control's input count and FIFO entries loaded by enable), flow fb21375, 7 threads
+     - shift-mode hold; stopped
+     - -305.2 (detailed), -343.9 (after the tree): synthesis folded ``beat_last`` into the input count's carry chain
+     - -69.1 (detailed), -196.0 (after the tree)
+     - -53.2 at FF after the tree, shift -66.9
+     - not routed
+     - not run
+     - not recorded
+     - 112,201 (synthesis)
+   * - `r25m <r25_supply_mesh.rst>`__
+     - 7ca5ffb, r25's tree stage with 766fb4a's strap mesh (``scripts/grid_drop.tcl``), flow's global route stage, 7 threads
+     - global route
+     - -173.2 (route estimate; ``s_axis_tlast`` into tile control)
+     - -267 (route estimate)
+     - -32.7 on the route estimate
+     - 50 tracks in 47 gcells (M2 35, M4 12, M6 3); center cut 82.9%
+     - not run
+     - as r22c
+     - as r22c
