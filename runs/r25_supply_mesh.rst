@@ -14,8 +14,8 @@ Tracks that the grid takes
 ``scripts/pdn_tracks.tcl`` follows every track of M2 to M7 across the core, outside the macros and
 their halos, and counts the tracks that a supply shape (strap, rail or via metal), widened by the
 layer's spacing and half a wire, crosses at least once, with the blocks per 100 um of track and
-the share of track length that they take. It fails on a database without supply shapes or a layer
-without tracks. The grids were built by the grid stage on the same floorplan (``6_taps.odb`` of
+the share of track length that they take. It fails on a database without supply shapes (seen on
+``6_taps.odb``) or a layer without tracks. The grids were built by the grid stage on the same floorplan (``6_taps.odb`` of
 r25).
 
 .. list-table::
@@ -226,6 +226,12 @@ on the same placement and trees as r23, whose route started from r22c's stacks a
    [INFO DRT-0267] cpu time = 01:49:37, elapsed time = 00:09:30, memory = 38691.40 (MB), peak = 47199.00 (MB)
    [INFO DRT-0199]   Number of violations = 6729.
    [INFO DRT-0267] cpu time = 01:06:26, elapsed time = 00:06:27, memory = 38192.98 (MB), peak = 47199.00 (MB)
+   [INFO DRT-0199]   Number of violations = 5365.
+   [INFO DRT-0199]   Number of violations = 4672.
+   [INFO DRT-0199]   Number of violations = 4282.
+   [INFO DRT-0199]   Number of violations = 3831.
+   [INFO DRT-0199]   Number of violations = 2749.
+   [INFO DRT-0267] cpu time = 00:55:05, elapsed time = 00:15:53, memory = 36988.10 (MB), peak = 47199.00 (MB)
 
 .. list-table::
    :header-rows: 1
@@ -259,12 +265,47 @@ on the same placement and trees as r23, whose route started from r22c's stacks a
      - stopped
      - 6,729 (6.5 min)
      - not read
+   * - 6
+     - not run
+     - 5,365 (5.1 min)
+     - shorts M2 937, M4 386; eolKeepOut M2 900, M4 780
+   * - 7
+     - not run
+     - 4,672 (5.2 min)
+     - shorts M2 834; eolKeepOut M2 759, M4 653
+   * - 8
+     - not run
+     - 4,282 (6.5 min)
+     - shorts M2 749; eolKeepOut M2 690, M4 607
+   * - 9
+     - not run
+     - 3,831 (10.8 min)
+     - shorts M2 685; eolKeepOut M2 582, M4 532
+   * - 10
+     - not run
+     - 2,749 (15.9 min, with the CI check beside it)
+     - eolKeepOut M2 495, M4 451; shorts M2 450, M4 197
 
 The first mesh takes the shorts on M3 from 9,921 to 2,445 in the first iteration, and from
 iteration 1 on every count is about 40 to 60% of r23's. What remains lies on M2 and M4, where the
 pads of the rails' stacks to M5 stand in every grid (37.8% of the M4 tracks meet one). The peak
 memory was 47.2 GB, with up to 6.4 GB of the swap file in use while a global route ran beside it,
-at the machine's limit as in r23. The route was still running when this record was written.
+at the machine's limit as in r23. After iteration 4 each iteration removed 10 to 28% of what was left, in 5 to 16 minutes. The
+route was still running (iteration 11) when this record was written, and no ``14_droute.odb`` had
+been written yet; at that rate it would need some 20 more iterations to approach zero. It is
+therefore not yet known whether this placement routes clean, and the route ECO stage
+(``15_eco``) has still not run anywhere.
+
+The router's marker report after iteration 8 (``14_droute.drc.rpt-8.rpt``, 4,282 markers) was
+read by type, layer and place. Shorts on M2 (749) and end-of-line keep-outs on M2, M4 and M3 (690,
+607, 352) lead. By distance from the nearest strap centre the markers spread about evenly, with
+somewhat more 0.25 to 0.75 um away, beside the rails' stacks; 137 name a supply net. By place they
+gather in four strips: south of bank 3 (x 185 to 195 um, y 0 to 30 um: 1,649 markers), south of
+bank 4 (x 235 to 245 um: 967), and north of the same two banks (x 190 to 195 um, y 70 to 90 um:
+528; x 235 um: 166). These are the two middle banks, whose column strips the wires from their
+west pin edges to the slices on either side cross (record r21). Less cell density in those four
+strips (the flow's ``DENSITY_CAP``), or banks mirrored in pairs so that two pin edges share one
+channel, are the candidates for the next placement.
 
 Setup on the input paths
 ------------------------
