@@ -29,7 +29,7 @@ edges of banks 3 and 4. Run r22c moves the register columns off those edges, and
 first of the current RTL without overflow (center cut 78.4%), with hold buffers at 3.65% of cell
 area and a B0 count of 1,738 cells against 6,944. Its route estimate still misses setup by
 -151.2 ps, on input paths from `s_axis_tlast` into tile control, and by up to -77.5 ps elsewhere,
-so it is not routed in detail yet: a detailed route should start within about 50 ps. Useful skew on
+and a detailed route should start within about 50 ps; r22c's was routed in detail only to learn whether the layout routes. Useful skew on
 the 158 clock gates whose enables missed before repair (r22d) gained 8 ps of setup on the route
 estimate but lost 54 ps of hold and 135 ns of TNS, and was taken out again. Run r13, the frozen RTL on the old flow,
 was taken once through detailed routing, GDS and the whole `signoff run` as a first pass with 41,789
@@ -38,7 +38,7 @@ shorts. r22c's global route was then routed in detail (run r23, record
 after the fifth, at 46 GB and 40 to 50 minutes an iteration, stopped as not converging. The supply
 grid's via stacks put a pad on 56% of the M6 tracks every few microns, which the global router
 barely counts; run r25 (record [r25](runs/r25_supply_mesh.rst)) replaces them with a mesh of
-straps on the same placement and trees: its detailed route fell from 99,052 violations after the first iteration to 2,749 after the eleventh, where r23 had 29,037 after the fifth, at half the time an iteration with 14 threads (still running, and not yet clean, when this was written). Since commit 37022a1 tile control's input count and
+straps on the same placement and trees: its detailed route fell from 99,052 violations after the first iteration to 2,749 after the eleventh, where r23 had 29,037 after the fifth, at half the time an iteration with 14 threads (still running, and not yet clean, when this was written). The flow's default grid is now a mesh of straps from M5 to M9 (766fb4a), whose drop OpenROAD estimates near the stacks'; the first mesh of r25 read too much drop to keep. On the route estimate the worst input paths carry 150 ps of hold buffers on the shared `s_axis_tlast` net, because tile control's clock branch is early against the input budget's reference at SS and late at FF (record r25). Since commit 37022a1 tile control's input count and
 tile FIFO entries are loaded by enable rather than behind clock gates, since their enables come
 from the stream's input ports in the same cycle (the input count's gate was r22c's worst endpoint),
 with every bench log unchanged; that RTL (b83bb82) is not yet placed. `signoff/pending` lists every
