@@ -336,7 +336,7 @@ every figure that includes a macro arc is an estimate.
      - -0.186 (detailed), -32.5 (after the tree), -225 (route estimate)
      - -35.3 at FF after the tree, shift -0.3; -36.3 on the route estimate
      - 14 tracks in 14 gcells (M2 9, M3 1, M6 4); center cut 81.4%
-     - router: 99,052 after iteration 0 (19.8 minutes), 2,749 after iteration 10 (47.2 GB peak); still running when this row was written
+     - router: 99,052 after iteration 0 (19.8 minutes), 2,162 after iteration 11 (47.2 GB peak); still running when this row was written
      - as r22c
      - as r22c (placement and trees equal r22c's)
    * - `r26 <r25_supply_mesh.rst>`__

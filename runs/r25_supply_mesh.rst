@@ -232,6 +232,8 @@ on the same placement and trees as r23, whose route started from r22c's stacks a
    [INFO DRT-0199]   Number of violations = 3831.
    [INFO DRT-0199]   Number of violations = 2749.
    [INFO DRT-0267] cpu time = 00:55:05, elapsed time = 00:15:53, memory = 36988.10 (MB), peak = 47199.00 (MB)
+   [INFO DRT-0199]   Number of violations = 2162.
+   [INFO DRT-0267] cpu time = 00:55:39, elapsed time = 00:16:11, memory = 36898.40 (MB), peak = 47199.00 (MB)
 
 .. list-table::
    :header-rows: 1
@@ -285,13 +287,17 @@ on the same placement and trees as r23, whose route started from r22c's stacks a
      - not run
      - 2,749 (15.9 min, with the CI check beside it)
      - eolKeepOut M2 495, M4 451; shorts M2 450, M4 197
+   * - 11
+     - not run
+     - 2,162 (16.2 min, with a placement beside it)
+     - not read
 
 The first mesh takes the shorts on M3 from 9,921 to 2,445 in the first iteration, and from
 iteration 1 on every count is about 40 to 60% of r23's. What remains lies on M2 and M4, where the
 pads of the rails' stacks to M5 stand in every grid (37.8% of the M4 tracks meet one). The peak
 memory was 47.2 GB, with up to 6.4 GB of the swap file in use while a global route ran beside it,
 at the machine's limit as in r23. After iteration 4 each iteration removed 10 to 28% of what was left, in 5 to 16 minutes. The
-route was still running (iteration 11) when this record was written, and no ``14_droute.odb`` had
+route was still running (iteration 12) when this record was written, and no ``14_droute.odb`` had
 been written yet; at that rate it would need some 20 more iterations to approach zero. It is
 therefore not yet known whether this placement routes clean, and the route ECO stage
 (``15_eco``) has still not run anywhere.

@@ -38,7 +38,7 @@ shorts. r22c's global route was then routed in detail (run r23, record
 after the fifth, at 46 GB and 40 to 50 minutes an iteration, stopped as not converging. The supply
 grid's via stacks put a pad on 56% of the M6 tracks every few microns, which the global router
 barely counts; run r25 (record [r25](runs/r25_supply_mesh.rst)) replaces them with a mesh of
-straps on the same placement and trees: its detailed route fell from 99,052 violations after the first iteration to 2,749 after the eleventh, where r23 had 29,037 after the fifth, at half the time an iteration with 14 threads (still running, and not yet clean, when this was written). The flow's default grid is now a mesh of straps from M5 to M9 (766fb4a), whose drop OpenROAD estimates near the stacks'; the first mesh of r25 read too much drop to keep. On the route estimate the worst input paths carry 150 ps of hold buffers on the shared `s_axis_tlast` net, because tile control's clock branch is early against the input budget's reference at SS and late at FF (record r25). Since commit 37022a1 tile control's input count and
+straps on the same placement and trees: its detailed route fell from 99,052 violations after the first iteration to 2,162 after the twelfth, where r23 had 29,037 after the fifth, at half the time an iteration with 14 threads (still running, and not yet clean, when this was written). The flow's default grid is now a mesh of straps from M5 to M9 (766fb4a), whose drop OpenROAD estimates near the stacks'; the first mesh of r25 read too much drop to keep. On the route estimate the worst input paths carry 150 ps of hold buffers on the shared `s_axis_tlast` net, because tile control's clock branch is early against the input budget's reference at SS and late at FF (record r25). Since commit 37022a1 tile control's input count and
 tile FIFO entries are loaded by enable rather than behind clock gates, since their enables come
 from the stream's input ports in the same cycle (the input count's gate was r22c's worst endpoint),
 with every bench log unchanged; that RTL (b83bb82) is not yet placed. `signoff/pending` lists every
@@ -87,7 +87,7 @@ of 955bf7a.
 | B0 count (nets over 100 ps, hold at 10 ps uncertainty) | within 5% of cells | 1,738 cells against 6,944 (1,147 hold endpoints, worst -36.5 ps at SS; 591 nets over 100 ps at SS and 47 at FF) on the global route, a prediction; r21b 13,550 against 7,218 | [r22c](runs/r22_clock_gate_copies.rst), `scripts/b0_count.tcl` on 13_groute.odb | 7ca5ffb, flow 2de6781 (r22c), 7 threads | predicted within; the ECO itself not run |
 | max transition | 150 ps signals, 80 ps clocks | scan_en: a designed tree, 60.5 ps worst on r21b's placement (flow/scan_tree.tcl); r13: signals 5,505 pins over at SS, worst 5.52 ns (scan-enable buffers); clock pins 205 ps at TT (signoff's clock bar 60 ps) | [r13](runs/r13_first_route.rst), signoff electrical and clocks | a25e773, flow 592df36 with f473aa0's fill | open |
 | static IR drop | 2% per rail | 1.61% VDD, 1.51% VSS at 144.6 mW on the workload, on r13's old macro grid (estimate: the macros have no power view); OpenROAD's estimate on r25's placement at the worst standard cell (197 mW, macros at their Liberty power): stacks 1.83% and 2.16%, strap mesh 2.02% and 2.25% | [r13](runs/r13_first_route.rst), signoff ir and power; [r25](runs/r25_supply_mesh.rst), `scripts/grid_drop.tcl` | a25e773, flow 592df36 with f473aa0's fill; 766fb4a (r25) | met on r13 (estimate); the sparser macro grid of d73e1a0 and the strap mesh of 766fb4a have only OpenROAD estimates ([r21](runs/r21_supply_grid.rst), [r25](runs/r25_supply_mesh.rst)) |
-| DRC, LVS | no class beyond a stock block's | DRC: 4,430 markers in 24 rules that stock blocks pass; LVS: 3,428 shorts; routing: 109,512 violations after one detailed-route iteration (r13). Detailed route of the current RTL: r23 (stacks) 109,232 after iteration 0 and 29,037 after iteration 4, stopped; r25 (first mesh, same placement) 99,052 after iteration 0 and 2,749 after iteration 10 (47.2 GB peak, 14 threads; still running when this was written) | [r13](runs/r13_first_route.rst), [r23](runs/r23_first_detailed_route.rst), [r25](runs/r25_supply_mesh.rst), signoff drc, lvs, routing | a25e773, flow 592df36 with f473aa0's fill (r13); 7ca5ffb, flow babcf61 (r23), fb21375 (r25) | open |
+| DRC, LVS | no class beyond a stock block's | DRC: 4,430 markers in 24 rules that stock blocks pass; LVS: 3,428 shorts; routing: 109,512 violations after one detailed-route iteration (r13). Detailed route of the current RTL: r23 (stacks) 109,232 after iteration 0 and 29,037 after iteration 4, stopped; r25 (first mesh, same placement) 99,052 after iteration 0 and 2,162 after iteration 11 (47.2 GB peak, 14 threads; still running when this was written) | [r13](runs/r13_first_route.rst), [r23](runs/r23_first_detailed_route.rst), [r25](runs/r25_supply_mesh.rst), signoff drc, lvs, routing | a25e773, flow 592df36 with f473aa0's fill (r13); 7ca5ffb, flow babcf61 (r23), fb21375 (r25) | open |
 | B0 ECO | item 8 limits, within 5% of A0's cells | scripts and configuration written (`eco/`, `signoff/tsunami_sre_b0.toml`); tried on r13's shorted database up to the incremental global route: 29,201 cells changed (20.07%), hold buffers 9.72% of cell area, so A0's repair now works to B0's limits | [r21](runs/r21_supply_grid.rst) | 3e2cf4f | open: no routed A0 layout to start from |
 
 The macros have a typical-only timing view, so every timing figure that includes a macro arc is an
