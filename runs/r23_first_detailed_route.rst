@@ -94,6 +94,8 @@ Outcome
   violations after iteration 0 and 29,037 after iteration 4, at 46.1 GB and 40 to 50 minutes an
   iteration at 7 threads.
 - A detailed route of this design runs alone on the machine.
+- The run wrote no database, so this record has no layout picture; r22c's congestion map (record
+  r22) shows the global route that it started from.
 - The classes point at the supply stacks on M2 to M7 and at pin access on M2 and M3. Record r25
   changes the grid and measures the same classes again.
 

@@ -74,8 +74,11 @@ Drop of each grid
 ``scripts/grid_drop.tcl`` rips the grid out of r25's detailed placement (``10_detail.odb``),
 builds one grid from ``flow/pdn_grid.tcl`` and runs OpenROAD's static analysis at the slow corner:
 0.7 V, an activity of 0.1 on every input, the macros at their Liberty power (about 6 mW each, three
-times the plan's 2 mW), and supply over all M9 straps. It reads the worst standard cell from the
-per-instance voltages. These are estimates for comparing grids; the drop that counts is signoff's
+times the plan's 2 mW), and supply over all M9 straps. OpenROAD's own worst figure is a macro's
+in every grid, so the table gives the worst standard cell, read from the voltages by instance that
+the script writes. For these runs that reading was made apart from the script; the script now
+makes it itself, leaving out the macros and failing when a macro has no line in the file, and gives
+the same figures from the same voltage files (checked for the stacks and the strap mesh). These are estimates for comparing grids; the drop that counts is signoff's
 on the routed layout (1.61% VDD and 1.51% VSS on r13's stacks at 144.6 mW). The script fails on a
 database that is not placed (seen on ``8_place.odb``, whose cells are not yet legalized, and on
 ``7_pdn.odb``).
@@ -312,6 +315,15 @@ bank 4 (x 235 to 245 um: 967), and north of the same two banks (x 190 to 195 um,
 west pin edges to the slices on either side cross (record r21). Less cell density in those four
 strips (the flow's ``DENSITY_CAP``), or banks mirrored in pairs so that two pin edges share one
 channel, are the candidates for the next placement.
+
+Runs stopped before a result
+----------------------------
+
+r26s (37022a1 with ``CORE_GRID=stacks``, for a global-route comparison of the two grids on that
+RTL) and r26b (766fb4a: strap mesh, the input count as AND-OR gates) were stopped in placement:
+r26s once r25 showed that the placement does not depend on the grid, so that r22c serves as the
+comparison, and r26b once its RTL was found to keep the carry-chain fault and the strap mesh could
+be routed on r25's placement instead (r25m). Neither gave a figure.
 
 Setup on the input paths
 ------------------------

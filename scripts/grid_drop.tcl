@@ -43,10 +43,70 @@ if {[info exists ::env(GRID_DB_OUT)]} {
     write_db $::env(GRID_DB_OUT)
 }
 
+# The worst and mean drop over the standard cells, from the voltages that analyze_power_grid wrote by instance
+# (header: Instance,Terminal,Layer,X location,Y location,Voltage). The macros, which have a grid of their own, are
+# left out, and each of them must be found in the file, so that a change in how names are written fails here.
+proc cell_drop {file nominal} {
+    # Each macro under its name as the database gives it, with its brackets escaped and unescaped
+    set alias {}
+    set seen {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set name [$inst getName]
+            set plain [string map {\\[ [ \\] ]} $name]
+            foreach form [list $name $plain [string map {[ \\[ ] \\]} $plain]] {
+                dict set alias $form $name
+            }
+            dict set seen $name 0
+        }
+    }
+    set fh [open $file]
+    set header [gets $fh]
+    if {$header ne "Instance,Terminal,Layer,X location,Y location,Voltage"} {
+        puts stderr "grid_drop: unexpected header in $file: $header"
+        exit 1
+    }
+    set worst -1.0
+    set worst_cell ""
+    set sum 0.0
+    set count 0
+    while {[gets $fh line] >= 0} {
+        set fields [split $line ,]
+        if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 5]]} {
+            puts stderr "grid_drop: unread line in $file: $line"
+            exit 1
+        }
+        set name [lindex $fields 0]
+        if {[dict exists $alias $name]} {
+            dict set seen [dict get $alias $name] 1
+            continue
+        }
+        set mv [expr {1000.0 * abs([lindex $fields 5] - $nominal)}]
+        set sum [expr {$sum + $mv}]
+        incr count
+        if {$mv > $worst} {
+            set worst $mv
+            set worst_cell $name
+        }
+    }
+    close $fh
+    set missing {}
+    dict for {name found} $seen {
+        if {!$found} {
+            lappend missing $name
+        }
+    }
+    if {$count == 0 || [llength $missing]} {
+        puts stderr "grid_drop: $file has $count standard cells, and no line for the macros $missing"
+        exit 1
+    }
+    return [list $worst [expr {$sum / $count}] $worst_cell]
+}
+
 # Analyse both nets
 set_power_activity -input -activity 0.1
 set out [open $::env(DROP_OUT) w]
-puts $out "grid,net,worst_drop_mV,worst_drop_pct"
+puts $out "grid,net,worst_drop_mV,worst_drop_pct,worst_cell_mV,worst_cell_pct,mean_cell_mV,worst_cell"
 set voltage 0.7
 foreach net {VDD VSS} {
     set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $voltage : 0.0}]
@@ -59,7 +119,11 @@ foreach net {VDD VSS} {
         exit 1
     }
     set mv [expr {$unit eq "V" ? 1000.0 * $drop : $drop}]
-    puts $out [format "%s,%s,%.3f,%.3f" $::env(CORE_GRID) $net $mv [expr {$mv / (10.0 * $voltage)}]]
-    puts [format "grid_drop: %s %s worst drop %.3f mV (%.3f%%)" $::env(CORE_GRID) $net $mv [expr {$mv / (10.0 * $voltage)}]]
+    lassign [cell_drop $volts [expr {$net eq "VDD" ? $voltage : 0.0}]] cell_mv mean_mv cell
+    puts $out [format "%s,%s,%.3f,%.3f,%.3f,%.3f,%.3f,%s" $::env(CORE_GRID) $net $mv [expr {$mv / (10.0 * $voltage)}] \
+        $cell_mv [expr {$cell_mv / (10.0 * $voltage)}] $mean_mv $cell]
+    puts [format "grid_drop: %s %s worst drop %.3f mV (%.3f%%), at a standard cell %.3f mV (%.3f%%, %s), mean %.3f mV" \
+        $::env(CORE_GRID) $net $mv [expr {$mv / (10.0 * $voltage)}] $cell_mv [expr {$cell_mv / (10.0 * $voltage)}] $cell \
+        $mean_mv]
 }
 close $out

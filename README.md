@@ -82,7 +82,7 @@ of 955bf7a.
 | hold buffers | under 8% of cell area | 3.65% (9,904 hold buffers, 725.0 of 19,868.2 um2; `scripts/metrics.tcl` on 13_groute.odb; r21b 5.65%) | [r22c](runs/r22_clock_gate_copies.rst) | 7ca5ffb, flow 2de6781 (r22c), 7 threads | met |
 | SLVT share of cells | <= 25% | 6.24% after the trees (8,660 of 138,887; `scripts/metrics.tcl` on 13_groute.odb) | [r22c](runs/r22_clock_gate_copies.rst) | 7ca5ffb, flow 2de6781 (r22c), 7 threads | met |
 | starting utilization | 48% | 48.14% in the frozen outline (48.07% at freeze) | [r21b](runs/r21_supply_grid.rst) | a979cb3 | met |
-| size | the plan estimated about 50,000 cells; corrected to the synthesized netlist (not a limit) | 112,614 cells and 20,698 flops after synthesis of 7ca5ffb (111,901 for the frozen RTL); 111,049 cells and 20,698 flops for b83bb82 on this machine's tools (111,732 for 7ca5ffb on the same tools); 124,224 placed, 138,887 after the trees and hold repair (r22c; r21b 144,375); by unit in the specification (Sizing) | [r22c](runs/r22_clock_gate_copies.rst), `make unit-size` | 7ca5ffb | corrected |
+| size | the plan estimated about 50,000 cells; corrected to the synthesized netlist (not a limit) | 112,614 cells and 20,698 flops after synthesis of 7ca5ffb (111,901 for the frozen RTL); 111,049 cells and 20,698 flops for b83bb82 on this machine's tools (111,732 for 7ca5ffb on the same tools); 124,224 placed, 138,887 after the trees and hold repair (r22c; r21b 144,375); by unit in the specification (Sizing) | [r22c](runs/r22_clock_gate_copies.rst), [r25](runs/r25_supply_mesh.rst) (b83bb82's synthesis), `make unit-size` | 7ca5ffb | corrected |
 | global route | no overflow | 209 tracks in 136 gcells with the trees (M2 60, M4 63, M6 83), 203 of them in two strips at the pin edges of banks 3 and 4; -169.6 ps setup and -78.7 ps hold on the route estimate (r22a2; -160.0 and -51.7 with resistance-aware layers); r21b 420 in 226, r13 1,135 in 598; **r22c: 0** (center cut 78.4%), -151.2 ps setup (inputs into tile control; the other groups within -77.5 ps) and -31.5 ps hold on the route estimate; on the same placement and trees with the supply mesh, which the router sees whole: 14 tracks (first mesh, r25) and 50 tracks (strap mesh, r25m), -173.2 ps setup | [r22](runs/r22_clock_gate_copies.rst), [r25](runs/r25_supply_mesh.rst) | 7ca5ffb, flow e27561e (r22a2), b21ac82 with 2de6781's global route (r22c), fb21375 (r25), 766fb4a's grid (r25m), 7 threads | overflow met with the stacks (r22c), open with the mesh; route-estimate setup and hold open |
 | B0 count (nets over 100 ps, hold at 10 ps uncertainty) | within 5% of cells | 1,738 cells against 6,944 (1,147 hold endpoints, worst -36.5 ps at SS; 591 nets over 100 ps at SS and 47 at FF) on the global route, a prediction; r21b 13,550 against 7,218 | [r22c](runs/r22_clock_gate_copies.rst), `scripts/b0_count.tcl` on 13_groute.odb | 7ca5ffb, flow 2de6781 (r22c), 7 threads | predicted within; the ECO itself not run |
 | max transition | 150 ps signals, 80 ps clocks | scan_en: a designed tree, 60.5 ps worst on r21b's placement (flow/scan_tree.tcl); r13: signals 5,505 pins over at SS, worst 5.52 ns (scan-enable buffers); clock pins 205 ps at TT (signoff's clock bar 60 ps) | [r13](runs/r13_first_route.rst), signoff electrical and clocks | a25e773, flow 592df36 with f473aa0's fill | open |
