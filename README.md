@@ -115,9 +115,10 @@ platform in `$FLOW_HOME`, Verilator 5 and Python 3.
 changes. CI judges constraints, macros, supplies and the floorplan, not slack, so it stops after
 global placement and chain stitching and places without the timing-driven mode
 (`PLACE_TIMING_DRIVEN=0`), which takes most of an hour with the repairs after it. `make place` and
-the full flow keep the timing-driven mode. From a clean clone of 99dd430 with an empty HOME,
-`.ci/run` passed in 9 minutes 36 seconds on this machine (`NUM_CORES=7`, `JOBS=4`), while a detailed route
-and a placement ran beside it (10 minutes 1 second from a clean clone of f364777). The flow runs
+the full flow keep the timing-driven mode. From a clean clone of 036ffa3 with an empty HOME,
+`.ci/run` passed in 10 minutes 40 seconds on this machine (`NUM_CORES=7`, `JOBS=4`), while a detailed route
+and a placement ran beside it (9 minutes 36 seconds from 99dd430 under the same load, 10 minutes 1 second
+from a clean clone of f364777). The flow runs
 at 7 threads by default (`NUM_CORES`), the count at which r21b was made, and the detailed route at
 14 (`DROUTE_THREADS`), since at 47 GB it runs alone on the machine.
 
