@@ -80,6 +80,14 @@ SETTINGS_7_pdn := CORE_GRID=$(CORE_GRID)
 SETTINGS_8_place := CONTROL_SPINE=$(CONTROL_SPINE) CONTROL_SPINE_WIDTH=$(CONTROL_SPINE_WIDTH) \
 	CONTROL_SPINE_UNITS="$(CONTROL_SPINE_UNITS)" SLICE_COLUMN_SHARE=$(SLICE_COLUMN_SHARE) \
 	PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) SLICE_COLUMN_KEEPOUT=$(SLICE_COLUMN_KEEPOUT)
+# DETAIL_PADDING: sites kept free on either side of every cell in detailed placement (flow/padding.tcl gives the
+# reasons; 0 up to r27). Recorded by the stages that legalize with it, and only when it is not 0.
+DETAIL_PADDING ?= 0
+export DETAIL_PADDING
+PADDING_SETTING := $(if $(filter-out 0,$(DETAIL_PADDING)),DETAIL_PADDING=$(DETAIL_PADDING))
+SETTINGS_10_detail := $(PADDING_SETTING)
+SETTINGS_11_cts := $(PADDING_SETTING)
+SETTINGS_12_shift := $(PADDING_SETTING)
 SETTINGS_13_groute := GROUTE_ITERATIONS=$(GROUTE_ITERATIONS) GROUTE_RESERVE_LOW=$(GROUTE_RESERVE_LOW)
 # DROUTE_THREADS: the detailed route's own thread count (14 from r25 on; 7 in r23). The router's memory hardly
 # depends on it (46.1 GB at 7 threads in r23, 47.6 GB at 12 in r13), and a detailed route of this design runs alone
@@ -93,9 +101,13 @@ SETTINGS_14_droute := DROUTE_ON_OVERFLOW=$(DROUTE_ON_OVERFLOW) DROUTE_END_ITER=$
 ROUTE_ECO_HOLD_MARGIN ?= 5
 ROUTE_ECO_SETUP_TNS ?= 20
 ROUTE_ECO_SETUP_PASSES ?= 5
-export ROUTE_ECO_HOLD_MARGIN ROUTE_ECO_SETUP_TNS ROUTE_ECO_SETUP_PASSES
+# ROUTE_ECO_END_ITER: the last repair iteration of the ECO's detailed route, as DROUTE_END_ITER for the full route. On a
+# first pass that left violations, the ECO's route would otherwise repair all of them again for as many iterations.
+ROUTE_ECO_END_ITER ?= $(DROUTE_END_ITER)
+export ROUTE_ECO_HOLD_MARGIN ROUTE_ECO_SETUP_TNS ROUTE_ECO_SETUP_PASSES ROUTE_ECO_END_ITER
 SETTINGS_15_eco := $(SETTINGS_13_groute) $(SETTINGS_14_droute) ROUTE_ECO_HOLD_MARGIN=$(ROUTE_ECO_HOLD_MARGIN) \
-	ROUTE_ECO_SETUP_TNS=$(ROUTE_ECO_SETUP_TNS) ROUTE_ECO_SETUP_PASSES=$(ROUTE_ECO_SETUP_PASSES)
+	ROUTE_ECO_SETUP_TNS=$(ROUTE_ECO_SETUP_TNS) ROUTE_ECO_SETUP_PASSES=$(ROUTE_ECO_SETUP_PASSES) \
+	ROUTE_ECO_END_ITER=$(ROUTE_ECO_END_ITER)
 
 define record
 	@sha256sum $(filter-out FORCE,$^) > $@.new
@@ -140,9 +152,11 @@ $(STAMPS)/7_pdn.inputs: $(ROOT)/flow/pdn_grid.tcl
 $(eval $(call stage,8_place,$(RESULTS)/7_pdn.odb,place))
 $(eval $(call stage,9_stitch,$(RESULTS)/8_place.odb,stitch))
 $(eval $(call stage,10_detail,$(RESULTS)/9_stitch.odb,detail))
-$(STAMPS)/10_detail.inputs: $(ROOT)/flow/gate_clone.tcl $(ROOT)/flow/scan_tree.tcl
+$(STAMPS)/10_detail.inputs: $(ROOT)/flow/gate_clone.tcl $(ROOT)/flow/scan_tree.tcl $(ROOT)/flow/padding.tcl
 $(eval $(call stage,11_cts,$(RESULTS)/10_detail.odb,cts))
+$(STAMPS)/11_cts.inputs: $(ROOT)/flow/padding.tcl $(ROOT)/flow/crossing.tcl $(ROOT)/flow/cts_report.tcl
 $(eval $(call stage,12_shift,$(RESULTS)/11_cts.odb,shift_hold))
+$(STAMPS)/12_shift.inputs: $(ROOT)/flow/padding.tcl
 # The global route stage draws its congestion map, which needs the GUI
 $(eval $(call stage,13_groute,$(RESULTS)/12_shift.odb,groute,-gui -no_splash))
 THREADS_14_droute = $(DROUTE_THREADS)

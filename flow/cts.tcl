@@ -168,7 +168,9 @@ for {set round 1} {$round <= 8} {incr round} {
 }
 puts "delayed the early leaves with $skew_buffers buffers"
 
-# Legalize the tree buffers and keep the tree before balancing and repair
+# Legalize the tree buffers and keep the tree before balancing and repair, with the cells padded as DETAIL_PADDING
+# asks (for this and the stage's later legalizations)
+source $::env(ROOT)/flow/padding.tcl
 detailed_placement
 write_db [file rootname $::env(STAGE_OUT)]_tree.odb
 
@@ -177,31 +179,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
-# Read the mean clock arrival of each clock at the registers that cross between the clocks, at the slow corner
-proc crossing_latency {} {
-    set file [file join $::env(BUILD) reports crossing_paths.txt]
-    set sum [dict create core_clk 0.0 cfg_clk 0.0]
-    set count [dict create core_clk 0 cfg_clk 0]
-    foreach {launch capture} {core_clk cfg_clk cfg_clk core_clk} {
-        report_checks -from [get_clocks $launch] -to [get_clocks $capture] -corner slow -path_delay max \
-            -group_path_count 2000 -endpoint_path_count 1 > $file
-        set side $launch
-        foreach line [split [exec cat $file] "\n"] {
-            if {[regexp {^\s*([-0-9.]+)\s+[-0-9.]+\s+clock network delay \(propagated\)} $line -> delay]} {
-                dict set sum $side [expr {[dict get $sum $side] + $delay}]
-                dict incr count $side
-                set side [expr {$side eq $launch ? $capture : $launch}]
-            }
-        }
-    }
-    foreach clock {core_clk cfg_clk} {
-        if {[dict get $count $clock] == 0} {
-            error "no propagated clock delay read for $clock from the paths between the clocks"
-        }
-    }
-    return [list [expr {[dict get $sum core_clk] / [dict get $count core_clk]}] \
-        [expr {[dict get $sum cfg_clk] / [dict get $count cfg_clk]}] [dict get $count core_clk]]
-}
+source $::env(ROOT)/flow/crossing.tcl
 
 # Balance the cfg tree to the core tree at the crossing registers
 # The cfg tree drives 144 flops and one macro port, so its insertion delay is far below the core tree's. Delay
@@ -252,20 +230,10 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# Report timing on the placement estimate
-estimate_parasitics -placement
-set report $::env(BUILD)/reports/11_cts
-report_clock_latency -clocks {core_clk cfg_clk} -digits 1 > $report.clocks.txt
-lassign [crossing_latency] core_latency cfg_latency paths
-set clocks [open $report.clocks.txt a]
-puts $clocks [format "crossing registers: core %.1f ps, cfg %.1f ps" $core_latency $cfg_latency]
-close $clocks
-report_worst_slack -max > $report.timing.txt
-report_worst_slack -min >> $report.timing.txt
-report_tns >> $report.timing.txt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded >> $report.timing.txt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -corner fast >> $report.timing.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report.timing.txt
-puts [exec head -3 $report.timing.txt]
-
+# Write the stage's database, then its reports in a session of their own
+# In r27 and r28 the reports stopped the stage after 25 minutes on a command that the script does not hold:
+# report_check_types failed with STA-0562 on a flag '-mk_types' (r27), and the same line with 'invalid command name
+# "reen"' (r28), both after setup and hold repair. The same commands ran clean on the tree's database read afresh.
 write_db $::env(STAGE_OUT)
+set env_report [list env STAGE_IN=$::env(STAGE_OUT)]
+exec {*}$env_report openroad -exit -no_init -threads [thread_count] $::env(ROOT)/flow/cts_report.tcl >@ stdout 2>@ stderr

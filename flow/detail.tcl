@@ -19,7 +19,8 @@ source $::env(ROOT)/flow/scan_tree.tcl
 repair_design -slew_margin 35 -max_wire_length 150
 repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal
 
-# Legalize
+# Legalize, with the cells padded as DETAIL_PADDING asks
+source $::env(ROOT)/flow/padding.tcl
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -80,7 +80,7 @@ report_state repaired
 destroy_touched_wires
 global_route -end_incremental {*}$congestion
 progress "incremental global route closed"
-set violations [route_changed $::eco_report.drc.rpt [setting DROUTE_END_ITER 64]]
+set violations [route_changed $::eco_report.drc.rpt [setting ROUTE_ECO_END_ITER [setting DROUTE_END_ITER 64]]]
 append summary "; detailed route violations: $violations"
 set file [open $::eco_report.txt w]
 puts $file $summary

@@ -16,6 +16,7 @@ repair_design -slew_margin 35
 # Repair hold on the chains
 report_worst_slack -min
 repair_timing -hold -hold_margin 10
+source $::env(ROOT)/flow/padding.tcl
 detailed_placement
 check_placement -verbose
 
