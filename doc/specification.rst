@@ -122,8 +122,11 @@ most three, and the loop selects the row by the size of its own last step. The o
 are counted once, in the cycle after its beat lands, by one counter, and each
 slot keeps its counts. The counter reads a 512-bit register of its own, loaded
 from the port in every cycle in which a beat may arrive, as the write slot is,
-so that no multiplexer over the slots lies before it; the zero test of the beat
-that landed last reads the same register. A halfword's 16 bits lie
+so that no multiplexer over the slots lies before it. The zero test of the beat
+that landed last is split at the port into 16 flags, one for each bit slice
+over the 32 pins of that slice, loaded with the same register, so that the
+loop reads 16 flags rather than 512 bits (on r27's tree stage the 512-bit test
+led the worst path, -69.2 ps into the ingress permit). A halfword's 16 bits lie
 in all 16 bit slices, so a counter for every slot would cross the whole block
 once for each slot. The slots freed by a step reach the ring's valid bits a
 cycle later through a register, which keeps the loop's last gate off the

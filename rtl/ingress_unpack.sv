@@ -102,8 +102,21 @@ module ingress_unpack #(
     .gated_clk   (landed_clk)
   );
 
+  // The beat's zero test is split at the port into one flag for each bit slice, loaded with the beat: slice s
+  // holds bit s of every halfword, so a flag reads the 32 pins of its slice, and the alignment loop reads only
+  // the 16 flags. Tested whole after the register, the 512 bits were the loop's longest path.
+  logic [15:0]      landed_zero;
+
   always_ff @(posedge landed_clk) begin
     landed <= s_axis_tdata;
+    for (int s = 0; s < 16; s++) begin
+      logic any;
+      any = 1'b0;
+      for (int h = 0; h < 32; h++) begin
+        any = any | s_axis_tdata[16*h + s];
+      end
+      landed_zero[s] <= ~any;
+    end
   end
 
   always_comb begin
@@ -569,7 +582,7 @@ module ingress_unpack #(
   logic newest_zero;
   logic newest_zero_q;
 
-  assign newest_zero = taken_1 ? (landed == 512'd0) : newest_zero_q;
+  assign newest_zero = taken_1 ? (&landed_zero) : newest_zero_q;
 
   // Room for the beat of the next cycle, for both outcomes of this cycle's handshake
   logic [3:0] count_idle;
