@@ -101,9 +101,12 @@ for {set slice 0} {$slice < 16} {incr slice} {
 # The banks face west, and the wires into a bank's pins turn there, run down or up along the edge and pass under or
 # over the bank. In r21b and r22a the global route overflowed in a 5 um strip of the south band at the pin edges of
 # banks 3 and 4 (x 185 to 190 and 235 to 240), where register columns of slices 7 and 9 stood at the edges. In the
-# north and south bands, a column whose flops would overlap the stretch from SLICE_COLUMN_KEEPOUT um west of a bank's
-# halo to 2 um east of its pin edge moves out of it, to the nearer end. The middle band, where the pins are, keeps
-# its columns, which the halo already holds off the edge. 0 moves no column (up to r22a).
+# north and south bands, a slice whose columns would overlap the stretch from SLICE_COLUMN_KEEPOUT um west of a bank's
+# halo to 2 um east of its pin edge lays its five columns evenly over what is left of its width. The middle band,
+# where the pins are, keeps its columns, which the halo already holds off the edge. 0 moves no column (up to r22a).
+# Up to r28 a column in the stretch moved alone to its nearer end, next to a column of its own slice: east of bank 3
+# three columns then stood within 3.5 um (223 flops), east of bank 4 two, and the packer's logic between them filled
+# 72 to 79% of the area. The detailed route's markers gathered on exactly those strips (record r25).
 set keepout [expr {[info exists ::env(SLICE_COLUMN_KEEPOUT)] ? $::env(SLICE_COLUMN_KEEPOUT) : 0}]
 if {![string is double -strict $keepout] || $keepout < 0 || $keepout > 10} {
     error "SLICE_COLUMN_KEEPOUT must be a width from 0 to 10 um, not '$keepout'"
@@ -122,34 +125,75 @@ if {$keepout > 0} {
 set slice_columns {}
 set columns_moved 0
 foreach base $base_columns {
-    set columns {}
-    foreach x $base {
-        foreach window $edge_windows {
-            lassign $window w0 w1
-            if {$x + $flop_width > $w0 && $x < $w1} {
-                if {$x + $flop_width / 2 < ($w0 + $w1) / 2} {
-                    set x [expr {(($w0 - $flop_width - $site_width - [$core xMin]) / $site_width) * $site_width + [$core xMin]}]
-                } else {
-                    set x [expr {(($w1 + 2 * $site_width - [$core xMin]) / $site_width) * $site_width + [$core xMin]}]
-                }
-                incr columns_moved
+    # The stretches of the slice where a column's left edge may stand, clear of every window
+    # from the slice's first column to half a pitch short of the next slice's first column
+    set low [lindex $base 0]
+    set high [expr {$low + 5 * $column_pitch - $column_pitch / 2 - $flop_width}]
+    set high [expr {(($high - [$core xMin]) / $site_width) * $site_width + [$core xMin]}]
+    set spans [list [list $low $high]]
+    foreach window $edge_windows {
+        lassign $window w0 w1
+        set cut {}
+        foreach span $spans {
+            lassign $span a b
+            # A column at x overlaps the window when x + flop_width > w0 and x < w1
+            set west_end [expr {min($b, $w0 - $flop_width - $site_width)}]
+            set east_start [expr {max($a, $w1 + $site_width)}]
+            if {$west_end < $a && $east_start > $b} continue
+            if {$b < $w0 - $flop_width || $a >= $w1} {
+                lappend cut $span
+                continue
             }
+            if {$west_end >= $a} { lappend cut [list $a $west_end] }
+            if {$east_start <= $b} { lappend cut [list $east_start $b] }
         }
+        set spans $cut
+    }
+    if {[llength $spans] == 1 && [lindex $spans 0] eq [list $low $high]} {
+        # No window in the slice: the base columns
+        lappend slice_columns $base
+        continue
+    }
+    # Five columns evenly along the clear stretches, on the site grid
+    set length 0
+    foreach span $spans { set length [expr {$length + [lindex $span 1] - [lindex $span 0]}] }
+    set columns {}
+    for {set column 0} {$column < 5} {incr column} {
+        set along [expr {$length * $column / 4.0}]
+        foreach span $spans {
+            lassign $span a b
+            if {$along <= $b - $a + 0.5} {
+                set x [expr {min($b, $a + round($along))}]
+                break
+            }
+            set along [expr {$along - ($b - $a)}]
+        }
+        set x [expr {(($x - [$core xMin]) / $site_width) * $site_width + [$core xMin]}]
+        if {$x < $a} { set x [expr {$x + $site_width}] }
         lappend columns $x
     }
+    incr columns_moved [llength [lmap x $columns { expr {$x in $base ? [continue] : $x} }]]
     set columns [lsort -integer $columns]
     for {set column 1} {$column < 5} {incr column} {
         if {[lindex $columns $column] - [lindex $columns [expr {$column - 1}]] < $flop_width + $site_width} {
-            error "moved register columns at x [lindex $columns [expr {$column - 1}]] and [lindex $columns $column] overlap"
+            error "respread register columns at x [lindex $columns [expr {$column - 1}]] and [lindex $columns $column] overlap"
+        }
+    }
+    foreach x $columns {
+        foreach window $edge_windows {
+            lassign $window w0 w1
+            if {$x + $flop_width > $w0 && $x < $w1} {
+                error "respread register column at x $x overlaps the keep-out from $w0 to $w1"
+            }
         }
     }
     lappend slice_columns $columns
 }
-puts "moved $columns_moved register columns off the banks' pin edges (keep-out $keepout um)"
+puts "respread the register columns of the slices at the banks' pin edges: $columns_moved columns moved (keep-out $keepout um)"
 
 # The columns' extent in x, a site to either side, which the loop island and the control spine keep clear of
 set column_spans {}
-foreach x [concat {*}$base_columns] {
+foreach x [lsort -unique -integer [concat {*}$base_columns {*}$slice_columns]] {
     lappend column_spans [list [expr {$x - $site_width}] [expr {$x + $flop_width + $site_width}]]
 }
 
