@@ -230,10 +230,28 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# Write the stage's database, then its reports in a session of their own
+# Keep the repaired tree, then report in this session
 # In r27 and r28 the reports stopped the stage after 25 minutes on a command that the script does not hold:
 # report_check_types failed with STA-0562 on a flag '-mk_types' (r27), and the same line with 'invalid command name
-# "reen"' (r28), both after setup and hold repair. The same commands ran clean on the tree's database read afresh.
+# "reen"' (r28), both after setup and hold repair; r27's second run passed the same line. The checkpoint keeps the
+# stage's work for such a case. The reports stay in this session: read afresh, the placement estimate times the core
+# tree 32 to 95 ps later (r25: hold -81.8 against -35.3 ps here, and -36.3 ps on the global route estimate).
+write_db [file rootname $::env(STAGE_OUT)]_repaired.odb
+
+# Report timing on the placement estimate
+estimate_parasitics -placement
+set report $::env(BUILD)/reports/11_cts
+report_clock_latency -clocks {core_clk cfg_clk} -digits 1 > $report.clocks.txt
+lassign [crossing_latency] core_latency cfg_latency paths
+set clocks [open $report.clocks.txt a]
+puts $clocks [format "crossing registers: core %.1f ps, cfg %.1f ps" $core_latency $cfg_latency]
+close $clocks
+report_worst_slack -max > $report.timing.txt
+report_worst_slack -min >> $report.timing.txt
+report_tns >> $report.timing.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded >> $report.timing.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -corner fast >> $report.timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report.timing.txt
+puts [exec head -3 $report.timing.txt]
+
 write_db $::env(STAGE_OUT)
-set env_report [list env STAGE_IN=$::env(STAGE_OUT)]
-exec {*}$env_report openroad -exit -no_init -threads [thread_count] $::env(ROOT)/flow/cts_report.tcl >@ stdout 2>@ stderr
