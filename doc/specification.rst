@@ -125,8 +125,10 @@ from the port in every cycle in which a beat may arrive, as the write slot is,
 so that no multiplexer over the slots lies before it. The zero test of the beat
 that landed last is split at the port into 16 flags, one for each bit slice
 over the 32 pins of that slice, loaded with the same register, so that the
-loop reads 16 flags rather than 512 bits (on r27's tree stage the 512-bit test
-led the worst path, -69.2 ps into the ingress permit). A halfword's 16 bits lie
+loop reads 16 flags rather than 512 bits. The 512-bit test led the worst path
+of r18's placement and of r27's tree stage (-69.2 ps into the ingress permit);
+the same split, tried once in r19, was taken back when that single placement
+measured 8 ps worse on another path, and returns with r29. A halfword's 16 bits lie
 in all 16 bit slices, so a counter for every slot would cross the whole block
 once for each slot. The slots freed by a step reach the ring's valid bits a
 cycle later through a register, which keeps the loop's last gate off the
@@ -837,8 +839,12 @@ slice 9 still stood at the pin edges of banks 3 and 4, where the wires into the
 banks turn and pass under them, and the global route overflowed in those two
 strips of the south band (runs r21b and r22a). In the north and south bands
 the columns therefore keep clear of the stretch from 3 um west of each bank's
-halo to 2 um east of its pin edge; a column that would overlap it moves to its
-nearer end (16 of the 80 columns, by 1.4 to 3.4 um). The placer's own fences are not used, because with
+halo to 2 um east of its pin edge. A slice whose columns would overlap it lays
+its five columns evenly over the rest of its width, up to half a pitch short of
+the next slice (8 of the 16 slices, 32 of the 80 columns, in both bands; the
+closest pair 3.0 um apart). Up to r28 such a column moved alone to the nearer
+end of the stretch, within 1.5 to 3.5 um of another column, and the detailed
+route's markers gathered on those strips (record r27). The placer's own fences are not used, because with
 regions smaller than the fixed area it diverges. The columns are released for repair and
 legalization after global placement.
 

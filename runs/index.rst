@@ -359,3 +359,23 @@ every figure that includes a macro arc is an estimate.
      - not run
      - as r22c
      - as r22c
+   * - `r27 <r27_stacked_columns.rst>`__
+     - b83bb82 (tile control's input count and FIFO entries loaded by enable), flow 9553013 (strap mesh), 7 threads
+     - global route
+     - -80.5 (detailed), -69.2 (after the tree; the landed beat's zero test into the ingress permit), -198.4 (route estimate; ``s_axis_tlast`` into the queue's read pointer)
+     - -0.287 (detailed), -0.399 (after the tree), -400.5 (route estimate)
+     - -47.7 at FF after 9,047 hold buffers, shift +4.1; -43.1 on the route estimate
+     - 2,378 tracks in 1,287 gcells (M2 91.1%, M4 109.5%, M6 107.0%); center cut 101.7%
+     - not run
+     - not recorded
+     - 125,089 placed
+   * - `r28 <r27_stacked_columns.rst>`__
+     - b83bb82, r27's stitched placement legalized with ``DETAIL_PADDING=1`` (flow c159894), 7 threads; detailed route at 8 threads
+     - detailed route, iteration 0 (see the record)
+     - -83.2 (detailed), -91.0 (after the tree, fresh-session reading), -173.8 (route estimate)
+     - -0.785 (detailed), -14.9 (after the tree, fresh-session reading), -288.7 (route estimate)
+     - -117.9 at FF after the tree (fresh-session reading), shift +0.5; -49.0 on the route estimate
+     - 3,347 tracks in 1,590 gcells (M2 86.7%, M4 108.7%, M6 106.7%); center cut 99.7%
+     - see the record
+     - not recorded
+     - as r27

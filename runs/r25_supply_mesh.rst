@@ -294,6 +294,11 @@ on the same placement and trees as r23, whose route started from r22c's stacks a
      - not run
      - 2,162 (16.2 min, with a placement beside it)
      - not read
+   * - 12
+     - not run
+     - 1,942 (20.7 min, with another run beside it); the route stopped unfinished in iteration 13
+       and wrote no database
+     - not read
 
 The first mesh takes the shorts on M3 from 9,921 to 2,445 in the first iteration, and from
 iteration 1 on every count is about 40 to 60% of r23's. What remains lies on M2 and M4, where the
@@ -303,7 +308,8 @@ at the machine's limit as in r23. After iteration 4 each iteration removed 10 to
 route was still running (iteration 12) when this record was written, and no ``14_droute.odb`` had
 been written yet; at that rate it would need some 20 more iterations to approach zero. It is
 therefore not yet known whether this placement routes clean, and the route ECO stage
-(``15_eco``) has still not run anywhere.
+(``15_eco``) has still not run anywhere. The route was stopped later in iteration 13, unfinished, after 1,942 violations at the end of
+iteration 12 (read from its log afterwards); it wrote no database.
 
 The router's marker report after iteration 8 (``14_droute.drc.rpt-8.rpt``, 4,282 markers) was
 read by type, layer and place. Shorts on M2 (749) and end-of-line keep-outs on M2, M4 and M3 (690,

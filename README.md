@@ -7,42 +7,34 @@ reads them back by columns and sends the columns, compacted to bitmap records wi
 record offsets, on a second 512-bit AXI4-Stream. Descriptors and control sit behind AXI4-Lite.
 The block is one flat level, `tsunami_sre`, on ASAP7 at 889 ps (SS, 0.63 V, 100 C).
 
-![placed layout, registers colored by unit](runs/img/r22c_units.png)
+![placed layout, registers colored by unit](runs/img/r29_units.png)
 
-The picture shows run r22c's placement: the datapath registers stand on five columns in each of
-the 16 bit slices, clear of the banks' pin edges in the north and south bands (north band: unpacker ring in blue and expanded row in cyan; between the banks:
-column reader in yellow and corner turn in orange; south band: packer in red), tile control's registers in purple on the spine,
-the banks and the queue in black, and all other cells in gray.
+The picture shows run r29's placement: the datapath registers stand on five columns in each of the
+16 bit slices, clear of the banks' pin edges in the north and south bands (north band: unpacker ring
+in blue and expanded row in cyan; between the banks: column reader in yellow and corner turn in
+orange; south band: packer in red), tile control's registers in purple on the spine, the banks and
+the queue in black, and all other cells in gray.
 
-The design is not signed off. The RTL was frozen at commit a25e773, and the five places where its
-placement missed the clock (run r16, -154 ps) were then given registers and early selects that keep
-every cycle at the ports: the 12 bench logs are unchanged, and coverage and the mutant bars pass.
-The current flow places that RTL (7ca5ffb) in the outline fixed at RTL freeze, with the control of
-tile control and the packer held down the middle of the die and each bit slice's registers spread
-over the whole slice (run r21b: -27.2 ps after placement repair, record [r21](runs/r21_supply_grid.rst)).
-The runs of record [r22](runs/r22_clock_gate_copies.rst) copy every wide clock gate beside its
-flops, give each macro a clock buffer of its own, keep long wires buffered and build the trees from
-BUFx12f alone. On r21b's placement this took the global route's overflow from 420 to 209 tracks,
-its route estimate from -372.7 to -169.6 ps of setup and from -232.7 to -78.7 ps of hold, and the
-hold buffers from 15,159 to 9,372 (r22a2). What overflows is two strips of the south band at the pin
-edges of banks 3 and 4. Run r22c moves the register columns off those edges, and its global route with the trees is the
-first of the current RTL without overflow (center cut 78.4%), with hold buffers at 3.65% of cell
-area and a B0 count of 1,738 cells against 6,944. Its route estimate still misses setup by
--151.2 ps, on input paths from `s_axis_tlast` into tile control, and by up to -77.5 ps elsewhere,
-and a detailed route should start within about 50 ps; r22c's was routed in detail only to learn whether the layout routes. Useful skew on
-the 158 clock gates whose enables missed before repair (r22d) gained 8 ps of setup on the route
-estimate but lost 54 ps of hold and 135 ns of TNS, and was taken out again. Run r13, the frozen RTL on the old flow,
-was taken once through detailed routing, GDS and the whole `signoff run` as a first pass with 41,789
-shorts. r22c's global route was then routed in detail (run r23, record
-[r23](runs/r23_first_detailed_route.rst)): 109,232 violations after the first iteration and 29,037
-after the fifth, at 46 GB and 40 to 50 minutes an iteration, stopped as not converging. The supply
-grid's via stacks put a pad on 56% of the M6 tracks every few microns, which the global router
-barely counts; run r25 (record [r25](runs/r25_supply_mesh.rst)) replaces them with a mesh of
-straps on the same placement and trees: its detailed route fell from 99,052 violations after the first iteration to 2,162 after the twelfth, where r23 had 29,037 after the fifth, at half the time an iteration with 14 threads (still running, and not yet clean, when this was written). The flow's default grid is now a mesh of straps from M5 to M9 (766fb4a), whose drop OpenROAD estimates near the stacks'; the first mesh of r25 read too much drop to keep. On the route estimate the worst input paths carry 150 ps of hold buffers on the shared `s_axis_tlast` net, because tile control's clock branch is early against the input budget's reference at SS and late at FF (record r25). Since commit 37022a1 tile control's input count and
-tile FIFO entries are loaded by enable rather than behind clock gates, since their enables come
-from the stream's input ports in the same cycle (the input count's gate was r22c's worst endpoint),
-with every bench log unchanged; that RTL (b83bb82) is not yet placed. `signoff/pending` lists every
-open item with its figure and cause.
+**The design is not signed off.** `signoff/pending` lists every open item with its best figure and
+cause. Where it stands (records in `runs/`, table below):
+
+- Function: the RTL was frozen at a25e773; every later change keeps every cycle at the ports (the 12
+  bench logs are unchanged) and passes signoff's lock, design, bench, coverage and mutant checks.
+  The current RTL splits the landed beat's zero test by bit slice (faf45bb).
+- Placement: r29 (faf45bb, flow e02d3d7) places at -22.2 ps after repair, the best of the current
+  RTL, with each slice's register columns respread where a bank's pin edge cuts the slice (record
+  [r27](runs/r27_stacked_columns.rst)). After the clock trees it reads -72.0 ps and hold -42.0 ps
+  at FF; on the global route estimate -154.1 ps and -52.6 ps.
+- Routability: r29's global route overflows by 131 tracks (r27, the previous RTL with the old
+  columns: 2,378). No placement of the current RTL has been routed clean in detail: r25 (7ca5ffb,
+  first supply mesh) fell from 99,052 violations after iteration 0 to 1,942 after iteration 12 and
+  was stopped unfinished; r29's detailed route is recorded in r27's record with how far it got.
+  The detailed router needs about 45 GB, the whole machine, and 20 to 50 minutes an iteration.
+- Back end: the route ECO stage ran for the first time on r28's first-pass route (one iteration,
+  211,429 violations) through its repairs, and was stopped before its own routing; final, GDS and
+  the whole `signoff run` have not run on the current RTL (the last whole run is r13's, on the
+  frozen RTL's shorted first pass).
+- B0: the ECO scripts and configuration are written; the ECO has no routed A0 database to start from.
 
 ## Outline at RTL freeze
 
@@ -71,19 +63,19 @@ of 955bf7a.
 | latency, last ingress beat to first egress beat | <= 20 cycles, every tile | every tile of all 12 runs within the bound (the bench checks each tile) | signoff bench, every run | 7ca5ffb (same in a25e773) | met |
 | coverage | 90% of lines and branches | 100% of lines (977) and of branches (361) | signoff coverage | 7ca5ffb | met |
 | mutants | 85% over all modules, 70% in control | 29 of 30 (96.7%), 18 of 20 (90%); the three survivors show at no port (128 stress runs each beyond the 12 bench runs, every port trace identical; [r21](runs/r21_supply_grid.rst)) | signoff mutants | 7ca5ffb | met |
-| core_clk setup at SS, placed, ideal clocks | WNS >= 0 (placement aim: about -45 ps, 5% of the period) | -27.2 ps WNS (3.1%), -0.077 ns TNS (worst the unpacker step into the ingress permits, then -15.5 ps, and -11.6 ps from s_axis_tlast to s_axis_tready); r22c, with the columns off the pin edges: -37.5 ps, -0.186 ns | [r21b](runs/r21_supply_grid.rst), [r22c](runs/r22_clock_gate_copies.rst) | 7ca5ffb, flow a979cb3 with `SLICE_COLUMN_SHARE=100` (the default from b3e59f2 on), 7 threads; r22c flow b21ac82 | placement aim met; WNS >= 0 open |
+| core_clk setup at SS, placed, ideal clocks | WNS >= 0 (placement aim: about -45 ps, 5% of the period) | **r29: -22.2 ps WNS (2.5%), -0.227 ns TNS** (worst the unpacker's read_slot into the length tables); -27.2 ps WNS (3.1%), -0.077 ns TNS (worst the unpacker step into the ingress permits, then -15.5 ps, and -11.6 ps from s_axis_tlast to s_axis_tready); r22c, with the columns off the pin edges: -37.5 ps, -0.186 ns | [r29](runs/r27_stacked_columns.rst), [r21b](runs/r21_supply_grid.rst), [r22c](runs/r22_clock_gate_copies.rst) | faf45bb, flow e02d3d7 with `DETAIL_PADDING=1` (r29); 7ca5ffb, flow a979cb3 with `SLICE_COLUMN_SHARE=100` (the default from b3e59f2 on), 7 threads; r22c flow b21ac82 | placement aim met; WNS >= 0 open |
 | same, columns in the middle third of each slice, old outline and grid | WNS >= 0 (placement aim: about -45 ps, 5% of the period) | -46.3 ps WNS (5.2%), -0.17 ns TNS, 49 endpoints (worst the landed beat's zero test into the ingress permits; next -21.0 ps) | [r18](runs/r17_early_selects.rst) | 7ca5ffb, flow 07ebc11 with `CONTROL_SPINE_UNITS="u_tile_ctrl u_egress_pack"` (the default from then on) | superseded |
-| same, zero test by bit slice | same | -54.7 ps WNS (6.2%), -0.18 ns TNS, 28 endpoints (worst tile control's pace_ok into the permits) | [r19](runs/r17_early_selects.rst) | 31133d6 (RTL change taken back) | open |
+| same, zero test by bit slice | same | -54.7 ps WNS (6.2%), -0.18 ns TNS, 28 endpoints (worst tile control's pace_ok into the permits) | [r19](runs/r17_early_selects.rst) | 31133d6 (RTL change taken back) | superseded: the same split is back in faf45bb (r29) |
 | same, without a control spine | same | -110.6 ps, -2.2 ns, 91 endpoints (r17b); -276.3 ps, -46.4 ns (r18b, RTL of r18) | [r17b, r18b](runs/r17_early_selects.rst) | 955bf7a, 7ca5ffb | open |
 | same, frozen RTL | same | -154 ps WNS, -242 ns TNS, 6,067 endpoints (r16, whole spine); -366 ps without a spine (r08, r12, r13) | [r16](runs/r14_control_spine.rst) | a25e773 | superseded |
-| setup after the clock tree | WNS >= 0 | -63.4 ps WNS, -4.4 ns TNS after repair on every endpoint (r22a2: gate copies, macro clock buffers, BUFx12f trees; r21b -71.1 ps, -67.2 ns); the worst are input paths from `s_axis_tvalid` into tile control's clock gate, whose enable is captured at the gate's early clock; r22c -104.1 ps, -32.5 ns, on `s_axis_tvalid` and `s_axis_tlast` into tile control | [r22](runs/r22_clock_gate_copies.rst) | 7ca5ffb, flow e27561e on r21b's placement (r22a2); b21ac82 (r22c), 7 threads | open |
+| setup after the clock tree | WNS >= 0 | **r29: -72.0 ps, -39.3 ns** (worst m_axis_tready into the packer's accumulator; r27 -69.2 ps, -0.40 ns); -63.4 ps WNS, -4.4 ns TNS after repair on every endpoint (r22a2: gate copies, macro clock buffers, BUFx12f trees; r21b -71.1 ps, -67.2 ns); the worst are input paths from `s_axis_tvalid` into tile control's clock gate, whose enable is captured at the gate's early clock; r22c -104.1 ps, -32.5 ns, on `s_axis_tvalid` and `s_axis_tlast` into tile control | [r29](runs/r27_stacked_columns.rst), [r22](runs/r22_clock_gate_copies.rst) | faf45bb, flow e02d3d7 with `DETAIL_PADDING=1` (r29); 7ca5ffb, flow e27561e on r21b's placement (r22a2); b21ac82 (r22c), 7 threads | open |
 | setup and hold on extracted parasitics, every mode and corner | slack >= 0 | setup -820.9 ps at SS (11,042 of 40,943 endpoints), hold -148.6 ps at SS and -137.9 ps at FF; estimates where a path meets a macro | [r13](runs/r13_first_route.rst), signoff slack | a25e773, flow 592df36 with f473aa0's fill | open |
-| hold at FF after the tree, both modes | slack >= 0 | func -59.0 ps after 9,372 hold buffers (r22a2; r21b -83.1 ps after 15,159); r22c -35.3 ps after 9,226, shift -0.3 ps after 678 more | [r22](runs/r22_clock_gate_copies.rst) | 7ca5ffb, flow e27561e (r22a2), b21ac82 (r22c), 7 threads | open |
+| hold at FF after the tree, both modes | slack >= 0 | **r29: func -42.0 ps after 8,911 hold buffers, shift -2.2 ps** (r27 -47.7 ps after 9,047); func -59.0 ps after 9,372 hold buffers (r22a2; r21b -83.1 ps after 15,159); r22c -35.3 ps after 9,226, shift -0.3 ps after 678 more | [r29](runs/r27_stacked_columns.rst), [r22](runs/r22_clock_gate_copies.rst) | faf45bb, flow e02d3d7 with `DETAIL_PADDING=1` (r29); 7ca5ffb, flow e27561e (r22a2), b21ac82 (r22c), 7 threads | open |
 | hold buffers | under 8% of cell area | 3.65% (9,904 hold buffers, 725.0 of 19,868.2 um2; `scripts/metrics.tcl` on 13_groute.odb; r21b 5.65%) | [r22c](runs/r22_clock_gate_copies.rst) | 7ca5ffb, flow 2de6781 (r22c), 7 threads | met |
 | SLVT share of cells | <= 25% | 6.24% after the trees (8,660 of 138,887; `scripts/metrics.tcl` on 13_groute.odb) | [r22c](runs/r22_clock_gate_copies.rst) | 7ca5ffb, flow 2de6781 (r22c), 7 threads | met |
 | starting utilization | 48% | 48.14% in the frozen outline (48.07% at freeze) | [r21b](runs/r21_supply_grid.rst) | a979cb3 | met |
 | size | the plan estimated about 50,000 cells; corrected to the synthesized netlist (not a limit) | 112,614 cells and 20,698 flops after synthesis of 7ca5ffb (111,901 for the frozen RTL); 111,049 cells and 20,698 flops for b83bb82 on this machine's tools (111,732 for 7ca5ffb on the same tools); 124,224 placed, 138,887 after the trees and hold repair (r22c; r21b 144,375); by unit in the specification (Sizing) | [r22c](runs/r22_clock_gate_copies.rst), [r25](runs/r25_supply_mesh.rst) (b83bb82's synthesis), `make unit-size` | 7ca5ffb | corrected |
-| global route | no overflow | 209 tracks in 136 gcells with the trees (M2 60, M4 63, M6 83), 203 of them in two strips at the pin edges of banks 3 and 4; -169.6 ps setup and -78.7 ps hold on the route estimate (r22a2; -160.0 and -51.7 with resistance-aware layers); r21b 420 in 226, r13 1,135 in 598; **r22c: 0** (center cut 78.4%), -151.2 ps setup (inputs into tile control; the other groups within -77.5 ps) and -31.5 ps hold on the route estimate; on the same placement and trees with the supply mesh, which the router sees whole: 14 tracks (first mesh, r25) and 50 tracks (strap mesh, r25m), -173.2 ps setup | [r22](runs/r22_clock_gate_copies.rst), [r25](runs/r25_supply_mesh.rst) | 7ca5ffb, flow e27561e (r22a2), b21ac82 with 2de6781's global route (r22c), fb21375 (r25), 766fb4a's grid (r25m), 7 threads | overflow met with the stacks (r22c), open with the mesh; route-estimate setup and hold open |
+| global route | no overflow | **r29: 131 tracks in 87 gcells, center cut 81.9%, -154.1 ps setup and -52.6 ps hold on the route estimate; r27 (b83bb82, old columns) 2,378 tracks, r28 (r27 with padding) 3,347**; 209 tracks in 136 gcells with the trees (M2 60, M4 63, M6 83), 203 of them in two strips at the pin edges of banks 3 and 4; -169.6 ps setup and -78.7 ps hold on the route estimate (r22a2; -160.0 and -51.7 with resistance-aware layers); r21b 420 in 226, r13 1,135 in 598; **r22c: 0** (center cut 78.4%), -151.2 ps setup (inputs into tile control; the other groups within -77.5 ps) and -31.5 ps hold on the route estimate; on the same placement and trees with the supply mesh, which the router sees whole: 14 tracks (first mesh, r25) and 50 tracks (strap mesh, r25m), -173.2 ps setup | [r29](runs/r27_stacked_columns.rst), [r22](runs/r22_clock_gate_copies.rst), [r25](runs/r25_supply_mesh.rst) | faf45bb, flow e02d3d7 with `DETAIL_PADDING=1` (r29); 7ca5ffb, flow e27561e (r22a2), b21ac82 with 2de6781's global route (r22c), fb21375 (r25), 766fb4a's grid (r25m), 7 threads | overflow met with the stacks (r22c), open with the mesh; route-estimate setup and hold open |
 | B0 count (nets over 100 ps, hold at 10 ps uncertainty) | within 5% of cells | 1,738 cells against 6,944 (1,147 hold endpoints, worst -36.5 ps at SS; 591 nets over 100 ps at SS and 47 at FF) on the global route, a prediction; r21b 13,550 against 7,218 | [r22c](runs/r22_clock_gate_copies.rst), `scripts/b0_count.tcl` on 13_groute.odb | 7ca5ffb, flow 2de6781 (r22c), 7 threads | predicted within; the ECO itself not run |
 | max transition | 150 ps signals, 80 ps clocks | scan_en: a designed tree, 60.5 ps worst on r21b's placement (flow/scan_tree.tcl); r13: signals 5,505 pins over at SS, worst 5.52 ns (scan-enable buffers); clock pins 205 ps at TT (signoff's clock bar 60 ps) | [r13](runs/r13_first_route.rst), signoff electrical and clocks | a25e773, flow 592df36 with f473aa0's fill | open |
 | static IR drop | 2% per rail | 1.61% VDD, 1.51% VSS at 144.6 mW on the workload, on r13's old macro grid (estimate: the macros have no power view); OpenROAD's estimate on r25's placement at the worst standard cell (197 mW, macros at their Liberty power): stacks 1.83% and 2.16%, strap mesh 2.02% and 2.25% | [r13](runs/r13_first_route.rst), signoff ir and power; [r25](runs/r25_supply_mesh.rst), `scripts/grid_drop.tcl` | a25e773, flow 592df36 with f473aa0's fill; 766fb4a (r25) | met on r13 (estimate); the sparser macro grid of d73e1a0 and the strap mesh of 766fb4a have only OpenROAD estimates ([r21](runs/r21_supply_grid.rst), [r25](runs/r25_supply_mesh.rst)) |
