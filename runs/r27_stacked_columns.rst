@@ -136,6 +136,14 @@ placement carry the gain.
 
 The first picture is r27's global route, the second r29's (usage by gcell, red at 100%).
 
+All of r29's 87 overflowing gcells are horizontal, 28 at x 192.1 to 193.2 um and 58 at x 237.7 to
+242.2 um, nearly all in the south band (y 0 to 30 um): on the respread register columns that now
+stand first east of the keep-out at the pin edges of banks 3 and 4 (192.35 um for slice 7, 241.0 um
+for slice 9). The wires into a middle bank's pins from the east pass those strips on their way round
+the bank, which blocks the lower horizontal layers over its height. A keep-out that reaches over the
+bank's width (about 8.4 um more east of the pin edge), or banks 3 and 4 mirrored, are the candidates
+that follow from this.
+
 r28: a first-pass detailed route and the route ECO's first run
 ---------------------------------------------------------------
 
