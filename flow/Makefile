@@ -81,7 +81,10 @@ SETTINGS_8_place := CONTROL_SPINE=$(CONTROL_SPINE) CONTROL_SPINE_WIDTH=$(CONTROL
 	CONTROL_SPINE_UNITS="$(CONTROL_SPINE_UNITS)" SLICE_COLUMN_SHARE=$(SLICE_COLUMN_SHARE) \
 	PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) SLICE_COLUMN_KEEPOUT=$(SLICE_COLUMN_KEEPOUT)
 # DETAIL_PADDING: sites kept free on either side of every cell in detailed placement (flow/padding.tcl gives the
-# reasons; 0 by default, 1 in r28 and r29). Recorded by the stages that legalize with it, and only when it is not 0.
+# first reasons; 0 by default, 1 in r28 and r29). Recorded by the stages that legalize with it, and only when it is
+# not 0. On r27's placement alone (r28) it raised the global route's overflow from 2,378 to 3,347 tracks and barely
+# thinned the packed strips at the middle banks, whose cause was stacked register columns (record r27); the default
+# stays 0 until a detailed route shows its worth.
 DETAIL_PADDING ?= 0
 export DETAIL_PADDING
 PADDING_SETTING := $(if $(filter-out 0,$(DETAIL_PADDING)),DETAIL_PADDING=$(DETAIL_PADDING))
