@@ -38,6 +38,8 @@ $(RESULTS) $(STAMPS) $(BUILD)/logs $(BUILD)/reports:
 	mkdir -p $@
 
 # Record the sha256 of every input and the settings, and touch the record only when one of them changed
+# The inputs are named relative to the build folder and the checkout (BUILD/, ROOT/), so that a build folder kept
+# under /var/cache stays valid for a checkout laid anew elsewhere with the same content (absolute paths up to r29).
 SYNTH_SETTINGS := DONT_USE=$(DONT_USE)
 STAGE_SETTINGS := CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT_RATIO=$(CORE_ASPECT_RATIO) DIE_OUTLINE="$(DIE_OUTLINE)" \
 	SCAN_CHAINS=$(SCAN_CHAINS) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
@@ -113,7 +115,8 @@ SETTINGS_15_eco := $(SETTINGS_13_groute) $(SETTINGS_14_droute) ROUTE_ECO_HOLD_MA
 	ROUTE_ECO_END_ITER=$(ROUTE_ECO_END_ITER)
 
 define record
-	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@sha256sum $(filter-out FORCE,$^) > $@.sum
+	@sed -e 's|  $(BUILD)/|  BUILD/|' -e 's|  $(ROOT)/|  ROOT/|' $@.sum > $@.new && rm $@.sum
 	@echo '$(1)' >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
 endef
