@@ -379,3 +379,13 @@ every figure that includes a macro arc is an estimate.
      - see the record
      - not recorded
      - as r27
+   * - `r29 <r27_stacked_columns.rst>`__
+     - faf45bb (zero test by bit slice), flow e02d3d7 (respread register columns) with ``DETAIL_PADDING=1``, 7 threads; detailed route at 14 threads
+     - detailed route, bounded first pass (``DROUTE_END_ITER=5``), in iteration 3 when this row was written
+     - -22.2 (detailed), -72.0 (after the tree; ``m_axis_tready`` into the packer's accumulator), -154.1 (route estimate; the corner turn into the packer)
+     - -0.227 (detailed), -39.3 (after the tree), -192.6 (route estimate)
+     - -42.0 at FF after 8,911 hold buffers, shift -2.2; -52.6 on the route estimate
+     - 131 tracks in 87 gcells (M2 69.3%, M4 88.9%, M6 91.3%), all east of banks 3 and 4; center cut 81.9%
+     - router: 146,878 after iteration 0, 90,528 after iteration 1, 79,379 after iteration 2 (47.8 GB peak)
+     - not recorded
+     - 125,204 placed; 111,952 (synthesis)

@@ -171,3 +171,37 @@ of 15,247 of the 21,979 changed nets, and was stopped in its incremental global 
 minutes, to give r29's detailed route the machine's memory (the two together had put 10.4 GB into
 the swap file). Its own detailed route, the final stage, the GDS and sign-off did not run. On a
 shorted first pass these figures only show that the stage works up to its routing.
+
+r29's detailed route
+--------------------
+
+r29's global route was routed in detail as a bounded first pass (``DROUTE_ON_OVERFLOW=1
+DROUTE_END_ITER=5``, 14 threads), alone on the machine but for r28's route ECO in its first 33
+minutes and the CI check in iteration 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - r29 (violations, time)
+     - r25 (first mesh, 7ca5ffb)
+   * - 0
+     - 146,878 (26.9 min)
+     - 99,052 (19.8 min)
+   * - 1
+     - 90,528 (34.5 min, 47.8 GB peak)
+     - 45,573 (26.4 min)
+   * - 2
+     - 79,379 (37.3 min, with the CI check beside it; 14 GB in the swap file)
+     - 38,612 (23.9 min)
+
+It was in iteration 3 when this record was written; with ``DROUTE_END_ITER=5`` it ends on its own
+after iteration 5 and writes ``14_droute.odb``, which is not recorded here. Against r25 the counts
+are 1.5 to 2 times higher and fall more slowly (by 38% and 12% in iterations 1 and 2, against 54%
+and 15%), so this placement does not yet route better than r25's, although its hot strips are gone
+from the global route. Three differences are not yet separated: the padding, which r25 did not have
+and which raised r28's overflow; r29's 131 tracks of overflow on the respread columns east of banks
+3 and 4 (r25: 14); and the strap mesh, whose rail stacks to M5 leave pads on 37.8% of the M4 tracks
+(record r25). A detailed route of r29's placement without padding, and the keep-out over the middle
+banks' width, are the next runs that this asks for. The router's report of the markers' places is
+written only at the end.

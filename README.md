@@ -28,7 +28,10 @@ cause. Where it stands (records in `runs/`, table below):
 - Routability: r29's global route overflows by 131 tracks (r27, the previous RTL with the old
   columns: 2,378). No placement of the current RTL has been routed clean in detail: r25 (7ca5ffb,
   first supply mesh) fell from 99,052 violations after iteration 0 to 1,942 after iteration 12 and
-  was stopped unfinished; r29's detailed route is recorded in r27's record with how far it got.
+  was stopped unfinished. r29's bounded first pass read 146,878 violations after iteration 0 and
+  79,379 after iteration 2, more than r25's and falling more slowly (record
+  [r27](runs/r27_stacked_columns.rst)); its padding, the overflow left east of banks 3 and 4 and
+  the supply mesh's pads on M4 are the candidates, not yet separated.
   The detailed router needs about 45 GB, the whole machine, and 20 to 50 minutes an iteration.
 - Back end: the route ECO stage ran for the first time on r28's first-pass route (one iteration,
   211,429 violations) through its repairs, and was stopped before its own routing; final, GDS and
@@ -74,12 +77,12 @@ of 955bf7a.
 | hold buffers | under 8% of cell area | 3.65% (9,904 hold buffers, 725.0 of 19,868.2 um2; `scripts/metrics.tcl` on 13_groute.odb; r21b 5.65%) | [r22c](runs/r22_clock_gate_copies.rst) | 7ca5ffb, flow 2de6781 (r22c), 7 threads | met |
 | SLVT share of cells | <= 25% | 6.24% after the trees (8,660 of 138,887; `scripts/metrics.tcl` on 13_groute.odb) | [r22c](runs/r22_clock_gate_copies.rst) | 7ca5ffb, flow 2de6781 (r22c), 7 threads | met |
 | starting utilization | 48% | 48.14% in the frozen outline (48.07% at freeze) | [r21b](runs/r21_supply_grid.rst) | a979cb3 | met |
-| size | the plan estimated about 50,000 cells; corrected to the synthesized netlist (not a limit) | 112,614 cells and 20,698 flops after synthesis of 7ca5ffb (111,901 for the frozen RTL); 111,049 cells and 20,698 flops for b83bb82 on this machine's tools (111,732 for 7ca5ffb on the same tools); 124,224 placed, 138,887 after the trees and hold repair (r22c; r21b 144,375); by unit in the specification (Sizing) | [r22c](runs/r22_clock_gate_copies.rst), [r25](runs/r25_supply_mesh.rst) (b83bb82's synthesis), `make unit-size` | 7ca5ffb | corrected |
+| size | the plan estimated about 50,000 cells; corrected to the synthesized netlist (not a limit) | 111,952 cells for faf45bb (this machine's tools); 112,614 cells and 20,698 flops after synthesis of 7ca5ffb (111,901 for the frozen RTL); 111,049 cells and 20,698 flops for b83bb82 on this machine's tools (111,732 for 7ca5ffb on the same tools); 124,224 placed, 138,887 after the trees and hold repair (r22c; r21b 144,375); by unit in the specification (Sizing) | [r22c](runs/r22_clock_gate_copies.rst), [r25](runs/r25_supply_mesh.rst) (b83bb82's synthesis), `make unit-size` | 7ca5ffb | corrected |
 | global route | no overflow | **r29: 131 tracks in 87 gcells, center cut 81.9%, -154.1 ps setup and -52.6 ps hold on the route estimate; r27 (b83bb82, old columns) 2,378 tracks, r28 (r27 with padding) 3,347**; 209 tracks in 136 gcells with the trees (M2 60, M4 63, M6 83), 203 of them in two strips at the pin edges of banks 3 and 4; -169.6 ps setup and -78.7 ps hold on the route estimate (r22a2; -160.0 and -51.7 with resistance-aware layers); r21b 420 in 226, r13 1,135 in 598; **r22c: 0** (center cut 78.4%), -151.2 ps setup (inputs into tile control; the other groups within -77.5 ps) and -31.5 ps hold on the route estimate; on the same placement and trees with the supply mesh, which the router sees whole: 14 tracks (first mesh, r25) and 50 tracks (strap mesh, r25m), -173.2 ps setup | [r29](runs/r27_stacked_columns.rst), [r22](runs/r22_clock_gate_copies.rst), [r25](runs/r25_supply_mesh.rst) | faf45bb, flow e02d3d7 with `DETAIL_PADDING=1` (r29); 7ca5ffb, flow e27561e (r22a2), b21ac82 with 2de6781's global route (r22c), fb21375 (r25), 766fb4a's grid (r25m), 7 threads | overflow met with the stacks (r22c), open with the mesh; route-estimate setup and hold open |
 | B0 count (nets over 100 ps, hold at 10 ps uncertainty) | within 5% of cells | 1,738 cells against 6,944 (1,147 hold endpoints, worst -36.5 ps at SS; 591 nets over 100 ps at SS and 47 at FF) on the global route, a prediction; r21b 13,550 against 7,218 | [r22c](runs/r22_clock_gate_copies.rst), `scripts/b0_count.tcl` on 13_groute.odb | 7ca5ffb, flow 2de6781 (r22c), 7 threads | predicted within; the ECO itself not run |
 | max transition | 150 ps signals, 80 ps clocks | scan_en: a designed tree, 60.5 ps worst on r21b's placement (flow/scan_tree.tcl); r13: signals 5,505 pins over at SS, worst 5.52 ns (scan-enable buffers); clock pins 205 ps at TT (signoff's clock bar 60 ps) | [r13](runs/r13_first_route.rst), signoff electrical and clocks | a25e773, flow 592df36 with f473aa0's fill | open |
 | static IR drop | 2% per rail | 1.61% VDD, 1.51% VSS at 144.6 mW on the workload, on r13's old macro grid (estimate: the macros have no power view); OpenROAD's estimate on r25's placement at the worst standard cell (197 mW, macros at their Liberty power): stacks 1.83% and 2.16%, strap mesh 2.02% and 2.25% | [r13](runs/r13_first_route.rst), signoff ir and power; [r25](runs/r25_supply_mesh.rst), `scripts/grid_drop.tcl` | a25e773, flow 592df36 with f473aa0's fill; 766fb4a (r25) | met on r13 (estimate); the sparser macro grid of d73e1a0 and the strap mesh of 766fb4a have only OpenROAD estimates ([r21](runs/r21_supply_grid.rst), [r25](runs/r25_supply_mesh.rst)) |
-| DRC, LVS | no class beyond a stock block's | DRC: 4,430 markers in 24 rules that stock blocks pass; LVS: 3,428 shorts; routing: 109,512 violations after one detailed-route iteration (r13). Detailed route of the current RTL: r23 (stacks) 109,232 after iteration 0 and 29,037 after iteration 4, stopped; r25 (first mesh, same placement) 99,052 after iteration 0 and 2,162 after iteration 11 (47.2 GB peak, 14 threads; still running when this was written) | [r13](runs/r13_first_route.rst), [r23](runs/r23_first_detailed_route.rst), [r25](runs/r25_supply_mesh.rst), signoff drc, lvs, routing | a25e773, flow 592df36 with f473aa0's fill (r13); 7ca5ffb, flow babcf61 (r23), fb21375 (r25) | open |
+| DRC, LVS | no class beyond a stock block's | **r29 (faf45bb, respread columns, padding), bounded first pass: 146,878 router violations after iteration 0, 79,379 after iteration 2 (47.8 GB peak, 14 threads); r28: 211,429 after its only iteration**; DRC: 4,430 markers in 24 rules that stock blocks pass; LVS: 3,428 shorts; routing: 109,512 violations after one detailed-route iteration (r13). Detailed route of the current RTL: r23 (stacks) 109,232 after iteration 0 and 29,037 after iteration 4, stopped; r25 (first mesh, same placement) 99,052 after iteration 0 and 2,162 after iteration 11 (47.2 GB peak, 14 threads; still running when this was written) | [r27](runs/r27_stacked_columns.rst) (r28, r29), [r13](runs/r13_first_route.rst), [r23](runs/r23_first_detailed_route.rst), [r25](runs/r25_supply_mesh.rst), signoff drc, lvs, routing | faf45bb, flow e02d3d7 (r29); a25e773, flow 592df36 with f473aa0's fill (r13); 7ca5ffb, flow babcf61 (r23), fb21375 (r25) | open |
 | B0 ECO | item 8 limits, within 5% of A0's cells | scripts and configuration written (`eco/`, `signoff/tsunami_sre_b0.toml`); tried on r13's shorted database up to the incremental global route: 29,201 cells changed (20.07%), hold buffers 9.72% of cell area, so A0's repair now works to B0's limits | [r21](runs/r21_supply_grid.rst) | 3e2cf4f | open: no routed A0 layout to start from |
 
 The macros have a typical-only timing view, so every timing figure that includes a macro arc is an
@@ -107,9 +110,10 @@ platform in `$FLOW_HOME`, Verilator 5 and Python 3.
 changes. CI judges constraints, macros, supplies and the floorplan, not slack, so it stops after
 global placement and chain stitching and places without the timing-driven mode
 (`PLACE_TIMING_DRIVEN=0`), which takes most of an hour with the repairs after it. `make place` and
-the full flow keep the timing-driven mode. From a clean clone of 036ffa3 with an empty HOME,
-`.ci/run` passed in 10 minutes 40 seconds on this machine (`NUM_CORES=7`, `JOBS=4`), while a detailed route
-and a placement ran beside it (9 minutes 36 seconds from 99dd430 under the same load, 10 minutes 1 second
+the full flow keep the timing-driven mode. From a clean clone of 6b05738 with an empty HOME,
+`.ci/run` passed in 34 minutes 16 seconds while a 14-thread detailed route held the machine's memory
+(14 GB in the swap file). Under a lighter load it took 10 minutes 40 seconds from a clean clone of
+036ffa3 (`NUM_CORES=7`, `JOBS=4`), while a detailed route and a placement ran beside it (9 minutes 36 seconds from 99dd430 under the same load, 10 minutes 1 second
 from a clean clone of f364777). The flow runs
 at 7 threads by default (`NUM_CORES`), the count at which r21b was made, and the detailed route at
 14 (`DROUTE_THREADS`), since at 47 GB it runs alone on the machine.
