@@ -376,7 +376,7 @@ every figure that includes a macro arc is an estimate.
      - -0.785 (detailed), -14.9 (after the tree, fresh-session reading), -288.7 (route estimate)
      - -117.9 at FF after the tree (fresh-session reading), shift +0.5; -49.0 on the route estimate
      - 3,347 tracks in 1,590 gcells (M2 86.7%, M4 108.7%, M6 106.7%); center cut 99.7%
-     - see the record
+     - router: 211,429 after its only iteration (50 minutes at 8 threads, 45.0 GB peak)
      - not recorded
      - as r27
    * - `r29 <r27_stacked_columns.rst>`__

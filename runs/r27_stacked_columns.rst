@@ -83,7 +83,11 @@ M2 that the end-of-line and short markers point at::
 
 Padding took the cover of the box east of bank 3 only from 78.8% to 76.2% (3,130 pins): the
 legalizer found room close by. The global route overflows more than r27's (3,347 against 2,378
-tracks). The padding stays off by default (``DETAIL_PADDING=0``) until a detailed route shows its
+tracks).
+
+.. image:: img/r28_groute_congestion.png
+
+r28's global route (usage by gcell, red at 100%). The padding stays off by default (``DETAIL_PADDING=0``) until a detailed route shows its
 worth; r29 carries it.
 
 The tree stage's reports in a session of their own
