@@ -4,6 +4,7 @@ module csr (
   input  logic        cfg_clk,
   input  logic        cfg_reset,
   input  logic        cfg_reset_next,
+  input  logic        cfg_reset_early,
   input  logic        scan_en,
 
   input  logic [11:2] s_axil_awaddr,
@@ -78,7 +79,8 @@ module csr (
   logic        rdata_clk;
 
   // Handshakes
-  // Drop the handshakes one edge ahead of the reset, so no access is taken by logic in reset
+  // Drop the held accesses one edge ahead of the reset, so no access is taken by logic in reset. From the edge
+  // that samples cfg_rst_n low nothing is performed or answered, because the master is reset by the port itself.
   logic port_reset;
 
   assign port_reset = cfg_reset | cfg_reset_next;
@@ -103,6 +105,9 @@ module csr (
     end else begin
       s_axil_awready <= ~aw_held;
     end
+    if (cfg_reset_early) begin
+      s_axil_awready <= 1'b0;
+    end
   end
 
   always_ff @(posedge cfg_clk) begin
@@ -125,6 +130,9 @@ module csr (
     end else begin
       s_axil_wready <= ~w_held;
     end
+    if (cfg_reset_early) begin
+      s_axil_wready <= 1'b0;
+    end
   end
 
   clock_gate u_w_data_gate (
@@ -143,7 +151,7 @@ module csr (
   end
 
   // Perform the write once address and data are both held
-  assign write_go = aw_held & w_held & ~s_axil_bvalid & ~port_reset;
+  assign write_go = aw_held & w_held & ~s_axil_bvalid & ~cfg_reset_early;
 
   // Push a descriptor unless its format, the queue or the core refuses it
   assign push_hit     = write_go & (aw_word == REG_DESC_PUSH);
@@ -153,7 +161,7 @@ module csr (
 
   // Write response
   always_ff @(posedge cfg_clk) begin
-    if (port_reset) begin
+    if (cfg_reset_early) begin
       s_axil_bvalid <= 1'b0;
       bresp_error   <= 1'b0;
     end else if (write_go) begin
@@ -218,6 +226,9 @@ module csr (
     end else begin
       s_axil_arready <= ~ar_held;
     end
+    if (cfg_reset_early) begin
+      s_axil_arready <= 1'b0;
+    end
   end
 
   always_ff @(posedge cfg_clk) begin
@@ -250,10 +261,10 @@ module csr (
   end
 
   // Read data and response
-  assign read_go = ar_held & ~s_axil_rvalid & ~port_reset;
+  assign read_go = ar_held & ~s_axil_rvalid & ~cfg_reset_early;
 
   always_ff @(posedge cfg_clk) begin
-    if (port_reset) begin
+    if (cfg_reset_early) begin
       s_axil_rvalid <= 1'b0;
     end else if (read_go) begin
       s_axil_rvalid <= 1'b1;

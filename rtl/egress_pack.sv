@@ -6,6 +6,7 @@ module egress_pack #(
   input  logic              clk,
   input  logic              core_reset,
   input  logic              core_reset_next,
+  input  logic              core_reset_early,
   input  logic              scan_en,
   input  logic              record_valid,
   input  logic [4:0]        record_index,
@@ -293,6 +294,9 @@ module egress_pack #(
       go_tail = 1'b0;
       go_slots = 2'd0;
     end
+    if (core_reset_early) begin
+      go_out_valid = 1'b0;
+    end
   end
 
   // Next state when the output beat is held
@@ -333,10 +337,14 @@ module egress_pack #(
       stop_tail = 1'b0;
       stop_slots = 2'd0;
     end
+    if (core_reset_early) begin
+      stop_out_valid = 1'b0;
+    end
   end
 
   // Select with m_axis_tready and nothing else; these registers are never clock gated.
-  // Both next states are cleared one edge ahead of the reset, so m_axis_tvalid is low while the packer is in reset.
+  // Both next states are cleared one edge ahead of the reset. The valid bit also drops at the edge that samples
+  // core_rst_n low, because the sink is reset by the port and must see no beat of a tile that the reset drops.
   always_ff @(posedge clk) begin
     if (m_axis_tready) begin
       acc <= go_acc;

@@ -7,7 +7,7 @@ module ingress_unpack #(
 ) (
   input  logic                core_clk,
   input  logic                core_reset,
-  input  logic                core_reset_next,
+  input  logic                core_reset_early,
   input  logic                scan_en,
 
   input  logic [511:0]        s_axis_tdata,
@@ -692,8 +692,8 @@ module ingress_unpack #(
       step_hot <= 4'd1 << advance;
       step_hot_high_n <= ~(4'd1 << advance);
       beat_count <= count_after;
-      permit_body_q <= permit_body_next & ~core_reset_next;
-      permit_last_q <= permit_last_next & ~core_reset_next;
+      permit_body_q <= permit_body_next & ~core_reset_early;
+      permit_last_q <= permit_last_next & ~core_reset_early;
       taken_1 <= beat_taken;
       taken_2 <= taken_1;
       newest_zero_q <= newest_zero;

@@ -6,7 +6,8 @@ module reset_pipe #(
   input  logic clk,
   input  logic rst_n,
   output logic reset,
-  output logic reset_next
+  output logic reset_next,
+  output logic reset_early
 );
 
   logic [STAGES-1:0] stage;
@@ -23,5 +24,9 @@ module reset_pipe #(
 
   // Value of reset after the next edge, for outputs that must drop with it
   assign reset_next = stage[STAGES-2];
+
+  // High from the edge that samples the port low until reset falls, for the port handshakes.
+  // The peers are reset by the port itself, so a handshake must stop at the sampling edge.
+  assign reset_early = ~rst_n | (|stage);
 
 endmodule

@@ -49,23 +49,27 @@ module tsunami_sre #(
   // Resets
   logic core_reset;
   logic core_reset_next;
+  logic core_reset_early;
   logic cfg_reset;
   logic cfg_reset_next;
+  logic cfg_reset_early;
   logic core_reset_at_cfg;
   logic cfg_reset_at_core;
 
   reset_pipe #(.STAGES(3)) u_core_reset (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
-    .reset      (core_reset),
-    .reset_next (core_reset_next)
+    .reset       (core_reset),
+    .reset_next  (core_reset_next),
+    .reset_early (core_reset_early)
   );
 
   reset_pipe #(.STAGES(2)) u_cfg_reset (
     .clk        (cfg_clk),
     .rst_n      (cfg_rst_n),
-    .reset      (cfg_reset),
-    .reset_next (cfg_reset_next)
+    .reset       (cfg_reset),
+    .reset_next  (cfg_reset_next),
+    .reset_early (cfg_reset_early)
   );
 
   // Registers
@@ -85,6 +89,7 @@ module tsunami_sre #(
     .cfg_clk           (cfg_clk),
     .cfg_reset         (cfg_reset),
     .cfg_reset_next    (cfg_reset_next),
+    .cfg_reset_early   (cfg_reset_early),
     .scan_en           (scan_en),
     .s_axil_awaddr     (s_axil_awaddr[11:2]),
     .s_axil_awvalid    (s_axil_awvalid),
@@ -218,7 +223,7 @@ module tsunami_sre #(
   ingress_unpack #(.ALIGN_BEATS(ALIGN_BEATS)) u_ingress_unpack (
     .core_clk         (core_clk),
     .core_reset       (core_reset),
-    .core_reset_next  (core_reset_next),
+    .core_reset_early (core_reset_early),
     .scan_en          (scan_en),
     .s_axis_tdata     (s_axis_tdata),
     .s_axis_tvalid    (s_axis_tvalid),
@@ -408,6 +413,7 @@ module tsunami_sre #(
     .clk                    (core_clk),
     .core_reset             (core_reset),
     .core_reset_next        (core_reset_next),
+    .core_reset_early       (core_reset_early),
     .scan_en                (scan_en),
     .record_valid           (record_valid),
     .record_index           (record_index),
