@@ -79,16 +79,19 @@ be no weaker and your loads no larger. The minimum delay of every port is
      - cfg_clk
      - 890 ps input and output delay
 
-The ingress data and valid inputs go straight into flops, and every output
-but ``s_axis_tready`` comes straight from a flop, so the block's share of
-those paths is short. There are two exceptions. ``m_axis_tready`` selects the
-next state of the packer's accumulator in the same cycle, so an arrival later
-than its budget fails timing inside the block. ``s_axis_tlast`` selects
-``s_axis_tready`` between two registered permits in one gate, so the block
-can hold a beat that ends a tile and take the others. That path runs from
-port to port in one cycle and leaves the block 109 ps (889 - 25 - 355 - 400).
-Your ingress source must not derive ``s_axis_tlast`` from ``s_axis_tready``,
-or the two form a loop.
+Every output but ``s_axis_tready`` comes straight from a flop. The ingress
+data inputs go into flops, and the 32 data pins of each bit slice also feed
+one 32-input zero test in front of that slice's flag register, which the
+block's inside share of 509 ps covers (Specification, section Port timing).
+``s_axis_tvalid`` and ``s_axis_tlast`` form the handshake, which selects the
+next state of the ingress, tile and queue registers. Two paths need care.
+``m_axis_tready`` selects the next state of the packer's accumulator in the
+same cycle, so an arrival later than its budget fails timing inside the
+block. ``s_axis_tlast`` selects ``s_axis_tready`` between two registered
+permits in one gate, so the block can hold a beat that ends a tile and take
+the others. That path runs from port to port in one cycle and leaves the
+block 109 ps (889 - 25 - 355 - 400). Your ingress source must not derive
+``s_axis_tlast`` from ``s_axis_tready``, or the two form a loop.
 
 Pin order
 ---------

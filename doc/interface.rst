@@ -193,12 +193,15 @@ Ports
      - scan
      - chain outputs, tied low in the RTL
 
-Every AXI4-Lite output comes from a flop, and every ``s_axis`` input goes
-straight into a flop. ``s_axis_tlast`` also selects ``s_axis_tready`` through
-one multiplexer, so a beat that ends a tile can be held while other beats are
-taken. The top-level parameter ``ALIGN_BEATS`` (default 2,
-allowed 2 or 3) changes neither what the ports carry nor the throughput and
-latency bounds.
+Every AXI4-Lite output comes from a flop. ``s_axis_tdata`` goes straight into
+the ingress registers, and the 32 data pins of each bit slice also feed one
+32-input zero test in front of that slice's flag register. ``s_axis_tvalid``
+and ``s_axis_tlast`` form the handshake, which selects the next state of the
+ingress, tile and queue registers. ``s_axis_tlast`` also selects
+``s_axis_tready`` through one multiplexer, so a beat that ends a tile can be
+held while other beats are taken. The top-level parameter ``ALIGN_BEATS``
+(default 2, allowed 2 or 3) changes neither what the ports carry nor the
+throughput and latency bounds.
 
 Programming
 -----------
