@@ -33,12 +33,23 @@ domains of the block:
 - The ingress stream source and the egress stream sink must be reset with
   ``core_rst_n``. A core reset drops every tile in flight, so both streams
   restart at a tile boundary only if both peers restart with it.
-- The AXI4-Lite master must be reset with ``cfg_rst_n``, because an access
-  that is in progress when the cfg reset arrives is dropped and never gets a
-  response.
+- The AXI4-Lite master must be reset with ``cfg_rst_n``, because the cfg
+  reset drops the response of every access in progress.
 
 After a core reset the descriptor queue is empty, so software must push
 again the descriptor of every tile that was dropped or still queued.
+
+A cfg reset also empties the queue and returns ``CTRL`` and ``DESC_DEST`` to
+their reset values, but a tile can still start with a descriptor that was
+prefetched or pushed just before the reset (Interface Specification, section
+Resets). A push cut off by the reset may therefore have been queued and used
+although it got no response. To tell, wait until the stream is idle, that is
+until ``STATUS.BUSY`` reads 0 and ``TILES_IN`` equals ``TILES_OUT``, and read
+``TILES_IN``. Tiles start in the order of their descriptors, so the tiles
+counted since the last core reset used the first descriptors pushed since
+then, and the push without a response was used only if the count reaches it.
+Push again every descriptor beyond the count, then set ``CTRL.ENABLE``
+again.
 
 Port timing
 -----------

@@ -332,8 +332,8 @@ Registers
 
 Addresses are byte addresses of 12 bits, and bits 1:0 are ignored. The
 register fields live in the cfg domain, except the fields marked core, which
-are core-domain values read through a ``cfg_clk`` copy (see Where requests
-meet). Bits not listed read 0.
+are core-domain registers that a read samples at a ``cfg_clk`` edge (see Where
+requests meet). Bits not listed read 0.
 
 .. list-table::
    :header-rows: 1
@@ -460,49 +460,79 @@ Writes to RO fields are ignored with OKAY. ``rresp`` is always OKAY, and
 
 AW and W are accepted independently and in either order. Each has a
 one-entry holding register, and ``awready`` (``wready``) is high while its
-holding register is empty. Once both are held, the write is performed and B
-is returned. Both holding registers are freed at the B handshake, so the next
-AW or W is accepted only after it. One read is outstanding at a time.
-``arready`` is high while no read is outstanding, and R follows one or more
-cycles after AR.
+holding register is empty. The write is performed at the first ``cfg_clk``
+edge after the later of the two handshakes, and ``bvalid`` rises at that edge.
+Both holding registers are freed at the B handshake, so the next AW or W is
+accepted only after it. One read is outstanding at a time. ``arready`` is
+high while no read is outstanding. The read is performed at the first
+``cfg_clk`` edge after its AR handshake, where ``rdata`` takes the
+register's value and ``rvalid`` rises.
 
 Resets
 ------
 
 Each reset port is registered and pipelined into an active-high level, and
-each domain sees the other's reset as a registered level.
+each domain sees the other's reset as a registered level. Edges are counted
+from the edge that samples the reset port low or high, so ``core_reset`` and
+``cfg_reset`` last as long as their ports are held low.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 36 38
+   :widths: 22 39 39
 
    * - Level
-     - Follows
-     - Delay
+     - Rises at
+     - Falls at
    * - ``core_reset``
-     - ``core_rst_n`` low
-     - 3 ``core_clk`` cycles
+     - the second ``core_clk`` edge after the edge that samples
+       ``core_rst_n`` low
+     - the second ``core_clk`` edge after the edge that samples
+       ``core_rst_n`` high
    * - ``cfg_reset``
-     - ``cfg_rst_n`` low
-     - 2 ``cfg_clk`` cycles
+     - the first ``cfg_clk`` edge after the edge that samples ``cfg_rst_n``
+       low
+     - the first ``cfg_clk`` edge after the edge that samples ``cfg_rst_n``
+       high
    * - ``cfg_reset_at_core``
-     - ``cfg_reset``
-     - 1 ``core_clk`` cycle
+     - the first ``core_clk`` edge after ``cfg_reset`` rises
+     - the first ``core_clk`` edge after ``cfg_reset`` falls
    * - ``core_reset_at_cfg``
-     - ``core_reset``, stretched to at least 2 ``core_clk`` cycles
-     - the next ``cfg_clk`` edge
+     - the first ``cfg_clk`` edge after ``core_reset`` rises
+     - the first ``cfg_clk`` edge after the ``core_clk`` edge that follows the
+       fall of ``core_reset``
 
-No port accepts a transfer while the logic behind it is in reset.
+The ready and valid outputs of the streams and of AXI4-Lite fall at the edge
+that samples their reset port low, because the peers are reset by the same
+port (Integration Notes, section Resets). An output that falls at an edge
+is low in the cycle after it.
 
-- ``s_axis_tready`` and ``m_axis_tvalid`` are low in every cycle in which
-  ``core_reset`` is high, so no stream beat is taken or sent at an edge that
-  resets the core. A beat offered before the reset and not yet taken is
-  withdrawn.
-- ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low in
-  every cycle in which ``cfg_reset`` is high. An access that is half done when
-  the cfg reset arrives is dropped and gets no response.
-- A push while ``core_reset_at_cfg`` is high (``STATUS.CORE_RESET`` reads 1)
-  gets SLVERR and queues nothing.
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Outputs
+     - Fall at
+     - Rise again at
+   * - ``s_axis_tready``
+     - the edge that samples ``core_rst_n`` low
+     - once the first tile after the reset can start, which needs a
+       descriptor pushed after the reset and ``ENABLE``, and never before the
+       third ``core_clk`` edge after the edge that samples ``core_rst_n`` high
+   * - ``m_axis_tvalid``
+     - the edge that samples ``core_rst_n`` low
+     - the first egress beat of the next tile
+   * - ``awready``, ``wready``, ``arready``
+     - the edge that samples ``cfg_rst_n`` low
+     - the second ``cfg_clk`` edge after the edge that samples ``cfg_rst_n``
+       high
+   * - ``bvalid``, ``rvalid``
+     - the edge that samples ``cfg_rst_n`` low
+     - the response to an access accepted after the reset
+
+A stream beat taken or sent at the edge that samples ``core_rst_n`` low
+belongs to the tiles that the reset drops. A push while
+``core_reset_at_cfg`` is high (``STATUS.CORE_RESET`` reads 1) gets SLVERR and
+queues nothing.
 
 The effect of each reset inside the block is given in the Specification,
 section Resets. At the ports the cases below follow from it.
@@ -513,9 +543,19 @@ section Resets. At the ports the cases below follow from it.
 
    * - Case
      - Outcome
-   * - an access presented in the first cycle after a reset ends
-     - accepted and performed as usual (a push also needs
-       ``STATUS.CORE_RESET`` at 0)
+   * - an access not yet performed at the edge that samples ``cfg_rst_n`` low
+       (a write whose later handshake, or a read whose AR handshake, is at
+       that edge or at the ``cfg_clk`` edge before it)
+     - dropped, neither performed nor answered
+   * - an access performed before the edge that samples ``cfg_rst_n`` low,
+       its response not taken by that edge
+     - a write keeps its effect until the reset clears it, so a push stays
+       queued and a CTRL write of 1 lets tiles start. The response is
+       dropped.
+   * - an access presented in the cycle after the edge that samples
+       ``cfg_rst_n`` high
+     - accepted at the third ``cfg_clk`` edge after that edge and performed
+       as usual (a push also needs ``STATUS.CORE_RESET`` at 0)
    * - the first ingress beat after a core reset
      - starts a new tile under the first descriptor pushed after the reset
    * - core reset in mid-tile
@@ -523,11 +563,14 @@ section Resets. At the ports the cases below follow from it.
        boundary because their peers are reset with the core
    * - cfg reset while a descriptor is prefetched and its tile has not
        started
-     - the descriptor is dropped with the rest of the queue, and the next
-       tile waits for a new push and ``ENABLE``
+     - the tile can still start up to the fourth ``core_clk`` edge after the
+       ``cfg_clk`` edge that samples ``cfg_rst_n`` low, because the start
+       permit is registered a cycle ahead, and then runs to its trailer with
+       the prefetched descriptor. Otherwise the descriptor is dropped with the
+       rest of the queue, and the next tile waits for a new push and
+       ``ENABLE``.
    * - cfg reset while a tile runs
-     - a tile whose first beat was taken while ``cfg_reset_at_core`` was low
-       runs to its trailer with its tag and destination
+     - the tile runs to its trailer with its tag and destination
    * - ``core_rst_n`` low for a single ``core_clk`` cycle
      - a full core reset, which the cfg domain also sees, so the queue is
        emptied on both sides, ``STATUS.LEVEL`` reads 0 once
@@ -549,7 +592,8 @@ AXI4-Lite
 
    * - Case
      - Outcome
-   * - a read and a write performed in the same cycle on one register
+   * - a read and a write performed at the same ``cfg_clk`` edge on one
+       register
      - the read returns the value before the write
    * - AW accepted before W
      - ``awready`` stays low, W is accepted when it comes, and then the write
@@ -567,11 +611,11 @@ AXI4-Lite
      - the push uses the value of the last ``DESC_DEST`` write performed
        before it
    * - a read of a core field after it changes in the core
-     - the field reaches the read through one ``cfg_clk`` register, so a read
-       shows the core value as it stood at the previous ``cfg_clk`` edge
+     - the read shows the value that the field had in the ``core_clk`` cycle
+       that ends at the edge where the read is performed
    * - a read of ``ERROR`` after a write that clears bits
-     - a read performed in the next ``cfg_clk`` cycle can still show the
-       cleared bits, and a read performed later shows them cleared unless an
+     - a read performed at the write's edge shows the bits before the clear,
+       and a read performed at a later edge shows them cleared unless an
        error set them again
    * - an error set in the same core cycle as its clear arrives
      - the set wins and the bit stays 1
@@ -593,10 +637,12 @@ Descriptor queue
    * - push to a full queue (``STATUS.FULL`` = 1)
      - SLVERR, nothing queued
    * - push to a full queue just after a tile start frees an entry
-     - ``FULL`` is judged on the cfg copy of the read pointer, so the push
-       gets SLVERR until that copy takes the new pointer at a ``cfg_clk``
-       edge after the start. From then on ``STATUS.FULL`` reads 0 and a push
-       is accepted
+     - ``FULL`` is judged on the cfg copy of the read pointer, which takes
+       the pointer at every ``cfg_clk`` edge. The push gets SLVERR until that
+       copy takes the new pointer at the first ``cfg_clk`` edge after the
+       start (the ``core_clk`` edge that takes the tile's first beat). A push
+       or a read of ``STATUS`` performed after that edge sees the freed
+       entry.
    * - push while the core is in reset (``STATUS.CORE_RESET`` = 1)
      - SLVERR, nothing queued
    * - push performed before a core reset is seen by the cfg domain
@@ -661,7 +707,9 @@ Errors and reserved codes
        run ahead of ``TILES_IN``.
      - TLAST_LATE
    * - 2:4 group with p0 >= p1
-     - the group's four elements are zero and the record keeps 18 halfwords
+     - the group's four elements are zero and the record keeps 18 halfwords.
+       A record dropped by an early ``s_axis_tlast`` or discarded after a
+       late one sets no PAIR_ORDER.
      - PAIR_ORDER
    * - descriptor format 2 or 3
      - refused at the push with SLVERR, so the queue never holds one
