@@ -200,8 +200,9 @@ DMA credits
 -----------
 
 Size the DMA credits on 20 ``core_clk`` cycles, the latency bound of the
-Specification, section Latency. The bound holds for every tile while
-``m_axis_tready`` stays high.
+Specification, section Latency. The bound holds for a tile while
+``m_axis_tready`` is high from four ``core_clk`` cycles before its last
+ingress beat until its first egress beat.
 
 Hand-off views
 --------------

@@ -677,8 +677,9 @@ Streams
        payload or trailer)
      - the beat and its ``tid``, ``tdest`` and ``tlast`` stay unchanged until
        the handshake and nothing is lost. Upstream stages stop at their own
-       limits, and ``s_axis_tready`` eventually drops. The latency bound does
-       not apply while ``m_axis_tready`` is low
+       limits, and ``s_axis_tready`` eventually drops. The latency bound
+       holds only for a tile with ``m_axis_tready`` high over the window given
+       in the Specification, section Latency
    * - read and write of one staging bank row
      - never happens, because the writer and the reader hand each row group
        of a half to each other (Specification, section Ping-pong and

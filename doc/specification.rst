@@ -600,8 +600,9 @@ Latency
 -------
 
 Latency is counted from the handshake of a tile's last ingress beat to the
-handshake of its first egress beat, in ``core_clk`` cycles, with
-``m_axis_tready`` held high. It is at most 20 cycles for every tile, and the
+handshake of its first egress beat, in ``core_clk`` cycles, while
+``m_axis_tready`` is high from four ``core_clk`` cycles before that last beat
+until the first egress beat. It is at most 20 cycles for every tile, and the
 testbench asserts this on every tile and reports each tile's figure. For a
 tile with an early ``s_axis_tlast`` the last ingress beat is the beat with
 ``s_axis_tlast``. For a late one it is the beat that ends record 31.
