@@ -33,12 +33,23 @@ domains of the block:
 - The ingress stream source and the egress stream sink must be reset with
   ``core_rst_n``. A core reset drops every tile in flight, so both streams
   restart at a tile boundary only if both peers restart with it.
-- The AXI4-Lite master must be reset with ``cfg_rst_n``, because an access
-  that is in progress when the cfg reset arrives is dropped and never gets a
-  response.
+- The AXI4-Lite master must be reset with ``cfg_rst_n``, because the cfg
+  reset drops the response of every access in progress.
 
 After a core reset the descriptor queue is empty, so software must push
 again the descriptor of every tile that was dropped or still queued.
+
+A cfg reset also empties the queue and returns ``CTRL`` and ``DESC_DEST`` to
+their reset values, but a tile can still start with a descriptor that was
+prefetched or pushed just before the reset (Interface Specification, section
+Resets). A push cut off by the reset may therefore have been queued and used
+although it got no response. To tell, wait until the stream is idle, that is
+until ``STATUS.BUSY`` reads 0 and ``TILES_IN`` equals ``TILES_OUT``, and read
+``TILES_IN``. Tiles start in the order of their descriptors, so the tiles
+counted since the last core reset used the first descriptors pushed since
+then, and the push without a response was used only if the count reaches it.
+Push again every descriptor beyond the count, then set ``CTRL.ENABLE``
+again.
 
 Port timing
 -----------
@@ -79,16 +90,19 @@ be no weaker and your loads no larger. The minimum delay of every port is
      - cfg_clk
      - 890 ps input and output delay
 
-The ingress data and valid inputs go straight into flops, and every output
-but ``s_axis_tready`` comes straight from a flop, so the block's share of
-those paths is short. There are two exceptions. ``m_axis_tready`` selects the
-next state of the packer's accumulator in the same cycle, so an arrival later
-than its budget fails timing inside the block. ``s_axis_tlast`` selects
-``s_axis_tready`` between two registered permits in one gate, so the block
-can hold a beat that ends a tile and take the others. That path runs from
-port to port in one cycle and leaves the block 109 ps (889 - 25 - 355 - 400).
-Your ingress source must not derive ``s_axis_tlast`` from ``s_axis_tready``,
-or the two form a loop.
+Every output but ``s_axis_tready`` comes straight from a flop. The ingress
+data inputs go into flops, and the 32 data pins of each bit slice also feed
+one 32-input zero test in front of that slice's flag register, which the
+block's inside share of 509 ps covers (Specification, section Port timing).
+``s_axis_tvalid`` and ``s_axis_tlast`` form the handshake, which selects the
+next state of the ingress, tile and queue registers. Two paths need care.
+``m_axis_tready`` selects the next state of the packer's accumulator in the
+same cycle, so an arrival later than its budget fails timing inside the
+block. ``s_axis_tlast`` selects ``s_axis_tready`` between two registered
+permits in one gate, so the block can hold a beat that ends a tile and take
+the others. That path runs from port to port in one cycle and leaves the
+block 109 ps (889 - 25 - 355 - 400). Your ingress source must not derive
+``s_axis_tlast`` from ``s_axis_tready``, or the two form a loop.
 
 Pin order
 ---------
@@ -186,8 +200,9 @@ DMA credits
 -----------
 
 Size the DMA credits on 20 ``core_clk`` cycles, the latency bound of the
-Specification, section Latency. The bound holds for every tile while
-``m_axis_tready`` stays high.
+Specification, section Latency. The bound holds for a tile while
+``m_axis_tready`` is high from four ``core_clk`` cycles before its last
+ingress beat until its first egress beat.
 
 Hand-off views
 --------------
