@@ -105,8 +105,9 @@ A beat without ``s_axis_tlast`` is taken whenever the ring has room, unless
 the pacing guard holds it. A beat with ``s_axis_tlast`` ends the tile at the
 port and is paced as described in section Pacing guard. Both decisions are made one cycle ahead and held in two
 flops, and ``s_axis_tlast`` selects between them in a single multiplexer in
-front of ``s_axis_tready``. Nothing else depends on the offered beat before it
-is registered. The data and the format tag are loaded into the next free ring
+front of ``s_axis_tready``. Apart from the handshake and the zero test of each
+bit slice's 32 data pins (described below), nothing depends on the offered
+beat before it is registered. The data and the format tag are loaded into the next free ring
 slot in every cycle in which a beat may arrive, and the handshake only marks
 the slot valid. A record
 starts at one of the 32 halfwords of the first window beat and is at most 34
@@ -126,9 +127,8 @@ so that no multiplexer over the slots lies before it. The zero test of the beat
 that landed last is split at the port into 16 flags, one for each bit slice
 over the 32 pins of that slice, loaded with the same register, so that the
 loop reads 16 flags rather than 512 bits. The 512-bit test led the worst path
-of r18's placement and of r27's tree stage (-69.2 ps into the ingress permit);
-the same split, tried once in r19, was taken back when that single placement
-measured 8 ps worse on another path, and returns with r29. A halfword's 16 bits lie
+of r18's placement and of r27's tree stage (-69.2 ps into the ingress permit).
+A halfword's 16 bits lie
 in all 16 bit slices, so a counter for every slot would cross the whole block
 once for each slot. The slots freed by a step reach the ring's valid bits a
 cycle later through a register, which keeps the loop's last gate off the
@@ -307,8 +307,12 @@ Resets
 Both resets are synchronous and active low at the port. ``reset_pipe``
 registers each at the port and pipelines it into an active-high level
 (``core_reset`` and ``cfg_reset``). Each domain sees the other's reset as a
-registered level (``cfg_reset_at_core``, ``core_reset_at_cfg``). The delays are
-listed in the Interface Specification, section Resets. A core reset can be as
+registered level (``cfg_reset_at_core``, ``core_reset_at_cfg``). The port
+handshakes are cleared by ``reset_early`` as well, the unregistered port level
+or any stage of the pipeline, because the peers are reset by the port itself.
+No beat, access or response is therefore taken, performed or sent from the
+edge that samples the port low. The edges at which each port's outputs fall
+and rise are listed in the Interface Specification, section Resets. A core reset can be as
 short as one ``core_clk`` cycle, so the copy of ``core_reset`` that crosses to
 the cfg domain is stretched to at least two core cycles, which a ``cfg_clk``
 edge always samples.
