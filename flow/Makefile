@@ -22,7 +22,7 @@ ORFS_RESULTS := $(BUILD)/orfs/results/asap7/tsunami_sre/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
 	WORK_HOME=$(BUILD)/orfs FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-COMMON := $(ROOT)/flow/config.mk $(ROOT)/flow/setup.tcl $(SDC_FILE)
+COMMON := $(ROOT)/flow/config.mk $(ROOT)/flow/setup.tcl $(ROOT)/flow/supplies.tcl $(SDC_FILE)
 STAGES := 2_scan 3_floorplan 4_pins 5_macros 6_taps 7_pdn 8_place 9_stitch 10_detail 11_cts 12_shift 13_groute \
 	14_droute 15_eco 16_final
 

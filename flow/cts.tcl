@@ -168,10 +168,11 @@ for {set round 1} {$round <= 8} {incr round} {
 }
 puts "delayed the early leaves with $skew_buffers buffers"
 
-# Legalize the tree buffers and keep the tree before balancing and repair, with the cells padded as DETAIL_PADDING
-# asks (for this and the stage's later legalizations)
+# Legalize the tree buffers, connect their supplies and keep the tree before balancing and repair, with the cells
+# padded as DETAIL_PADDING asks (for this and the stage's later legalizations)
 source $::env(ROOT)/flow/padding.tcl
 detailed_placement
+connect_supplies
 write_db [file rootname $::env(STAGE_OUT)]_tree.odb
 
 # Time the built tree with the port budgets counted from the tree's mean arrival
@@ -229,6 +230,9 @@ repair_timing -hold -hold_margin 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Connect the supply pins of the delay and repair buffers
+connect_supplies
 
 # Keep the repaired tree, then report in this session
 # In r27 and r28 the reports stopped the stage after 25 minutes on a command that the script does not hold:

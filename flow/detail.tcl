@@ -25,6 +25,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Connect the supply pins of the buffers, gate copies and repair cells
+connect_supplies
+
 # Stop on a supply pin that the grid does not reach, now that every cell sits on its rails
 check_power_grid -net VDD
 check_power_grid -net VSS

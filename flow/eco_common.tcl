@@ -302,7 +302,7 @@ proc fill_and_write {odb verilog def} {
     filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
         FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
     check_placement -verbose
-    global_connect
+    connect_supplies
     write_db $odb
     write_verilog -remove_cells {TAPCELL* FILLER*} $verilog
     write_def $def

@@ -518,4 +518,7 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 
+# Connect the tie cells' supply pins
+connect_supplies
+
 write_db $::env(STAGE_OUT)

@@ -87,5 +87,8 @@ puts $file $summary
 close $file
 puts $summary
 
+# Connect the repair cells' supply pins
+connect_supplies
+
 write_db $::env(STAGE_OUT)
 progress "done"

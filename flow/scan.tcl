@@ -66,4 +66,7 @@ puts $report [format "scan: %d cells, %d scan flops, %.1f um2" $cells $swapped [
 close $report
 puts [exec cat $::env(BUILD)/reports/2_scan.txt]
 
+# Connect the supply pins, the scan flops' among them
+connect_supplies
+
 write_db $::env(STAGE_OUT)

@@ -48,3 +48,6 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
+
+# Read the supply pin procedures
+source [file join [file dirname [info script]] supplies.tcl]

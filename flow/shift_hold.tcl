@@ -27,4 +27,7 @@ report_worst_slack -min > $report.timing.txt
 report_checks -path_delay min -group_path_count 5 -corner fast >> $report.timing.txt
 puts [exec head -1 $report.timing.txt]
 
+# Connect the hold buffers' supply pins
+connect_supplies
+
 write_db $::env(STAGE_OUT)

@@ -158,4 +158,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
 close $report
 puts [exec cat $::env(BUILD)/reports/9_stitch.txt]
 
+# Connect the scan enable buffers' supply pins
+connect_supplies
+
 write_db $::env(STAGE_OUT)
