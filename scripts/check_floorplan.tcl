@@ -151,6 +151,15 @@ if {[file tail $placed_file] eq "10_detail.odb"} {
     puts "     cells not legalized yet in $placed_file"
 }
 
+# Check that every cell's VDD and VSS pins are on their nets
+source $root/flow/supplies.tcl
+lassign [supply_faults] supply_pins off_net
+foreach fault [lrange $off_net 0 9] {
+    puts "     $fault"
+}
+result [expr {$supply_pins > 0 && [llength $off_net] == 0}] \
+    "[llength $off_net] of $supply_pins supply pins off VDD and VSS"
+
 # Check the pins: side, layer and the stream buses' bit-major order
 set tech [[ord::get_db] getTech]
 set min_level [[$tech findLayer M2] getRoutingLevel]
