@@ -102,14 +102,23 @@ set count $::change_count
 # Write the record and measure the hold buffers' share of the cell area
 write_change_record $out/b0_eco.csv
 lassign [hold_share] hold_count hold_area cell_area
+lassign [judge_hold_share $hold_area $cell_area] hold_percent hold_failure
 
 # Count against the budget
+# The run goes on to the final views on a count over the budget or a share over the limit, and fails at the end.
 set total [expr {[dict get $count added] + [dict get $count resized] + [dict get $count moved]}]
 set verdict [expr {$total <= $budget ? "within" : "over"}]
-set summary [format "B0 ECO: %d added, %d resized, %d moved, %d removed: %d of %d standard cells (%.2f%%), %s the 5%% budget of %d; hold buffers %d, %.1f of %.1f um2 (%.2f%% of cell area)" \
+set summary [format "B0 ECO: %d added, %d resized, %d moved, %d removed: %d of %d standard cells (%.2f%%), %s the 5%% budget of %d; hold buffers %d, %.1f of %.1f um2 (%.2f%% of cell area, %s the limit of 8%%)" \
     [dict get $count added] [dict get $count resized] [dict get $count moved] [dict get $count removed] $total \
     [dict size $start_cells] [expr {100.0 * $total / [dict size $start_cells]}] $verdict $budget \
-    $hold_count $hold_area $cell_area [expr {100.0 * $hold_area / $cell_area}]]
+    $hold_count $hold_area $cell_area $hold_percent [expr {$hold_failure eq "" ? "under" : "at or over"}]]
+set failures {}
+if {$verdict ne "within"} {
+    lappend failures "$total cells changed against a budget of $budget"
+}
+if {$hold_failure ne ""} {
+    lappend failures $hold_failure
+}
 set file [open $out/b0_eco.txt w]
 puts $file $summary
 close $file
@@ -127,9 +136,13 @@ progress "incremental global route closed"
 # ECO_SKIP_DROUTE=1 serves a trial on a database whose detailed route would take hours. It writes the global route
 # and the record only, under its own name, so that no later step can take it for the routed B0 database.
 if {[setting ECO_SKIP_DROUTE 0]} {
+    connect_supplies
     write_db $out/b0_groute.odb
     progress "detailed route skipped (ECO_SKIP_DROUTE=1): wrote $out/b0_groute.odb, and no final views"
-    exit [expr {$verdict eq "within" ? 0 : 1}]
+    foreach failure $failures {
+        puts "b0_eco: FAIL: $failure"
+    }
+    exit [expr {[llength $failures] ? 1 : 0}]
 }
 
 # Route the changed nets
@@ -150,11 +163,12 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > 
 report_checks -path_delay min -group_path_count 5 -scenes fast >> $report.timing.txt
 
 if {$violations > 0} {
-    puts "b0_eco: FAIL: $violations detailed route violations"
-    exit 1
+    lappend failures "$violations detailed route violations"
 }
-if {$verdict ne "within"} {
-    puts "b0_eco: FAIL: $total cells changed against a budget of $budget"
+foreach failure $failures {
+    puts "b0_eco: FAIL: $failure"
+}
+if {[llength $failures]} {
     exit 1
 }
 progress "done"

@@ -229,6 +229,21 @@ proc hold_share {} {
     return [list $hold_count $hold_area $cell_area]
 }
 
+# Judge the hold buffers against the B0 margins' limit of under 8% of the cell area: {percent failure}, the failure
+# empty when they stay under it. A share that can't be measured stops the ECO.
+proc judge_hold_share {hold_area cell_area} {
+    if {![string is double -strict $hold_area] || ![string is double -strict $cell_area] || $cell_area <= 0
+            || $hold_area < 0} {
+        eco_fail "the hold buffers' share can't be measured from $hold_area of $cell_area um2"
+    }
+    set percent [expr {100.0 * $hold_area / $cell_area}]
+    set failure ""
+    if {$percent >= 8.0} {
+        set failure [format "hold buffers take %.2f%% of the cell area, at or over the limit of 8%%" $percent]
+    }
+    return [list $percent $failure]
+}
+
 # Destroy the wires of every net whose pins changed or whose cells changed or moved
 proc destroy_touched_wires {} {
     set block [ord::get_db_block]
