@@ -11,7 +11,7 @@ JOBS ?= 4
 export TMPDIR := /tmp
 
 .PHONY: ci test model-test vectors bench synth unit-size place gds handoff check-floorplan early signoff-function signoff signoff-a0 signoff-b0-after-a0 \
-	four-state scan-shift metrics b0-count own-checks clean
+	four-state scan-shift metrics b0-count own-checks b0-scan-shift b0-metrics b0-own-checks clean
 
 # Continuous integration: model, function checks, flow through global placement and chain stitching, early sign-off
 # CI judges constraints, macros, supplies and the floorplan, not slack, so it places without the timing-driven mode
@@ -83,6 +83,17 @@ b0-count: gds
 
 own-checks: four-state scan-shift metrics b0-count
 
+# B0's own checks: its chains after the shift-mode hold repair, and its hold-buffer share with the other metrics
+b0-scan-shift: b0
+	$(CHECK_TIMEOUT) python3 scripts/scan_shift --netlist $(ECO_BUILD)/final.v --chains build/flow/reports/9_stitch.txt \
+		--work build/scan_shift_b0
+
+b0-metrics: b0
+	METRICS_DB=$(ECO_BUILD)/final.odb METRICS_SPEF=$(ECO_BUILD)/slow.spef SDC_FILE=sdc/tsunami_sre_b0.sdc \
+		$(CHECK_TIMEOUT) openroad -exit -no_init -threads 4 scripts/metrics.tcl
+
+b0-own-checks: b0-scan-shift b0-metrics
+
 # B0 ECO on the routed A0 database: b0, b0-gds, signoff-b0
 include eco/eco.mk
 
@@ -92,9 +103,10 @@ include eco/eco.mk
 signoff-a0: gds
 	signoff run $(CONFIG) --out build/signoff/full -j $(JOBS)
 
-# The B0 ECO starts from A0's routed database, so it waits for A0's GDS
+# The B0 ECO starts from A0's routed database, so it waits for A0's GDS. B0's own checks run in the same make as
+# its sign-off, so that the ECO is built once.
 signoff-b0-after-a0: gds
-	$(MAKE) signoff-b0
+	$(MAKE) signoff-b0 b0-own-checks
 
 signoff: signoff-a0 signoff-b0-after-a0 own-checks
 
