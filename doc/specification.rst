@@ -919,6 +919,10 @@ widths hold the drop at the worst standard cell within 0.7 mV of the stacks'
 in OpenROAD's estimate on one placement (``scripts/grid_drop.tcl``), and the
 pads of the rails' stacks to M5 on M3 and M4 stay, as in the kit's own grid.
 
+Every stage that adds cells connects their VDD and VSS pins to the grid's nets
+and stops when a pin is left on no net or on the other net. CI runs the same
+check on the stitched placement.
+
 Sizing
 ------
 
@@ -1154,7 +1158,9 @@ to 20 ps between the two clocks) and lowers the signal transition limit from
 150 ps to 100 ps. The clock transition limit stays at 80 ps. B0 is made by an
 ECO on A0's routed database, which may add, resize and move at most 5% of A0's
 standard cells. Setup slack at SS must stay non-negative, and hold buffers must
-stay under 8% of the cell area.
+stay under 8% of the cell area. The ECO stage fails when they reach 8% or when
+their share can't be measured, and ``make signoff`` runs the metrics and the
+scan shift simulation on B0's database and netlist as well.
 
 The B0 count estimates the ECO as one cell for each hold endpoint that fails
 with 10 ps of uncertainty and one for each signal net over 100 ps, each counted

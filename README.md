@@ -104,14 +104,16 @@ platform in `$FLOW_HOME`, Verilator 5 and Python 3.
 | `make handoff` | for A0 in `build/flow/handoff/` and B0 in `build/eco/handoff/`: abstract, timing models at both corners (one session a corner, without the SDC's driving cell), netlist, sign-off's parasitics at both corners, the constraints of each mode and GDS; after `make signoff`, whose parasitics they use |
 | `make own-checks` | four-state reset check, scan shift simulation, cell and clock metrics and the B0 count |
 | `make b0`, `make b0-gds`, `make signoff-b0` | the B0 ECO on the routed A0 database, its GDS, and its `signoff run` |
-| `make -k -j 3 signoff` | everything from a clean checkout to GDS for A0 and B0, the whole `signoff run` of each, and the own checks; once A0's GDS is built, A0's sign-off, the B0 ECO with its sign-off and the own checks run side by side, and each runs to its end where another fails (hours) |
+| `make b0-own-checks` | the scan shift simulation on B0's netlist and the metrics on B0's database, its hold-buffer share among them |
+| `make -k -j 3 signoff` | everything from a clean checkout to GDS for A0 and B0, the whole `signoff run` of each, and the own checks; once A0's GDS is built, A0's sign-off, the B0 ECO with its sign-off and own checks, and A0's own checks run side by side, and each runs to its end where another fails (hours) |
 
 `build/` is scratch space and is never committed. A stage reruns when the content of its inputs
 changes. CI judges constraints, macros, supplies and the floorplan, not slack, so it stops after
 global placement and chain stitching and places without the timing-driven mode
-(`PLACE_TIMING_DRIVEN=0`), which takes most of an hour with the repairs after it. `make place` and
-the full flow keep the timing-driven mode. From a clean clone of 6b05738 with an empty HOME,
-`.ci/run` passed in 34 minutes 16 seconds while a 14-thread detailed route held the machine's memory
+(`PLACE_TIMING_DRIVEN=0`), which takes most of an hour with the repairs after it. On supplies, the
+floorplan check fails when a VDD or VSS pin of any cell in the stitched placement is on no net or on
+the other supply net. `make place` and the full flow keep the timing-driven mode. From a clean
+clone of 6b05738 with an empty HOME, `.ci/run` passed in 34 minutes 16 seconds while a 14-thread detailed route held the machine's memory
 (14 GB in the swap file). Under a lighter load it took 10 minutes 40 seconds from a clean clone of
 036ffa3 (`NUM_CORES=7`, `JOBS=4`), while a detailed route and a placement ran beside it (9 minutes 36 seconds from 99dd430 under the same load, 10 minutes 1 second
 from a clean clone of f364777). The flow runs
@@ -123,12 +125,14 @@ seen to fail once on a bad input:
 
 | check | what it judges | seen to fail on |
 |---|---|---|
-| `scripts/check_floorplan.tcl` | utilization, die area against the frozen outline, keep-outs, pin sides and order, macro orientation, chains, routing layers (CI) | one bank rotated and two ingress pins swapped; r18's die of 39,920 um2 |
+| `scripts/check_floorplan.tcl` | utilization, die area against the frozen outline, keep-outs, pin sides and order, macro orientation, chains, routing layers, every cell's VDD and VSS pin on its net (CI) | one bank rotated and two ingress pins swapped; r18's die of 39,920 um2; one buffer's VDD pin taken off its net, and its VSS pin put on VDD, in copies of the stitched placement |
+| `flow/supplies.tcl` (at the end of every stage that adds cells, the B0 ECO included) | every VDD and VSS pin on its net once the stage has connected the supplies | one buffer's VSS pin put on VDD in a copy of the stitched placement |
 | `flow/scan_tree.tcl` (in the detailed placement stage) | every `scan_en` load reached exactly once, at most 100 ps of slew on the tree | leaves of 400 loads (320 ps) |
 | `flow/gate_clone.tcl` (in the detailed placement stage) | every gated flop keeps its gate's clock, enable and test enable after the gates are copied | one flop of the column reader moved onto a copy of the expansion gate (r21b's stitched placement) |
 | `scripts/four_state` | no control output is X or Z after reset, in Icarus, for three release orders (CI) | `s_axil_bvalid` without its reset |
-| `scripts/scan_shift` | a pattern shifts through every chain of a netlist with the chain's length and inversion | one clock gate's test enable tied low |
-| `scripts/metrics.tcl` | SLVT share, hold-buffer share of cell area, utilization, placed instances, skew between the cfg and core trees at the crossing registers | a database without a clock tree |
+| `scripts/scan_shift` | a pattern shifts through every chain of A0's or B0's netlist with the chain's length and inversion | one clock gate's test enable tied low |
+| `scripts/metrics.tcl` | SLVT share, hold-buffer share of cell area, utilization, placed instances, skew between the cfg and core trees at the crossing registers, on A0's or B0's database | a database without a clock tree |
+| `eco/b0_eco.tcl` (the B0 ECO stage) | hold buffers under 8% of the cell area, at most 5% of A0's cells changed, no detailed-route violation | the stitched placement with cells renamed as hold buffers up to 9.72% of the cell area; a cell area of 0 |
 | `scripts/b0_count.tcl` | nets over 100 ps and hold endpoints failing at 10 ps of uncertainty at SS and FF against 5% of cells | a database without a global route |
 | `tests/` | the reference model's self-tests | a changed trailer expectation |
 
