@@ -229,6 +229,21 @@ proc hold_share {} {
     return [list $hold_count $hold_area $cell_area]
 }
 
+# Judge the hold buffers against the B0 margins' limit of under 8% of the cell area: {percent failure}, the failure
+# empty when they stay under it. A share that can't be measured stops the ECO.
+proc judge_hold_share {hold_area cell_area} {
+    if {![string is double -strict $hold_area] || ![string is double -strict $cell_area] || $cell_area <= 0
+            || $hold_area < 0} {
+        eco_fail "the hold buffers' share can't be measured from $hold_area of $cell_area um2"
+    }
+    set percent [expr {100.0 * $hold_area / $cell_area}]
+    set failure ""
+    if {$percent >= 8.0} {
+        set failure [format "hold buffers take %.2f%% of the cell area, at or over the limit of 8%%" $percent]
+    }
+    return [list $percent $failure]
+}
+
 # Destroy the wires of every net whose pins changed or whose cells changed or moved
 proc destroy_touched_wires {} {
     set block [ord::get_db_block]
@@ -302,7 +317,7 @@ proc fill_and_write {odb verilog def} {
     filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
         FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
     check_placement -verbose
-    global_connect
+    connect_supplies
     write_db $odb
     write_verilog -remove_cells {TAPCELL* FILLER*} $verilog
     write_def $def
