@@ -65,7 +65,8 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=both_resets",
-      "+test=directed"
+      "+test=directed",
+      "+test=short_resets"
     ]
   },
   "spec": "doc/specification.rst",

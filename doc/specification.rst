@@ -677,6 +677,8 @@ guard.
      - 20
    * - errors
      - 20
+   * - short resets
+     -
 
 Pacing guard
 ------------

@@ -252,11 +252,20 @@ module tsunami_sre_tb;
   // while their reset input is low and until the block's own reset level has risen (core_reset three
   // core_clk edges, cfg_reset two cfg_clk edges after the first low sample), so a pulse shorter than
   // the reset pipeline cannot hand a beat to logic that is about to be reset.
+  // With peers_follow_port set they are reset by the port alone instead: they leave their reset at the
+  // first edge that samples the port high and may transfer from the next cycle on, while in reset the
+  // sink and the master hold their readies high, as AXI allows.
+  bit peers_follow_port;
+
   function automatic bit core_quiet();
+    if (peers_follow_port)
+      return !core_rst_n;
     return !core_rst_n || (!core_history[0] && core_history[1]) || (!core_history[1] && core_history[2]);
   endfunction
 
   function automatic bit cfg_quiet();
+    if (peers_follow_port)
+      return !cfg_rst_n;
     return !cfg_rst_n || (!cfg_history[0] && cfg_history[1]);
   endfunction
 
@@ -585,6 +594,7 @@ module tsunami_sre_tb;
   bit in_stop_on;
   int in_stop_ptr;
   int in_stop_beat;
+  bit in_release_at_reset;
   int in_gap_left;
   int in_gap_mark;
   longint last_start_cycle;
@@ -611,6 +621,10 @@ module tsunami_sre_tb;
         in_beat <= 0;
       end
       count_in <= 0;
+      if (in_release_at_reset) begin
+        in_stop_on = 1'b0;
+        in_release_at_reset = 1'b0;
+      end
     end else begin
       p = in_ptr;
       b = in_beat;
@@ -719,7 +733,7 @@ module tsunami_sre_tb;
       m_axis_tready <= 1'b0;
       out_pending <= 1'b0;
     end else if (core_quiet()) begin
-      m_axis_tready <= 1'b0;
+      m_axis_tready <= peers_follow_port;
       exp_ptr <= started;
       out_beat <= 0;
       count_out <= 0;
@@ -837,6 +851,15 @@ module tsunami_sre_tb;
   always @(posedge cfg_clk)
     cfg_reset_age <= (!cfg_rst_n && cfg_history[0]) ? 1 : cfg_reset_age + 1;
 
+  // This edge counted from the latest edge that sampled the port low after a high sample
+  function automatic int core_edge_offset();
+    return (!core_rst_n && core_history[0]) ? 0 : core_reset_age;
+  endfunction
+
+  function automatic int cfg_edge_offset();
+    return (!cfg_rst_n && cfg_history[0]) ? 0 : cfg_reset_age;
+  endfunction
+
   always @(posedge core_clk) begin : core_reset_outputs
     if (ready_to_run && core_reset_level()) begin
       if (s_axis_tready)
@@ -858,6 +881,144 @@ module tsunami_sre_tb;
                        s_axil_bvalid, s_axil_rvalid, cfg_reset_age));
     end
   end
+
+  // Transfers and outputs around short resets. A peer reset by the port alone leaves its reset at the
+  // first edge that samples the port high, while the block's own reset level acts up to two edges
+  // later, so the ready and valid outputs must already be low in the cycle after the edge that samples
+  // the port low. These checks cover the cycles before the reset level rises, the checks above the rest.
+  bit port_reset_checks;
+
+  always @(posedge core_clk) begin : core_port_reset_checks
+    if (ready_to_run && port_reset_checks) begin
+      if (core_rst_n && !(core_history[0] && core_history[1])) begin
+        if (s_axis_tvalid && s_axis_tready)
+          fail($sformatf("ingress beat taken at edge k+%0d of a core reset, before the reset acts (core_rst_n history %b)",
+                         core_edge_offset(), core_history[3:0]));
+        if (m_axis_tvalid && m_axis_tready)
+          fail($sformatf("egress beat taken at edge k+%0d of a core reset, before the reset acts (core_rst_n history %b)",
+                         core_edge_offset(), core_history[3:0]));
+      end
+      if (!(core_history[0] && core_history[1]) && core_history[2]) begin
+        if (s_axis_tready)
+          fail($sformatf("s_axis_tready high in the cycle after edge k+%0d of a core reset (core_rst_n history %b)",
+                         core_edge_offset() - 1, core_history[3:0]));
+        if (m_axis_tvalid)
+          fail($sformatf("m_axis_tvalid high in the cycle after edge k+%0d of a core reset (core_rst_n history %b)",
+                         core_edge_offset() - 1, core_history[3:0]));
+      end
+    end
+  end
+
+  always @(posedge cfg_clk) begin : cfg_port_reset_checks
+    if (ready_to_run && port_reset_checks) begin
+      if (!(cfg_rst_n && cfg_history[0] && cfg_history[1])) begin
+        if (s_axil_rvalid && s_axil_rready)
+          fail($sformatf("R handshake at cfg edge e+%0d of a cfg reset (cfg_rst_n history %b)", cfg_edge_offset(),
+                         {cfg_history[2:0], cfg_rst_n}));
+        if (s_axil_bvalid && s_axil_bready)
+          fail($sformatf("B handshake at cfg edge e+%0d of a cfg reset (cfg_rst_n history %b)", cfg_edge_offset(),
+                         {cfg_history[2:0], cfg_rst_n}));
+      end
+      if (!cfg_history[0] && cfg_history[1]) begin
+        if (s_axil_awready || s_axil_wready || s_axil_arready)
+          fail($sformatf("AXI4-Lite ready high in the cfg cycle after edge e+%0d of a cfg reset (aw %b w %b ar %b)",
+                         cfg_edge_offset() - 1, s_axil_awready, s_axil_wready, s_axil_arready));
+        if (s_axil_bvalid || s_axil_rvalid)
+          fail($sformatf("AXI4-Lite response valid in the cfg cycle after edge e+%0d of a cfg reset (b %b r %b)",
+                         cfg_edge_offset() - 1, s_axil_bvalid, s_axil_rvalid));
+      end
+    end
+  end
+
+  // Edge traces of the reset ports and the ready and valid outputs. Entry i holds the port as sampled
+  // at edge i and the outputs in the cycle after edge i.
+  localparam int TRACE_EDGES = 256;
+  localparam int TRACE_S_READY = 0;
+  localparam int TRACE_M_VALID = 1;
+  localparam int TRACE_AW_READY = 0;
+  localparam int TRACE_W_READY = 1;
+  localparam int TRACE_AR_READY = 2;
+  localparam int TRACE_B_VALID = 3;
+  localparam int TRACE_R_VALID = 4;
+  bit trace_on;
+  int core_trace_count;
+  int cfg_trace_count;
+  bit core_trace_port [TRACE_EDGES];
+  logic [1:0] core_trace_out [TRACE_EDGES];
+  bit cfg_trace_port [TRACE_EDGES];
+  logic [4:0] cfg_trace_out [TRACE_EDGES];
+
+  always @(posedge core_clk) begin : core_trace
+    if (trace_on && core_trace_count < TRACE_EDGES) begin
+      core_trace_port[core_trace_count] = core_rst_n;
+      if (core_trace_count > 0)
+        core_trace_out[core_trace_count - 1] = {m_axis_tvalid, s_axis_tready};
+      core_trace_count++;
+    end
+  end
+
+  always @(posedge cfg_clk) begin : cfg_trace
+    if (trace_on && cfg_trace_count < TRACE_EDGES) begin
+      cfg_trace_port[cfg_trace_count] = cfg_rst_n;
+      if (cfg_trace_count > 0)
+        cfg_trace_out[cfg_trace_count - 1] = {s_axil_rvalid, s_axil_bvalid, s_axil_arready, s_axil_wready,
+                                              s_axil_awready};
+      cfg_trace_count++;
+    end
+  end
+
+  task automatic trace_start();
+    core_trace_count = 0;
+    cfg_trace_count = 0;
+    trace_on = 1'b1;
+  endtask
+
+  // Where one traced output goes low for the rest of the reset and where it comes back, counted from
+  // the edges k and h that sample the port first low and then high again. The reset level ends two
+  // core edges or one cfg edge after h.
+  function automatic string trace_edges(input bit core, input int signal, input string name);
+    int count;
+    int low;
+    int high;
+    int last_low;
+    int settle;
+    int rise;
+    bit port;
+    bit value;
+    count = core ? core_trace_count - 1 : cfg_trace_count - 1;
+    low = -1;
+    high = -1;
+    for (int i = 0; i < count; i++) begin
+      port = core ? core_trace_port[i] : cfg_trace_port[i];
+      if (low < 0 && !port)
+        low = i;
+      else if (low >= 0 && high < 0 && port)
+        high = i;
+    end
+    last_low = core ? high + 1 : high;
+    if (low < 1 || high < 0 || last_low >= count)
+      return {name, " not traced around a reset"};
+    settle = last_low + 1;
+    for (int i = last_low; i >= low; i--) begin
+      value = core ? core_trace_out[i][signal] : cfg_trace_out[i][signal];
+      if (value)
+        break;
+      settle = i;
+    end
+    rise = -1;
+    for (int i = last_low + 1; i < count && rise < 0; i++) begin
+      value = core ? core_trace_out[i][signal] : cfg_trace_out[i][signal];
+      if (value)
+        rise = i;
+    end
+    if (settle > last_low)
+      return $sformatf("%s high at the end of the reset", name);
+    if (rise < 0)
+      return $sformatf("%s low from the cycle after edge k+%0d, still low after edge h+%0d", name, settle - low,
+                       count - 1 - high);
+    return $sformatf("%s low from the cycle after edge k+%0d, high again after edge h+%0d", name, settle - low,
+                     rise - high);
+  endfunction
 
   // AXI4-Lite protocol
   bit aw_held;
@@ -937,6 +1098,7 @@ module tsunami_sre_tb;
   // AXI4-Lite master. The channels are driven by clocked processes, because a task resumed by a
   // clock edge may see the flops of that edge already updated. Tasks post a request and wait for it.
   bit axil_random_timing;
+  bit axil_hold_response;
   bit write_lock;
   bit read_lock;
 
@@ -966,7 +1128,7 @@ module tsunami_sre_tb;
     end else if (cfg_quiet()) begin
       s_axil_awvalid <= 1'b0;
       s_axil_wvalid <= 1'b0;
-      s_axil_bready <= 1'b0;
+      s_axil_bready <= peers_follow_port;
       if (write_active) begin
         write_active = 1'b0;
         write_aborted = 1'b1;
@@ -1021,11 +1183,12 @@ module tsunami_sre_tb;
         if (write_active && write_data_delay > 0)
           write_data_delay--;
       end
-      if (write_active && write_address_done && write_data_done && write_response_delay == 0) begin
+      if (write_active && write_address_done && write_data_done && write_response_delay == 0 &&
+          !axil_hold_response) begin
         s_axil_bready <= 1'b1;
       end else begin
-        s_axil_bready <= 1'b0;
-        if (write_active && write_address_done && write_data_done)
+        s_axil_bready <= peers_follow_port && !(write_active && axil_hold_response);
+        if (write_active && write_address_done && write_data_done && write_response_delay > 0)
           write_response_delay--;
       end
     end
@@ -1049,7 +1212,7 @@ module tsunami_sre_tb;
       read_active = 1'b0;
     end else if (cfg_quiet()) begin
       s_axil_arvalid <= 1'b0;
-      s_axil_rready <= 1'b0;
+      s_axil_rready <= peers_follow_port;
       if (read_active) begin
         read_active = 1'b0;
         read_aborted = 1'b1;
@@ -1084,11 +1247,12 @@ module tsunami_sre_tb;
       end
       s_axil_arvalid <= read_active && !read_address_done;
       s_axil_araddr <= read_address;
-      if (read_active && read_address_done && !read_address_only && read_response_delay == 0) begin
+      if (read_active && read_address_done && !read_address_only && read_response_delay == 0 &&
+          !axil_hold_response) begin
         s_axil_rready <= 1'b1;
       end else begin
-        s_axil_rready <= 1'b0;
-        if (read_active && read_address_done)
+        s_axil_rready <= peers_follow_port && !(read_active && axil_hold_response);
+        if (read_active && read_address_done && read_response_delay > 0)
           read_response_delay--;
       end
     end
@@ -2011,6 +2175,263 @@ module tsunami_sre_tb;
     check_idle(3'b000, "after the core reset run");
   endtask
 
+  task automatic wait_out_position(input int p, input int b, input int limit);
+    int waited;
+    waited = 0;
+    while (exp_ptr < p || (exp_ptr == p && out_beat < b)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("timed out waiting for tile %0d beat %0d on egress", p, b));
+        break;
+      end
+    end
+  endtask
+
+  // Return every peer and the block to a tile boundary with a long core reset, so that a case that
+  // failed leaves no cut tile for the next one
+  task automatic recover_from_reset();
+    bit follow;
+    bit checks;
+    follow = peers_follow_port;
+    checks = port_reset_checks;
+    pusher_pause();
+    peers_follow_port = 1'b0;
+    port_reset_checks = 1'b0;
+    in_stop_on = 1'b0;
+    in_release_at_reset = 1'b0;
+    pulse_resets(8, 0, 0, 0, -1);
+    wait_core(6);
+    wait_core_out_of_reset("after a recovery reset");
+    peers_follow_port = follow;
+    port_reset_checks = checks;
+
+    // Drop the plan entries that were not started
+    plan_length = started;
+    send_limit = started;
+    pusher_resync();
+    wait_core(10);
+  endtask
+
+  // Short resets with peers that leave their reset at the first edge that samples the port high
+  task automatic test_short_resets();
+    int p;
+    int q;
+    int waited;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+    start_up();
+    watchdog_limit = 100000;
+    peers_follow_port = 1'b1;
+    port_reset_checks = 1'b1;
+    reg_write(ADDR_CTRL, 32'h1);
+
+    // Source idle at a tile boundary with a descriptor prefetched, then offering beat 0 of a new tile
+    // in the first cycle after its own one-cycle reset
+    for (int cfg_phase = 0; cfg_phase < 2; cfg_phase++) begin
+      phase_begin($sformatf("one-cycle core reset, source starting a tile right after it, cfg phase %0d", cfg_phase));
+      q = plan_add(0, 1'b1);
+      in_stop_ptr = q;
+      in_stop_beat = 0;
+      in_stop_on = 1'b1;
+      send_limit = q + 1;
+      push_limit = q + 1;
+      pusher_on = 1'b1;
+      while (push_ptr < q + 1)
+        @(posedge cfg_clk);
+      pusher_pause();
+      wait_core(20);
+      expect_level(1, "descriptor prefetched before the reset");
+      in_release_at_reset = 1'b1;
+      pulse_resets(1, 0, 0, 0, cfg_phase);
+      wait_core_out_of_reset(phase);
+      expect_level(0, "queue after the reset");
+
+      // The first descriptor pushed after the reset carries the tile
+      plan_retag(q);
+      push_ptr = q;
+      pusher_on = 1'b1;
+      wait_tiles_out(q + 1, 600);
+      wait_ingress_done(q + 1, 100);
+      pusher_pause();
+      if (plan_first_out_cycle[q] < 0 || plan_trailer_cycle[q] < 0)
+        fail("the tile offered right after the reset did not come out whole");
+      phase_end();
+      recover_from_reset();
+    end
+
+    // Dense tile in mid-egress, sink reset with the port and holding m_axis_tready high
+    for (int width = 1; width <= 2; width++) begin
+      phase_begin($sformatf("%0d-cycle core reset in mid-egress", width));
+      q = plan_add(1, 1'b1);
+      send_limit = q + 1;
+      push_limit = q + 1;
+      pusher_on = 1'b1;
+      wait_out_position(q, 8, 600);
+      pusher_pause();
+      pulse_resets(width, 0, 0, 0, -1);
+      wait_core(20);
+      wait_core_out_of_reset(phase);
+
+      // The next tile is the first one the sink sees
+      p = plan_add(2, 1'b1);
+      pusher_resync();
+      send_limit = p + 1;
+      push_limit = p + 1;
+      pusher_on = 1'b1;
+      wait_tiles_out(p + 1, 600);
+      wait_ingress_done(p + 1, 100);
+      pusher_pause();
+      phase_end();
+      recover_from_reset();
+    end
+
+    // Core resets of 1 to 3 cycles in back-to-back traffic, with the edges at which the stream
+    // outputs fall and rise again
+    for (int width = 1; width <= 3; width++) begin
+      phase_begin($sformatf("traffic ahead of a %0d-cycle core reset", width));
+      q = plan_length;
+      for (int t = 4; t < 10; t++)
+        p = plan_add(t, 1'b1);
+      push_limit = plan_length;
+      send_limit = plan_length;
+      pusher_on = 1'b1;
+      wait_out_position(q + 1, 3, 1500);
+      waited = 0;
+      while (!(s_axis_tready && m_axis_tvalid) && waited < 200) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      pusher_pause();
+      phase_end();
+
+      phase_begin($sformatf("%0d-cycle core reset in traffic", width));
+      trace_start();
+      pulse_resets(width, 0, 0, 0, -1);
+      wait_core_out_of_reset(phase);
+      pusher_resync();
+      pusher_on = 1'b1;
+      wait_tiles_out(started + 1, 800);
+      trace_on = 1'b0;
+      note($sformatf("%0d-cycle core reset: %s; %s (the queue is empty after the reset, so s_axis_tready waits for a push)",
+                     width, trace_edges(1'b1, TRACE_S_READY, "s_axis_tready"), trace_edges(1'b1, TRACE_M_VALID,
+                     "m_axis_tvalid")));
+      pusher_pause();
+      phase_end();
+      recover_from_reset();
+    end
+
+    // Read response held by rready low, then a one-cycle cfg reset while the master, reset with it,
+    // holds rready high. The response must not be taken.
+    phase_begin("one-cycle cfg reset with a read response held");
+    axil_hold_response = 1'b1;
+    fork
+      axil_read_raw(ADDR_ID, 1'b0, data, aborted);
+      begin
+        waited = 0;
+        while (!s_axil_rvalid && waited < 40) begin
+          @(posedge cfg_clk);
+          waited++;
+        end
+        wait_cfg(2);
+        pulse_resets(0, 0, 1, 0, 0);
+      end
+    join
+    axil_hold_response = 1'b0;
+    wait_cfg(10);
+    expect_reg(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID read after the cfg reset");
+    phase_end();
+
+    // The same with a write response held by bready low
+    phase_begin("one-cycle cfg reset with a write response held");
+    axil_hold_response = 1'b1;
+    fork
+      begin
+        while (write_lock)
+          @(posedge cfg_clk);
+        write_lock = 1'b1;
+        axil_write_raw(ADDR_DESC_DEST, 32'hC0DE_0001, 4'hF, 1'b1, 1'b1, response, aborted);
+        write_lock = 1'b0;
+      end
+      begin
+        waited = 0;
+        while (!s_axil_bvalid && waited < 40) begin
+          @(posedge cfg_clk);
+          waited++;
+        end
+        wait_cfg(2);
+        pulse_resets(0, 0, 1, 0, 0);
+      end
+    join
+    axil_hold_response = 1'b0;
+    wait_cfg(10);
+    expect_reg(ADDR_DESC_DEST, 32'hFFFF_FFFF, 32'h0, "DESC_DEST after the cfg reset");
+    reg_write(ADDR_DESC_DEST, 32'h0BAD_F00D);
+    expect_reg(ADDR_DESC_DEST, 32'hFFFF_FFFF, 32'h0BAD_F00D, "DESC_DEST written after the cfg reset");
+    phase_end();
+
+    // cfg resets of 1 to 3 cycles, first with the port idle, then with both responses held, and the
+    // edges at which each ready and valid output falls and rises again
+    for (int width = 1; width <= 3; width++) begin
+      phase_begin($sformatf("%0d-cycle cfg reset, AXI4-Lite idle", width));
+      wait_cfg(4);
+      trace_start();
+      pulse_resets(0, 0, width, 0, 0);
+      wait_cfg(12);
+      trace_on = 1'b0;
+      note($sformatf("%0d-cycle cfg reset: %s; %s; %s", width, trace_edges(1'b0, TRACE_AW_READY, "awready"),
+                     trace_edges(1'b0, TRACE_W_READY, "wready"), trace_edges(1'b0, TRACE_AR_READY, "arready")));
+      if (cfg_trace_out[cfg_trace_count - 2][TRACE_AR_READY:TRACE_AW_READY] !== 3'b111)
+        fail($sformatf("AXI4-Lite readies (ar, w, aw) %b about 12 cfg cycles after the reset",
+                       cfg_trace_out[cfg_trace_count - 2][TRACE_AR_READY:TRACE_AW_READY]));
+      phase_end();
+
+      phase_begin($sformatf("%0d-cycle cfg reset, read and write responses held", width));
+      axil_hold_response = 1'b1;
+      fork
+        axil_read_raw(ADDR_STATUS, 1'b0, data, aborted);
+        begin
+          while (write_lock)
+            @(posedge cfg_clk);
+          write_lock = 1'b1;
+          axil_write_raw(ADDR_DESC_DEST, 32'hC0DE_0002, 4'hF, 1'b1, 1'b1, response, aborted);
+          write_lock = 1'b0;
+        end
+        begin
+          waited = 0;
+          while (!(s_axil_rvalid && s_axil_bvalid) && waited < 40) begin
+            @(posedge cfg_clk);
+            waited++;
+          end
+          trace_start();
+          wait_cfg(2);
+          pulse_resets(0, 0, width, 0, 0);
+          wait_cfg(12);
+          trace_on = 1'b0;
+        end
+      join
+      axil_hold_response = 1'b0;
+      note($sformatf("%0d-cycle cfg reset: %s; %s", width, trace_edges(1'b0, TRACE_B_VALID, "bvalid"),
+                     trace_edges(1'b0, TRACE_R_VALID, "rvalid")));
+      expect_reg(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID read after the cfg reset");
+      reg_write(ADDR_CTRL, 32'h1);
+      phase_end();
+    end
+
+    // Tiles after all of it, with the peers back to the conservative reset
+    phase = "short resets, tiles after the resets";
+    port_reset_checks = 1'b0;
+    recover_from_reset();
+    peers_follow_port = 1'b0;
+    reg_write(ADDR_CTRL, 32'h1);
+    for (int t = 10; t < 14; t++)
+      p = plan_add(t, 1'b1);
+    run_plan(plan_length, 1500);
+    print_latency_summary();
+    check_idle(3'b000, "after the short reset run");
+  endtask
+
   task automatic test_cfg_reset();
     int p;
     int first;
@@ -2495,6 +2916,14 @@ module tsunami_sre_tb;
     end
   end
 
+  initial begin : run_short_resets
+    wait (test_go);
+    if (test_name == "short_resets") begin
+      test_short_resets();
+      test_done = 1'b1;
+    end
+  end
+
   initial begin : run_directed
     wait (test_go);
     if (test_name == "directed") begin
@@ -2553,6 +2982,7 @@ module tsunami_sre_tb;
     in_stop_on = 1'b0;
     in_stop_ptr = 0;
     in_stop_beat = 0;
+    in_release_at_reset = 1'b0;
     in_gap_left = 0;
     in_gap_mark = -1;
     last_start_cycle = 0;
@@ -2570,6 +3000,12 @@ module tsunami_sre_tb;
     out_pending = 1'b0;
     latency_report = 1'b1;
     axil_random_timing = 1'b0;
+    axil_hold_response = 1'b0;
+    peers_follow_port = 1'b0;
+    port_reset_checks = 1'b0;
+    trace_on = 1'b0;
+    core_trace_count = 0;
+    cfg_trace_count = 0;
     write_lock = 1'b0;
     read_lock = 1'b0;
     write_request = 1'b0;
@@ -2599,7 +3035,7 @@ module tsunami_sre_tb;
 
     case (test_name)
       "workload", "latency", "window", "errors", "registers", "backpressure", "boundaries", "core_reset",
-      "cfg_reset", "both_resets", "directed": begin
+      "cfg_reset", "both_resets", "directed", "short_resets": begin
         test_go = 1'b1;
         wait (test_done);
       end

@@ -19,6 +19,7 @@ runs=(
   "+test=cfg_reset"
   "+test=both_resets"
   "+test=directed"
+  "+test=short_resets"
 )
 
 # Build
