@@ -664,6 +664,20 @@ guard.
    * - one element in every row
      - 11
      - 20
+   * - one element in every row, ``s_axis_tlast`` on beat 0
+     - 10
+     -
+   * - rows 0 to 3 with 30 elements, then one in every row,
+       ``s_axis_tlast`` on beat 4
+     - 10
+     -
+   * - all zero, ``s_axis_tlast`` on beat 0
+     - 16
+     -
+   * - rows 0 to 15 empty, then one element in every row,
+       ``s_axis_tlast`` on beat 1
+     - 10
+     -
 
 .. list-table::
    :header-rows: 1

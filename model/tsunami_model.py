@@ -603,7 +603,22 @@ def case_errors(seed):
     tiles.append(gen.bitmap_tile(counts, note="normal"))
     tiles.append(gen.dense_tile(late_beats=30, note="dense, tlast 30 beats late (64 beats)"))
     tiles.append(gen.bitmap_tile([1] * TILE_ROWS, note="normal after 30 discarded beats"))
+    tiles += early_short_tiles(gen)
     return tiles
+
+
+def early_short_tiles(gen):
+    """Early tlast on a beat that ends up to 16 short records."""
+    return [
+        gen.bitmap_tile([1] * TILE_ROWS, early_beats=1,
+                        note="one nonzero a row, tlast early on beat 0, which ends 10 records and starts an 11th"),
+        gen.bitmap_tile([30] * 4 + [1] * 28, early_beats=5,
+                        note="rows 0 to 3 with 30 nonzeros, then one a row, tlast early on beat 4"),
+        gen.bitmap_tile([0] * TILE_ROWS, early_beats=1, note="all zero, tlast early on beat 0"),
+        gen.bitmap_tile([0] * 16 + [1] * 16, early_beats=2,
+                        note="rows 0 to 15 empty, then one nonzero a row, tlast early on beat 1"),
+    ]
+
 
 
 def case_random(seed, count=36):

@@ -66,6 +66,10 @@ module tsunami_sre_tb;
   localparam int DIR_CUT_COUNT = 5;
   localparam int RING_SLOTS = 7;
 
+  // Tiles of the errors case file with an early tlast after short records
+  localparam int ERR_EARLY_SHORT_FIRST = 14;
+  localparam int ERR_EARLY_SHORT_COUNT = 4;
+
   // Ports
   logic core_clk;
   logic cfg_clk;
@@ -1485,6 +1489,20 @@ module tsunami_sre_tb;
     wait_ingress_done(upto, limit);
   endtask
 
+  // Send one plan entry to an idle engine, its descriptor pushed and prefetched before the first beat
+  task automatic send_alone(input int p);
+    push_limit = p + 1;
+    pusher_on = 1'b1;
+    while (push_ptr < p + 1)
+      @(posedge cfg_clk);
+    pusher_pause();
+    wait_core(20);
+    send_limit = p + 1;
+    wait_tiles_out(p + 1, 400);
+    wait_ingress_done(p + 1, 100);
+    wait_core(30);
+  endtask
+
   // Check that nothing is in flight and the counters match
   task automatic check_idle(input logic [2:0] errors, input string what);
     logic [31:0] status;
@@ -1792,6 +1810,20 @@ module tsunami_sre_tb;
     wait_core(12);
     expect_reg(ADDR_ERROR, 32'h7, {29'h0, all_errors}, "ERROR after the back-to-back error tiles");
     reg_write(ADDR_ERROR, 32'h7);
+
+    // Early tlast on a beat that ends many short records, each tile alone with its descriptor queued
+    phase_begin("early tlast after short records, each tile alone");
+    for (int t = ERR_EARLY_SHORT_FIRST; t < ERR_EARLY_SHORT_FIRST + ERR_EARLY_SHORT_COUNT; t++) begin
+      p = plan_add(t, 1'b1);
+      send_alone(p);
+      note($sformatf("case tile %0d, tlast on beat %0d, %0d records in it: latency %0d cycles (limit %0d)", t,
+                     tile_close_beat(t), tile_tail_records(t), plan_latency[p], LATENCY_LIMIT));
+    end
+    expect_reg(ADDR_ERROR, 32'h7, 32'h1, "ERROR after the early tlast tiles");
+    reg_write(ADDR_ERROR, 32'h7);
+    phase_end();
+
+    phase = "errors";
     print_latency_summary();
     check_idle(3'b000, "after the error cases");
   endtask

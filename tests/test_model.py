@@ -230,6 +230,10 @@ def nonzeros(tile):
     return sum(1 for row in tile.parsed.rows for e in row if not model.is_zero(e))
 
 
+def row_counts(tile):
+    return [sum(1 for e in row if not model.is_zero(e)) for row in tile.parsed.rows]
+
+
 def test_split_density_tiles():
     # 16 records of 30 halfwords and 16 of 28 fill 29 beats exactly, 864 nonzeros (84.4%)
     gen = model.Generator(8)
@@ -342,6 +346,21 @@ def test_workload_mix_holds_the_clustered_tiles():
     assert len(mix) == 24
     assert sum(1 for t in mix if t.note.startswith("clustered")) == 2
     assert sum(1 for t in mix if t.note.startswith("2:4 clustered")) == 2
+
+
+def test_early_tlast_after_short_records():
+    tiles = model.case_errors(4)[14:]
+    assert len(tiles) == 4
+    assert [len(t.beats) for t in tiles] == [1, 5, 1, 2]
+    assert all(t.parsed.errors == model.ERR_TLAST_EARLY for t in tiles)
+    assert [t.parsed.records for t in tiles] == [10, 14, 16, 26]
+    assert [t.parsed.tail_records for t in tiles] == [10, 10, 16, 10]
+
+    # The records that end in the tlast beat are kept, the cut one and the rest are zero
+    assert row_counts(tiles[0])[:11] == [1] * 10 + [0]
+    assert row_counts(tiles[1])[:15] == [30] * 4 + [1] * 10 + [0]
+    assert all(e == 0 for row in tiles[2].parsed.rows for e in row)
+    assert row_counts(tiles[3])[15:27] == [0] + [1] * 10 + [0]
 
 
 def test_case_file_round_trip(tmp_path=None):
