@@ -66,6 +66,7 @@
       "+test=cfg_reset",
       "+test=both_resets",
       "+test=directed",
+      "+test=throughput",
       "+test=short_resets"
     ]
   },

@@ -559,7 +559,10 @@ back-to-back tiles of either format because the next descriptor and the first
 beat of the next tile are fetched ahead and a half is released by row group.
 The workload run of the testbench measures them as the mean number of cycles
 between trailer handshakes (``FIGURE tile_cycles_85pct`` and ``FIGURE
-tile_cycles_dense``).
+tile_cycles_dense``). The throughput run sends 40 back-to-back tiles of each
+shape in the table and takes the mean over the last 34, with ``ALIGN_BEATS`` at
+2 and at 3. It fails where a figure is above its goal, which for two shapes
+alternating is the mean of their own goals.
 
 .. list-table::
    :header-rows: 1
@@ -584,6 +587,54 @@ tile_cycles_dense``).
        (``tile_cycles_split_rows``)
      - 32.0
      - 32.00
+   * - all zero (``tile_cycles_zero``)
+     - 32.0
+     -
+   * - all zero, bitmap and 2:4 alternating
+       (``tile_cycles_zero_bitmap_and_24``)
+     - 32.0
+     -
+   * - 1, 4, 32 and 64 nonzero at random places (``tile_cycles_nonzero_1``,
+       ``_4``, ``_32``, ``_64``)
+     - 32.0
+     -
+   * - one nonzero in every row (``tile_cycles_one_a_row``)
+     - 32.0
+     -
+   * - 870 nonzero (``tile_cycles_nonzero_870``)
+     - 32.0
+     -
+   * - dense and all zero alternating (``tile_cycles_dense_and_zero``)
+     - 33.5
+     -
+   * - 870 nonzero and all zero alternating (``tile_cycles_870_and_zero``)
+     - 32.0
+     -
+   * - columns 0 to 3 empty, column 4 with 6 elements, 870 nonzero
+       (``tile_cycles_short_columns_0_870``)
+     - 32.0
+     -
+   * - columns 1 to 7 with one element, 807 nonzero
+       (``tile_cycles_short_columns_1_807``)
+     - 32.0
+     -
+   * - columns 20 to 24 empty, 864 nonzero
+       (``tile_cycles_short_columns_20_864``)
+     - 32.0
+     -
+   * - column 0 dense, columns 1 to 4 empty, 870 nonzero
+       (``tile_cycles_short_columns_1_870``)
+     - 32.0
+     -
+   * - one element in each of rows 0 to 4, 1 to 5, 1 to 7, 20 to 26 or 12
+       to 19, the other rows dense (``tile_cycles_short_rows_0_869``,
+       ``_1_869``, ``_1_807``, ``_20_807``, ``_12_776``)
+     - 32.0
+     -
+   * - 870 nonzero with egress record 0 of 33 or 34 halfwords
+       (``tile_cycles_record0_33``, ``_34``)
+     - 32.0
+     -
 
 The last case sets the size of the packer's accumulator. Its tiles have 31
 egress beats, so the stream may idle for one cycle a tile. Records 0 to 3 hold
@@ -691,7 +742,7 @@ guard.
      - 20
    * - errors
      - 20
-   * - short resets
+   * - throughput, short resets
      -
 
 Pacing guard

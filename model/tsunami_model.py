@@ -427,6 +427,32 @@ class Generator:
             groups.append((p0, p1, self.value() if g == group else 0, 0))
         return sparse24_record(groups)
 
+    def sparse24_values_tile(self, value_rows=(), **options):
+        """A 2:4 tile whose values are all zero codes except v0 of one group in each of value_rows."""
+        records = []
+        for r in range(TILE_ROWS):
+            if r in value_rows:
+                records.append(self.sparse24_sparse_row(r % 8))
+            else:
+                groups = [tuple(sorted(self.rng.sample(range(4), 2))) + (0, 0) for _ in range(8)]
+                records.append(sparse24_record(groups))
+        return self.tile(SPARSE24, records, **options)
+
+    def scattered_tile(self, nonzeros, **options):
+        """A bitmap tile with its nonzero elements at random places."""
+        rows = [[None] * 32 for _ in range(TILE_ROWS)]
+        for place in self.rng.sample(range(TILE_ROWS * 32), nonzeros):
+            rows[place // 32][place % 32] = self.value()
+        return self.tile(BITMAP, [bitmap_record(row) for row in rows], **options)
+
+    def column_tile(self, counts, **options):
+        """A bitmap tile with counts[j] nonzero elements in column j, in random rows."""
+        rows = [[None] * 32 for _ in range(TILE_ROWS)]
+        for j, count in enumerate(counts):
+            for i in self.rng.sample(range(TILE_ROWS), count):
+                rows[i][j] = self.value()
+        return self.tile(BITMAP, [bitmap_record(row) for row in rows], **options)
+
     def dense_tile(self, **options):
         return self.bitmap_tile([32] * TILE_ROWS, **options)
 
@@ -464,6 +490,40 @@ def case_workload(seed):
     tiles.insert(14, clustered_bitmap_tile(gen, klass=CLASS_85PCT, random_padding=False))
     tiles.insert(18, clustered_sparse24_tile(gen, klass=CLASS_85PCT, random_padding=False))
     return tiles
+
+
+def spread(total, count):
+    """Counts for count lines adding up to total, the larger ones first."""
+    base, extra = divmod(total, count)
+    return [base + 1] * extra + [base] * (count - extra)
+
+
+def short_column_tiles(gen, **options):
+    """Runs of empty or one-element columns among dense ones, 807 to 870 nonzeros."""
+    shapes = (
+        ([0] * 4 + [6] + [32] * 27, "columns 0 to 3 empty, column 4 with 6 elements, 870 nonzeros"),
+        ([32] + [1] * 7 + [32] * 24, "columns 1 to 7 with one element, 807 nonzeros"),
+        ([32] * 20 + [0] * 5 + [32] * 7, "columns 20 to 24 empty, 864 nonzeros"),
+        ([32] + [0] * 4 + spread(838, 27), "column 0 dense, columns 1 to 4 empty, 870 nonzeros"),
+    )
+    return [gen.column_tile(counts, note=note, **options) for counts, note in shapes]
+
+
+def short_row_tiles(gen, **options):
+    """One-element rows among dense ones: rows 0 to 4, 1 to 5, 1 to 7, 20 to 26 and 12 to 19."""
+    tiles = []
+    for first, count in ((0, 5), (1, 5), (1, 7), (20, 7), (12, 8)):
+        counts = [32] * first + [1] * count + [32] * (TILE_ROWS - first - count)
+        note = "rows %d to %d with one element, %d nonzeros" % (first, first + count - 1, sum(counts))
+        tiles.append(gen.bitmap_tile(counts, note=note, **options))
+    return tiles
+
+
+def long_record0_tiles(gen, **options):
+    """870 nonzeros with column 0 holding 31 and 32 elements, so egress record 0 is 33 and 34 halfwords."""
+    return [gen.column_tile([first] + spread(870 - first, 31),
+                            note="column 0 with %d elements, 870 nonzeros" % first, **options)
+            for first in (31, 32)]
 
 
 def clustered_bitmap_tile(gen, **options):
@@ -620,7 +680,6 @@ def early_short_tiles(gen):
     ]
 
 
-
 def case_random(seed, count=36):
     gen = Generator(seed)
     return [gen.random_tile() for _ in range(count)]
@@ -715,6 +774,26 @@ def case_directed(seed):
     return tiles
 
 
+THROUGHPUT_VARIANTS = 8
+
+
+def case_throughput(seed):
+    gen = Generator(seed)
+    tiles = [
+        gen.bitmap_tile([0] * TILE_ROWS, note="all zero"),
+        gen.sparse24_values_tile(note="2:4, all values zero"),
+    ]
+    for count in (1, 4, 32, 64):
+        for _ in range(THROUGHPUT_VARIANTS):
+            tiles.append(gen.scattered_tile(count, note="%d nonzero%s at random places" % (count, "s" * (count > 1))))
+    tiles.append(gen.bitmap_tile([1] * TILE_ROWS, note="one nonzero a row, 11 records end in the last beat"))
+    tiles.append(gen.dense_tile(note="dense"))
+    tiles.append(gen.bitmap_tile(gen.density_counts(870), note="85%, 870 nonzeros"))
+    tiles += short_column_tiles(gen)
+    tiles += short_row_tiles(gen)
+    tiles += long_record0_tiles(gen)
+    return tiles
+
 
 CASES = {
     "workload": (case_workload, 1, "sustained workload, 24 tiles up to 85% then 20 dense"),
@@ -727,6 +806,7 @@ CASES = {
     "resets": (case_resets, 6, "tiles for the reset runs"),
     "queue": (case_queue, 7, "small tiles for the register and queue run"),
     "directed": (case_directed, 8, "directed tiles for half reuse, last-beat pacing, clustered rows and ring slots"),
+    "throughput": (case_throughput, 9, "one tile of each shape for the throughput run"),
 }
 
 

@@ -2,7 +2,9 @@
 
 `timescale 1ns/1ps
 
-module tsunami_sre_tb;
+module tsunami_sre_tb #(
+  parameter int ALIGN_BEATS = 2
+);
 
   // Register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -64,7 +66,33 @@ module tsunami_sre_tb;
   localparam int DIR_ZERO_AT_12 = 12;
   localparam int DIR_CUT_FIRST = 13;
   localparam int DIR_CUT_COUNT = 5;
-  localparam int RING_SLOTS = 7;
+  localparam int RING_SLOTS = ALIGN_BEATS + 5;
+
+  // Tiles of the throughput case file, the sparse shapes in several arrangements each
+  localparam int THR_VARIANTS = 8;
+  localparam int THR_ZERO = 0;
+  localparam int THR_ZERO_24 = 1;
+  localparam int THR_NONZERO_1 = 2;
+  localparam int THR_NONZERO_4 = THR_NONZERO_1 + THR_VARIANTS;
+  localparam int THR_NONZERO_32 = THR_NONZERO_4 + THR_VARIANTS;
+  localparam int THR_NONZERO_64 = THR_NONZERO_32 + THR_VARIANTS;
+  localparam int THR_ONE_A_ROW = THR_NONZERO_64 + THR_VARIANTS;
+  localparam int THR_DENSE = THR_ONE_A_ROW + 1;
+  localparam int THR_NONZERO_870 = THR_DENSE + 1;
+  localparam int THR_COLUMNS_0_870 = THR_NONZERO_870 + 1;
+  localparam int THR_COLUMNS_1_807 = THR_COLUMNS_0_870 + 1;
+  localparam int THR_COLUMNS_20_864 = THR_COLUMNS_1_807 + 1;
+  localparam int THR_COLUMNS_1_870 = THR_COLUMNS_20_864 + 1;
+  localparam int THR_ROWS_0_869 = THR_COLUMNS_1_870 + 1;
+  localparam int THR_ROWS_1_869 = THR_ROWS_0_869 + 1;
+  localparam int THR_ROWS_1_807 = THR_ROWS_1_869 + 1;
+  localparam int THR_ROWS_20_807 = THR_ROWS_1_807 + 1;
+  localparam int THR_ROWS_12_776 = THR_ROWS_20_807 + 1;
+  localparam int THR_RECORD0_33 = THR_ROWS_12_776 + 1;
+  localparam int THR_RECORD0_34 = THR_RECORD0_33 + 1;
+  localparam int THR_SHAPES = 21;
+  localparam int THR_TILES = 40;
+  localparam int THR_SKIPPED = 6;
 
   // Tiles of the errors case file with an early tlast after short records
   localparam int ERR_EARLY_SHORT_FIRST = 14;
@@ -106,7 +134,9 @@ module tsunami_sre_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
-  tsunami_sre dut (
+  tsunami_sre #(
+    .ALIGN_BEATS(ALIGN_BEATS)
+  ) dut (
     .core_clk(core_clk),
     .cfg_clk(cfg_clk),
     .core_rst_n(core_rst_n),
@@ -1715,6 +1745,90 @@ module tsunami_sre_tb;
     check_idle(3'b000, "after the workload");
   endtask
 
+  // Runs of back-to-back tiles of one shape, or of two shapes alternating. A shape of several
+  // variants uses them in turn.
+  function automatic void throughput_shape(input int shape, output string name, output int first_tile,
+                                           output int first_variants, output int second_tile);
+    first_variants = 1;
+    second_tile = -1;
+    case (shape)
+      0: begin name = "zero"; first_tile = THR_ZERO; end
+      1: begin name = "zero_bitmap_and_24"; first_tile = THR_ZERO; second_tile = THR_ZERO_24; end
+      2: begin name = "nonzero_1"; first_tile = THR_NONZERO_1; first_variants = THR_VARIANTS; end
+      3: begin name = "nonzero_4"; first_tile = THR_NONZERO_4; first_variants = THR_VARIANTS; end
+      4: begin name = "nonzero_32"; first_tile = THR_NONZERO_32; first_variants = THR_VARIANTS; end
+      5: begin name = "nonzero_64"; first_tile = THR_NONZERO_64; first_variants = THR_VARIANTS; end
+      6: begin name = "one_a_row"; first_tile = THR_ONE_A_ROW; end
+      7: begin name = "nonzero_870"; first_tile = THR_NONZERO_870; end
+      8: begin name = "dense_and_zero"; first_tile = THR_DENSE; second_tile = THR_ZERO; end
+      9: begin name = "870_and_zero"; first_tile = THR_NONZERO_870; second_tile = THR_ZERO; end
+      10: begin name = "short_columns_0_870"; first_tile = THR_COLUMNS_0_870; end
+      11: begin name = "short_columns_1_807"; first_tile = THR_COLUMNS_1_807; end
+      12: begin name = "short_columns_20_864"; first_tile = THR_COLUMNS_20_864; end
+      13: begin name = "short_columns_1_870"; first_tile = THR_COLUMNS_1_870; end
+      14: begin name = "short_rows_0_869"; first_tile = THR_ROWS_0_869; end
+      15: begin name = "short_rows_1_869"; first_tile = THR_ROWS_1_869; end
+      16: begin name = "short_rows_1_807"; first_tile = THR_ROWS_1_807; end
+      17: begin name = "short_rows_20_807"; first_tile = THR_ROWS_20_807; end
+      18: begin name = "short_rows_12_776"; first_tile = THR_ROWS_12_776; end
+      19: begin name = "record0_33"; first_tile = THR_RECORD0_33; end
+      default: begin name = "record0_34"; first_tile = THR_RECORD0_34; end
+    endcase
+  endfunction
+
+  // Cycles a tile may take: 32 up to 870 nonzeros (85%), 35 above
+  function automatic real tile_bound(input int tile);
+    return tile_nonzeros(tile) <= 870 ? 32.0 : 35.0;
+  endfunction
+
+  task automatic test_throughput();
+    int p;
+    int first;
+    int first_tile;
+    int first_variants;
+    int second_tile;
+    string name;
+    real mean;
+    real bound;
+    start_up();
+    watchdog_limit = 120000;
+    for (int shape = 0; shape < THR_SHAPES; shape++) begin
+      throughput_shape(shape, name, first_tile, first_variants, second_tile);
+      phase_begin($sformatf("throughput %s", name));
+
+      // Queue 32 descriptors before enabling, so the ingress never waits for one
+      reg_write(ADDR_CTRL, 32'h0);
+      first = plan_length;
+      for (int i = 0; i < THR_TILES; i++)
+        p = plan_add(second_tile >= 0 && i % 2 == 1 ? second_tile : first_tile + i % first_variants, 1'b1);
+      push_limit = first + 32;
+      pusher_on = 1'b1;
+      while (push_ptr < first + 32)
+        @(posedge cfg_clk);
+      send_limit = plan_length;
+      reg_write(ADDR_CTRL, 32'h1);
+      run_plan(plan_length, 100 * THR_TILES);
+      pusher_pause();
+
+      // Mean over the tiles after the first few, each against its own bound
+      bound = 0.0;
+      for (int i = first + THR_SKIPPED; i <= p; i++)
+        bound += tile_bound(plan_tile[i]);
+      bound = bound / (p - first - THR_SKIPPED + 1);
+      mean = tile_period(first + THR_SKIPPED - 1, p);
+      $display("FIGURE tile_cycles_%s %0.2f", name, mean);
+      if (mean > bound)
+        fail($sformatf("tiles of shape %s back to back take %0.2f cycles each, over %0.2f", name, mean, bound));
+      note($sformatf("%0.2f cycles a tile (bound %0.2f), worst latency %0d cycles", mean, bound,
+                     worst_latency(first, p)));
+      phase_end();
+      wait_core(30);
+    end
+    phase = "throughput";
+    print_latency_summary();
+    check_idle(3'b000, "after the throughput runs");
+  endtask
+
   task automatic test_latency();
     int p;
     start_up();
@@ -2948,6 +3062,14 @@ module tsunami_sre_tb;
     end
   end
 
+  initial begin : run_throughput
+    wait (test_go);
+    if (test_name == "throughput") begin
+      test_throughput();
+      test_done = 1'b1;
+    end
+  end
+
   initial begin : run_short_resets
     wait (test_go);
     if (test_name == "short_resets") begin
@@ -3053,10 +3175,11 @@ module tsunami_sre_tb;
     reset_step = -1;
     reset_start_cycle = 0;
     last_dest = 32'h0;
-    $display("[0] bench: test %s, seed %0d, core_clk period %0.3f ns", test_name, seed, period_ns);
+    $display("[0] bench: test %s, seed %0d, ALIGN_BEATS %0d, core_clk period %0.3f ns", test_name, seed, ALIGN_BEATS,
+             period_ns);
 
     case (test_name)
-      "workload", "latency", "window", "errors", "directed": case_name = test_name;
+      "workload", "latency", "window", "errors", "directed", "throughput": case_name = test_name;
       "registers": case_name = "queue";
       "backpressure": case_name = seed % 2 == 0 ? "random_2" : "random_1";
       "boundaries": case_name = "worst";
@@ -3067,7 +3190,7 @@ module tsunami_sre_tb;
 
     case (test_name)
       "workload", "latency", "window", "errors", "registers", "backpressure", "boundaries", "core_reset",
-      "cfg_reset", "both_resets", "directed", "short_resets": begin
+      "cfg_reset", "both_resets", "directed", "throughput", "short_resets": begin
         test_go = 1'b1;
         wait (test_done);
       end

@@ -1,5 +1,6 @@
 #!/bin/bash
-# Build the top-level testbench with Verilator and run every plusargs entry
+# Build the top-level testbench with Verilator and run every plusargs entry, then the runs that depend on
+# the alignment window again with ALIGN_BEATS at 3
 set -u
 
 cd "$(dirname "$0")/.."
@@ -19,41 +20,76 @@ runs=(
   "+test=cfg_reset"
   "+test=both_resets"
   "+test=directed"
+  "+test=throughput"
   "+test=short_resets"
 )
 
-# Build
-echo "building the bench in $out"
-if ! verilator --binary --timing -j 2 -Wno-fatal --top-module tsunami_sre_tb \
-    rtl/*.sv tb/macros/*.v tb/*.sv --Mdir "$out/obj" -o tsunami_sre_tb > "$out/build.log" 2>&1; then
-  grep -m 20 -A 3 "%Error" "$out/build.log"
-  echo "build failed, see $out/build.log"
-  echo "0 passed, ${#runs[@]} failed"
-  exit 1
-fi
+# Runs that depend on the alignment window, repeated with ALIGN_BEATS at 3
+align3_runs=(
+  "+test=workload"
+  "+test=latency"
+  "+test=window"
+  "+test=errors"
+  "+test=directed"
+  "+test=throughput"
+)
 
-# Run each entry from the project root, with the clock period last as the signoff tool adds it
 passed=0
 failed=0
-for args in "${runs[@]}"; do
-  name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
-  log="$out/$name.log"
-  start=$(date +%s.%N)
-  # shellcheck disable=SC2086
-  timeout 120 "$out/obj/tsunami_sre_tb" $args +period_ns=0.889 > "$log" 2>&1
-  status=$?
-  seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  last=$(grep -v '^- ' "$log" | tail -n 1)
-  figures=$(grep '^FIGURE' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
-  if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
-    passed=$((passed + 1))
-    printf "PASS %-28s %6.1f s %s\n" "$name" "$seconds" "$figures"
-  else
-    failed=$((failed + 1))
-    checks=$(grep -c "CHECK FAILED" "$log")
-    printf "FAIL %-28s %6.1f s exit %d, %d checks failed, see %s\n" "$name" "$seconds" "$status" "$checks" "$log"
+
+# Build the bench into a folder of its own, with extra Verilator options
+build() {
+  local dir=$1
+  shift
+  mkdir -p "$dir"
+  echo "building the bench in $dir $*"
+  if ! verilator --binary --timing -j 2 -Wno-fatal --top-module tsunami_sre_tb "$@" \
+      rtl/*.sv tb/macros/*.v tb/*.sv --Mdir "$dir/obj" -o tsunami_sre_tb > "$dir/build.log" 2>&1; then
+    grep -m 20 -A 3 "%Error" "$dir/build.log"
+    echo "build failed, see $dir/build.log"
+    return 1
   fi
-done
+}
+
+# Run each entry from the project root, with the clock period last as the signoff tool adds it
+run_all() {
+  local dir=$1 label=$2 args name log start status seconds last figures checks
+  shift 2
+  for args in "$@"; do
+    name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
+    log="$dir/$name.log"
+    start=$(date +%s.%N)
+    # shellcheck disable=SC2086
+    timeout 120 "$dir/obj/tsunami_sre_tb" $args +period_ns=0.889 > "$log" 2>&1
+    status=$?
+    seconds=$(echo "$(date +%s.%N) - $start" | bc)
+    last=$(grep -v '^- ' "$log" | tail -n 1)
+    figures=$(grep '^FIGURE' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
+    if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+      passed=$((passed + 1))
+      printf "PASS %-36s %6.1f s %s\n" "$label$name" "$seconds" "$figures"
+    else
+      failed=$((failed + 1))
+      checks=$(grep -c "CHECK FAILED" "$log")
+      printf "FAIL %-36s %6.1f s exit %d, %d checks failed, see %s %s\n" "$label$name" "$seconds" "$status" "$checks" \
+        "$log" "$figures"
+    fi
+  done
+}
+
+# Default build, as the signoff tool builds it
+if build "$out"; then
+  run_all "$out" "" "${runs[@]}"
+else
+  failed=$((failed + ${#runs[@]}))
+fi
+
+# ALIGN_BEATS at 3
+if build "$out/align3" -GALIGN_BEATS=3; then
+  run_all "$out/align3" "align3 " "${align3_runs[@]}"
+else
+  failed=$((failed + ${#align3_runs[@]}))
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -234,6 +234,10 @@ def row_counts(tile):
     return [sum(1 for e in row if not model.is_zero(e)) for row in tile.parsed.rows]
 
 
+def column_counts(tile):
+    return [sum(1 for i in range(32) if not model.is_zero(tile.parsed.rows[i][j])) for j in range(32)]
+
+
 def test_split_density_tiles():
     # 16 records of 30 halfwords and 16 of 28 fill 29 beats exactly, 864 nonzeros (84.4%)
     gen = model.Generator(8)
@@ -346,6 +350,39 @@ def test_workload_mix_holds_the_clustered_tiles():
     assert len(mix) == 24
     assert sum(1 for t in mix if t.note.startswith("clustered")) == 2
     assert sum(1 for t in mix if t.note.startswith("2:4 clustered")) == 2
+
+
+def test_throughput_case_set():
+    tiles = model.case_throughput(9)
+    variants = model.THROUGHPUT_VARIANTS
+    assert len(tiles) == 16 + 4 * variants
+    assert [nonzeros(t) for t in tiles[:2]] == [0, 0]
+    assert [t.form for t in tiles[:2]] == [model.BITMAP, model.SPARSE24]
+    assert [len(t.beats) for t in tiles[:2]] == [2, 18]
+
+    # Sparse tiles in several random arrangements each
+    scattered = tiles[2:2 + 4 * variants]
+    assert [nonzeros(t) for t in scattered] == [n for n in (1, 4, 32, 64) for _ in range(variants)]
+    assert len(set(tuple(row_counts(t)) for t in scattered[2 * variants:3 * variants])) > 1
+    rest = tiles[2 + 4 * variants:]
+    assert row_counts(rest[0]) == [1] * 32
+    assert rest[0].parsed.tail_records == 11
+    assert [nonzeros(t) for t in rest[1:3]] == [1024, 870]
+
+    # Short columns: egress beats and record 1's offset
+    assert [nonzeros(t) for t in rest[3:7]] == [870, 807, 864, 870]
+    assert [len(t.out) for t in rest[3:7]] == [32, 29, 30, 31]
+    assert column_counts(rest[3])[:5] == [0, 0, 0, 0, 6]
+    assert column_counts(rest[6])[:5] == [32, 0, 0, 0, 0]
+
+    # Short rows, the first of them at the start of the tile
+    assert [nonzeros(t) for t in rest[7:12]] == [869, 869, 807, 807, 776]
+    assert row_counts(rest[7])[:6] == [1] * 5 + [32]
+    assert row_counts(rest[11])[11:21] == [32] + [1] * 8 + [32]
+
+    # Record 0 of 33 and 34 halfwords runs into the second payload beat
+    assert [t.out[-1][0][1] for t in rest[12:14]] == [33, 34]
+    assert all(t.parsed.errors == 0 for t in tiles)
 
 
 def test_early_tlast_after_short_records():
