@@ -562,7 +562,9 @@ between trailer handshakes (``FIGURE tile_cycles_85pct`` and ``FIGURE
 tile_cycles_dense``). The throughput run sends 40 back-to-back tiles of each
 shape in the table and takes the mean over the last 34, with ``ALIGN_BEATS`` at
 2 and at 3. It fails where a figure is above its goal, which for two shapes
-alternating is the mean of their own goals.
+alternating is the mean of their own goals. The workload run's 85% class also
+holds all-zero and nearly empty tiles of both formats and the arrangements in
+the table, and the workload run fails where a class is above its goal.
 
 .. list-table::
    :header-rows: 1

@@ -489,6 +489,19 @@ def case_workload(seed):
     tiles.insert(9, clustered_sparse24_tile(gen, klass=CLASS_85PCT, random_padding=False))
     tiles.insert(14, clustered_bitmap_tile(gen, klass=CLASS_85PCT, random_padding=False))
     tiles.insert(18, clustered_sparse24_tile(gen, klass=CLASS_85PCT, random_padding=False))
+
+    # Add sparse tiles and the worst arrangements, each group followed by one of the tiles above.
+    # They are made last, so the tiles above keep their data.
+    options = {"klass": CLASS_85PCT, "random_padding": False}
+    sparse = sparse_tiles(gen, **options)
+    groups = [sparse[0:4], [sparse[4]], [sparse[5]], [sparse[6]]]
+    groups += [[tile] for tile in short_column_tiles(gen, **options)]
+    groups += [[tile] for tile in short_row_tiles(gen, **options)[1:]]
+    groups += [[tile] for tile in long_record0_tiles(gen, **options)]
+    position = 1
+    for group in groups:
+        tiles[position:position] = group
+        position += len(group) + 1
     return tiles
 
 
@@ -496,6 +509,19 @@ def spread(total, count):
     """Counts for count lines adding up to total, the larger ones first."""
     base, extra = divmod(total, count)
     return [base + 1] * extra + [base] * (count - extra)
+
+
+def sparse_tiles(gen, **options):
+    """All-zero tiles of both formats, alternating, then tiles with a few nonzeros."""
+    return [
+        gen.bitmap_tile([0] * TILE_ROWS, note="all zero", **options),
+        gen.sparse24_values_tile(note="2:4, all values zero", **options),
+        gen.bitmap_tile([0] * TILE_ROWS, note="all zero", **options),
+        gen.sparse24_values_tile(note="2:4, all values zero", **options),
+        gen.bitmap_tile(gen.density_counts(1), note="one nonzero", **options),
+        gen.bitmap_tile(gen.density_counts(4), note="4 nonzeros", **options),
+        gen.sparse24_values_tile((3, 11, 19, 27), note="2:4, 4 nonzeros", **options),
+    ]
 
 
 def short_column_tiles(gen, **options):
@@ -796,7 +822,7 @@ def case_throughput(seed):
 
 
 CASES = {
-    "workload": (case_workload, 1, "sustained workload, 24 tiles up to 85% then 20 dense"),
+    "workload": (case_workload, 1, "sustained workload, 40 tiles up to 85% then 20 dense"),
     "latency": (case_latency, 2, "latency cases"),
     "window": (case_window, 3, "alignment window cases and alternating forms"),
     "errors": (case_errors, 4, "tlast and 2:4 pair errors"),

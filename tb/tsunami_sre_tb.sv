@@ -1739,7 +1739,8 @@ module tsunami_sre_tb #(
       else
         $display("FIGURE tile_cycles_dense %0.2f", mean);
       if ((c == CLASS_85PCT && mean > 32.0) || (c == CLASS_DENSE && mean > 35.0))
-        note($sformatf("class %0d takes %0.2f cycles a tile, above the target", c, mean));
+        fail($sformatf("class %0d takes %0.2f cycles a tile, over its bound of %0d", c, mean,
+                       c == CLASS_85PCT ? 32 : 35));
     end
     print_latency_summary();
     check_idle(3'b000, "after the workload");

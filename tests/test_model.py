@@ -347,9 +347,40 @@ def test_last_beat_steps_pair_zero_records():
 def test_workload_mix_holds_the_clustered_tiles():
     tiles = model.case_workload(1)
     mix = [t for t in tiles if t.klass == model.CLASS_85PCT]
-    assert len(mix) == 24
+    assert len(mix) == 41
     assert sum(1 for t in mix if t.note.startswith("clustered")) == 2
     assert sum(1 for t in mix if t.note.startswith("2:4 clustered")) == 2
+
+
+def test_workload_mix_holds_sparse_and_worst_tiles():
+    tiles = model.case_workload(1)
+    mix = [t for t in tiles if t.klass == model.CLASS_85PCT]
+    assert all(nonzeros(t) <= 870 for t in mix)
+    assert all(t.klass == model.CLASS_DENSE for t in tiles[len(mix):])
+
+    # All-zero tiles of both formats, alternating
+    zero = [i for i, t in enumerate(mix) if nonzeros(t) == 0]
+    assert [mix[i].form for i in zero] == [model.BITMAP, model.SPARSE24] * 2
+    assert zero == list(range(zero[0], zero[0] + 4))
+
+    # A few nonzeros in both formats
+    few = [t for t in mix if 0 < nonzeros(t) <= 4]
+    assert sorted((t.form, nonzeros(t)) for t in few) == [(model.BITMAP, 1), (model.BITMAP, 4), (model.SPARSE24, 4)]
+
+    # Short columns at the start and in mid-tile, record 0 of 33 and 34 halfwords
+    columns = [column_counts(t) for t in mix]
+    assert [0, 0, 0, 0, 6] + [32] * 27 in columns
+    assert [32] + [1] * 7 + [32] * 24 in columns
+    assert [32] * 20 + [0] * 5 + [32] * 7 in columns
+    assert any(c[0] == 32 and c[1:5] == [0] * 4 and sum(c) == 870 for c in columns)
+    record1_offsets = [t.out[-1][0][1] for t in mix if nonzeros(t) == 870]
+    assert record1_offsets.count(33) == 1
+    assert record1_offsets.count(34) == 2
+
+    # Short rows in mid-tile
+    rows = [row_counts(t) for t in mix if t.form == model.BITMAP]
+    for first, count in ((1, 5), (1, 7), (20, 7), (12, 8)):
+        assert [32] * first + [1] * count + [32] * (32 - first - count) in rows
 
 
 def test_throughput_case_set():
