@@ -65,9 +65,7 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=both_resets",
-      "+test=directed",
-      "+test=throughput",
-      "+test=short_resets"
+      "+test=directed"
     ]
   },
   "spec": "doc/specification.rst",

@@ -559,12 +559,13 @@ back-to-back tiles of either format because the next descriptor and the first
 beat of the next tile are fetched ahead and a half is released by row group.
 The workload run of the testbench measures them as the mean number of cycles
 between trailer handshakes (``FIGURE tile_cycles_85pct`` and ``FIGURE
-tile_cycles_dense``). The throughput run sends 40 back-to-back tiles of each
-shape in the table and takes the mean over the last 34, with ``ALIGN_BEATS`` at
-2 and at 3. It fails where a figure is above its goal, which for two shapes
-alternating is the mean of their own goals. The workload run's 85% class also
-holds all-zero and nearly empty tiles of both formats and the arrangements in
-the table, and the workload run fails where a class is above its goal.
+tile_cycles_dense``). The directed run also sends 40 back-to-back tiles of
+each shape in the table and takes the mean over the last 34, with
+``ALIGN_BEATS`` at 2 and at 3. It fails where a figure is above its goal, which
+for two shapes alternating is the mean of their own goals. The workload run's
+85% class also holds all-zero and nearly empty tiles of both formats and the
+arrangements in the table, and the workload run fails where a class is above
+its goal.
 
 .. list-table::
    :header-rows: 1
@@ -744,8 +745,6 @@ guard.
      - 20
    * - errors
      - 20
-   * - throughput, short resets
-     -
 
 Pacing guard
 ------------

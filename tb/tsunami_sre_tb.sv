@@ -2,6 +2,8 @@
 
 `timescale 1ns/1ps
 
+// ALIGN_BEATS must equal the block's own value, which the bench leaves at its default. The ALIGN_BEATS 3
+// build of tests/run_bench.sh sets both.
 module tsunami_sre_tb #(
   parameter int ALIGN_BEATS = 2
 );
@@ -134,9 +136,7 @@ module tsunami_sre_tb #(
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
-  tsunami_sre #(
-    .ALIGN_BEATS(ALIGN_BEATS)
-  ) dut (
+  tsunami_sre dut (
     .core_clk(core_clk),
     .cfg_clk(cfg_clk),
     .core_rst_n(core_rst_n),
@@ -1782,7 +1782,7 @@ module tsunami_sre_tb #(
     return tile_nonzeros(tile) <= 870 ? 32.0 : 35.0;
   endfunction
 
-  task automatic test_throughput();
+  task automatic throughput_shapes();
     int p;
     int first;
     int first_tile;
@@ -1791,8 +1791,6 @@ module tsunami_sre_tb #(
     string name;
     real mean;
     real bound;
-    start_up();
-    watchdog_limit = 120000;
     for (int shape = 0; shape < THR_SHAPES; shape++) begin
       throughput_shape(shape, name, first_tile, first_variants, second_tile);
       phase_begin($sformatf("throughput %s", name));
@@ -1825,9 +1823,6 @@ module tsunami_sre_tb #(
       phase_end();
       wait_core(30);
     end
-    phase = "throughput";
-    print_latency_summary();
-    check_idle(3'b000, "after the throughput runs");
   endtask
 
   task automatic test_latency();
@@ -2318,6 +2313,13 @@ module tsunami_sre_tb #(
         phase_end();
       end
     end
+
+    // Short resets with the stream peers reset by the port alone, then tiles after them
+    short_core_resets();
+    phase = "core reset, tiles after the short resets";
+    for (int t = 10; t < 14; t++)
+      p = plan_add(t, 1'b1);
+    run_plan(plan_length, 1500);
     print_latency_summary();
     check_idle(3'b000, "after the core reset run");
   endtask
@@ -2360,19 +2362,13 @@ module tsunami_sre_tb #(
     wait_core(10);
   endtask
 
-  // Short resets with peers that leave their reset at the first edge that samples the port high
-  task automatic test_short_resets();
+  // Short core resets with peers that leave their reset at the first edge that samples the port high
+  task automatic short_core_resets();
     int p;
     int q;
     int waited;
-    logic [31:0] data;
-    logic [1:0] response;
-    bit aborted;
-    start_up();
-    watchdog_limit = 100000;
     peers_follow_port = 1'b1;
     port_reset_checks = 1'b1;
-    reg_write(ADDR_CTRL, 32'h1);
 
     // Source idle at a tile boundary with a descriptor prefetched, then offering beat 0 of a new tile
     // in the first cycle after its own one-cycle reset
@@ -2468,6 +2464,18 @@ module tsunami_sre_tb #(
       phase_end();
       recover_from_reset();
     end
+    port_reset_checks = 1'b0;
+    peers_follow_port = 1'b0;
+  endtask
+
+  // Short cfg resets with a master that leaves its reset at the first edge that samples the port high
+  task automatic short_cfg_resets();
+    int waited;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+    peers_follow_port = 1'b1;
+    port_reset_checks = 1'b1;
 
     // Read response held by rready low, then a one-cycle cfg reset while the master, reset with it,
     // holds rready high. The response must not be taken.
@@ -2565,18 +2573,8 @@ module tsunami_sre_tb #(
       reg_write(ADDR_CTRL, 32'h1);
       phase_end();
     end
-
-    // Tiles after all of it, with the peers back to the conservative reset
-    phase = "short resets, tiles after the resets";
     port_reset_checks = 1'b0;
-    recover_from_reset();
     peers_follow_port = 1'b0;
-    reg_write(ADDR_CTRL, 32'h1);
-    for (int t = 10; t < 14; t++)
-      p = plan_add(t, 1'b1);
-    run_plan(plan_length, 1500);
-    print_latency_summary();
-    check_idle(3'b000, "after the short reset run");
   endtask
 
   task automatic test_cfg_reset();
@@ -2759,6 +2757,10 @@ module tsunami_sre_tb #(
     pusher_on = 1'b1;
     reg_write(ADDR_CTRL, 32'h1);
     run_plan(plan_length, 3000);
+
+    // Short resets with the AXI4-Lite master reset by the port alone
+    short_cfg_resets();
+    phase = "cfg reset, after the short resets";
     print_latency_summary();
     check_idle(3'b000, "after the cfg reset run");
   endtask
@@ -2833,7 +2835,7 @@ module tsunami_sre_tb #(
     int holds [2];
     real mean;
     start_up();
-    watchdog_limit = 60000;
+    watchdog_limit = 120000;
     reg_write(ADDR_CTRL, 32'h1);
 
     // The dense tile's last column groups are held by m_axis_tready while a tile with data in row 0
@@ -2961,6 +2963,11 @@ module tsunami_sre_tb #(
     run_plan(plan_length, 3000);
     phase_end();
 
+    // Back-to-back runs of the throughput shapes, from their own case file
+    load_case("throughput");
+    cross_check_case();
+    throughput_shapes();
+
     phase = "directed";
     print_latency_summary();
     check_idle(3'b001, "after the directed cases");
@@ -3059,22 +3066,6 @@ module tsunami_sre_tb #(
     wait (test_go);
     if (test_name == "both_resets") begin
       test_both_resets();
-      test_done = 1'b1;
-    end
-  end
-
-  initial begin : run_throughput
-    wait (test_go);
-    if (test_name == "throughput") begin
-      test_throughput();
-      test_done = 1'b1;
-    end
-  end
-
-  initial begin : run_short_resets
-    wait (test_go);
-    if (test_name == "short_resets") begin
-      test_short_resets();
       test_done = 1'b1;
     end
   end
@@ -3180,7 +3171,7 @@ module tsunami_sre_tb #(
              period_ns);
 
     case (test_name)
-      "workload", "latency", "window", "errors", "directed", "throughput": case_name = test_name;
+      "workload", "latency", "window", "errors", "directed": case_name = test_name;
       "registers": case_name = "queue";
       "backpressure": case_name = seed % 2 == 0 ? "random_2" : "random_1";
       "boundaries": case_name = "worst";
@@ -3191,7 +3182,7 @@ module tsunami_sre_tb #(
 
     case (test_name)
       "workload", "latency", "window", "errors", "registers", "backpressure", "boundaries", "core_reset",
-      "cfg_reset", "both_resets", "directed", "throughput", "short_resets": begin
+      "cfg_reset", "both_resets", "directed": begin
         test_go = 1'b1;
         wait (test_done);
       end

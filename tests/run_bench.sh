@@ -20,8 +20,6 @@ runs=(
   "+test=cfg_reset"
   "+test=both_resets"
   "+test=directed"
-  "+test=throughput"
-  "+test=short_resets"
 )
 
 # Runs that depend on the alignment window, repeated with ALIGN_BEATS at 3
@@ -31,20 +29,19 @@ align3_runs=(
   "+test=window"
   "+test=errors"
   "+test=directed"
-  "+test=throughput"
 )
 
 passed=0
 failed=0
 
-# Build the bench into a folder of its own, with extra Verilator options
+# Build a bench source into a folder of its own, with extra Verilator options
 build() {
-  local dir=$1
-  shift
+  local dir=$1 bench=$2
+  shift 2
   mkdir -p "$dir"
-  echo "building the bench in $dir $*"
+  echo "building $bench in $dir $*"
   if ! verilator --binary --timing -j 2 -Wno-fatal --top-module tsunami_sre_tb "$@" \
-      rtl/*.sv tb/macros/*.v tb/*.sv --Mdir "$dir/obj" -o tsunami_sre_tb > "$dir/build.log" 2>&1; then
+      rtl/*.sv tb/macros/*.v "$bench" --Mdir "$dir/obj" -o tsunami_sre_tb > "$dir/build.log" 2>&1; then
     grep -m 20 -A 3 "%Error" "$dir/build.log"
     echo "build failed, see $dir/build.log"
     return 1
@@ -78,14 +75,21 @@ run_all() {
 }
 
 # Default build, as the signoff tool builds it
-if build "$out"; then
+if build "$out" tb/tsunami_sre_tb.sv; then
   run_all "$out" "" "${runs[@]}"
 else
   failed=$((failed + ${#runs[@]}))
 fi
 
-# ALIGN_BEATS at 3
-if build "$out/align3" -GALIGN_BEATS=3; then
+# ALIGN_BEATS at 3. The bench instantiates the block without overriding its parameters, so this build
+# compiles a copy whose instance hands on the bench's own ALIGN_BEATS.
+mkdir -p "$out/align3"
+sed 's/^  tsunami_sre dut (/  tsunami_sre #(.ALIGN_BEATS(ALIGN_BEATS)) dut (/' tb/tsunami_sre_tb.sv \
+  > "$out/align3/tsunami_sre_tb.sv"
+if ! grep -q 'tsunami_sre #(.ALIGN_BEATS(ALIGN_BEATS)) dut (' "$out/align3/tsunami_sre_tb.sv"; then
+  echo "the block's instance was not found in tb/tsunami_sre_tb.sv"
+  failed=$((failed + ${#align3_runs[@]}))
+elif build "$out/align3" "$out/align3/tsunami_sre_tb.sv" -GALIGN_BEATS=3; then
   run_all "$out/align3" "align3 " "${align3_runs[@]}"
 else
   failed=$((failed + ${#align3_runs[@]}))
