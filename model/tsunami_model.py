@@ -427,6 +427,32 @@ class Generator:
             groups.append((p0, p1, self.value() if g == group else 0, 0))
         return sparse24_record(groups)
 
+    def sparse24_values_tile(self, value_rows=(), **options):
+        """A 2:4 tile whose values are all zero codes except v0 of one group in each of value_rows."""
+        records = []
+        for r in range(TILE_ROWS):
+            if r in value_rows:
+                records.append(self.sparse24_sparse_row(r % 8))
+            else:
+                groups = [tuple(sorted(self.rng.sample(range(4), 2))) + (0, 0) for _ in range(8)]
+                records.append(sparse24_record(groups))
+        return self.tile(SPARSE24, records, **options)
+
+    def scattered_tile(self, nonzeros, **options):
+        """A bitmap tile with its nonzero elements at random places."""
+        rows = [[None] * 32 for _ in range(TILE_ROWS)]
+        for place in self.rng.sample(range(TILE_ROWS * 32), nonzeros):
+            rows[place // 32][place % 32] = self.value()
+        return self.tile(BITMAP, [bitmap_record(row) for row in rows], **options)
+
+    def column_tile(self, counts, **options):
+        """A bitmap tile with counts[j] nonzero elements in column j, in random rows."""
+        rows = [[None] * 32 for _ in range(TILE_ROWS)]
+        for j, count in enumerate(counts):
+            for i in self.rng.sample(range(TILE_ROWS), count):
+                rows[i][j] = self.value()
+        return self.tile(BITMAP, [bitmap_record(row) for row in rows], **options)
+
     def dense_tile(self, **options):
         return self.bitmap_tile([32] * TILE_ROWS, **options)
 
@@ -463,7 +489,67 @@ def case_workload(seed):
     tiles.insert(9, clustered_sparse24_tile(gen, klass=CLASS_85PCT, random_padding=False))
     tiles.insert(14, clustered_bitmap_tile(gen, klass=CLASS_85PCT, random_padding=False))
     tiles.insert(18, clustered_sparse24_tile(gen, klass=CLASS_85PCT, random_padding=False))
+
+    # Add sparse tiles and the worst arrangements, each group followed by one of the tiles above.
+    # They are made last, so the tiles above keep their data.
+    options = {"klass": CLASS_85PCT, "random_padding": False}
+    sparse = sparse_tiles(gen, **options)
+    groups = [sparse[0:4], [sparse[4]], [sparse[5]], [sparse[6]]]
+    groups += [[tile] for tile in short_column_tiles(gen, **options)]
+    groups += [[tile] for tile in short_row_tiles(gen, **options)[1:]]
+    groups += [[tile] for tile in long_record0_tiles(gen, **options)]
+    position = 1
+    for group in groups:
+        tiles[position:position] = group
+        position += len(group) + 1
     return tiles
+
+
+def spread(total, count):
+    """Counts for count lines adding up to total, the larger ones first."""
+    base, extra = divmod(total, count)
+    return [base + 1] * extra + [base] * (count - extra)
+
+
+def sparse_tiles(gen, **options):
+    """All-zero tiles of both formats, alternating, then tiles with a few nonzeros."""
+    return [
+        gen.bitmap_tile([0] * TILE_ROWS, note="all zero", **options),
+        gen.sparse24_values_tile(note="2:4, all values zero", **options),
+        gen.bitmap_tile([0] * TILE_ROWS, note="all zero", **options),
+        gen.sparse24_values_tile(note="2:4, all values zero", **options),
+        gen.bitmap_tile(gen.density_counts(1), note="one nonzero", **options),
+        gen.bitmap_tile(gen.density_counts(4), note="4 nonzeros", **options),
+        gen.sparse24_values_tile((3, 11, 19, 27), note="2:4, 4 nonzeros", **options),
+    ]
+
+
+def short_column_tiles(gen, **options):
+    """Runs of empty or one-element columns among dense ones, 807 to 870 nonzeros."""
+    shapes = (
+        ([0] * 4 + [6] + [32] * 27, "columns 0 to 3 empty, column 4 with 6 elements, 870 nonzeros"),
+        ([32] + [1] * 7 + [32] * 24, "columns 1 to 7 with one element, 807 nonzeros"),
+        ([32] * 20 + [0] * 5 + [32] * 7, "columns 20 to 24 empty, 864 nonzeros"),
+        ([32] + [0] * 4 + spread(838, 27), "column 0 dense, columns 1 to 4 empty, 870 nonzeros"),
+    )
+    return [gen.column_tile(counts, note=note, **options) for counts, note in shapes]
+
+
+def short_row_tiles(gen, **options):
+    """One-element rows among dense ones: rows 0 to 4, 1 to 5, 1 to 7, 20 to 26 and 12 to 19."""
+    tiles = []
+    for first, count in ((0, 5), (1, 5), (1, 7), (20, 7), (12, 8)):
+        counts = [32] * first + [1] * count + [32] * (TILE_ROWS - first - count)
+        note = "rows %d to %d with one element, %d nonzeros" % (first, first + count - 1, sum(counts))
+        tiles.append(gen.bitmap_tile(counts, note=note, **options))
+    return tiles
+
+
+def long_record0_tiles(gen, **options):
+    """870 nonzeros with column 0 holding 31 and 32 elements, so egress record 0 is 33 and 34 halfwords."""
+    return [gen.column_tile([first] + spread(870 - first, 31),
+                            note="column 0 with %d elements, 870 nonzeros" % first, **options)
+            for first in (31, 32)]
 
 
 def clustered_bitmap_tile(gen, **options):
@@ -603,7 +689,21 @@ def case_errors(seed):
     tiles.append(gen.bitmap_tile(counts, note="normal"))
     tiles.append(gen.dense_tile(late_beats=30, note="dense, tlast 30 beats late (64 beats)"))
     tiles.append(gen.bitmap_tile([1] * TILE_ROWS, note="normal after 30 discarded beats"))
+    tiles += early_short_tiles(gen)
     return tiles
+
+
+def early_short_tiles(gen):
+    """Early tlast on a beat that ends up to 16 short records."""
+    return [
+        gen.bitmap_tile([1] * TILE_ROWS, early_beats=1,
+                        note="one nonzero a row, tlast early on beat 0, which ends 10 records and starts an 11th"),
+        gen.bitmap_tile([30] * 4 + [1] * 28, early_beats=5,
+                        note="rows 0 to 3 with 30 nonzeros, then one a row, tlast early on beat 4"),
+        gen.bitmap_tile([0] * TILE_ROWS, early_beats=1, note="all zero, tlast early on beat 0"),
+        gen.bitmap_tile([0] * 16 + [1] * 16, early_beats=2,
+                        note="rows 0 to 15 empty, then one nonzero a row, tlast early on beat 1"),
+    ]
 
 
 def case_random(seed, count=36):
@@ -700,9 +800,29 @@ def case_directed(seed):
     return tiles
 
 
+THROUGHPUT_VARIANTS = 8
+
+
+def case_throughput(seed):
+    gen = Generator(seed)
+    tiles = [
+        gen.bitmap_tile([0] * TILE_ROWS, note="all zero"),
+        gen.sparse24_values_tile(note="2:4, all values zero"),
+    ]
+    for count in (1, 4, 32, 64):
+        for _ in range(THROUGHPUT_VARIANTS):
+            tiles.append(gen.scattered_tile(count, note="%d nonzero%s at random places" % (count, "s" * (count > 1))))
+    tiles.append(gen.bitmap_tile([1] * TILE_ROWS, note="one nonzero a row, 11 records end in the last beat"))
+    tiles.append(gen.dense_tile(note="dense"))
+    tiles.append(gen.bitmap_tile(gen.density_counts(870), note="85%, 870 nonzeros"))
+    tiles += short_column_tiles(gen)
+    tiles += short_row_tiles(gen)
+    tiles += long_record0_tiles(gen)
+    return tiles
+
 
 CASES = {
-    "workload": (case_workload, 1, "sustained workload, 24 tiles up to 85% then 20 dense"),
+    "workload": (case_workload, 1, "sustained workload, 40 tiles up to 85% then 20 dense"),
     "latency": (case_latency, 2, "latency cases"),
     "window": (case_window, 3, "alignment window cases and alternating forms"),
     "errors": (case_errors, 4, "tlast and 2:4 pair errors"),
@@ -712,6 +832,7 @@ CASES = {
     "resets": (case_resets, 6, "tiles for the reset runs"),
     "queue": (case_queue, 7, "small tiles for the register and queue run"),
     "directed": (case_directed, 8, "directed tiles for half reuse, last-beat pacing, clustered rows and ring slots"),
+    "throughput": (case_throughput, 9, "one tile of each shape for the throughput run"),
 }
 
 

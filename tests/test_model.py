@@ -230,6 +230,14 @@ def nonzeros(tile):
     return sum(1 for row in tile.parsed.rows for e in row if not model.is_zero(e))
 
 
+def row_counts(tile):
+    return [sum(1 for e in row if not model.is_zero(e)) for row in tile.parsed.rows]
+
+
+def column_counts(tile):
+    return [sum(1 for i in range(32) if not model.is_zero(tile.parsed.rows[i][j])) for j in range(32)]
+
+
 def test_split_density_tiles():
     # 16 records of 30 halfwords and 16 of 28 fill 29 beats exactly, 864 nonzeros (84.4%)
     gen = model.Generator(8)
@@ -339,9 +347,88 @@ def test_last_beat_steps_pair_zero_records():
 def test_workload_mix_holds_the_clustered_tiles():
     tiles = model.case_workload(1)
     mix = [t for t in tiles if t.klass == model.CLASS_85PCT]
-    assert len(mix) == 24
+    assert len(mix) == 41
     assert sum(1 for t in mix if t.note.startswith("clustered")) == 2
     assert sum(1 for t in mix if t.note.startswith("2:4 clustered")) == 2
+
+
+def test_workload_mix_holds_sparse_and_worst_tiles():
+    tiles = model.case_workload(1)
+    mix = [t for t in tiles if t.klass == model.CLASS_85PCT]
+    assert all(nonzeros(t) <= 870 for t in mix)
+    assert all(t.klass == model.CLASS_DENSE for t in tiles[len(mix):])
+
+    # All-zero tiles of both formats, alternating
+    zero = [i for i, t in enumerate(mix) if nonzeros(t) == 0]
+    assert [mix[i].form for i in zero] == [model.BITMAP, model.SPARSE24] * 2
+    assert zero == list(range(zero[0], zero[0] + 4))
+
+    # A few nonzeros in both formats
+    few = [t for t in mix if 0 < nonzeros(t) <= 4]
+    assert sorted((t.form, nonzeros(t)) for t in few) == [(model.BITMAP, 1), (model.BITMAP, 4), (model.SPARSE24, 4)]
+
+    # Short columns at the start and in mid-tile, record 0 of 33 and 34 halfwords
+    columns = [column_counts(t) for t in mix]
+    assert [0, 0, 0, 0, 6] + [32] * 27 in columns
+    assert [32] + [1] * 7 + [32] * 24 in columns
+    assert [32] * 20 + [0] * 5 + [32] * 7 in columns
+    assert any(c[0] == 32 and c[1:5] == [0] * 4 and sum(c) == 870 for c in columns)
+    record1_offsets = [t.out[-1][0][1] for t in mix if nonzeros(t) == 870]
+    assert record1_offsets.count(33) == 1
+    assert record1_offsets.count(34) == 2
+
+    # Short rows in mid-tile
+    rows = [row_counts(t) for t in mix if t.form == model.BITMAP]
+    for first, count in ((1, 5), (1, 7), (20, 7), (12, 8)):
+        assert [32] * first + [1] * count + [32] * (32 - first - count) in rows
+
+
+def test_throughput_case_set():
+    tiles = model.case_throughput(9)
+    variants = model.THROUGHPUT_VARIANTS
+    assert len(tiles) == 16 + 4 * variants
+    assert [nonzeros(t) for t in tiles[:2]] == [0, 0]
+    assert [t.form for t in tiles[:2]] == [model.BITMAP, model.SPARSE24]
+    assert [len(t.beats) for t in tiles[:2]] == [2, 18]
+
+    # Sparse tiles in several random arrangements each
+    scattered = tiles[2:2 + 4 * variants]
+    assert [nonzeros(t) for t in scattered] == [n for n in (1, 4, 32, 64) for _ in range(variants)]
+    assert len(set(tuple(row_counts(t)) for t in scattered[2 * variants:3 * variants])) > 1
+    rest = tiles[2 + 4 * variants:]
+    assert row_counts(rest[0]) == [1] * 32
+    assert rest[0].parsed.tail_records == 11
+    assert [nonzeros(t) for t in rest[1:3]] == [1024, 870]
+
+    # Short columns: egress beats and record 1's offset
+    assert [nonzeros(t) for t in rest[3:7]] == [870, 807, 864, 870]
+    assert [len(t.out) for t in rest[3:7]] == [32, 29, 30, 31]
+    assert column_counts(rest[3])[:5] == [0, 0, 0, 0, 6]
+    assert column_counts(rest[6])[:5] == [32, 0, 0, 0, 0]
+
+    # Short rows, the first of them at the start of the tile
+    assert [nonzeros(t) for t in rest[7:12]] == [869, 869, 807, 807, 776]
+    assert row_counts(rest[7])[:6] == [1] * 5 + [32]
+    assert row_counts(rest[11])[11:21] == [32] + [1] * 8 + [32]
+
+    # Record 0 of 33 and 34 halfwords runs into the second payload beat
+    assert [t.out[-1][0][1] for t in rest[12:14]] == [33, 34]
+    assert all(t.parsed.errors == 0 for t in tiles)
+
+
+def test_early_tlast_after_short_records():
+    tiles = model.case_errors(4)[14:]
+    assert len(tiles) == 4
+    assert [len(t.beats) for t in tiles] == [1, 5, 1, 2]
+    assert all(t.parsed.errors == model.ERR_TLAST_EARLY for t in tiles)
+    assert [t.parsed.records for t in tiles] == [10, 14, 16, 26]
+    assert [t.parsed.tail_records for t in tiles] == [10, 10, 16, 10]
+
+    # The records that end in the tlast beat are kept, the cut one and the rest are zero
+    assert row_counts(tiles[0])[:11] == [1] * 10 + [0]
+    assert row_counts(tiles[1])[:15] == [30] * 4 + [1] * 10 + [0]
+    assert all(e == 0 for row in tiles[2].parsed.rows for e in row)
+    assert row_counts(tiles[3])[15:27] == [0] + [1] * 10 + [0]
 
 
 def test_case_file_round_trip(tmp_path=None):
