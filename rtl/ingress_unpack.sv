@@ -25,6 +25,7 @@ module ingress_unpack #(
   input  logic                pace_ok,
   output logic                beat_taken,
   output logic                beat_last,
+  output logic                beat_entered,
 
   input  logic [1:0][3:0]     rd_release,
 
@@ -76,9 +77,14 @@ module ingress_unpack #(
   logic [3:0]       beat_count;
   logic             permit_body_q;
   logic             permit_last_q;
+  logic             enter_last_q;
+  logic             pending_q;
 
+  // A tlast beat can enter the ring before its handshake, which the guard then paces. The beat is held
+  // on the port meanwhile, so the unpacker aligns its records while the tile's end waits.
   assign beat_taken = s_axis_tvalid & s_axis_tready;
   assign beat_last = beat_taken & s_axis_tlast;
+  assign beat_entered = s_axis_tvalid & (s_axis_tlast ? enter_last_q : permit_body_q);
 
   // Halfword and low byte counts of every landed beat
   logic [31:0][4:0] word_count [SLOTS];
@@ -97,7 +103,7 @@ module ingress_unpack #(
 
   clock_gate u_landed_gate (
     .clk         (core_clk),
-    .enable      (permit_body_q | permit_last_q | core_reset),
+    .enable      (permit_body_q | enter_last_q | core_reset),
     .test_enable (scan_en),
     .gated_clk   (landed_clk)
   );
@@ -143,7 +149,7 @@ module ingress_unpack #(
     // only the data pins. A beat that is not taken leaves the slot invalid.
     clock_gate u_slot_gate (
       .clk         (core_clk),
-      .enable      (((permit_body_q | permit_last_q) & write_slot[s]) | core_reset),
+      .enable      (((permit_body_q | enter_last_q) & write_slot[s]) | core_reset),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
@@ -194,6 +200,14 @@ module ingress_unpack #(
   endfunction
 
   logic [SLOTS-1:0] ahead_valid;
+  logic [SLOTS-1:0] table_valid;
+  logic [SLOTS-1:0] newest_slot;
+  logic             span_hold_q;
+
+  // A tlast beat that waits for its handshake is the newest in the ring. While span_hold_q is set the
+  // table takes it as not yet held, so a record that starts in an older beat and runs into it waits.
+  assign newest_slot = rotate_up(write_slot, SLOTS - 1);
+  assign table_valid = slot_valid & ~({SLOTS{pending_q & span_hold_q}} & newest_slot);
   logic [SLOTS-1:0] ahead_counted;
   logic [SLOTS-1:0] ahead_last;
   logic [SLOTS-1:0] ahead_format;
@@ -201,7 +215,7 @@ module ingress_unpack #(
 
   // Rotate the slot flags and counts so that index 0 is the read slot
   always_comb begin
-    ahead_valid = from_read(slot_valid, read_slot);
+    ahead_valid = from_read(table_valid, read_slot);
     ahead_counted = from_read(count_valid, read_slot);
     ahead_last = from_read(slot_last, read_slot);
     ahead_format = from_read(slot_format, read_slot);
@@ -444,6 +458,21 @@ module ingress_unpack #(
   assign close_free = loop_free & own_rest;
   assign pair_free = loop_free & own_pair & ~(|(record_hot & 32'hc040_4040)) & ~offset_hot[30] & ~offset_hot[31];
 
+  // A tlast beat waiting for its handshake holds the tile's last step, the end or the close, and the
+  // drop of that beat. The beat is the newest in the ring, and it is the open tile's own when the ring
+  // holds no other tlast beat.
+  logic             tail_held;
+  logic             other_tail;
+  logic             hold_final;
+  logic             end_free;
+  logic             close_open;
+
+  assign tail_held = |(slot_valid & slot_last);
+  assign other_tail = |(slot_valid & slot_last & ~({SLOTS{pending_q}} & newest_slot));
+  assign hold_final = pending_q & ~other_tail;
+  assign end_free = single_free & last_record;
+  assign close_open = close_free & ~hold_final;
+
   // Step decision
   logic take_pair;
   logic take_next;
@@ -456,10 +485,10 @@ module ingress_unpack #(
 
   assign take_pair = pair_free & entry_zero & pair_go & ~pair_exact;
   assign take_next = single_free & entry_go & ~last_record & ~entry_exact;
-  assign take_end = single_free & entry_go & last_record;
-  assign close_keep = close_free & entry_go & ~last_record & entry_exact;
-  assign take_close = close_keep | (close_free & entry_over);
-  assign take_drop = discard & valid_0;
+  assign take_end = end_free & entry_go & ~(hold_final & entry_end_last);
+  assign close_keep = close_open & entry_go & ~last_record & entry_exact;
+  assign take_close = close_keep | (close_open & entry_over);
+  assign take_drop = discard & valid_0 & ~(hold_final & last_0);
   assign take_other = take_next | take_end | take_close | take_drop;
   assign step_valid = take_pair | take_next | take_end | take_close | defer_valid;
 
@@ -541,28 +570,33 @@ module ingress_unpack #(
 
   assign tile_end = take_end | take_close;
 
-  // Admission. Beats that do not carry tlast are taken whenever the ring has
-  // room, apart from the bitmap hold below. A tlast beat ends the tile at the port, so it is taken only when the
-  // tile can still make its first egress beat in time: the loop must be in
-  // that tile with at most LAST_RECORDS records left, or be waiting for data
-  // with nothing else to align, and tile_ctrl must see the back end close
-  // enough to done (pace_ok). Both permits are registered and s_axis_tlast
-  // selects between them at the port.
+  // Admission. Beats that do not carry tlast are taken whenever the ring has room, apart from the
+  // bitmap holds below. A tlast beat enters the ring on the same terms, and its handshake, which ends
+  // the tile at the port, waits until the tile can make its first egress beat in time: tile_ctrl must
+  // see the back end close enough to done (pace_ok), and the loop must be in that tile with at most
+  // LAST_RECORDS records left once it has seen the beat, or hold the tile's last step, or wait at a
+  // record that runs into the beat (span hold below). A tlast beat that finds no room when it comes
+  // enters and is taken at once when at most FIRST_RECORDS records are left, as its records are
+  // aligned from three cycles on. Every permit is registered, and s_axis_tlast selects between them
+  // at the port.
   localparam int LAST_INDEX = 32 - LAST_RECORDS;
+  localparam int FIRST_RECORDS = LAST_RECORDS - 3;
+  localparam int FIRST_INDEX = 32 - FIRST_RECORDS;
   localparam int HOLD_BEATS = 6;
 
-  logic       taken_1;
-  logic       taken_2;
-  logic       tail_held;
+  logic       entered_1;
+  logic       entered_2;
   logic [2:0] near_by;
   logic       near_end;
+  logic       near_now;
+  logic       first_now;
   logic       data_wait;
   logic       settled;
+  logic       seen;
+  logic       final_held;
+  logic       final_held_q;
 
   assign s_axis_tready = s_axis_tlast ? permit_last_q : permit_body_q;
-
-  // A tlast beat held in the ring means the loop is still in an older tile
-  assign tail_held = |(slot_valid & slot_last);
 
   // The record index after the step is compared for each step in advance, and the step selects
   always_comb begin
@@ -573,23 +607,68 @@ module ingress_unpack #(
 
   assign near_end = ~tile_end & (take_pair ? near_by[2] : take_next ? near_by[1] : near_by[0]);
 
+  // The same before the step. For a tlast beat taken at once the older index is close enough, and
+  // a tile that ends in this step still holds its own tlast beat, or is late and discards the next.
+  assign near_now = |record_hot[31:LAST_INDEX];
+  assign first_now = |record_hot[31:FIRST_INDEX];
+
   // The loop waits for data, and the table has seen every beat held
   assign data_wait = ~defer_valid & ~discard & ~(entry_known & (entry_go | entry_over));
-  assign settled = ~taken_1 & ~taken_2;
+  assign settled = ~entered_1 & ~entered_2;
 
-  // Check the beat taken last for all zeros once it has landed, and keep the
+  // The waiting tlast beat entered at least two cycles ago, so the table has its records by the handshake
+  assign seen = ~entered_1;
+
+  // Span hold. While the back end is near done and more than LAST_RECORDS records are left, a record
+  // that runs from an older beat into the waiting tlast beat waits for the handshake, which is then
+  // made as the loop waits, so the records of that beat are aligned after it as if it had come then.
+  // The hold is left off when the current record runs past that beat, or when the records after it
+  // cannot fit ahead of the beat's end at two halfwords each. The tlast is early then, and the loop
+  // aligns the beat's records up to the close before the handshake.
+  logic [SLOTS-1:0] pending_ahead;
+  logic             proven_early;
+  logic             spanning;
+  logic             span_hold;
+  logic             span_held_q;
+
+  assign pending_ahead = from_read(newest_slot, read_slot);
+
+  always_comb begin
+    proven_early = 1'b0;
+    spanning = 1'b0;
+    for (int j = 1; j < 3; j++) begin
+      if (pending_ahead[j] & entry_known & (entry_beat == 2'(j))) begin
+        spanning = 1'b1;
+      end
+      if (pending_ahead[j] & entry_known &
+          ((entry_beat > 2'(j)) | ((entry_beat == 2'(j)) & ({1'b0, record_index, 1'b0} < 7'd30 + 7'(entry_offset))))) begin
+        proven_early = 1'b1;
+      end
+    end
+  end
+
+  // The hold is confirmed on the record that the loop waits at before the beat is taken for it
+  assign span_hold = pace_ok & ~other_tail & ~near_now & ~proven_early;
+
+  // The loop holds the tile's end or close for the handshake
+  assign final_held = hold_final & ((close_free & (entry_over | (entry_go & ~last_record & entry_exact))) |
+                                    (end_free & entry_go & entry_end_last));
+
+  // Check the beat that entered last for all zeros once it has landed, and keep the
   // result, because the loop can use the beat up before the next one comes
   logic newest_zero;
   logic newest_zero_q;
 
-  assign newest_zero = taken_1 ? (&landed_zero) : newest_zero_q;
+  assign newest_zero = entered_1 ? (&landed_zero) : newest_zero_q;
 
-  // Room for the beat of the next cycle, for both outcomes of this cycle's handshake
+  // Room for the beat of the next cycle, for both outcomes of this cycle's entry
   logic [3:0] count_idle;
   logic [3:0] count_taken;
   logic [3:0] count_after;
   logic       permit_body_next;
   logic       permit_last_next;
+  logic       enter_last_next;
+  logic       pending_next;
 
   // The candidates are kept as nets so that synthesis leaves the handshake
   // and s_axis_tlast at the last multiplexer before the registers, and the
@@ -598,20 +677,24 @@ module ingress_unpack #(
   (* keep *) logic [3:0] count_taken_kept;
   (* keep *) logic [7:0] body_idle_by;
   (* keep *) logic [7:0] body_after_body_by;
-  (* keep *) logic [3:0] body_after_last_by;
+  (* keep *) logic [3:0] after_last_by;
+  (* keep *) logic [3:0] enter_idle_by;
+  (* keep *) logic [3:0] enter_after_body_by;
   (* keep *) logic [7:0] last_idle_by;
   (* keep *) logic [7:0] last_after_body_by;
-  (* keep *) logic       body_idle;
-  (* keep *) logic       body_after_body;
-  (* keep *) logic       body_after_last;
-  (* keep *) logic       last_idle;
-  (* keep *) logic       last_after_body;
+  (* keep *) logic        body_idle;
+  (* keep *) logic        body_after_body;
+  (* keep *) logic        after_last;
+  (* keep *) logic        enter_idle;
+  (* keep *) logic        enter_after_body;
+  (* keep *) logic        last_idle;
+  (* keep *) logic        last_after_body;
 
   assign count_idle = beat_count - 4'(advance);
   assign count_taken = count_idle + 4'd1;
   assign count_idle_kept = count_idle;
   assign count_taken_kept = count_taken;
-  assign count_after = beat_taken ? count_taken_kept : count_idle_kept;
+  assign count_after = beat_entered ? count_taken_kept : count_idle_kept;
 
   // Form the permits for every outcome of the loop's step (its advance a and near_end n) from the
   // state at the start of the cycle, so that the step only selects among them
@@ -623,17 +706,27 @@ module ingress_unpack #(
       room_idle = beat_count - 4'(a) < 4'(SLOTS);
       room_taken = beat_count - 4'(a) + 4'd1 < 4'(SLOTS);
       few_held = beat_count - 4'(a) < 4'(HOLD_BEATS);
-      body_after_last_by[a] = room_taken & beat_permit_next;
+
+      // After a tlast handshake the next beat starts a tile. A waiting beat is in the ring already.
+      after_last_by[a] = (pending_q ? room_idle : room_taken) & beat_permit_next;
+      enter_idle_by[a] = room_idle & beat_permit_idle & ~pending_q;
+      enter_after_body_by[a] = room_taken;
       for (int n = 0; n < 2; n++) begin
         logic near;
         logic last_ok_idle;
         logic last_ok_body;
+        logic last_now;
+        logic last_waiting;
         logic bitmap_ok;
         near = n[0];
 
-        // Let in a discarded tail's own tlast beat
+        // Let in a discarded tail's own tlast beat. A body beat that can close the tile is also
+        // taken while the loop waits for data with nothing else to align.
         last_ok_idle = ~tail_held & (discard | (pace_ok & (near | (data_wait & settled))));
         last_ok_body = ~tail_held & (discard | (pace_ok & near));
+        last_now = ~tail_held & (discard | (pace_ok & first_now));
+        last_waiting = ~other_tail & (discard | (pace_ok & ((near & seen) | final_held_q |
+                                                           (data_wait & settled & span_held_q))));
 
         // Hold a bitmap beat near the end of the tile while pace_ok is low and the ring holds HOLD_BEATS
         // beats. Any such beat can end record 31 ahead of a late tlast. With that many beats held the
@@ -644,21 +737,30 @@ module ingress_unpack #(
                                 (~(beat_closes_idle | (beat_second_idle & newest_zero)) | last_ok_idle);
         body_after_body_by[2*a + n] = room_taken & bitmap_ok & ~beat_second_body &
                                       (~beat_closes_body | last_ok_body);
-        last_idle_by[2*a + n] = room_idle & beat_permit_idle & last_ok_idle;
-        last_after_body_by[2*a + n] = room_taken & last_ok_body;
+        last_idle_by[2*a + n] = pending_q ? last_waiting : room_idle & beat_permit_idle & last_now;
+        last_after_body_by[2*a + n] = room_taken & last_now;
       end
     end
   end
 
   assign body_idle = body_idle_by[{advance, near_end}];
   assign body_after_body = body_after_body_by[{advance, near_end}];
-  assign body_after_last = body_after_last_by[advance];
+  assign after_last = after_last_by[advance];
+  assign enter_idle = enter_idle_by[advance];
+  assign enter_after_body = enter_after_body_by[advance];
   assign last_idle = last_idle_by[{advance, near_end}];
   assign last_after_body = last_after_body_by[{advance, near_end}];
 
-  // Select by the handshake last, so that the port reaches only a multiplexer
-  assign permit_body_next = beat_taken ? (s_axis_tlast ? body_after_last : body_after_body) : body_idle;
-  assign permit_last_next = beat_taken ? ~s_axis_tlast & last_after_body : last_idle;
+  // Select by the port last, so that it reaches only a multiplexer. An offered tlast beat stays on the
+  // port until it is taken, so no other beat can follow it before. One that enters without its
+  // handshake is taken one cycle later at the earliest.
+  assign permit_body_next = s_axis_tvalid ? (s_axis_tlast ? permit_last_q & after_last :
+                                             (permit_body_q ? body_after_body : body_idle)) : body_idle;
+  assign enter_last_next = s_axis_tvalid ? (s_axis_tlast ? (permit_last_q ? after_last : ~enter_last_q & enter_idle) :
+                                            (permit_body_q ? enter_after_body : enter_idle)) : enter_idle;
+  assign permit_last_next = s_axis_tvalid ? (s_axis_tlast ? ~permit_last_q & ~enter_last_q & last_idle :
+                                             (permit_body_q ? last_after_body : last_idle)) : last_idle;
+  assign pending_next = (s_axis_tvalid & s_axis_tlast) ? (pending_q | enter_last_q) & ~permit_last_q : pending_q;
 
   // Ring valid bits, with the slots freed by the loop applied one cycle late. This keeps the loop's
   // result off the valid bits, which every slot's length table reads.
@@ -678,14 +780,19 @@ module ingress_unpack #(
       beat_count <= '0;
       permit_body_q <= 1'b0;
       permit_last_q <= 1'b0;
-      taken_1 <= 1'b0;
-      taken_2 <= 1'b0;
+      enter_last_q <= 1'b0;
+      pending_q <= 1'b0;
+      final_held_q <= 1'b0;
+      span_hold_q <= 1'b0;
+      span_held_q <= 1'b0;
+      entered_1 <= 1'b0;
+      entered_2 <= 1'b0;
       newest_zero_q <= 1'b0;
     end else begin
       slot_held <= slot_valid;
       slot_freed <= freed;
-      slot_written <= {SLOTS{beat_taken}} & write_slot;
-      if (beat_taken) begin
+      slot_written <= {SLOTS{beat_entered}} & write_slot;
+      if (beat_entered) begin
         write_slot <= rotate_up(write_slot, 1);
       end
       read_slot <= read_slot_next;
@@ -694,8 +801,13 @@ module ingress_unpack #(
       beat_count <= count_after;
       permit_body_q <= permit_body_next & ~core_reset_next;
       permit_last_q <= permit_last_next & ~core_reset_next;
-      taken_1 <= beat_taken;
-      taken_2 <= taken_1;
+      enter_last_q <= enter_last_next & ~core_reset_next;
+      pending_q <= pending_next;
+      final_held_q <= final_held;
+      span_hold_q <= span_hold;
+      span_held_q <= span_hold_q & span_hold & spanning;
+      entered_1 <= beat_entered;
+      entered_2 <= entered_1;
       newest_zero_q <= newest_zero;
     end
   end

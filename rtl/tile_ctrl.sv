@@ -16,6 +16,7 @@ module tile_ctrl #(
 
   input  logic                  beat_taken,
   input  logic                  beat_last,
+  input  logic                  beat_entered,
   output logic                  beat_format,
   output logic                  beat_permit_idle,
   output logic                  beat_permit_next,
@@ -55,10 +56,11 @@ module tile_ctrl #(
   logic [1:0] fifo_write;
   logic [1:0] fifo_read;
 
-  // Tile boundaries seen at the ingress handshake
-  assign tile_start = beat_taken & ~in_tile;
+  // A tile starts when its first beat enters the ring and ends with the handshake of its tlast beat.
+  // Only a tlast beat enters ahead of its handshake, so a tile of one beat starts before the beat is taken.
+  assign tile_start = beat_entered & ~in_tile;
   assign head_pop = tile_start;
-  assign in_tile_next = beat_taken ? ~beat_last : in_tile;
+  assign in_tile_next = beat_last ? 1'b0 : (beat_entered | in_tile);
   assign beat_format = in_tile ? tile_format : head_desc[44];
 
   always_ff @(posedge core_clk) begin

@@ -141,6 +141,7 @@ module tsunami_sre #(
   // Tile control
   logic        beat_taken;
   logic        beat_last;
+  logic        beat_entered;
   logic        beat_format;
   logic        beat_permit_idle;
   logic        beat_permit_next;
@@ -173,6 +174,7 @@ module tsunami_sre #(
     .head_pop               (head_pop),
     .beat_taken             (beat_taken),
     .beat_last              (beat_last),
+    .beat_entered           (beat_entered),
     .beat_format            (beat_format),
     .beat_permit_idle       (beat_permit_idle),
     .beat_permit_next       (beat_permit_next),
@@ -234,6 +236,7 @@ module tsunami_sre #(
     .pace_ok          (pace_ok),
     .beat_taken       (beat_taken),
     .beat_last        (beat_last),
+    .beat_entered     (beat_entered),
     .rd_release       (rd_release),
     .rec_valid        (rec_valid),
     .rec_half         (rec_half),
