@@ -103,7 +103,7 @@ module ingress_unpack #(
 
   clock_gate u_landed_gate (
     .clk         (core_clk),
-    .enable      (permit_body_q | enter_last_q | core_reset),
+    .enable      (permit_body_q | enter_last_q | beat_second_idle | core_reset),
     .test_enable (scan_en),
     .gated_clk   (landed_clk)
   );
@@ -661,6 +661,14 @@ module ingress_unpack #(
 
   assign newest_zero = entered_1 ? (&landed_zero) : newest_zero_q;
 
+  // Bitmap beat 1 behind a zero beat 0 closes the tile only if it is zero as well. While beat 1 can
+  // be held for that, the landed register loads it from the port too, and a beat found not zero is
+  // let in without the guard.
+  logic offered_q;
+  logic offered_nonzero;
+
+  assign offered_nonzero = offered_q & ~(&landed_zero);
+
   // Room for the beat of the next cycle, for both outcomes of this cycle's entry
   logic [3:0] count_idle;
   logic [3:0] count_taken;
@@ -734,7 +742,8 @@ module ingress_unpack #(
         bitmap_ok = beat_format | tail_held | ~near | pace_ok | few_held;
 
         body_idle_by[2*a + n] = room_idle & beat_permit_idle & bitmap_ok &
-                                (~(beat_closes_idle | (beat_second_idle & newest_zero)) | last_ok_idle);
+                                (~(beat_closes_idle | (beat_second_idle & newest_zero & ~offered_nonzero)) |
+                                 last_ok_idle);
         body_after_body_by[2*a + n] = room_taken & bitmap_ok & ~beat_second_body &
                                       (~beat_closes_body | last_ok_body);
         last_idle_by[2*a + n] = pending_q ? last_waiting : room_idle & beat_permit_idle & last_now;
@@ -785,6 +794,7 @@ module ingress_unpack #(
       final_held_q <= 1'b0;
       span_hold_q <= 1'b0;
       span_held_q <= 1'b0;
+      offered_q <= 1'b0;
       entered_1 <= 1'b0;
       entered_2 <= 1'b0;
       newest_zero_q <= 1'b0;
@@ -806,6 +816,7 @@ module ingress_unpack #(
       final_held_q <= final_held;
       span_hold_q <= span_hold;
       span_held_q <= span_hold_q & span_hold & spanning;
+      offered_q <= s_axis_tvalid & ~beat_entered & beat_second_idle;
       entered_1 <= beat_entered;
       entered_2 <= entered_1;
       newest_zero_q <= newest_zero;
