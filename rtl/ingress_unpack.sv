@@ -208,6 +208,15 @@ module ingress_unpack #(
   // table takes it as not yet held, so a record that starts in an older beat and runs into it waits.
   assign newest_slot = rotate_up(write_slot, SLOTS - 1);
   assign table_valid = slot_valid & ~({SLOTS{pending_q & span_hold_q}} & newest_slot);
+
+  // The waiting beat is the open tile's own when the ring holds no other tlast beat
+  logic tail_held;
+  logic other_tail;
+  logic hold_final;
+
+  assign tail_held = |(slot_valid & slot_last);
+  assign other_tail = |(slot_valid & slot_last & ~({SLOTS{pending_q}} & newest_slot));
+  assign hold_final = pending_q & ~other_tail;
   logic [SLOTS-1:0] ahead_counted;
   logic [SLOTS-1:0] ahead_last;
   logic [SLOTS-1:0] ahead_format;
@@ -334,6 +343,7 @@ module ingress_unpack #(
   // shared by both.
   logic [31:0] row_known;
   logic [31:0] row_go;
+  logic [31:0] row_go_end;
   logic [31:0] row_over;
   logic [31:0] row_exact;
   logic [31:0] row_zero;
@@ -354,6 +364,7 @@ module ingress_unpack #(
   always_comb begin
     row_known = '0;
     row_go = '0;
+    row_go_end = '0;
     row_over = '0;
     row_exact = '0;
     row_zero = '0;
@@ -369,6 +380,8 @@ module ingress_unpack #(
         step = (o < 16) ? step_low[k] : step_high[k];
         row_known[o] = row_known[o] | (step & table_known[k][o]);
         row_go[o] = row_go[o] | (step & table_go[k][o]);
+        // The end step's go takes the tlast hold before the step selects, not after the lookup
+        row_go_end[o] = row_go_end[o] | (step & table_go[k][o] & ~(hold_final & table_end_last[k][o]));
         row_over[o] = row_over[o] | (step & table_over[k][o]);
         row_exact[o] = row_exact[o] | (step & table_exact[k][o]);
         row_zero[o] = row_zero[o] | (step & table_zero[k][o]);
@@ -382,6 +395,7 @@ module ingress_unpack #(
 
   logic       entry_known;
   logic       entry_go;
+  logic       entry_go_end;
   logic       entry_over;
   logic       entry_exact;
   logic       entry_zero;
@@ -397,6 +411,7 @@ module ingress_unpack #(
   always_comb begin
     entry_known = |(offset_hot & row_known);
     entry_go = |(offset_hot & row_go);
+    entry_go_end = |(offset_hot & row_go_end);
     entry_over = |(offset_hot & row_over);
     entry_exact = |(offset_hot & row_exact);
     entry_zero = |(offset_hot & row_zero);
@@ -458,18 +473,10 @@ module ingress_unpack #(
   assign close_free = loop_free & own_rest;
   assign pair_free = loop_free & own_pair & ~(|(record_hot & 32'hc040_4040)) & ~offset_hot[30] & ~offset_hot[31];
 
-  // A tlast beat waiting for its handshake holds the tile's last step, the end or the close, and the
-  // drop of that beat. The beat is the newest in the ring, and it is the open tile's own when the ring
-  // holds no other tlast beat.
-  logic             tail_held;
-  logic             other_tail;
-  logic             hold_final;
-  logic             end_free;
-  logic             close_open;
+  // A tlast beat that waits for its handshake holds the tile's end, close and the drop of that beat
+  logic end_free;
+  logic close_open;
 
-  assign tail_held = |(slot_valid & slot_last);
-  assign other_tail = |(slot_valid & slot_last & ~({SLOTS{pending_q}} & newest_slot));
-  assign hold_final = pending_q & ~other_tail;
   assign end_free = single_free & last_record;
   assign close_open = close_free & ~hold_final;
 
@@ -485,7 +492,7 @@ module ingress_unpack #(
 
   assign take_pair = pair_free & entry_zero & pair_go & ~pair_exact;
   assign take_next = single_free & entry_go & ~last_record & ~entry_exact;
-  assign take_end = end_free & entry_go & ~(hold_final & entry_end_last);
+  assign take_end = end_free & entry_go_end;
   assign close_keep = close_open & entry_go & ~last_record & entry_exact;
   assign take_close = close_keep | (close_open & entry_over);
   assign take_drop = discard & valid_0 & ~(hold_final & last_0);
