@@ -595,7 +595,6 @@ module ingress_unpack #(
   logic       entered_2;
   logic [2:0] near_by;
   logic       near_end;
-  logic       near_now;
   logic       first_now;
   logic       data_wait;
   logic       settled;
@@ -614,9 +613,8 @@ module ingress_unpack #(
 
   assign near_end = ~tile_end & (take_pair ? near_by[2] : take_next ? near_by[1] : near_by[0]);
 
-  // The same before the step. For a tlast beat taken at once the older index is close enough, and
-  // a tile that ends in this step still holds its own tlast beat, or is late and discards the next.
-  assign near_now = |record_hot[31:LAST_INDEX];
+  // A tlast beat taken at once compares the index before the step, which is off the loop. A tile
+  // that ends in this step still holds its own tlast beat, or is late and discards the next one.
   assign first_now = |record_hot[31:FIRST_INDEX];
 
   // The loop waits for data, and the table has seen every beat held
@@ -655,7 +653,7 @@ module ingress_unpack #(
   end
 
   // The hold is confirmed on the record that the loop waits at before the beat is taken for it
-  assign span_hold = pace_ok & ~other_tail & ~near_now & ~proven_early;
+  assign span_hold = pace_ok & ~other_tail & ~near_end & ~proven_early;
 
   // The loop holds the tile's end or close for the handshake
   assign final_held = hold_final & ((close_free & (entry_over | (entry_go & ~last_record & entry_exact))) |
