@@ -582,10 +582,9 @@ module ingress_unpack #(
   // the tile at the port, waits until the tile can make its first egress beat in time: tile_ctrl must
   // see the back end close enough to done (pace_ok), and the loop must be in that tile with at most
   // LAST_RECORDS records left once it has seen the beat, or hold the tile's last step, or wait at a
-  // record that runs into the beat (span hold below). A tlast beat that finds no room when it comes
-  // enters and is taken at once when at most FIRST_RECORDS records are left, as its records are
-  // aligned from three cycles on. Every permit is registered, and s_axis_tlast selects between them
-  // at the port.
+  // record that runs into the beat (span hold below). A tlast beat that has not entered yet can enter
+  // and be taken at once when at most FIRST_RECORDS records are left, as its records are aligned from
+  // three cycles on. Every permit is registered, and s_axis_tlast selects between them at the port.
   localparam int LAST_INDEX = 32 - LAST_RECORDS;
   localparam int FIRST_RECORDS = LAST_RECORDS - 3;
   localparam int FIRST_INDEX = 32 - FIRST_RECORDS;
@@ -646,13 +645,15 @@ module ingress_unpack #(
         spanning = 1'b1;
       end
       if (pending_ahead[j] & entry_known &
-          ((entry_beat > 2'(j)) | ((entry_beat == 2'(j)) & ({1'b0, record_index, 1'b0} < 7'd30 + 7'(entry_offset))))) begin
+          ((entry_beat > 2'(j)) |
+           ((entry_beat == 2'(j)) & ({1'b0, record_index, 1'b0} < 7'd30 + 7'(entry_offset))))) begin
         proven_early = 1'b1;
       end
     end
   end
 
-  // The hold is confirmed on the record that the loop waits at before the beat is taken for it
+  // The permit needs the hold confirmed on the record that the loop waits at (span_held_q), because
+  // the registered hold was formed on the record before
   assign span_hold = pace_ok & ~other_tail & ~near_end & ~proven_early;
 
   // The loop holds the tile's end or close for the handshake
@@ -695,13 +696,13 @@ module ingress_unpack #(
   (* keep *) logic [3:0] enter_after_body_by;
   (* keep *) logic [7:0] last_idle_by;
   (* keep *) logic [7:0] last_after_body_by;
-  (* keep *) logic        body_idle;
-  (* keep *) logic        body_after_body;
-  (* keep *) logic        after_last;
-  (* keep *) logic        enter_idle;
-  (* keep *) logic        enter_after_body;
-  (* keep *) logic        last_idle;
-  (* keep *) logic        last_after_body;
+  (* keep *) logic       body_idle;
+  (* keep *) logic       body_after_body;
+  (* keep *) logic       after_last;
+  (* keep *) logic       enter_idle;
+  (* keep *) logic       enter_after_body;
+  (* keep *) logic       last_idle;
+  (* keep *) logic       last_after_body;
 
   assign count_idle = beat_count - 4'(advance);
   assign count_taken = count_idle + 4'd1;
