@@ -102,13 +102,18 @@ aligned, so that long records behind them find their beats in place. With
 ``ALIGN_BEATS`` at 2 the ring holds 7 beats and the funnel sees 66 halfwords.
 
 A beat without ``s_axis_tlast`` is taken whenever the ring has room, unless
-the pacing guard holds it. A beat with ``s_axis_tlast`` ends the tile at the
-port and is paced as described in section Pacing guard. Both decisions are made one cycle ahead and held in two
-flops, and ``s_axis_tlast`` selects between them in a single multiplexer in
-front of ``s_axis_tready``. Nothing else depends on the offered beat before it
-is registered. The data and the format tag are loaded into the next free ring
-slot in every cycle in which a beat may arrive, and the handshake only marks
-the slot valid. A record
+the pacing guard holds it. A beat with ``s_axis_tlast`` enters the ring on the
+same terms, but its handshake, which ends the tile at the port, waits for the
+pacing guard (section Pacing guard). The beat stays on the port until then, as
+AXI4-Stream requires, and the unpacker aligns its records meanwhile. The three
+decisions (a beat without ``s_axis_tlast`` is taken, a beat with it enters, a
+beat with it is taken) are made one cycle ahead and held in three flops, and
+``s_axis_tlast`` selects among them in a single multiplexer in front of
+``s_axis_tready`` and of the ring's write. Nothing else depends on the offered
+beat before it is registered. The data and the format tag are loaded into the
+next free ring slot in every cycle in which a beat may enter, and the entry
+only marks the slot valid. A tile starts, and pops its descriptor, when its
+first beat enters the ring. A record
 starts at one of the 32 halfwords of the first window beat and is at most 34
 halfwords long, so it ends at halfword 64 at the latest, which the funnel
 covers. The next offset is the current offset plus the record length, at most
@@ -121,8 +126,9 @@ slot and the three slots after it, because one step moves the read slot by at
 most three, and the loop selects the row by the size of its own last step. The ones of every halfword
 are counted once, in the cycle after its beat lands, by one counter, and each
 slot keeps its counts. The counter reads a 512-bit register of its own, loaded
-from the port in every cycle in which a beat may arrive, as the write slot is,
-so that no multiplexer over the slots lies before it. The zero test of the beat
+from the port in every cycle in which a beat may enter, as the write slot is,
+and while beat 1 of a bitmap tile may be held (section Pacing guard), so that
+no multiplexer over the slots lies before it. The zero test of the beat
 that landed last is split at the port into 16 flags, one for each bit slice
 over the 32 pins of that slice, loaded with the same register, so that the
 loop reads 16 flags rather than 512 bits. The 512-bit test led the worst path
@@ -596,30 +602,57 @@ the packer stalls a record once a tile, the column reader then loses a read to
 the record credit, and such tiles take 33 cycles (80 to 88 halfwords give
 33.00 as well).
 
+For sparse tiles the column reader sets the pace. It issues 32 reads a tile
+without a gap only if the next tile's record 31 is aligned by the time it has
+read rows 0 to 23 of that tile's column group 0, because read k = 3 needs row
+31. A tile's tlast beat therefore enters the ring as soon as there is room, and
+the unpacker aligns the tile up to its last step while the pacing guard holds
+the handshake until the first egress beat can follow within the latency bound.
+For the same reason a tile of one element a row keeps the unpacker busy in
+every cycle, because the last beat's records are in place when the loop reaches
+them. Beat 1 of a bitmap tile behind an empty beat 0 is let in as soon as it is
+seen not to be empty, so a tile with one nonzero element in rows 16 to 31 does
+not wait for the guard either. Back-to-back sparse tiles of either format
+therefore take 32 cycles each, as the first table of this section gives for
+all-zero tiles.
+
 Latency
 -------
 
 Latency is counted from the handshake of a tile's last ingress beat to the
 handshake of its first egress beat, in ``core_clk`` cycles, with
-``m_axis_tready`` held high. It is at most 20 cycles for every tile, and the
-testbench asserts this on every tile and reports each tile's figure. For a
-tile with an early ``s_axis_tlast`` the last ingress beat is the beat with
-``s_axis_tlast``. For a late one it is the beat that ends record 31.
+``m_axis_tready`` held high. It is at most 20 cycles for every tile with a
+correct ``s_axis_tlast``, and for every tile with an early one apart from one
+case of the span hold given below. The testbench asserts the bound on
+every tile and reports each tile's figure. For a tile with an early
+``s_axis_tlast`` the last ingress beat is the beat with ``s_axis_tlast``. For a
+late one it is the beat that ends record 31 (section Pacing guard).
 
-Let W be the cycle of the last beat's handshake and C the cycle in which the
-unpacker aligns record 31. When the back end is free, the latency is
+Let W be the cycle of the last beat's handshake and C the cycle of the tile's
+last loop step, which aligns record 31 or closes the tile at an early
+``s_axis_tlast``. When the back end is free, the first egress beat follows C
+by the cycles in the table below.
 
-    latency = (C - W) + 7
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
 
-A record that needs the last beat can be aligned in cycle W + 2 at the
-earliest, and the other records follow one a cycle (an empty record and its
-follower together). If S steps of the loop remain at W and Q of them need the
-last beat, C - W is at most the larger of S - 1 and Q + 1, and one cycle more,
-Q + 2, when the first record that needs the last beat also starts in it. The
-last case is measured, not derived: the all-zero tile in the table below reads
-18 cycles, one more than Q + 1 gives. A last beat in which every record that
-needs it also starts holds at most 11 loop steps, so that case stays within
-the bound of 20 as well.
+   * - Last step
+     - Cycles after C
+   * - record 31 aligned, or the tile closed at record 31
+     - 7
+   * - tile closed at a record of row group 3 (24 to 30)
+     - 8
+   * - tile closed at a record of row group g, 0 to 2
+     - 12 - g
+
+A close marks the rows after the last whole record empty. The last row of
+every row group that it completes follows in a deferred step one cycle later,
+so that no row of a group is cleared at the edge that completes the group.
+After a close in row group 3 the deferred row 31 is forwarded to read k = 3 of
+column group 0. After a close in an earlier group the column reader issues
+reads k = g to 3 from the banks, one a cycle, once the deferred step is
+written. The 7 cycles after a record 31 are made up as follows.
 
 .. list-table::
    :header-rows: 1
@@ -638,18 +671,45 @@ the bound of 20 as well.
    * - total after C
      - 7
 
-The pacing guard takes a last beat only while at most 12 records of the tile
-remain, or when the unpacker has nothing else to align, so S is at most 12
-or S equals Q. A last beat ends at most 12 loop steps (for example 11 records
-of one element each and the end of the record before them), so the front end
-contributes at most 20 cycles. The back-end terms are given in section Pacing
-guard.
+The pacing guard takes a tlast beat in one of four ways (section Pacing guard),
+and each of them bounds C - W. The loop aligns one record a cycle, or an empty
+record with the record after it.
+
+- The loop is within 12 records of the tile's end, at record 20 or later, and
+  the beat entered the ring at least two cycles before, so the length table
+  has its records. C is then at most W + 11 for a tile that ends with record
+  31, and the latency at most 18. An early ``s_axis_tlast`` closes the tile at
+  a record r from 20 on, at W + r - 20 at the latest, which gives at most 13
+  cycles for r up to 23 and at most 18 for r from 24 to 31.
+- The loop holds the tile's end or close for the handshake. The step follows
+  at W + 1, so the latency is at most 13.
+- The beat enters and is taken in the same cycle, which the guard allows only
+  with the loop at record 23 or later. The records that need the beat are
+  aligned from W + 2 if they start in an older beat and from W + 3 if they
+  start in it. C is at most W + 11, also for a close at record 30 (W + 10), so
+  the latency is at most 18.
+- Span hold. The loop waits at a record that runs from an older beat into the
+  tlast beat, with more than 12 records left. The records that need the beat
+  are aligned from W + 2, so with Q such steps C = W + 1 + Q. A last beat ends
+  at most 12 loop steps when the first record that needs it starts in an older
+  beat (11 records of one element and the end of the record before them), so
+  a tile that ends with record 31 stays within 20 cycles.
+
+Under the span hold an early ``s_axis_tlast`` adds its close to these steps.
+The guard leaves the hold off where the records after the current one cannot
+fit ahead of the beat's end at two halfwords each, which proves the tlast
+early. What remains are tiles with 12 to 16 records after the record that runs
+into the tlast beat, which then ends in the first 8 halfwords of that beat. At
+most 10 records of one element follow it, and a close in row group 3 at W + 13
+gives 21 cycles with the back end idle. This is the one case in which a tile
+with an early ``s_axis_tlast`` can miss the bound. The back-end terms are
+given in section Pacing guard.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 20 20
 
-   * - Tile, engine otherwise idle (measured)
+   * - Tile, engine otherwise idle (``test=latency``, one tile at a time)
      - Records ended in the last beat
      - Latency
    * - dense
@@ -660,50 +720,88 @@ guard.
      - 18
    * - all zero
      - 16
-     - 18
+     - 13
    * - one element in every row
      - 11
-     - 20
+     - 18
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 60 20 20
 
    * - Testbench run (back-to-back and gapped tiles)
-     - Worst latency
-   * - workload, window, directed, both resets, core reset, cfg reset
+     - Worst latency, ``ALIGN_BEATS`` 2
+     - Worst latency, ``ALIGN_BEATS`` 3
+   * - workload
+     - 17
      - 19
-   * - latency, registers, boundaries
-     - 20
+   * - directed
+     - 18
+     - 19
+   * - window, latency, registers, boundaries, core reset, cfg reset, both
+       resets
+     - 19
+     - 19
    * - errors
+     - 20
      - 20
 
 Pacing guard
 ------------
 
-The guard holds a beat that can end a tile until the tile's first egress beat
-can follow within the bound. It acts on every beat with ``s_axis_tlast``, on
-beat 17 of a 2:4 tile, and on beat 1 of a bitmap tile whose beat 0 is all
-zero. Every 2:4 record is 18 halfwords, so record 31 of a 2:4 tile ends with
-its 18th beat whatever ``s_axis_tlast`` says. A bitmap tile can end in its
-second beat only if all its records are empty. Beat 1 of a bitmap tile is
-therefore taken one cycle after beat 0 has landed, so that the ring can show
-whether beat 0 is zero. Other beats are taken whenever the ring has room,
-except for the bitmap beats held near the end of a tile as described below.
+The guard holds the handshake of a beat that can end a tile until the tile's
+first egress beat can follow within the bound. It acts on every beat with
+``s_axis_tlast``, on beat 17 of a 2:4 tile, and on beat 1 of a bitmap tile
+whose beat 0 is all zero. Every 2:4 record is 18 halfwords, so record 31 of a
+2:4 tile ends with its 18th beat whatever ``s_axis_tlast`` says. A bitmap tile
+can end in its second beat only if all its records are empty. Other beats are
+taken whenever the ring has room, except for the bitmap beats held near the
+end of a tile as described below.
 
-A guarded beat is taken in a cycle only if all of the following held in the
-cycle before:
+A beat with ``s_axis_tlast`` enters the ring whenever there is room, as other
+beats do, and then waits on the port for its handshake. The unpacker aligns
+the tile's records meanwhile, and it holds the tile's last step (the end at
+record 31 in that beat, or the close) and any drop of the beat until the
+handshake, so the tile's egress never starts before it. The beat is taken in a
+cycle only if all of the following held in the cycle before:
 
-- No beat with ``s_axis_tlast`` is held in the ring, so the unpacker is in the
-  tile at the port.
-- At most ``LAST_RECORDS`` (12) records of the tile remain, or the unpacker
-  waits for data and no beat has arrived in the two cycles before, so that
-  the length table has seen every beat held.
+- The ring holds no other beat with ``s_axis_tlast``, so the unpacker is in
+  the beat's own tile.
 - ``tile_ctrl`` reports ``pace_ok``.
+- At most ``LAST_RECORDS`` (12) records of the tile are left after the loop's
+  step and the beat entered at least two cycles before, or the loop holds the
+  tile's last step, or the span hold keeps the loop at a record that runs into
+  the beat.
 
-While the unpacker discards the tail of a tile with a late
-``s_axis_tlast``, that tile's own ``s_axis_tlast`` beat is taken without
-these conditions.
+A beat with ``s_axis_tlast`` that has not entered yet is taken as it enters if
+no other beat with ``s_axis_tlast`` is held in the ring, ``pace_ok`` is high and
+at most ``FIRST_RECORDS`` (9) records are left before the loop's step. Its
+records are aligned from three cycles on, which the 3 records between the two
+limits allow for. While the unpacker discards the tail of a tile with a late
+``s_axis_tlast``, that tile's own ``s_axis_tlast`` beat is taken without these
+conditions.
+
+The span hold applies while ``pace_ok`` is high and more than ``LAST_RECORDS``
+records are left. A record that starts in an older beat and runs into the
+waiting beat then waits for the handshake, and the beat is taken as the loop
+waits, so that its records are aligned as if it had come at that moment. Such
+a tile's latency is then exactly 8 cycles more than the loop steps that need
+the last beat, which ``test=directed`` checks for a tile alone with 13 records
+in its last beat. The hold is left off when the current record runs past the
+waiting beat, or when the records after it cannot fit ahead of the beat's end
+at two halfwords each. The ``s_axis_tlast`` is early then, and the loop aligns
+the beat's records up to the close before the handshake.
+
+Beat 17 of a 2:4 tile and beat 1 of a bitmap tile behind an all-zero beat 0
+end the tile without ``s_axis_tlast`` when the tile is late, so they are taken
+rather than entered ahead. Such a beat is taken only when no beat with
+``s_axis_tlast`` is held in the ring, ``pace_ok`` is high, and at most
+``LAST_RECORDS`` records are left or the unpacker waits for data with no beat
+entered in the two cycles before. Beat 1 of a bitmap tile is taken one cycle
+after beat 0 has landed at the earliest, so that the ring can show whether
+beat 0 is zero. While beat 1 may be held, the landed register also loads it
+from the port, and a beat 1 that is not all zero, which cannot end the tile,
+is then taken without these conditions.
 
 ``pace_ok`` compares two sums kept by ``tile_ctrl`` for the tiles whose
 ``s_axis_tlast`` beat was taken and whose trailer is not yet sent. Both sums
@@ -733,9 +831,11 @@ larger.
 
 The ingress-beat bound is exact for an all-zero tile (2 and 4 beats) and one
 beat high for a dense tile (34 and 35). With the limits at 11 and 19, a tile
-of 16 zero rows right behind a tile of 31 egress beats measures 18 cycles,
-and a stream of such long tiles is not slowed, because the guard only acts on
-their last beat.
+of 16 zero rows right behind one and three tiles of 31 egress beats measures
+17 and 16 cycles (``test=directed``), and a stream of such long tiles is not
+slowed, because the guard only acts on their last beat. A sparse tile's
+records are aligned while ``pace_ok`` holds its tlast beat, so the limits do
+not slow back-to-back sparse tiles either.
 
 A bitmap beat without ``s_axis_tlast`` can end record 31 ahead of a late
 ``s_axis_tlast``, and this cannot be recognized at the port. Every bitmap beat
@@ -749,16 +849,20 @@ is therefore held while all of the following hold:
 With 6 beats held the unpacker has work for several cycles, so the hold does
 not slow tiles with a correct ``s_axis_tlast``, and the throughput figures
 above are unchanged for ``ALIGN_BEATS`` at 2 and 3. A late tile whose last beat
-arrives while the ring has more room is not held, and behind a busy back end
-it can miss the bound. The errors run measures 20 cycles for a bitmap tile one
-beat late behind a 2:4 tile, which took 21 cycles without the hold. With
-``ALIGN_BEATS`` at 2, holding from 5 beats leaves the testbench figures
-unchanged as well, while holding from 4 beats slows the clustered tiles to
-33.91 cycles and the 85% mix to 32.09.
+arrives while the ring has more room is not held. Its latency is then set by
+the records still to be aligned when that beat is taken, and it can miss the
+bound behind a busy back end and also with the back end idle, when the ring
+runs several beats ahead of records of one or two elements. The errors run
+measures 20 cycles for a bitmap tile one beat late behind a 2:4 tile, which
+took 21 cycles without the hold. With ``ALIGN_BEATS`` at 2, holding from 5
+beats leaves the testbench figures unchanged as well, while holding from 4
+beats slows the clustered tiles to 33.91 cycles and the 85% mix to 32.09.
 
 A tile also starts only when the descriptor at the head is valid,
 ``CTRL.ENABLE`` is set and the tile FIFO toward the packer (4 entries of tag
-and destination) has room.
+and destination) has room. A tile of one beat starts when that beat enters the
+ring, before its handshake, and then runs to its trailer like any started tile,
+even if ``CTRL.ENABLE`` is cleared or a cfg reset empties the queue in between.
 
 Floorplan
 ---------
