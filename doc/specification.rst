@@ -97,9 +97,10 @@ registers, and each is tagged with the record format of its tile. From the
 oldest beat on, ``ALIGN_BEATS`` beats form the alignment window, the next one
 is the slice whose first two halfwords the funnel also reads, and one more
 lets a beat land while the lengths of the older beats are computed. A further
-``SPARE_BEATS`` (3) beats let the ring run ahead while short records are
-aligned, so that long records behind them find their beats in place. With
-``ALIGN_BEATS`` at 2 the ring holds 7 beats and the funnel sees 66 halfwords.
+``SPARE_BEATS`` beats (6 - ``ALIGN_BEATS``) let the ring run ahead while short
+records are aligned, so that long records behind them find their beats in
+place. The ring holds 8 beats with either window, as derived in section
+Throughput, and the funnel sees 66 halfwords.
 
 A beat without ``s_axis_tlast`` is taken whenever the ring has room, unless
 the pacing guard holds it. A beat with ``s_axis_tlast`` ends the tile at the
@@ -549,12 +550,47 @@ of margin in the worst arrangement, and a dense tile takes 35 cycles (34 payload
 beats and the trailer).
 
 The ingress side keeps this rate only if the ring can run ahead of short
-records. In a tile whose rows 0 to 4 hold one element each and whose other 27
-rows are dense (869 nonzero, 30 beats), the first five records take five
-cycles and consume half a beat, and every later record consumes 34 halfwords,
-more than the beat that arrives in the same cycle. The beats that arrive during
-the short records must therefore be held, which needs 3 spare beats in the
-ring. With 2 spare beats such tiles take 33 cycles. No tile needs more than 35. These figures hold for
+records. A dense record takes 34 halfwords, 2 more than the beat that arrives
+in the same cycle, so a stretch of dense records draws the ring down, and the
+beats that arrive while short records are aligned must be held for it. Up to
+85% density a tile has at most 27 dense rows, so the longest such stretch is
+27 records, with the five other rows short and next to each other. It draws
+most from the ring when the short rows lie in mid-tile, because the stretch
+then runs on across the tile boundary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Drawn from the ring over 27 dense records
+     - Halfwords
+   * - 2 for each dense record
+     - 54
+   * - padding of the tile's last beat (934 halfwords in 30 beats)
+     - 26
+   * - the second beat of the next bitmap tile, taken a cycle late (section
+       Pacing guard)
+     - 32
+   * - total
+     - 112 (3.5 beats)
+
+At the end of the stretch the loop needs three beats: the one its record
+starts in, the one it ends in and the one landing behind them. At the start of
+the stretch the oldest beat can be used up but for a halfword. The ring
+therefore holds 3 + 3.5 + 1 beats, rounded up to 8, which is ``ALIGN_BEATS`` +
+2 + ``SPARE_BEATS`` with 4 spare beats for a window of 2 and 3 for a window of
+3. Short rows at the start of a tile leave the held second beat out of the
+stretch and need 7 beats. With 7 beats short rows in mid-tile cost a cycle a
+tile. The ring must not hold more than 8 beats
+either. The bitmap hold of section Pacing guard starts only at six beats, and
+before it a larger ring takes in more of a tile with a late ``s_axis_tlast``.
+A trial ring of 9 beats measured 25 cycles of latency in the errors run, for a
+bitmap tile one beat late behind a 2:4 tile. Where that hold is in force, near the end of a
+tile while the back end is busy, it keeps the ring at six beats, so a stretch
+of dense records that starts there finds fewer beats than derived above, and
+such a tile can take a cycle more.
+
+No tile needs more than 35 cycles. These figures hold for
 back-to-back tiles of either format because the next descriptor and the first
 beat of the next tile are fetched ahead and a half is released by row group.
 The workload run of the testbench measures them as the mean number of cycles
