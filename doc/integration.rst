@@ -82,7 +82,7 @@ be no weaker and your loads no larger. The minimum delay of every port is
 The ingress data and valid inputs go straight into flops, and every output
 but ``s_axis_tready`` comes straight from a flop, so the block's share of
 those paths is short. There are two exceptions. ``m_axis_tready`` selects the
-next state of the packer's accumulator in the same cycle, so an arrival later
+next state of the packer's output register in the same cycle, so an arrival later
 than its budget fails timing inside the block. ``s_axis_tlast`` selects
 ``s_axis_tready`` between two registered permits in one gate, so the block
 can hold a beat that ends a tile and take the others. That path runs from

@@ -73,7 +73,8 @@ outside the packer.
      - zero test, prefix counts, compaction network, new mask
    * - packer
      - ``egress_pack``
-     - record buffer, accumulator and fill pointer, trailer, m_axis outputs
+     - record buffer, accumulator and fill pointer, beat queue, trailer,
+       m_axis outputs
    * - queue
      - ``desc_queue``
      - pointers and prefetch, wrapper ``desc_ram`` around
@@ -164,13 +165,18 @@ bits lie together, and rotates and registers the tests with the data.
 one a cycle to ``compact``, with each row's zero count above it (the distance
 that the element slides), and ``compact`` drops the zero elements, builds the
 new mask and emits a record of 2 to 34 halfwords. ``egress_pack`` merges the records
-into beats. Its accumulator and fill pointer have both next states computed
-ahead, and ``m_axis_tready`` only selects between them in the same cycle. The
-first payload beat closes after record 0 to shorten the latency. The
-accumulator holds three beats (96 halfwords), and a record is taken whenever
-it fits behind the fill pointer. Long records arrive faster than the stream
-sends them, so they build a backlog that the stream sends while the short
-records at the start of the next tile arrive.
+into beats. Its accumulator holds three beats (96 halfwords), and a record is
+taken whenever it fits behind the fill pointer. The first payload beat closes
+after record 0 to shorten the latency. Complete beats, and the trailer after
+the last beat of its tile, leave the accumulator for a queue of four beats, two
+at most in a cycle and no more than the queue had room for at the start of the
+cycle. The output register takes the oldest beat of the queue, or the first
+beat that leaves the accumulator in the same cycle when the queue is empty.
+The output register and the queue's read pointer and level have both next
+states computed ahead, and ``m_axis_tready`` only selects between them, so it
+reaches no other register of the packer. Long records arrive faster than the
+stream sends them, so they build a backlog in the queue, which the stream
+sends while short records arrive (section Throughput).
 
 Memories
 --------
@@ -349,9 +355,9 @@ Clock gating and scan
 Every register group with a real enable (wide registers loaded on a
 condition, about 32 bits or more) sits behind a ``clock_gate``. The model is a
 latch-based gate, and the flow maps it to the kit's ICG cell. The test enable
-of every gate is ``scan_en``. The packer's accumulator and fill pointer are
-not gated, because their enable would put ``m_axis_tready`` on a clock gate
-inside the one-cycle loop. For the same reason tile control's input count and
+of every gate is ``scan_en``. The packer's output register and queue
+pointers are not gated, because their enable would put ``m_axis_tready`` on a
+clock gate inside the one-cycle loop. For the same reason tile control's input count and
 its four tile FIFO entries are not gated: their enables (``beat_last`` and the
 tile start) come from ``s_axis_tvalid`` and ``s_axis_tlast`` in the same cycle.
 On the route estimate of run r22c the input count's gate, clocked 175 ps ahead
@@ -360,7 +366,9 @@ setup endpoint (-151.2 ps from ``s_axis_tlast``). A gate's clock arrives ahead o
 clock by its own delay and its branch of the tree, so an enable must be known
 early in the cycle. The unpacker's record registers are therefore gated by
 "the ring holds a beat" and not by the step itself, which the expansion stage
-reads as ``rec_valid``. Small control registers need no gate.
+reads as ``rec_valid``. In the same way the packer's accumulator is gated by
+"the packer holds a record, a partial beat or a closed tile", not by the pop
+and the beats that leave. Small control registers need no gate.
 
 Clock trees
 ~~~~~~~~~~~
@@ -545,9 +553,11 @@ and its egress beats. Let N be the number of nonzero elements in the tile.
      - 35
      - 35
 
-The 32-cycle requirement up to 85% density therefore holds with 28 elements
-of margin in the worst arrangement, and a dense tile takes 35 cycles (34 payload
-beats and the trailer).
+Up to 85% density the beat counts therefore leave 28 elements of margin, and
+a dense tile takes 35 cycles (34 payload beats and the trailer). The counts
+hold as a rate only if each stream can run ahead of a run of short records on
+its side, which sets the size of the ingress ring and of the packer's beat
+queue.
 
 The ingress side keeps this rate only if the ring can run ahead of short
 records. A dense record takes 34 halfwords, 2 more than the beat that arrives
@@ -621,16 +631,45 @@ tile_cycles_dense``).
      - 32.0
      - 32.00
 
-The last case sets the size of the packer's accumulator. Its tiles have 31
-egress beats, so the stream may idle for one cycle a tile. Records 0 to 3 hold
-2 halfwords and records 4 and 5 hold 18, so the second payload beat needs
-records 1 to 5, which arrive one a cycle, and the stream would idle for two
-cycles. Records 6 to 31 hold 34 halfwords each and arrive faster than the
-stream sends them. A three-beat accumulator keeps this backlog and sends it
-while records 1 to 5 arrive, so the stream idles once a tile. With two beats
-the packer stalls a record once a tile, the column reader then loses a read to
-the record credit, and such tiles take 33 cycles (80 to 88 halfwords give
-33.00 as well).
+On the egress side the packer takes one record a cycle, whatever its length,
+so while a run of short records arrives the stream sends beats that were
+completed before them. That backlog must wait in front of the short records, in
+the beat queue and the accumulator. Records held in the record buffer come
+after the short ones and do not help. A dense column record brings 34
+halfwords, 2 more than a beat, and at the end of a tile the padding of the last
+payload beat and the trailer keep the stream busy while no record arrives, so
+the long records build the backlog. The worst arrangement up to 85% has
+columns 5 to 31 dense, 3 elements in column 0 and 3 in columns 1 to 4
+together. Its payload is 961 halfwords (record 0 padded to a beat, 11
+halfwords in records 1 to 4, 918 in the dense records), 31 beats, so with the
+trailer the tile has 32 egress beats and the stream must never idle. While
+records 1 to 4 arrive, the stream sends 4 beats, 117 halfwords more than
+arrive, and the stretch before them builds exactly that much.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Backlog built from the dense records of one tile to the short records
+       of the next
+     - Halfwords
+   * - 2 for each dense record
+     - 54
+   * - padding of the last payload beat (961 halfwords in 31 beats)
+     - 31
+   * - the trailer
+     - 32
+   * - total
+     - 117
+
+The accumulator also holds up to 31 halfwords of a beat that is not yet
+complete, 148 halfwords in all. The queue takes only the beats it had room
+for at the start of the cycle, so while the stream sends a beat every cycle
+one of its four entries is the one being read out, and three hold backlog (96
+halfwords). The accumulator takes a dense record only while its fill is at
+most 62, and holds that much more, for 158 halfwords. A queue of three entries
+holds 126, too few. The split-rows tiles of the table above (columns 0 to 3
+empty, 31 egress beats) need 86 halfwords of backlog.
 
 Latency
 -------
@@ -1171,7 +1210,8 @@ uncertainty.
      - flop to pin
    * - m_axis_tready
      - 464 ps
-     - pin to the accumulator, through the final 2:1 selection
+     - pin to the packer's output register and queue pointers, through the
+       final 2:1 selection
    * - s_axil (``cfg_clk``)
      - 863 ps
      - pin to flop and flop to pin

@@ -32,6 +32,7 @@ module egress_pack #(
   localparam int SPARE_BITS = (SPARES > 1) ? $clog2(SPARES) : 1;
   localparam int COUNT_BITS = $clog2(SPARES + 1);
   localparam int SLOTS = 96;
+  localparam int QUEUE_DEPTH = 4;
 
   typedef struct packed {
     logic [31:0][15:0] data;
@@ -73,24 +74,20 @@ module egress_pack #(
   logic [5:0]            head_span;
   logic [SLOTS-1:0][15:0] placed;
   logic [SLOTS-1:0][15:0] merged;
-  logic [SLOTS-1:0][15:0] merged_shifted;
   logic [6:0]            merged_fill;
   logic [6:0]            padded_fill;
   logic                  tail_merged;
   logic [1:0]            slots_merged;
-  logic                  beat_ready;
   logic                  trailer_due;
   logic                  tail_beat;
+  logic [1:0]            beats_ready;
 
-  // Accumulator, fill pointer and output registers, selected by m_axis_tready
+  // Accumulator and fill pointer
   logic [SLOTS-1:0][15:0] acc;
+  logic                  acc_clk;
   logic [6:0]            fill;
   logic                  tail;
   logic [1:0]            tail_slots;
-  logic                  out_valid;
-  beat_t                 out_beat;
-  logic                  queue_valid;
-  beat_t                 queue_beat;
 
   // Tile bookkeeping
   logic [11:0]           cur_tag;
@@ -107,36 +104,40 @@ module egress_pack #(
   logic                  offsets_clk;
   logic                  trailer_clk;
 
-  // Offered beats
-  beat_t                 acc_offer;
-  beat_t                 trailer_offer;
-  logic                  offer_first_valid;
-  beat_t                 offer_first;
-  logic                  offer_second_valid;
-  beat_t                 offer_second;
+  // Beats leaving the accumulator, at most two a cycle
+  beat_t                 acc_first;
+  beat_t                 acc_second;
+  beat_t                 trailer_beat;
+  beat_t                 sent_first;
+  beat_t                 sent_second;
+  logic [1:0]            offered;
+  logic [1:0]            sent;
+  logic [1:0]            acc_sent;
+  logic                  trailer_sent;
 
-  // Precomputed next states
-  logic                  go_shift;
-  logic                  go_trailer_sent;
+  // Beat queue and output register
+  beat_t                 queue_beat [QUEUE_DEPTH];
+  logic [1:0]            queue_write;
+  logic [1:0]            queue_read;
+  logic [2:0]            queue_level;
+  logic [2:0]            queue_room;
+  logic [2:0]            level_added;
+  logic                  load_any;
+  logic                  load_empty;
+  beat_t                 load_beat;
+  logic                  out_valid;
+  beat_t                 out_beat;
+
+  // Next states of the output side, selected by m_axis_tready
   logic                  go_out_valid;
   beat_t                 go_out_beat;
-  logic                  go_queue_valid;
-  beat_t                 go_queue_beat;
-  logic                  stop_shift;
-  logic                  stop_trailer_sent;
+  logic [1:0]            go_read;
+  logic [2:0]            go_level;
+  logic                  go_tile_pop;
   logic                  stop_out_valid;
   beat_t                 stop_out_beat;
-  logic                  stop_queue_valid;
-  beat_t                 stop_queue_beat;
-  logic [SLOTS-1:0][15:0] go_acc;
-  logic [SLOTS-1:0][15:0] stop_acc;
-  logic [6:0]            go_fill;
-  logic [6:0]            stop_fill;
-  logic                  go_tail;
-  logic                  stop_tail;
-  logic [1:0]            go_slots;
-  logic [1:0]            stop_slots;
-  logic                  go_tile_pop;
+  logic [1:0]            stop_read;
+  logic [2:0]            stop_level;
 
   // Keep arrivals in the head register when it frees up, else in the spare entries
   assign spare_empty = (spare_count == '0);
@@ -224,140 +225,167 @@ module egress_pack #(
   assign head_last = (head_index == 5'd31);
   assign head_span = (head_first && head_length < 6'd32) ? 6'd32 : head_length;
 
-  // Decide the pop from registered state only.
-  // The accumulator holds three beats, so that the long records of a tile can build a backlog that
-  // covers the short records at the start of the next one.
+  // Decide the pop from registered state only
   assign pop = head_valid & (fill <= head_room) & ~(head_last & tail) & (~head_first | tag_ready);
   assign closing = pop & head_last;
 
   // Place the head record at the fill pointer
   assign placed = (SLOTS*16)'(head_data) << {fill, 4'd0};
   assign merged = pop ? (acc | placed) : acc;
-  assign merged_shifted = {512'd0, merged[SLOTS-1:32]};
   assign merged_fill = fill + (pop ? 7'(head_span) : 7'd0);
 
   // Pad the end of a tile to a beat boundary
   assign padded_fill = closing ? {merged_fill[6:5] + 2'(merged_fill[4:0] != 5'd0), 5'd0} : merged_fill;
   assign tail_merged = tail | closing;
   assign slots_merged = closing ? padded_fill[6:5] : tail_slots;
-  assign beat_ready = (merged_fill >= 7'd32) | closing;
+  assign beats_ready = padded_fill[6:5] - 2'(padded_fill[6:5] == 2'd3);
   assign trailer_due = tail & (tail_slots == 2'd0);
   assign tail_beat = tail_merged & ~trailer_due;
 
-  // Build the offered beats in stream order
+  // Order the beats that can leave: the trailer when it is due, then the accumulator's first beat,
+  // or its first two. The closing tile's last beat leaves alone, so that its trailer comes next.
   for (genvar slot = 0; slot < 32; slot++) begin : g_trailer
     assign trailer_data[slot] = {5'd0, trailer[slot]};
   end
 
   always_comb begin
-    acc_offer.data = merged[31:0];
-    acc_offer.last = 1'b0;
+    acc_first.data = merged[31:0];
+    acc_first.last = 1'b0;
     if (tail_beat) begin
-      acc_offer.tag = tail ? old_tag : cur_tag;
-      acc_offer.dest = tail ? old_dest : cur_dest;
+      acc_first.tag = tail ? old_tag : cur_tag;
+      acc_first.dest = tail ? old_dest : cur_dest;
     end else begin
-      acc_offer.tag = (pop & head_first) ? fifo_tag : cur_tag;
-      acc_offer.dest = (pop & head_first) ? fifo_dest : cur_dest;
+      acc_first.tag = (pop & head_first) ? fifo_tag : cur_tag;
+      acc_first.dest = (pop & head_first) ? fifo_dest : cur_dest;
     end
-    trailer_offer.data = trailer_data;
-    trailer_offer.last = 1'b1;
-    trailer_offer.tag = old_tag;
-    trailer_offer.dest = old_dest;
-    offer_first_valid = trailer_due | beat_ready;
-    offer_first = trailer_due ? trailer_offer : acc_offer;
-    offer_second_valid = trailer_due & beat_ready;
-    offer_second = acc_offer;
+    acc_second = acc_first;
+    acc_second.data = merged[63:32];
+    trailer_beat.data = trailer_data;
+    trailer_beat.last = 1'b1;
+    trailer_beat.tag = old_tag;
+    trailer_beat.dest = old_dest;
+    if (trailer_due) begin
+      offered = {beats_ready != 2'd0, 1'b1};
+      sent_first = trailer_beat;
+      sent_second = acc_first;
+    end else begin
+      offered = {(beats_ready == 2'd2) & ~(tail_beat & (slots_merged == 2'd1)), beats_ready != 2'd0};
+      sent_first = acc_first;
+      sent_second = acc_second;
+    end
   end
 
-  // Next state when the output beat is taken or none is held
+  // Send as many as the queue has room for at the start of the cycle. A beat that the stream takes in
+  // this cycle is not counted, so that m_axis_tready stays off the accumulator.
+  assign queue_room = 3'(QUEUE_DEPTH) - queue_level;
+  assign sent = {offered[1] & (queue_room >= 3'd2), offered[0] & (queue_room != 3'd0)};
+  assign trailer_sent = trailer_due & sent[0];
+  assign acc_sent = trailer_due ? {1'b0, sent[1]} : {sent[1], sent[0] & ~sent[1]};
+
+  // Accumulator and fill pointer, gated while the packer holds nothing
+  clock_gate u_acc_gate (
+    .clk         (clk),
+    .enable      (head_valid | (fill != 7'd0) | tail | core_reset | core_reset_next),
+    .test_enable (scan_en),
+    .gated_clk   (acc_clk)
+  );
+
+  always_ff @(posedge acc_clk) begin
+    if (core_reset | core_reset_next) begin
+      acc <= '0;
+      fill <= 7'd0;
+      tail <= 1'b0;
+      tail_slots <= 2'd0;
+    end else begin
+      case (acc_sent)
+        2'd2: acc <= {1024'd0, merged[SLOTS-1:64]};
+        2'd1: acc <= {512'd0, merged[SLOTS-1:32]};
+        default: acc <= merged;
+      endcase
+      fill <= padded_fill - {acc_sent, 5'd0};
+      tail <= tail_merged & ~trailer_sent;
+      tail_slots <= slots_merged - (tail_beat ? acc_sent : 2'd0);
+    end
+  end
+
+  // Beat queue. Every beat sent is written here, also one that goes on to the output register in
+  // the same cycle, which the read pointer then passes at once.
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
+    logic  write_first;
+    logic  write_second;
+    logic  entry_clk;
+    beat_t beat;
+
+    assign write_first = sent[0] & (queue_write == 2'(entry));
+    assign write_second = sent[1] & (queue_write + 2'd1 == 2'(entry));
+
+    clock_gate u_queue_gate (
+      .clk         (clk),
+      .enable      (write_first | write_second),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      beat <= write_first ? sent_first : sent_second;
+    end
+
+    assign queue_beat[entry] = beat;
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset | core_reset_next) begin
+      queue_write <= 2'd0;
+    end else begin
+      queue_write <= queue_write + 2'(sent[0]) + 2'(sent[1]);
+    end
+  end
+
+  // Load the output register from the queue, or with the first beat sent when the queue is empty
+  assign load_any = (queue_level != 3'd0) | sent[0];
+  assign load_beat = (queue_level != 3'd0) ? queue_beat[queue_read] : sent_first;
+  assign load_empty = load_any & ~out_valid;
+  assign level_added = queue_level + 3'(sent[0]) + 3'(sent[1]);
+
+  // Next state when the output beat is taken or none is held, and when it is held. Both are cleared
+  // one edge ahead of the reset, so m_axis_tvalid is low while the packer is in reset.
   always_comb begin
-    go_out_valid = queue_valid | offer_first_valid;
-    go_out_beat = queue_valid ? queue_beat : offer_first;
-    go_queue_valid = queue_valid ? offer_first_valid : offer_second_valid;
-    go_queue_beat = queue_valid ? offer_first : offer_second;
-    go_shift = beat_ready & ~(trailer_due & queue_valid);
-    go_trailer_sent = trailer_due;
+    go_out_valid = load_any;
+    go_out_beat = load_any ? load_beat : out_beat;
+    go_read = queue_read + 2'(load_any);
+    go_level = level_added - 3'(load_any);
     go_tile_pop = out_valid & out_beat.last;
-    go_acc = go_shift ? merged_shifted : merged;
-    go_fill = go_shift ? padded_fill - 7'd32 : padded_fill;
-    go_tail = tail_merged & ~go_trailer_sent;
-    go_slots = slots_merged - 2'(go_shift & tail_beat);
+    stop_out_valid = out_valid | load_any;
+    stop_out_beat = out_valid ? out_beat : load_beat;
+    stop_read = queue_read + 2'(load_empty);
+    stop_level = level_added - 3'(load_empty);
     if (core_reset | core_reset_next) begin
       go_out_valid = 1'b0;
       go_out_beat = '0;
-      go_queue_valid = 1'b0;
-      go_queue_beat = '0;
+      go_read = 2'd0;
+      go_level = 3'd0;
       go_tile_pop = 1'b0;
-      go_acc = '0;
-      go_fill = 7'd0;
-      go_tail = 1'b0;
-      go_slots = 2'd0;
-    end
-  end
-
-  // Next state when the output beat is held
-  always_comb begin
-    if (!out_valid) begin
-      stop_out_valid = offer_first_valid;
-      stop_out_beat = offer_first;
-      stop_queue_valid = offer_second_valid;
-      stop_queue_beat = offer_second;
-      stop_shift = beat_ready;
-      stop_trailer_sent = trailer_due;
-    end else if (!queue_valid) begin
-      stop_out_valid = 1'b1;
-      stop_out_beat = out_beat;
-      stop_queue_valid = offer_first_valid;
-      stop_queue_beat = offer_first;
-      stop_shift = beat_ready & ~trailer_due;
-      stop_trailer_sent = trailer_due;
-    end else begin
-      stop_out_valid = 1'b1;
-      stop_out_beat = out_beat;
-      stop_queue_valid = 1'b1;
-      stop_queue_beat = queue_beat;
-      stop_shift = 1'b0;
-      stop_trailer_sent = 1'b0;
-    end
-    stop_acc = stop_shift ? merged_shifted : merged;
-    stop_fill = stop_shift ? padded_fill - 7'd32 : padded_fill;
-    stop_tail = tail_merged & ~stop_trailer_sent;
-    stop_slots = slots_merged - 2'(stop_shift & tail_beat);
-    if (core_reset | core_reset_next) begin
       stop_out_valid = 1'b0;
       stop_out_beat = '0;
-      stop_queue_valid = 1'b0;
-      stop_queue_beat = '0;
-      stop_acc = '0;
-      stop_fill = 7'd0;
-      stop_tail = 1'b0;
-      stop_slots = 2'd0;
+      stop_read = 2'd0;
+      stop_level = 3'd0;
     end
   end
 
-  // Select with m_axis_tready and nothing else; these registers are never clock gated.
-  // Both next states are cleared one edge ahead of the reset, so m_axis_tvalid is low while the packer is in reset.
+  // Select with m_axis_tready and nothing else; these registers are never clock gated
   always_ff @(posedge clk) begin
     if (m_axis_tready) begin
-      acc <= go_acc;
-      fill <= go_fill;
-      tail <= go_tail;
-      tail_slots <= go_slots;
       out_valid <= go_out_valid;
       out_beat <= go_out_beat;
-      queue_valid <= go_queue_valid;
-      queue_beat <= go_queue_beat;
+      queue_read <= go_read;
+      queue_level <= go_level;
       egress_tile_pop <= go_tile_pop;
       beat_sent <= out_valid;
     end else begin
-      acc <= stop_acc;
-      fill <= stop_fill;
-      tail <= stop_tail;
-      tail_slots <= stop_slots;
       out_valid <= stop_out_valid;
       out_beat <= stop_out_beat;
-      queue_valid <= stop_queue_valid;
-      queue_beat <= stop_queue_beat;
+      queue_read <= stop_read;
+      queue_level <= stop_level;
       egress_tile_pop <= 1'b0;
       beat_sent <= 1'b0;
     end
