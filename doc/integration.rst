@@ -96,8 +96,8 @@ one 32-input zero test in front of that slice's flag register, which the
 block's inside share of 509 ps covers (Specification, section Port timing).
 ``s_axis_tvalid`` and ``s_axis_tlast`` form the handshake, which selects the
 next state of the ingress, tile and queue registers. Two paths need care.
-``m_axis_tready`` selects the next state of the packer's accumulator in the
-same cycle, so an arrival later than its budget fails timing inside the
+``m_axis_tready`` selects the next state of the packer's output register in
+the same cycle, so an arrival later than its budget fails timing inside the
 block. ``s_axis_tlast`` selects ``s_axis_tready`` between two registered
 permits in one gate, so the block can hold a beat that ends a tile and take
 the others. That path runs from port to port in one cycle and leaves the

@@ -73,7 +73,8 @@ outside the packer.
      - zero test, prefix counts, compaction network, new mask
    * - packer
      - ``egress_pack``
-     - record buffer, accumulator and fill pointer, trailer, m_axis outputs
+     - record buffer, accumulator and fill pointer, beat queue, trailer,
+       m_axis outputs
    * - queue
      - ``desc_queue``
      - pointers and prefetch, wrapper ``desc_ram`` around
@@ -97,9 +98,10 @@ registers, and each is tagged with the record format of its tile. From the
 oldest beat on, ``ALIGN_BEATS`` beats form the alignment window, the next one
 is the slice whose first two halfwords the funnel also reads, and one more
 lets a beat land while the lengths of the older beats are computed. A further
-``SPARE_BEATS`` (3) beats let the ring run ahead while short records are
-aligned, so that long records behind them find their beats in place. With
-``ALIGN_BEATS`` at 2 the ring holds 7 beats and the funnel sees 66 halfwords.
+``SPARE_BEATS`` beats (6 - ``ALIGN_BEATS``) let the ring run ahead while short
+records are aligned, so that long records behind them find their beats in
+place. The ring holds 8 beats with either window, as derived in section
+Throughput, and the funnel sees 66 halfwords.
 
 A beat without ``s_axis_tlast`` is taken whenever the ring has room, unless
 the pacing guard holds it. A beat with ``s_axis_tlast`` enters the ring on the
@@ -169,13 +171,18 @@ bits lie together, and rotates and registers the tests with the data.
 one a cycle to ``compact``, with each row's zero count above it (the distance
 that the element slides), and ``compact`` drops the zero elements, builds the
 new mask and emits a record of 2 to 34 halfwords. ``egress_pack`` merges the records
-into beats. Its accumulator and fill pointer have both next states computed
-ahead, and ``m_axis_tready`` only selects between them in the same cycle. The
-first payload beat closes after record 0 to shorten the latency. The
-accumulator holds three beats (96 halfwords), and a record is taken whenever
-it fits behind the fill pointer. Long records arrive faster than the stream
-sends them, so they build a backlog that the stream sends while the short
-records at the start of the next tile arrive.
+into beats. Its accumulator holds three beats (96 halfwords), and a record is
+taken whenever it fits behind the fill pointer. The first payload beat closes
+after record 0 to shorten the latency. Complete beats, and the trailer after
+the last beat of its tile, leave the accumulator for a queue of four beats, two
+at most in a cycle and no more than the queue had room for at the start of the
+cycle. The output register takes the oldest beat of the queue, or the first
+beat that leaves the accumulator in the same cycle when the queue is empty.
+The output register and the queue's read pointer and level have both next
+states computed ahead, and ``m_axis_tready`` only selects between them, so it
+reaches no other register of the packer. Long records arrive faster than the
+stream sends them, so they build a backlog in the queue, which the stream
+sends while short records arrive (section Throughput).
 
 Memories
 --------
@@ -358,9 +365,9 @@ Clock gating and scan
 Every register group with a real enable (wide registers loaded on a
 condition, about 32 bits or more) sits behind a ``clock_gate``. The model is a
 latch-based gate, and the flow maps it to the kit's ICG cell. The test enable
-of every gate is ``scan_en``. The packer's accumulator and fill pointer are
-not gated, because their enable would put ``m_axis_tready`` on a clock gate
-inside the one-cycle loop. For the same reason tile control's input count and
+of every gate is ``scan_en``. The packer's output register and queue
+pointers are not gated, because their enable would put ``m_axis_tready`` on a
+clock gate inside the one-cycle loop. For the same reason tile control's input count and
 its four tile FIFO entries are not gated: their enables (``beat_last`` and the
 tile start) come from ``s_axis_tvalid`` and ``s_axis_tlast`` in the same cycle.
 On the route estimate of run r22c the input count's gate, clocked 175 ps ahead
@@ -369,7 +376,9 @@ setup endpoint (-151.2 ps from ``s_axis_tlast``). A gate's clock arrives ahead o
 clock by its own delay and its branch of the tree, so an enable must be known
 early in the cycle. The unpacker's record registers are therefore gated by
 "the ring holds a beat" and not by the step itself, which the expansion stage
-reads as ``rec_valid``. Small control registers need no gate.
+reads as ``rec_valid``. In the same way the packer's accumulator is gated by
+"the packer holds a record, a partial beat or a closed tile", not by the pop
+and the beats that leave. Small control registers need no gate.
 
 Clock trees
 ~~~~~~~~~~~
@@ -554,17 +563,54 @@ and its egress beats. Let N be the number of nonzero elements in the tile.
      - 35
      - 35
 
-The 32-cycle requirement up to 85% density therefore holds with 28 elements
-of margin in the worst arrangement, and a dense tile takes 35 cycles (34 payload
-beats and the trailer).
+Up to 85% density the beat counts therefore leave 28 elements of margin, and
+a dense tile takes 35 cycles (34 payload beats and the trailer). The counts
+hold as a rate only if each stream can run ahead of a run of short records on
+its side, which sets the size of the ingress ring and of the packer's beat
+queue.
 
 The ingress side keeps this rate only if the ring can run ahead of short
-records. In a tile whose rows 0 to 4 hold one element each and whose other 27
-rows are dense (869 nonzero, 30 beats), the first five records take five
-cycles and consume half a beat, and every later record consumes 34 halfwords,
-more than the beat that arrives in the same cycle. The beats that arrive during
-the short records must therefore be held, which needs 3 spare beats in the
-ring. With 2 spare beats such tiles take 33 cycles. No tile needs more than 35. These figures hold for
+records. A dense record takes 34 halfwords, 2 more than the beat that arrives
+in the same cycle, so a stretch of dense records draws the ring down, and the
+beats that arrive while short records are aligned must be held for it. Up to
+85% density a tile has at most 27 dense rows, so the longest such stretch is
+27 records, with the five other rows short and next to each other. It draws
+most from the ring when the short rows lie in mid-tile, because the stretch
+then runs on across the tile boundary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Drawn from the ring over 27 dense records
+     - Halfwords
+   * - 2 for each dense record
+     - 54
+   * - padding of the tile's last beat (934 halfwords in 30 beats)
+     - 26
+   * - the second beat of the next bitmap tile, taken a cycle late (section
+       Pacing guard)
+     - 32
+   * - total
+     - 112 (3.5 beats)
+
+At the end of the stretch the loop needs three beats: the one its record
+starts in, the one it ends in and the one landing behind them. At the start of
+the stretch the oldest beat can be used up but for a halfword. The ring
+therefore holds 3 + 3.5 + 1 beats, rounded up to 8, which is ``ALIGN_BEATS`` +
+2 + ``SPARE_BEATS`` with 4 spare beats for a window of 2 and 3 for a window of
+3. Short rows at the start of a tile leave the held second beat out of the
+stretch and need 7 beats. With 7 beats short rows in mid-tile cost a cycle a
+tile. The ring must not hold more than 8 beats
+either. The bitmap hold of section Pacing guard starts only at six beats, and
+before it a larger ring takes in more of a tile with a late ``s_axis_tlast``.
+A trial ring of 9 beats measured 25 cycles of latency in the errors run, for a
+bitmap tile one beat late behind a 2:4 tile. Where that hold is in force, near the end of a
+tile while the back end is busy, it keeps the ring at six beats, so a stretch
+of dense records that starts there finds fewer beats than derived above, and
+such a tile can take a cycle more.
+
+No tile needs more than 35 cycles. These figures hold for
 back-to-back tiles of either format because the next descriptor and the first
 beat of the next tile are fetched ahead and a half is released by row group.
 The workload run of the testbench measures them as the mean number of cycles
@@ -649,16 +695,45 @@ its goal.
      - 32.0
      -
 
-The last case sets the size of the packer's accumulator. Its tiles have 31
-egress beats, so the stream may idle for one cycle a tile. Records 0 to 3 hold
-2 halfwords and records 4 and 5 hold 18, so the second payload beat needs
-records 1 to 5, which arrive one a cycle, and the stream would idle for two
-cycles. Records 6 to 31 hold 34 halfwords each and arrive faster than the
-stream sends them. A three-beat accumulator keeps this backlog and sends it
-while records 1 to 5 arrive, so the stream idles once a tile. With two beats
-the packer stalls a record once a tile, the column reader then loses a read to
-the record credit, and such tiles take 33 cycles (80 to 88 halfwords give
-33.00 as well).
+On the egress side the packer takes one record a cycle, whatever its length,
+so while a run of short records arrives the stream sends beats that were
+completed before them. That backlog must wait in front of the short records, in
+the beat queue and the accumulator. Records held in the record buffer come
+after the short ones and do not help. A dense column record brings 34
+halfwords, 2 more than a beat, and at the end of a tile the padding of the last
+payload beat and the trailer keep the stream busy while no record arrives, so
+the long records build the backlog. The worst arrangement up to 85% has
+columns 5 to 31 dense, 3 elements in column 0 and 3 in columns 1 to 4
+together. Its payload is 961 halfwords (record 0 padded to a beat, 11
+halfwords in records 1 to 4, 918 in the dense records), 31 beats, so with the
+trailer the tile has 32 egress beats and the stream must never idle. While
+records 1 to 4 arrive, the stream sends 4 beats, 117 halfwords more than
+arrive, and the stretch before them builds exactly that much.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Backlog built from the dense records of one tile to the short records
+       of the next
+     - Halfwords
+   * - 2 for each dense record
+     - 54
+   * - padding of the last payload beat (961 halfwords in 31 beats)
+     - 31
+   * - the trailer
+     - 32
+   * - total
+     - 117
+
+The accumulator also holds up to 31 halfwords of a beat that is not yet
+complete, 148 halfwords in all. The queue takes only the beats it had room
+for at the start of the cycle, so while the stream sends a beat every cycle
+one of its four entries is the one being read out, and three hold backlog (96
+halfwords). The accumulator takes a dense record only while its fill is at
+most 62, and holds that much more, for 158 halfwords. A queue of three entries
+holds 126, too few. The split-rows tiles of the table above (columns 0 to 3
+empty, 31 egress beats) need 86 halfwords of backlog.
 
 For sparse tiles the column reader sets the pace. It issues 32 reads a tile
 without a gap only if the next tile's record 31 is aligned by the time it has
@@ -1316,7 +1391,8 @@ uncertainty.
      - flop to pin
    * - m_axis_tready
      - 464 ps
-     - pin to the accumulator, through the final 2:1 selection
+     - pin to the packer's output register and queue pointers, through the
+       final 2:1 selection
    * - s_axil (``cfg_clk``)
      - 863 ps
      - pin to flop and flop to pin
