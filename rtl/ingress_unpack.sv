@@ -200,16 +200,12 @@ module ingress_unpack #(
   endfunction
 
   logic [SLOTS-1:0] ahead_valid;
-  logic [SLOTS-1:0] table_valid;
   logic [SLOTS-1:0] newest_slot;
-  logic             span_hold_q;
 
-  // A tlast beat that waits for its handshake is the newest in the ring. While span_hold_q is set the
-  // table takes it as not yet held, so a record that starts in an older beat and runs into it waits.
+  // A tlast beat that waits for its handshake is the newest in the ring, and it is the open tile's
+  // own when the ring holds no other tlast beat
   assign newest_slot = rotate_up(write_slot, SLOTS - 1);
-  assign table_valid = slot_valid & ~({SLOTS{pending_q & span_hold_q}} & newest_slot);
 
-  // The waiting beat is the open tile's own when the ring holds no other tlast beat
   logic tail_held;
   logic other_tail;
   logic hold_final;
@@ -224,7 +220,7 @@ module ingress_unpack #(
 
   // Rotate the slot flags and counts so that index 0 is the read slot
   always_comb begin
-    ahead_valid = from_read(table_valid, read_slot);
+    ahead_valid = from_read(slot_valid, read_slot);
     ahead_counted = from_read(count_valid, read_slot);
     ahead_last = from_read(slot_last, read_slot);
     ahead_format = from_read(slot_format, read_slot);
@@ -581,10 +577,10 @@ module ingress_unpack #(
   // bitmap holds below. A tlast beat enters the ring on the same terms, and its handshake, which ends
   // the tile at the port, waits until the tile can make its first egress beat in time: tile_ctrl must
   // see the back end close enough to done (pace_ok), and the loop must be in that tile with at most
-  // LAST_RECORDS records left once it has seen the beat, or hold the tile's last step, or wait at a
-  // record that runs into the beat (span hold below). A tlast beat that has not entered yet can enter
-  // and be taken at once when at most FIRST_RECORDS records are left, as its records are aligned from
-  // three cycles on. Every permit is registered, and s_axis_tlast selects between them at the port.
+  // LAST_RECORDS records left once it has seen the beat, or hold the tile's last step. A tlast beat
+  // that has not entered yet can enter and be taken at once when at most FIRST_RECORDS records are
+  // left, as its records are aligned from three cycles on. Every permit is registered, and
+  // s_axis_tlast selects between them at the port.
   localparam int LAST_INDEX = 32 - LAST_RECORDS;
   localparam int FIRST_RECORDS = LAST_RECORDS - 3;
   localparam int FIRST_INDEX = 32 - FIRST_RECORDS;
@@ -622,39 +618,6 @@ module ingress_unpack #(
 
   // The waiting tlast beat entered at least two cycles ago, so the table has its records by the handshake
   assign seen = ~entered_1;
-
-  // Span hold. While the back end is near done and more than LAST_RECORDS records are left, a record
-  // that runs from an older beat into the waiting tlast beat waits for the handshake, which is then
-  // made as the loop waits, so the records of that beat are aligned after it as if it had come then.
-  // The hold is left off when the current record runs past that beat, or when the records after it
-  // cannot fit ahead of the beat's end at two halfwords each. The tlast is early then, and the loop
-  // aligns the beat's records up to the close before the handshake.
-  logic [SLOTS-1:0] pending_ahead;
-  logic             proven_early;
-  logic             spanning;
-  logic             span_hold;
-  logic             span_held_q;
-
-  assign pending_ahead = from_read(newest_slot, read_slot);
-
-  always_comb begin
-    proven_early = 1'b0;
-    spanning = 1'b0;
-    for (int j = 1; j < 3; j++) begin
-      if (pending_ahead[j] & entry_known & (entry_beat == 2'(j))) begin
-        spanning = 1'b1;
-      end
-      if (pending_ahead[j] & entry_known &
-          ((entry_beat > 2'(j)) |
-           ((entry_beat == 2'(j)) & ({1'b0, record_index, 1'b0} < 7'd30 + 7'(entry_offset))))) begin
-        proven_early = 1'b1;
-      end
-    end
-  end
-
-  // The permit needs the hold confirmed on the record that the loop waits at (span_held_q), because
-  // the registered hold was formed on the record before
-  assign span_hold = pace_ok & ~other_tail & ~near_end & ~proven_early;
 
   // The loop holds the tile's end or close for the handshake
   assign final_held = hold_final & ((close_free & (entry_over | (entry_go & ~last_record & entry_exact))) |
@@ -739,8 +702,7 @@ module ingress_unpack #(
         last_ok_idle = ~tail_held & (discard | (pace_ok & (near | (data_wait & settled))));
         last_ok_body = ~tail_held & (discard | (pace_ok & near));
         last_now = ~tail_held & (discard | (pace_ok & first_now));
-        last_waiting = ~other_tail & (discard | (pace_ok & ((near & seen) | final_held_q |
-                                                           (data_wait & settled & span_held_q))));
+        last_waiting = ~other_tail & (discard | (pace_ok & ((near & seen) | final_held_q)));
 
         // Hold a bitmap beat near the end of the tile while pace_ok is low and the ring holds HOLD_BEATS
         // beats. Any such beat can end record 31 ahead of a late tlast. With that many beats held the
@@ -798,8 +760,6 @@ module ingress_unpack #(
       enter_last_q <= 1'b0;
       pending_q <= 1'b0;
       final_held_q <= 1'b0;
-      span_hold_q <= 1'b0;
-      span_held_q <= 1'b0;
       offered_q <= 1'b0;
       entered_1 <= 1'b0;
       entered_2 <= 1'b0;
@@ -820,8 +780,6 @@ module ingress_unpack #(
       enter_last_q <= enter_last_next & ~core_reset_early;
       pending_q <= pending_next;
       final_held_q <= final_held;
-      span_hold_q <= span_hold;
-      span_held_q <= span_hold_q & span_hold & spanning;
       offered_q <= s_axis_tvalid & ~beat_entered & beat_second_idle;
       entered_1 <= beat_entered;
       entered_2 <= entered_1;
