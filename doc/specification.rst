@@ -681,9 +681,8 @@ Latency is counted from the handshake of a tile's last ingress beat to the
 handshake of its first egress beat, in ``core_clk`` cycles, while
 ``m_axis_tready`` is high from four ``core_clk`` cycles before that last beat
 until the first egress beat. It is at most 20 cycles for every tile with a
-correct ``s_axis_tlast``, and for every tile with an early one apart from one
-case of the span hold given below. The testbench asserts the bound on
-every tile and reports each tile's figure. For a tile with an early
+correct or an early ``s_axis_tlast``. The testbench asserts the bound on every
+tile and reports each tile's figure. For a tile with an early
 ``s_axis_tlast`` the last ingress beat is the beat with ``s_axis_tlast``. For a
 late one it is the beat that ends record 31 (section Pacing guard).
 
@@ -730,7 +729,7 @@ written. The 7 cycles after a record 31 are made up as follows.
    * - total after C
      - 7
 
-The pacing guard takes a tlast beat in one of four ways (section Pacing guard),
+The pacing guard takes a tlast beat in one of three ways (section Pacing guard),
 and each of them bounds C - W. The loop aligns one record a cycle, or an empty
 record with the record after it.
 
@@ -747,56 +746,81 @@ record with the record after it.
   aligned from W + 2 if they start in an older beat and from W + 3 if they
   start in it. C is at most W + 11, also for a close at record 30 (W + 10), so
   the latency is at most 18.
-- Span hold. The loop waits at a record that runs from an older beat into the
-  tlast beat, with more than 12 records left. The records that need the beat
-  are aligned from W + 2, so with Q such steps C = W + 1 + Q. A last beat ends
-  at most 12 loop steps when the first record that needs it starts in an older
-  beat (11 records of one element and the end of the record before them), so
-  a tile that ends with record 31 stays within 20 cycles.
 
-Under the span hold an early ``s_axis_tlast`` adds its close to these steps.
-The guard leaves the hold off where the records after the current one cannot
-fit ahead of the beat's end at two halfwords each, which proves the tlast
-early. What remains are tiles with 12 to 16 records after the record that runs
-into the tlast beat, which then ends in the first 8 halfwords of that beat. At
-most 10 records of one element follow it, and a close in row group 3 at W + 13
-gives 21 cycles with the back end idle. This is the one case in which a tile
-with an early ``s_axis_tlast`` can miss the bound. The back-end terms are
-given in section Pacing guard.
+The loop aligns the records of a tlast beat that waits in the ring, so it
+reaches record 20 or holds the tile's last step without the handshake. Every
+such beat is therefore taken in the first or the second way once ``pace_ok`` is
+high, and an early ``s_axis_tlast`` that closes the tile before record 20 is
+held for the handshake. The back-end terms are given in section Pacing guard.
+
+The latency of a tile sent alone to an idle engine is exact when the tile has
+a correct ``s_axis_tlast`` and more than ``LAST_RECORDS`` (12) records end in
+its last beat, and ``test=directed`` checks it. Record 19 then ends in the last
+beat, so the loop reaches record 20 only with a step that needs that beat.
+That step comes two cycles after the beat enters at the earliest, and no beat
+enters behind a waiting tlast beat, so the guard takes the beat in the first
+way, in the cycle after that step. Every later step finds its records in place
+and follows one a cycle, and the last one aligns record 31. With n the number
+of loop steps that start at record 20 or later, C = W + n - 1, and the latency
+is exactly n + 6 cycles. This holds whether the loop waits for the last beat
+or is still aligning older records when the beat enters, and whether the first
+record that needs the beat starts in an older beat or in the last one.
+
+The steps are found by walking the records from record 0. A bitmap record with
+a zero mask forms one step with the record after it, unless it is itself the
+second record of such a pair, is record 6, 14, 22, 30 or 31, or starts at
+halfword 30 or 31 of its beat. Every other step aligns one record. For
+example, an all-zero tile has 16 records in its last beat, and its steps from
+record 20 on are the pair 20 and 21, record 22, the pairs from 23 and 24 to 29
+and 30, and record 31. So n is 7 and the latency 13 cycles. The walk gives the
+loop's steps except where a zero record ends before the last beat and the
+record after it ends in the last beat. The loop then aligns the pair only if
+it reaches the zero record after the length table has seen the last beat, and
+the zero record alone otherwise, which depends on the timing of the older
+beats, so the latency of such a tile is left open. With at most
+``LAST_RECORDS`` records in the last beat the latency depends on how far the
+loop lags behind the beats, and only the bound applies.
+
+The figures of the tiles alone below are the same with ``ALIGN_BEATS`` at 2
+and 3.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 20 20
 
-   * - Tile, engine otherwise idle (``test=latency``, one tile at a time)
+   * - Tile alone, engine otherwise idle (testbench run)
      - Records ended in the last beat
      - Latency
-   * - dense
+   * - dense (``test=latency``)
      - 1
      - 9
-   * - rows 20 to 31 with one element each
+   * - rows 20 to 31 with one element each (``test=latency``)
      - 4
      - 18
-   * - all zero
+   * - all zero (``test=latency``)
      - 16
      - 13
-   * - one element in every row
+   * - one element in every row (``test=latency``)
      - 11
      - 18
-   * - one element in every row, ``s_axis_tlast`` on beat 0
+   * - rows 0 to 17 dense, 18 and 19 with 31 elements, 20 and 22 with one,
+       the others empty (``test=directed``, at every ring slot)
+     - 13
+     - 13
+   * - one element in every row, ``s_axis_tlast`` on beat 0 (``test=errors``)
      - 10
-     -
+     - 12
    * - rows 0 to 3 with 30 elements, then one in every row,
-       ``s_axis_tlast`` on beat 4
+       ``s_axis_tlast`` on beat 4 (``test=errors``)
      - 10
-     -
-   * - all zero, ``s_axis_tlast`` on beat 0
+     - 12
+   * - all zero, ``s_axis_tlast`` on beat 0 (``test=errors``)
      - 16
-     -
+     - 11
    * - rows 0 to 15 empty, then one element in every row,
-       ``s_axis_tlast`` on beat 1
+       ``s_axis_tlast`` on beat 1 (``test=errors``)
      - 10
-     -
+     - 14
 
 .. list-table::
    :header-rows: 1
@@ -806,10 +830,10 @@ given in section Pacing guard.
      - Worst latency, ``ALIGN_BEATS`` 2
      - Worst latency, ``ALIGN_BEATS`` 3
    * - workload
-     - 17
+     - 19
      - 19
    * - directed
-     - 18
+     - 19
      - 19
    * - window, latency, registers, boundaries, core reset, cfg reset, both
        resets
@@ -843,8 +867,7 @@ cycle only if all of the following held in the cycle before:
 - ``tile_ctrl`` reports ``pace_ok``.
 - At most ``LAST_RECORDS`` (12) records of the tile are left after the loop's
   step and the beat entered at least two cycles before, or the loop holds the
-  tile's last step, or the span hold keeps the loop at a record that runs into
-  the beat.
+  tile's last step.
 
 A beat with ``s_axis_tlast`` that has not entered yet is taken as it enters if
 no other beat with ``s_axis_tlast`` is held in the ring, ``pace_ok`` is high and
@@ -854,16 +877,11 @@ limits allow for. While the unpacker discards the tail of a tile with a late
 ``s_axis_tlast``, that tile's own ``s_axis_tlast`` beat is taken without these
 conditions.
 
-The span hold applies while ``pace_ok`` is high and more than ``LAST_RECORDS``
-records are left. A record that starts in an older beat and runs into the
-waiting beat then waits for the handshake, and the beat is taken as the loop
-waits, so that its records are aligned as if it had come at that moment. Such
-a tile's latency is then exactly 8 cycles more than the loop steps that need
-the last beat, which ``test=directed`` checks for a tile alone with 13 records
-in its last beat. The hold is left off when the current record runs past the
-waiting beat, or when the records after it cannot fit ahead of the beat's end
-at two halfwords each. The ``s_axis_tlast`` is early then, and the loop aligns
-the beat's records up to the close before the handshake.
+The beat is not taken earlier by holding the loop at a record that runs into
+it from an older beat while more than ``LAST_RECORDS`` records are left. The
+beat's records would then be aligned after the handshake, and an early close
+after up to 10 records of one element would come at W + 13, which gives 21
+cycles with the back end idle.
 
 Beat 17 of a 2:4 tile and beat 1 of a bitmap tile behind an all-zero beat 0
 end the tile without ``s_axis_tlast`` when the tile is late, so they are taken
