@@ -999,9 +999,11 @@ Sizing
 
 ``ALIGN_BEATS`` sets the full beats in the window. It is planned at 2, and 3
 is allowed if trial synthesis needs it. Throughput is the same for both,
-because the unpacker aligns one record per cycle either way. The cell count
-moves mostly with this parameter. Whichever value is chosen, the outline is
-set from the synthesized netlist with scan flops at RTL freeze.
+because the unpacker aligns one record per cycle either way. The ring holds 8
+beats with either value (section Throughput), and the funnel reads the same
+66 halfwords, so the two values give the same netlist. Whichever value is
+chosen, the outline is set from the synthesized netlist with scan flops at RTL
+freeze.
 
 With ``ALIGN_BEATS`` at 2 the synthesized netlist of the frozen RTL has
 111,901 cells (100,787 without buffers) and 20,104 flops, 2.2 times the
