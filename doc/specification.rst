@@ -559,14 +559,13 @@ hold as a rate only if each stream can run ahead of a run of short records on
 its side, which sets the size of the ingress ring and of the packer's beat
 queue.
 
-The ingress side keeps this rate only if the ring can run ahead of short
-records. A dense record takes 34 halfwords, 2 more than the beat that arrives
-in the same cycle, so a stretch of dense records draws the ring down, and the
-beats that arrive while short records are aligned must be held for it. Up to
-85% density a tile has at most 27 dense rows, so the longest such stretch is
-27 records, with the five other rows short and next to each other. It draws
-most from the ring when the short rows lie in mid-tile, because the stretch
-then runs on across the tile boundary.
+On the ingress side a dense record takes 34 halfwords, 2 more than the beat
+that arrives in the same cycle, so a stretch of dense records draws the ring
+down, and the beats that arrive while short records are aligned must be held
+for it. Up to 85% density a tile has at most 27 dense rows, so the longest
+such stretch is 27 records, with the five other rows short and next to each
+other. It draws most from the ring when the short rows lie in mid-tile,
+because the stretch then runs on across the tile boundary.
 
 .. list-table::
    :header-rows: 1
@@ -590,56 +589,27 @@ the stretch the oldest beat can be used up but for a halfword. The ring
 therefore holds 3 + 3.5 + 1 beats, rounded up to 8, which is ``ALIGN_BEATS`` +
 2 + ``SPARE_BEATS`` with 4 spare beats for a window of 2 and 3 for a window of
 3. Short rows at the start of a tile leave the held second beat out of the
-stretch and need 7 beats. With 7 beats short rows in mid-tile cost a cycle a
-tile. The ring must not hold more than 8 beats
-either. The bitmap hold of section Pacing guard starts only at six beats, and
-before it a larger ring takes in more of a tile with a late ``s_axis_tlast``.
-A trial ring of 9 beats measured 25 cycles of latency in the errors run, for a
-bitmap tile one beat late behind a 2:4 tile. Where that hold is in force, near the end of a
-tile while the back end is busy, it keeps the ring at six beats, so a stretch
-of dense records that starts there finds fewer beats than derived above, and
-such a tile can take a cycle more.
+stretch and need 7 beats. With 7 beats, short rows in mid-tile cost a cycle a
+tile.
 
-No tile needs more than 35 cycles. These figures hold for
-back-to-back tiles of either format because the next descriptor and the first
-beat of the next tile are fetched ahead and a half is released by row group.
-The workload run of the testbench measures them as the mean number of cycles
-between trailer handshakes (``FIGURE tile_cycles_85pct`` and ``FIGURE
-tile_cycles_dense``).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 20 20
-
-   * - Back-to-back tiles (testbench figure)
-     - Goal
-     - Measured
-   * - workload up to 85% (``tile_cycles_85pct``)
-     - 32.0
-     - 32.00
-   * - dense (``tile_cycles_dense``)
-     - 35.0
-     - 35.00
-   * - rows 0 to 4 short, 27 dense rows (``tile_cycles_clustered``)
-     - 32.0
-     - 32.00
-   * - the same in 2:4 form (``tile_cycles_clustered_24``)
-     - 32.0
-     - 32.00
-   * - 16 rows of 28 and 16 rows of 26 nonzero, columns 0 to 3 empty
-       (``tile_cycles_split_rows``)
-     - 32.0
-     - 32.00
+The ring must not hold more than 8 beats either. The bitmap hold of section
+Pacing guard starts only at six beats, and before it a larger ring takes in
+more of a tile with a late ``s_axis_tlast``. A trial ring of 9 beats measured
+25 cycles of latency in the errors run, for a bitmap tile one beat late behind
+a 2:4 tile. Where that hold is in force, near the end of a tile while the back
+end is busy, it keeps the ring at six beats, so a stretch of dense records
+that starts there finds fewer beats than derived above, and such a tile can
+take a cycle more.
 
 On the egress side the packer takes one record a cycle, whatever its length,
 so while a run of short records arrives the stream sends beats that were
-completed before them. That backlog must wait in front of the short records, in
-the beat queue and the accumulator. Records held in the record buffer come
+completed before them. That backlog must wait in front of the short records,
+in the beat queue and the accumulator. Records held in the record buffer come
 after the short ones and do not help. A dense column record brings 34
-halfwords, 2 more than a beat, and at the end of a tile the padding of the last
-payload beat and the trailer keep the stream busy while no record arrives, so
-the long records build the backlog. The worst arrangement up to 85% has
-columns 5 to 31 dense, 3 elements in column 0 and 3 in columns 1 to 4
+halfwords, 2 more than a beat, and at the end of a tile the padding of the
+last payload beat and the trailer keep the stream busy while no record
+arrives, so the long records build the backlog. The worst arrangement up to
+85% has columns 5 to 31 dense, 3 elements in column 0 and 3 in columns 1 to 4
 together. Its payload is 961 halfwords (record 0 padded to a beat, 11
 halfwords in records 1 to 4, 918 in the dense records), 31 beats, so with the
 trailer the tile has 32 egress beats and the stream must never idle. While
@@ -665,11 +635,41 @@ arrive, and the stretch before them builds exactly that much.
 The accumulator also holds up to 31 halfwords of a beat that is not yet
 complete, 148 halfwords in all. The queue takes only the beats it had room
 for at the start of the cycle, so while the stream sends a beat every cycle
-one of its four entries is the one being read out, and three hold backlog (96
-halfwords). The accumulator takes a dense record only while its fill is at
-most 62, and holds that much more, for 158 halfwords. A queue of three entries
-holds 126, too few. The split-rows tiles of the table above (columns 0 to 3
-empty, 31 egress beats) need 86 halfwords of backlog.
+it keeps one of its four entries free, and three hold backlog (96 halfwords).
+The accumulator takes a dense record only while its fill is at most 62, and
+holds that much more, for 158 halfwords. A queue of three entries holds 126,
+too few. The split-rows tiles of the table below (columns 0 to 3 empty, 31
+egress beats) need 86 halfwords of backlog.
+
+No tile needs more than 35 cycles. These figures hold for back-to-back tiles
+of either format because the next descriptor and the first beat of the next
+tile are fetched ahead and a half is released by row group. The workload run
+of the testbench measures them as the mean number of cycles between trailer
+handshakes (``FIGURE tile_cycles_85pct`` and ``FIGURE tile_cycles_dense``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Back-to-back tiles (testbench figure)
+     - Goal
+     - Measured
+   * - workload up to 85% (``tile_cycles_85pct``)
+     - 32.0
+     - 32.00
+   * - dense (``tile_cycles_dense``)
+     - 35.0
+     - 35.00
+   * - rows 0 to 4 short, 27 dense rows (``tile_cycles_clustered``)
+     - 32.0
+     - 32.00
+   * - the same in 2:4 form (``tile_cycles_clustered_24``)
+     - 32.0
+     - 32.00
+   * - 16 rows of 28 and 16 rows of 26 nonzero, columns 0 to 3 empty
+       (``tile_cycles_split_rows``)
+     - 32.0
+     - 32.00
 
 Latency
 -------
