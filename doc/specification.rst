@@ -569,14 +569,13 @@ hold as a rate only if each stream can run ahead of a run of short records on
 its side, which sets the size of the ingress ring and of the packer's beat
 queue.
 
-The ingress side keeps this rate only if the ring can run ahead of short
-records. A dense record takes 34 halfwords, 2 more than the beat that arrives
-in the same cycle, so a stretch of dense records draws the ring down, and the
-beats that arrive while short records are aligned must be held for it. Up to
-85% density a tile has at most 27 dense rows, so the longest such stretch is
-27 records, with the five other rows short and next to each other. It draws
-most from the ring when the short rows lie in mid-tile, because the stretch
-then runs on across the tile boundary.
+On the ingress side a dense record takes 34 halfwords, 2 more than the beat
+that arrives in the same cycle, so a stretch of dense records draws the ring
+down, and the beats that arrive while short records are aligned must be held
+for it. Up to 85% density a tile has at most 27 dense rows, so the longest
+such stretch is 27 records, with the five other rows short and next to each
+other. It draws most from the ring when the short rows lie in mid-tile,
+because the stretch then runs on across the tile boundary.
 
 .. list-table::
    :header-rows: 1
@@ -600,15 +599,57 @@ the stretch the oldest beat can be used up but for a halfword. The ring
 therefore holds 3 + 3.5 + 1 beats, rounded up to 8, which is ``ALIGN_BEATS`` +
 2 + ``SPARE_BEATS`` with 4 spare beats for a window of 2 and 3 for a window of
 3. Short rows at the start of a tile leave the held second beat out of the
-stretch and need 7 beats. With 7 beats short rows in mid-tile cost a cycle a
-tile. The ring must not hold more than 8 beats
-either. The bitmap hold of section Pacing guard starts only at six beats, and
-before it a larger ring takes in more of a tile with a late ``s_axis_tlast``.
-A trial ring of 9 beats measured 25 cycles of latency in the errors run, for a
-bitmap tile one beat late behind a 2:4 tile. Where that hold is in force, near the end of a
-tile while the back end is busy, it keeps the ring at six beats, so a stretch
-of dense records that starts there finds fewer beats than derived above, and
-such a tile can take a cycle more.
+stretch and need 7 beats. With 7 beats, short rows in mid-tile cost a cycle a
+tile.
+
+The ring must not hold more than 8 beats either. The bitmap hold of section
+Pacing guard starts only at six beats, and before it a larger ring takes in
+more of a tile with a late ``s_axis_tlast``. A trial ring of 9 beats measured
+25 cycles of latency in the errors run, for a bitmap tile one beat late behind
+a 2:4 tile. Where that hold is in force, near the end of a tile while the back
+end is busy, it keeps the ring at six beats, so a stretch of dense records
+that starts there finds fewer beats than derived above, and such a tile can
+take a cycle more.
+
+On the egress side the packer takes one record a cycle, whatever its length,
+so while a run of short records arrives the stream sends beats that were
+completed before them. That backlog must wait in front of the short records,
+in the beat queue and the accumulator. Records held in the record buffer come
+after the short ones and do not help. A dense column record brings 34
+halfwords, 2 more than a beat, and at the end of a tile the padding of the
+last payload beat and the trailer keep the stream busy while no record
+arrives, so the long records build the backlog. The worst arrangement up to
+85% has columns 5 to 31 dense, 3 elements in column 0 and 3 in columns 1 to 4
+together. Its payload is 961 halfwords (record 0 padded to a beat, 11
+halfwords in records 1 to 4, 918 in the dense records), 31 beats, so with the
+trailer the tile has 32 egress beats and the stream must never idle. While
+records 1 to 4 arrive, the stream sends 4 beats, 117 halfwords more than
+arrive, and the stretch before them builds exactly that much.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Backlog built from the dense records of one tile to the short records
+       of the next
+     - Halfwords
+   * - 2 for each dense record
+     - 54
+   * - padding of the last payload beat (961 halfwords in 31 beats)
+     - 31
+   * - the trailer
+     - 32
+   * - total
+     - 117
+
+The accumulator also holds up to 31 halfwords of a beat that is not yet
+complete, 148 halfwords in all. The queue takes only the beats it had room
+for at the start of the cycle, so while the stream sends a beat every cycle
+it keeps one of its four entries free, and three hold backlog (96 halfwords).
+The accumulator takes a dense record only while its fill is at most 62, and
+holds that much more, for 158 halfwords. A queue of three entries holds 126,
+too few. The split-rows tiles of the table below (columns 0 to 3 empty, 31
+egress beats) need 86 halfwords of backlog.
 
 No tile needs more than 35 cycles. These figures hold for
 back-to-back tiles of either format because the next descriptor and the first
@@ -694,46 +735,6 @@ its goal.
        (``tile_cycles_record0_33``, ``_34``)
      - 32.0
      -
-
-On the egress side the packer takes one record a cycle, whatever its length,
-so while a run of short records arrives the stream sends beats that were
-completed before them. That backlog must wait in front of the short records, in
-the beat queue and the accumulator. Records held in the record buffer come
-after the short ones and do not help. A dense column record brings 34
-halfwords, 2 more than a beat, and at the end of a tile the padding of the last
-payload beat and the trailer keep the stream busy while no record arrives, so
-the long records build the backlog. The worst arrangement up to 85% has
-columns 5 to 31 dense, 3 elements in column 0 and 3 in columns 1 to 4
-together. Its payload is 961 halfwords (record 0 padded to a beat, 11
-halfwords in records 1 to 4, 918 in the dense records), 31 beats, so with the
-trailer the tile has 32 egress beats and the stream must never idle. While
-records 1 to 4 arrive, the stream sends 4 beats, 117 halfwords more than
-arrive, and the stretch before them builds exactly that much.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 70 30
-
-   * - Backlog built from the dense records of one tile to the short records
-       of the next
-     - Halfwords
-   * - 2 for each dense record
-     - 54
-   * - padding of the last payload beat (961 halfwords in 31 beats)
-     - 31
-   * - the trailer
-     - 32
-   * - total
-     - 117
-
-The accumulator also holds up to 31 halfwords of a beat that is not yet
-complete, 148 halfwords in all. The queue takes only the beats it had room
-for at the start of the cycle, so while the stream sends a beat every cycle
-one of its four entries is the one being read out, and three hold backlog (96
-halfwords). The accumulator takes a dense record only while its fill is at
-most 62, and holds that much more, for 158 halfwords. A queue of three entries
-holds 126, too few. The split-rows tiles of the table above (columns 0 to 3
-empty, 31 egress beats) need 86 halfwords of backlog.
 
 For sparse tiles the column reader sets the pace. It issues 32 reads a tile
 without a gap only if the next tile's record 31 is aligned by the time it has
@@ -1198,9 +1199,11 @@ Sizing
 
 ``ALIGN_BEATS`` sets the full beats in the window. It is planned at 2, and 3
 is allowed if trial synthesis needs it. Throughput is the same for both,
-because the unpacker aligns one record per cycle either way. The cell count
-moves mostly with this parameter. Whichever value is chosen, the outline is
-set from the synthesized netlist with scan flops at RTL freeze.
+because the unpacker aligns one record per cycle either way. The ring holds 8
+beats with either value (section Throughput), and the funnel reads the same
+66 halfwords, so the two values give the same netlist. Whichever value is
+chosen, the outline is set from the synthesized netlist with scan flops at RTL
+freeze.
 
 With ``ALIGN_BEATS`` at 2 the synthesized netlist of the frozen RTL has
 111,901 cells (100,787 without buffers) and 20,104 flops, 2.2 times the
