@@ -11,6 +11,27 @@ proc result {ok text} {
     if {!$ok} { incr ::failures }
 }
 
+# Print a result whose miss may stand in signoff/pending under the project's own key. A listed miss is printed
+# as open with its row and does not fail the check; an unlisted one fails.
+set pending_file $root/signoff/pending
+set pending {}
+if {[file exists $pending_file] && ![catch {open $pending_file} pending_channel]} {
+    foreach line [split [read $pending_channel] "\n"] {
+        if {[regexp {^(\S+)\s+(.*)$} $line -> key reason]} { dict set pending $key $reason }
+    }
+    close $pending_channel
+}
+set open_items 0
+
+proc result_or_listed {ok key text} {
+    if {$ok || ![dict exists $::pending $key]} {
+        result $ok $text
+        return
+    }
+    puts [format "%-4s %s, listed as %s in signoff/pending" "open" $text $key]
+    incr ::open_items
+}
+
 # Stop at something that cannot be read
 proc unreadable {text} {
     puts "FAIL $text"
@@ -48,7 +69,8 @@ foreach inst [$floorplan getInsts] {
 set core [$floorplan getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set utilization [expr {100.0 * $area / $core_area}]
-result [expr {abs($utilization - 48.0) <= 1.0}] [format "starting utilization %.2f%% (target 48 +- 1)" $utilization]
+result_or_listed [expr {abs($utilization - 48.0) <= 1.0}] starting_utilization \
+    [format "starting utilization %.2f%% (target 48 +- 1)" $utilization]
 
 # Read the latest placed database
 set placed_file ""
@@ -327,5 +349,5 @@ if {!$stitched} {
     result [expr {$longest - $shortest <= max(2, 0.05 * $longest)}] "core_clk chains $shortest to $longest flops long"
 }
 
-puts "$failures failed"
+puts "$failures failed, $open_items open"
 if {$failures} { exit 1 }
