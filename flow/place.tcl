@@ -333,14 +333,14 @@ if {[info exists ::env(CONTROL_SPINE)] && $::env(CONTROL_SPINE)} {
         }
         south {
             u_egress_pack {beat_sent claimed cur_dest cur_tag egress_tile_pop fill head_index head_length head_room
-                head_valid next_offset old_dest old_tag queue_valid record_popped spare_count spare_read
-                spare_write tail tail_slots m_axis_tvalid m_axis_tlast m_axis_tdest m_axis_tid}
+                head_valid next_offset old_dest old_tag queue_level queue_read queue_write record_popped spare_count
+                spare_read spare_write tail tail_slots m_axis_tvalid m_axis_tlast m_axis_tdest m_axis_tid}
         }
     }
     if {$::env(CONTROL_SPINE) == 2} {
         dict set spine_registers north u_ingress_unpack {offset offset_hot record_index record_hot rows_after
             tile_half own_groups discard defer_valid defer_half defer_rows read_slot step_hot step_hot_high_n
-            beat_count slot_freed slot_held slot_written write_slot taken_1 taken_2 newest_zero_q table_known
+            beat_count slot_freed slot_held slot_written write_slot entered_1 entered_2 newest_zero_q table_known
             table_go table_over table_exact table_zero table_end_last table_round table_beat table_offset rec_valid
             rec_row rec_half rec_keep rec_empty rec_format rec_offset rec_zero err_tlast_early err_tlast_late
             slot_tag}
