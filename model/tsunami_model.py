@@ -164,45 +164,41 @@ def parse_tile(form, beats, tlasts):
         beat += 1
 
 
-def last_beat_steps(tile):
-    """Loop steps that need the close beat, a zero record and its follower taking one step.
+def loop_steps(tile):
+    """Records at which the loop steps start, a zero record and its follower taking one step.
 
     Returns None where the pairing depends on timing, which is when a zero record ends before the
     close beat and its follower ends in it.
     """
     close_start = BEAT_HALFWORDS * tile.close_beat
-    steps = 0
+    steps = []
     row = 0
     while row < tile.records:
-        take = 1
+        steps.append(row)
         if (tile.zeros[row] and row + 1 < tile.records and row not in PAIR_BARRED_ROWS
                 and tile.starts[row] % BEAT_HALFWORDS < BEAT_HALFWORDS - 2):
-            take = 2
             if tile.ends[row] <= close_start < tile.ends[row + 1]:
                 return None
-        if tile.ends[row + take - 1] > close_start:
-            steps += 1
-        row += take
+            row += 2
+        else:
+            row += 1
     return steps
 
 
 def alone_latency(tile):
-    """Latency of a tile sent alone to an idle engine, where the specification fixes it.
+    """Latency of a tile sent alone to an idle engine, where the specification fixes it, else 0.
 
-    With more than LAST_RECORDS records ending in the close beat, the pacing guard takes that beat
-    only once the loop waits for it, so every step left needs it. When the first of them starts in
-    an earlier beat, it is aligned two cycles after the beat and the rest follow one a cycle.
-    Other tiles give 0.
+    With more than LAST_RECORDS records ending in the close beat, the guard takes that beat in the
+    cycle after the step that reaches record 20. The steps that start from record 20 on then follow
+    one a cycle from the handshake on.
     """
-    if tile.errors or tile.tail_records <= LAST_RECORDS:
+    if tile.errors & (ERR_TLAST_EARLY | ERR_TLAST_LATE) or tile.tail_records <= LAST_RECORDS:
         return 0
-    first = tile.records - tile.tail_records
-    if tile.starts[first] >= BEAT_HALFWORDS * tile.close_beat:
-        return 0
-    steps = last_beat_steps(tile)
+    steps = loop_steps(tile)
     if steps is None:
         return 0
-    return steps + 1 + CYCLES_AFTER_ALIGN
+    late_steps = sum(1 for row in steps if row >= TILE_ROWS - LAST_RECORDS)
+    return late_steps - 1 + CYCLES_AFTER_ALIGN
 
 
 # Egress

@@ -328,20 +328,62 @@ def test_directed_ring_slot_tiles():
     assert all(e == 0 for row in tile.parsed.rows[1:] for e in row)
 
 
-def test_last_beat_steps_pair_zero_records():
+def counted_rows(counts):
+    return [[0x3C00] * count + [None] * (32 - count) for count in counts]
+
+
+def late_steps(tile):
+    return [row for row in model.loop_steps(tile) if row >= 20]
+
+
+def test_alone_latency_counts_steps_from_record_20():
     tiles = model.case_directed(8)
 
-    # Rows 19 and 20 alone, 21 with 22, four pairs of zero rows and row 31 alone
-    assert model.last_beat_steps(tiles[11].parsed) == 8
-    assert model.alone_latency(tiles[11].parsed) == 16
+    # Row 20 alone, 21 with 22, four pairs of zero rows and row 31 alone
+    assert tiles[11].parsed.tail_records == 13
+    assert late_steps(tiles[11].parsed) == [20, 21, 23, 25, 27, 29, 31]
+    assert model.alone_latency(tiles[11].parsed) == 13
 
-    # Ten records end in the last beat, so the guard may take it before the loop waits for it
-    assert model.last_beat_steps(tiles[12].parsed) == 6
+    # Ten records end in the last beat, so only the bound applies
+    assert tiles[12].parsed.tail_records == 10
     assert model.alone_latency(tiles[12].parsed) == 0
 
-    # Row 16 of the all-zero tile starts in the last beat, so its length is counted after the beat lands
-    assert model.last_beat_steps(tiles[1].parsed) == 9
-    assert model.alone_latency(tiles[1].parsed) == 0
+    # Row 15 starts at halfword 30 and stays alone, row 16 starts the last beat
+    tile = bitmap_tile_in([[None] * 32] * 32)
+    steps = model.loop_steps(tile)
+    assert [row for row in steps if row < 20] == [0, 2, 4, 6, 7, 9, 11, 13, 15, 16, 18]
+    assert late_steps(tile) == [20, 22, 23, 25, 27, 29, 31]
+    assert model.alone_latency(tile) == 13
+    assert model.alone_latency(tiles[1].parsed) == 13
+
+
+def test_alone_latency_pair_across_record_20():
+    # Rows 0 to 18 fill two beats, then 13 records in the last one, 19 paired with 20
+    tile = bitmap_tile_in(counted_rows([8] + [1] * 18 + [0, 1, 0, 1] + [0] * 8 + [1]))
+    assert tile.beats == 3
+    assert tile.ends[18] == 64
+    assert tile.tail_records == 13
+    assert late_steps(tile) == [21, 23, 25, 27, 29, 31]
+    assert model.alone_latency(tile) == 12
+
+
+def test_alone_latency_left_open():
+    # Zero row 18 ends at halfword 31 of beat 1 and row 19 ends in the last beat
+    tile = bitmap_tile_in(counted_rows([8] + [1] * 17 + [0] * 14))
+    assert tile.starts[18] == 61
+    assert tile.ends[19] == 65
+    assert tile.tail_records == 13
+    assert model.loop_steps(tile) is None
+    assert model.alone_latency(tile) == 0
+
+
+def test_alone_latency_needs_a_correct_tlast():
+    tile = bitmap_tile_in([[None] * 32] * 32, tlast_beat=0)
+    assert tile.tail_records == 16
+    assert model.alone_latency(tile) == 0
+    tile = bitmap_tile_in([[None] * 32] * 32, extra_beats=1)
+    assert tile.errors == model.ERR_TLAST_LATE
+    assert model.alone_latency(tile) == 0
 
 
 def test_workload_mix_holds_the_clustered_tiles():
