@@ -2946,7 +2946,7 @@ module tsunami_sre_tb #(
           fail($sformatf("tile %0d (case tile %0d) alone: latency %0d cycles, %0d for the same tile before", p, tile,
                          plan_latency[p], latency));
 
-        // Check the exact figure where the loop waits for the last beat
+        // Check the exact figure where the model gives one
         if (tile_alone_latency(tile) > 0 && plan_latency[p] != tile_alone_latency(tile))
           fail($sformatf("tile %0d (case tile %0d) alone: latency %0d cycles, expected exactly %0d", p, tile,
                          plan_latency[p], tile_alone_latency(tile)));
