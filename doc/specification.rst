@@ -670,7 +670,7 @@ its goal.
 
    * - Back-to-back tiles (testbench figure)
      - Goal
-     - Measured
+     - Measured (``ALIGN_BEATS`` 2 and 3)
    * - workload up to 85% (``tile_cycles_85pct``)
      - 32.0
      - 32.00
@@ -689,52 +689,52 @@ its goal.
      - 32.00
    * - all zero (``tile_cycles_zero``)
      - 32.0
-     -
+     - 32.00
    * - all zero, bitmap and 2:4 alternating
        (``tile_cycles_zero_bitmap_and_24``)
      - 32.0
-     -
+     - 32.00
    * - 1, 4, 32 and 64 nonzero at random places (``tile_cycles_nonzero_1``,
        ``_4``, ``_32``, ``_64``)
      - 32.0
-     -
+     - 32.00
    * - one nonzero in every row (``tile_cycles_one_a_row``)
      - 32.0
-     -
+     - 32.00
    * - 870 nonzero (``tile_cycles_nonzero_870``)
      - 32.0
-     -
+     - 32.00
    * - dense and all zero alternating (``tile_cycles_dense_and_zero``)
      - 33.5
-     -
+     - 32.24
    * - 870 nonzero and all zero alternating (``tile_cycles_870_and_zero``)
      - 32.0
-     -
+     - 32.00
    * - columns 0 to 3 empty, column 4 with 6 elements, 870 nonzero
        (``tile_cycles_short_columns_0_870``)
      - 32.0
-     -
+     - 32.00
    * - columns 1 to 7 with one element, 807 nonzero
        (``tile_cycles_short_columns_1_807``)
      - 32.0
-     -
+     - 32.00
    * - columns 20 to 24 empty, 864 nonzero
        (``tile_cycles_short_columns_20_864``)
      - 32.0
-     -
+     - 32.00
    * - column 0 dense, columns 1 to 4 empty, 870 nonzero
        (``tile_cycles_short_columns_1_870``)
      - 32.0
-     -
+     - 32.00
    * - one element in each of rows 0 to 4, 1 to 5, 1 to 7, 20 to 26 or 12
        to 19, the other rows dense (``tile_cycles_short_rows_0_869``,
        ``_1_869``, ``_1_807``, ``_20_807``, ``_12_776``)
      - 32.0
-     -
+     - 32.00
    * - 870 nonzero with egress record 0 of 33 or 34 halfwords
        (``tile_cycles_record0_33``, ``_34``)
      - 32.0
-     -
+     - 32.00
 
 For sparse tiles the column reader sets the pace. It issues 32 reads a tile
 without a gap only if the next tile's record 31 is aligned by the time it has
