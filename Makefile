@@ -13,13 +13,14 @@ export TMPDIR := /tmp
 .PHONY: ci test model-test vectors bench synth unit-size place gds handoff check-floorplan early signoff-function signoff signoff-a0 signoff-b0-after-a0 \
 	four-state scan-shift metrics b0-count own-checks b0-scan-shift b0-metrics b0-own-checks clean
 
-# Continuous integration: model, function checks, flow through global placement and chain stitching, early sign-off
+# Continuous integration: model, function checks, both window settings of the bench, flow through global placement
+# and chain stitching, early sign-off
 # CI judges constraints, macros, supplies and the floorplan, not slack, so it places without the timing-driven mode
 # and stops before detailed placement and repair, which take most of an hour. The function checks and the flow run
 # side by side (make -j 2).
 ci: FLOW_ARGS += PLACE_TIMING_DRIVEN=0
 ci: PLACED_STAGE = 9_stitch
-ci: model-test four-state signoff-function place check-floorplan early
+ci: model-test four-state bench signoff-function place check-floorplan early
 	@echo "ci: all steps passed"
 
 test: ci

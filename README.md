@@ -96,8 +96,8 @@ platform in `$FLOW_HOME`, Verilator 5 and Python 3.
 
 | command | what it does |
 |---|---|
-| `make -j 2 test` (the test command) | the continuous-integration checks, which `.ci/run` calls: model tests, the four-state reset check, signoff's lock, design, bench, coverage and mutants, and beside them the flow through global placement without the timing-driven mode and chain stitching, the floorplan check and `signoff run --early` on that database |
-| `make bench` | every bench run on the RTL with Verilator |
+| `make -j 2 test` (the test command) | the continuous-integration checks, which `.ci/run` calls: model tests, the four-state reset check, every bench run with `ALIGN_BEATS` at 2 and the window-dependent runs at 3 (`make bench`), signoff's lock, design, bench, coverage and mutants, and beside them the flow through global placement without the timing-driven mode and chain stitching, the floorplan check and `signoff run --early` on that database |
+| `make bench` | every bench run on the RTL with Verilator, and the runs that depend on the alignment window again with `ALIGN_BEATS` at 3 |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make synth`, `make place`, `make gds` | the physical flow up to that stage, in `build/flow/`; after the detailed route, the route ECO stage (`flow/route_eco.tcl`) repairs transition, setup and hold on the extracted route and reroutes the nets that it changed, with a record of each change in `reports/15_eco.csv` |
 | `make unit-size` | cells, flops and clock gates by unit, from a synthesis that keeps the hierarchy |
