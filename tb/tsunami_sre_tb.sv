@@ -68,7 +68,10 @@ module tsunami_sre_tb #(
   localparam int DIR_ZERO_AT_12 = 12;
   localparam int DIR_CUT_FIRST = 13;
   localparam int DIR_CUT_COUNT = 5;
-  localparam int RING_SLOTS = ALIGN_BEATS + 5;
+
+  // Ingress ring, sized as the block sizes it
+  localparam int SPARE_BEATS = 6 - ALIGN_BEATS;
+  localparam int RING_SLOTS = ALIGN_BEATS + 2 + SPARE_BEATS;
 
   // Tiles of the throughput case file, the sparse shapes in several arrangements each
   localparam int THR_VARIANTS = 8;
@@ -633,6 +636,7 @@ module tsunami_sre_tb #(
   int in_gap_mark;
   longint last_start_cycle;
   int count_in;
+  int ring_beats;
 
   always @(posedge core_clk) begin : ingress_master
     int p;
@@ -655,6 +659,7 @@ module tsunami_sre_tb #(
         in_beat <= 0;
       end
       count_in <= 0;
+      ring_beats <= 0;
       if (in_release_at_reset) begin
         in_stop_on = 1'b0;
         in_release_at_reset = 1'b0;
@@ -688,6 +693,8 @@ module tsunami_sre_tb #(
       in_beat <= b;
       started <= next_started;
       count_in <= next_count;
+      if (take)
+        ring_beats <= ring_beats + 1;
 
       // Hold a beat not yet taken, else pick the next one
       if (s_axis_tvalid && !take) begin
@@ -2827,12 +2834,29 @@ module tsunami_sre_tb #(
     check_idle(3'b000, "after the reset runs");
   endtask
 
+  // Ring slot of the tlast beat of a tile planned next, counted from the core reset one slot a beat
+  function automatic int next_tlast_slot(input int tile);
+    int beats;
+    beats = ring_beats - in_beat + tile_in_count[tile] - 1;
+    for (int q = in_ptr; q < plan_length; q++)
+      beats += tile_in_count[plan_tile[q]];
+    return beats % RING_SLOTS;
+  endfunction
+
+  // Plan one-beat tiles until the tlast beat of the tile planned next falls in a ring slot not yet seen
+  function automatic int plan_ring_fill(input int tile, input bit [RING_SLOTS-1:0] seen);
+    while (seen[next_tlast_slot(tile)])
+      void'(plan_add(DIR_EARLY_SHORT, 1'b0));
+    return next_tlast_slot(tile);
+  endfunction
+
   task automatic test_directed();
     int p;
     int first;
     int fails_before;
     int reuse [5];
     int holds [2];
+    bit [RING_SLOTS-1:0] seen;
     real mean;
     start_up();
     watchdog_limit = 120000;
@@ -2928,15 +2952,20 @@ module tsunami_sre_tb #(
     note($sformatf("latency %0d and %0d cycles", plan_latency[p - 1], plan_latency[p]));
     phase_end();
 
-    // An empty row that starts a pair late in the last beat, once in every ingress ring slot. Each tile
-    // runs alone, so its latency must not depend on where its beats land in the ring.
+    // An empty row that starts a pair late in the last beat, with the last beat once in every ingress ring
+    // slot. The tiles of 22 and 24 beats share a factor with the ring, so one-beat tiles sent ahead move
+    // the ring to the slots that repeats alone would miss. Each tile runs alone, so its latency must not
+    // depend on where its beats land in the ring.
     for (int c = 0; c < 2; c++) begin
       int tile;
       int latency;
       tile = c == 0 ? DIR_ZERO_AT_9 : DIR_ZERO_AT_12;
       phase_begin($sformatf("empty row paired at halfword %0d of the last beat, every ring slot", c == 0 ? 9 : 12));
       latency = -1;
-      for (int slot = 0; slot < RING_SLOTS; slot++) begin
+      seen = '0;
+      for (int run = 0; run < RING_SLOTS; run++) begin
+        seen[plan_ring_fill(tile, seen)] = 1'b1;
+        run_plan(plan_length, 600);
         wait_core(30);
         p = plan_add(tile, 1'b1);
         run_plan(plan_length, 600);
@@ -2951,15 +2980,20 @@ module tsunami_sre_tb #(
           fail($sformatf("tile %0d (case tile %0d) alone: latency %0d cycles, expected exactly %0d", p, tile,
                          plan_latency[p], tile_alone_latency(tile)));
       end
-      note($sformatf("latency %0d cycles at every ring slot", latency));
+      note($sformatf("latency %0d cycles in each of the %0d ring slots", latency, RING_SLOTS));
       phase_end();
     end
 
-    // Tlast on beat 0 or 1 cutting row 1, short tiles back to back so the cut lands in every ring slot
+    // Tlast on beat 0 or 1 cutting row 1, short tiles back to back so the cut lands in every ring slot. The
+    // two-beat tile needs a one-beat tile among its repeats to reach the odd slots.
     phase_begin("early tlast cutting a record, every ring slot");
-    for (int c = 0; c < DIR_CUT_COUNT; c++)
-      for (int slot = 0; slot < RING_SLOTS; slot++)
+    for (int c = 0; c < DIR_CUT_COUNT; c++) begin
+      seen = '0;
+      for (int run = 0; run < RING_SLOTS; run++) begin
+        seen[plan_ring_fill(DIR_CUT_FIRST + c, seen)] = 1'b1;
         p = plan_add(DIR_CUT_FIRST + c, 1'b1);
+      end
+    end
     run_plan(plan_length, 3000);
     phase_end();
 
@@ -3133,6 +3167,7 @@ module tsunami_sre_tb #(
     in_gap_mark = -1;
     last_start_cycle = 0;
     count_in = 0;
+    ring_beats = 0;
     out_mode = OUT_ALWAYS;
     out_ready_percent = 100;
     out_stall = 0;
