@@ -3,7 +3,7 @@
 `timescale 1ns/1ps
 
 // ALIGN_BEATS must equal the block's own value, which the bench leaves at its default. The ALIGN_BEATS 3
-// build of tests/run_bench.sh sets both.
+// builds of tests/run_bench.sh and tests/run_sweep.sh set both.
 module tsunami_sre_tb #(
   parameter int ALIGN_BEATS = 2
 );
@@ -178,7 +178,7 @@ module tsunami_sre_tb #(
 
   // Run state
   string test_name;
-  string case_name;
+  string case_path;
   string phase;
   int seed;
   int fails;
@@ -371,11 +371,9 @@ module tsunami_sre_tb #(
     return int'(header[143:128]);
   endfunction
 
-  task automatic load_case(input string name);
-    string path;
+  task automatic load_case(input string path);
     int word;
     logic [15:0] kind;
-    path = {"tests/cases/", name, ".hex"};
     for (int i = 0; i < VEC_WORDS; i++)
       vec[i] = '0;
     $readmemh(path, vec);
@@ -1789,45 +1787,51 @@ module tsunami_sre_tb #(
     return tile_nonzeros(tile) <= 870 ? 32.0 : 35.0;
   endfunction
 
-  task automatic throughput_shapes();
+  // Run 40 back-to-back tiles of one shape and check their mean cycles a tile against their bounds
+  task automatic throughput_run(input string name, input int first_tile, input int first_variants,
+                                input int second_tile);
     int p;
     int first;
+    real mean;
+    real bound;
+    phase_begin($sformatf("throughput %s", name));
+
+    // Queue 32 descriptors before enabling, so the ingress never waits for one
+    reg_write(ADDR_CTRL, 32'h0);
+    first = plan_length;
+    for (int i = 0; i < THR_TILES; i++)
+      p = plan_add(second_tile >= 0 && i % 2 == 1 ? second_tile : first_tile + i % first_variants, 1'b1);
+    push_limit = first + 32;
+    pusher_on = 1'b1;
+    while (push_ptr < first + 32)
+      @(posedge cfg_clk);
+    send_limit = plan_length;
+    reg_write(ADDR_CTRL, 32'h1);
+    run_plan(plan_length, 100 * THR_TILES);
+    pusher_pause();
+
+    // Mean over the tiles after the first few, each against its own bound
+    bound = 0.0;
+    for (int i = first + THR_SKIPPED; i <= p; i++)
+      bound += tile_bound(plan_tile[i]);
+    bound = bound / (p - first - THR_SKIPPED + 1);
+    mean = tile_period(first + THR_SKIPPED - 1, p);
+    $display("FIGURE tile_cycles_%s %0.2f", name, mean);
+    if (mean > bound)
+      fail($sformatf("tiles of shape %s back to back take %0.2f cycles each, over %0.2f", name, mean, bound));
+    note($sformatf("%0.2f cycles a tile (bound %0.2f), worst latency %0d cycles", mean, bound,
+                   worst_latency(first, p)));
+    phase_end();
+  endtask
+
+  task automatic throughput_shapes();
     int first_tile;
     int first_variants;
     int second_tile;
     string name;
-    real mean;
-    real bound;
     for (int shape = 0; shape < THR_SHAPES; shape++) begin
       throughput_shape(shape, name, first_tile, first_variants, second_tile);
-      phase_begin($sformatf("throughput %s", name));
-
-      // Queue 32 descriptors before enabling, so the ingress never waits for one
-      reg_write(ADDR_CTRL, 32'h0);
-      first = plan_length;
-      for (int i = 0; i < THR_TILES; i++)
-        p = plan_add(second_tile >= 0 && i % 2 == 1 ? second_tile : first_tile + i % first_variants, 1'b1);
-      push_limit = first + 32;
-      pusher_on = 1'b1;
-      while (push_ptr < first + 32)
-        @(posedge cfg_clk);
-      send_limit = plan_length;
-      reg_write(ADDR_CTRL, 32'h1);
-      run_plan(plan_length, 100 * THR_TILES);
-      pusher_pause();
-
-      // Mean over the tiles after the first few, each against its own bound
-      bound = 0.0;
-      for (int i = first + THR_SKIPPED; i <= p; i++)
-        bound += tile_bound(plan_tile[i]);
-      bound = bound / (p - first - THR_SKIPPED + 1);
-      mean = tile_period(first + THR_SKIPPED - 1, p);
-      $display("FIGURE tile_cycles_%s %0.2f", name, mean);
-      if (mean > bound)
-        fail($sformatf("tiles of shape %s back to back take %0.2f cycles each, over %0.2f", name, mean, bound));
-      note($sformatf("%0.2f cycles a tile (bound %0.2f), worst latency %0d cycles", mean, bound,
-                     worst_latency(first, p)));
-      phase_end();
+      throughput_run(name, first_tile, first_variants, second_tile);
       wait_core(30);
     end
   endtask
@@ -2998,13 +3002,40 @@ module tsunami_sre_tb #(
     phase_end();
 
     // Back-to-back runs of the throughput shapes, from their own case file
-    load_case("throughput");
+    load_case("tests/cases/throughput.hex");
     cross_check_case();
     throughput_shapes();
 
     phase = "directed";
     print_latency_summary();
     check_idle(3'b001, "after the directed cases");
+  endtask
+
+  // File name of a case path without its folder and extension
+  function automatic string case_title(input string path);
+    int first;
+    int last;
+    first = 0;
+    last = path.len();
+    for (int i = 0; i < path.len(); i++)
+      if (path[i] == "/")
+        first = i + 1;
+    if (last - first > 4 && path.substr(last - 4, last - 1) == ".hex")
+      last -= 4;
+    return path.substr(first, last - 1);
+  endfunction
+
+  // The tiles of a case file given by +case_path in turn, as one throughput shape named after the file
+  task automatic test_shape();
+    logic [2:0] errors;
+    start_up();
+    if (tile_count == 0)
+      return;
+    throughput_run(case_title(case_path), 0, tile_count, -1);
+    errors = '0;
+    for (int t = 0; t < tile_count && t < THR_TILES; t++)
+      errors |= tile_errors(t);
+    check_idle(errors, "after the shape");
   endtask
 
   // Watchdog
@@ -3112,6 +3143,14 @@ module tsunami_sre_tb #(
     end
   end
 
+  initial begin : run_shape
+    wait (test_go);
+    if (test_name == "shape") begin
+      test_shape();
+      test_done = 1'b1;
+    end
+  end
+
   // Main sequence
   initial begin : main
     fails = 0;
@@ -3205,19 +3244,24 @@ module tsunami_sre_tb #(
     $display("[0] bench: test %s, seed %0d, ALIGN_BEATS %0d, core_clk period %0.3f ns", test_name, seed, ALIGN_BEATS,
              period_ns);
 
+    case_path = "";
     case (test_name)
-      "workload", "latency", "window", "errors", "directed": case_name = test_name;
-      "registers": case_name = "queue";
-      "backpressure": case_name = seed % 2 == 0 ? "random_2" : "random_1";
-      "boundaries": case_name = "worst";
-      default: case_name = "resets";
+      "workload", "latency", "window", "errors", "directed": case_path = {"tests/cases/", test_name, ".hex"};
+      "registers": case_path = "tests/cases/queue.hex";
+      "backpressure": case_path = seed % 2 == 0 ? "tests/cases/random_2.hex" : "tests/cases/random_1.hex";
+      "boundaries": case_path = "tests/cases/worst.hex";
+      "shape": void'($value$plusargs("case_path=%s", case_path));
+      default: case_path = "tests/cases/resets.hex";
     endcase
-    load_case(case_name);
+    if (case_path == "")
+      fail("test shape needs a case file, given as +case_path=<file>");
+    else
+      load_case(case_path);
     cross_check_case();
 
     case (test_name)
       "workload", "latency", "window", "errors", "registers", "backpressure", "boundaries", "core_reset",
-      "cfg_reset", "both_resets", "directed": begin
+      "cfg_reset", "both_resets", "directed", "shape": begin
         test_go = 1'b1;
         wait (test_done);
       end
