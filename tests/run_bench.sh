@@ -4,6 +4,7 @@
 set -u
 
 cd "$(dirname "$0")/.."
+source tests/bench_build.sh
 out=${BENCH_OUT:-build/bench}
 mkdir -p "$out"
 
@@ -34,20 +35,6 @@ align3_runs=(
 passed=0
 failed=0
 
-# Build a bench source into a folder of its own, with extra Verilator options
-build() {
-  local dir=$1 bench=$2
-  shift 2
-  mkdir -p "$dir"
-  echo "building $bench in $dir $*"
-  if ! verilator --binary --timing -j 2 -Wno-fatal --top-module tsunami_sre_tb "$@" \
-      rtl/*.sv tb/macros/*.v "$bench" --Mdir "$dir/obj" -o tsunami_sre_tb > "$dir/build.log" 2>&1; then
-    grep -m 20 -A 3 "%Error" "$dir/build.log"
-    echo "build failed, see $dir/build.log"
-    return 1
-  fi
-}
-
 # Run each entry from the project root, with the clock period last as the signoff tool adds it
 run_all() {
   local dir=$1 label=$2 args name log start status seconds last figures checks
@@ -75,21 +62,16 @@ run_all() {
 }
 
 # Default build, as the signoff tool builds it
-if build "$out" tb/tsunami_sre_tb.sv; then
+if bench_build "$out" tb/tsunami_sre_tb.sv; then
   run_all "$out" "" "${runs[@]}"
 else
   failed=$((failed + ${#runs[@]}))
 fi
 
-# ALIGN_BEATS at 3. The bench instantiates the block without overriding its parameters, so this build
-# compiles a copy whose instance hands on the bench's own ALIGN_BEATS.
-mkdir -p "$out/align3"
-sed 's/^  tsunami_sre dut (/  tsunami_sre #(.ALIGN_BEATS(ALIGN_BEATS)) dut (/' tb/tsunami_sre_tb.sv \
-  > "$out/align3/tsunami_sre_tb.sv"
-if ! grep -q 'tsunami_sre #(.ALIGN_BEATS(ALIGN_BEATS)) dut (' "$out/align3/tsunami_sre_tb.sv"; then
-  echo "the block's instance was not found in tb/tsunami_sre_tb.sv"
+# ALIGN_BEATS at 3
+if ! bench_align_copy "$out/align3"; then
   failed=$((failed + ${#align3_runs[@]}))
-elif build "$out/align3" "$out/align3/tsunami_sre_tb.sv" -GALIGN_BEATS=3; then
+elif bench_build "$out/align3" "$out/align3/tsunami_sre_tb.sv" -GALIGN_BEATS=3; then
   run_all "$out/align3" "align3 " "${align3_runs[@]}"
 else
   failed=$((failed + ${#align3_runs[@]}))
