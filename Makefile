@@ -11,7 +11,7 @@ JOBS ?= 4
 export TMPDIR := /tmp
 
 .PHONY: ci test model-test vectors bench synth unit-size place gds handoff check-floorplan early signoff-function signoff signoff-a0 signoff-b0-after-a0 \
-	four-state scan-shift metrics b0-count own-checks b0-scan-shift b0-metrics b0-own-checks clean
+	four-state scan-shift metrics b0-count own-checks b0-scan-shift b0-metrics b0-own-checks sweep clean
 
 # Continuous integration: model, function checks, flow through global placement and chain stitching, early sign-off
 # CI judges constraints, macros, supplies and the floorplan, not slack, so it places without the timing-driven mode
@@ -35,6 +35,10 @@ vectors:
 # Own bench runner (Verilator)
 bench:
 	bash tests/run_bench.sh
+
+# Throughput sweep over short-row and short-column arrangements in both window builds (minutes, outside CI)
+sweep:
+	bash tests/run_sweep.sh
 
 # Sign-off's function checks: lock, design, bench, coverage (from RTL freeze on) and mutants
 signoff-function:
