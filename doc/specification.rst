@@ -662,7 +662,11 @@ each shape in the table and takes the mean over the last 34, with
 for two shapes alternating is the mean of their own goals. The workload run's
 85% class also holds all-zero and nearly empty tiles of both formats and the
 arrangements in the table, and the workload run fails where a class is above
-its goal.
+its goal. Outside CI, because it takes several minutes, ``make sweep`` measures
+the same figure for 40 back-to-back tiles of each of 1,080 arrangements with a
+run of 5 to 13 short rows among dense ones and of 1,080 with short columns, all
+at or below 870 nonzero, with ``ALIGN_BEATS`` at 2 and at 3, and fails where
+one is above 32 cycles a tile.
 
 .. list-table::
    :header-rows: 1

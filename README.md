@@ -98,6 +98,7 @@ platform in `$FLOW_HOME`, Verilator 5 and Python 3.
 |---|---|
 | `make -j 2 test` (the test command) | the continuous-integration checks, which `.ci/run` calls: model tests, the four-state reset check, signoff's lock, design, bench, coverage and mutants, and beside them the flow through global placement without the timing-driven mode and chain stitching, the floorplan check and `signoff run --early` on that database |
 | `make bench` | every bench run on the RTL with Verilator |
+| `make sweep` | the throughput sweep, outside CI (minutes): 40 back-to-back tiles of each of 1,080 short-row and 1,080 short-column arrangements up to 870 nonzero, with `ALIGN_BEATS` at 2 and at 3, against 32 cycles a tile; the figures of every arrangement go to `build/sweep/figures.txt`, and `tests/run_sweep.sh --only REGEX` runs a subset |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make synth`, `make place`, `make gds` | the physical flow up to that stage, in `build/flow/`; after the detailed route, the route ECO stage (`flow/route_eco.tcl`) repairs transition, setup and hold on the extracted route and reroutes the nets that it changed, with a record of each change in `reports/15_eco.csv` |
 | `make unit-size` | cells, flops and clock gates by unit, from a synthesis that keeps the hierarchy |
@@ -135,6 +136,7 @@ seen to fail once on a bad input:
 | `eco/b0_eco.tcl` (the B0 ECO stage) | hold buffers under 8% of the cell area, at most 5% of A0's cells changed, no detailed-route violation | the stitched placement with cells renamed as hold buffers up to 9.72% of the cell area; a cell area of 0 |
 | `scripts/b0_count.tcl` | nets over 100 ps and hold endpoints failing at 10 ps of uncertainty at SS and FF against 5% of cells | a database without a global route |
 | `tests/` | the reference model's self-tests | a changed trailer expectation |
+| `tests/run_sweep.sh` (`make sweep`) | cycles a tile of every short-row and short-column arrangement up to 870 nonzero, in both window builds; a run without its FIGURE line, a build failure or an empty case list fails it | a case file cut short, which ends the bench without its FIGURE line |
 
 `scripts/render_layout.py` and `scripts/unit_map.py` draw the layout pictures of the run records. `scripts/pdn_tracks.tcl` counts the tracks of each signal layer that the supply grid takes, and `scripts/grid_drop.tcl` rebuilds a grid on a placed database and estimates its drop with OpenROAD's own analysis (an estimate for comparing grids; it fails on a database that is not legally placed).
 
@@ -145,7 +147,7 @@ seen to fail once on a bad input:
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the top-level testbench and the behavioral models of the two register-file macros |
 | `model/` | the Python reference model |
-| `tests/` | model tests, generated test vectors (`tests/cases/`) and the bench runner |
+| `tests/` | model tests, generated test vectors (`tests/cases/`), the bench runner and the throughput sweep |
 | `sdc/` | constraints for the `func` and `shift` modes, A0 and B0 |
 | `flow/` | synthesis settings and the Tcl stages from scan insertion to routing |
 | `eco/` | the B0 ECO stage on the routed A0 database and its make targets |
