@@ -668,6 +668,15 @@ run of 5 to 13 short rows among dense ones and of 1,080 with short columns, all
 at or below 870 nonzero, with ``ALIGN_BEATS`` at 2 and at 3, and fails where
 one is above 32 cycles a tile.
 
+The rate is missed for some of these arrangements, with the same figures in
+both window settings. Of the short-row arrangements, 131 take more than 32
+cycles a tile, 33.50 at worst (5 short rows from row 16). The bitmap hold of
+section Pacing guard stops the ingress for a cycle or two as the dense stretch
+after the short rows begins, while ``pace_ok`` is low. Of the short-column
+arrangements, 128 take more than 32 cycles, 32.71 at worst (10 short columns
+from column 2); their cause is not yet known. The throughput figures of the
+table below hold for the tiles that it names.
+
 .. list-table::
    :header-rows: 1
    :widths: 60 20 20
