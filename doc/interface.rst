@@ -673,6 +673,12 @@ Streams
      - normal, beats are taken while the ingress ring has room, and a beat
        that can end a tile waits until its first egress beat can follow
        within the latency bound (Specification, section Pacing guard)
+   * - a beat with ``s_axis_tlast`` that the pacing guard holds
+     - the beat is copied into the ingress ring while ``s_axis_tready`` is
+       low, and its handshake follows when the guard allows it. The source
+       must therefore keep the beat and ``s_axis_tlast`` unchanged from the
+       cycle in which it raises ``s_axis_tvalid`` until the handshake, as
+       AXI4-Stream requires
    * - ``m_axis_tready`` low at any beat (first payload, middle, last
        payload or trailer)
      - the beat and its ``tid``, ``tdest`` and ``tlast`` stay unchanged until

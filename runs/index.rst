@@ -381,7 +381,7 @@ every figure that includes a macro arc is an estimate.
      - as r27
    * - `r29 <r27_stacked_columns.rst>`__
      - faf45bb (zero test by bit slice), flow e02d3d7 (respread register columns) with ``DETAIL_PADDING=1``, 7 threads; detailed route at 14 threads
-     - detailed route, bounded first pass (``DROUTE_END_ITER=5``), in iteration 3 when this row was written
+     - detailed route, bounded first pass (``DROUTE_END_ITER=5``); it ended with its session in iteration 3, and its build folder was not kept
      - -22.2 (detailed), -72.0 (after the tree; ``m_axis_tready`` into the packer's accumulator), -154.1 (route estimate; the corner turn into the packer)
      - -0.227 (detailed), -39.3 (after the tree), -192.6 (route estimate)
      - -42.0 at FF after 8,911 hold buffers, shift -2.2; -52.6 on the route estimate
@@ -389,3 +389,13 @@ every figure that includes a macro arc is an estimate.
      - router: 146,878 after iteration 0, 90,528 after iteration 1, 79,379 after iteration 2 (47.8 GB peak)
      - not recorded
      - 125,204 placed; 111,952 (synthesis)
+   * - `r30 <r30_port_repairs.rst>`__
+     - 6673aa0 (faf45bb with the reset handshakes repaired), flow 0286adc without padding, 7 threads
+     - detailed placement, stopped for r31
+     - -111.7 (detailed; tile control's pacing sums into ``permit_body_q``)
+     - -8.25 (detailed)
+     - not timed
+     - not routed
+     - not run
+     - 16,289.4 (scan netlist)
+     - 125,905 placed; 111,114 (synthesis)

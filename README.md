@@ -61,11 +61,11 @@ of 955bf7a.
 
 | target | limit | measured | run | source | status |
 |---|---|---|---|---|---|
-| throughput, up to 85% density (clustered and split-row tiles included) | <= 32 cycles a tile | 32.00 (split rows 32.00, clustered 32.00 and 32.00) | signoff bench, `test=workload` and `test=directed` | 7ca5ffb (same in a25e773) | met |
-| throughput, dense | <= 35 cycles a tile | 35.00 | signoff bench, `test=workload` | 7ca5ffb (same in a25e773) | met |
-| latency, last ingress beat to first egress beat | <= 20 cycles, every tile | every tile of all 12 runs within the bound (the bench checks each tile) | signoff bench, every run | 7ca5ffb (same in a25e773) | met |
-| coverage | 90% of lines and branches | 100% of lines (977) and of branches (361) | signoff coverage | 7ca5ffb | met |
-| mutants | 85% over all modules, 70% in control | 29 of 30 (96.7%), 18 of 20 (90%); the three survivors show at no port (128 stress runs each beyond the 12 bench runs, every port trace identical; [r21](runs/r21_supply_grid.rst)) | signoff mutants | 7ca5ffb | met |
+| throughput, up to 85% density | <= 32 cycles a tile | workload class 32.00 (85% mixes, all-zero and nearly empty tiles of both formats, short rows and short columns at the start and in mid-tile, record 0 of 33 and 34 halfwords); the directed run's 26 shapes 32.00 (dense and all zero alternating 32.24 against 33.5); `make sweep`: 131 of 1,080 short-row arrangements (33.50 at worst) and 128 of 1,080 short-column arrangements (32.71 at worst) over 32, in both window settings | signoff bench, `test=workload` and `test=directed`; `make sweep` | d219cc8, both `ALIGN_BEATS` settings | met for the workload class and the directed shapes; missed for 259 of the 2,160 sweep arrangements (`throughput_sweep`) |
+| throughput, dense | <= 35 cycles a tile | 35.00 | signoff bench, `test=workload` | d219cc8, both `ALIGN_BEATS` settings | met |
+| latency, last ingress beat to first egress beat | <= 20 cycles, every tile, with `m_axis_tready` high from four cycles before the last ingress beat | every tile of all 17 runs within the bound (the bench checks each tile); early-tlast tiles alone 11 to 14 cycles (24, 24, 21 and 21 on faf45bb); a scratch bench outside the repository read 19 at worst over 40 sets of 600 tiles with `m_axis_tready` low before that window | signoff bench, every run, and `make bench` | d219cc8 | met |
+| coverage | 90% of lines and branches | 100% of lines (1,003) and of branches (389) | signoff coverage | d219cc8's RTL (eb516f0) | met |
+| mutants | 85% over all modules, 70% in control | 29 of 30 (96.7%), 18 of 20 (90%), the same three survivors as before; that they show at no port was shown for the RTL before the guard's repair (128 stress runs each beyond the 12 bench runs, every port trace identical; [r21](runs/r21_supply_grid.rst)) and not again since | signoff mutants | d219cc8's RTL (eb516f0) | met |
 | core_clk setup at SS, placed, ideal clocks | WNS >= 0 (placement aim: about -45 ps, 5% of the period) | **r29: -22.2 ps WNS (2.5%), -0.227 ns TNS** (worst the unpacker's read_slot into the length tables); -27.2 ps WNS (3.1%), -0.077 ns TNS (worst the unpacker step into the ingress permits, then -15.5 ps, and -11.6 ps from s_axis_tlast to s_axis_tready); r22c, with the columns off the pin edges: -37.5 ps, -0.186 ns | [r29](runs/r27_stacked_columns.rst), [r21b](runs/r21_supply_grid.rst), [r22c](runs/r22_clock_gate_copies.rst) | faf45bb, flow e02d3d7 with `DETAIL_PADDING=1` (r29); 7ca5ffb, flow a979cb3 with `SLICE_COLUMN_SHARE=100` (the default from b3e59f2 on), 7 threads; r22c flow b21ac82 | placement aim met; WNS >= 0 open |
 | same, columns in the middle third of each slice, old outline and grid | WNS >= 0 (placement aim: about -45 ps, 5% of the period) | -46.3 ps WNS (5.2%), -0.17 ns TNS, 49 endpoints (worst the landed beat's zero test into the ingress permits; next -21.0 ps) | [r18](runs/r17_early_selects.rst) | 7ca5ffb, flow 07ebc11 with `CONTROL_SPINE_UNITS="u_tile_ctrl u_egress_pack"` (the default from then on) | superseded |
 | same, zero test by bit slice | same | -54.7 ps WNS (6.2%), -0.18 ns TNS, 28 endpoints (worst tile control's pace_ok into the permits) | [r19](runs/r17_early_selects.rst) | 31133d6 (RTL change taken back) | superseded: the same split is back in faf45bb (r29) |
@@ -76,8 +76,8 @@ of 955bf7a.
 | hold at FF after the tree, both modes | slack >= 0 | **r29: func -42.0 ps after 8,911 hold buffers, shift -2.2 ps** (r27 -47.7 ps after 9,047); func -59.0 ps after 9,372 hold buffers (r22a2; r21b -83.1 ps after 15,159); r22c -35.3 ps after 9,226, shift -0.3 ps after 678 more | [r29](runs/r27_stacked_columns.rst), [r22](runs/r22_clock_gate_copies.rst) | faf45bb, flow e02d3d7 with `DETAIL_PADDING=1` (r29); 7ca5ffb, flow e27561e (r22a2), b21ac82 (r22c), 7 threads | open |
 | hold buffers | under 8% of cell area | 3.65% (9,904 hold buffers, 725.0 of 19,868.2 um2; `scripts/metrics.tcl` on 13_groute.odb; r21b 5.65%) | [r22c](runs/r22_clock_gate_copies.rst) | 7ca5ffb, flow 2de6781 (r22c), 7 threads | met |
 | SLVT share of cells | <= 25% | 6.24% after the trees (8,660 of 138,887; `scripts/metrics.tcl` on 13_groute.odb) | [r22c](runs/r22_clock_gate_copies.rst) | 7ca5ffb, flow 2de6781 (r22c), 7 threads | met |
-| starting utilization | 48% | 48.14% in the frozen outline (48.07% at freeze) | [r21b](runs/r21_supply_grid.rst) | a979cb3 | met |
-| size | the plan estimated about 50,000 cells; corrected to the synthesized netlist (not a limit) | 111,952 cells for faf45bb (this machine's tools); 112,614 cells and 20,698 flops after synthesis of 7ca5ffb (111,901 for the frozen RTL); 111,049 cells and 20,698 flops for b83bb82 on this machine's tools (111,732 for 7ca5ffb on the same tools); 124,224 placed, 138,887 after the trees and hold repair (r22c; r21b 144,375); by unit in the specification (Sizing) | [r22c](runs/r22_clock_gate_copies.rst), [r25](runs/r25_supply_mesh.rst) (b83bb82's synthesis), `make unit-size` | 7ca5ffb | corrected |
+| starting utilization | 48% | 53.03% in the outline fixed at freeze (48.07% at freeze, 48.06% for 6673aa0): the ring, the beat queue and the guard add 2,488 flops | [r30](runs/r30_port_repairs.rst), the CI floorplan check | d99dc1b | missed (`starting_utilization`) |
+| size | the plan estimated about 50,000 cells; corrected to the synthesized netlist (not a limit) | 125,370 cells and 23,202 flops for d219cc8, the repaired RTL (111,114 and 20,714 for 6673aa0); 111,952 cells for faf45bb (this machine's tools); 112,614 cells and 20,698 flops after synthesis of 7ca5ffb (111,901 for the frozen RTL); 111,049 cells and 20,698 flops for b83bb82 on this machine's tools (111,732 for 7ca5ffb on the same tools); 124,224 placed, 138,887 after the trees and hold repair (r22c; r21b 144,375); by unit in the specification (Sizing) | [r22c](runs/r22_clock_gate_copies.rst), [r25](runs/r25_supply_mesh.rst) (b83bb82's synthesis), `make unit-size` | 7ca5ffb | corrected |
 | global route | no overflow | **r29: 131 tracks in 87 gcells, center cut 81.9%, -154.1 ps setup and -52.6 ps hold on the route estimate; r27 (b83bb82, old columns) 2,378 tracks, r28 (r27 with padding) 3,347**; 209 tracks in 136 gcells with the trees (M2 60, M4 63, M6 83), 203 of them in two strips at the pin edges of banks 3 and 4; -169.6 ps setup and -78.7 ps hold on the route estimate (r22a2; -160.0 and -51.7 with resistance-aware layers); r21b 420 in 226, r13 1,135 in 598; **r22c: 0** (center cut 78.4%), -151.2 ps setup (inputs into tile control; the other groups within -77.5 ps) and -31.5 ps hold on the route estimate; on the same placement and trees with the supply mesh, which the router sees whole: 14 tracks (first mesh, r25) and 50 tracks (strap mesh, r25m), -173.2 ps setup | [r29](runs/r27_stacked_columns.rst), [r22](runs/r22_clock_gate_copies.rst), [r25](runs/r25_supply_mesh.rst) | faf45bb, flow e02d3d7 with `DETAIL_PADDING=1` (r29); 7ca5ffb, flow e27561e (r22a2), b21ac82 with 2de6781's global route (r22c), fb21375 (r25), 766fb4a's grid (r25m), 7 threads | overflow met with the stacks (r22c), open with the mesh; route-estimate setup and hold open |
 | B0 count (nets over 100 ps, hold at 10 ps uncertainty) | within 5% of cells | 1,738 cells against 6,944 (1,147 hold endpoints, worst -36.5 ps at SS; 591 nets over 100 ps at SS and 47 at FF) on the global route, a prediction; r21b 13,550 against 7,218 | [r22c](runs/r22_clock_gate_copies.rst), `scripts/b0_count.tcl` on 13_groute.odb | 7ca5ffb, flow 2de6781 (r22c), 7 threads | predicted within; the ECO itself not run |
 | max transition | 150 ps signals, 80 ps clocks | scan_en: a designed tree, 60.5 ps worst on r21b's placement (flow/scan_tree.tcl); r13: signals 5,505 pins over at SS, worst 5.52 ns (scan-enable buffers); clock pins 205 ps at TT (signoff's clock bar 60 ps) | [r13](runs/r13_first_route.rst), signoff electrical and clocks | a25e773, flow 592df36 with f473aa0's fill | open |
