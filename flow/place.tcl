@@ -29,7 +29,7 @@ set bands {
         {^u_egress_pack\.head_data$} 0
         {^u_egress_pack\.g_spare.*data$} 0
         {^u_egress_pack\.acc$} 0
-        {^u_egress_pack\.queue_beat$} 45
+        {^u_egress_pack\.g_queue\\\[[0-9]\\\]\.beat$} 45
         {^u_egress_pack\.m_axis_tdata$} 0
     }
 }
