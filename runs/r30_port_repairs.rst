@@ -45,7 +45,7 @@ r30: the reset repair alone
 
 The worst path runs from tile control's ``out`` flags through the pacing sums into
 ``permit_body_q`` (30 levels, 940 ps of arrival), the path family that was second in r29 (-12.0 ps).
-The reset change puts one AND with the registered reset levels and the port at the end of that path.
+The reset change adds the port level and one more stage to the reset term at the end of that path.
 r29 placed the RTL before it at -22.2 ps with ``DETAIL_PADDING=1``; r30 ran without padding. The two
 runs differ in the RTL and in the padding, so r30 alone does not say which of them cost the 90 ps.
 
@@ -54,7 +54,41 @@ runs differ in the RTL and in the padding, so r30 alone does not say which of th
 r31: the repaired RTL
 ---------------------
 
-R31_BODY
+::
+
+    synthesis                125,370 cells, 23,202 flops; scan 18,176.7 um2, starting utilization 53.03%
+    global placement         -515.1 ps, TNS -1,021.0 ns (placement estimate, before repair)
+    detailed placement       -201.4 ps, TNS -382.7 ns, 6,456 endpoints; 146,542 cells, 31,786 buffers,
+                             SLVT 5.9%, 61% utilization
+
+Global placement took 107 minutes against r30's 65. In its first timing-driven iteration the
+resizer found 8,631 slew violations and 3,420 long wires and inserted 22,258 buffers (r30: 7,186),
+then spent most of the time removing and inserting buffers again on 114,233 pins, single-threaded.
+Of the 400 worst endpoints after repair, 289 are in the unpacker: ``read_slot`` into the slots'
+length tables and ``rec_data`` (the slot select is now 8:1) and ``discard`` through the guard into
+``permit_body_q`` (-201.4 ps). The other 93 are the packer's fill pointer through the accumulator's
+shift into the queue entries and the output register. The picture shows why the second group is
+long: the queue's 2,048 data flops (red, scattered) stand off the slice columns, because the
+column list of the placement stage still named ``queue_beat``. Commit a72cdd1 puts them on the
+columns (12,688 datapath flops placed instead of 10,640, checked by a placement without the
+timing-driven mode); no timing-driven run has used it yet.
+
+.. image:: img/r31_units.png
+
+r32: the same without the timing-driven mode
+--------------------------------------------
+
+::
+
+    global placement         -2,697.0 ps, TNS -7,829.1 ns (placement estimate, before repair)
+    detailed placement       -777.8 ps, TNS -2,685.3 ns, 10,893 endpoints; 176,642 cells,
+                             61,914 buffers (repair_design +31.1% area), SLVT 12.5%, 72% utilization
+    clock trees              stopped: DPL-0036, clkbuf_leaf_173_core_clk_regs could not be legalized
+
+Without the timing-driven mode the repair of the placement adds 47,150 buffers, the core fills to
+72% and the tree stage cannot place a clock buffer. The mode stays on for every run but CI's.
+
+R31_TREE
 
 What was not run
 ----------------

@@ -7,36 +7,48 @@ reads them back by columns and sends the columns, compacted to bitmap records wi
 record offsets, on a second 512-bit AXI4-Stream. Descriptors and control sit behind AXI4-Lite.
 The block is one flat level, `tsunami_sre`, on ASAP7 at 889 ps (SS, 0.63 V, 100 C).
 
-![placed layout, registers colored by unit](runs/img/r29_units.png)
+![placed layout, registers colored by unit](runs/img/r31_units.png)
 
-The picture shows run r29's placement: the datapath registers stand on five columns in each of the
-16 bit slices, clear of the banks' pin edges in the north and south bands (north band: unpacker ring
-in blue and expanded row in cyan; between the banks: column reader in yellow and corner turn in
-orange; south band: packer in red), tile control's registers in purple on the spine, the banks and
-the queue in black, and all other cells in gray.
+The picture shows run r31's placement of the repaired RTL: the datapath registers stand on five
+columns in each of the 16 bit slices, clear of the banks' pin edges in the north and south bands
+(north band: unpacker ring in blue and expanded row in cyan; between the banks: column reader in
+yellow and corner turn in orange; south band: packer in red), tile control's registers in purple on
+the spine, the banks and the queue in black, and all other cells in gray. The packer's beat queue
+(red, scattered over the south band) was still off the columns in this run.
 
 **The design is not signed off.** `signoff/pending` lists every open item with its best figure and
 cause. Where it stands (records in `runs/`, table below):
 
-- Function: the RTL was frozen at a25e773; every later change keeps every cycle at the ports (the 12
-  bench logs are unchanged) and passes signoff's lock, design, bench, coverage and mutant checks.
-  The current RTL splits the landed beat's zero test by bit slice (faf45bb).
-- Placement: r29 (faf45bb, flow e02d3d7) places at -22.2 ps after repair, the best of the current
-  RTL, with each slice's register columns respread where a bank's pin edge cuts the slice (record
-  [r27](runs/r27_stacked_columns.rst)). After the clock trees it reads -72.0 ps and hold -42.0 ps
-  at FF; on the global route estimate -154.1 ps and -52.6 ps.
-- Routability: r29's global route overflows by 131 tracks (r27, the previous RTL with the old
-  columns: 2,378). No placement of the current RTL has been routed clean in detail: r25 (7ca5ffb,
-  first supply mesh) fell from 99,052 violations after iteration 0 to 1,942 after iteration 12 and
-  was stopped unfinished. r29's bounded first pass read 146,878 violations after iteration 0 and
-  79,379 after iteration 2, more than r25's and falling more slowly (record
-  [r27](runs/r27_stacked_columns.rst)); its padding, the overflow left east of banks 3 and 4 and
-  the supply mesh's pads on M4 are the candidates, not yet separated.
-  The detailed router needs about 45 GB, the whole machine, and 20 to 50 minutes an iteration.
-- Back end: the route ECO stage ran for the first time on r28's first-pass route (one iteration,
-  211,429 violations) through its repairs, and was stopped before its own routing; final, GDS and
-  the whole `signoff run` have not run on the current RTL (the last whole run is r13's, on the
-  frozen RTL's shorted first pass).
+- Function: the RTL was frozen at a25e773. The current RTL repairs the ports as follows (record
+  [r30](runs/r30_port_repairs.rst)):
+  - the stream and AXI4-Lite handshakes stop at the edge that samples a reset port low, so a peer
+    reset by the port exchanges nothing with logic that the reset is about to clear;
+  - a tile's `s_axis_tlast` beat enters the ring before its handshake, which the pacing guard
+    holds, so tiles with an early `s_axis_tlast` stay within 20 cycles and sparse tiles run at 32
+    cycles a tile;
+  - the ingress ring holds eight beats and the packer has a four-beat queue ahead of its output
+    register, so the tiles with short rows and short columns of the bench run at 32 cycles.
+
+  Every bench run passes with `ALIGN_BEATS` at 2 and at 3, and signoff's lock, design, bench,
+  coverage and mutant checks pass, with the three survivors of before. `make sweep` still finds
+  131 of 1,080 short-row and 128 of 1,080 short-column arrangements over 32 cycles a tile (33.50
+  at worst), listed as `throughput_sweep`.
+- Area: the ring, the queue and the guard add 2,488 flops, so the starting utilization in the
+  outline fixed at freeze is 53.03% against 48% (`starting_utilization`).
+- Layout: r31 places the repaired RTL at -201.4 ps and -382.7 ns after repair (r30, the reset repair
+  alone, -111.7 ps and -8.25 ns; r29, faf45bb with padding, -22.2 ps), with the worst paths in the
+  unpacker's 8:1 slot select into the length tables, in the guard's permits and in the packer's
+  queue, whose flops r31 left off the slice columns (put on them by a72cdd1, not yet run with
+  timing). Without the timing-driven mode (r32) the repair fills the core to 72% and the tree
+  stage cannot legalize a clock buffer (record [r30](runs/r30_port_repairs.rst)).
+- Routability: no placement of the current RTL has been routed clean in detail. On earlier RTL, r25
+  (7ca5ffb) fell from 99,052 violations after iteration 0 to 1,942 after iteration 12 and was
+  stopped unfinished, and r29 (faf45bb) read 79,379 after iteration 2 (record
+  [r27](runs/r27_stacked_columns.rst)). The detailed router needs about 45 GB, the whole machine,
+  and 20 to 50 minutes an iteration.
+- Back end: final, GDS and the whole `signoff run` have not run on the current RTL. The last whole
+  run is r13's, on the frozen RTL's shorted first pass, and the layout rows of `signoff/pending`
+  name the items that it failed.
 - B0: the ECO scripts and configuration are written; the ECO has no routed A0 database to start from.
 
 ## Outline at RTL freeze
@@ -66,7 +78,7 @@ of 955bf7a.
 | latency, last ingress beat to first egress beat | <= 20 cycles, every tile, with `m_axis_tready` high from four cycles before the last ingress beat | every tile of all 17 runs within the bound (the bench checks each tile); early-tlast tiles alone 11 to 14 cycles (24, 24, 21 and 21 on faf45bb); a scratch bench outside the repository read 19 at worst over 40 sets of 600 tiles with `m_axis_tready` low before that window | signoff bench, every run, and `make bench` | d219cc8 | met |
 | coverage | 90% of lines and branches | 100% of lines (1,003) and of branches (389) | signoff coverage | d219cc8's RTL (eb516f0) | met |
 | mutants | 85% over all modules, 70% in control | 29 of 30 (96.7%), 18 of 20 (90%), the same three survivors as before; that they show at no port was shown for the RTL before the guard's repair (128 stress runs each beyond the 12 bench runs, every port trace identical; [r21](runs/r21_supply_grid.rst)) and not again since | signoff mutants | d219cc8's RTL (eb516f0) | met |
-| core_clk setup at SS, placed, ideal clocks | WNS >= 0 (placement aim: about -45 ps, 5% of the period) | **r29: -22.2 ps WNS (2.5%), -0.227 ns TNS** (worst the unpacker's read_slot into the length tables); -27.2 ps WNS (3.1%), -0.077 ns TNS (worst the unpacker step into the ingress permits, then -15.5 ps, and -11.6 ps from s_axis_tlast to s_axis_tready); r22c, with the columns off the pin edges: -37.5 ps, -0.186 ns | [r29](runs/r27_stacked_columns.rst), [r21b](runs/r21_supply_grid.rst), [r22c](runs/r22_clock_gate_copies.rst) | faf45bb, flow e02d3d7 with `DETAIL_PADDING=1` (r29); 7ca5ffb, flow a979cb3 with `SLICE_COLUMN_SHARE=100` (the default from b3e59f2 on), 7 threads; r22c flow b21ac82 | placement aim met; WNS >= 0 open |
+| core_clk setup at SS, placed, ideal clocks | WNS >= 0 (placement aim: about -45 ps, 5% of the period) | **r31, the repaired RTL: -201.4 ps WNS (22.7%), -382.7 ns TNS, 6,456 endpoints** (the unpacker's 8:1 slot select into the length tables, the guard's permits, the packer's queue off the columns); r30, the reset repair alone, -111.7 ps, -8.25 ns (tile control's pacing sums into the permit); r29: -22.2 ps WNS (2.5%), -0.227 ns TNS (worst the unpacker's read_slot into the length tables); -27.2 ps WNS (3.1%), -0.077 ns TNS (worst the unpacker step into the ingress permits, then -15.5 ps, and -11.6 ps from s_axis_tlast to s_axis_tready); r22c, with the columns off the pin edges: -37.5 ps, -0.186 ns | [r31, r30](runs/r30_port_repairs.rst), [r29](runs/r27_stacked_columns.rst), [r21b](runs/r21_supply_grid.rst), [r22c](runs/r22_clock_gate_copies.rst) | d99dc1b (r31), 6673aa0 with flow 0286adc (r30), no padding; faf45bb, flow e02d3d7 with `DETAIL_PADDING=1` (r29); 7ca5ffb, flow a979cb3 with `SLICE_COLUMN_SHARE=100` (the default from b3e59f2 on), 7 threads; r22c flow b21ac82 | open: the placement aim is missed on the repaired RTL (`placed_setup_wns`) |
 | same, columns in the middle third of each slice, old outline and grid | WNS >= 0 (placement aim: about -45 ps, 5% of the period) | -46.3 ps WNS (5.2%), -0.17 ns TNS, 49 endpoints (worst the landed beat's zero test into the ingress permits; next -21.0 ps) | [r18](runs/r17_early_selects.rst) | 7ca5ffb, flow 07ebc11 with `CONTROL_SPINE_UNITS="u_tile_ctrl u_egress_pack"` (the default from then on) | superseded |
 | same, zero test by bit slice | same | -54.7 ps WNS (6.2%), -0.18 ns TNS, 28 endpoints (worst tile control's pace_ok into the permits) | [r19](runs/r17_early_selects.rst) | 31133d6 (RTL change taken back) | superseded: the same split is back in faf45bb (r29) |
 | same, without a control spine | same | -110.6 ps, -2.2 ns, 91 endpoints (r17b); -276.3 ps, -46.4 ns (r18b, RTL of r18) | [r17b, r18b](runs/r17_early_selects.rst) | 955bf7a, 7ca5ffb | open |
