@@ -125,11 +125,9 @@ changes. CI judges constraints, macros, supplies and the floorplan, not slack, s
 global placement and chain stitching and places without the timing-driven mode
 (`PLACE_TIMING_DRIVEN=0`), which takes most of an hour with the repairs after it. On supplies, the
 floorplan check fails when a VDD or VSS pin of any cell in the stitched placement is on no net or on
-the other supply net. `make place` and the full flow keep the timing-driven mode. From a clean
-clone of 6b05738 with an empty HOME, `.ci/run` passed in 34 minutes 16 seconds while a 14-thread detailed route held the machine's memory
-(14 GB in the swap file). Under a lighter load it took 10 minutes 40 seconds from a clean clone of
-036ffa3 (`NUM_CORES=7`, `JOBS=4`), while a detailed route and a placement ran beside it (9 minutes 36 seconds from 99dd430 under the same load, 10 minutes 1 second
-from a clean clone of f364777). The flow runs
+the other supply net. `make place` and the full flow keep the timing-driven mode. From a clean clone of
+a72cdd1 with an empty HOME, `.ci/run` passed in 15 minutes 1 second while a 7-thread placement and a
+tree stage ran beside it (13 minutes 31 seconds from 1254aef under a lighter load). The flow runs
 at 7 threads by default (`NUM_CORES`), the count at which r21b was made, and the detailed route at
 14 (`DROUTE_THREADS`), since at 47 GB it runs alone on the machine.
 
