@@ -399,3 +399,23 @@ every figure that includes a macro arc is an estimate.
      - not run
      - 16,289.4 (scan netlist)
      - 125,905 placed; 111,114 (synthesis)
+   * - `r31 <r30_port_repairs.rst>`__
+     - d99dc1b (the repaired RTL: resets, pacing guard, eight-beat ring, beat queue), no padding, 7 threads
+     - tree stage, in its setup repair when this row was written
+     - -515.1 (global placement), -201.4 (detailed; the unpacker's slot select, the guard's permits, the packer's queue off the columns), -393.6 (after the trees, before repair)
+     - -1,021.0 (global placement), -382.7 (detailed), -829.4 endpoint TNS (after the trees, before repair)
+     - not timed
+     - not routed
+     - not run
+     - 18,176.7 (scan netlist), 23,272 placed (61% utilization)
+     - 146,542 placed; 125,370 (synthesis)
+   * - `r32 <r30_port_repairs.rst>`__
+     - d99dc1b without the timing-driven mode (``PLACE_TIMING_DRIVEN=0``), 7 threads
+     - tree stage, stopped by DPL-0036 (a clock buffer could not be legalized)
+     - -2,697.0 (global placement), -777.8 (detailed)
+     - -7,829.1 (global placement), -2,685.3 (detailed)
+     - not timed
+     - not routed
+     - not run
+     - 27,439 placed (72% utilization)
+     - 176,642 placed

@@ -88,13 +88,18 @@ r32: the same without the timing-driven mode
 Without the timing-driven mode the repair of the placement adds 47,150 buffers, the core fills to
 72% and the tree stage cannot place a clock buffer. The mode stays on for every run but CI's.
 
-R31_TREE
+r31's tree stage built both trees and balanced them in five rounds with 4,294 buffers (latest leaf
+607.6 ps). After the trees and before repair it read -393.6 ps and -829.4 ns of endpoint TNS at 9,457
+endpoints, the worst the enable of a copy of the corner turn's column gate. Its setup repair had
+not finished its first pass after 30 minutes when this record was written, so no figure after the
+tree's repair, hold or global route exists for the repaired RTL.
 
 What was not run
 ----------------
 
-- Clock trees, global route and detailed route of r30; detailed route, route ECO, final, GDS and the
-  whole ``signoff run`` of r31.
+- Clock trees, global route and detailed route of r30; the tree stage's repair, the shift stage,
+  the global and detailed routes, route ECO, final, GDS and the whole ``signoff run`` of r31.
+- A timing-driven placement with the queue on the slice columns (a72cdd1).
 - A variant of the bitmap hold that ends after a step that aligned a long record cut the short-row
   misses of the sweep from 131 to 40 (worst 33.50). It adds loads on the loop's offset and step
   flags and was not measured on late-tlast tiles, so it is not in the RTL.
