@@ -2,9 +2,10 @@ Port repairs: resets, pacing guard, ring and beat queue
 =======================================================
 
 Run r30 places RTL 6673aa0, faf45bb with the reset handshakes repaired, in ``build_r30`` with the
-flow of 0286adc, 7 threads and no padding. It was stopped after detailed placement, once the rest of
-the RTL repairs of this round were ready. Run r31 places the repaired RTL (3da28ff merged with the
-flow of 9e5295b, commit d99dc1b) in ``build_r31``, 7 threads, through the global route.
+flow of 0286adc, 7 threads and no padding. It was stopped after detailed placement, once the rest
+of the RTL repairs of this round were ready. Run r31 places the repaired RTL (commit d99dc1b, which
+joins it to the flow of 9e5295b) in ``build_r31`` with 7 threads, and run r32 places the same
+commit without the timing-driven mode, as CI does, to reach the tree stage sooner.
 
 RTL changes
 -----------
@@ -60,18 +61,25 @@ r31: the repaired RTL
     global placement         -515.1 ps, TNS -1,021.0 ns (placement estimate, before repair)
     detailed placement       -201.4 ps, TNS -382.7 ns, 6,456 endpoints; 146,542 cells, 31,786 buffers,
                              SLVT 5.9%, 61% utilization
+    clock trees              -393.6 ps, endpoint TNS -829.4 ns, 9,457 endpoints (before setup repair)
 
 Global placement took 107 minutes against r30's 65. In its first timing-driven iteration the
 resizer found 8,631 slew violations and 3,420 long wires and inserted 22,258 buffers (r30: 7,186),
 then spent most of the time removing and inserting buffers again on 114,233 pins, single-threaded.
 Of the 400 worst endpoints after repair, 289 are in the unpacker: ``read_slot`` into the slots'
 length tables and ``rec_data`` (the slot select is now 8:1) and ``discard`` through the guard into
-``permit_body_q`` (-201.4 ps). The other 93 are the packer's fill pointer through the accumulator's
+``permit_body_q`` (-201.4 ps), and 93 are the packer's fill pointer through the accumulator's
 shift into the queue entries and the output register. The picture shows why the second group is
 long: the queue's 2,048 data flops (red, scattered) stand off the slice columns, because the
 column list of the placement stage still named ``queue_beat``. Commit a72cdd1 puts them on the
 columns (12,688 datapath flops placed instead of 10,640, checked by a placement without the
 timing-driven mode); no timing-driven run has used it yet.
+
+r31's tree stage built both trees and balanced them in five rounds with 4,294 buffers (latest leaf
+607.6 ps). After the trees and before repair it read -393.6 ps and -829.4 ns of endpoint TNS at 9,457
+endpoints, the worst the enable of a copy of the corner turn's column gate. Its setup repair had
+not finished its first pass after 30 minutes when this record was written, so no figure after the
+tree's repair, hold or global route exists for the repaired RTL.
 
 .. image:: img/r31_units.png
 
@@ -87,12 +95,6 @@ r32: the same without the timing-driven mode
 
 Without the timing-driven mode the repair of the placement adds 47,150 buffers, the core fills to
 72% and the tree stage cannot place a clock buffer. The mode stays on for every run but CI's.
-
-r31's tree stage built both trees and balanced them in five rounds with 4,294 buffers (latest leaf
-607.6 ps). After the trees and before repair it read -393.6 ps and -829.4 ns of endpoint TNS at 9,457
-endpoints, the worst the enable of a copy of the corner turn's column gate. Its setup repair had
-not finished its first pass after 30 minutes when this record was written, so no figure after the
-tree's repair, hold or global route exists for the repaired RTL.
 
 What was not run
 ----------------
