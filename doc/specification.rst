@@ -101,7 +101,7 @@ lets a beat land while the lengths of the older beats are computed. A further
 ``SPARE_BEATS`` beats (6 - ``ALIGN_BEATS``) let the ring run ahead while short
 records are aligned, so that long records behind them find their beats in
 place. The ring holds 8 beats with either window, as derived in section
-Throughput, and the funnel sees 66 halfwords.
+Throughput. With a window of 2 beats the funnel sees 66 halfwords.
 
 A beat without ``s_axis_tlast`` is taken whenever the ring has room, unless
 the pacing guard holds it. A beat with ``s_axis_tlast`` enters the ring on the
