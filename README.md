@@ -83,7 +83,7 @@ of 955bf7a.
 | same, zero test by bit slice | same | -54.7 ps WNS (6.2%), -0.18 ns TNS, 28 endpoints (worst tile control's pace_ok into the permits) | [r19](runs/r17_early_selects.rst) | 31133d6 (RTL change taken back) | superseded: the same split is back in faf45bb (r29) |
 | same, without a control spine | same | -110.6 ps, -2.2 ns, 91 endpoints (r17b); -276.3 ps, -46.4 ns (r18b, RTL of r18) | [r17b, r18b](runs/r17_early_selects.rst) | 955bf7a, 7ca5ffb | open |
 | same, frozen RTL | same | -154 ps WNS, -242 ns TNS, 6,067 endpoints (r16, whole spine); -366 ps without a spine (r08, r12, r13) | [r16](runs/r14_control_spine.rst) | a25e773 | superseded |
-| setup after the clock tree | WNS >= 0 | **r29: -72.0 ps, -39.3 ns** (worst m_axis_tready into the packer's accumulator; r27 -69.2 ps, -0.40 ns); -63.4 ps WNS, -4.4 ns TNS after repair on every endpoint (r22a2: gate copies, macro clock buffers, BUFx12f trees; r21b -71.1 ps, -67.2 ns); the worst are input paths from `s_axis_tvalid` into tile control's clock gate, whose enable is captured at the gate's early clock; r22c -104.1 ps, -32.5 ns, on `s_axis_tvalid` and `s_axis_tlast` into tile control | [r29](runs/r27_stacked_columns.rst), [r22](runs/r22_clock_gate_copies.rst) | faf45bb, flow e02d3d7 with `DETAIL_PADDING=1` (r29); 7ca5ffb, flow e27561e on r21b's placement (r22a2); b21ac82 (r22c), 7 threads | open |
+| setup after the clock tree | WNS >= 0 | **r31, the repaired RTL: -393.6 ps, 9,457 endpoints after the trees and before setup repair, which had not finished at the time of writing**; r29 (faf45bb): -72.0 ps, -39.3 ns (worst m_axis_tready into the packer's accumulator; r27 -69.2 ps, -0.40 ns); -63.4 ps WNS, -4.4 ns TNS after repair on every endpoint (r22a2: gate copies, macro clock buffers, BUFx12f trees; r21b -71.1 ps, -67.2 ns); the worst are input paths from `s_axis_tvalid` into tile control's clock gate, whose enable is captured at the gate's early clock; r22c -104.1 ps, -32.5 ns, on `s_axis_tvalid` and `s_axis_tlast` into tile control | [r31](runs/r30_port_repairs.rst), [r29](runs/r27_stacked_columns.rst), [r22](runs/r22_clock_gate_copies.rst) | d99dc1b (r31); faf45bb, flow e02d3d7 with `DETAIL_PADDING=1` (r29); 7ca5ffb, flow e27561e on r21b's placement (r22a2); b21ac82 (r22c), 7 threads | open |
 | setup and hold on extracted parasitics, every mode and corner | slack >= 0 | setup -820.9 ps at SS (11,042 of 40,943 endpoints), hold -148.6 ps at SS and -137.9 ps at FF; estimates where a path meets a macro | [r13](runs/r13_first_route.rst), signoff slack | a25e773, flow 592df36 with f473aa0's fill | open |
 | hold at FF after the tree, both modes | slack >= 0 | **r29: func -42.0 ps after 8,911 hold buffers, shift -2.2 ps** (r27 -47.7 ps after 9,047); func -59.0 ps after 9,372 hold buffers (r22a2; r21b -83.1 ps after 15,159); r22c -35.3 ps after 9,226, shift -0.3 ps after 678 more | [r29](runs/r27_stacked_columns.rst), [r22](runs/r22_clock_gate_copies.rst) | faf45bb, flow e02d3d7 with `DETAIL_PADDING=1` (r29); 7ca5ffb, flow e27561e (r22a2), b21ac82 (r22c), 7 threads | open |
 | hold buffers | under 8% of cell area | 3.65% (9,904 hold buffers, 725.0 of 19,868.2 um2; `scripts/metrics.tcl` on 13_groute.odb; r21b 5.65%) | [r22c](runs/r22_clock_gate_copies.rst) | 7ca5ffb, flow 2de6781 (r22c), 7 threads | met |
