@@ -264,7 +264,7 @@ dict for {key members} $flops {
 # state registers, in a box of a sixteenth of the core width, and leaves the length tables with their writers.
 set loop_flops {}
 if {[info exists ::env(LOOP_ISLAND)] && $::env(LOOP_ISLAND)} {
-    set loop_pattern {^u_ingress_unpack\.(offset|offset_hot|record_index|record_hot|rows_after|tile_half|own_groups|discard|defer_valid|defer_half|defer_rows|read_slot|step_hot|step_hot_high_n|beat_count|slot_freed|slot_held|slot_written|write_slot|taken_1|taken_2|newest_zero_q|table_[a-z_]+|g_slot\\\[[0-9]+\\\]\.(last|format)|rec_(valid|row|half|keep|empty|format|offset|zero)|err_tlast_(early|late))(\\\[[0-9]+\\\])*\$}
+    set loop_pattern {^u_ingress_unpack\.(offset|offset_hot|record_index|record_hot|rows_after|tile_half|own_groups|discard|defer_valid|defer_half|defer_rows|read_slot|step_hot|step_hot_high_n|beat_count|slot_freed|slot_held|slot_written|write_slot|entered_1|entered_2|newest_zero_q|table_[a-z_]+|g_slot\\\[[0-9]+\\\]\.(last|format)|rec_(valid|row|half|keep|empty|format|offset|zero)|err_tlast_(early|late))(\\\[[0-9]+\\\])*\$}
     set island_share 8
     set loop_least 500
     if {$::env(LOOP_ISLAND) == 2} {
