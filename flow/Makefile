@@ -73,7 +73,12 @@ PLACE_TIMING_DRIVEN ?= 1
 # SLICE_COLUMN_KEEPOUT: the stretch in um west of each bank's halo that the register columns of the north and south
 # bands leave clear (0 up to r22a)
 SLICE_COLUMN_KEEPOUT ?= 3
-export SLICE_COLUMN_SHARE PLACE_TIMING_DRIVEN SLICE_COLUMN_KEEPOUT
+# PLACE_DENSITY: global placement's target density. 0.52 up to r33; r29 placed 48.07% of the free area at it, 8%
+# under the target. The ring, the beat queue and the guard raised the cells' share to 51.75% of the free area (r31's
+# global placement), so 0.52 left no room to cluster: the cells spread evenly over the die and paths that the repair
+# did not touch lost 100 to 200 ps (record r34). 0.56 keeps r29's margin.
+PLACE_DENSITY ?= 0.56
+export SLICE_COLUMN_SHARE PLACE_TIMING_DRIVEN SLICE_COLUMN_KEEPOUT PLACE_DENSITY
 # CORE_GRID: the core's supply grid, via stacks from every rail to M9 ("stacks", up to r23) or rails to M5 straps
 # joined to M9 by M6 straps ("mesh", r25 on); flow/pdn_grid.tcl gives the reasons. Recorded by the grid stage alone.
 CORE_GRID ?= mesh
@@ -81,7 +86,7 @@ export CORE_GRID
 SETTINGS_7_pdn := CORE_GRID=$(CORE_GRID)
 SETTINGS_8_place := CONTROL_SPINE=$(CONTROL_SPINE) CONTROL_SPINE_WIDTH=$(CONTROL_SPINE_WIDTH) \
 	CONTROL_SPINE_UNITS="$(CONTROL_SPINE_UNITS)" SLICE_COLUMN_SHARE=$(SLICE_COLUMN_SHARE) \
-	PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) SLICE_COLUMN_KEEPOUT=$(SLICE_COLUMN_KEEPOUT)
+	PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) SLICE_COLUMN_KEEPOUT=$(SLICE_COLUMN_KEEPOUT) PLACE_DENSITY=$(PLACE_DENSITY)
 # DETAIL_PADDING: sites kept free on either side of every cell in detailed placement (flow/padding.tcl gives the
 # first reasons; 0 by default, 1 in r28 and r29). Recorded by the stages that legalize with it, and only when it is
 # not 0. On r27's placement alone (r28) it raised the global route's overflow from 2,378 to 3,347 tracks and barely

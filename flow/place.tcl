@@ -485,16 +485,21 @@ foreach {x0 y0 x1 y1 percent} $caps {
     puts "cell density capped at $percent% in $x0 $y0 $x1 $y1"
 }
 
-# Place for timing at a density close to the cells' share of the free area
-# At 0.60 (0.65 once timing-driven buffering is counted) the cells used only about 70% of the free area, and
-# the middle half of the die overflowed in the trial route (r06) while its ends stayed at 40 to 60%.
+# Place for timing at a density a little above the cells' share of the free area (PLACE_DENSITY; the Makefile gives
+# the reasons for its value). At 0.60 with the cells at 48% (0.65 once timing-driven buffering is counted) the cells
+# used only about 70% of the free area, and the middle half of the die overflowed in the trial route (r06) while its
+# ends stayed at 40 to 60%. At a target no higher than the cells' share they spread evenly and cluster nowhere.
 # PLACE_TIMING_DRIVEN=0 leaves out the timing-driven mode, whose virtual repairs take most of the stage's hour. CI
 # places so, since it judges constraints, macros, supplies and the floorplan, and not slack.
 set timing_driven [expr {[info exists ::env(PLACE_TIMING_DRIVEN)] ? $::env(PLACE_TIMING_DRIVEN) : 1}]
 if {$timing_driven ni {0 1}} {
     error "PLACE_TIMING_DRIVEN must be 0 or 1, not '$timing_driven'"
 }
-global_placement {*}[expr {$timing_driven ? "-timing_driven" : ""}] -density 0.52
+set density $::env(PLACE_DENSITY)
+if {![string is double -strict $density] || $density <= 0.0 || $density >= 1.0} {
+    error "PLACE_DENSITY must be a number between 0 and 1, not '$density'"
+}
+global_placement {*}[expr {$timing_driven ? "-timing_driven" : ""}] -density $density
 
 # Take the density caps off again: the detailed placer's check counts a partial blockage as a hard one and fails
 # the taps inside it (DPL-0004 in r12b)
