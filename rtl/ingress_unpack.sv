@@ -593,7 +593,6 @@ module ingress_unpack #(
   logic       entered_1;
   logic       entered_2;
   logic [2:0] near_by;
-  logic       near_end;
   logic       first_now;
   logic       data_wait;
   logic       settled;
@@ -609,8 +608,6 @@ module ingress_unpack #(
       near_by[n] = 6'(record_index) + 6'(n) >= 6'(LAST_INDEX);
     end
   end
-
-  assign near_end = ~tile_end & (take_pair ? near_by[2] : take_next ? near_by[1] : near_by[0]);
 
   // A tlast beat taken at once compares the index before the step, which is off the loop. A tile
   // that ends in this step still holds its own tlast beat, or is late and discards the next one.
@@ -677,8 +674,8 @@ module ingress_unpack #(
   assign count_taken_kept = count_taken;
   assign count_after = beat_entered ? count_taken_kept : count_idle_kept;
 
-  // Form the permits for every outcome of the loop's step (its advance a and near_end n) from the
-  // state at the start of the cycle, so that the step only selects among them
+  // Form the permits for every outcome of the loop's step (its advance a, and n when it leaves the
+  // tile near its end) from the state at the start of the cycle, so that the step only selects among them
   always_comb begin
     for (int a = 0; a < 4; a++) begin
       logic room_idle;
@@ -724,13 +721,55 @@ module ingress_unpack #(
     end
   end
 
-  assign body_idle = body_idle_by[{advance, near_end}];
-  assign body_after_body = body_after_body_by[{advance, near_end}];
-  assign after_last = after_last_by[advance];
-  assign enter_idle = enter_idle_by[advance];
-  assign enter_after_body = enter_after_body_by[advance];
-  assign last_idle = last_idle_by[{advance, near_end}];
-  assign last_after_body = last_after_body_by[{advance, near_end}];
+  // Pick each permit by the step's outcome. Every outcome reads its candidate at its own advance, and
+  // near the end by its own record count, so the take decisions select last and the advance and the
+  // record index after the step stay off the permits. Apart from a pair, which wins over the record
+  // it starts with, the outcomes exclude one another, and a step that ends the tile is never near.
+  function automatic logic [4:0] by_outcome(input logic [7:0] permit, input logic [1:0] next_advance,
+                                            input logic [1:0] end_advance, input logic [1:0] close_advance,
+                                            input logic [1:0] near);
+    return {permit[{2'd0, near[0]}], permit[{2'd1, near[0]}], permit[{close_advance, 1'b0}],
+            permit[{end_advance, 1'b0}], permit[{next_advance, near[1]}]};
+  endfunction
+
+  logic [1:0] close_advance;
+  logic [4:0] outcome;
+
+  assign close_advance = last_0 ? 2'd1 : 2'd2;
+  assign outcome = {~take_other, take_drop, take_close, take_end, take_next};
+
+  (* keep *) logic [4:0] body_idle_at;
+  (* keep *) logic [4:0] body_after_body_at;
+  (* keep *) logic [4:0] after_last_at;
+  (* keep *) logic [4:0] enter_idle_at;
+  (* keep *) logic [4:0] enter_after_body_at;
+  (* keep *) logic [4:0] last_idle_at;
+  (* keep *) logic [4:0] last_after_body_at;
+  (* keep *) logic [6:0] pair_at;
+
+  always_comb begin
+    body_idle_at = by_outcome(body_idle_by, entry_beat, entry_ceil, close_advance, near_by[1:0]);
+    body_after_body_at = by_outcome(body_after_body_by, entry_beat, entry_ceil, close_advance, near_by[1:0]);
+    last_idle_at = by_outcome(last_idle_by, entry_beat, entry_ceil, close_advance, near_by[1:0]);
+    last_after_body_at = by_outcome(last_after_body_by, entry_beat, entry_ceil, close_advance, near_by[1:0]);
+    after_last_at = {after_last_by[0], after_last_by[1], after_last_by[close_advance], after_last_by[entry_ceil],
+                     after_last_by[entry_beat]};
+    enter_idle_at = {enter_idle_by[0], enter_idle_by[1], enter_idle_by[close_advance], enter_idle_by[entry_ceil],
+                     enter_idle_by[entry_beat]};
+    enter_after_body_at = {enter_after_body_by[0], enter_after_body_by[1], enter_after_body_by[close_advance],
+                           enter_after_body_by[entry_ceil], enter_after_body_by[entry_beat]};
+    pair_at = {body_idle_by[{pair_beat, near_by[2]}], body_after_body_by[{pair_beat, near_by[2]}],
+               last_idle_by[{pair_beat, near_by[2]}], last_after_body_by[{pair_beat, near_by[2]}],
+               after_last_by[pair_beat], enter_idle_by[pair_beat], enter_after_body_by[pair_beat]};
+  end
+
+  assign body_idle = take_pair ? pair_at[6] : |(outcome & body_idle_at);
+  assign body_after_body = take_pair ? pair_at[5] : |(outcome & body_after_body_at);
+  assign last_idle = take_pair ? pair_at[4] : |(outcome & last_idle_at);
+  assign last_after_body = take_pair ? pair_at[3] : |(outcome & last_after_body_at);
+  assign after_last = take_pair ? pair_at[2] : |(outcome & after_last_at);
+  assign enter_idle = take_pair ? pair_at[1] : |(outcome & enter_idle_at);
+  assign enter_after_body = take_pair ? pair_at[0] : |(outcome & enter_after_body_at);
 
   // Select by the port last, so that it reaches only a multiplexer. An offered tlast beat stays on the
   // port until it is taken, so no other beat can follow it before. One that enters without its

@@ -217,12 +217,44 @@ module tile_ctrl #(
     end
   end
 
+  // Sum the bounds that count after the edge for each outcome of tile_start and beat_last, which
+  // come from the ports and only select the registered sum. The sum of the registers themselves,
+  // formed after the edge, was too long a path into the ingress permits.
+  logic [3:0][8:0] sum_by;
+
   always_comb begin
-    bound_sum = '0;
-    for (int i = 0; i < 4; i++) begin
-      if (closed[i] & ~out[i]) begin
-        bound_sum = bound_sum + 9'(bound[i]);
+    for (int c = 0; c < 4; c++) begin
+      logic [3:0] closed_next;
+      logic [3:0] out_next;
+      logic [6:0] bound_next [4];
+      closed_next = closed;
+      out_next = out;
+      bound_next = bound;
+      if (pop_seen) begin
+        out_next[pace_read] = 1'b1;
       end
+      if (c[0]) begin
+        closed_next[fifo_write] = 1'b0;
+        out_next[fifo_write] = 1'b0;
+      end
+      if (c[1]) begin
+        closed_next[close_entry] = 1'b1;
+        bound_next[close_entry] = tile_bound;
+      end
+      sum_by[c] = '0;
+      for (int i = 0; i < 4; i++) begin
+        if (closed_next[i] & ~out_next[i]) begin
+          sum_by[c] = sum_by[c] + 9'(bound_next[i]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      bound_sum <= '0;
+    end else begin
+      bound_sum <= sum_by[{beat_last, tile_start}];
     end
   end
 
