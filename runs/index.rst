@@ -401,7 +401,7 @@ every figure that includes a macro arc is an estimate.
      - 125,905 placed; 111,114 (synthesis)
    * - `r31 <r30_port_repairs.rst>`__
      - d99dc1b (the repaired RTL: resets, pacing guard, eight-beat ring, beat queue), no padding, 7 threads
-     - tree stage, in its setup repair when this row was written
+     - tree stage, stopped in its setup repair for r34
      - -515.1 (global placement), -201.4 (detailed; the unpacker's slot select, the guard's permits, the packer's queue off the columns), -393.6 (after the trees, before repair)
      - -1,021.0 (global placement), -382.7 (detailed), -829.4 endpoint TNS (after the trees, before repair)
      - not timed
@@ -419,3 +419,43 @@ every figure that includes a macro arc is an estimate.
      - not run
      - 27,439 placed (72% utilization)
      - 176,642 placed
+   * - r33
+     - a72cdd1 (the packer's queue entries on the slice columns)
+     - global placement, stopped for r34; no record
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not read
+     - not read
+   * - `r34 <r34_density.rst>`__
+     - b5152d5 with flow 51e3805 (``PLACE_DENSITY=0.56``), 6 threads
+     - global route
+     - -199.5 (global placement), -101.1 (detailed; the loop step into ``permit_body_q``), -100.7 (after the trees and repair), -240.9 (route estimate)
+     - -371.9 (global placement), -0.35 (detailed), -57.0 (after the trees), -556.7 (route estimate)
+     - -56.3 after 10,274 hold buffers (tree stage), -110.1 (route estimate); shift 4.9
+     - 1,310 tracks in 781 gcells; 505 on the placement without trees
+     - not run
+     - 22,438 placed (59% utilization)
+     - 140,476 placed
+   * - `r35 <r34_density.rst>`__
+     - b5152d5 with flow 51e3805 and ``PLACE_DENSITY=0.60``, 6 threads
+     - detailed placement
+     - -177.2 (global placement), -94.3 (detailed)
+     - -267.9 (global placement), -0.34 (detailed)
+     - not timed
+     - 345 tracks in 236 gcells on the placement without trees
+     - not run
+     - 22,278 placed (59% utilization)
+     - 139,458 placed
+   * - `r36 <r34_density.rst>`__
+     - 9e0cdff (permits picked by the step's outcome, bound sum registered), ``PLACE_DENSITY=0.56``, 6 threads
+     - detailed placement; tree stage running when this row was written
+     - -314.3 (global placement), -161.3 (detailed; the record select into the expansion stage)
+     - -20.2 (detailed)
+     - not timed
+     - 369 tracks in 237 gcells on the placement without trees
+     - not run
+     - 22,518 placed (59% utilization)
+     - 140,104 placed

@@ -7,14 +7,14 @@ reads them back by columns and sends the columns, compacted to bitmap records wi
 record offsets, on a second 512-bit AXI4-Stream. Descriptors and control sit behind AXI4-Lite.
 The block is one flat level, `tsunami_sre`, on ASAP7 at 889 ps (SS, 0.63 V, 100 C).
 
-![placed layout, registers colored by unit](runs/img/r31_units.png)
+![placed layout, registers colored by unit](runs/img/r34_units.png)
 
-The picture shows run r31's placement of the repaired RTL: the datapath registers stand on five
+The picture shows run r34's placement of the repaired RTL: the datapath registers stand on five
 columns in each of the 16 bit slices, clear of the banks' pin edges in the north and south bands
 (north band: unpacker ring in blue and expanded row in cyan; between the banks: column reader in
-yellow and corner turn in orange; south band: packer in red), tile control's registers in purple on
-the spine, the banks and the queue in black, and all other cells in gray. The packer's beat queue
-(red, scattered over the south band) was still off the columns in this run.
+yellow and corner turn in orange; south band: packer in red, its beat queue on the columns), tile
+control's registers in purple on the spine, the banks and the queue in black, and all other cells
+in gray.
 
 **The design is not signed off.** `signoff/pending` lists every open item with its best figure and
 cause. Where it stands (records in `runs/`, table below):
@@ -27,7 +27,9 @@ cause. Where it stands (records in `runs/`, table below):
     holds, so tiles with an early `s_axis_tlast` stay within 20 cycles and sparse tiles run at 32
     cycles a tile;
   - the ingress ring holds eight beats and the packer has a four-beat queue ahead of its output
-    register, so the tiles with short rows and short columns of the bench run at 32 cycles.
+    register, so the tiles with short rows and short columns of the bench run at 32 cycles;
+  - the permits are picked by the alignment loop's step outcome, and tile control's bound sum is
+    registered (9e0cdff), which changes no cycle at the ports.
 
   Every bench run passes with `ALIGN_BEATS` at 2 and at 3, and signoff's lock, design, bench,
   coverage and mutant checks pass, with the three survivors of before. `make sweep` still finds
@@ -35,17 +37,21 @@ cause. Where it stands (records in `runs/`, table below):
   at worst), listed as `throughput_sweep`.
 - Area: the ring, the queue and the guard add 2,488 flops, so the starting utilization in the
   outline fixed at freeze is 53.03% against 48% (`starting_utilization`).
-- Layout: r31 places the repaired RTL at -201.4 ps and -382.7 ns after repair (r30, the reset repair
-  alone, -111.7 ps and -8.25 ns; r29, faf45bb with padding, -22.2 ps), with the worst paths in the
-  unpacker's 8:1 slot select into the length tables, in the guard's permits and in the packer's
-  queue, whose flops r31 left off the slice columns (put on them by a72cdd1, not yet run with
-  timing). Without the timing-driven mode (r32) the repair fills the core to 72% and the tree
-  stage cannot legalize a clock buffer (record [r30](runs/r30_port_repairs.rst)).
-- Routability: no placement of the current RTL has been routed clean in detail. On earlier RTL, r25
-  (7ca5ffb) fell from 99,052 violations after iteration 0 to 1,942 after iteration 12 and was
-  stopped unfinished, and r29 (faf45bb) read 79,379 after iteration 2 (record
-  [r27](runs/r27_stacked_columns.rst)). The detailed router needs about 45 GB, the whole machine,
-  and 20 to 50 minutes an iteration.
+- Layout: global placement's target density was the cause of r31's -201.4 ps. At 0.52 the
+  repaired RTL's cells, 51.75% of the free area, spread evenly and every long path grew; at 0.56
+  (`PLACE_DENSITY`, 51e3805) r34 places at -101.1 ps and -0.35 ns, with only four paths beyond
+  15 ps, all into the ingress handshake. 9e0cdff shortens the guard's paths into the permits
+  (exactly, checked in lockstep against the RTL before); its placement r36 no longer has them but
+  reads -161.3 ps on paths that neither change touched, which shows how much one placement of this
+  block varies. After the trees r34 reads -100.7 ps setup and -56.3 ps hold (record
+  [r34](runs/r34_density.rst)).
+- Routability: r34's global route overflows by 1,310 tracks, in the middle of the die (center cut
+  98.5%), and reads -240.9 ps on its estimate; on its placement without trees the same route
+  overflows by 505, and a target of 0.60 (r35) by 345. No placement of the current RTL has been
+  routed in detail. On earlier RTL, r25 (7ca5ffb) fell from 99,052 violations after iteration 0 to
+  1,942 after iteration 12 and was stopped unfinished, and r29 (faf45bb) read 79,379 after
+  iteration 2 (record [r27](runs/r27_stacked_columns.rst)). The detailed router needs about 45 GB,
+  the whole machine, and 20 to 50 minutes an iteration.
 - Back end: final, GDS and the whole `signoff run` have not run on the current RTL. The last whole
   run is r13's, on the frozen RTL's shorted first pass, and the layout rows of `signoff/pending`
   name the items that it failed.
@@ -77,20 +83,20 @@ of 955bf7a.
 | throughput, dense | <= 35 cycles a tile | 35.00 | signoff bench, `test=workload` | d219cc8, both `ALIGN_BEATS` settings | met |
 | latency, last ingress beat to first egress beat | <= 20 cycles, every tile, with `m_axis_tready` high from four cycles before the last ingress beat | every tile of all 17 runs within the bound (the bench checks each tile); early-tlast tiles alone 11 to 14 cycles (24, 24, 21 and 21 on faf45bb); a scratch bench outside the repository read 19 at worst over 40 sets of 600 tiles with `m_axis_tready` low before that window | signoff bench, every run, and `make bench` | d219cc8 | met |
 | coverage | 90% of lines and branches | 100% of lines (1,003) and of branches (389) | signoff coverage | d219cc8's RTL (eb516f0) | met |
-| mutants | 85% over all modules, 70% in control | 29 of 30 (96.7%), 18 of 20 (90%), the same three survivors as before; that they show at no port was shown for the RTL before the guard's repair (128 stress runs each beyond the 12 bench runs, every port trace identical; [r21](runs/r21_supply_grid.rst)) and not again since | signoff mutants | d219cc8's RTL (eb516f0) | met |
-| core_clk setup at SS, placed, ideal clocks | WNS >= 0 (placement aim: about -45 ps, 5% of the period) | **r31, the repaired RTL: -201.4 ps WNS (22.7%), -382.7 ns TNS, 6,456 endpoints** (the unpacker's 8:1 slot select into the length tables, the guard's permits, the packer's queue off the columns); r30, the reset repair alone, -111.7 ps, -8.25 ns (tile control's pacing sums into the permit); r29: -22.2 ps WNS (2.5%), -0.227 ns TNS (worst the unpacker's read_slot into the length tables); -27.2 ps WNS (3.1%), -0.077 ns TNS (worst the unpacker step into the ingress permits, then -15.5 ps, and -11.6 ps from s_axis_tlast to s_axis_tready); r22c, with the columns off the pin edges: -37.5 ps, -0.186 ns | [r31, r30](runs/r30_port_repairs.rst), [r29](runs/r27_stacked_columns.rst), [r21b](runs/r21_supply_grid.rst), [r22c](runs/r22_clock_gate_copies.rst) | d99dc1b (r31), 6673aa0 with flow 0286adc (r30), no padding; faf45bb, flow e02d3d7 with `DETAIL_PADDING=1` (r29); 7ca5ffb, flow a979cb3 with `SLICE_COLUMN_SHARE=100` (the default from b3e59f2 on), 7 threads; r22c flow b21ac82 | open: the placement aim is missed on the repaired RTL (`placed_setup_wns`) |
+| mutants | 85% over all modules, 70% in control | 29 of 30 (96.7%), 18 of 20 (90%), the same three survivors as before; on the repaired RTL they show at no port in 148 runs each (about 2.75 million cycles compared with the design at every port, stress tiles and one-cycle resets included; [r34](runs/r34_density.rst)), and the RTL before the guard's repair gave the same ([r21](runs/r21_supply_grid.rst)) | signoff mutants; a scratch lockstep bench outside the repository | d219cc8's RTL (eb516f0); 51e3805 for the lockstep runs | met |
+| core_clk setup at SS, placed, ideal clocks | WNS >= 0 (placement aim: about -45 ps, 5% of the period) | **r34, the repaired RTL at a target density of 0.56: -101.1 ps WNS (11.4%), -0.35 ns TNS, 39 endpoints** (the loop step into `permit_body_q`; then -58.1, -52.1 and -40.2 ps into the ingress handshake, every other path within 8.4 ps); r35 at 0.60: -94.3 ps, -0.34 ns; r36 (9e0cdff, shorter permit paths) -161.3 ps, -20.2 ns, 503 endpoints (the record select into the expansion stage, untouched by the change); r31 at 0.52: -201.4 ps WNS (22.7%), -382.7 ns TNS, 6,456 endpoints; r30, the reset repair alone, -111.7 ps, -8.25 ns (tile control's pacing sums into the permit); r29: -22.2 ps WNS (2.5%), -0.227 ns TNS (worst the unpacker's read_slot into the length tables); -27.2 ps WNS (3.1%), -0.077 ns TNS (worst the unpacker step into the ingress permits, then -15.5 ps, and -11.6 ps from s_axis_tlast to s_axis_tready); r22c, with the columns off the pin edges: -37.5 ps, -0.186 ns | [r34, r35, r36](runs/r34_density.rst), [r31, r30](runs/r30_port_repairs.rst), [r29](runs/r27_stacked_columns.rst), [r21b](runs/r21_supply_grid.rst), [r22c](runs/r22_clock_gate_copies.rst) | b5152d5 with flow 51e3805, 6 threads (r34, r35); 9e0cdff (r36); d99dc1b (r31), 6673aa0 with flow 0286adc (r30), no padding; faf45bb, flow e02d3d7 with `DETAIL_PADDING=1` (r29); 7ca5ffb, flow a979cb3 with `SLICE_COLUMN_SHARE=100` (the default from b3e59f2 on), 7 threads; r22c flow b21ac82 | open: the placement aim is missed (`placed_setup_wns`) |
 | same, columns in the middle third of each slice, old outline and grid | WNS >= 0 (placement aim: about -45 ps, 5% of the period) | -46.3 ps WNS (5.2%), -0.17 ns TNS, 49 endpoints (worst the landed beat's zero test into the ingress permits; next -21.0 ps) | [r18](runs/r17_early_selects.rst) | 7ca5ffb, flow 07ebc11 with `CONTROL_SPINE_UNITS="u_tile_ctrl u_egress_pack"` (the default from then on) | superseded |
 | same, zero test by bit slice | same | -54.7 ps WNS (6.2%), -0.18 ns TNS, 28 endpoints (worst tile control's pace_ok into the permits) | [r19](runs/r17_early_selects.rst) | 31133d6 (RTL change taken back) | superseded: the same split is back in faf45bb (r29) |
 | same, without a control spine | same | -110.6 ps, -2.2 ns, 91 endpoints (r17b); -276.3 ps, -46.4 ns (r18b, RTL of r18) | [r17b, r18b](runs/r17_early_selects.rst) | 955bf7a, 7ca5ffb | open |
 | same, frozen RTL | same | -154 ps WNS, -242 ns TNS, 6,067 endpoints (r16, whole spine); -366 ps without a spine (r08, r12, r13) | [r16](runs/r14_control_spine.rst) | a25e773 | superseded |
-| setup after the clock tree | WNS >= 0 | **r31, the repaired RTL: -393.6 ps, 9,457 endpoints after the trees and before setup repair, which had not finished at the time of writing**; r29 (faf45bb): -72.0 ps, -39.3 ns (worst m_axis_tready into the packer's accumulator; r27 -69.2 ps, -0.40 ns); -63.4 ps WNS, -4.4 ns TNS after repair on every endpoint (r22a2: gate copies, macro clock buffers, BUFx12f trees; r21b -71.1 ps, -67.2 ns); the worst are input paths from `s_axis_tvalid` into tile control's clock gate, whose enable is captured at the gate's early clock; r22c -104.1 ps, -32.5 ns, on `s_axis_tvalid` and `s_axis_tlast` into tile control | [r31](runs/r30_port_repairs.rst), [r29](runs/r27_stacked_columns.rst), [r22](runs/r22_clock_gate_copies.rst) | d99dc1b (r31); faf45bb, flow e02d3d7 with `DETAIL_PADDING=1` (r29); 7ca5ffb, flow e27561e on r21b's placement (r22a2); b21ac82 (r22c), 7 threads | open |
+| setup after the clock tree | WNS >= 0 | **r34, the repaired RTL: -100.7 ps WNS, -57.0 ns TNS after the trees, setup and hold repair** (worst the loop step into `permit_body_q`; -194.2 ps at 4,636 endpoints before repair); r31: -393.6 ps before repair, stopped in repair; r29 (faf45bb): -72.0 ps, -39.3 ns (worst m_axis_tready into the packer's accumulator; r27 -69.2 ps, -0.40 ns); -63.4 ps WNS, -4.4 ns TNS after repair on every endpoint (r22a2: gate copies, macro clock buffers, BUFx12f trees; r21b -71.1 ps, -67.2 ns); the worst are input paths from `s_axis_tvalid` into tile control's clock gate, whose enable is captured at the gate's early clock; r22c -104.1 ps, -32.5 ns, on `s_axis_tvalid` and `s_axis_tlast` into tile control | [r34](runs/r34_density.rst), [r31](runs/r30_port_repairs.rst), [r29](runs/r27_stacked_columns.rst), [r22](runs/r22_clock_gate_copies.rst) | b5152d5 with flow 51e3805, 6 threads (r34); d99dc1b (r31); faf45bb, flow e02d3d7 with `DETAIL_PADDING=1` (r29); 7ca5ffb, flow e27561e on r21b's placement (r22a2); b21ac82 (r22c), 7 threads | open |
 | setup and hold on extracted parasitics, every mode and corner | slack >= 0 | setup -820.9 ps at SS (11,042 of 40,943 endpoints), hold -148.6 ps at SS and -137.9 ps at FF; estimates where a path meets a macro | [r13](runs/r13_first_route.rst), signoff slack | a25e773, flow 592df36 with f473aa0's fill | open |
-| hold at FF after the tree, both modes | slack >= 0 | **r29: func -42.0 ps after 8,911 hold buffers, shift -2.2 ps** (r27 -47.7 ps after 9,047); func -59.0 ps after 9,372 hold buffers (r22a2; r21b -83.1 ps after 15,159); r22c -35.3 ps after 9,226, shift -0.3 ps after 678 more | [r29](runs/r27_stacked_columns.rst), [r22](runs/r22_clock_gate_copies.rst) | faf45bb, flow e02d3d7 with `DETAIL_PADDING=1` (r29); 7ca5ffb, flow e27561e (r22a2), b21ac82 (r22c), 7 threads | open |
+| hold at FF after the tree, both modes | slack >= 0 | **r34, the repaired RTL: -56.3 ps, the worst over both corners in the stage's own report, after 10,274 hold buffers (RSZ-0064); shift 4.9 ps**; r29: func -42.0 ps after 8,911 hold buffers, shift -2.2 ps (r27 -47.7 ps after 9,047); func -59.0 ps after 9,372 hold buffers (r22a2; r21b -83.1 ps after 15,159); r22c -35.3 ps after 9,226, shift -0.3 ps after 678 more | [r34](runs/r34_density.rst), [r29](runs/r27_stacked_columns.rst), [r22](runs/r22_clock_gate_copies.rst) | b5152d5 with flow 51e3805 (r34); faf45bb, flow e02d3d7 with `DETAIL_PADDING=1` (r29); 7ca5ffb, flow e27561e (r22a2), b21ac82 (r22c), 7 threads | open |
 | hold buffers | under 8% of cell area | 3.65% (9,904 hold buffers, 725.0 of 19,868.2 um2; `scripts/metrics.tcl` on 13_groute.odb; r21b 5.65%) | [r22c](runs/r22_clock_gate_copies.rst) | 7ca5ffb, flow 2de6781 (r22c), 7 threads | met |
 | SLVT share of cells | <= 25% | 6.24% after the trees (8,660 of 138,887; `scripts/metrics.tcl` on 13_groute.odb) | [r22c](runs/r22_clock_gate_copies.rst) | 7ca5ffb, flow 2de6781 (r22c), 7 threads | met |
 | starting utilization | 48% | 53.03% in the outline fixed at freeze (48.07% at freeze, 48.06% for 6673aa0): the ring, the beat queue and the guard add 2,488 flops | [r30](runs/r30_port_repairs.rst), the CI floorplan check | d99dc1b | missed (`starting_utilization`) |
 | size | the plan estimated about 50,000 cells; corrected to the synthesized netlist (not a limit) | 125,370 cells and 23,202 flops for d219cc8, the repaired RTL (111,114 and 20,714 for 6673aa0); 111,952 cells for faf45bb (this machine's tools); 112,614 cells and 20,698 flops after synthesis of 7ca5ffb (111,901 for the frozen RTL); 111,049 cells and 20,698 flops for b83bb82 on this machine's tools (111,732 for 7ca5ffb on the same tools); 124,224 placed, 138,887 after the trees and hold repair (r22c; r21b 144,375); by unit in the specification (Sizing) | [r22c](runs/r22_clock_gate_copies.rst), [r25](runs/r25_supply_mesh.rst) (b83bb82's synthesis), `make unit-size` | 7ca5ffb | corrected |
-| global route | no overflow | **r29: 131 tracks in 87 gcells, center cut 81.9%, -154.1 ps setup and -52.6 ps hold on the route estimate; r27 (b83bb82, old columns) 2,378 tracks, r28 (r27 with padding) 3,347**; 209 tracks in 136 gcells with the trees (M2 60, M4 63, M6 83), 203 of them in two strips at the pin edges of banks 3 and 4; -169.6 ps setup and -78.7 ps hold on the route estimate (r22a2; -160.0 and -51.7 with resistance-aware layers); r21b 420 in 226, r13 1,135 in 598; **r22c: 0** (center cut 78.4%), -151.2 ps setup (inputs into tile control; the other groups within -77.5 ps) and -31.5 ps hold on the route estimate; on the same placement and trees with the supply mesh, which the router sees whole: 14 tracks (first mesh, r25) and 50 tracks (strap mesh, r25m), -173.2 ps setup | [r29](runs/r27_stacked_columns.rst), [r22](runs/r22_clock_gate_copies.rst), [r25](runs/r25_supply_mesh.rst) | faf45bb, flow e02d3d7 with `DETAIL_PADDING=1` (r29); 7ca5ffb, flow e27561e (r22a2), b21ac82 with 2de6781's global route (r22c), fb21375 (r25), 766fb4a's grid (r25m), 7 threads | overflow met with the stacks (r22c), open with the mesh; route-estimate setup and hold open |
+| global route | no overflow | **r34, the repaired RTL: 1,310 tracks in 781 gcells (M2 578, M4 331, M6 389), center cut 98.5%, -240.9 ps setup and -110.1 ps hold on the route estimate; 505 tracks on its placement without trees (r35 at 0.60: 345)**; r29: 131 tracks in 87 gcells, center cut 81.9%, -154.1 ps setup and -52.6 ps hold on the route estimate; r27 (b83bb82, old columns) 2,378 tracks, r28 (r27 with padding) 3,347**; 209 tracks in 136 gcells with the trees (M2 60, M4 63, M6 83), 203 of them in two strips at the pin edges of banks 3 and 4; -169.6 ps setup and -78.7 ps hold on the route estimate (r22a2; -160.0 and -51.7 with resistance-aware layers); r21b 420 in 226, r13 1,135 in 598; **r22c: 0** (center cut 78.4%), -151.2 ps setup (inputs into tile control; the other groups within -77.5 ps) and -31.5 ps hold on the route estimate; on the same placement and trees with the supply mesh, which the router sees whole: 14 tracks (first mesh, r25) and 50 tracks (strap mesh, r25m), -173.2 ps setup | [r34](runs/r34_density.rst), [r29](runs/r27_stacked_columns.rst), [r22](runs/r22_clock_gate_copies.rst), [r25](runs/r25_supply_mesh.rst) | b5152d5 with flow 51e3805 (r34); faf45bb, flow e02d3d7 with `DETAIL_PADDING=1` (r29); 7ca5ffb, flow e27561e (r22a2), b21ac82 with 2de6781's global route (r22c), fb21375 (r25), 766fb4a's grid (r25m), 7 threads | overflow met with the stacks (r22c) on earlier RTL, open with the mesh and on the repaired RTL; route-estimate setup and hold open |
 | B0 count (nets over 100 ps, hold at 10 ps uncertainty) | within 5% of cells | 1,738 cells against 6,944 (1,147 hold endpoints, worst -36.5 ps at SS; 591 nets over 100 ps at SS and 47 at FF) on the global route, a prediction; r21b 13,550 against 7,218 | [r22c](runs/r22_clock_gate_copies.rst), `scripts/b0_count.tcl` on 13_groute.odb | 7ca5ffb, flow 2de6781 (r22c), 7 threads | predicted within; the ECO itself not run |
 | max transition | 150 ps signals, 80 ps clocks | scan_en: a designed tree, 60.5 ps worst on r21b's placement (flow/scan_tree.tcl); r13: signals 5,505 pins over at SS, worst 5.52 ns (scan-enable buffers); clock pins 205 ps at TT (signoff's clock bar 60 ps) | [r13](runs/r13_first_route.rst), signoff electrical and clocks | a25e773, flow 592df36 with f473aa0's fill | open |
 | static IR drop | 2% per rail | 1.61% VDD, 1.51% VSS at 144.6 mW on the workload, on r13's old macro grid (estimate: the macros have no power view); OpenROAD's estimate on r25's placement at the worst standard cell (197 mW, macros at their Liberty power): stacks 1.83% and 2.16%, strap mesh 2.02% and 2.25% | [r13](runs/r13_first_route.rst), signoff ir and power; [r25](runs/r25_supply_mesh.rst), `scripts/grid_drop.tcl` | a25e773, flow 592df36 with f473aa0's fill; 766fb4a (r25) | met on r13 (estimate); the sparser macro grid of d73e1a0 and the strap mesh of 766fb4a have only OpenROAD estimates ([r21](runs/r21_supply_grid.rst), [r25](runs/r25_supply_mesh.rst)) |
