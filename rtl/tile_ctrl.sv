@@ -229,7 +229,9 @@ module tile_ctrl #(
       logic [6:0] bound_next [4];
       closed_next = closed;
       out_next = out;
-      bound_next = bound;
+      for (int i = 0; i < 4; i++) begin
+        bound_next[i] = bound[i];
+      end
       if (pop_seen) begin
         out_next[pace_read] = 1'b1;
       end
