@@ -168,7 +168,9 @@ Function checks
 ---------------
 
 The bench passes on 9e0cdff with every figure unchanged, and ``signoff run --only
-lock,design,bench,coverage,mutants`` passes, with the same three survivors.
+lock,design,bench,coverage,mutants`` passes, with the same three survivors. CI's four-state check
+then failed to elaborate tile control in Icarus, which cannot assign a whole unpacked array;
+7c12310 copies the bound registers one entry at a time, with the same logic.
 
 A scratch lockstep bench outside the repository ran 51e3805 and 9e0cdff side by side and compared
 all 15 output ports at every core cycle, and inside, ``pace_ok``, the bound sum, the permit
