@@ -451,11 +451,11 @@ every figure that includes a macro arc is an estimate.
      - 139,458 placed
    * - `r36 <r34_density.rst>`__
      - 9e0cdff (permits picked by the step's outcome, bound sum registered), ``PLACE_DENSITY=0.56``, 6 threads
-     - detailed placement; tree stage running when this row was written
-     - -314.3 (global placement), -161.3 (detailed; the record select into the expansion stage)
-     - -20.2 (detailed)
-     - not timed
-     - 369 tracks in 237 gcells on the placement without trees
+     - global route
+     - -314.3 (global placement), -161.3 (detailed; the record select into the expansion stage), -175.6 (after the trees and repair), -276.9 (route estimate)
+     - -20.2 (detailed), -108.2 (after the trees), -598.1 (route estimate)
+     - -65.9 after 10,328 hold buffers (tree stage), -62.7 (route estimate); shift 8.9
+     - 1,156 tracks in 689 gcells; 369 on the placement without trees
      - not run
      - 22,518 placed (59% utilization)
      - 140,104 placed

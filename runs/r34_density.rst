@@ -164,6 +164,21 @@ one of the loads on the ``s_axis_tlast`` paths.
 
 .. image:: img/r36_units.png
 
+r36 went on through the trees and the global route:
+
+::
+
+    after the trees        -209.5 ps, 6,510 endpoints (worst a copy of the corner turn's cell gate)
+    after setup repair     -178.8 ps, 3,798 endpoints (worst the record select into the expansion stage)
+    after hold repair      -175.6 ps, TNS -108.2 ns; hold -65.9 ps after 10,328 hold buffers (RSZ-0064)
+    shift mode             hold 8.9 ps
+    global route           1,156 tracks over in 689 gcells (M2 559, M4 210, M6 368); center cut 96.1%
+    route estimate         setup -276.9 ps, TNS -598.1 ns (the corner turn's column_distance into the
+                           packer's spare entries and head record); hold -62.7 ps
+
+Its route overflows a little less than r34's, and its slack is worse at every stage, as its
+placement was.
+
 Function checks
 ---------------
 
