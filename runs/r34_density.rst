@@ -5,7 +5,8 @@ Runs r34 and r35 place the repaired RTL of r31 (b5152d5, which puts the packer's
 slice columns) with the flow of 51e3805, which makes global placement's target density a setting
 (``PLACE_DENSITY``). r34 places at 0.56, the new default, and r35 at 0.60, each with 6 threads, in
 ``build_r34`` and ``build_r35``. r34 goes on through the trees and the global route. Run r36 places
-9e0cdff, which shortens the guard's paths into the ingress permits, at 0.56 with 6 threads.
+9e0cdff, which shortens the guard's paths into the ingress permits, at 0.56 with 6 threads and goes
+on through the global route, and r37 places the same commit at 0.60.
 
 Cause
 -----
@@ -178,6 +179,29 @@ r36 went on through the trees and the global route:
 
 Its route overflows a little less than r34's, and its slack is worse at every stage, as its
 placement was.
+
+r37: the same RTL at 0.60
+-------------------------
+
+r37 places 9e0cdff at a target density of 0.60 with 6 threads, the pair of r36 as r35 is of r34.
+
+::
+
+    global placement         -239.4 ps, TNS -194.0 ns (about 80 minutes)
+    detailed placement       -133.6 ps, TNS -2.23 ns, 445 endpoints; 138,527 cells, 23,380 buffers, SLVT 8.8%
+
+    r37   -133.6  desc_ram read data  -> permit_body_q    (the descriptor queue's macro, a typical-only view)
+           -77.5  tile_ctrl out       -> permit_last_q
+           -48.6  s_axis_tlast        -> desc_queue rptr
+           -20.0  s_axis_tlast        -> s_axis_tready
+           -12.3  tile_ctrl fifo_count -> packer queue entries (268 endpoints; every other family within 12.3 ps)
+
+Against r36 at 0.56 the worst path is 28 ps better and the TNS a ninth; the record select that led
+r36 is within 11 ps. In both pairs 0.60 placed better than 0.56, by 7 and 28 ps, which is within
+the variation that r36 showed. The worst path starts at the descriptor queue's macro, whose
+Liberty view is typical only, so its figure is an estimate.
+
+.. image:: img/r37_units.png
 
 Function checks
 ---------------

@@ -43,8 +43,8 @@ cause. Where it stands (records in `runs/`, table below):
   15 ps, all into the ingress handshake. 9e0cdff shortens the guard's paths into the permits
   (exactly, checked in lockstep against the RTL before); its placement r36 no longer has them but
   reads -161.3 ps on paths that neither change touched, which shows how much one placement of this
-  block varies. After the trees r34 reads -100.7 ps setup and -56.3 ps hold (record
-  [r34](runs/r34_density.rst)).
+  block varies. At 0.60 the same two netlists placed 7 and 28 ps better (r35, r37). After the trees
+  r34 reads -100.7 ps setup and -56.3 ps hold (record [r34](runs/r34_density.rst)).
 - Routability: r34's global route overflows by 1,310 tracks, in the middle of the die (center cut
   98.5%), and reads -240.9 ps on its estimate; on its placement without trees the same route
   overflows by 505, and a target of 0.60 (r35) by 345. No placement of the current RTL has been
@@ -84,7 +84,7 @@ of 955bf7a.
 | latency, last ingress beat to first egress beat | <= 20 cycles, every tile, with `m_axis_tready` high from four cycles before the last ingress beat | every tile of all 17 runs within the bound (the bench checks each tile); early-tlast tiles alone 11 to 14 cycles (24, 24, 21 and 21 on faf45bb); a scratch bench outside the repository read 19 at worst over 40 sets of 600 tiles with `m_axis_tready` low before that window | signoff bench, every run, and `make bench` | d219cc8 | met |
 | coverage | 90% of lines and branches | 100% of lines (1,003) and of branches (389) | signoff coverage | d219cc8's RTL (eb516f0) | met |
 | mutants | 85% over all modules, 70% in control | 29 of 30 (96.7%), 18 of 20 (90%), the same three survivors as before; on the repaired RTL they show at no port in 148 runs each (about 2.75 million cycles compared with the design at every port, stress tiles and one-cycle resets included; [r34](runs/r34_density.rst)), and the RTL before the guard's repair gave the same ([r21](runs/r21_supply_grid.rst)) | signoff mutants; a scratch lockstep bench outside the repository | d219cc8's RTL (eb516f0); 51e3805 for the lockstep runs | met |
-| core_clk setup at SS, placed, ideal clocks | WNS >= 0 (placement aim: about -45 ps, 5% of the period) | **r34, the repaired RTL at a target density of 0.56: -101.1 ps WNS (11.4%), -0.35 ns TNS, 39 endpoints** (the loop step into `permit_body_q`; then -58.1, -52.1 and -40.2 ps into the ingress handshake, every other path within 8.4 ps); r35 at 0.60: -94.3 ps, -0.34 ns; r36 (9e0cdff, shorter permit paths) -161.3 ps, -20.2 ns, 503 endpoints (the record select into the expansion stage, untouched by the change); r31 at 0.52: -201.4 ps WNS (22.7%), -382.7 ns TNS, 6,456 endpoints; r30, the reset repair alone, -111.7 ps, -8.25 ns (tile control's pacing sums into the permit); r29: -22.2 ps WNS (2.5%), -0.227 ns TNS (worst the unpacker's read_slot into the length tables); -27.2 ps WNS (3.1%), -0.077 ns TNS (worst the unpacker step into the ingress permits, then -15.5 ps, and -11.6 ps from s_axis_tlast to s_axis_tready); r22c, with the columns off the pin edges: -37.5 ps, -0.186 ns | [r34, r35, r36](runs/r34_density.rst), [r31, r30](runs/r30_port_repairs.rst), [r29](runs/r27_stacked_columns.rst), [r21b](runs/r21_supply_grid.rst), [r22c](runs/r22_clock_gate_copies.rst) | b5152d5 with flow 51e3805, 6 threads (r34, r35); 9e0cdff (r36); d99dc1b (r31), 6673aa0 with flow 0286adc (r30), no padding; faf45bb, flow e02d3d7 with `DETAIL_PADDING=1` (r29); 7ca5ffb, flow a979cb3 with `SLICE_COLUMN_SHARE=100` (the default from b3e59f2 on), 7 threads; r22c flow b21ac82 | open: the placement aim is missed (`placed_setup_wns`) |
+| core_clk setup at SS, placed, ideal clocks | WNS >= 0 (placement aim: about -45 ps, 5% of the period) | **r34, the repaired RTL at a target density of 0.56: -101.1 ps WNS (11.4%), -0.35 ns TNS, 39 endpoints** (the loop step into `permit_body_q`; then -58.1, -52.1 and -40.2 ps into the ingress handshake, every other path within 8.4 ps); r35 at 0.60: -94.3 ps, -0.34 ns; r36 (9e0cdff, shorter permit paths) -161.3 ps, -20.2 ns, 503 endpoints (the record select into the expansion stage, untouched by the change); r37 (9e0cdff at 0.60) -133.6 ps, -2.23 ns, 445 endpoints (the descriptor queue's read data into `permit_body_q`, an estimate); r31 at 0.52: -201.4 ps WNS (22.7%), -382.7 ns TNS, 6,456 endpoints; r30, the reset repair alone, -111.7 ps, -8.25 ns (tile control's pacing sums into the permit); r29: -22.2 ps WNS (2.5%), -0.227 ns TNS (worst the unpacker's read_slot into the length tables); -27.2 ps WNS (3.1%), -0.077 ns TNS (worst the unpacker step into the ingress permits, then -15.5 ps, and -11.6 ps from s_axis_tlast to s_axis_tready); r22c, with the columns off the pin edges: -37.5 ps, -0.186 ns | [r34 to r37](runs/r34_density.rst), [r31, r30](runs/r30_port_repairs.rst), [r29](runs/r27_stacked_columns.rst), [r21b](runs/r21_supply_grid.rst), [r22c](runs/r22_clock_gate_copies.rst) | b5152d5 with flow 51e3805, 6 threads (r34, r35); 9e0cdff, 6 threads (r36, r37); d99dc1b (r31), 6673aa0 with flow 0286adc (r30), no padding; faf45bb, flow e02d3d7 with `DETAIL_PADDING=1` (r29); 7ca5ffb, flow a979cb3 with `SLICE_COLUMN_SHARE=100` (the default from b3e59f2 on), 7 threads; r22c flow b21ac82 | open: the placement aim is missed (`placed_setup_wns`) |
 | same, columns in the middle third of each slice, old outline and grid | WNS >= 0 (placement aim: about -45 ps, 5% of the period) | -46.3 ps WNS (5.2%), -0.17 ns TNS, 49 endpoints (worst the landed beat's zero test into the ingress permits; next -21.0 ps) | [r18](runs/r17_early_selects.rst) | 7ca5ffb, flow 07ebc11 with `CONTROL_SPINE_UNITS="u_tile_ctrl u_egress_pack"` (the default from then on) | superseded |
 | same, zero test by bit slice | same | -54.7 ps WNS (6.2%), -0.18 ns TNS, 28 endpoints (worst tile control's pace_ok into the permits) | [r19](runs/r17_early_selects.rst) | 31133d6 (RTL change taken back) | superseded: the same split is back in faf45bb (r29) |
 | same, without a control spine | same | -110.6 ps, -2.2 ns, 91 endpoints (r17b); -276.3 ps, -46.4 ns (r18b, RTL of r18) | [r17b, r18b](runs/r17_early_selects.rst) | 955bf7a, 7ca5ffb | open |
