@@ -217,9 +217,9 @@ module tile_ctrl #(
     end
   end
 
-  // Sum the bounds that count after the edge for each outcome of tile_start and beat_last, which
-  // come from the ports and only select the registered sum. The sum of the registers themselves,
-  // formed after the edge, was too long a path into the ingress permits.
+  // Sum the bounds that count after the edge for each outcome of tile_start and beat_last. Both come
+  // from the ports and only select the registered sum, which keeps the four-entry sum off the path
+  // into the ingress permits.
   logic [3:0][8:0] sum_by;
 
   always_comb begin
