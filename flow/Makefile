@@ -76,8 +76,9 @@ SLICE_COLUMN_KEEPOUT ?= 3
 # PLACE_DENSITY: global placement's target density. 0.52 up to r33; r29 placed 48.07% of the free area at it, 8%
 # under the target. The ring, the beat queue and the guard raised the cells' share to 51.75% of the free area (r31's
 # global placement), so 0.52 left no room to cluster: the cells spread evenly over the die and paths that the repair
-# did not touch lost 100 to 200 ps (record r34). 0.56 keeps r29's margin.
-PLACE_DENSITY ?= 0.56
+# did not touch lost 100 to 200 ps. Of two netlists placed at 0.56 and 0.60, 0.60 placed 7 and 28 ps better and its
+# trial global route overflowed by 345 and 113 tracks against 505 and 369 (record r34).
+PLACE_DENSITY ?= 0.60
 export SLICE_COLUMN_SHARE PLACE_TIMING_DRIVEN SLICE_COLUMN_KEEPOUT PLACE_DENSITY
 # CORE_GRID: the core's supply grid, via stacks from every rail to M9 ("stacks", up to r23) or rails to M5 straps
 # joined to M9 by M6 straps ("mesh", r25 on); flow/pdn_grid.tcl gives the reasons. Recorded by the grid stage alone.

@@ -461,11 +461,11 @@ every figure that includes a macro arc is an estimate.
      - 140,104 placed
    * - `r37 <r34_density.rst>`__
      - 9e0cdff with ``PLACE_DENSITY=0.60``, 6 threads
-     - detailed placement; a trial global route of it was running when this row was written
-     - -239.4 (global placement), -133.6 (detailed; the descriptor queue's read data into ``permit_body_q``, an estimate)
+     - detailed placement
+     - -239.4 (global placement), -133.6 (detailed; the descriptor queue's read data into ``permit_body_q``, an estimate), -212.1 (trial route without trees)
      - -194.0 (global placement), -2.23 (detailed)
      - not timed
-     - not read
+     - 113 tracks in 94 gcells on the placement without trees
      - not run
      - 22,269 placed (59% utilization)
      - 138,527 placed

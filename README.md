@@ -43,11 +43,13 @@ cause. Where it stands (records in `runs/`, table below):
   15 ps, all into the ingress handshake. 9e0cdff shortens the guard's paths into the permits
   (exactly, checked in lockstep against the RTL before); its placement r36 no longer has them but
   reads -161.3 ps on paths that neither change touched, which shows how much one placement of this
-  block varies. At 0.60 the same two netlists placed 7 and 28 ps better (r35, r37). After the trees
-  r34 reads -100.7 ps setup and -56.3 ps hold (record [r34](runs/r34_density.rst)).
+  block varies. At 0.60 the same two netlists placed 7 and 28 ps better (r35, r37), so 0.60 is the
+  default from 8c5a1b0 on; no placement at the new default has gone on to the trees yet. After the
+  trees r34 reads -100.7 ps setup and -56.3 ps hold (record [r34](runs/r34_density.rst)).
 - Routability: r34's global route overflows by 1,310 tracks, in the middle of the die (center cut
   98.5%), and reads -240.9 ps on its estimate; on its placement without trees the same route
-  overflows by 505, and a target of 0.60 (r35) by 345. No placement of the current RTL has been
+  overflows by 505, and a target of 0.60 by 345 (r35); for 9e0cdff 369 at 0.56 and 113 at 0.60
+  (r36, r37). No placement of the current RTL has been
   routed in detail. On earlier RTL, r25 (7ca5ffb) fell from 99,052 violations after iteration 0 to
   1,942 after iteration 12 and was stopped unfinished, and r29 (faf45bb) read 79,379 after
   iteration 2 (record [r27](runs/r27_stacked_columns.rst)). The detailed router needs about 45 GB,
