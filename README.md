@@ -44,7 +44,7 @@ cause. Where it stands (records in `runs/`, table below):
   (exactly, checked in lockstep against the RTL before); its placement r36 no longer has them but
   reads -161.3 ps on paths that neither change touched, which shows how much one placement of this
   block varies. At 0.60 the same two netlists placed 7 and 28 ps better (r35, r37), so 0.60 is the
-  default from 8c5a1b0 on; no placement at the new default has gone on to the trees yet. After the
+  default from cae9c39 on; no placement at the new default has gone on to the trees yet. After the
   trees r34 reads -100.7 ps setup and -56.3 ps hold (record [r34](runs/r34_density.rst)).
 - Routability: r34's global route overflows by 1,310 tracks, in the middle of the die (center cut
   98.5%), and reads -240.9 ps on its estimate; on its placement without trees the same route
