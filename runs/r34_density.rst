@@ -17,7 +17,9 @@ global placement, so the target no longer left room to cluster. The cells spread
 die, the first timing-driven pass buffered the long wires that this made (22,258 buffers), and
 paths that the repair had not touched lost 100 to 200 ps: the banks' write data from the expansion
 stage read -196.0 ps and the column reader into the corner turn's gate copies -195.1 ps. At 0.56
-the cells keep r29's margin of about 8% over their share.
+the cells keep r29's margin of about 8% over their share. r34 also differs from r31 in putting the
+packer's queue entries on the slice columns (a72cdd1), which bears on the packer's paths only; the
+gains on the banks' write data and the column reader's paths come from the density.
 
 Placement
 ---------
