@@ -732,6 +732,11 @@ module ingress_unpack #(
             permit[{end_advance, 1'b0}], permit[{next_advance, near[1]}]};
   endfunction
 
+  function automatic logic [4:0] by_advance(input logic [3:0] permit, input logic [1:0] next_advance,
+                                            input logic [1:0] end_advance, input logic [1:0] close_advance);
+    return {permit[0], permit[1], permit[close_advance], permit[end_advance], permit[next_advance]};
+  endfunction
+
   logic [1:0] close_advance;
   logic [4:0] outcome;
 
@@ -752,12 +757,9 @@ module ingress_unpack #(
     body_after_body_at = by_outcome(body_after_body_by, entry_beat, entry_ceil, close_advance, near_by[1:0]);
     last_idle_at = by_outcome(last_idle_by, entry_beat, entry_ceil, close_advance, near_by[1:0]);
     last_after_body_at = by_outcome(last_after_body_by, entry_beat, entry_ceil, close_advance, near_by[1:0]);
-    after_last_at = {after_last_by[0], after_last_by[1], after_last_by[close_advance], after_last_by[entry_ceil],
-                     after_last_by[entry_beat]};
-    enter_idle_at = {enter_idle_by[0], enter_idle_by[1], enter_idle_by[close_advance], enter_idle_by[entry_ceil],
-                     enter_idle_by[entry_beat]};
-    enter_after_body_at = {enter_after_body_by[0], enter_after_body_by[1], enter_after_body_by[close_advance],
-                           enter_after_body_by[entry_ceil], enter_after_body_by[entry_beat]};
+    after_last_at = by_advance(after_last_by, entry_beat, entry_ceil, close_advance);
+    enter_idle_at = by_advance(enter_idle_by, entry_beat, entry_ceil, close_advance);
+    enter_after_body_at = by_advance(enter_after_body_by, entry_beat, entry_ceil, close_advance);
     pair_at = {body_idle_by[{pair_beat, near_by[2]}], body_after_body_by[{pair_beat, near_by[2]}],
                last_idle_by[{pair_beat, near_by[2]}], last_after_body_by[{pair_beat, near_by[2]}],
                after_last_by[pair_beat], enter_idle_by[pair_beat], enter_after_body_by[pair_beat]};
