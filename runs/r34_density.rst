@@ -63,10 +63,12 @@ worse than 15 ps, and all four end at the ingress handshake:
            -40.2  step_hot_high_n      -> enter_last_q
             -8.4  read_slot            -> table_end_last  (then every other family within 8.4 ps)
 
-0.60 buys 7 ps at the worst path and nothing at the other three. The read_slot select into the length tables, r31's worst family,
-is within 12 ps in both.
+0.60 buys 7 ps at the worst path and nothing at the other three. The read_slot select into the
+length tables, r31's worst family, is within 12 ps in both. The pictures show r34, then r35.
 
 .. image:: img/r34_units.png
+
+.. image:: img/r35_units.png
 
 Trees and global route of r34
 -----------------------------
