@@ -134,7 +134,7 @@ global placement and chain stitching and places without the timing-driven mode
 (`PLACE_TIMING_DRIVEN=0`), which takes most of an hour with the repairs after it. On supplies, the
 floorplan check fails when a VDD or VSS pin of any cell in the stitched placement is on no net or on
 the other supply net. `make place` and the full flow keep the timing-driven mode. From a clean clone of
-4537616 (target density 0.60) with an empty HOME, `.ci/run` passed in 18 minutes 32 seconds, and from
+614b920 (target density 0.60) with an empty HOME, `.ci/run` passed in 18 minutes 58 seconds, and from
 7c12310 (0.56) in 13 minutes 16 seconds while a 6-thread placement and a global route ran beside it. The flow runs
 at 7 threads by default (`NUM_CORES`), the count at which r21b was made, and the detailed route at
 14 (`DROUTE_THREADS`), since at 47 GB it runs alone on the machine.
