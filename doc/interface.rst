@@ -210,9 +210,13 @@ After reset, wait until ``STATUS.CORE_RESET`` reads 0. For every tile, write
 the destination to ``DESC_DEST`` and then write ``DESC_PUSH`` with the format
 and the tag. Set ``CTRL.ENABLE`` to let tiles start. The engine starts a tile
 when the descriptor at the head of the queue is ready and ``ENABLE`` is set,
-and the tile's first ingress beat pops the descriptor. Tiles leave in the
-order of their descriptors. ``TILES_IN`` and ``TILES_OUT`` count the tiles, and
-``ERROR`` collects the format errors.
+and the handshake of the tile's first ingress beat pops the descriptor. A tile
+of one beat (``s_axis_tlast`` on its first beat) starts, and pops its
+descriptor, when that beat enters the ingress ring, at a ``core_clk`` edge
+after the beat is first offered and no later than its handshake. From then on
+it runs to its trailer, even if ``CTRL.ENABLE`` is cleared or a cfg reset
+empties the queue. Tiles leave in the order of their descriptors. ``TILES_IN``
+and ``TILES_OUT`` count the tiles, and ``ERROR`` collects the format errors.
 
 Stream formats
 --------------
@@ -620,8 +624,9 @@ AXI4-Lite
    * - an error set in the same core cycle as its clear arrives
      - the set wins and the bit stays 1
    * - ``CTRL.ENABLE`` cleared while tiles run
-     - a tile whose first beat was taken runs to its trailer, and no later
-       tile starts
+     - a tile that has started (at the ``core_clk`` edge that takes its first
+       beat, or at which a tile of one beat enters the ingress ring) runs to
+       its trailer, and no later tile starts
 
 Descriptor queue
 ~~~~~~~~~~~~~~~~
@@ -640,7 +645,8 @@ Descriptor queue
      - ``FULL`` is judged on the cfg copy of the read pointer, which takes
        the pointer at every ``cfg_clk`` edge. The push gets SLVERR until that
        copy takes the new pointer at the first ``cfg_clk`` edge after the
-       start (the ``core_clk`` edge that takes the tile's first beat). A push
+       start (the ``core_clk`` edge that takes the tile's first beat, or at
+       which a tile of one beat enters the ingress ring). A push
        or a read of ``STATUS`` performed after that edge sees the freed
        entry.
    * - push while the core is in reset (``STATUS.CORE_RESET`` = 1)
