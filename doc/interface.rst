@@ -567,7 +567,7 @@ section Resets. At the ports the cases below follow from it.
        boundary because their peers are reset with the core
    * - cfg reset while a descriptor is prefetched and its tile has not
        started
-     - the tile can still start up to the third ``core_clk`` edge after the
+     - the tile can still start up to the fourth ``core_clk`` edge after the
        ``cfg_clk`` edge that samples ``cfg_rst_n`` low, because the start
        permit is registered a cycle ahead, and then runs to its trailer with
        the prefetched descriptor. Otherwise the descriptor is dropped with the
