@@ -616,7 +616,11 @@ AXI4-Lite
        before it
    * - a read of a core field after it changes in the core
      - the read shows the value that the field had in the ``core_clk`` cycle
-       that ends at the edge where the read is performed
+       that ends at the edge where the read is performed. ``TILES_IN`` counts
+       an ``s_axis_tlast`` beat from the edge of its handshake, and
+       ``STATUS.BUSY`` rises at the edge at which a tile starts.
+       ``TILES_OUT`` and the fall of ``STATUS.BUSY`` follow a trailer
+       handshake at the next ``core_clk`` edge.
    * - a read of ``ERROR`` after a write that clears bits
      - a read performed at the write's edge shows the bits before the clear,
        and a read performed at a later edge shows them cleared unless an
