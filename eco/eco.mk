@@ -16,6 +16,8 @@ ECO_SPEF_FAST ?= $(ECO_A0)/final.spef
 ECO_LAYER = $(shell sed -n 's/^export $(1) *= *//p' $(ECO_ROOT)/flow/config.mk)
 GROUTE_ITERATIONS ?= 10
 GROUTE_RESERVE_LOW ?= 0.25
+# Hold repair's delay cells, as in the A0 flow (flow/hold_cells.tcl)
+HOLD_DELAY_CELLS ?= 1
 
 .PHONY: b0 b0-gds signoff-b0 b0-handoff
 
@@ -26,7 +28,7 @@ $(ECO_A0)/final.odb $(ECO_A0)/final.spef:
 # Run the ECO stage on the routed A0 database
 $(ECO_BUILD)/final.odb: $(ECO_A0)/final.odb $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) $(ECO_ROOT)/eco/b0_eco.tcl \
 		$(ECO_ROOT)/sdc/tsunami_sre_b0.sdc $(ECO_ROOT)/sdc/tsunami_sre.sdc $(ECO_ROOT)/flow/setup.tcl \
-		$(ECO_ROOT)/flow/supplies.tcl $(ECO_ROOT)/flow/eco_common.tcl
+		$(ECO_ROOT)/flow/supplies.tcl $(ECO_ROOT)/flow/eco_common.tcl $(ECO_ROOT)/flow/hold_cells.tcl
 	mkdir -p $(ECO_BUILD)/logs
 	cp $(ECO_A0)/1_synth.v $(ECO_BUILD)/1_synth.v
 	@echo "== b0 ECO on $(ECO_A0)/final.odb"
@@ -34,7 +36,7 @@ $(ECO_BUILD)/final.odb: $(ECO_A0)/final.odb $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) $(
 		ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
 		PLATFORM_DIR=$(ECO_PLATFORM) SDC_FILE=$(ECO_ROOT)/sdc/tsunami_sre_b0.sdc \
 		MIN_ROUTING_LAYER=$(call ECO_LAYER,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call ECO_LAYER,MAX_ROUTING_LAYER) \
-		GROUTE_ITERATIONS=$(GROUTE_ITERATIONS) GROUTE_RESERVE_LOW=$(GROUTE_RESERVE_LOW) \
+		GROUTE_ITERATIONS=$(GROUTE_ITERATIONS) GROUTE_RESERVE_LOW=$(GROUTE_RESERVE_LOW) HOLD_DELAY_CELLS=$(HOLD_DELAY_CELLS) \
 		openroad -exit -no_init -threads $(NUM_CORES) $(ECO_ROOT)/eco/b0_eco.tcl > $(ECO_BUILD)/logs/b0_eco.log 2>&1 || \
 		{ rm -f $@; tail -n 20 $(ECO_BUILD)/logs/b0_eco.log; exit 1; }
 	@cat $(ECO_BUILD)/b0_eco.txt

@@ -97,8 +97,13 @@ DETAIL_PADDING ?= 0
 export DETAIL_PADDING
 PADDING_SETTING := $(if $(filter-out 0,$(DETAIL_PADDING)),DETAIL_PADDING=$(DETAIL_PADDING))
 SETTINGS_10_detail := $(PADDING_SETTING)
-SETTINGS_11_cts := $(PADDING_SETTING)
-SETTINGS_12_shift := $(PADDING_SETTING)
+# HOLD_DELAY_CELLS: hold repair may use the platform's delay cells HB1xp67 to HB4xp67 (1, from r39 on) or only the
+# buffers that every other repair uses (0, every run up to r38); flow/hold_cells.tcl gives the reasons. Recorded by
+# every stage that repairs hold.
+HOLD_DELAY_CELLS ?= 1
+export HOLD_DELAY_CELLS
+SETTINGS_11_cts := $(PADDING_SETTING) HOLD_DELAY_CELLS=$(HOLD_DELAY_CELLS)
+SETTINGS_12_shift := $(PADDING_SETTING) HOLD_DELAY_CELLS=$(HOLD_DELAY_CELLS)
 SETTINGS_13_groute := GROUTE_ITERATIONS=$(GROUTE_ITERATIONS) GROUTE_RESERVE_LOW=$(GROUTE_RESERVE_LOW)
 # DROUTE_THREADS: the detailed route's own thread count (14 from r25 on; 7 in r23). The router's memory hardly
 # depends on it (46.1 GB at 7 threads in r23, 47.6 GB at 12 in r13), and a detailed route of this design runs alone
@@ -118,7 +123,7 @@ ROUTE_ECO_END_ITER ?= $(DROUTE_END_ITER)
 export ROUTE_ECO_HOLD_MARGIN ROUTE_ECO_SETUP_TNS ROUTE_ECO_SETUP_PASSES ROUTE_ECO_END_ITER
 SETTINGS_15_eco := $(SETTINGS_13_groute) $(SETTINGS_14_droute) ROUTE_ECO_HOLD_MARGIN=$(ROUTE_ECO_HOLD_MARGIN) \
 	ROUTE_ECO_SETUP_TNS=$(ROUTE_ECO_SETUP_TNS) ROUTE_ECO_SETUP_PASSES=$(ROUTE_ECO_SETUP_PASSES) \
-	ROUTE_ECO_END_ITER=$(ROUTE_ECO_END_ITER)
+	ROUTE_ECO_END_ITER=$(ROUTE_ECO_END_ITER) HOLD_DELAY_CELLS=$(HOLD_DELAY_CELLS)
 
 define record
 	@sha256sum $(filter-out FORCE,$^) > $@.sum
@@ -166,15 +171,15 @@ $(eval $(call stage,9_stitch,$(RESULTS)/8_place.odb,stitch))
 $(eval $(call stage,10_detail,$(RESULTS)/9_stitch.odb,detail))
 $(STAMPS)/10_detail.inputs: $(ROOT)/flow/gate_clone.tcl $(ROOT)/flow/scan_tree.tcl $(ROOT)/flow/padding.tcl
 $(eval $(call stage,11_cts,$(RESULTS)/10_detail.odb,cts))
-$(STAMPS)/11_cts.inputs: $(ROOT)/flow/padding.tcl $(ROOT)/flow/crossing.tcl
+$(STAMPS)/11_cts.inputs: $(ROOT)/flow/padding.tcl $(ROOT)/flow/crossing.tcl $(ROOT)/flow/hold_cells.tcl
 $(eval $(call stage,12_shift,$(RESULTS)/11_cts.odb,shift_hold))
-$(STAMPS)/12_shift.inputs: $(ROOT)/flow/padding.tcl
+$(STAMPS)/12_shift.inputs: $(ROOT)/flow/padding.tcl $(ROOT)/flow/hold_cells.tcl
 # The global route stage draws its congestion map, which needs the GUI
 $(eval $(call stage,13_groute,$(RESULTS)/12_shift.odb,groute,-gui -no_splash))
 THREADS_14_droute = $(DROUTE_THREADS)
 $(eval $(call stage,14_droute,$(RESULTS)/13_groute.odb,droute))
 $(eval $(call stage,15_eco,$(RESULTS)/14_droute.odb,route_eco))
-$(STAMPS)/15_eco.inputs: $(ROOT)/flow/eco_common.tcl
+$(STAMPS)/15_eco.inputs: $(ROOT)/flow/eco_common.tcl $(ROOT)/flow/hold_cells.tcl
 $(eval $(call stage,16_final,$(RESULTS)/15_eco.odb,final))
 $(STAMPS)/16_final.inputs: $(ROOT)/flow/eco_common.tcl
 

@@ -226,7 +226,11 @@ detailed_placement
 # the difference between the placement estimate and the extracted route.
 # As in the placement stage, no buffer is removed: the banks' outputs would be left driving long wires again.
 repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal
+source $::env(ROOT)/flow/hold_cells.tcl
+free_hold_cells
 repair_timing -hold -hold_margin 10
+bar_hold_cells
+puts "hold cells: [hold_cell_counts]"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -11,6 +11,7 @@ source $::env(ROOT)/flow/setup.tcl
 set ::eco_name route_eco
 set ::eco_report $::env(BUILD)/reports/15_eco
 source $::env(ROOT)/flow/eco_common.tcl
+source $::env(ROOT)/flow/hold_cells.tcl
 progress "read $::env(STAGE_IN)"
 
 # Margins (the specification's B0 margins)
@@ -62,7 +63,9 @@ foreach mode {func shift} {
         note_changes $before "transition, shift"
     }
     set before [standard_cells]
+    free_hold_cells
     repair_timing -hold -hold_margin $hold_margin
+    bar_hold_cells
     note_changes $before "hold, $mode"
 }
 use_mode func

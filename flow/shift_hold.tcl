@@ -15,7 +15,11 @@ repair_design -slew_margin 35
 
 # Repair hold on the chains
 report_worst_slack -min
+source $::env(ROOT)/flow/hold_cells.tcl
+free_hold_cells
 repair_timing -hold -hold_margin 10
+bar_hold_cells
+puts "hold cells: [hold_cell_counts]"
 source $::env(ROOT)/flow/padding.tcl
 detailed_placement
 check_placement -verbose
