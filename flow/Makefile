@@ -169,7 +169,8 @@ $(STAMPS)/7_pdn.inputs: $(ROOT)/flow/pdn_grid.tcl
 $(eval $(call stage,8_place,$(RESULTS)/7_pdn.odb,place))
 $(eval $(call stage,9_stitch,$(RESULTS)/8_place.odb,stitch))
 $(eval $(call stage,10_detail,$(RESULTS)/9_stitch.odb,detail))
-$(STAMPS)/10_detail.inputs: $(ROOT)/flow/gate_clone.tcl $(ROOT)/flow/scan_tree.tcl $(ROOT)/flow/padding.tcl
+$(STAMPS)/10_detail.inputs: $(ROOT)/flow/gate_clone.tcl $(ROOT)/flow/scan_tree.tcl $(ROOT)/flow/padding.tcl \
+	$(ROOT)/flow/port_path.tcl
 $(eval $(call stage,11_cts,$(RESULTS)/10_detail.odb,cts))
 $(STAMPS)/11_cts.inputs: $(ROOT)/flow/padding.tcl $(ROOT)/flow/crossing.tcl $(ROOT)/flow/hold_cells.tcl
 $(eval $(call stage,12_shift,$(RESULTS)/11_cts.odb,shift_hold))

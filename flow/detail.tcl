@@ -5,7 +5,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 estimate_parasitics -placement
 
 # Buffer the ports, copy the wide clock gates beside their flops, build the scan enable tree over every flop and
-# gate, then repair slew, capacitance, wire length and setup at the slow corner
+# gate, repair slew, capacitance and wire length, build the port-to-port path beside its pins (flow/port_path.tcl),
+# then repair setup at the slow corner
 # The slew margin of 35% repairs to about 97 ps against the 150 ps limit, so that the B0 stepping's 100 ps limit
 # leaves the ECO little to do. The gate copies come before the scan enable tree, so that the tree reaches their
 # test enables as well.
@@ -17,6 +18,8 @@ buffer_ports
 source $::env(ROOT)/flow/gate_clone.tcl
 source $::env(ROOT)/flow/scan_tree.tcl
 repair_design -slew_margin 35 -max_wire_length 150
+source $::env(ROOT)/flow/port_path.tcl
+port_path_step s_axis_tlast s_axis_tready
 repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal
 
 # Legalize, with the cells padded as DETAIL_PADDING asks
@@ -40,6 +43,8 @@ report_tns >> $report.timing.txt
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
     >> $report.timing.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report.timing.txt
+report_checks -from [get_ports s_axis_tlast] -to [get_ports s_axis_tready] -format full -fields {slew cap fanout} \
+    >> $report.timing.txt
 report_design_area >> $report.timing.txt
 
 # Count cells by threshold voltage
