@@ -172,7 +172,8 @@ $(eval $(call stage,10_detail,$(RESULTS)/9_stitch.odb,detail))
 $(STAMPS)/10_detail.inputs: $(ROOT)/flow/gate_clone.tcl $(ROOT)/flow/scan_tree.tcl $(ROOT)/flow/padding.tcl \
 	$(ROOT)/flow/port_path.tcl
 $(eval $(call stage,11_cts,$(RESULTS)/10_detail.odb,cts))
-$(STAMPS)/11_cts.inputs: $(ROOT)/flow/padding.tcl $(ROOT)/flow/crossing.tcl $(ROOT)/flow/hold_cells.tcl
+$(STAMPS)/11_cts.inputs: $(ROOT)/flow/padding.tcl $(ROOT)/flow/crossing.tcl $(ROOT)/flow/hold_cells.tcl \
+	$(ROOT)/flow/restitch.tcl
 $(eval $(call stage,12_shift,$(RESULTS)/11_cts.odb,shift_hold))
 $(STAMPS)/12_shift.inputs: $(ROOT)/flow/padding.tcl $(ROOT)/flow/hold_cells.tcl
 # The global route stage draws its congestion map, which needs the GUI

@@ -173,6 +173,10 @@ puts "delayed the early leaves with $skew_buffers buffers"
 source $::env(ROOT)/flow/padding.tcl
 detailed_placement
 connect_supplies
+
+# Link the scan chains leaf by leaf, now that the leaves are known (flow/restitch.tcl)
+source $::env(ROOT)/flow/restitch.tcl
+restitch_chains $::env(SCAN_CHAINS)
 write_db [file rootname $::env(STAGE_OUT)]_tree.odb
 
 # Time the built tree with the port budgets counted from the tree's mean arrival
