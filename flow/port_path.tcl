@@ -177,6 +177,8 @@ proc port_path_step {from to} {
     set before [port_path_slack $to]
     set sized [port_path_size $from $to $kept]
     set after [port_path_slack $to]
+    # Connect the supplies first: global_connect skips a cell marked dont_touch (ODB-0383)
+    connect_supplies
     foreach name $kept {
         [$block findInst $name] setDoNotTouch 1
     }
