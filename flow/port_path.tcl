@@ -182,6 +182,8 @@ proc port_path_step {from to} {
     foreach name $kept {
         [$block findInst $name] setDoNotTouch 1
     }
+    # Estimate again: the repairs that follow stop on parasitics left from before the edits (EST-0104)
+    estimate_parasitics -placement
     puts [format "port path %s to %s: removed %s; sized %s; %.1f ps before sizing, %.1f ps after; %d cells dont_touch" \
         $from $to [expr {[llength $removed] ? [join $removed {, }] : "no buffer"}] $sized $before $after \
         [llength $kept]]
