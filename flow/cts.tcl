@@ -173,6 +173,10 @@ puts "delayed the early leaves with $skew_buffers buffers"
 source $::env(ROOT)/flow/padding.tcl
 detailed_placement
 connect_supplies
+
+# Link the scan chains leaf by leaf, now that the leaves are known (flow/restitch.tcl)
+source $::env(ROOT)/flow/restitch.tcl
+restitch_chains $::env(SCAN_CHAINS)
 write_db [file rootname $::env(STAGE_OUT)]_tree.odb
 
 # Time the built tree with the port budgets counted from the tree's mean arrival
@@ -226,7 +230,11 @@ detailed_placement
 # the difference between the placement estimate and the extracted route.
 # As in the placement stage, no buffer is removed: the banks' outputs would be left driving long wires again.
 repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal
+source $::env(ROOT)/flow/hold_cells.tcl
+free_hold_cells
 repair_timing -hold -hold_margin 10
+bar_hold_cells
+puts "hold cells: [hold_cell_counts]"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
