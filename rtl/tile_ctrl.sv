@@ -193,11 +193,12 @@ module tile_ctrl #(
         open_beats <= beats_after;
       end
 
-      // Retire the head tile's bound once its trailer is taken, without counting the trailer
+      // Retire the head tile's bound once its trailer is taken. A beat sent in that cycle follows the
+      // trailer, so it is the next tile's first and starts the new count.
       if (pop_seen) begin
         out[pace_read] <= 1'b1;
         pace_read <= pace_read + 2'd1;
-        head_sent <= '0;
+        head_sent <= 7'(egress_beat_sent);
       end else if (egress_beat_sent & (head_sent != 7'h7f)) begin
         head_sent <= head_sent + 7'd1;
       end
