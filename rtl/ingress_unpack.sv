@@ -83,12 +83,19 @@ module ingress_unpack #(
   logic             permit_last_q;
   logic             enter_last_q;
   logic             pending_q;
+  logic             second_q;
+  logic             permit_body;
+  logic [15:0]      landed_zero;
+
+  // Beat 1 of a bitmap tile can end the tile only behind an all-zero beat 0. It is permitted right after
+  // beat 0, and its handshake is withdrawn when the landed beat 0 is zero, which only registers decide.
+  assign permit_body = permit_body_q & ~(second_q & (&landed_zero));
 
   // A tlast beat can enter the ring before its handshake, which the guard then paces. The beat is held
   // on the port meanwhile, so the unpacker aligns its records while the tile's end waits.
   assign beat_taken = s_axis_tvalid & s_axis_tready;
   assign beat_last = beat_taken & s_axis_tlast;
-  assign beat_entered = s_axis_tvalid & (s_axis_tlast ? enter_last_q : permit_body_q);
+  assign beat_entered = s_axis_tvalid & (s_axis_tlast ? enter_last_q : permit_body);
 
   // Halfword and low byte counts of every landed beat
   logic [31:0][4:0] word_count [SLOTS];
@@ -115,8 +122,6 @@ module ingress_unpack #(
   // The beat's zero test is split at the port into one flag for each bit slice, loaded with the beat: slice s
   // holds bit s of every halfword, so a flag reads the 32 pins of its slice, and the alignment loop reads only
   // the 16 flags. Tested whole after the register, the 512 bits were the loop's longest path.
-  logic [15:0]      landed_zero;
-
   always_ff @(posedge landed_clk) begin
     landed <= s_axis_tdata;
     for (int s = 0; s < 16; s++) begin
@@ -600,7 +605,7 @@ module ingress_unpack #(
   logic       final_held;
   logic       final_held_q;
 
-  assign s_axis_tready = s_axis_tlast ? permit_last_q : permit_body_q;
+  assign s_axis_tready = s_axis_tlast ? permit_last_q : permit_body;
 
   // The record index after the step is compared for each step in advance, and the step selects
   always_comb begin
@@ -713,7 +718,7 @@ module ingress_unpack #(
         body_idle_by[2*a + n] = room_idle & beat_permit_idle & bitmap_ok &
                                 (~(beat_closes_idle | (beat_second_idle & newest_zero & ~offered_nonzero)) |
                                  last_ok_idle);
-        body_after_body_by[2*a + n] = room_taken & bitmap_ok & ~beat_second_body &
+        body_after_body_by[2*a + n] = room_taken & bitmap_ok &
                                       (~beat_closes_body | last_ok_body);
         last_idle_by[2*a + n] = pending_q ? last_waiting : room_idle & beat_permit_idle & last_now;
         last_after_body_by[2*a + n] = room_taken & last_now;
@@ -777,11 +782,11 @@ module ingress_unpack #(
   // port until it is taken, so no other beat can follow it before. One that enters without its
   // handshake is taken one cycle later at the earliest.
   assign permit_body_next = s_axis_tvalid ? (s_axis_tlast ? permit_last_q & after_last :
-                                             (permit_body_q ? body_after_body : body_idle)) : body_idle;
+                                             (permit_body ? body_after_body : body_idle)) : body_idle;
   assign enter_last_next = s_axis_tvalid ? (s_axis_tlast ? (permit_last_q ? after_last : ~enter_last_q & enter_idle) :
-                                            (permit_body_q ? enter_after_body : enter_idle)) : enter_idle;
+                                            (permit_body ? enter_after_body : enter_idle)) : enter_idle;
   assign permit_last_next = s_axis_tvalid ? (s_axis_tlast ? ~permit_last_q & ~enter_last_q & last_idle :
-                                             (permit_body_q ? last_after_body : last_idle)) : last_idle;
+                                             (permit_body ? last_after_body : last_idle)) : last_idle;
   assign pending_next = (s_axis_tvalid & s_axis_tlast) ? (pending_q | enter_last_q) & ~permit_last_q : pending_q;
 
   // Ring valid bits, with the slots freed by the loop applied one cycle late. This keeps the loop's
@@ -809,6 +814,7 @@ module ingress_unpack #(
       entered_1 <= 1'b0;
       entered_2 <= 1'b0;
       newest_zero_q <= 1'b0;
+      second_q <= 1'b0;
     end else begin
       slot_held <= slot_valid;
       slot_freed <= freed;
@@ -829,6 +835,7 @@ module ingress_unpack #(
       entered_1 <= beat_entered;
       entered_2 <= entered_1;
       newest_zero_q <= newest_zero;
+      second_q <= beat_entered & beat_second_body & ~s_axis_tlast;
     end
   end
 

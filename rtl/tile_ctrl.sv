@@ -270,8 +270,8 @@ module tile_ctrl #(
   assign beat_closes_body = in_tile ? tile_format & (open_beats + 6'd1 == PAIRS_LAST_BEAT) : 1'b0;
 
   // A bitmap tile can end in its second beat only when every record is empty,
-  // so the first beat is all zero. That beat is held for one cycle after it
-  // lands, to be checked in the ring.
+  // so the first beat is all zero. The unpacker tests the first beat once it
+  // has landed, and a second beat right behind it waits only if it was zero.
   assign beat_second_idle = in_tile & ~tile_format & (open_beats == 6'd1);
   assign beat_second_body = ~in_tile & ~head_desc[44];
 
