@@ -42,7 +42,8 @@ module ingress_unpack #(
   output logic [1:0]          rec_offset,
 
   output logic                err_tlast_early,
-  output logic                err_tlast_late
+  output logic                err_tlast_late,
+  output logic                bound_trim
 );
 
   // The beat registers form a ring, each written straight from the port. From
@@ -1007,6 +1008,30 @@ module ingress_unpack #(
       err_tlast_early <= take_close;
       err_tlast_late <= take_end & ~entry_end_last;
     end
+  end
+
+  // Egress bound of a bitmap tile that ends in its tlast beat
+  // The egress payload exceeds the ingress halfwords by at most the padding of egress record 0, 30
+  // less the column-0 elements. When that padding fits after record 31 in the tlast beat, the tile
+  // has one egress beat less than its ingress beats plus two. Zero codes only shorten the egress.
+  logic       end_q;
+  logic [5:0] end_fill;
+  logic [5:0] column_count;
+  logic       column_bit;
+
+  assign column_bit = rec_valid & rec_keep & (rec_zero ? rec_mask[1][0] : rec_mask[0][0]);
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      end_q <= 1'b0;
+      column_count <= '0;
+      bound_trim <= 1'b0;
+    end else begin
+      end_q <= take_end & entry_end_last;
+      column_count <= (end_q | err_tlast_early | err_tlast_late) ? 6'd0 : column_count + 6'(column_bit);
+      bound_trim <= end_q & ~rec_format & (end_fill <= column_count + 6'(column_bit) + 6'd2);
+    end
+    end_fill <= entry_round ? 6'd32 : 6'(entry_offset);
   end
 
 endmodule

@@ -17,6 +17,7 @@ module tile_ctrl #(
   input  logic                  beat_taken,
   input  logic                  beat_last,
   input  logic                  beat_entered,
+  input  logic                  bound_trim,
   output logic                  beat_format,
   output logic                  beat_permit_idle,
   output logic                  beat_permit_next,
@@ -143,11 +144,13 @@ module tile_ctrl #(
   // every tile whose tlast beat was taken, less the reads issued, and may go
   // below zero while the open tile's first column group is read. Egress beats
   // are bounded by the tile's ingress beats plus two (record 0 alone in the
-  // first payload beat, and the trailer), kept with the tile's FIFO entry and
-  // dropped when its trailer is taken. Both sums are one cycle late, which
-  // only makes them larger.
+  // first payload beat, and the trailer), one less when the unpacker finds
+  // that a bitmap tile's record 0 padding fits in its tlast beat (bound_trim),
+  // kept with the tile's FIFO entry and dropped when its trailer is taken.
+  // Both sums are one cycle late, which only makes them larger.
   logic [1:0]      open_entry;
   logic [1:0]      close_entry;
+  logic [1:0]      last_entry;
   logic [5:0]      open_beats;
   logic [5:0]      beats_after;
   logic [6:0]      tile_bound;
@@ -171,6 +174,7 @@ module tile_ctrl #(
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       open_entry <= '0;
+      last_entry <= '0;
       open_beats <= '0;
       closed <= '0;
       out <= '0;
@@ -209,9 +213,13 @@ module tile_ctrl #(
         closed[fifo_write] <= 1'b0;
         out[fifo_write] <= 1'b0;
       end
+      if (bound_trim) begin
+        bound[last_entry] <= bound[last_entry] - 7'd1;
+      end
       if (beat_last) begin
         closed[close_entry] <= 1'b1;
         bound[close_entry] <= tile_bound;
+        last_entry <= close_entry;
       end
 
       reads_owed <= beat_last ? reads_left + 9'sd32 : reads_left;

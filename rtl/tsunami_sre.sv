@@ -167,6 +167,7 @@ module tsunami_sre #(
   logic        err_tlast_early;
   logic        err_tlast_late;
   logic        err_pair_order;
+  logic        bound_trim;
 
   tile_ctrl u_tile_ctrl (
     .core_clk               (core_clk),
@@ -180,6 +181,7 @@ module tsunami_sre #(
     .beat_taken             (beat_taken),
     .beat_last              (beat_last),
     .beat_entered           (beat_entered),
+    .bound_trim             (bound_trim),
     .beat_format            (beat_format),
     .beat_permit_idle       (beat_permit_idle),
     .beat_permit_next       (beat_permit_next),
@@ -255,7 +257,8 @@ module tsunami_sre #(
     .rec_offset       (rec_offset),
     .rec_zero         (rec_zero),
     .err_tlast_early  (err_tlast_early),
-    .err_tlast_late   (err_tlast_late)
+    .err_tlast_late   (err_tlast_late),
+    .bound_trim       (bound_trim)
   );
 
   // Expansion network
