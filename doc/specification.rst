@@ -111,9 +111,11 @@ AXI4-Stream requires, and the unpacker aligns its records meanwhile. The three
 decisions (a beat without ``s_axis_tlast`` is taken, a beat with it enters, a
 beat with it is taken) are made one cycle ahead and held in three flops, and
 ``s_axis_tlast`` selects among them in a single multiplexer in front of
-``s_axis_tready`` and of the ring's write. Apart from these and the zero test
-of each bit slice's 32 data pins (described below), nothing depends on the
-offered beat before it is registered. The data and the format tag are loaded into the
+``s_axis_tready`` and of the ring's write. For beat 1 of a bitmap tile right
+behind beat 0, the first decision is also gated by the zero flags of the
+landed beat 0, which are registers as well (section Pacing guard). Apart from
+these and the zero test of each bit slice's 32 data pins (described below),
+nothing depends on the offered beat before it is registered. The data and the format tag are loaded into the
 next free ring slot in every cycle in which a beat may enter, and the entry
 only marks the slot valid. A tile starts, and pops its descriptor, when its
 first beat enters the ring. A record
@@ -587,29 +589,27 @@ because the stretch then runs on across the tile boundary.
      - 54
    * - padding of the tile's last beat (934 halfwords in 30 beats)
      - 26
-   * - the second beat of the next bitmap tile, taken a cycle late (section
-       Pacing guard)
-     - 32
    * - total
-     - 112 (3.5 beats)
+     - 80 (2.5 beats)
 
-At the end of the stretch the loop needs three beats: the one its record
-starts in, the one it ends in and the one landing behind them. At the start of
-the stretch the oldest beat can be used up but for a halfword. The ring
-therefore holds 3 + 3.5 + 1 beats, rounded up to 8, which is ``ALIGN_BEATS`` +
-2 + ``SPARE_BEATS`` with 4 spare beats for a window of 2 and 3 for a window of
-3. Short rows at the start of a tile leave the held second beat out of the
-stretch and need 7 beats. With 7 beats, short rows in mid-tile cost a cycle a
-tile.
+The tile boundary costs the port no cycle, because beat 1 of a bitmap tile is
+taken right behind beat 0 unless beat 0 is all zero (section Pacing guard),
+and beat 0 of a tile with 27 dense rows never is. At the end of the stretch the
+loop needs three beats: the one its record starts in, the one it ends in and
+the one landing behind them. At the start of the stretch the oldest beat can be
+used up but for a halfword. The stretch therefore needs 3 + 2.5 + 1 beats,
+rounded up to 7. The ring holds 8, which is ``ALIGN_BEATS`` + 2 +
+``SPARE_BEATS`` with 4 spare beats for a window of 2 and 3 for a window of 3,
+so one beat is margin. A ring of 7 beats measures the same throughput figures
+in the testbench and in the sweep below, in both window settings.
 
-The ring must not hold more than 8 beats either. The bitmap hold of section
-Pacing guard starts only at six beats, and before it a larger ring takes in
-more of a tile with a late ``s_axis_tlast``. A trial ring of 9 beats measured
-25 cycles of latency in the errors run, for a bitmap tile one beat late behind
-a 2:4 tile. Where that hold is in force, near the end of a tile while the back
-end is busy, it keeps the ring at six beats, so a stretch of dense records
-that starts there finds fewer beats than derived above, and such a tile can
-take a cycle more.
+The ring must not hold more than 8 beats. The bitmap hold of section Pacing
+guard starts only at six beats, and before it a larger ring takes in more of a
+tile with a late ``s_axis_tlast``. A ring of 9 beats measures 25 cycles of
+latency in the errors run, for a bitmap tile one beat late behind a 2:4 tile.
+Where that hold is in force, near the end of a tile while the back end is
+busy, it stops the port and keeps the ring at six beats. A tile of 30 ingress
+beats has two of its 32 cycles to spare for it.
 
 On the egress side the packer takes one record a cycle, whatever its length,
 so while a run of short records arrives the stream sends beats that were
@@ -649,7 +649,10 @@ it keeps one of its four entries free, and three hold backlog (96 halfwords).
 The accumulator takes a dense record only while its fill is at most 62, and
 holds that much more, for 158 halfwords. A queue of three entries holds 126,
 too few. The split-rows tiles of the table below (columns 0 to 3 empty, 31
-egress beats) need 86 halfwords of backlog.
+egress beats) need 86 halfwords of backlog. A tile of 31 egress beats leaves
+the stream one idle cycle in 32, which short columns use: with columns 2 to 11
+at 16 or 17 elements (870 nonzero) ``m_axis_tvalid`` drops for one cycle a
+tile after records 2 to 11 have arrived, and the tiles take 32 cycles.
 
 No tile needs more than 35 cycles. These figures hold for
 back-to-back tiles of either format because the next descriptor and the first
@@ -666,16 +669,8 @@ its goal. Outside CI, because it takes several minutes, ``make sweep`` measures
 the same figure for 40 back-to-back tiles of each of 1,080 arrangements with a
 run of 5 to 13 short rows among dense ones and of 1,080 with short columns, all
 at or below 870 nonzero, with ``ALIGN_BEATS`` at 2 and at 3, and fails where
-one is above 32 cycles a tile.
-
-The rate is missed for some of these arrangements, with the same figures in
-both window settings. Of the short-row arrangements, 131 take more than 32
-cycles a tile, 33.50 at worst (5 short rows from row 16). The bitmap hold of
-section Pacing guard stops the ingress for a cycle or two as the dense stretch
-after the short rows begins, while ``pace_ok`` is low. Of the short-column
-arrangements, 128 take more than 32 cycles, 32.71 at worst (10 short columns
-from column 2); their cause is not yet known. The throughput figures of the
-table below hold for the tiles that it names.
+one is above 32 cycles a tile. Every arrangement takes 32.00 cycles a tile in
+both window settings, and no tile of the sweep has a latency above 19 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -719,7 +714,7 @@ table below hold for the tiles that it names.
      - 32.00
    * - dense and all zero alternating (``tile_cycles_dense_and_zero``)
      - 33.5
-     - 32.24
+     - 32.00
    * - 870 nonzero and all zero alternating (``tile_cycles_870_and_zero``)
      - 32.0
      - 32.00
@@ -977,11 +972,14 @@ end the tile without ``s_axis_tlast`` when the tile is late, so they are taken
 rather than entered ahead. Such a beat is taken only when no beat with
 ``s_axis_tlast`` is held in the ring, ``pace_ok`` is high, and at most
 ``LAST_RECORDS`` records are left or the unpacker waits for data with no beat
-entered in the two cycles before. Beat 1 of a bitmap tile is taken one cycle
-after beat 0 has landed at the earliest, so that the ring can show whether
-beat 0 is zero. While beat 1 may be held, the landed register also loads it
-from the port, and a beat 1 that is not all zero, which cannot end the tile,
-is then taken without these conditions.
+entered in the two cycles before. Beat 1 of a bitmap tile is permitted in the
+cycle right after beat 0, and its handshake is withdrawn in that cycle when the
+16 zero flags of the landed register show beat 0 all zero. Only registers
+decide this, so it adds nothing behind ``s_axis_tvalid`` and
+``s_axis_tlast``. Behind an all-zero beat 0, beat 1 waits for the conditions
+above. While it may be held, the landed register also loads it from the port,
+and a beat 1 that is not all zero, which cannot end the tile, is then taken
+without these conditions.
 
 ``pace_ok`` compares two sums kept by ``tile_ctrl`` for the tiles whose
 ``s_axis_tlast`` beat was taken and whose trailer is not yet sent. Both sums
@@ -1002,20 +1000,39 @@ larger.
        after the last read of the tiles before, 4 reads of column group 0
        and 5 pipeline stages.
    * - egress beats due
-     - for every such tile its ingress beats plus 2 (record 0 alone in the
-       first payload beat, and the trailer), less the beats already sent of
-       the oldest tile. A tile that leaves before its late ``s_axis_tlast``
-       is not counted.
-     - ``EGRESS_LIMIT`` (19). The first egress beat can follow only after
-       these beats.
+     - for every such tile a bound on its egress beats (below), less the
+       beats already sent of the oldest tile. A tile that leaves before its
+       late ``s_axis_tlast`` is not counted.
+     - ``EGRESS_LIMIT`` (19). The sum counts the beats sent up to three
+       cycles before the handshake at W. If the stream does not idle, the
+       older tiles' beats therefore end by W + 16 and the first egress beat
+       can follow at W + 17, which leaves 3 cycles for the stream to idle
+       within the bound.
 
-The ingress-beat bound is exact for an all-zero tile (2 and 4 beats) and one
-beat high for a dense tile (34 and 35). With the limits at 11 and 19, a tile
-of 16 zero rows right behind one and three tiles of 31 egress beats measures
-17 and 16 cycles (``test=directed``), and a stream of such long tiles is not
-slowed, because the guard only acts on their last beat. A sparse tile's
-records are aligned while ``pace_ok`` holds its tlast beat, so the limits do
-not slow back-to-back sparse tiles either.
+A tile's egress bound is its ingress beats plus 2 (record 0 alone in the
+first payload beat, and the trailer). For a bitmap tile whose record 31 ends
+in its tlast beat the bound can be one beat lower. The egress payload is
+record 0 padded to a beat, max(32, 2 + n0) halfwords for n0 elements in
+column 0, and 62 + N - n0 halfwords in records 1 to 31 for N nonzero
+elements. The ingress records take 64 + N halfwords, so the payload exceeds
+them by at most 30 - n0, and not at all when n0 is 30 or more. With record 31
+ending at halfword e (1 to 32) of the tlast beat, the payload then fits in as
+many beats as the ingress when e is at most n0 + 2, and the bound is the
+ingress beats plus 1 for the trailer. The unpacker counts the records with a
+column-0 element as they leave the loop and makes that comparison at the
+tile's last step, and ``tile_ctrl`` lowers the bound (``bound_trim``). An
+element whose code is zero is counted but dropped by the compaction, which only
+shortens the egress. A tile of 870 nonzeros (30 ingress beats, record 31
+ending at halfword 6) is bounded by 31 beats when column 0 holds 4 or more
+elements, which is exactly what it sends. The bound is exact for an all-zero
+tile (2 ingress and 4 egress beats) and for a dense tile (34 and 35).
+
+With the limits at 11 and 19, a tile of 16 zero rows right behind one and
+three tiles of 31 egress beats measures 17 cycles after either
+(``test=directed``), and a stream of such long tiles is not slowed, because
+the guard only acts on their last beat. A sparse tile's records are aligned
+while ``pace_ok`` holds its tlast beat, so the limits do not slow back-to-back
+sparse tiles either.
 
 A bitmap beat without ``s_axis_tlast`` can end record 31 ahead of a late
 ``s_axis_tlast``, and this cannot be recognized at the port. Every bitmap beat
@@ -1026,17 +1043,19 @@ is therefore held while all of the following hold:
 - ``pace_ok`` is low.
 - The ring holds at least 6 beats.
 
-With 6 beats held the unpacker has work for several cycles, so the hold does
-not slow tiles with a correct ``s_axis_tlast``, and the throughput figures
-above are unchanged for ``ALIGN_BEATS`` at 2 and 3. A late tile whose last beat
-arrives while the ring has more room is not held. Its latency is then set by
+With 6 beats held the unpacker has work for several cycles. The hold can still
+stop the port near the end of a tile while the back end is busy. A tile of 30
+ingress beats has two of its 32 cycles to spare for that (section Throughput),
+and the throughput figures above hold for ``ALIGN_BEATS`` at 2 and 3. A late
+tile whose last beat arrives while the ring has more room is not held. Its latency is then set by
 the records still to be aligned when that beat is taken, and it can miss the
 bound behind a busy back end and also with the back end idle, when the ring
 runs several beats ahead of records of one or two elements. The errors run
 measures 20 cycles for a bitmap tile one beat late behind a 2:4 tile, which
-took 21 cycles without the hold. With ``ALIGN_BEATS`` at 2, holding from 5
-beats leaves the testbench figures unchanged as well, while holding from 4
-beats slows the clustered tiles to 33.91 cycles and the 85% mix to 32.09.
+takes 23 cycles without the hold. With ``ALIGN_BEATS`` at 2, holding from 5
+beats or from 4 brings that tile to 19 cycles but slows the clustered tiles to
+32.27 cycles, one element in each of rows 0 to 4 and of rows 1 to 5 to 32.35
+and 32.50, and the 85% mix to 32.02.
 
 A tile also starts only when the descriptor at the head is valid,
 ``CTRL.ENABLE`` is set and the tile FIFO toward the packer (4 entries of tag

@@ -52,10 +52,10 @@ module ingress_unpack #(
   // land while the lengths of the older beats are still being precomputed.
   // SPARE_BEATS more slots let the ring run ahead of a slow stretch of short
   // records, so that long records behind them find their beats in place.
-  // The ring holds eight slots whatever the window. With seven, short rows in
-  // mid-tile cost a cycle a tile, and with nine, a bitmap tile with a late
-  // tlast can take the beat that ends its record 31 too early for the latency
-  // bound.
+  // The ring holds eight slots whatever the window, one more than the longest
+  // stretch of dense records up to 85% density needs. With nine, a bitmap tile
+  // with a late tlast can take the beat that ends its record 31 too early for
+  // the latency bound.
   localparam int SLOTS = ALIGN_BEATS + 2 + SPARE_BEATS;
   localparam logic [31:0] GROUP_LAST_ROWS = 32'h8080_8080;
 
