@@ -42,7 +42,8 @@ module ingress_unpack #(
   output logic [1:0]          rec_offset,
 
   output logic                err_tlast_early,
-  output logic                err_tlast_late
+  output logic                err_tlast_late,
+  output logic                bound_trim
 );
 
   // The beat registers form a ring, each written straight from the port. From
@@ -51,10 +52,10 @@ module ingress_unpack #(
   // land while the lengths of the older beats are still being precomputed.
   // SPARE_BEATS more slots let the ring run ahead of a slow stretch of short
   // records, so that long records behind them find their beats in place.
-  // The ring holds eight slots whatever the window. With seven, short rows in
-  // mid-tile cost a cycle a tile, and with nine, a bitmap tile with a late
-  // tlast can take the beat that ends its record 31 too early for the latency
-  // bound.
+  // The ring holds eight slots whatever the window, one more than the longest
+  // stretch of dense records up to 85% density needs. With nine, a bitmap tile
+  // with a late tlast can take the beat that ends its record 31 too early for
+  // the latency bound.
   localparam int SLOTS = ALIGN_BEATS + 2 + SPARE_BEATS;
   localparam logic [31:0] GROUP_LAST_ROWS = 32'h8080_8080;
 
@@ -83,12 +84,19 @@ module ingress_unpack #(
   logic             permit_last_q;
   logic             enter_last_q;
   logic             pending_q;
+  logic             second_q;
+  logic             permit_body;
+  logic [15:0]      landed_zero;
+
+  // Beat 1 of a bitmap tile can end the tile only behind an all-zero beat 0. It is permitted right after
+  // beat 0, and its handshake is withdrawn when the landed beat 0 is zero, which only registers decide.
+  assign permit_body = permit_body_q & ~(second_q & (&landed_zero));
 
   // A tlast beat can enter the ring before its handshake, which the guard then paces. The beat is held
   // on the port meanwhile, so the unpacker aligns its records while the tile's end waits.
   assign beat_taken = s_axis_tvalid & s_axis_tready;
   assign beat_last = beat_taken & s_axis_tlast;
-  assign beat_entered = s_axis_tvalid & (s_axis_tlast ? enter_last_q : permit_body_q);
+  assign beat_entered = s_axis_tvalid & (s_axis_tlast ? enter_last_q : permit_body);
 
   // Halfword and low byte counts of every landed beat
   logic [31:0][4:0] word_count [SLOTS];
@@ -115,8 +123,6 @@ module ingress_unpack #(
   // The beat's zero test is split at the port into one flag for each bit slice, loaded with the beat: slice s
   // holds bit s of every halfword, so a flag reads the 32 pins of its slice, and the alignment loop reads only
   // the 16 flags. Tested whole after the register, the 512 bits were the loop's longest path.
-  logic [15:0]      landed_zero;
-
   always_ff @(posedge landed_clk) begin
     landed <= s_axis_tdata;
     for (int s = 0; s < 16; s++) begin
@@ -600,7 +606,7 @@ module ingress_unpack #(
   logic       final_held;
   logic       final_held_q;
 
-  assign s_axis_tready = s_axis_tlast ? permit_last_q : permit_body_q;
+  assign s_axis_tready = s_axis_tlast ? permit_last_q : permit_body;
 
   // The record index after the step is compared for each step in advance, and the step selects
   always_comb begin
@@ -713,7 +719,7 @@ module ingress_unpack #(
         body_idle_by[2*a + n] = room_idle & beat_permit_idle & bitmap_ok &
                                 (~(beat_closes_idle | (beat_second_idle & newest_zero & ~offered_nonzero)) |
                                  last_ok_idle);
-        body_after_body_by[2*a + n] = room_taken & bitmap_ok & ~beat_second_body &
+        body_after_body_by[2*a + n] = room_taken & bitmap_ok &
                                       (~beat_closes_body | last_ok_body);
         last_idle_by[2*a + n] = pending_q ? last_waiting : room_idle & beat_permit_idle & last_now;
         last_after_body_by[2*a + n] = room_taken & last_now;
@@ -777,11 +783,11 @@ module ingress_unpack #(
   // port until it is taken, so no other beat can follow it before. One that enters without its
   // handshake is taken one cycle later at the earliest.
   assign permit_body_next = s_axis_tvalid ? (s_axis_tlast ? permit_last_q & after_last :
-                                             (permit_body_q ? body_after_body : body_idle)) : body_idle;
+                                             (permit_body ? body_after_body : body_idle)) : body_idle;
   assign enter_last_next = s_axis_tvalid ? (s_axis_tlast ? (permit_last_q ? after_last : ~enter_last_q & enter_idle) :
-                                            (permit_body_q ? enter_after_body : enter_idle)) : enter_idle;
+                                            (permit_body ? enter_after_body : enter_idle)) : enter_idle;
   assign permit_last_next = s_axis_tvalid ? (s_axis_tlast ? ~permit_last_q & ~enter_last_q & last_idle :
-                                             (permit_body_q ? last_after_body : last_idle)) : last_idle;
+                                             (permit_body ? last_after_body : last_idle)) : last_idle;
   assign pending_next = (s_axis_tvalid & s_axis_tlast) ? (pending_q | enter_last_q) & ~permit_last_q : pending_q;
 
   // Ring valid bits, with the slots freed by the loop applied one cycle late. This keeps the loop's
@@ -809,6 +815,7 @@ module ingress_unpack #(
       entered_1 <= 1'b0;
       entered_2 <= 1'b0;
       newest_zero_q <= 1'b0;
+      second_q <= 1'b0;
     end else begin
       slot_held <= slot_valid;
       slot_freed <= freed;
@@ -829,6 +836,7 @@ module ingress_unpack #(
       entered_1 <= beat_entered;
       entered_2 <= entered_1;
       newest_zero_q <= newest_zero;
+      second_q <= beat_entered & beat_second_body & ~s_axis_tlast;
     end
   end
 
@@ -1000,6 +1008,30 @@ module ingress_unpack #(
       err_tlast_early <= take_close;
       err_tlast_late <= take_end & ~entry_end_last;
     end
+  end
+
+  // Egress bound of a bitmap tile that ends in its tlast beat
+  // The egress payload exceeds the ingress halfwords by at most the padding of egress record 0, 30
+  // less the column-0 elements. When that padding fits after record 31 in the tlast beat, the tile
+  // has one egress beat less than its ingress beats plus two. Zero codes only shorten the egress.
+  logic       end_q;
+  logic [5:0] end_fill;
+  logic [5:0] column_count;
+  logic       column_bit;
+
+  assign column_bit = rec_valid & rec_keep & (rec_zero ? rec_mask[1][0] : rec_mask[0][0]);
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      end_q <= 1'b0;
+      column_count <= '0;
+      bound_trim <= 1'b0;
+    end else begin
+      end_q <= take_end & entry_end_last;
+      column_count <= (end_q | err_tlast_early | err_tlast_late) ? 6'd0 : column_count + 6'(column_bit);
+      bound_trim <= end_q & ~rec_format & (end_fill <= column_count + 6'(column_bit) + 6'd2);
+    end
+    end_fill <= entry_round ? 6'd32 : 6'(entry_offset);
   end
 
 endmodule

@@ -17,6 +17,7 @@ module tile_ctrl #(
   input  logic                  beat_taken,
   input  logic                  beat_last,
   input  logic                  beat_entered,
+  input  logic                  bound_trim,
   output logic                  beat_format,
   output logic                  beat_permit_idle,
   output logic                  beat_permit_next,
@@ -143,11 +144,13 @@ module tile_ctrl #(
   // every tile whose tlast beat was taken, less the reads issued, and may go
   // below zero while the open tile's first column group is read. Egress beats
   // are bounded by the tile's ingress beats plus two (record 0 alone in the
-  // first payload beat, and the trailer), kept with the tile's FIFO entry and
-  // dropped when its trailer is taken. Both sums are one cycle late, which
-  // only makes them larger.
+  // first payload beat, and the trailer), one less when the unpacker finds
+  // that a bitmap tile's record 0 padding fits in its tlast beat (bound_trim),
+  // kept with the tile's FIFO entry and dropped when its trailer is taken.
+  // Both sums are one cycle late, which only makes them larger.
   logic [1:0]      open_entry;
   logic [1:0]      close_entry;
+  logic [1:0]      last_entry;
   logic [5:0]      open_beats;
   logic [5:0]      beats_after;
   logic [6:0]      tile_bound;
@@ -171,6 +174,7 @@ module tile_ctrl #(
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       open_entry <= '0;
+      last_entry <= '0;
       open_beats <= '0;
       closed <= '0;
       out <= '0;
@@ -193,11 +197,12 @@ module tile_ctrl #(
         open_beats <= beats_after;
       end
 
-      // Retire the head tile's bound once its trailer is taken, without counting the trailer
+      // Retire the head tile's bound once its trailer is taken. A beat sent in that cycle follows the
+      // trailer, so it is the next tile's first and starts the new count.
       if (pop_seen) begin
         out[pace_read] <= 1'b1;
         pace_read <= pace_read + 2'd1;
-        head_sent <= '0;
+        head_sent <= 7'(egress_beat_sent);
       end else if (egress_beat_sent & (head_sent != 7'h7f)) begin
         head_sent <= head_sent + 7'd1;
       end
@@ -208,9 +213,13 @@ module tile_ctrl #(
         closed[fifo_write] <= 1'b0;
         out[fifo_write] <= 1'b0;
       end
+      if (bound_trim) begin
+        bound[last_entry] <= bound[last_entry] - 7'd1;
+      end
       if (beat_last) begin
         closed[close_entry] <= 1'b1;
         bound[close_entry] <= tile_bound;
+        last_entry <= close_entry;
       end
 
       reads_owed <= beat_last ? reads_left + 9'sd32 : reads_left;
@@ -269,8 +278,8 @@ module tile_ctrl #(
   assign beat_closes_body = in_tile ? tile_format & (open_beats + 6'd1 == PAIRS_LAST_BEAT) : 1'b0;
 
   // A bitmap tile can end in its second beat only when every record is empty,
-  // so the first beat is all zero. That beat is held for one cycle after it
-  // lands, to be checked in the ring.
+  // so the first beat is all zero. The unpacker tests the first beat once it
+  // has landed, and a second beat right behind it waits only if it was zero.
   assign beat_second_idle = in_tile & ~tile_format & (open_beats == 6'd1);
   assign beat_second_body = ~in_tile & ~head_desc[44];
 
