@@ -548,6 +548,43 @@ def long_record0_tiles(gen, **options):
             for first in (31, 32)]
 
 
+def partial_column_tiles(gen, **options):
+    """Runs of partly filled columns among dense ones at 870 nonzeros: columns 2 to 11 and 4 to 11."""
+    shapes = (
+        ([32] * 2 + spread(166, 10) + [32] * 20, "columns 2 to 11 with 17 or 16 elements, 870 nonzeros"),
+        ([32] * 4 + spread(102, 8) + [32] * 20, "columns 4 to 11 with 13 or 12 elements, 870 nonzeros"),
+    )
+    return [gen.column_tile(counts, note=note, **options) for counts, note in shapes]
+
+
+def column_ramp_counts(total):
+    """Column j with min(32, 2j) elements, then columns filled from column 31 down until total."""
+    counts = [min(32, 2 * j) for j in range(32)]
+    for j in reversed(range(32)):
+        counts[j] += min(32 - counts[j], total - sum(counts))
+    return counts
+
+
+def column_ramp_tile(seed, **options):
+    return Generator(seed).column_tile(column_ramp_counts(870), **options,
+                                       note="columns rising by two elements, 870 nonzeros, seed %d" % seed)
+
+
+def partial_row_tiles(gen, **options):
+    """Short rows among dense ones at 870 nonzeros: rows 16 to 20 and 10 to 14 with 2, 1, 1, 1 and 1
+    elements, rows 12 to 18 with 10 each."""
+    shapes = (
+        (16, [2, 1, 1, 1, 1], "rows 16 to 20 with 2, 1, 1, 1 and 1 elements, 870 nonzeros"),
+        (10, [2, 1, 1, 1, 1], "rows 10 to 14 with 2, 1, 1, 1 and 1 elements, 870 nonzeros"),
+        (12, [10] * 7, "rows 12 to 18 with 10 elements each, 870 nonzeros"),
+    )
+    tiles = []
+    for first, short, note in shapes:
+        counts = [32] * first + short + [32] * (TILE_ROWS - first - len(short))
+        tiles.append(gen.bitmap_tile(counts, note=note, **options))
+    return tiles
+
+
 def clustered_bitmap_tile(gen, **options):
     """Rows 0 to 4 with one nonzero each and rows 5 to 31 dense: 869 nonzeros in 30 beats."""
     rows = [gen.column_row([r + 1]) for r in range(5)] + [gen.column_row(range(32)) for _ in range(27)]
@@ -798,6 +835,10 @@ def case_directed(seed):
 
 THROUGHPUT_VARIANTS = 8
 
+# Seed of the column ramp, kept apart from the case set's because the ramp's figure depends on where its
+# elements fall
+COLUMN_RAMP_SEED = 119
+
 
 def case_throughput(seed):
     gen = Generator(seed)
@@ -814,6 +855,11 @@ def case_throughput(seed):
     tiles += short_column_tiles(gen)
     tiles += short_row_tiles(gen)
     tiles += long_record0_tiles(gen)
+
+    # Add the 870-nonzero runs last, so the tiles above keep their data
+    tiles += partial_column_tiles(gen)
+    tiles.append(column_ramp_tile(COLUMN_RAMP_SEED))
+    tiles += partial_row_tiles(gen)
     return tiles
 
 

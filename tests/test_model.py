@@ -428,7 +428,7 @@ def test_workload_mix_holds_sparse_and_worst_tiles():
 def test_throughput_case_set():
     tiles = model.case_throughput(9)
     variants = model.THROUGHPUT_VARIANTS
-    assert len(tiles) == 16 + 4 * variants
+    assert len(tiles) == 22 + 4 * variants
     assert [nonzeros(t) for t in tiles[:2]] == [0, 0]
     assert [t.form for t in tiles[:2]] == [model.BITMAP, model.SPARSE24]
     assert [len(t.beats) for t in tiles[:2]] == [2, 18]
@@ -455,7 +455,28 @@ def test_throughput_case_set():
 
     # Record 0 of 33 and 34 halfwords runs into the second payload beat
     assert [t.out[-1][0][1] for t in rest[12:14]] == [33, 34]
+
+    # Partly filled columns and the column ramp at 870 nonzeros
+    assert [nonzeros(t) for t in rest[14:20]] == [870] * 6
+    assert [len(t.beats) for t in rest[14:20]] == [30] * 6
+    assert [len(t.out) for t in rest[14:20]] == [31, 31, 32, 31, 31, 31]
+    assert column_counts(rest[14]) == [32] * 2 + [17] * 6 + [16] * 4 + [32] * 20
+    assert column_counts(rest[15]) == [32] * 4 + [13] * 6 + [12] * 2 + [32] * 20
+    assert column_counts(rest[16]) == [0, 2, 4, 6, 8, 18] + [32] * 26
+
+    # Short rows at 870 nonzeros
+    assert row_counts(rest[17]) == [32] * 16 + [2, 1, 1, 1, 1] + [32] * 11
+    assert row_counts(rest[18]) == [32] * 10 + [2, 1, 1, 1, 1] + [32] * 17
+    assert row_counts(rest[19]) == [32] * 12 + [10] * 7 + [32] * 13
     assert all(t.parsed.errors == 0 for t in tiles)
+
+
+def test_column_ramp_counts():
+    counts = model.column_ramp_counts(870)
+    assert sum(counts) == 870
+    assert counts[:5] == [min(32, 2 * j) for j in range(5)]
+    assert counts[5] == 18
+    assert model.column_ramp_counts(752) == [min(32, 2 * j) for j in range(32)]
 
 
 def test_early_tlast_after_short_records():
