@@ -95,7 +95,13 @@ module tsunami_sre_tb #(
   localparam int THR_ROWS_12_776 = THR_ROWS_20_807 + 1;
   localparam int THR_RECORD0_33 = THR_ROWS_12_776 + 1;
   localparam int THR_RECORD0_34 = THR_RECORD0_33 + 1;
-  localparam int THR_SHAPES = 21;
+  localparam int THR_COLUMNS_2_870 = THR_RECORD0_34 + 1;
+  localparam int THR_COLUMNS_4_870 = THR_COLUMNS_2_870 + 1;
+  localparam int THR_COLUMNS_RAMP_870 = THR_COLUMNS_4_870 + 1;
+  localparam int THR_ROWS_16_870 = THR_COLUMNS_RAMP_870 + 1;
+  localparam int THR_ROWS_10_870 = THR_ROWS_16_870 + 1;
+  localparam int THR_ROWS_12_870 = THR_ROWS_10_870 + 1;
+  localparam int THR_SHAPES = 27;
   localparam int THR_TILES = 40;
   localparam int THR_SKIPPED = 6;
 
@@ -1778,7 +1784,13 @@ module tsunami_sre_tb #(
       17: begin name = "short_rows_20_807"; first_tile = THR_ROWS_20_807; end
       18: begin name = "short_rows_12_776"; first_tile = THR_ROWS_12_776; end
       19: begin name = "record0_33"; first_tile = THR_RECORD0_33; end
-      default: begin name = "record0_34"; first_tile = THR_RECORD0_34; end
+      20: begin name = "record0_34"; first_tile = THR_RECORD0_34; end
+      21: begin name = "short_columns_2_870"; first_tile = THR_COLUMNS_2_870; end
+      22: begin name = "short_columns_4_870"; first_tile = THR_COLUMNS_4_870; end
+      23: begin name = "short_columns_ramp_870"; first_tile = THR_COLUMNS_RAMP_870; end
+      24: begin name = "short_rows_16_870"; first_tile = THR_ROWS_16_870; end
+      25: begin name = "short_rows_10_870"; first_tile = THR_ROWS_10_870; end
+      default: begin name = "short_rows_12_870"; first_tile = THR_ROWS_12_870; end
     endcase
   endfunction
 
