@@ -98,9 +98,9 @@ block's inside share of 509 ps covers (Specification, section Port timing).
 next state of the ingress, tile and queue registers. Two paths need care.
 ``m_axis_tready`` selects the next state of the packer's output register in
 the same cycle, so an arrival later than its budget fails timing inside the
-block. ``s_axis_tlast`` selects ``s_axis_tready`` between two registered
-permits in one gate, so the block can hold a beat that ends a tile and take
-the others. That path runs from port to port in one cycle and leaves the
+block. ``s_axis_tlast`` selects ``s_axis_tready`` between two permits in one gate,
+so the block can hold a beat that ends a tile and take the others. Both
+permits come from registers only. That path runs from port to port in one cycle and leaves the
 block 109 ps (889 - 25 - 355 - 400). Your ingress source must not derive
 ``s_axis_tlast`` from ``s_axis_tready``, or the two form a loop.
 

@@ -58,7 +58,9 @@ Ports
      - out
      - 1
      - core_clk
-     - ingress beat accepted, one of two flops selected by ``s_axis_tlast``
+     - ingress beat accepted, one of two registered permits selected by
+       ``s_axis_tlast``. The permit of beat 1 of a bitmap tile is also
+       withdrawn by the registered zero test of the landed beat 0
    * - ``m_axis_tdata``
      - out
      - 512

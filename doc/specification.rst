@@ -743,6 +743,26 @@ both window settings, and no tile of the sweep has a latency above 19 cycles.
        (``tile_cycles_record0_33``, ``_34``)
      - 32.0
      - 32.00
+   * - 870 nonzero, columns 2 to 11 with 17, 17, 17, 17, 17, 17, 16, 16,
+       16 and 16 elements (``tile_cycles_short_columns_2_870``)
+     - 32.0
+     - 32.00
+   * - 870 nonzero, columns 4 to 11 with six of 13 and two of 12 elements
+       (``tile_cycles_short_columns_4_870``)
+     - 32.0
+     - 32.00
+   * - 870 nonzero, column j with up to 2j elements, topped up from column
+       31 down (``tile_cycles_short_columns_ramp_870``)
+     - 32.0
+     - 32.00
+   * - 870 nonzero, rows 16 to 20 or 10 to 14 with 2, 1, 1, 1 and 1 elements
+       (``tile_cycles_short_rows_16_870``, ``_10_870``)
+     - 32.0
+     - 32.00
+   * - 870 nonzero, rows 12 to 18 with 10 elements
+       (``tile_cycles_short_rows_12_870``)
+     - 32.0
+     - 32.00
 
 For sparse tiles the column reader sets the pace. It issues 32 reads a tile
 without a gap only if the next tile's record 31 is aligned by the time it has
