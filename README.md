@@ -29,12 +29,15 @@ cause. Where it stands (records in `runs/`, table below):
   - the ingress ring holds eight beats and the packer has a four-beat queue ahead of its output
     register, so the tiles with short rows and short columns of the bench run at 32 cycles;
   - the permits are picked by the alignment loop's step outcome, and tile control's bound sum is
-    registered (9e0cdff), which changes no cycle at the ports.
+    registered (9e0cdff), which changes no cycle at the ports;
+  - tile control counts the egress beat sent as the head tile retires, beat 1 of a bitmap tile is
+    taken right behind a beat 0 that is not all zero, and a bitmap tile's egress bound is one beat
+    lower where its record 0 padding provably fits (1b40e00 to d890065), so every arrangement of
+    `make sweep` runs at 32 cycles a tile.
 
   Every bench run passes with `ALIGN_BEATS` at 2 and at 3, and signoff's lock, design, bench,
-  coverage and mutant checks pass, with the three survivors of before. `make sweep` still finds
-  131 of 1,080 short-row and 128 of 1,080 short-column arrangements over 32 cycles a tile (33.50
-  at worst), listed as `throughput_sweep`.
+  coverage and mutant checks pass on d890065, with 100% of lines and branches and the three
+  survivors of before.
 - Area: the ring, the queue and the guard add 2,497 flops, so the starting utilization in the
   outline fixed at freeze is 53.34% against 48% (`starting_utilization`).
 - Layout: global placement's target density was the cause of r31's -201.4 ps. At 0.52 the
@@ -81,8 +84,8 @@ of 955bf7a.
 
 | target | limit | measured | run | source | status |
 |---|---|---|---|---|---|
-| throughput, up to 85% density | <= 32 cycles a tile | workload class 32.00 (85% mixes, all-zero and nearly empty tiles of both formats, short rows and short columns at the start and in mid-tile, record 0 of 33 and 34 halfwords); the directed run's 26 shapes 32.00 (dense and all zero alternating 32.24 against 33.5); `make sweep`: 131 of 1,080 short-row arrangements (33.50 at worst) and 128 of 1,080 short-column arrangements (32.71 at worst) over 32, in both window settings | signoff bench, `test=workload` and `test=directed`; `make sweep` | d219cc8, both `ALIGN_BEATS` settings | met for the workload class and the directed shapes; missed for 259 of the 2,160 sweep arrangements (`throughput_sweep`) |
-| throughput, dense | <= 35 cycles a tile | 35.00 | signoff bench, `test=workload` | d219cc8, both `ALIGN_BEATS` settings | met |
+| throughput, up to 85% density | <= 32 cycles a tile | workload class 32.00 (85% mixes, all-zero and nearly empty tiles of both formats, short rows and short columns at the start and in mid-tile, record 0 of 33 and 34 halfwords); each of the directed run's 30 figures 32.00, among them dense and all zero alternating (goal 33.5) and six 870-nonzero tiles with short columns or short rows in mid-tile (32.50 to 33.50 on 86b7891); `make sweep`: all 2,160 short-row and short-column arrangements 32.00 (259 over 32 on 86b7891), worst latency 19, in both window settings | signoff bench, `test=workload` and `test=directed`; `make sweep` | d890065 (tested at 77eedc0), both `ALIGN_BEATS` settings | met |
+| throughput, dense | <= 35 cycles a tile | 35.00 | signoff bench, `test=workload` | d890065, both `ALIGN_BEATS` settings | met |
 | latency, last ingress beat to first egress beat | <= 20 cycles, every tile, with `m_axis_tready` high from four cycles before the last ingress beat | every tile of all 17 runs within the bound (the bench checks each tile); early-tlast tiles alone 11 to 14 cycles (24, 24, 21 and 21 on faf45bb); a scratch bench outside the repository read 19 at worst over 40 sets of 600 tiles with `m_axis_tready` low before that window | signoff bench, every run, and `make bench` | d219cc8 | met |
 | coverage | 90% of lines and branches | 100% of lines (1,003) and of branches (389) | signoff coverage | d219cc8's RTL (eb516f0) | met |
 | mutants | 85% over all modules, 70% in control | 29 of 30 (96.7%), 18 of 20 (90%), the same three survivors as before; on the repaired RTL they show at no port in 148 runs each (about 2.75 million cycles compared with the design at every port, stress tiles and one-cycle resets included; [r34](runs/r34_density.rst)), and the RTL before the guard's repair gave the same ([r21](runs/r21_supply_grid.rst)) | signoff mutants; a scratch lockstep bench outside the repository | d219cc8's RTL (eb516f0); 51e3805 for the lockstep runs | met |
