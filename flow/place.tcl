@@ -434,14 +434,21 @@ if {[info exists ::env(CONTROL_SPINE)] && $::env(CONTROL_SPINE)} {
     }
 }
 
-# Hold the ingress ready multiplexer and its two permit registers under the ready pin
+# Hold the gates between s_axis_tlast and s_axis_tready under the ready pin
 # The port path from s_axis_tlast to s_axis_tready has about 100 ps. Left free, the placer pulls the multiplexer
-# toward the other loads of s_axis_tlast, and the wire out and back costs twice that.
+# toward the other loads of s_axis_tlast, and the wire out and back costs twice that. The registers and gates that
+# feed the multiplexer's other inputs stay free: the permits' paths start at registers and have the whole cycle
+# less the output delay, and the withdrawal of bitmap beat 1's permit reads the landed beat's 16 slice flags,
+# which stand in the bit slices.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return [$iterm getInst] }
     }
     return ""
+}
+set after_tlast [dict create]
+foreach inst [get_fanout -from [get_ports s_axis_tlast] -flat -only_cells] {
+    dict set after_tlast [get_full_name $inst] 1
 }
 set ready_pin [[$block findBTerm s_axis_tready] getBBox]
 set pending [list [driver_of [[$block findBTerm s_axis_tready] getNet]]]
@@ -450,8 +457,8 @@ while {[llength $pending]} {
     set inst [lindex $pending 0]
     set pending [lrange $pending 1 end]
     if {$inst eq "" || $inst in $port_cone} continue
+    if {[string match SDF* [[$inst getMaster] getName]] || ![dict exists $after_tlast [$inst getName]]} continue
     lappend port_cone $inst
-    if {[string match SDF* [[$inst getMaster] getName]]} continue
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
             lappend pending [driver_of [$iterm getNet]]
