@@ -1047,6 +1047,14 @@ ending at halfword 6) is bounded by 31 beats when column 0 holds 4 or more
 elements, which is exactly what it sends. The bound is exact for an all-zero
 tile (2 ingress and 4 egress beats) and for a dense tile (34 and 35).
 
+Two parts of this derivation rest on the testbench rather than on a proof.
+A tile with an early ``s_axis_tlast`` can send more beats than its bound (5
+against 3 in the directed run). While it is the oldest tile, the egress sum
+then falls below its sent beats and wraps for a cycle, which holds the next
+tlast beat. No bound is derived on the cycles in which the stream idles after
+the decision, and the 3 cycles above are what the limit leaves for them. The
+testbench asserts the latency bound on every tile of every run.
+
 With the limits at 11 and 19, a tile of 16 zero rows right behind one and
 three tiles of 31 egress beats measures 17 cycles after either
 (``test=directed``), and a stream of such long tiles is not slowed, because
