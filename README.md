@@ -38,8 +38,8 @@ cause. Where it stands (records in `runs/`, table below):
   Every bench run passes with `ALIGN_BEATS` at 2 and at 3, and signoff's lock, design, bench,
   coverage and mutant checks pass on d890065, with 100% of lines and branches and the three
   survivors of before.
-- Area: the ring, the queue and the guard add 2,497 flops, so the starting utilization in the
-  outline fixed at freeze is 53.34% against 48% (`starting_utilization`).
+- Area: the ring, the queue and the guard add 2,514 flops, so the starting utilization in the
+  outline fixed at freeze is 53.42% against 48% (`starting_utilization`, 8e2fc0d in CI).
 - Layout: global placement's target density was the cause of r31's -201.4 ps. At 0.52 the
   repaired RTL's cells, 51.75% of the free area, spread evenly and every long path grew; at 0.56
   (`PLACE_DENSITY`, 51e3805) r34 places at -101.1 ps and -0.35 ns, with only four paths beyond
@@ -99,8 +99,8 @@ of 955bf7a.
 | hold at FF after the tree, both modes | slack >= 0 | **r34, the repaired RTL: -56.3 ps, the worst over both corners in the stage's own report, after 10,274 hold buffers (RSZ-0064); shift 4.9 ps**; r36 (9e0cdff): -65.9 ps after 10,328, shift 8.9 ps; r29: func -42.0 ps after 8,911 hold buffers, shift -2.2 ps (r27 -47.7 ps after 9,047); func -59.0 ps after 9,372 hold buffers (r22a2; r21b -83.1 ps after 15,159); r22c -35.3 ps after 9,226, shift -0.3 ps after 678 more | [r34](runs/r34_density.rst), [r29](runs/r27_stacked_columns.rst), [r22](runs/r22_clock_gate_copies.rst) | b5152d5 with flow 51e3805 (r34); 9e0cdff (r36); faf45bb, flow e02d3d7 with `DETAIL_PADDING=1` (r29); 7ca5ffb, flow e27561e (r22a2), b21ac82 (r22c), 7 threads | open |
 | hold buffers | under 8% of cell area | 3.65% (9,904 hold buffers, 725.0 of 19,868.2 um2; `scripts/metrics.tcl` on 13_groute.odb; r21b 5.65%) | [r22c](runs/r22_clock_gate_copies.rst) | 7ca5ffb, flow 2de6781 (r22c), 7 threads | met |
 | SLVT share of cells | <= 25% | 6.24% after the trees (8,660 of 138,887; `scripts/metrics.tcl` on 13_groute.odb) | [r22c](runs/r22_clock_gate_copies.rst) | 7ca5ffb, flow 2de6781 (r22c), 7 threads | met |
-| starting utilization | 48% | 53.34% in the outline fixed at freeze (48.07% at freeze, 48.06% for 6673aa0; 53.03% for d99dc1b, 53.44% for 7c12310): the ring, the beat queue and the guard add 2,497 flops | the CI floorplan check; [r30](runs/r30_port_repairs.rst) | 614b920 (7c12310, d99dc1b) | missed (`starting_utilization`) |
-| size | the plan estimated about 50,000 cells; corrected to the synthesized netlist (not a limit) | 126,394 cells and 23,211 flops for 614b920 (CI's synthesis; 126,524 for 7c12310); 125,370 cells and 23,202 flops for d219cc8, the repaired RTL before 9e0cdff (111,114 and 20,714 for 6673aa0); 111,952 cells for faf45bb (this machine's tools); 112,614 cells and 20,698 flops after synthesis of 7ca5ffb (111,901 for the frozen RTL); 111,049 cells and 20,698 flops for b83bb82 on this machine's tools (111,732 for 7ca5ffb on the same tools); 124,224 placed, 138,887 after the trees and hold repair (r22c; r21b 144,375); by unit in the specification (Sizing) | [r22c](runs/r22_clock_gate_copies.rst), [r25](runs/r25_supply_mesh.rst) (b83bb82's synthesis), `make unit-size` | 7ca5ffb | corrected |
+| starting utilization | 48% | 53.42% in the outline fixed at freeze (48.07% at freeze, 48.06% for 6673aa0; 53.34% for 614b920, 53.03% for d99dc1b, 53.44% for 7c12310): the ring, the beat queue and the guard add 2,514 flops | the CI floorplan check; [r30](runs/r30_port_repairs.rst) | 8e2fc0d (614b920, 7c12310, d99dc1b) | missed (`starting_utilization`) |
+| size | the plan estimated about 50,000 cells; corrected to the synthesized netlist (not a limit) | 126,479 cells and 23,228 flops for 8e2fc0d (CI's synthesis; 126,394 and 23,211 for 614b920, 126,524 cells for 7c12310); 125,370 cells and 23,202 flops for d219cc8, the repaired RTL before 9e0cdff (111,114 and 20,714 for 6673aa0); 111,952 cells for faf45bb (this machine's tools); 112,614 cells and 20,698 flops after synthesis of 7ca5ffb (111,901 for the frozen RTL); 111,049 cells and 20,698 flops for b83bb82 on this machine's tools (111,732 for 7ca5ffb on the same tools); 124,224 placed, 138,887 after the trees and hold repair (r22c; r21b 144,375); by unit in the specification (Sizing) | [r22c](runs/r22_clock_gate_copies.rst), [r25](runs/r25_supply_mesh.rst) (b83bb82's synthesis), `make unit-size` | 7ca5ffb | corrected |
 | global route | no overflow | **r34, the repaired RTL: 1,310 tracks in 781 gcells (M2 578, M4 331, M6 389), center cut 98.5%, -240.9 ps setup and -110.1 ps hold on the route estimate; 505 tracks on its placement without trees (r35 at 0.60: 345)**; r36 (9e0cdff): 1,156 tracks (369 without trees; r37 at 0.60: 113), -276.9 ps setup and -62.7 ps hold on the estimate; r29: 131 tracks in 87 gcells, center cut 81.9%, -154.1 ps setup and -52.6 ps hold on the route estimate; r27 (b83bb82, old columns) 2,378 tracks, r28 (r27 with padding) 3,347**; 209 tracks in 136 gcells with the trees (M2 60, M4 63, M6 83), 203 of them in two strips at the pin edges of banks 3 and 4; -169.6 ps setup and -78.7 ps hold on the route estimate (r22a2; -160.0 and -51.7 with resistance-aware layers); r21b 420 in 226, r13 1,135 in 598; **r22c: 0** (center cut 78.4%), -151.2 ps setup (inputs into tile control; the other groups within -77.5 ps) and -31.5 ps hold on the route estimate; on the same placement and trees with the supply mesh, which the router sees whole: 14 tracks (first mesh, r25) and 50 tracks (strap mesh, r25m), -173.2 ps setup | [r34](runs/r34_density.rst), [r29](runs/r27_stacked_columns.rst), [r22](runs/r22_clock_gate_copies.rst), [r25](runs/r25_supply_mesh.rst) | b5152d5 with flow 51e3805 (r34); 9e0cdff (r36); faf45bb, flow e02d3d7 with `DETAIL_PADDING=1` (r29); 7ca5ffb, flow e27561e (r22a2), b21ac82 with 2de6781's global route (r22c), fb21375 (r25), 766fb4a's grid (r25m), 7 threads | overflow met with the stacks (r22c) on earlier RTL, open with the mesh and on the repaired RTL (`global_route_overflow`); route-estimate setup and hold open (`route_estimate_setup`) |
 | B0 count (nets over 100 ps, hold at 10 ps uncertainty) | within 5% of cells | 1,738 cells against 6,944 (1,147 hold endpoints, worst -36.5 ps at SS; 591 nets over 100 ps at SS and 47 at FF) on the global route, a prediction; r21b 13,550 against 7,218 | [r22c](runs/r22_clock_gate_copies.rst), `scripts/b0_count.tcl` on 13_groute.odb | 7ca5ffb, flow 2de6781 (r22c), 7 threads | predicted within; the ECO itself not run |
 | max transition | 150 ps signals, 80 ps clocks | scan_en: a designed tree, 60.5 ps worst on r21b's placement (flow/scan_tree.tcl); r13: signals 5,505 pins over at SS, worst 5.52 ns (scan-enable buffers); clock pins 205 ps at TT (signoff's clock bar 60 ps) | [r13](runs/r13_first_route.rst), signoff electrical and clocks | a25e773, flow 592df36 with f473aa0's fill | open |
@@ -137,8 +137,8 @@ global placement and chain stitching and places without the timing-driven mode
 (`PLACE_TIMING_DRIVEN=0`), which takes most of an hour with the repairs after it. On supplies, the
 floorplan check fails when a VDD or VSS pin of any cell in the stitched placement is on no net or on
 the other supply net. `make place` and the full flow keep the timing-driven mode. From a clean clone of
-614b920 (target density 0.60) with an empty HOME, `.ci/run` passed in 18 minutes 58 seconds, and from
-7c12310 (0.56) in 13 minutes 16 seconds while a 6-thread placement and a global route ran beside it. The flow runs
+8e2fc0d with an empty HOME, `.ci/run` passed in 16 minutes 59 seconds while two 6-thread layout runs
+went on beside it, and from 614b920 in 18 minutes 58 seconds. The flow runs
 at 7 threads by default (`NUM_CORES`), the count at which r21b was made, and the detailed route at
 14 (`DROUTE_THREADS`), since at 47 GB it runs alone on the machine.
 
