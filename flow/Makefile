@@ -96,7 +96,11 @@ SETTINGS_8_place := CONTROL_SPINE=$(CONTROL_SPINE) CONTROL_SPINE_WIDTH=$(CONTROL
 DETAIL_PADDING ?= 0
 export DETAIL_PADDING
 PADDING_SETTING := $(if $(filter-out 0,$(DETAIL_PADDING)),DETAIL_PADDING=$(DETAIL_PADDING))
-SETTINGS_10_detail := $(PADDING_SETTING)
+# GATE_CLOCK_LEAD: the lead in ps of a clock gate's clock pin over its flops that setup repair in the detailed
+# placement stage allows for with ideal clocks (0 up to r42; flow/detail.tcl gives the reasons)
+GATE_CLOCK_LEAD ?= 80
+export GATE_CLOCK_LEAD
+SETTINGS_10_detail := $(PADDING_SETTING) GATE_CLOCK_LEAD=$(GATE_CLOCK_LEAD)
 # HOLD_DELAY_CELLS: hold repair may use the platform's delay cells HB1xp67 to HB4xp67 (1, from r39 on) or only the
 # buffers that every other repair uses (0, every run up to r38); flow/hold_cells.tcl gives the reasons. Recorded by
 # every stage that repairs hold.

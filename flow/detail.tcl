@@ -6,7 +6,7 @@ estimate_parasitics -placement
 
 # Buffer the ports, copy the wide clock gates beside their flops, build the scan enable tree over every flop and
 # gate, repair slew, capacitance and wire length, build the port-to-port path beside its pins (flow/port_path.tcl),
-# then repair setup at the slow corner
+# then repair setup at the slow corner with the gates' early clocks allowed for
 # The slew margin of 35% repairs to about 97 ps against the 150 ps limit, so that the B0 stepping's 100 ps limit
 # leaves the ECO little to do. The gate copies come before the scan enable tree, so that the tree reaches their
 # test enables as well.
@@ -20,7 +20,35 @@ source $::env(ROOT)/flow/scan_tree.tcl
 repair_design -slew_margin 35 -max_wire_length 150
 source $::env(ROOT)/flow/port_path.tcl
 port_path_step s_axis_tlast s_axis_tready
+
+# Time the clock gates' enables with the lead that the trees give the gates' clock pins
+# A gate is clocked ahead of its flops by its own delay and the buffers below it, which ideal clocks leave out. On
+# r42's trees each of the 736 gates led its flops by 77 to 148 ps (median 92 ps), and the packer's queue gates,
+# -12.7 ps here, led the setup misses after the trees at -169.7 ps. Setup repair therefore sees every enable of a
+# core_clk gate with a maximum delay of the period less GATE_CLOCK_LEAD ps, which keeps the clock's uncertainty
+# and the gate's setup time; the reports below time the constraints alone. A clock uncertainty on the gates'
+# clock pins would reach the flops below them as well.
+if {![info exists ::env(GATE_CLOCK_LEAD)] || ![string is double -strict $::env(GATE_CLOCK_LEAD)]} {
+    error "detail.tcl: GATE_CLOCK_LEAD is not set to a number of ps"
+}
+set gate_enables {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+    if {[get_name [get_property $clock_pin clocks]] eq "core_clk"} {
+        lappend gate_enables [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
+    }
+}
+if {[llength $gate_enables] == 0} {
+    error "detail.tcl: no clock gate on core_clk"
+}
+if {$::env(GATE_CLOCK_LEAD) > 0} {
+    set_max_delay [expr {[get_property [get_clocks core_clk] period] - $::env(GATE_CLOCK_LEAD)}] -to $gate_enables
+    puts "setup repair allows for a lead of $::env(GATE_CLOCK_LEAD) ps at [llength $gate_enables] gate enables"
+}
 repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal
+if {$::env(GATE_CLOCK_LEAD) > 0} {
+    unset_path_exceptions -to $gate_enables
+}
 
 # Legalize, with the cells padded as DETAIL_PADDING asks
 source $::env(ROOT)/flow/padding.tcl
