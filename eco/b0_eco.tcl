@@ -30,6 +30,7 @@ set ::eco_name b0_eco
 set ::eco_report $report
 source $root/flow/eco_common.tcl
 source $root/flow/hold_cells.tcl
+source $root/flow/keep_nets.tcl
 progress "read $::env(ECO_IN) with $::env(SDC_FILE)"
 
 # Read the A0 parasitics at each corner
@@ -85,6 +86,7 @@ foreach mode {func shift} {
     # Cap hold buffers at the whole budget, so that a layout far from B0 stops at a count that shows it
     # The resizer stops with RSZ-0060 at the cap. The run goes on to the record and fails on the count.
     set before [standard_cells]
+    keep_dont_touch_nets
     free_hold_cells
     if {[catch {repair_timing -hold -hold_margin $hold_margin \
             -max_buffer_percent [expr {100.0 * $budget / [llength [$block getInsts]]}]} message]} {

@@ -231,6 +231,8 @@ detailed_placement
 # As in the placement stage, no buffer is removed: the banks' outputs would be left driving long wires again.
 repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal
 source $::env(ROOT)/flow/hold_cells.tcl
+source $::env(ROOT)/flow/keep_nets.tcl
+keep_dont_touch_nets
 free_hold_cells
 repair_timing -hold -hold_margin 10
 bar_hold_cells

@@ -12,6 +12,7 @@ set ::eco_name route_eco
 set ::eco_report $::env(BUILD)/reports/15_eco
 source $::env(ROOT)/flow/eco_common.tcl
 source $::env(ROOT)/flow/hold_cells.tcl
+source $::env(ROOT)/flow/keep_nets.tcl
 progress "read $::env(STAGE_IN)"
 
 # Margins (the specification's B0 margins)
@@ -63,6 +64,7 @@ foreach mode {func shift} {
         note_changes $before "transition, shift"
     }
     set before [standard_cells]
+    keep_dont_touch_nets
     free_hold_cells
     repair_timing -hold -hold_margin $hold_margin
     bar_hold_cells
