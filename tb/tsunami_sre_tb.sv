@@ -28,7 +28,7 @@ module tsunami_sre_tb #(
   // Case files
   localparam int VEC_WORDS = 4096;
   localparam int MAX_TILES = 64;
-  localparam int MAX_PLAN = 1024;
+  localparam int MAX_PLAN = 4096;
   localparam int MAX_OUT_BEATS = 40;
   localparam logic [15:0] KIND_TILE = 16'h0001;
   localparam logic [15:0] KIND_IN = 16'h0002;
@@ -606,6 +606,8 @@ module tsunami_sre_tb #(
     int p;
     logic [511:0] header;
     p = plan_length;
+    if (p >= MAX_PLAN)
+      $fatal(1, "plan full: %0d tiles planned, MAX_PLAN is %0d", p, MAX_PLAN);
     plan_tile[p] = tile;
     plan_tag[p] = fresh_tag();
     header = tile_header(tile);
