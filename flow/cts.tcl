@@ -21,6 +21,14 @@ puts "disconnected [llength $macro_clock_pins] macro clock pins"
 # Estimate clock wires on M5, where the trunks run
 set_wire_rc -clock -layer M5
 
+# Note the clock net of every gate before the tree is built
+set gate_roots [dict create]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        dict set gate_roots [$inst getName] [[[$inst findITerm CLK] getNet] getName]
+    }
+}
+
 # Build both trees from BUFx12f alone, in clusters of at most 10 flops within 25 um
 # The builder stops splitting a branch once a region holds 15 clusters or fewer. With clusters of 20, the branch of
 # each large clock gate (290 to 710 flops over half the core) stopped after one split and ended on 170 um nets,
@@ -30,6 +38,49 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 25 \
     -repair_clock_nets -apply_ndr root_only
+
+# Hang every gate whose clock pin the tree left on no net on the nearest net that clocks other gates of its clock
+# clock_tree_synthesis left the clock pins of 4 of r42's 737 gates on no net (r43 1, r44 3), so that their flops had
+# no clock, which timing does not report as a violation. The scan shift simulation of r42's netlist failed on the 7
+# chains through those flops. The tree builder clocks the gates from a tree of their own, balanced ahead of the
+# flops' tree, so each such gate joins the nearest net of that tree.
+set gate_nets [dict create]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL"} {
+        dict set gate_nets [$net getName] [dict get $gate_roots [$inst getName]]
+    }
+}
+set rehung 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {[$clock_pin getNet] ne "NULL"} continue
+    set root [dict get $gate_roots [$inst getName]]
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 0
+    dict for {name net_root} $gate_nets {
+        if {$net_root ne $root} continue
+        set driver [[$block findNet $name] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $name
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "no net clocks another gate of $root for the gate [$inst getName]"
+    }
+    $clock_pin connect [$block findNet $best]
+    puts [format "%s: clock pin on no net, hung on %s, %.1f um from its driver" [$inst getName] $best \
+        [expr {double($best_distance) / $dbu}]]
+    incr rehung
+}
+puts "hung $rehung gates left off the tree"
 
 # Find the leaf nets below a clock net that clock flops, so that a macro never lands on a delay chain
 proc leaf_nets {net_name} {
@@ -168,6 +219,34 @@ for {set round 1} {$round <= 8} {incr round} {
 }
 puts "delayed the early leaves with $skew_buffers buffers"
 
+# Stop on a flop, gate or macro clock pin on no net or on a net without a driver
+proc check_clock_pins {} {
+    set loose {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set pins {wclk rclk}
+        } elseif {[regexp {^(SDF|DFF|ICG)} [$master getName]]} {
+            set pins {CLK}
+        } else {
+            continue
+        }
+        foreach pin $pins {
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL"} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ([$net getFirstOutput] eq "NULL" && [llength [$net getBTerms]] == 0)} {
+                lappend loose "[$inst getName]/$pin"
+            }
+        }
+    }
+    if {[llength $loose]} {
+        error "[llength $loose] clock pins on no net or on an undriven net: [join [lrange $loose 0 9] {, }]"
+    }
+    puts "every flop, gate and macro clock pin is on a driven net"
+}
+check_clock_pins
+
 # Legalize the tree buffers, connect their supplies and keep the tree before balancing and repair, with the cells
 # padded as DETAIL_PADDING asks (for this and the stage's later legalizations)
 source $::env(ROOT)/flow/padding.tcl
@@ -243,6 +322,8 @@ check_placement -verbose
 
 # Connect the supply pins of the delay and repair buffers
 connect_supplies
+
+check_clock_pins
 
 # Keep the repaired tree, then report in this session
 # In r27 and r28 the reports stopped the stage after 25 minutes on a command that the script does not hold:
