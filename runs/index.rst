@@ -469,3 +469,83 @@ every figure that includes a macro arc is an estimate.
      - not run
      - 22,269 placed (59% utilization)
      - 138,527 placed
+   * - `r38 <r38_hold_cells.rst>`__
+     - 86b7891 (614b920's RTL) at ``PLACE_DENSITY=0.60``, 6 threads
+     - trees and shift mode (build lost during the global route)
+     - -179.8 (global placement), -12.71 (detailed), -147.1 (after the trees and repair)
+     - -132.3 (global placement), -0.09 (detailed), -135.1 (after the trees)
+     - -59.6 after 11,242 hold buffers (tree stage); shift 5.1
+     - not finished
+     - not run
+     - as r42
+     - 138,533 placed
+   * - `r39 <r38_hold_cells.rst>`__
+     - r34's placement with hold repair's delay cells (be899dc), 6 threads
+     - global route
+     - -100.7 (after the trees), -366.0 (route estimate)
+     - -38.1 (after the trees), -897.8 (route estimate)
+     - -26.1 after 9,505 hold cells; shift 5.8; -30.2 (route estimate)
+     - 1,331 tracks in 802 gcells, center cut 98.1%
+     - not run
+     - not measured
+     - not counted
+   * - `r40 <r38_hold_cells.rst>`__
+     - r38's stitched placement with f502a89 (delay cells, ready path, chains by leaf), 6 threads
+     - detailed placement (build lost in the tree stage)
+     - -12.71 (detailed; the ready path +13.4)
+     - -0.09 (detailed)
+     - not timed
+     - not routed
+     - not run
+     - as r42
+     - as r42
+   * - `r41 <r38_hold_cells.rst>`__
+     - r34's placement with be899dc and the leaf-ordered chains (74e7e6a), 6 threads
+     - trees and shift mode (build lost during the global route)
+     - -114.0 (after the trees)
+     - -30.4 (after the trees)
+     - 3.9 after 2,330 hold cells; shift 9.2
+     - not finished
+     - not run
+     - not measured
+     - not counted
+   * - `r42 <r38_hold_cells.rst>`__
+     - f502a89, dff99c4 from the shift mode on, ``PLACE_DENSITY=0.60``, 6 threads
+     - global route
+     - -179.8 (global placement), -12.71 (detailed), -152.9 (after the trees and repair), -192.1 (route estimate)
+     - -132.3 (global placement), -0.09 (detailed), -155.5 (after the trees), -555.3 (route estimate)
+     - 2.9 after 2,512 hold cells (tree stage); shift 7.7 after 91 more; -45.9 (route estimate)
+     - 677 tracks in 456 gcells, center cut 90.5%
+     - not run
+     - 22,221 placed (58% utilization)
+     - 138,534 placed
+   * - `r44 <r38_hold_cells.rst>`__
+     - r42's stitched placement with 2468fdd (the gates' lead allowed for in placement repair), 6 threads
+     - trees
+     - -9.25 (detailed), -146.8 (after the trees and repair)
+     - -0.25 (detailed), -164.0 (after the trees)
+     - -7.8 after 2,491 hold cells
+     - not routed
+     - not run
+     - 22,226 placed (58% utilization)
+     - 138,560 placed
+   * - `r43 <r43_throughput_repair.rst>`__
+     - cb19bbf (RTL d890065), flow 466c92f up to the stitched placement, 6 threads
+     - global route
+     - -153.5 (global placement), -74.4 (detailed), -130.8 (after the trees and repair), -270.3 (route estimate)
+     - -226.0 (global placement), -12.87 (detailed), -73.2 (after the trees), -528.2 (route estimate)
+     - 1.0 after 2,357 hold cells (tree stage; one gate unclocked); shift -3.9 after 71 more
+     - 985 tracks in 626 gcells, center cut 92.2%
+     - not run
+     - 22,385 placed (59% utilization)
+     - 139,723 placed
+   * - `r45 <r43_throughput_repair.rst>`__
+     - r43's detailed placement with 7f61809 (gates left off the tree hung on it), 6 threads
+     - shift mode (global route running at landing)
+     - -130.8 (after the trees and repair)
+     - -75.2 (after the trees)
+     - 1.0 after 2,362 hold cells; shift -3.9 after 71 more
+     - not finished at landing
+     - not run
+     - as r43
+     - as r43
