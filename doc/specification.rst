@@ -406,15 +406,24 @@ The trees are built by the flow's tree stage from the floorplan, as follows.
   face west. A
   macro clock pin is 25 fF, as much as about 40 flops, and hung on a leaf net itself it made that
   leaf late (run r21b: bank 0 was clocked 200 ps after the flops that capture its read data).
+- **Gates left off the tree.** The tree builder can leave a gate's clock pin on no net (4 of the
+  737 gates in run r42, one in r43), so that the gate's flops have no clock, which timing does not
+  report as a violation. The stage hangs each such gate on the nearest net that clocks other gates
+  of its clock, and stops when any flop, gate or macro clock pin is on no net or on an undriven net.
 - **Balance.** In rounds, every leaf more than 75 ps ahead of the latest is delayed by one more
   buffer, until none is (eight rounds at most). The cfg tree is then delayed at its root to the core tree's mean arrival
   at the crossing registers (section Clocks).
+- **Chains by leaf.** Once the trees are built, each chain keeps its flops, its first flop and its
+  last, and the flops between are linked leaf by leaf, nearest leaf first, so that only the links
+  between leaves carry clock skew into their hold checks. On r42's trees this cut the links between
+  leaves from 18,816 to 3,518, and hold repair, which may use the kit's delay cells HB1xp67 to
+  HB4xp67, met its 10 ps margin with 2,512 cells instead of about 11,000 buffers.
 
 Every flop is a scan flop. The flow swaps the synthesized flops for scan
 flops before the floorplan, so the starting utilization counts them, and it
-stitches 16 chains by location after placement. Chain 0 holds every
-``cfg_clk`` flop, and chains 1 to 15 share the ``core_clk`` flops, 1,370 or
-1,371 each with the current RTL. Scan insertion is the project's own script, because the stock
+stitches 16 chains by location after placement, which the tree stage links
+again by leaf (above). Chain 0 holds every ``cfg_clk`` flop, and chains 1 to
+15 share the ``core_clk`` flops, 1,538 or 1,539 each with the current RTL. Scan insertion is the project's own script, because the stock
 replacement command fails on this kit. The scan ports exist in the RTL with
 ``scan_out`` tied low. Scan shift runs both clocks at 10 ns with ``scan_en``
 at 1. ``scan_en`` is 0 in functional mode.
@@ -1469,7 +1478,8 @@ uncertainty.
      - output flop to pin
    * - s_axis_tready
      - 464 ps
-     - flop to pin
+     - flop to pin, and 109 ps from ``s_axis_tlast`` through the permit
+       select, between the two ports' budgets
    * - m_axis_tready
      - 464 ps
      - pin to the packer's output register and queue pointers, through the
