@@ -541,11 +541,11 @@ every figure that includes a macro arc is an estimate.
      - 139,723 placed
    * - `r45 <r43_throughput_repair.rst>`__
      - r43's detailed placement with 7f61809 (gates left off the tree hung on it), 6 threads
-     - shift mode (global route running at landing)
-     - -130.8 (after the trees and repair)
-     - -75.2 (after the trees)
-     - 1.0 after 2,362 hold cells; shift -3.9 after 71 more
-     - not finished at landing
+     - global route
+     - -130.8 (after the trees and repair), -257.8 (route estimate)
+     - -75.2 (after the trees), -539.4 (route estimate)
+     - 1.0 after 2,362 hold cells; shift -3.9 after 71 more; -12.4 (route estimate)
+     - 994 tracks in 635 gcells, center cut 92.2%
      - not run
      - as r43
      - as r43

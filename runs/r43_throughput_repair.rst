@@ -91,7 +91,13 @@ route little.
          route estimate   setup -270.3 ps, TNS -528.2 ns (m_axis_tready into the packer's output
                           register); hold -12.8 ps
 
-The route overflows more than r42's, on the same flow for the stages after the tree. M4 and M6
+r45's global route, on the tree with every gate clocked, overflows by 994 tracks in 635 gcells
+(M2 363, M4 229, M6 384; center cut 92.2%) and reads -257.8 ps setup, -539.4 ns TNS and -12.4 ps
+hold on its estimate, on the same paths as r43's. ``scripts/metrics.tcl`` on r45's route: 2,433
+hold cells, 1.14% of the cell area; SLVT 8.14% of 147,634 cells. ``scripts/b0_count.tcl`` predicts
+2,099 cells for the B0 ECO (78 hold endpoints, 2,021 nets over 100 ps) against 7,381.
+
+Both routes overflow more than r42's, on the same flow for the stages after the tree. M4 and M6
 across the center cut are full (100.3% and 99.3% of their clear tracks). The current RTL has
 1,189 more cells after placement than r42 and a placement that differs in detail (pictures of r42
 in record r38 and of r43 below); no run separates the two causes.
@@ -103,7 +109,6 @@ in record r38 and of r43 below); no run separates the two causes.
 What was not run
 ----------------
 
-r45's global route was still running when this record was written. No placement of the current
-RTL was routed in detail, and the final stage, GDS, the whole ``signoff run`` and the B0 ECO were
+No placement of the current RTL was routed in detail, and the final stage, GDS, the whole ``signoff run`` and the B0 ECO were
 not run on it. The RTL's figures before layout (bench, sweep, coverage, mutants) are in the
 Specification and the README.
