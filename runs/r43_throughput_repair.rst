@@ -47,10 +47,11 @@ The placement stage's worst paths now run from ``s_axis_tlast`` into tile contro
 whose load enable is ``tile_start``: from the port's input buffer through the split that the ready
 path's step made, the start logic and a chain of seven buffers to 176 flops on the spine, 545 ps
 after the port's 355 ps. In r42 none of these paths was beyond 12.7 ps. The ready path reads
--28.8 ps after legalization, against +13.4 ps in r42, with one level more: the cone is the input
-buffer, an AND2 and an AO21 (the permit of beat 1 now enters through the AO21) and the output
-buffer. The step's own estimate before legalization read -100.9 ps after sizing, 72 ps from the
-report after legalization, so its sizing choices rest on an estimate that r43 shows to be poor.
+-28.8 ps after legalization, against +13.4 ps in r42. Its depth is r42's, two gates between the
+port buffers (an AND2 and an AO21 here, a NAND2 and an OA21 in r42), but the step kept a BUFx2 of
+the L flavor at the input and an AND2x2 of the R flavor, 34.4 and 37.6 ps. The step's own estimate
+before legalization read -100.9 ps after sizing, 72 ps from the report after legalization, so its
+sizing choices rest on an estimate that r43 shows to be poor.
 Setup repair allowed for the gates' lead of 80 ps (``GATE_CLOCK_LEAD``) from 161eb19.
 
 Trees
