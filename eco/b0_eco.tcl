@@ -30,7 +30,6 @@ set ::eco_name b0_eco
 set ::eco_report $report
 source $root/flow/eco_common.tcl
 source $root/flow/hold_cells.tcl
-source $root/flow/keep_nets.tcl
 progress "read $::env(ECO_IN) with $::env(SDC_FILE)"
 
 # Read the A0 parasitics at each corner

@@ -28,7 +28,7 @@ $(ECO_A0)/final.odb $(ECO_A0)/final.spef:
 # Run the ECO stage on the routed A0 database
 $(ECO_BUILD)/final.odb: $(ECO_A0)/final.odb $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) $(ECO_ROOT)/eco/b0_eco.tcl \
 		$(ECO_ROOT)/sdc/tsunami_sre_b0.sdc $(ECO_ROOT)/sdc/tsunami_sre.sdc $(ECO_ROOT)/flow/setup.tcl \
-		$(ECO_ROOT)/flow/supplies.tcl $(ECO_ROOT)/flow/eco_common.tcl $(ECO_ROOT)/flow/hold_cells.tcl $(ECO_ROOT)/flow/keep_nets.tcl
+		$(ECO_ROOT)/flow/supplies.tcl $(ECO_ROOT)/flow/eco_common.tcl $(ECO_ROOT)/flow/hold_cells.tcl
 	mkdir -p $(ECO_BUILD)/logs
 	cp $(ECO_A0)/1_synth.v $(ECO_BUILD)/1_synth.v
 	@echo "== b0 ECO on $(ECO_A0)/final.odb"

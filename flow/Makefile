@@ -177,15 +177,15 @@ $(STAMPS)/10_detail.inputs: $(ROOT)/flow/gate_clone.tcl $(ROOT)/flow/scan_tree.t
 	$(ROOT)/flow/port_path.tcl
 $(eval $(call stage,11_cts,$(RESULTS)/10_detail.odb,cts))
 $(STAMPS)/11_cts.inputs: $(ROOT)/flow/padding.tcl $(ROOT)/flow/crossing.tcl $(ROOT)/flow/hold_cells.tcl \
-	$(ROOT)/flow/restitch.tcl $(ROOT)/flow/keep_nets.tcl
+	$(ROOT)/flow/restitch.tcl
 $(eval $(call stage,12_shift,$(RESULTS)/11_cts.odb,shift_hold))
-$(STAMPS)/12_shift.inputs: $(ROOT)/flow/padding.tcl $(ROOT)/flow/hold_cells.tcl $(ROOT)/flow/keep_nets.tcl
+$(STAMPS)/12_shift.inputs: $(ROOT)/flow/padding.tcl $(ROOT)/flow/hold_cells.tcl
 # The global route stage draws its congestion map, which needs the GUI
 $(eval $(call stage,13_groute,$(RESULTS)/12_shift.odb,groute,-gui -no_splash))
 THREADS_14_droute = $(DROUTE_THREADS)
 $(eval $(call stage,14_droute,$(RESULTS)/13_groute.odb,droute))
 $(eval $(call stage,15_eco,$(RESULTS)/14_droute.odb,route_eco))
-$(STAMPS)/15_eco.inputs: $(ROOT)/flow/eco_common.tcl $(ROOT)/flow/hold_cells.tcl $(ROOT)/flow/keep_nets.tcl
+$(STAMPS)/15_eco.inputs: $(ROOT)/flow/eco_common.tcl $(ROOT)/flow/hold_cells.tcl
 $(eval $(call stage,16_final,$(RESULTS)/15_eco.odb,final))
 $(STAMPS)/16_final.inputs: $(ROOT)/flow/eco_common.tcl
 

@@ -44,6 +44,22 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_
 # no clock, which timing does not report as a violation. The scan shift simulation of r42's netlist failed on the 7
 # chains through those flops. The tree builder clocks the gates from a tree of their own, balanced ahead of the
 # flops' tree, so each such gate joins the nearest net of that tree.
+proc nearest_driven_net {nets x y} {
+    set best ""
+    set best_distance 0
+    foreach net $nets {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    return [list $best $best_distance]
+}
+
 set gate_nets [dict create]
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -58,25 +74,19 @@ foreach inst [$block getInsts] {
     set clock_pin [$inst findITerm CLK]
     if {[$clock_pin getNet] ne "NULL"} continue
     set root [dict get $gate_roots [$inst getName]]
-    lassign [$inst getLocation] x y
-    set best ""
-    set best_distance 0
+    set candidates {}
     dict for {name net_root} $gate_nets {
-        if {$net_root ne $root} continue
-        set driver [[$block findNet $name] getFirstOutput]
-        if {$driver eq "NULL"} continue
-        lassign [[$driver getInst] getLocation] driver_x driver_y
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $name
-            set best_distance $distance
+        if {$net_root eq $root} {
+            lappend candidates [$block findNet $name]
         }
     }
+    lassign [$inst getLocation] x y
+    lassign [nearest_driven_net $candidates $x $y] best best_distance
     if {$best eq ""} {
         error "no net clocks another gate of $root for the gate [$inst getName]"
     }
-    $clock_pin connect [$block findNet $best]
-    puts [format "%s: clock pin on no net, hung on %s, %.1f um from its driver" [$inst getName] $best \
+    $clock_pin connect $best
+    puts [format "%s: clock pin on no net, hung on %s, %.1f um from its driver" [$inst getName] [$best getName] \
         [expr {double($best_distance) / $dbu}]]
     incr rehung
 }
@@ -130,18 +140,7 @@ dict for {key iterms} $macro_groups {
     set box [$macro getBBox]
     set x [$box xMin]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    set best_distance 0
-    foreach net [leaf_nets $root] {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} continue
-        lassign [[$driver getInst] getLocation] driver_x driver_y
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
+    lassign [nearest_driven_net [leaf_nets $root] $x $y] best best_distance
     if {$best eq ""} {
         error "no leaf net of $root for $name"
     }
@@ -310,7 +309,6 @@ detailed_placement
 # As in the placement stage, no buffer is removed: the banks' outputs would be left driving long wires again.
 repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal
 source $::env(ROOT)/flow/hold_cells.tcl
-source $::env(ROOT)/flow/keep_nets.tcl
 keep_dont_touch_nets
 free_hold_cells
 repair_timing -hold -hold_margin 10

@@ -12,7 +12,6 @@ set ::eco_name route_eco
 set ::eco_report $::env(BUILD)/reports/15_eco
 source $::env(ROOT)/flow/eco_common.tcl
 source $::env(ROOT)/flow/hold_cells.tcl
-source $::env(ROOT)/flow/keep_nets.tcl
 progress "read $::env(STAGE_IN)"
 
 # Margins (the specification's B0 margins)

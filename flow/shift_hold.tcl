@@ -16,7 +16,6 @@ repair_design -slew_margin 35
 # Repair hold on the chains
 report_worst_slack -min
 source $::env(ROOT)/flow/hold_cells.tcl
-source $::env(ROOT)/flow/keep_nets.tcl
 keep_dont_touch_nets
 free_hold_cells
 repair_timing -hold -hold_margin 10
