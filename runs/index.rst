@@ -549,3 +549,13 @@ every figure that includes a macro arc is an estimate.
      - not run
      - as r43
      - as r43
+   * - `r46 <r43_throughput_repair.rst>`__
+     - r43's detailed placement with f98514c (flow restructured, no change intended), 6 threads
+     - shift mode
+     - -130.8 (after the trees and repair), as r45
+     - -75.2 (after the trees), as r45
+     - 1.0 after 2,362 hold cells; shift -3.9 after 71 more, as r45
+     - not routed
+     - not run
+     - as r43
+     - as r43

@@ -107,6 +107,12 @@ in record r38 and of r43 below); no run separates the two causes.
 
 .. image:: img/r43_groute_congestion.png
 
+r46 repeats r45's tree and shift-mode stages from r43's detailed placement with f98514c, which
+only restructures the flow (one proc finds the nearest driven clock net for the macros and the
+unclocked gates, and the dont_touch nets are kept by ``flow/hold_cells.tcl``). Every figure of
+both stages matches r45: the same gate hung on the same net, the same macro buffers, -130.84 ps and
+-75.22 ns, hold 0.96 ps after 2,362 cells, shift -3.88 ps after 2,433.
+
 What was not run
 ----------------
 

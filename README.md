@@ -140,8 +140,8 @@ global placement and chain stitching and places without the timing-driven mode
 (`PLACE_TIMING_DRIVEN=0`), which takes most of an hour with the repairs after it. On supplies, the
 floorplan check fails when a VDD or VSS pin of any cell in the stitched placement is on no net or on
 the other supply net. `make place` and the full flow keep the timing-driven mode. From a clean clone of
-7f61809 with an empty HOME, `.ci/run` passed in 14 minutes 20 seconds while two 6-thread layout runs
-went on beside it, and from 8e2fc0d in 16 minutes 59 seconds. The flow runs
+f98514c with an empty HOME, `.ci/run` passed in 16 minutes while a 6-thread tree stage ran beside
+it, and from 7f61809 in 14 minutes 20 seconds. The flow runs
 at 7 threads by default (`NUM_CORES`), the count at which r21b was made, and the detailed route at
 14 (`DROUTE_THREADS`), since at 47 GB it runs alone on the machine.
 
