@@ -30,7 +30,6 @@ set bands {
         {^u_egress_pack\.g_spare.*data$} 0
         {^u_egress_pack\.acc$} 0
         {^u_egress_pack\.g_queue\\\[[0-9]\\\]\.beat$} 45
-        {^u_egress_pack\.m_axis_tdata$} 0
     }
 }
 
@@ -334,7 +333,7 @@ if {[info exists ::env(CONTROL_SPINE)] && $::env(CONTROL_SPINE)} {
         south {
             u_egress_pack {beat_sent claimed cur_dest cur_tag egress_tile_pop fill head_index head_length head_room
                 head_valid next_offset old_dest old_tag queue_level queue_read queue_write record_popped spare_count
-                spare_read spare_write tail tail_slots m_axis_tvalid m_axis_tlast m_axis_tdest m_axis_tid}
+                spare_read spare_write tail tail_slots out_valid tag_ready_q}
         }
     }
     if {$::env(CONTROL_SPINE) == 2} {

@@ -13,10 +13,9 @@ module egress_pack #(
   input  logic [5:0]        record_length,
   input  logic [33:0][15:0] record_data,
   output logic              record_popped,
-  input  logic              egress_tile_valid,
+  input  logic [2:0]        egress_tile_count_next,
   input  logic [11:0]       egress_tile_tag,
   input  logic [31:0]       egress_tile_dest,
-  input  logic              egress_tile_next_valid,
   input  logic [11:0]       egress_tile_next_tag,
   input  logic [31:0]       egress_tile_next_dest,
   output logic              egress_tile_pop,
@@ -33,7 +32,7 @@ module egress_pack #(
   localparam int SPARE_BITS = (SPARES > 1) ? $clog2(SPARES) : 1;
   localparam int COUNT_BITS = $clog2(SPARES + 1);
   localparam int SLOTS = 96;
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 5;
 
   typedef struct packed {
     logic [31:0][15:0] data;
@@ -67,6 +66,8 @@ module egress_pack #(
   logic                  head_first;
   logic                  head_last;
   logic [1:0]            claimed;
+  logic [1:0]            claimed_next;
+  logic                  tag_ready_q;
   logic                  tag_ready;
   logic [11:0]           fifo_tag;
   logic [31:0]           fifo_dest;
@@ -75,13 +76,16 @@ module egress_pack #(
   logic [5:0]            head_span;
   logic [SLOTS-1:0][15:0] placed;
   logic [SLOTS-1:0][15:0] merged;
-  logic [6:0]            merged_fill;
   logic [6:0]            padded_fill;
   logic                  tail_merged;
   logic [1:0]            slots_merged;
+  logic [6:0]            padded_by    [2];
+  logic                  tail_merged_by [2];
+  logic [1:0]            slots_merged_by [2];
+  logic                  tail_beat_by [2];
+  logic [1:0]            offered_by   [2];
   logic                  trailer_due;
   logic                  tail_beat;
-  logic [1:0]            beats_ready;
 
   // Accumulator and fill pointer
   logic [SLOTS-1:0][15:0] acc;
@@ -116,29 +120,18 @@ module egress_pack #(
   logic [1:0]            acc_sent;
   logic                  trailer_sent;
 
-  // Beat queue and output register
+  // Beat queue, whose oldest entry drives the stream. It holds up to five beats: the beat on the stream
+  // and up to four behind it, as many as the packer may send ahead of the sink.
   beat_t                 queue_beat [QUEUE_DEPTH];
-  logic [1:0]            queue_write;
-  logic [1:0]            queue_read;
+  logic [2:0]            queue_write;
+  logic [2:0]            queue_write_second;
+  logic [2:0]            queue_read;
   logic [2:0]            queue_level;
-  logic [2:0]            queue_room;
-  logic [2:0]            level_added;
-  logic                  load_any;
-  logic                  load_empty;
-  beat_t                 load_beat;
+  logic [2:0]            level_next;
+  logic                  queue_open;
   logic                  out_valid;
+  logic                  taken;
   beat_t                 out_beat;
-
-  // Next states of the output side, selected by m_axis_tready
-  logic                  go_out_valid;
-  beat_t                 go_out_beat;
-  logic [1:0]            go_read;
-  logic [2:0]            go_level;
-  logic                  go_tile_pop;
-  logic                  stop_out_valid;
-  beat_t                 stop_out_beat;
-  logic [1:0]            stop_read;
-  logic [2:0]            stop_level;
 
   // Keep arrivals in the head register when it frees up, else in the spare entries
   assign spare_empty = (spare_count == '0);
@@ -216,8 +209,11 @@ module egress_pack #(
     end
   end
 
-  // Pick the tile FIFO entry of a starting tile; older tiles stay in the FIFO until their trailers are taken
-  assign tag_ready = (claimed == 2'd0) ? egress_tile_valid : (claimed == 2'd1) & egress_tile_next_valid;
+  // Pick the tile FIFO entry of a starting tile; older tiles stay in the FIFO until their trailers are taken.
+  // tag_ready says that the entry is there: the first entry when none is claimed, the second when one is.
+  // It is registered from the claims and the FIFO count after the edge, so the pop waits on no logic from
+  // tile control.
+  assign tag_ready = tag_ready_q;
   assign fifo_tag = (claimed == 2'd0) ? egress_tile_tag : egress_tile_next_tag;
   assign fifo_dest = (claimed == 2'd0) ? egress_tile_dest : egress_tile_next_dest;
 
@@ -233,18 +229,36 @@ module egress_pack #(
   // Place the head record at the fill pointer
   assign placed = (SLOTS*16)'(head_data) << {fill, 4'd0};
   assign merged = pop ? (acc | placed) : acc;
-  assign merged_fill = fill + (pop ? 7'(head_span) : 7'd0);
-
-  // Pad the end of a tile to a beat boundary
-  assign padded_fill = closing ? {merged_fill[6:5] + 2'(merged_fill[4:0] != 5'd0), 5'd0} : merged_fill;
-  assign tail_merged = tail | closing;
-  assign slots_merged = closing ? padded_fill[6:5] : tail_slots;
-  assign beats_ready = padded_fill[6:5] - 2'(padded_fill[6:5] == 2'd3);
   assign trailer_due = tail & (tail_slots == 2'd0);
-  assign tail_beat = tail_merged & ~trailer_due;
+
+  // The fill, the padding and the beats offered, worked out from registers for both outcomes of the pop
+  // (p = 1 when the head record is popped), so that the pop only selects them. The end of a tile is padded
+  // to a beat boundary. The closing tile's last beat leaves alone, so that its trailer comes next.
+  for (genvar p = 0; p < 2; p++) begin : g_outcome
+    logic [6:0] merged_fill;
+    logic       closes;
+    logic [1:0] beats_ready;
+
+    assign merged_fill = fill + ((p != 0) ? 7'(head_span) : 7'd0);
+    assign closes = (p != 0) & head_last;
+    assign padded_by[p] = closes ? {merged_fill[6:5] + 2'(merged_fill[4:0] != 5'd0), 5'd0} : merged_fill;
+    assign tail_merged_by[p] = tail | closes;
+    assign slots_merged_by[p] = closes ? padded_by[p][6:5] : tail_slots;
+    assign beats_ready = padded_by[p][6:5] - 2'(padded_by[p][6:5] == 2'd3);
+    assign tail_beat_by[p] = tail_merged_by[p] & ~trailer_due;
+    assign offered_by[p] = trailer_due ? {beats_ready != 2'd0, 1'b1} :
+                           {(beats_ready == 2'd2) & ~(tail_beat_by[p] & (slots_merged_by[p] == 2'd1)),
+                            beats_ready != 2'd0};
+  end
+
+  assign padded_fill = padded_by[pop];
+  assign tail_merged = tail_merged_by[pop];
+  assign slots_merged = slots_merged_by[pop];
+  assign tail_beat = tail_beat_by[pop];
+  assign offered = offered_by[pop];
 
   // Order the beats that can leave: the trailer when it is due, then the accumulator's first beat,
-  // or its first two. The closing tile's last beat leaves alone, so that its trailer comes next.
+  // or its first two.
   for (genvar slot = 0; slot < 32; slot++) begin : g_trailer
     assign trailer_data[slot] = {5'd0, trailer[slot]};
   end
@@ -266,20 +280,19 @@ module egress_pack #(
     trailer_beat.tag = old_tag;
     trailer_beat.dest = old_dest;
     if (trailer_due) begin
-      offered = {beats_ready != 2'd0, 1'b1};
       sent_first = trailer_beat;
       sent_second = acc_first;
     end else begin
-      offered = {(beats_ready == 2'd2) & ~(tail_beat & (slots_merged == 2'd1)), beats_ready != 2'd0};
       sent_first = acc_first;
       sent_second = acc_second;
     end
   end
 
-  // Send as many as the queue has room for at the start of the cycle. A beat that the stream takes in
-  // this cycle is not counted, so that m_axis_tready stays off the accumulator.
-  assign queue_room = 3'(QUEUE_DEPTH) - queue_level;
-  assign sent = {offered[1] & (queue_room >= 3'd2), offered[0] & (queue_room != 3'd0)};
+  // Send as many as the queue has room for at the start of the cycle, less the entry of the beat on the
+  // stream. A beat that the stream takes in this cycle is not counted, so that m_axis_tready stays off the
+  // accumulator. The beat on the stream takes an entry of its own once the queue holds one (a level of 1 to 5),
+  // so up to four beats wait behind it.
+  assign sent = {offered[1] & (queue_level <= 3'd3), offered[0] & (queue_level <= 3'd4)};
   assign trailer_sent = trailer_due & sent[0];
   assign acc_sent = trailer_due ? {1'b0, sent[1]} : {sent[1], sent[0] & ~sent[1]};
 
@@ -309,107 +322,90 @@ module egress_pack #(
     end
   end
 
-  // Beat queue. Every beat sent is written here, also one that goes on to the output register in
-  // the same cycle, which the read pointer then passes at once.
+  // Beat queue. A sent beat is written at the write pointer, a second one behind it. The entries at the write
+  // pointer and behind it are free while the level leaves room for them, so their gates open whenever the
+  // packer holds a beat or more, and the write does not wait for the decision to send: an entry that is not
+  // sent to keeps no beat, and the stream reads only the oldest entry, which holds a beat while the level is
+  // not zero. The enables and the data select therefore come from registers only.
+  assign queue_write_second = (queue_write == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_write + 3'd1;
+  assign queue_open = head_valid | (fill != 7'd0) | tail;
+
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
     logic  write_first;
     logic  write_second;
     logic  entry_clk;
     beat_t beat;
 
-    assign write_first = sent[0] & (queue_write == 2'(entry));
-    assign write_second = sent[1] & (queue_write + 2'd1 == 2'(entry));
+    assign write_first = (queue_write == 3'(entry)) & (queue_level <= 3'd4);
+    assign write_second = (queue_write_second == 3'(entry)) & (queue_level <= 3'd3);
 
     clock_gate u_queue_gate (
       .clk         (clk),
-      .enable      (write_first | write_second),
+      .enable      ((write_first | write_second) & queue_open),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      beat <= write_first ? sent_first : sent_second;
+      beat <= (queue_write == 3'(entry)) ? sent_first : sent_second;
     end
 
     assign queue_beat[entry] = beat;
   end
 
+  // Pointers and level. The stream takes the oldest beat at a handshake, which m_axis_tready decides alone.
+  // They are cleared one edge ahead of the reset. The valid bit also drops at the edge that samples
+  // core_rst_n low, because the sink is reset by the port and must see no beat of a tile that the reset
+  // drops; the level and pointers are cleared at the next edge.
+  assign taken = out_valid & m_axis_tready;
+  assign level_next = queue_level + 3'(sent[0]) + 3'(sent[1]) - 3'(taken);
+
   always_ff @(posedge clk) begin
     if (core_reset | core_reset_next) begin
-      queue_write <= 2'd0;
+      queue_write <= 3'd0;
+      queue_read <= 3'd0;
+      queue_level <= 3'd0;
+      out_valid <= 1'b0;
     end else begin
-      queue_write <= queue_write + 2'(sent[0]) + 2'(sent[1]);
+      case (sent)
+        2'b01: queue_write <= queue_write_second;
+        2'b11: queue_write <= (queue_write_second == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_write_second + 3'd1;
+        default: queue_write <= queue_write;
+      endcase
+      if (taken) begin
+        queue_read <= (queue_read == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_read + 3'd1;
+      end
+      queue_level <= level_next;
+      out_valid <= (level_next != 3'd0) & ~core_reset_early;
     end
   end
 
-  // Load the output register from the queue, or with the first beat sent when the queue is empty
-  assign load_any = (queue_level != 3'd0) | sent[0];
-  assign load_beat = (queue_level != 3'd0) ? queue_beat[queue_read] : sent_first;
-  assign load_empty = load_any & ~out_valid;
-  assign level_added = queue_level + 3'(sent[0]) + 3'(sent[1]);
-
-  // Next state when the output beat is taken or none is held, and when it is held. Both are cleared
-  // one edge ahead of the reset. The valid bit also drops at the edge that samples core_rst_n low, because
-  // the sink is reset by the port and must see no beat of a tile that the reset drops.
-  always_comb begin
-    go_out_valid = load_any;
-    go_out_beat = load_any ? load_beat : out_beat;
-    go_read = queue_read + 2'(load_any);
-    go_level = level_added - 3'(load_any);
-    go_tile_pop = out_valid & out_beat.last;
-    stop_out_valid = out_valid | load_any;
-    stop_out_beat = out_valid ? out_beat : load_beat;
-    stop_read = queue_read + 2'(load_empty);
-    stop_level = level_added - 3'(load_empty);
-    if (core_reset | core_reset_next) begin
-      go_out_valid = 1'b0;
-      go_out_beat = '0;
-      go_read = 2'd0;
-      go_level = 3'd0;
-      go_tile_pop = 1'b0;
-      stop_out_valid = 1'b0;
-      stop_out_beat = '0;
-      stop_read = 2'd0;
-      stop_level = 3'd0;
-    end
-    if (core_reset_early) begin
-      go_out_valid = 1'b0;
-      stop_out_valid = 1'b0;
-    end
-  end
-
-  // Select with m_axis_tready and nothing else; these registers are never clock gated
+  // Tile FIFO pop after a trailer's handshake, and the count of beats taken; these registers are never
+  // clock gated
   always_ff @(posedge clk) begin
-    if (m_axis_tready) begin
-      out_valid <= go_out_valid;
-      out_beat <= go_out_beat;
-      queue_read <= go_read;
-      queue_level <= go_level;
-      egress_tile_pop <= go_tile_pop;
-      beat_sent <= out_valid;
-    end else begin
-      out_valid <= stop_out_valid;
-      out_beat <= stop_out_beat;
-      queue_read <= stop_read;
-      queue_level <= stop_level;
-      egress_tile_pop <= 1'b0;
-      beat_sent <= 1'b0;
-    end
+    egress_tile_pop <= ~(core_reset | core_reset_next) & taken & out_beat.last;
+    beat_sent <= taken;
   end
 
+  assign out_beat = queue_beat[queue_read];
   assign m_axis_tvalid = out_valid;
   assign m_axis_tdata = out_beat.data;
-  assign m_axis_tlast = out_beat.last;
+  assign m_axis_tlast = out_valid & out_beat.last;
   assign m_axis_tid = out_beat.tag;
   assign m_axis_tdest = out_beat.dest;
 
   // Track tile FIFO entries in use
+  assign claimed_next = claimed + 2'(pop & head_first) - 2'(egress_tile_pop);
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       claimed <= 2'd0;
+      tag_ready_q <= 1'b0;
       record_popped <= 1'b0;
     end else begin
-      claimed <= claimed + 2'(pop & head_first) - 2'(egress_tile_pop);
+      claimed <= claimed_next;
+      tag_ready_q <= (claimed_next == 2'd0) ? (egress_tile_count_next != 3'd0) :
+                     (claimed_next == 2'd1) & (egress_tile_count_next > 3'd1);
       record_popped <= pop;
     end
   end

@@ -29,10 +29,9 @@ module tile_ctrl #(
 
   input  logic                  read_issue,
   input  logic                  egress_beat_sent,
-  output logic                  egress_tile_valid,
+  output logic [2:0]            egress_tile_count_next,
   output logic [11:0]           egress_tile_tag,
   output logic [31:0]           egress_tile_dest,
-  output logic                  egress_tile_next_valid,
   output logic [11:0]           egress_tile_next_tag,
   output logic [31:0]           egress_tile_next_dest,
   input  logic                  egress_tile_pop,
@@ -91,14 +90,16 @@ module tile_ctrl #(
   // Tile FIFO toward the packer
   logic [43:0] fifo_entry [4];
 
-  // The entries are not gated: their enable, tile_start, comes from s_axis_tvalid in the same
-  // cycle, and a clock gate is clocked ahead of its registers, which would take that margin
-  // from the input path.
+  // The entry at the write pointer follows the head descriptor while no tile is open and the FIFO
+  // has room, so a starting tile finds its descriptor there and the enable comes from registers
+  // only, not from tile_start and the stream ports. A start needs that room (start_ready in the
+  // cycle before), and no entry but a free one is ever loaded. The entries are not gated, since a
+  // clock gate is clocked ahead of its registers.
   for (genvar i = 0; i < 4; i++) begin : g_entry
     logic entry_load;
     logic [43:0] entry;
 
-    assign entry_load = (tile_start & (fifo_write == 2'(i))) | core_reset;
+    assign entry_load = (~in_tile & (fifo_count != 3'd4) & (fifo_write == 2'(i))) | core_reset;
 
     always_ff @(posedge core_clk) begin
       if (entry_load) begin
@@ -127,7 +128,8 @@ module tile_ctrl #(
     end
   end
 
-  assign egress_tile_valid = fifo_count != 3'd0;
+  // The packer registers whether the entries that it needs are there after the edge
+  assign egress_tile_count_next = fifo_count_next;
   assign egress_tile_tag = fifo_entry[fifo_read][43:32];
   assign egress_tile_dest = fifo_entry[fifo_read][31:0];
 
@@ -135,7 +137,6 @@ module tile_ctrl #(
   logic [1:0] fifo_read_next;
 
   assign fifo_read_next = fifo_read + 2'd1;
-  assign egress_tile_next_valid = fifo_count > 3'd1;
   assign egress_tile_next_tag = fifo_entry[fifo_read_next][43:32];
   assign egress_tile_next_dest = fifo_entry[fifo_read_next][31:0];
 

@@ -156,10 +156,9 @@ module tsunami_sre #(
   logic        beat_second_body;
   logic        pace_ok;
   logic        read_issue;
-  logic        egress_tile_valid;
+  logic [2:0]  egress_tile_count_next;
   logic [11:0] egress_tile_tag;
   logic [31:0] egress_tile_dest;
-  logic        egress_tile_next_valid;
   logic [11:0] egress_tile_next_tag;
   logic [31:0] egress_tile_next_dest;
   logic        egress_tile_pop;
@@ -192,10 +191,9 @@ module tsunami_sre #(
     .pace_ok                (pace_ok),
     .read_issue             (read_issue),
     .egress_beat_sent       (egress_beat_sent),
-    .egress_tile_valid      (egress_tile_valid),
+    .egress_tile_count_next (egress_tile_count_next),
     .egress_tile_tag        (egress_tile_tag),
     .egress_tile_dest       (egress_tile_dest),
-    .egress_tile_next_valid (egress_tile_next_valid),
     .egress_tile_next_tag   (egress_tile_next_tag),
     .egress_tile_next_dest  (egress_tile_next_dest),
     .egress_tile_pop        (egress_tile_pop),
@@ -426,10 +424,9 @@ module tsunami_sre #(
     .record_length          (record_length),
     .record_data            (record_data),
     .record_popped          (record_popped),
-    .egress_tile_valid      (egress_tile_valid),
+    .egress_tile_count_next (egress_tile_count_next),
     .egress_tile_tag        (egress_tile_tag),
     .egress_tile_dest       (egress_tile_dest),
-    .egress_tile_next_valid (egress_tile_next_valid),
     .egress_tile_next_tag   (egress_tile_next_tag),
     .egress_tile_next_dest  (egress_tile_next_dest),
     .egress_tile_pop        (egress_tile_pop),
