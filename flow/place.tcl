@@ -505,7 +505,29 @@ set density $::env(PLACE_DENSITY)
 if {![string is double -strict $density] || $density <= 0.0 || $density >= 1.0} {
     error "PLACE_DENSITY must be a number between 0 and 1, not '$density'"
 }
-global_placement {*}[expr {$timing_driven ? "-timing_driven" : ""}] -density $density
+set placement_args [list -density $density]
+if {$timing_driven} {
+    lappend placement_args -timing_driven
+}
+
+# Set the timing-driven repairs' overflows and the placer's reaction to divergence (the Makefile gives the reasons)
+set reweight [expr {[info exists ::env(PLACE_REWEIGHT_OVERFLOW)] ? [string trim $::env(PLACE_REWEIGHT_OVERFLOW)] : ""}]
+if {$reweight ne ""} {
+    foreach percent $reweight {
+        if {![string is integer -strict $percent] || $percent <= 0 || $percent > 100} {
+            error "PLACE_REWEIGHT_OVERFLOW must list percentages from 1 to 100, not '$reweight'"
+        }
+    }
+    lappend placement_args -timing_driven_net_reweight_overflow $reweight
+}
+set revert [expr {[info exists ::env(PLACE_REVERT)] ? $::env(PLACE_REVERT) : 1}]
+if {$revert ni {0 1}} {
+    error "PLACE_REVERT must be 0 or 1, not '$revert'"
+}
+if {!$revert} {
+    lappend placement_args -disable_revert_if_diverge
+}
+global_placement {*}$placement_args
 
 # Take the density caps off again: the detailed placer's check counts a partial blockage as a hard one and fails
 # the taps inside it (DPL-0004 in r12b)
