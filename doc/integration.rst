@@ -90,13 +90,16 @@ be no weaker and your loads no larger. The minimum delay of every port is
      - cfg_clk
      - 890 ps input and output delay
 
-Every output but ``s_axis_tready`` comes straight from a flop. The ingress
+Every output but ``s_axis_tready`` and the m_axis beat comes straight from a
+flop. ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tid`` and ``m_axis_tdest``
+come from the oldest entry of the packer's beat queue through a five-way select
+on registers, and ``m_axis_tlast`` is also qualified by the valid flop. The ingress
 data inputs go into flops, and the 32 data pins of each bit slice also feed
 one 32-input zero test in front of that slice's flag register, which the
 block's inside share of 509 ps covers (Specification, section Port timing).
 ``s_axis_tvalid`` and ``s_axis_tlast`` form the handshake, which selects the
 next state of the ingress, tile and queue registers. Two paths need care.
-``m_axis_tready`` selects the next state of the packer's output register in
+``m_axis_tready`` selects the next state of the packer's queue pointers in
 the same cycle, so an arrival later than its budget fails timing inside the
 block. ``s_axis_tlast`` selects ``s_axis_tready`` between two permits in one gate,
 so the block can hold a beat that ends a tile and take the others. Both

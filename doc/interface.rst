@@ -65,7 +65,7 @@ Ports
      - out
      - 512
      - core_clk
-     - egress beat, halfword h in bits 16h+15:16h, driven from flops
+     - egress beat, halfword h in bits 16h+15:16h
    * - ``m_axis_tvalid``
      - out
      - 1
@@ -75,17 +75,17 @@ Ports
      - out
      - 1
      - core_clk
-     - trailer beat, driven from a flop
+     - trailer beat, low while ``m_axis_tvalid`` is low
    * - ``m_axis_tid``
      - out
      - 12
      - core_clk
-     - tag of the tile's descriptor, driven from flops
+     - tag of the tile's descriptor
    * - ``m_axis_tdest``
      - out
      - 32
      - core_clk
-     - destination of the tile's descriptor, driven from flops
+     - destination of the tile's descriptor
    * - ``m_axis_tready``
      - in
      - 1

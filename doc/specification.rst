@@ -176,13 +176,16 @@ new mask and emits a record of 2 to 34 halfwords. ``egress_pack`` merges the rec
 into beats. Its accumulator holds three beats (96 halfwords), and a record is
 taken whenever it fits behind the fill pointer. The first payload beat closes
 after record 0 to shorten the latency. Complete beats, and the trailer after
-the last beat of its tile, leave the accumulator for a queue of four beats, two
-at most in a cycle and no more than the queue had room for at the start of the
-cycle. The output register takes the oldest beat of the queue, or the first
-beat that leaves the accumulator in the same cycle when the queue is empty.
-The output register and the queue's read pointer and level have both next
-states computed ahead, and ``m_axis_tready`` only selects between them, so it
-reaches no other register of the packer. Long records arrive faster than the
+the last beat of its tile, leave the accumulator for a queue of five beats, two
+at most in a cycle. The oldest beat of the queue drives the stream, and up to
+four beats wait behind it, as many as the queue had room for at the start of
+the cycle. ``m_axis_tready`` reaches only the queue's read pointer, level and
+valid bit. The entries at the write pointer are loaded whenever they are free
+and the accumulator holds a beat, so their clock gates and data selects depend
+on registers alone, and an entry that is not sent to stays free. The fill
+pointer, the padding and the beats offered are computed for both outcomes of
+the record pop, which only selects them. The pop waits on a registered flag
+that says whether the tile FIFO holds the entry of the next tile. Long records arrive faster than the
 stream sends them, so they build a backlog in the queue, which the stream
 sends while short records arrive (section Throughput).
 
@@ -367,11 +370,14 @@ Clock gating and scan
 Every register group with a real enable (wide registers loaded on a
 condition, about 32 bits or more) sits behind a ``clock_gate``. The model is a
 latch-based gate, and the flow maps it to the kit's ICG cell. The test enable
-of every gate is ``scan_en``. The packer's output register and queue
-pointers are not gated, because their enable would put ``m_axis_tready`` on a
-clock gate inside the one-cycle loop. For the same reason tile control's input count and
-its four tile FIFO entries are not gated: their enables (``beat_last`` and the
-tile start) come from ``s_axis_tvalid`` and ``s_axis_tlast`` in the same cycle.
+of every gate is ``scan_en``. The packer's queue pointers, level and valid
+bit are not gated, because their enable would put ``m_axis_tready`` on a clock
+gate. For a similar reason tile control's input count is not gated: its enable
+(``beat_last``) comes from ``s_axis_tvalid`` and ``s_axis_tlast`` in the same
+cycle. The four tile FIFO entries are not gated either. The entry at the write
+pointer follows the head descriptor while no tile is open and the FIFO has
+room, so the tile start, which comes from the stream ports, reaches none of
+them.
 On the route estimate of run r22c the input count's gate, clocked 175 ps ahead
 of the mean register arrival and with a setup time of 66 ps, was the worst
 setup endpoint (-151.2 ps from ``s_axis_tlast``). A gate's clock arrives ahead of its registers'
@@ -654,10 +660,11 @@ arrive, and the stretch before them builds exactly that much.
 The accumulator also holds up to 31 halfwords of a beat that is not yet
 complete, 148 halfwords in all. The queue takes only the beats it had room
 for at the start of the cycle, so while the stream sends a beat every cycle
-it keeps one of its four entries free, and three hold backlog (96 halfwords).
+it keeps one of the four entries behind the beat on the stream free, and three
+hold backlog (96 halfwords).
 The accumulator takes a dense record only while its fill is at most 62, and
-holds that much more, for 158 halfwords. A queue of three entries holds 126,
-too few. The split-rows tiles of the table below (columns 0 to 3 empty, 31
+holds that much more, for 158 halfwords. A queue with three entries behind
+the stream holds 126, too few. The split-rows tiles of the table below (columns 0 to 3 empty, 31
 egress beats) need 86 halfwords of backlog. A tile of 31 egress beats leaves
 the stream one idle cycle in 32, which short columns use: with columns 2 to 11
 at 16 or 17 elements (870 nonzero) ``m_axis_tvalid`` drops for one cycle a
@@ -835,7 +842,7 @@ written. The 7 cycles after a record 31 are made up as follows.
        column group 0 taking row 31 from the forwarding port
      - 2
    * - read register, corner turn, compaction and packer head register,
-       m_axis output register
+       beat queue entry that drives the stream
      - 4
    * - handshake of the first payload beat
      - 1
@@ -1169,8 +1176,7 @@ whole width of the slice, ordered by stage from north to south:
      - bank read data and forwarded chunk, corner turn cells, transposed
        column
    * - south of the banks
-     - packer head record, record buffer, accumulator, output queue,
-       ``m_axis_tdata``
+     - packer head record, record buffer, accumulator, beat queue
 
 Packed into the slice's middle third, as in the runs up to r21, the columns
 of the odd slices met the banks' pin edges, and the trial route overflowed in
@@ -1475,22 +1481,24 @@ uncertainty.
      - pin to the ingress register slice
    * - m_axis data, valid, last, tid, tdest
      - 509 ps
-     - output flop to pin
+     - beat queue entry through the five-way select to pin (valid: flop to
+       pin)
    * - s_axis_tready
      - 464 ps
      - flop to pin, and 109 ps from ``s_axis_tlast`` through the permit
        select, between the two ports' budgets
    * - m_axis_tready
      - 464 ps
-     - pin to the packer's output register and queue pointers, through the
-       final 2:1 selection
+     - pin to the packer's queue read pointer, level and valid bit
    * - s_axil (``cfg_clk``)
      - 863 ps
      - pin to flop and flop to pin
 
-The ``m_axis_tready`` path is the tight one. After setup and derates about
-380 ps are available, and the precomputed next states leave about 280 ps of
-path (estimate from Liberty tables). The bank read through the read rotator
+``m_axis_tready`` reaches nine registers of the packer (the queue's read
+pointer, level and valid bit, the tile FIFO pop and the count of beats taken),
+which the placement holds on the south spine next to the pin. A queue entry
+reaches the m_axis pins through a five-way select whose select lines come from
+the read pointer. The bank read through the read rotator
 needs about 600 ps of the 889 ps period (estimate, it includes the macro's
 typical-only clock-to-output).
 
