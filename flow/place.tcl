@@ -333,7 +333,7 @@ if {[info exists ::env(CONTROL_SPINE)] && $::env(CONTROL_SPINE)} {
         south {
             u_egress_pack {beat_sent claimed cur_dest cur_tag egress_tile_pop fill head_index head_length head_room
                 head_valid next_offset old_dest old_tag queue_level queue_read queue_write record_popped spare_count
-                spare_read spare_write tail tail_slots out_valid tag_ready_q}
+                spare_read spare_write tail tail_slots m_axis_tvalid tag_ready}
         }
     }
     if {$::env(CONTROL_SPINE) == 2} {
