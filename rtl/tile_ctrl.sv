@@ -288,8 +288,8 @@ module tile_ctrl #(
   assign pace_ok = (reads_owed <= $signed(9'(READ_LIMIT))) & (egress_due <= 9'(EGRESS_LIMIT));
 
   // Tile counters
-  // The input count is not gated, for the reason that the entries are not: its enable, beat_last,
-  // comes from s_axis_tvalid and s_axis_tlast in the same cycle.
+  // The input count is not gated: its enable, beat_last, comes from s_axis_tvalid and s_axis_tlast in
+  // the same cycle, and a clock gate is clocked ahead of its registers.
   logic out_clk;
 
   clock_gate u_out_gate (
