@@ -85,9 +85,13 @@ PLACE_DENSITY ?= 0.60
 # middle third of the die then held 0.66 to 0.70 of its free area in cells against a target of 0.60, and the ends
 # 0.28 to 0.47 (r45). PLACE_REWEIGHT_OVERFLOW: the overflows in percent at which the timing-driven mode repairs and
 # weights the nets, the tool's own when empty (63% and 19% in r45).
+# PLACE_MAX_PHI: the placer's largest step in its density penalty, the tool's own (1.05) when empty. Placing on past
+# the divergence (r47) ended in GPL-0307 at 14.9% overflow, rising from 13.1%, where the tool advises a smaller value.
 PLACE_REVERT ?= 1
 PLACE_REWEIGHT_OVERFLOW ?=
-export SLICE_COLUMN_SHARE PLACE_TIMING_DRIVEN SLICE_COLUMN_KEEPOUT PLACE_DENSITY PLACE_REVERT PLACE_REWEIGHT_OVERFLOW
+PLACE_MAX_PHI ?=
+export SLICE_COLUMN_SHARE PLACE_TIMING_DRIVEN SLICE_COLUMN_KEEPOUT PLACE_DENSITY PLACE_REVERT PLACE_REWEIGHT_OVERFLOW \
+	PLACE_MAX_PHI
 # CORE_GRID: the core's supply grid, via stacks from every rail to M9 ("stacks", up to r23) or rails to M5 straps
 # joined to M9 by M6 straps ("mesh", r25 on); flow/pdn_grid.tcl gives the reasons. Recorded by the grid stage alone.
 CORE_GRID ?= mesh
@@ -96,7 +100,7 @@ SETTINGS_7_pdn := CORE_GRID=$(CORE_GRID)
 SETTINGS_8_place := CONTROL_SPINE=$(CONTROL_SPINE) CONTROL_SPINE_WIDTH=$(CONTROL_SPINE_WIDTH) \
 	CONTROL_SPINE_UNITS="$(CONTROL_SPINE_UNITS)" SLICE_COLUMN_SHARE=$(SLICE_COLUMN_SHARE) \
 	PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) SLICE_COLUMN_KEEPOUT=$(SLICE_COLUMN_KEEPOUT) PLACE_DENSITY=$(PLACE_DENSITY) \
-	PLACE_REVERT=$(PLACE_REVERT) PLACE_REWEIGHT_OVERFLOW="$(PLACE_REWEIGHT_OVERFLOW)"
+	PLACE_REVERT=$(PLACE_REVERT) PLACE_REWEIGHT_OVERFLOW="$(PLACE_REWEIGHT_OVERFLOW)" PLACE_MAX_PHI=$(PLACE_MAX_PHI)
 # DETAIL_PADDING: sites kept free on either side of every cell in detailed placement (flow/padding.tcl gives the
 # first reasons; 0 by default, 1 in r28 and r29). Recorded by the stages that legalize with it, and only when it is
 # not 0. On r27's placement alone (r28) it raised the global route's overflow from 2,378 to 3,347 tracks and barely

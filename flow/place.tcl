@@ -527,6 +527,13 @@ if {$revert ni {0 1}} {
 if {!$revert} {
     lappend placement_args -disable_revert_if_diverge
 }
+set max_phi [expr {[info exists ::env(PLACE_MAX_PHI)] ? [string trim $::env(PLACE_MAX_PHI)] : ""}]
+if {$max_phi ne ""} {
+    if {![string is double -strict $max_phi] || $max_phi <= 1.0 || $max_phi > 1.2} {
+        error "PLACE_MAX_PHI must be a number above 1.0 and at most 1.2, not '$max_phi'"
+    }
+    lappend placement_args -max_phi_coef $max_phi
+}
 global_placement {*}$placement_args
 
 # Take the density caps off again: the detailed placer's check counts a partial blockage as a hard one and fails
