@@ -51,6 +51,7 @@ module tsunami_sre_tb #(
   localparam int OUT_TOGGLE = 2;
   localparam int OUT_BOUNDARY = 3;
   localparam int OUT_HOLD = 4;
+  localparam int OUT_STALLS = 5;
 
   // Tiles of the directed case file
   localparam int DIR_DENSE = 0;
@@ -108,6 +109,15 @@ module tsunami_sre_tb #(
   // Tiles of the errors case file with an early tlast after short records
   localparam int ERR_EARLY_SHORT_FIRST = 14;
   localparam int ERR_EARLY_SHORT_COUNT = 4;
+
+  // Short and late tiles of the errors case file
+  localparam int ERR_CUT_ONE_BEAT = 2;
+  localparam int ERR_LATE_ONE = 5;
+  localparam int ERR_ZERO_LATE = 6;
+  localparam int ERR_ONE_A_ROW = 13;
+  localparam int ERR_SHORT_ONE_BEAT = 14;
+  localparam int ERR_ZERO_ONE_BEAT = 16;
+  localparam int ERR_SHORT_TWO_BEATS = 17;
 
   // Ports
   logic core_clk;
@@ -748,6 +758,15 @@ module tsunami_sre_tb #(
   int out_stall_mark;
   int out_hold_ptr;
   int out_hold_beat;
+  int out_low_min;
+  int out_low_span;
+  int out_high_max;
+  int out_trailer_percent;
+  int out_trailer_mark;
+  int out_low_left;
+  int out_high_left;
+  int out_stalls;
+  longint out_stall_cycles;
   int exp_ptr;
   int out_beat;
   int count_out;
@@ -878,6 +897,27 @@ module tsunami_sre_tb #(
               if (m_axis_tvalid && !take)
                 out_stall_left = out_stall_left - 1;
             end
+          end
+        end
+        OUT_STALLS: begin
+          // Stall ahead of a trailer, or when the release runs out
+          if (out_low_left == 0 && p < plan_length && b == tile_out_count[plan_tile[p]] - 1 &&
+              out_trailer_mark != p) begin
+            out_trailer_mark = p;
+            if (random_out(100) < out_trailer_percent)
+              out_high_left = 0;
+          end
+          if (out_low_left == 0 && out_high_left == 0) begin
+            out_low_left = out_low_min + random_out(out_low_span);
+            out_high_left = 1 + random_out(out_high_max);
+            out_stalls++;
+          end
+          ready = out_low_left == 0;
+          if (out_low_left > 0) begin
+            out_low_left = out_low_left - 1;
+            out_stall_cycles++;
+          end else begin
+            out_high_left = out_high_left - 1;
           end
         end
         default:
@@ -3025,6 +3065,144 @@ module tsunami_sre_tb #(
     check_idle(3'b001, "after the directed cases");
   endtask
 
+  // Tiles in flight toward the packer, counted at the ports as first beats taken less trailers taken.
+  // A tile of one beat can start before its handshake, when the beat enters the ring, so this count can
+  // trail the tile FIFO but never run ahead of it. At 4 the FIFO is full and no first beat may be taken.
+  localparam int FIFO_ENTRIES = 4;
+  bit flight_watch;
+  int flight_starts;
+  int flight_trailers;
+  int flight_peak;
+  longint flight_full_cycles;
+  longint flight_held_cycles;
+  int flight_held_tiles;
+  int flight_held_mark;
+
+  always @(posedge core_clk) begin : flight_monitor
+    int flight;
+    if (flight_watch && !core_quiet()) begin
+      flight = flight_starts - flight_trailers;
+      if (flight == FIFO_ENTRIES) begin
+        flight_full_cycles++;
+        if (s_axis_tvalid && in_beat == 0) begin
+          flight_held_cycles++;
+          if (flight_held_mark != in_ptr) begin
+            flight_held_mark = in_ptr;
+            flight_held_tiles++;
+          end
+          if (s_axis_tready)
+            fail($sformatf("s_axis_tready high for the first beat of plan entry %0d with %0d tiles in flight",
+                           in_ptr, flight));
+        end
+      end
+      if (s_axis_tvalid && s_axis_tready && in_beat == 0)
+        flight_starts++;
+      if (m_axis_tvalid && m_axis_tready && m_axis_tlast)
+        flight_trailers++;
+      flight = flight_starts - flight_trailers;
+      if (flight > flight_peak)
+        flight_peak = flight;
+      if (flight > FIFO_ENTRIES)
+        fail($sformatf("%0d tiles in flight, more than the tile FIFO's %0d entries", flight, FIFO_ENTRIES));
+    end
+  end
+
+  // Short tiles of the errors case file, and with late_percent a tile whose tlast comes a beat late
+  function automatic int fifo_short_tile(input int late_percent);
+    int pick;
+    if (random_test(100) < late_percent)
+      return ERR_LATE_ONE;
+    pick = random_test(20);
+    if (pick < 6)
+      return ERR_ZERO_ONE_BEAT;
+    if (pick < 9)
+      return ERR_SHORT_ONE_BEAT;
+    if (pick < 11)
+      return ERR_CUT_ONE_BEAT;
+    if (pick < 14)
+      return ERR_SHORT_TWO_BEATS;
+    if (pick < 17)
+      return ERR_ONE_A_ROW;
+    return ERR_ZERO_LATE;
+  endfunction
+
+  // Short tiles back to back against a sink that stalls for low_min to low_min + low_span - 1 cycles and
+  // then takes beats for 1 to high_max cycles. With trailer_percent a stall also starts ahead of a trailer.
+  task automatic fifo_phase(input string name, input int tiles, input int low_min, input int low_span,
+                            input int high_max, input int trailer_percent, input int late_percent);
+    int p;
+    longint full_before;
+    longint held_before;
+    int held_tiles_before;
+    int stalls_before;
+    phase_begin(name);
+    full_before = flight_full_cycles;
+    held_before = flight_held_cycles;
+    held_tiles_before = flight_held_tiles;
+    stalls_before = out_stalls;
+    out_low_min = low_min;
+    out_low_span = low_span;
+    out_high_max = high_max;
+    out_trailer_percent = trailer_percent;
+    out_low_left = 0;
+    out_high_left = 0;
+    out_mode = OUT_STALLS;
+    for (int i = 0; i < tiles; i++)
+      p = plan_add(fifo_short_tile(late_percent), 1'b0);
+    push_limit = plan_length;
+    pusher_on = 1'b1;
+    run_plan(plan_length, 300 * tiles);
+    out_mode = OUT_ALWAYS;
+    note($sformatf("%0d tiles, %0d sink stalls, %0d cycles with %0d tiles in flight", tiles, out_stalls - stalls_before,
+                   flight_full_cycles - full_before, FIFO_ENTRIES));
+    note($sformatf("%0d of those cycles held the first beat of %0d tiles", flight_held_cycles - held_before,
+                   flight_held_tiles - held_tiles_before));
+    phase_end();
+  endtask
+
+  task automatic test_fifo_full();
+    logic [2:0] errors;
+    int first;
+    start_up();
+    watchdog_limit = 60000;
+    reg_write(ADDR_CTRL, 32'h1);
+    flight_watch = 1'b1;
+    first = plan_length;
+
+    // Short tiles alone fill the FIFO, but the pacing guard then holds the fourth tile's tlast beat until the
+    // oldest trailer is taken. A bitmap tile whose tlast comes late ends without the guard, so with late tiles
+    // among the short ones the next tile's first beat reaches the port while four tiles are in flight.
+    fifo_phase("tile FIFO full, long sink stalls at trailers", 64, 16, 96, 8, 100, 0);
+    fifo_phase("tile FIFO full, late tiles among short ones", 64, 16, 96, 8, 100, 25);
+    fifo_phase("tile FIFO full, sink released one cycle at a time", 32, 4, 24, 1, 100, 25);
+    in_mode = IN_RANDOM;
+    in_valid_percent = 60;
+    fifo_phase("tile FIFO full, ingress gaps", 32, 8, 64, 4, 100, 25);
+    in_mode = IN_ALWAYS;
+    flight_watch = 1'b0;
+
+    // The run must have reached the full FIFO with a first beat waiting
+    phase = "tile FIFO full";
+    $display("FIGURE fifo_full_cycles %0d", flight_full_cycles);
+    $display("FIGURE fifo_full_held_cycles %0d", flight_held_cycles);
+    $display("FIGURE fifo_full_held_tiles %0d", flight_held_tiles);
+    $display("FIGURE fifo_full_tiles %0d", plan_length - first);
+    $display("FIGURE fifo_full_stalls %0d", out_stalls);
+    note($sformatf("%0d tiles, %0d sink stalls over %0d cycles, at most %0d tiles in flight", plan_length - first,
+                   out_stalls, out_stall_cycles, flight_peak));
+    if (flight_full_cycles == 0)
+      fail($sformatf("no cycle with %0d tiles in flight, so the tile FIFO was never seen full", FIFO_ENTRIES));
+    if (flight_held_cycles == 0)
+      fail($sformatf("no first beat offered with %0d tiles in flight", FIFO_ENTRIES));
+    if (flight_starts != plan_length - first || flight_trailers != plan_length - first)
+      fail($sformatf("%0d first beats and %0d trailers taken for %0d tiles", flight_starts, flight_trailers,
+                     plan_length - first));
+    errors = '0;
+    for (int p = first; p < plan_length; p++)
+      errors |= tile_errors(plan_tile[p]);
+    check_idle(errors, "after the tile FIFO cases");
+  endtask
+
   // File name of a case path without its folder and extension
   function automatic string case_title(input string path);
     int first;
@@ -3157,6 +3335,14 @@ module tsunami_sre_tb #(
     end
   end
 
+  initial begin : run_fifo_full
+    wait (test_go);
+    if (test_name == "fifo_full") begin
+      test_fifo_full();
+      test_done = 1'b1;
+    end
+  end
+
   initial begin : run_shape
     wait (test_go);
     if (test_name == "shape") begin
@@ -3228,6 +3414,15 @@ module tsunami_sre_tb #(
     out_stall_mark = -1;
     out_hold_ptr = -1;
     out_hold_beat = 0;
+    out_low_min = 0;
+    out_low_span = 1;
+    out_high_max = 1;
+    out_trailer_percent = 0;
+    out_trailer_mark = -1;
+    out_low_left = 0;
+    out_high_left = 0;
+    out_stalls = 0;
+    out_stall_cycles = 0;
     exp_ptr = 0;
     out_beat = 0;
     count_out = 0;
@@ -3238,6 +3433,14 @@ module tsunami_sre_tb #(
     peers_follow_port = 1'b0;
     port_reset_checks = 1'b0;
     trace_on = 1'b0;
+    flight_watch = 1'b0;
+    flight_starts = 0;
+    flight_trailers = 0;
+    flight_peak = 0;
+    flight_full_cycles = 0;
+    flight_held_cycles = 0;
+    flight_held_tiles = 0;
+    flight_held_mark = -1;
     core_trace_count = 0;
     cfg_trace_count = 0;
     write_lock = 1'b0;
@@ -3261,6 +3464,7 @@ module tsunami_sre_tb #(
     case_path = "";
     case (test_name)
       "workload", "latency", "window", "errors", "directed": case_path = {"tests/cases/", test_name, ".hex"};
+      "fifo_full": case_path = "tests/cases/errors.hex";
       "registers": case_path = "tests/cases/queue.hex";
       "backpressure": case_path = seed % 2 == 0 ? "tests/cases/random_2.hex" : "tests/cases/random_1.hex";
       "boundaries": case_path = "tests/cases/worst.hex";
@@ -3275,7 +3479,7 @@ module tsunami_sre_tb #(
 
     case (test_name)
       "workload", "latency", "window", "errors", "registers", "backpressure", "boundaries", "core_reset",
-      "cfg_reset", "both_resets", "directed", "shape": begin
+      "cfg_reset", "both_resets", "directed", "fifo_full", "shape": begin
         test_go = 1'b1;
         wait (test_done);
       end
