@@ -21,6 +21,7 @@ runs=(
   "+test=cfg_reset"
   "+test=both_resets"
   "+test=directed"
+  "+test=fifo_full +seed=1"
 )
 
 # Runs that depend on the alignment window, repeated with ALIGN_BEATS at 3
