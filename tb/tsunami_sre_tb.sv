@@ -3095,15 +3095,17 @@ module tsunami_sre_tb #(
                            in_ptr, flight));
         end
       end
-      if (s_axis_tvalid && s_axis_tready && in_beat == 0)
-        flight_starts++;
       if (m_axis_tvalid && m_axis_tready && m_axis_tlast)
         flight_trailers++;
+      if (s_axis_tvalid && s_axis_tready && in_beat == 0) begin
+        flight_starts++;
+        if (flight_starts - flight_trailers > FIFO_ENTRIES)
+          fail($sformatf("first beat of plan entry %0d taken with %0d tiles in flight, more than the tile FIFO's %0d",
+                         in_ptr, flight_starts - flight_trailers, FIFO_ENTRIES));
+      end
       flight = flight_starts - flight_trailers;
       if (flight > flight_peak)
         flight_peak = flight;
-      if (flight > FIFO_ENTRIES)
-        fail($sformatf("%0d tiles in flight, more than the tile FIFO's %0d entries", flight, FIFO_ENTRIES));
     end
   end
 
