@@ -190,7 +190,7 @@ $(STAMPS)/10_detail.inputs: $(ROOT)/flow/gate_clone.tcl $(ROOT)/flow/scan_tree.t
 	$(ROOT)/flow/port_path.tcl
 $(eval $(call stage,11_cts,$(RESULTS)/10_detail.odb,cts))
 $(STAMPS)/11_cts.inputs: $(ROOT)/flow/padding.tcl $(ROOT)/flow/crossing.tcl $(ROOT)/flow/hold_cells.tcl \
-	$(ROOT)/flow/restitch.tcl
+	$(ROOT)/flow/restitch.tcl $(ROOT)/flow/series_buffers.tcl
 $(eval $(call stage,12_shift,$(RESULTS)/11_cts.odb,shift_hold))
 $(STAMPS)/12_shift.inputs: $(ROOT)/flow/padding.tcl $(ROOT)/flow/hold_cells.tcl
 # The global route stage draws its congestion map, which needs the GUI

@@ -308,6 +308,8 @@ detailed_placement
 # the difference between the placement estimate and the extracted route.
 # As in the placement stage, no buffer is removed: the banks' outputs would be left driving long wires again.
 repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal
+source $::env(ROOT)/flow/series_buffers.tcl
+remove_series_buffers
 source $::env(ROOT)/flow/hold_cells.tcl
 keep_dont_touch_nets
 free_hold_cells
