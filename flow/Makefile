@@ -187,7 +187,7 @@ $(eval $(call stage,8_place,$(RESULTS)/7_pdn.odb,place))
 $(eval $(call stage,9_stitch,$(RESULTS)/8_place.odb,stitch))
 $(eval $(call stage,10_detail,$(RESULTS)/9_stitch.odb,detail))
 $(STAMPS)/10_detail.inputs: $(ROOT)/flow/gate_clone.tcl $(ROOT)/flow/scan_tree.tcl $(ROOT)/flow/padding.tcl \
-	$(ROOT)/flow/port_path.tcl
+	$(ROOT)/flow/port_path.tcl $(ROOT)/flow/series_buffers.tcl
 $(eval $(call stage,11_cts,$(RESULTS)/10_detail.odb,cts))
 $(STAMPS)/11_cts.inputs: $(ROOT)/flow/padding.tcl $(ROOT)/flow/crossing.tcl $(ROOT)/flow/hold_cells.tcl \
 	$(ROOT)/flow/restitch.tcl $(ROOT)/flow/series_buffers.tcl

@@ -47,30 +47,9 @@ if {$::env(GATE_CLOCK_LEAD) > 0} {
 }
 repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal
 
-# Take out setup repair's buffers that drive nothing but another buffer, then repair again without buffering
-# Setup repair strings rebuffer cells in series, each driving the next alone. In r48 58 of its 125 rebuffer cells did,
-# four and five in a row within a few um on the worst path (s_axis_tlast into the packer's tag flag), about 17 ps each.
-# remove_buffers strips every buffer when it is given none, so it runs only on a list that is not empty.
-set series {}
-foreach inst [$block getInsts] {
-    if {![string match rebuffer* [$inst getName]] || [$inst isDoNotTouch]} continue
-    set loads {}
-    set output [[$inst findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads [$iterm getInst]
-        }
-    }
-    if {[llength $loads] == 1 && [llength [$output getBTerms]] == 0 &&
-        [string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
-        lappend series [$inst getName]
-    }
-}
-puts "setup repair left [llength $series] buffers that drive only another buffer"
-if {[llength $series] > 0} {
-    remove_buffers {*}$series
-    repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal -skip_buffering
-}
+# Take out setup repair's series buffers (flow/series_buffers.tcl)
+source $::env(ROOT)/flow/series_buffers.tcl
+remove_series_buffers
 if {$::env(GATE_CLOCK_LEAD) > 0} {
     unset_path_exceptions -to $gate_enables
 }
