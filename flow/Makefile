@@ -84,11 +84,13 @@ PLACE_DENSITY ?= 0.60
 # timing-driven repair, at 12% overflow, and went back to the snapshot taken right after that repair, at 19.5%: the
 # middle third of the die then held 0.66 to 0.70 of its free area in cells against a target of 0.60, and the ends
 # 0.28 to 0.47 (r45). PLACE_REWEIGHT_OVERFLOW: the overflows in percent at which the timing-driven mode repairs and
-# weights the nets, the tool's own when empty (63% and 19% in r45).
+# weights the nets, the tool's own when empty (r45 and r49 repaired at 63% and 19% with it). With the second repair
+# at 35% the placement of 09411fc's netlist converged at 10% (r48), and its global route overflowed by 540 tracks
+# against 1,036 for the same netlist placed with the tool's own (r49).
 # PLACE_MAX_PHI: the placer's largest step in its density penalty, the tool's own (1.05) when empty. Placing on past
 # the divergence (r47) ended in GPL-0307 at 14.9% overflow, rising from 13.1%, where the tool advises a smaller value.
 PLACE_REVERT ?= 1
-PLACE_REWEIGHT_OVERFLOW ?=
+PLACE_REWEIGHT_OVERFLOW ?= 64 35
 PLACE_MAX_PHI ?=
 export SLICE_COLUMN_SHARE PLACE_TIMING_DRIVEN SLICE_COLUMN_KEEPOUT PLACE_DENSITY PLACE_REVERT PLACE_REWEIGHT_OVERFLOW \
 	PLACE_MAX_PHI

@@ -512,7 +512,7 @@ if {$timing_driven} {
 
 # Set the timing-driven repairs' overflows and the placer's reaction to divergence (the Makefile gives the reasons)
 set reweight [expr {[info exists ::env(PLACE_REWEIGHT_OVERFLOW)] ? [string trim $::env(PLACE_REWEIGHT_OVERFLOW)] : ""}]
-if {$reweight ne ""} {
+if {$reweight ne "" && $timing_driven} {
     foreach percent $reweight {
         if {![string is integer -strict $percent] || $percent <= 0 || $percent > 100} {
             error "PLACE_REWEIGHT_OVERFLOW must list percentages from 1 to 100, not '$reweight'"

@@ -559,3 +559,63 @@ every figure that includes a macro arc is an estimate.
      - not run
      - as r43
      - as r43
+   * - `r47 <r47_converged_placement.rst>`__
+     - 79adfe6 (09411fc's RTL) with PLACE_REVERT=0, 6 threads
+     - global placement, stopped (GPL-0307)
+     - not reached
+     - not reached
+     - not timed
+     - not routed
+     - not run
+     - not reached
+     - not reached
+   * - `r48 <r47_converged_placement.rst>`__
+     - 79adfe6 with PLACE_REWEIGHT_OVERFLOW="64 35" (converged global placement), 6 threads
+     - global route
+     - -119.9 (placed), -172.5 (after the trees), -172.8 (route estimate)
+     - -5.31 (placed), -18.4 (after the trees), -382.5 (route estimate)
+     - 3.0 after 2,273 hold cells; shift 8.4; -13.0 (route estimate)
+     - 540 tracks in 362 gcells, center cut 92.5%
+     - not run
+     - 22,943 (placed)
+     - 144,069 (placed)
+   * - `r49 <r47_converged_placement.rst>`__
+     - 79adfe6 with the defaults (placement reverted at 19.3%), 6 threads
+     - global route
+     - -22.8 (placed), -74.3 (after the trees), -210.8 (route estimate)
+     - -0.17 (placed), -1.53 (after the trees), -283.6 (route estimate)
+     - -0.8 after 2,204 hold cells; shift 7.2; -20.1 (route estimate)
+     - 1,036 tracks in 665 gcells, center cut 97.3%
+     - not run
+     - 22,310 (placed)
+     - 138,922 (placed)
+   * - `r50 <r47_converged_placement.rst>`__
+     - 8124637 with PLACE_MAX_PHI=1.02, 6 threads
+     - global placement, not finished when recorded
+     - not reached
+     - not reached
+     - not timed
+     - not routed
+     - not run
+     - not reached
+     - not reached
+   * - `r51 <r47_converged_placement.rst>`__
+     - r48's stitched placement with 6e952b5's detailed placement stage (series buffers taken out), 6 threads
+     - global route
+     - -36.4 (placed), -61.9 (after the trees), -151.1 (route estimate)
+     - -0.24 (placed), -3.79 (after the trees), -346.7 (route estimate)
+     - 2.9 after 2,286 hold cells; shift 8.5; -13.7 (route estimate)
+     - 535 tracks in 359 gcells, center cut 92.6%
+     - not run
+     - 22,939 (placed)
+     - 144,016 (placed)
+   * - `r52 <r47_converged_placement.rst>`__
+     - r51's detailed placement with f9f2413's tree stage (series buffers taken out there too), 6 threads
+     - global route
+     - -36.4 (placed, as r51), -61.5 (after the trees), -167.4 (route estimate)
+     - -0.24 (placed), -1.78 (after the trees), -318.1 (route estimate)
+     - 3.0 after 2,288 hold cells; shift 8.5; -10.7 (route estimate)
+     - 537 tracks in 354 gcells, center cut 91.6%
+     - not run
+     - as r51
+     - as r51

@@ -26,36 +26,51 @@ cause. Where it stands (records in `runs/`, table below):
   - a tile's `s_axis_tlast` beat enters the ring before its handshake, which the pacing guard
     holds, so tiles with an early `s_axis_tlast` stay within 20 cycles and sparse tiles run at 32
     cycles a tile;
-  - the ingress ring holds eight beats and the packer has a four-beat queue ahead of its output
-    register, so the tiles with short rows and short columns of the bench run at 32 cycles;
+  - the ingress ring holds eight beats and the packer's beat queue holds the beat on the stream
+    and four behind it, so the tiles with short rows and short columns of the bench run at 32
+    cycles;
   - the permits are picked by the alignment loop's step outcome, and tile control's bound sum is
     registered (9e0cdff), which changes no cycle at the ports;
   - tile control counts the egress beat sent as the head tile retires, beat 1 of a bitmap tile is
     taken right behind a beat 0 that is not all zero, and a bitmap tile's egress bound is one beat
     lower where its record 0 padding provably fits (1b40e00 to d890065), so every arrangement of
-    `make sweep` runs at 32 cycles a tile.
+    `make sweep` runs at 32 cycles a tile;
+  - for timing, and with no cycle changed at the ports (09411fc): tile control's FIFO entry at the
+    write pointer follows the head descriptor, so the tile start reaches none of the 176 entry
+    flops; the packer's pop waits on a registered flag and only selects outcomes worked out ahead;
+    and the oldest entry of a five-beat queue drives m_axis, so `m_axis_tready` reaches nine
+    registers instead of the 565 of the output register. Every log of `make bench` matched
+    8b648b9's line for line, and a lockstep simulation of both RTL versions outside the repository
+    compared every port in 2,394 runs and about 38 million cycles (all bench runs, 1,200
+    backpressure seeds, 76,250 random core and cfg resets of one to three cycles, runs that fill the
+    tile FIFO) with no mismatch. The bench run `fifo_full` (26d5c4c) fills the tile FIFO from the
+    ports, which no other run does.
 
-  Every bench run passes with `ALIGN_BEATS` at 2 and at 3, and signoff's lock, design, bench,
-  coverage and mutant checks pass on cb19bbf (d890065's RTL), with 100% of lines and branches and
-  the three survivors of before.
+  Every bench run passes with `ALIGN_BEATS` at 2 and at 3 (18 runs), `make sweep` passes all
+  4,320 runs on 09411fc, and signoff's lock, design, bench, coverage and mutant checks pass on
+  c532f43 (09411fc's RTL), with 100% of lines and branches and one survivor more than before (see
+  the table). signoff's bench runs the 12 entries of `design.json`, its limit, so it does not run
+  `fifo_full`.
 - Area: the ring, the queue and the guard add 2,514 flops, so the starting utilization in the
-  outline fixed at freeze is 53.42% against 48% (`starting_utilization`, 8e2fc0d in CI).
-- Layout (records [r38](runs/r38_hold_cells.rst) and [r43](runs/r43_throughput_repair.rst)): at the
-  default target density of 0.60 the RTL before the throughput repairs places at -12.71 ps (r42), and
-  after the trees reads -152.9 ps on the enables of the packer's queue gates, whose clock pins lead
-  their flops by 77 to 148 ps. Hold repair may now use the platform's delay cells, and the tree stage
-  links each chain's flops leaf by leaf, so hold repair meets its margin with 2,512 cells instead of
-  about 11,000 (2.9 ps, r42). The ready path is built beside its pins (+13.4 ps in r42). The tree
-  builder left 4 gates of r42 and one of r43 on no clock net, which the scan shift simulation of r42's
-  netlist showed on 7 chains; from 7f61809 the tree stage hangs such gates on the gates' tree and
-  stops on any clock pin left on no net. The current RTL places at -74.4 ps (r43), led by
-  `s_axis_tlast` into tile control's FIFO entries and the ready path at -28.8 ps, and reads
-  -130.8 ps after the trees; r45 repeats r43's tree stage with the fix (-130.8 ps after the trees,
-  and all 16 chains of its netlist shift their pattern).
-- Routability: r42's global route overflows by 677 tracks in 456 gcells (center cut 90.5%), half of
-  r34's 1,310, and reads -192.1 ps on its estimate. The current RTL's (r45) overflows by 994 tracks
-  in 635 gcells (center cut 92.2%) and reads -257.8 ps, on `m_axis_tready` into the packer's output
-  register. No
+  outline fixed at freeze is 53.34% against 48% (`starting_utilization`; 09411fc's RTL in r52's
+  floorplan, 126,189 cells and 23,231 flops).
+- Layout (record [r47](runs/r47_converged_placement.rst); earlier runs in
+  [r38](runs/r38_hold_cells.rst) and [r43](runs/r43_throughput_repair.rst)): every global placement
+  from r42 to r46 saw divergence after its second timing-driven repair and went back to a snapshot at
+  19.5% overflow, which left the middle of the die over its target density. With that repair at 35%
+  overflow (`PLACE_REWEIGHT_OVERFLOW="64 35"`) the placement converges at 10% (r48). Setup repair
+  strung buffers in series, each driving only the next (58 in r48's detailed placement, four and
+  five in a row on its worst path), and from 6e952b5 and f9f2413 the detailed placement and tree
+  stages take them out and repair again without buffering. r52, the current RTL with both, places
+  at -36.4 ps and -0.24 ns, within the placement aim of about -45 ps, reads -61.5 ps and -1.78 ns
+  after the trees (r45: -130.8 ps, -75.2 ns), meets hold at 3.0 ps and 8.5 ps in shift mode, and all
+  16 chains of its shift-mode netlist shift their pattern. The hold-cell repair, leaf-ordered chains,
+  the ready path beside its pins and the gates' lead allowance of r38 to r44 stay in the flow.
+- Routability: the converged placement halves the global route's overflow. r52's overflows by 537
+  tracks in 354 gcells (center cut 91.6%), against 1,036 for the same netlist placed as before (r49)
+  and 994 for r45, and reads -167.4 ps and -318.1 ns on its estimate, led by the packer's fill
+  pointer into the beat queue. The overflow stands at the pin edge of bank 3 and in the south band
+  below it (x 180 to 200 um, 439 tracks) and at bank 4 (92). No
   placement of the current RTL has been routed in detail. On earlier RTL, r25 (7ca5ffb) fell from 99,052 violations after
   iteration 0 to 1,942 after iteration 12 and was stopped unfinished, and r29 (faf45bb) read 79,379
   after iteration 2 (record [r27](runs/r27_stacked_columns.rst)). The detailed router needs about
@@ -90,8 +105,8 @@ of 955bf7a.
 | throughput, up to 85% density | <= 32 cycles a tile | workload class 32.00 (85% mixes, all-zero and nearly empty tiles of both formats, short rows and short columns at the start and in mid-tile, record 0 of 33 and 34 halfwords); each of the directed run's 30 figures 32.00, among them dense and all zero alternating (goal 33.5) and six 870-nonzero tiles with short columns or short rows in mid-tile (32.50 to 33.50 on 86b7891); `make sweep`: all 2,160 short-row and short-column arrangements 32.00 (259 over 32 on 86b7891), worst latency 19, in both window settings | signoff bench, `test=workload` and `test=directed`; `make sweep` | d890065 (tested at 77eedc0), both `ALIGN_BEATS` settings | met |
 | throughput, dense | <= 35 cycles a tile | 35.00 | signoff bench, `test=workload` | d890065, both `ALIGN_BEATS` settings | met |
 | latency, last ingress beat to first egress beat | <= 20 cycles, every tile, with `m_axis_tready` high from four cycles before the last ingress beat | every tile of all 17 runs within the bound (the bench checks each tile); early-tlast tiles alone 11 to 14 cycles (24, 24, 21 and 21 on faf45bb); a scratch bench outside the repository read 19 at worst over 40 sets of 600 tiles with `m_axis_tready` low before that window | signoff bench, every run, and `make bench` | d219cc8 | met |
-| coverage | 90% of lines and branches | 100% of lines (1,003) and of branches (389) | signoff coverage | d219cc8's RTL (eb516f0) | met |
-| mutants | 85% over all modules, 70% in control | 29 of 30 (96.7%), 18 of 20 (90%), the same three survivors as before; on the repaired RTL they show at no port in 148 runs each (about 2.75 million cycles compared with the design at every port, stress tiles and one-cycle resets included; [r34](runs/r34_density.rst)), and the RTL before the guard's repair gave the same ([r21](runs/r21_supply_grid.rst)) | signoff mutants; a scratch lockstep bench outside the repository | d219cc8's RTL (eb516f0); 51e3805 for the lockstep runs | met |
+| coverage | 90% of lines and branches | 100% of lines (1,043) and of branches (422) | signoff coverage | c532f43 (09411fc's RTL) | met |
+| mutants | 85% over all modules, 70% in control | 29 of 30 (96.7%), 17 of 20 (85%) on c532f43's RTL: the three survivors of before and one more, the tile FIFO entries' load during reset (`u_core_reset.stage[2]` stuck at 0 in `entry_load`), which no port can show, since the entry at the write pointer loads in every cycle that no tile is open and the others are written before they are read; on d219cc8's RTL 29 of 30 and 18 of 20, whose survivors showed at no port in 148 lockstep runs of about 2.75 million cycles ([r34](runs/r34_density.rst)) | signoff mutants; a scratch lockstep bench outside the repository | c532f43 (09411fc's RTL); d219cc8's RTL (eb516f0) and 51e3805 for the earlier lockstep runs | met |
 | core_clk setup at SS, placed, ideal clocks | WNS >= 0 (placement aim: about -45 ps, 5% of the period) | **r43, the current RTL (d890065) at 0.60 with the gates' lead allowed for: -74.4 ps WNS, -12.87 ns TNS** (s_axis_tlast into tile control's FIFO entries; the ready path -28.8 ps); r42, the RTL before (614b920) with the same placement flow: -12.71 ps, -0.09 ns (the packer's queue gate enables; the ready path +13.4 ps beside its pins); r44 (r42 with the lead allowed for) -9.25 ps, -0.25 ns; r34 at 0.56: -101.1 ps WNS (11.4%), -0.35 ns TNS, 39 endpoints (the loop step into `permit_body_q`; then -58.1, -52.1 and -40.2 ps into the ingress handshake, every other path within 8.4 ps); r35 at 0.60: -94.3 ps, -0.34 ns; r36 (9e0cdff, shorter permit paths) -161.3 ps, -20.2 ns, 503 endpoints (the record select into the expansion stage, untouched by the change); r37 (9e0cdff at 0.60) -133.6 ps, -2.23 ns, 445 endpoints (the descriptor queue's read data into `permit_body_q`, an estimate); r31 at 0.52: -201.4 ps WNS (22.7%), -382.7 ns TNS, 6,456 endpoints; r30, the reset repair alone, -111.7 ps, -8.25 ns (tile control's pacing sums into the permit); r29: -22.2 ps WNS (2.5%), -0.227 ns TNS (worst the unpacker's read_slot into the length tables); -27.2 ps WNS (3.1%), -0.077 ns TNS (worst the unpacker step into the ingress permits, then -15.5 ps, and -11.6 ps from s_axis_tlast to s_axis_tready); r22c, with the columns off the pin edges: -37.5 ps, -0.186 ns | [r43](runs/r43_throughput_repair.rst), [r42, r44](runs/r38_hold_cells.rst), [r34 to r37](runs/r34_density.rst), [r31, r30](runs/r30_port_repairs.rst), [r29](runs/r27_stacked_columns.rst), [r21b](runs/r21_supply_grid.rst), [r22c](runs/r22_clock_gate_copies.rst) | cb19bbf (r43), f502a89 (r42), 2468fdd (r44), 6 threads; b5152d5 with flow 51e3805, 6 threads (r34, r35); 9e0cdff, 6 threads (r36, r37); d99dc1b (r31), 6673aa0 with flow 0286adc (r30), no padding; faf45bb, flow e02d3d7 with `DETAIL_PADDING=1` (r29); 7ca5ffb, flow a979cb3 with `SLICE_COLUMN_SHARE=100` (the default from b3e59f2 on), 7 threads; r22c flow b21ac82 | open: the placement aim is missed (`placed_setup_wns`) |
 | same, columns in the middle third of each slice, old outline and grid | WNS >= 0 (placement aim: about -45 ps, 5% of the period) | -46.3 ps WNS (5.2%), -0.17 ns TNS, 49 endpoints (worst the landed beat's zero test into the ingress permits; next -21.0 ps) | [r18](runs/r17_early_selects.rst) | 7ca5ffb, flow 07ebc11 with `CONTROL_SPINE_UNITS="u_tile_ctrl u_egress_pack"` (the default from then on) | superseded |
 | same, zero test by bit slice | same | -54.7 ps WNS (6.2%), -0.18 ns TNS, 28 endpoints (worst tile control's pace_ok into the permits) | [r19](runs/r17_early_selects.rst) | 31133d6 (RTL change taken back) | superseded: the same split is back in faf45bb (r29) |
