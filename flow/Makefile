@@ -87,7 +87,7 @@ PLACE_DENSITY ?= 0.60
 # weights the nets, the tool's own when empty (r45 and r49 repaired at 63% and 19% with it). With the second repair
 # at 35% the placement of 09411fc's netlist converged at 10% (r48), and its global route overflowed by 540 tracks
 # against 1,036 for the same netlist placed with the tool's own (r49).
-# PLACE_MAX_PHI: the placer's largest step in its density penalty, the tool's own (1.05) when empty. Placing on past
+# PLACE_MAX_PHI: the placer's largest step in its density penalty, the tool's own when empty. Placing on past
 # the divergence (r47) ended in GPL-0307 at 14.9% overflow, rising from 13.1%, where the tool advises a smaller value.
 PLACE_REVERT ?= 1
 PLACE_REWEIGHT_OVERFLOW ?= 64 35
