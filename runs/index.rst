@@ -591,14 +591,14 @@ every figure that includes a macro arc is an estimate.
      - 138,922 (placed)
    * - `r50 <r47_converged_placement.rst>`__
      - 8124637 with PLACE_MAX_PHI=1.02, 6 threads
-     - global placement, not finished when recorded
-     - not reached
-     - not reached
+     - tree stage, stopped
+     - -93.8 (global placement), -15.6 (placed)
+     - -0.02 (placed)
      - not timed
      - not routed
      - not run
-     - not reached
-     - not reached
+     - not read
+     - 137,618 (placed)
    * - `r51 <r47_converged_placement.rst>`__
      - r48's stitched placement with 6e952b5's detailed placement stage (series buffers taken out), 6 threads
      - global route
