@@ -306,7 +306,8 @@ detailed_placement
 # Repair setup, then hold at both corners with a margin
 # The hold margin of 10 ps holds 5 ps for the B0 stepping's hold uncertainty, 10 ps against A0's 5 ps, and 5 ps for
 # the difference between the placement estimate and the extracted route.
-# As in the placement stage, no buffer is removed: the banks' outputs would be left driving long wires again.
+# As in the placement stage, setup repair removes no buffer, since the banks' outputs would be left driving long wires
+# again. Only its own buffers that drive nothing but another buffer are taken out after it.
 repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal
 source $::env(ROOT)/flow/series_buffers.tcl
 remove_series_buffers
