@@ -2,7 +2,8 @@
 
 module tile_ctrl #(
   parameter int READ_LIMIT = 11,
-  parameter int EGRESS_LIMIT = 19
+  parameter int EGRESS_LIMIT = 19,
+  parameter int RECORD_LIMIT = 18
 ) (
   input  logic                  core_clk,
   input  logic                  core_reset,
@@ -28,6 +29,7 @@ module tile_ctrl #(
   output logic                  pace_ok,
 
   input  logic                  read_issue,
+  input  logic                  record_popped,
   input  logic                  egress_beat_sent,
   output logic [2:0]            egress_tile_count_next,
   output logic [11:0]           egress_tile_tag,
@@ -141,14 +143,18 @@ module tile_ctrl #(
   assign egress_tile_next_dest = fifo_entry[fifo_read_next][31:0];
 
   // Pacing of tlast beats. A tile's first egress beat waits for the column
-  // reads and the egress beats of every tile before it. Reads are owed 32 for
-  // every tile whose tlast beat was taken, less the reads issued, and may go
-  // below zero while the open tile's first column group is read. Egress beats
+  // reads, the records and the egress beats of every tile before it. Reads are
+  // owed 32 for every tile whose tlast beat was taken, less the reads issued,
+  // and may go below zero while the open tile's first column group is read.
+  // Records are owed the same 32, less the records that the packer takes, one
+  // a cycle at most. After a stall of the sink the packer's buffer is full and
+  // the reads wait for its room, so only the records owed show how late the
+  // tile's first beat can come. Egress beats
   // are bounded by the tile's ingress beats plus two (record 0 alone in the
   // first payload beat, and the trailer), one less when the unpacker finds
   // that a bitmap tile's record 0 padding fits in its tlast beat (bound_trim),
   // kept with the tile's FIFO entry and dropped when its trailer is taken.
-  // Both sums are one cycle late, which only makes them larger.
+  // The sums are one cycle late, which only makes them larger.
   logic [1:0]      open_entry;
   logic [1:0]      close_entry;
   logic [1:0]      last_entry;
@@ -164,12 +170,16 @@ module tile_ctrl #(
   logic            pop_seen;
   logic signed [8:0] reads_owed;
   logic signed [8:0] reads_left;
+  logic signed [8:0] records_owed;
+  logic signed [8:0] records_left;
+  logic            records_ok;
   logic [8:0]      bound_sum;
   logic [8:0]      egress_due;
 
   assign close_entry = in_tile ? open_entry : fifo_write;
   assign beats_after = ~in_tile ? 6'd1 : (open_beats == 6'h3f) ? open_beats : open_beats + 6'd1;
   assign reads_left = reads_owed - (issue_seen ? 9'sd1 : 9'sd0);
+  assign records_left = records_owed - (record_popped ? 9'sd1 : 9'sd0);
   assign tile_bound = in_tile ? 7'(open_beats) + 7'd3 : 7'd3;
 
   always_ff @(posedge core_clk) begin
@@ -184,6 +194,8 @@ module tile_ctrl #(
       issue_seen <= 1'b0;
       pop_seen <= 1'b0;
       reads_owed <= '0;
+      records_owed <= '0;
+      records_ok <= 1'b1;
     end else begin
       issue_seen <= read_issue;
       pop_seen <= egress_tile_pop;
@@ -224,6 +236,9 @@ module tile_ctrl #(
       end
 
       reads_owed <= beat_last ? reads_left + 9'sd32 : reads_left;
+      records_owed <= beat_last ? records_left + 9'sd32 : records_left;
+      records_ok <= beat_last ? (records_left + 9'sd32 <= $signed(9'(RECORD_LIMIT))) :
+                                (records_left <= $signed(9'(RECORD_LIMIT)));
     end
   end
 
@@ -285,7 +300,7 @@ module tile_ctrl #(
   assign beat_second_body = ~in_tile & ~head_desc[44];
 
   assign egress_due = (closed[pace_read] & ~out[pace_read]) ? bound_sum - 9'(head_sent) : bound_sum;
-  assign pace_ok = (reads_owed <= $signed(9'(READ_LIMIT))) & (egress_due <= 9'(EGRESS_LIMIT));
+  assign pace_ok = records_ok & (reads_owed <= $signed(9'(READ_LIMIT))) & (egress_due <= 9'(EGRESS_LIMIT));
 
   // Tile counters
   // The input count is not gated: its enable, beat_last, comes from s_axis_tvalid and s_axis_tlast in

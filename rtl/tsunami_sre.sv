@@ -156,6 +156,7 @@ module tsunami_sre #(
   logic        beat_second_body;
   logic        pace_ok;
   logic        read_issue;
+  logic        record_popped;
   logic [2:0]  egress_tile_count_next;
   logic [11:0] egress_tile_tag;
   logic [31:0] egress_tile_dest;
@@ -190,6 +191,7 @@ module tsunami_sre #(
     .beat_second_body       (beat_second_body),
     .pace_ok                (pace_ok),
     .read_issue             (read_issue),
+    .record_popped          (record_popped),
     .egress_beat_sent       (egress_beat_sent),
     .egress_tile_count_next (egress_tile_count_next),
     .egress_tile_tag        (egress_tile_tag),
@@ -339,7 +341,6 @@ module tsunami_sre #(
   end
 
   // Column reader
-  logic             record_popped;
   logic             read_valid;
   logic [1:0]       read_step;
   logic [2:0]       read_group;
