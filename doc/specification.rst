@@ -1185,10 +1185,14 @@ slice 9 still stood at the pin edges of banks 3 and 4, where the wires into the
 banks turn and pass under them, and the global route overflowed in those two
 strips of the south band (runs r21b and r22a). In the north and south bands
 the columns therefore keep clear of the stretch from 3 um west of each bank's
-halo to 2 um east of its pin edge. A slice whose columns would overlap it lays
+halo to 4 um east of its pin edge. A slice whose columns would overlap it lays
 its five columns evenly over the rest of its width, up to half a pitch short of
 the next slice (8 of the 16 slices, 32 of the 80 columns, in both bands; the
-closest pair 3.0 um apart). Up to r28 such a column moved alone to the nearer
+closest pair 2.5 um apart). With a clear stretch of 2 um east of the edge, a
+column of slice 7 and one of slice 9 stood 3.5 um east of the pin edges of
+banks 3 and 4. Their cells block most M2 tracks of every row across the south
+band, where the nets across the center pass under bank 3, and the global route
+overflowed in those two gcell columns (run r52). Up to r28 such a column moved alone to the nearer
 end of the stretch, within 1.5 to 3.5 um of another column, and the detailed
 route's markers gathered on those strips (record r27). The placer's own fences are not used, because with
 regions smaller than the fixed area it diverges. The columns are released for repair and

@@ -73,6 +73,14 @@ PLACE_TIMING_DRIVEN ?= 1
 # SLICE_COLUMN_KEEPOUT: the stretch in um west of each bank's halo that the register columns of the north and south
 # bands leave clear (0 up to r22a)
 SLICE_COLUMN_KEEPOUT ?= 3
+# SLICE_COLUMN_CLEAR_EAST: how far in um east of a bank's pin edge the same columns stay clear (2 up to r52). At 2 the
+# respread put a column of slice 7 at x 192.3 and one of slice 9 at x 241.1, 3.5 um east of the pin edges of banks 3
+# and 4. Their SDFHx1 cells block 5 of the 7 M2 tracks of every row across the whole south band, where the east-west
+# nets across the center pass under bank 3 with M4 and M6 already full, and r52's global route overflowed by 257
+# and 92 tracks in exactly those gcell columns. At 4 the stretch east of either edge holds no column, and each of the
+# two slices lays four columns west of the keep-out, 2.5 um apart, and one at the east end of its stretch. The south
+# control spine then takes 34 of its registers to x 192.1, a third of a column.
+SLICE_COLUMN_CLEAR_EAST ?= 4
 # PLACE_DENSITY: global placement's target density. 0.52 up to r33; r29 placed 48.07% of the free area at it, 8%
 # under the target. The ring, the beat queue and the guard raised the cells' share to 51.75% of the free area (r31's
 # global placement), so 0.52 left no room to cluster: the cells spread evenly over the die and paths that the repair
@@ -92,8 +100,8 @@ PLACE_DENSITY ?= 0.60
 PLACE_REVERT ?= 1
 PLACE_REWEIGHT_OVERFLOW ?= 64 35
 PLACE_MAX_PHI ?=
-export SLICE_COLUMN_SHARE PLACE_TIMING_DRIVEN SLICE_COLUMN_KEEPOUT PLACE_DENSITY PLACE_REVERT PLACE_REWEIGHT_OVERFLOW \
-	PLACE_MAX_PHI
+export SLICE_COLUMN_SHARE PLACE_TIMING_DRIVEN SLICE_COLUMN_KEEPOUT SLICE_COLUMN_CLEAR_EAST PLACE_DENSITY PLACE_REVERT \
+	PLACE_REWEIGHT_OVERFLOW PLACE_MAX_PHI
 # CORE_GRID: the core's supply grid, via stacks from every rail to M9 ("stacks", up to r23) or rails to M5 straps
 # joined to M9 by M6 straps ("mesh", r25 on); flow/pdn_grid.tcl gives the reasons. Recorded by the grid stage alone.
 CORE_GRID ?= mesh
@@ -101,7 +109,8 @@ export CORE_GRID
 SETTINGS_7_pdn := CORE_GRID=$(CORE_GRID)
 SETTINGS_8_place := CONTROL_SPINE=$(CONTROL_SPINE) CONTROL_SPINE_WIDTH=$(CONTROL_SPINE_WIDTH) \
 	CONTROL_SPINE_UNITS="$(CONTROL_SPINE_UNITS)" SLICE_COLUMN_SHARE=$(SLICE_COLUMN_SHARE) \
-	PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) SLICE_COLUMN_KEEPOUT=$(SLICE_COLUMN_KEEPOUT) PLACE_DENSITY=$(PLACE_DENSITY) \
+	PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) SLICE_COLUMN_KEEPOUT=$(SLICE_COLUMN_KEEPOUT) \
+	SLICE_COLUMN_CLEAR_EAST=$(SLICE_COLUMN_CLEAR_EAST) PLACE_DENSITY=$(PLACE_DENSITY) \
 	PLACE_REVERT=$(PLACE_REVERT) PLACE_REWEIGHT_OVERFLOW="$(PLACE_REWEIGHT_OVERFLOW)" PLACE_MAX_PHI=$(PLACE_MAX_PHI)
 # DETAIL_PADDING: sites kept free on either side of every cell in detailed placement (flow/padding.tcl gives the
 # first reasons; 0 by default, 1 in r28 and r29). Recorded by the stages that legalize with it, and only when it is

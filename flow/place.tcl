@@ -101,14 +101,19 @@ for {set slice 0} {$slice < 16} {incr slice} {
 # over the bank. In r21b and r22a the global route overflowed in a 5 um strip of the south band at the pin edges of
 # banks 3 and 4 (x 185 to 190 and 235 to 240), where register columns of slices 7 and 9 stood at the edges. In the
 # north and south bands, a slice whose columns would overlap the stretch from SLICE_COLUMN_KEEPOUT um west of a bank's
-# halo to 2 um east of its pin edge lays its five columns evenly over what is left of its width. The middle band,
-# where the pins are, keeps its columns, which the halo already holds off the edge. 0 moves no column (up to r22a).
+# halo to SLICE_COLUMN_CLEAR_EAST um east of its pin edge lays its five columns evenly over what is left of its width.
+# The middle band, where the pins are, keeps its columns, which the halo already holds off the edge. A keep-out of 0
+# moves no column (up to r22a).
 # Up to r28 a column in the stretch moved alone to its nearer end, next to a column of its own slice: east of bank 3
 # three columns then stood within 3.5 um (223 flops), east of bank 4 two, and the packer's logic between them filled
 # 72 to 79% of the area. The detailed route's markers gathered on exactly those strips (record r25).
 set keepout [expr {[info exists ::env(SLICE_COLUMN_KEEPOUT)] ? $::env(SLICE_COLUMN_KEEPOUT) : 0}]
 if {![string is double -strict $keepout] || $keepout < 0 || $keepout > 10} {
     error "SLICE_COLUMN_KEEPOUT must be a width from 0 to 10 um, not '$keepout'"
+}
+set clear_east [expr {[info exists ::env(SLICE_COLUMN_CLEAR_EAST)] ? $::env(SLICE_COLUMN_CLEAR_EAST) : 2}]
+if {![string is double -strict $clear_east] || $clear_east < 2 || $clear_east > 6} {
+    error "SLICE_COLUMN_CLEAR_EAST must be a width from 2 to 6 um, not '$clear_east'"
 }
 set edge_windows {}
 if {$keepout > 0} {
@@ -118,7 +123,8 @@ if {$keepout > 0} {
             error "bank [$inst getName] is [$inst getOrient]: the column keep-out knows only west-facing banks"
         }
         set edge [[$inst getBBox] xMin]
-        lappend edge_windows [list [expr {$edge - round((2.0 + $keepout) * $dbu)}] [expr {$edge + round(2.0 * $dbu)}]]
+        lappend edge_windows [list [expr {$edge - round((2.0 + $keepout) * $dbu)}] \
+            [expr {$edge + round($clear_east * $dbu)}]]
     }
 }
 set slice_columns {}
@@ -188,7 +194,7 @@ foreach base $base_columns {
     }
     lappend slice_columns $columns
 }
-puts "respread the register columns of the slices at the banks' pin edges: $columns_moved columns moved (keep-out $keepout um)"
+puts "respread the register columns of the slices at the banks' pin edges: $columns_moved columns moved (keep-out $keepout um, $clear_east um east)"
 
 # The columns' extent in x, a site to either side, which the loop island and the control spine keep clear of
 set column_spans {}
