@@ -698,6 +698,49 @@ def case_window(seed):
     return tiles
 
 
+def case_stalls(seed):
+    gen = Generator(seed)
+
+    # Three 2:4 tiles, the second with 18 payload beats and the third all zero
+    tiles = [gen.sparse24_tile(zero_codes=0.1, note="2:4")]
+    while True:
+        tile = gen.sparse24_tile(zero_codes=0.1, note="2:4 of 18 payload beats")
+        if len(tile.out) == 19:
+            break
+    tiles.append(tile)
+    tiles.append(gen.sparse24_values_tile(note="2:4, all values zero"))
+
+    # A mix of both formats, with early and late tlast beats among them
+    for i in range(5):
+        tiles.append(gen.sparse24_tile(zero_codes=0.1 * i, note="2:4"))
+    tiles.append(gen.sparse24_values_tile(value_rows=(3, 17, 30), note="2:4, three values"))
+    tiles.append(gen.sparse24_values_tile(note="2:4, all values zero"))
+    tiles.append(gen.sparse24_tile(early_beats=9, note="2:4, tlast early on beat 8"))
+    tiles.append(gen.sparse24_tile(early_beats=16, note="2:4, tlast early on beat 15"))
+    for _ in range(3):
+        tiles.append(gen.bitmap_tile([0] * TILE_ROWS, note="all zero"))
+    for _ in range(2):
+        tiles.append(gen.dense_tile(note="dense"))
+    for _ in range(3):
+        tiles.append(gen.bitmap_tile(gen.density_counts(870), note="85%"))
+    for nonzeros in (4, 32, 100, 300, 500, 700):
+        tiles.append(gen.scattered_tile(nonzeros, note="%d nonzeros at random places" % nonzeros))
+    tiles.append(gen.bitmap_tile([1] * TILE_ROWS, note="one nonzero a row"))
+    tiles.append(gen.bitmap_tile([0] * 20 + [1] * 12, note="rows 20 to 31 with one nonzero each"))
+    tiles.append(gen.bitmap_tile([32, 0] * 16, note="dense and empty rows alternating"))
+    for _ in range(4):
+        counts = [gen.rng.randrange(0, 33) for _ in range(TILE_ROWS)]
+        tiles.append(gen.bitmap_tile(counts, zero_codes=0.1, note="bitmap %d nonzeros" % sum(counts)))
+    tiles += early_short_tiles(gen)
+    records = [bitmap_record(row) for row in gen.bitmap_rows([gen.rng.randrange(4, 30) for _ in range(TILE_ROWS)])]
+    tiles.append(gen.tile(BITMAP, records, early_beats=12, note="tlast early on beat 11"))
+    tiles.append(gen.bitmap_tile([0] * TILE_ROWS, early_beats=1, note="all zero, tlast early on beat 0"))
+    tiles.append(gen.bitmap_tile([gen.rng.randrange(0, 33) for _ in range(TILE_ROWS)], late_beats=1,
+                                 note="tlast one beat late"))
+    tiles.append(gen.sparse24_tile(late_beats=1, note="2:4, tlast one beat late"))
+    return tiles
+
+
 def case_errors(seed):
     gen = Generator(seed)
     tiles = []
@@ -867,6 +910,7 @@ CASES = {
     "workload": (case_workload, 1, "sustained workload, 40 tiles up to 85% then 20 dense"),
     "latency": (case_latency, 2, "latency cases"),
     "window": (case_window, 3, "alignment window cases and alternating forms"),
+    "stalls": (case_stalls, 13, "tiles of both formats for the sink stalls of the window run"),
     "errors": (case_errors, 4, "tlast and 2:4 pair errors"),
     "random_1": (case_random, 11, "random tiles"),
     "random_2": (case_random, 12, "random tiles"),

@@ -494,6 +494,26 @@ def test_early_tlast_after_short_records():
     assert row_counts(tiles[3])[15:27] == [0] + [1] * 10 + [0]
 
 
+def test_stalls_case_set():
+    tiles = model.case_stalls(13)
+    assert len(tiles) <= 64
+    assert sum(1 + len(t.beats) + len(t.out) for t in tiles) < 4096
+
+    # Tiles A, B and C of the directed stalls: 2:4, B with 18 payload beats, C all zero
+    assert [t.form for t in tiles[:3]] == [model.SPARSE24] * 3
+    assert [len(t.beats) for t in tiles[:3]] == [18] * 3
+    assert len(tiles[1].out) == 19
+    assert nonzeros(tiles[2]) == 0
+    assert len(tiles[2].out) == 4
+
+    # Both formats, early and late tlast beats among the others
+    forms = [t.form for t in tiles]
+    errors = [t.parsed.errors for t in tiles]
+    assert forms.count(model.SPARSE24) >= 10 and forms.count(model.BITMAP) >= 20
+    assert sum(1 for e in errors if e == model.ERR_TLAST_EARLY) >= 6
+    assert sum(1 for e in errors if e == model.ERR_TLAST_LATE) == 2
+
+
 def test_case_file_round_trip(tmp_path=None):
     import tempfile
     directory = tmp_path if tmp_path is not None else tempfile.mkdtemp()
