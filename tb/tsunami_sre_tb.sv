@@ -28,7 +28,7 @@ module tsunami_sre_tb #(
   // Case files
   localparam int VEC_WORDS = 4096;
   localparam int MAX_TILES = 64;
-  localparam int MAX_PLAN = 4096;
+  localparam int MAX_PLAN = 32768;
   localparam int MAX_OUT_BEATS = 40;
   localparam logic [15:0] KIND_TILE = 16'h0001;
   localparam logic [15:0] KIND_IN = 16'h0002;
@@ -42,6 +42,13 @@ module tsunami_sre_tb #(
   localparam int LATENCY_LIMIT = 20;
   localparam int MAX_CHECK_PRINTS = 40;
 
+  // Sink stalls of the window run
+  localparam int STALL_TILES = 8000;
+  localparam int STALL_LENGTH_FIRST = 4;
+  localparam int STALL_LENGTH_STEP = 4;
+  localparam int STALL_LENGTHS = 6;
+  localparam int STALL_DELAYS = 32;
+
   // Stream models
   localparam int IN_ALWAYS = 0;
   localparam int IN_RANDOM = 1;
@@ -52,6 +59,7 @@ module tsunami_sre_tb #(
   localparam int OUT_BOUNDARY = 3;
   localparam int OUT_HOLD = 4;
   localparam int OUT_STALLS = 5;
+  localparam int OUT_AIMED = 6;
 
   // Tiles of the directed case file
   localparam int DIR_DENSE = 0;
@@ -105,6 +113,11 @@ module tsunami_sre_tb #(
   localparam int THR_SHAPES = 27;
   localparam int THR_TILES = 40;
   localparam int THR_SKIPPED = 6;
+
+  // Tiles of the stalls case file: two 2:4 tiles with payload, then a 2:4 tile of zero values
+  localparam int STL_FIRST = 0;
+  localparam int STL_PAYLOAD = 1;
+  localparam int STL_ZERO = 2;
 
   // Tiles of the errors case file with an early tlast after short records
   localparam int ERR_EARLY_SHORT_FIRST = 14;
@@ -602,6 +615,9 @@ module tsunami_sre_tb #(
   logic [31:0] plan_dest [MAX_PLAN];
   bit plan_latency_check [MAX_PLAN];
   longint plan_close_cycle [MAX_PLAN];
+  longint plan_close_offer_cycle [MAX_PLAN];
+  longint plan_close_ready_low [MAX_PLAN];
+  longint plan_ready_low [MAX_PLAN];
   longint plan_first_out_cycle [MAX_PLAN];
   longint plan_trailer_cycle [MAX_PLAN];
   int plan_latency [MAX_PLAN];
@@ -624,12 +640,22 @@ module tsunami_sre_tb #(
     plan_dest[p] = header[31:0] ^ {20'h0, plan_tag[p]} ^ (32'h1 << (p % 32));
     plan_latency_check[p] = latency_check;
     plan_close_cycle[p] = -1;
+    plan_close_offer_cycle[p] = -1;
+    plan_close_ready_low[p] = -1;
+    plan_ready_low[p] = -1;
     plan_first_out_cycle[p] = -1;
     plan_trailer_cycle[p] = -1;
     plan_latency[p] = -1;
     plan_length++;
     return p;
   endfunction
+
+  // Last edge that sampled m_axis_tready low, up to the edge before the current one
+  longint ready_low_cycle = 0;
+
+  always @(posedge core_clk)
+    if (!m_axis_tready)
+      ready_low_cycle <= cycle;
 
   function automatic void plan_retag(input int p);
     plan_tag[p] = fresh_tag();
@@ -687,6 +713,10 @@ module tsunami_sre_tb #(
       next_count = count_in;
       take = s_axis_tvalid && s_axis_tready;
 
+      // Note the first edge that sees the tile's last beat offered
+      if (s_axis_tvalid && p < plan_length && plan_close_offer_cycle[p] < 0 && b == tile_close_beat(plan_tile[p]))
+        plan_close_offer_cycle[p] = cycle;
+
       // Record the beat taken
       if (take) begin
         t = plan_tile[p];
@@ -694,8 +724,10 @@ module tsunami_sre_tb #(
           next_started = started + 1;
           last_start_cycle = cycle;
         end
-        if (b == tile_close_beat(t))
+        if (b == tile_close_beat(t)) begin
           plan_close_cycle[p] = cycle;
+          plan_close_ready_low[p] = ready_low_cycle;
+        end
         if (tile_beat_last(t, b))
           next_count = next_count + 1;
         if (b == tile_in_count[t] - 1) begin
@@ -767,6 +799,23 @@ module tsunami_sre_tb #(
   int out_high_left;
   int out_stalls;
   longint out_stall_cycles;
+  int out_high_min;
+  int out_high_run;
+  bit out_background;
+  bit out_aim_random;
+  int out_aim_percent;
+  int out_aim_lead;
+  int out_aim_lead_span;
+  int out_aim_low_min;
+  int out_aim_low_span;
+  int out_aim_mark;
+  int out_aim_ptr;
+  int out_aim_beat;
+  int out_aim_delay;
+  int out_aim_wait;
+  bit out_aim_armed;
+  int out_aim_stalls;
+  longint out_aim_cycle;
   int exp_ptr;
   int out_beat;
   int count_out;
@@ -776,6 +825,43 @@ module tsunami_sre_tb #(
   logic [11:0] out_held_id;
   logic [31:0] out_held_dest;
   bit latency_report;
+  bit latency_window;
+
+  // With latency_window set, the bound is asserted on a tile whose tlast is not late (error bit 1) and whose
+  // sink held m_axis_tready high at every edge from W - 4 to the first egress beat, W being the edge of the
+  // last beat's handshake
+  function automatic bit latency_in_window(input int p);
+    logic [2:0] errors;
+    errors = tile_errors(plan_tile[p]);
+    return !errors[1] && plan_ready_low[p] < plan_close_cycle[p] - 4;
+  endfunction
+
+  // Edge named from W, the handshake edge of a tile's last beat
+  function automatic string edge_from(input longint edge_cycle, input longint close);
+    if (edge_cycle == close)
+      return "W";
+    if (edge_cycle < close)
+      return $sformatf("W-%0d", close - edge_cycle);
+    return $sformatf("W+%0d", edge_cycle - close);
+  endfunction
+
+  function automatic string window_remark(input int p);
+    return $sformatf(", last beat offered at edge %s, m_axis_tready last low at edge %s",
+                     edge_from(plan_close_offer_cycle[p], plan_close_cycle[p]),
+                     edge_from(plan_ready_low[p], plan_close_cycle[p]));
+  endfunction
+
+  function automatic string latency_remark(input int p);
+    logic [2:0] errors;
+    if (plan_latency_check[p])
+      return "";
+    if (!latency_window)
+      return " (backpressure)";
+    errors = tile_errors(plan_tile[p]);
+    if (errors[1])
+      return " (late tlast)";
+    return $sformatf(" (m_axis_tready low at edge %s)", edge_from(plan_ready_low[p], plan_close_cycle[p]));
+  endfunction
 
   function automatic int first_difference(input logic [511:0] got, input logic [511:0] expected);
     for (int h = 0; h < 32; h++)
@@ -843,16 +929,20 @@ module tsunami_sre_tb #(
                          plan_tag[p], plan_dest[p]));
         if (b == 0) begin
           plan_first_out_cycle[p] = cycle;
+          plan_ready_low[p] = ready_low_cycle;
           if (plan_close_cycle[p] < 0) begin
             fail($sformatf("tile %0d: first egress beat before its last ingress beat", p));
           end else begin
             latency = int'(cycle - plan_close_cycle[p]);
             plan_latency[p] = latency;
+            if (latency_window)
+              plan_latency_check[p] = latency_in_window(p);
             if (latency_report)
               $display("[%0d] %s: tile %0d (case tile %0d, %0d records in the last beat) latency %0d cycles%s",
-                       cycle, phase, p, t, tile_tail_records(t), latency, plan_latency_check[p] ? "" : " (backpressure)");
+                       cycle, phase, p, t, tile_tail_records(t), latency, latency_remark(p));
             if (plan_latency_check[p] && latency > LATENCY_LIMIT)
-              fail($sformatf("tile %0d (case tile %0d): latency %0d cycles over %0d", p, t, latency, LATENCY_LIMIT));
+              fail($sformatf("tile %0d (case tile %0d): latency %0d cycles over %0d%s", p, t, latency, LATENCY_LIMIT,
+                             latency_window ? window_remark(p) : ""));
           end
         end
         if (word[KIND_LAST_BIT] || b == tile_out_count[t] - 1) begin
@@ -918,6 +1008,51 @@ module tsunami_sre_tb #(
             out_stall_cycles++;
           end else begin
             out_high_left = out_high_left - 1;
+          end
+        end
+        OUT_AIMED: begin
+          // Draw for each tile whether and at which beat before its last one a stall starts
+          if (out_aim_random && in_ptr < plan_length && out_aim_mark != in_ptr) begin
+            out_aim_mark = in_ptr;
+            out_aim_ptr = random_out(100) < out_aim_percent ? in_ptr : -1;
+            out_aim_beat = tile_close_beat(plan_tile[in_ptr]) - out_aim_lead - random_out(out_aim_lead_span);
+            if (out_aim_beat < in_beat)
+              out_aim_beat = in_beat;
+          end
+
+          // Stall out_aim_delay cycles after the handshake of the aimed beat, after at least out_high_min
+          // cycles of ready
+          if (!out_aim_armed && out_low_left == 0 && s_axis_tvalid && s_axis_tready && in_ptr == out_aim_ptr &&
+              in_beat == out_aim_beat) begin
+            out_aim_armed = 1'b1;
+            out_aim_wait = out_aim_delay;
+          end
+          if (out_aim_armed && out_aim_wait > 0) begin
+            out_aim_wait--;
+          end else if (out_aim_armed) begin
+            out_aim_armed = 1'b0;
+            if (out_low_left == 0 && out_high_run >= out_high_min) begin
+              out_aim_cycle = cycle;
+              out_low_left = out_aim_low_min + random_out(out_aim_low_span);
+              out_high_left = out_high_min + random_out(out_high_max - out_high_min + 1);
+              out_stalls++;
+              out_aim_stalls++;
+            end
+          end
+          if (out_background && out_low_left == 0 && out_high_left == 0) begin
+            out_low_left = out_low_min + random_out(out_low_span);
+            out_high_left = out_high_min + random_out(out_high_max - out_high_min + 1);
+            out_stalls++;
+          end
+          ready = out_low_left == 0;
+          if (out_low_left > 0) begin
+            out_low_left = out_low_left - 1;
+            out_stall_cycles++;
+            out_high_run = 0;
+          end else begin
+            if (out_high_left > 0)
+              out_high_left = out_high_left - 1;
+            out_high_run++;
           end
         end
         default:
@@ -1922,6 +2057,11 @@ module tsunami_sre_tb #(
 
   task automatic test_window();
     int p;
+    int first;
+    int stall_tiles;
+    int asserted;
+    int worst;
+    logic [2:0] errors;
     start_up();
     phase = "window back to back";
     reg_write(ADDR_CTRL, 32'h1);
@@ -1939,6 +2079,192 @@ module tsunami_sre_tb #(
     in_mode = IN_ALWAYS;
     print_latency_summary();
     check_idle(3'b000, "after the window cases");
+
+    // Tiles right after sink stalls, from their own case file
+    load_case("tests/cases/stalls.hex");
+    cross_check_case();
+
+    // Take a longer random phase from +stall_tiles, for runs outside the sign-off bench
+    stall_tiles = STALL_TILES;
+    void'($value$plusargs("stall_tiles=%d", stall_tiles));
+    watchdog_limit = cycle + 100 * stall_tiles + 100000;
+    first = plan_length;
+    latency_window = 1'b1;
+    stall_directed();
+    stall_random(stall_tiles);
+    latency_window = 1'b0;
+    out_mode = OUT_ALWAYS;
+
+    // Report the tiles asserted over both stall phases
+    phase = "window after sink stalls";
+    asserted = 0;
+    worst = -1;
+    errors = '0;
+    for (p = first; p < plan_length; p++) begin
+      errors |= tile_errors(plan_tile[p]);
+      if (plan_latency_check[p] && plan_latency[p] >= 0) begin
+        asserted++;
+        if (plan_latency[p] > worst)
+          worst = plan_latency[p];
+      end
+    end
+    $display("FIGURE window_stall_tiles %0d", asserted);
+    $display("FIGURE window_stall_latency_worst %0d", worst);
+    check_idle(errors, "after the sink stalls");
+  endtask
+
+  // Counts of a stall phase: tiles within the bound's window, the others, and held last beats taken shortly
+  // after a stall. A phase with no tile in the window has checked nothing, so it fails.
+  task automatic stall_summary(input int first);
+    int asserted;
+    int outside;
+    int late;
+    int over;
+    int worst;
+    int worst_outside;
+    int held;
+    int held_near;
+    int held_near_asserted;
+    int near_worst;
+    longint gap;
+    logic [2:0] errors;
+    asserted = 0;
+    outside = 0;
+    late = 0;
+    over = 0;
+    worst = -1;
+    worst_outside = -1;
+    held = 0;
+    held_near = 0;
+    held_near_asserted = 0;
+    near_worst = -1;
+    for (int p = first; p < plan_length; p++) begin
+      if (plan_latency[p] < 0)
+        continue;
+      errors = tile_errors(plan_tile[p]);
+      if (plan_latency_check[p]) begin
+        asserted++;
+        if (plan_latency[p] > LATENCY_LIMIT)
+          over++;
+        if (plan_latency[p] > worst)
+          worst = plan_latency[p];
+      end else if (errors[1]) begin
+        late++;
+      end else begin
+        outside++;
+        if (plan_latency[p] > worst_outside)
+          worst_outside = plan_latency[p];
+      end
+
+      // Held last beats taken with m_axis_tready last low 5 to 7 edges before the handshake
+      if (plan_close_offer_cycle[p] < plan_close_cycle[p]) begin
+        held++;
+        gap = plan_close_cycle[p] - plan_close_ready_low[p];
+        if (gap >= 5 && gap <= 7) begin
+          held_near++;
+          if (plan_latency_check[p]) begin
+            held_near_asserted++;
+            if (plan_latency[p] > near_worst)
+              near_worst = plan_latency[p];
+          end
+        end
+      end
+    end
+    note($sformatf("%0d tiles, %0d sink stalls, %0d of them aimed at a last beat", plan_length - first, out_stalls,
+                   out_aim_stalls));
+    note($sformatf("%0d tiles in the window of the bound, worst %0d cycles, %0d over %0d", asserted, worst, over,
+                   LATENCY_LIMIT));
+    note($sformatf("not asserted: %0d tiles with m_axis_tready low in the window, worst %0d cycles, %0d with a late tlast",
+                   outside, worst_outside, late));
+    note($sformatf("%0d last beats held, %0d taken with m_axis_tready last low 5 to 7 edges before, %0d of them in %s",
+                   held, held_near, held_near_asserted, $sformatf("the window, worst %0d cycles", near_worst)));
+    if (asserted == 0)
+      fail("no tile had m_axis_tready high over the window of the latency bound");
+  endtask
+
+  // Tiles A, B and C of the stalls case file back to back with their descriptors queued, and the sink stalled
+  // for 4 to 24 cycles from 0 to 31 cycles after the handshake of C's first beat
+  task automatic stall_directed();
+    int first;
+    int a;
+    int c;
+    int p;
+    int length;
+    longint close;
+    phase_begin("2:4 tiles after a sink stall while the last tile's last beat waits");
+    first = plan_length;
+    out_stalls = 0;
+    out_aim_stalls = 0;
+    out_mode = OUT_AIMED;
+    out_aim_random = 1'b0;
+    out_background = 1'b0;
+    out_aim_beat = 0;
+    out_high_min = 0;
+    out_high_max = 0;
+    out_high_left = 0;
+    for (int l = 0; l < STALL_LENGTHS; l++) begin
+      length = STALL_LENGTH_FIRST + l * STALL_LENGTH_STEP;
+      out_aim_low_min = length;
+      out_aim_low_span = 1;
+      for (int delay = 0; delay < STALL_DELAYS; delay++) begin
+        a = plan_add(STL_FIRST, 1'b0);
+        p = plan_add(STL_PAYLOAD, 1'b0);
+        c = plan_add(STL_ZERO, 1'b0);
+        out_aim_ptr = c;
+        out_aim_delay = delay;
+        out_aim_cycle = -1;
+        push_limit = plan_length;
+        pusher_on = 1'b1;
+        while (push_ptr < plan_length)
+          @(posedge cfg_clk);
+        run_plan(plan_length, 1000);
+        wait_core(30);
+        close = plan_close_cycle[c];
+        if (out_aim_cycle < 0)
+          fail($sformatf("no stall after the first beat of tile %0d", c));
+        else
+          note($sformatf("stall %0d cycles after the first beat of tile %0d: m_axis_tready low at edges %s to %s, %s",
+                         delay, c, edge_from(out_aim_cycle + 1, close), edge_from(out_aim_cycle + longint'(length), close),
+                         $sformatf("latency %0d, %0d and %0d cycles", plan_latency[a], plan_latency[p], plan_latency[c])));
+      end
+    end
+    out_aim_delay = 0;
+    stall_summary(first);
+    phase_end();
+  endtask
+
+  // Tiles of the stalls case file in random order against a sink that stalls for 2 to 24 cycles after 10 to 80
+  // cycles of ready. Half the tiles also draw a stall of 12 to 24 cycles from the handshake of the fourth or
+  // fifth beat before their last one, because stalls at random times seldom end just before a held last beat
+  // is taken.
+  task automatic stall_random(input int tiles);
+    int first;
+    int p;
+    phase_begin("tiles of both formats between sink stalls");
+    first = plan_length;
+    out_stalls = 0;
+    out_aim_stalls = 0;
+    out_mode = OUT_AIMED;
+    out_aim_random = 1'b1;
+    out_aim_percent = 50;
+    out_aim_lead = 4;
+    out_aim_lead_span = 2;
+    out_aim_low_min = 12;
+    out_aim_low_span = 13;
+    out_aim_mark = -1;
+    out_background = 1'b1;
+    out_low_min = 2;
+    out_low_span = 23;
+    out_high_min = 10;
+    out_high_max = 80;
+    out_high_left = 10;
+    for (int i = 0; i < tiles; i++)
+      p = plan_add(random_test(tile_count), 1'b0);
+    run_plan(plan_length, 100 * tiles);
+    out_mode = OUT_ALWAYS;
+    out_aim_random = 1'b0;
+    stall_summary(first);
+    phase_end();
   endtask
 
   task automatic test_errors();
@@ -3425,11 +3751,29 @@ module tsunami_sre_tb #(
     out_high_left = 0;
     out_stalls = 0;
     out_stall_cycles = 0;
+    out_high_min = 1;
+    out_high_run = 0;
+    out_background = 1'b0;
+    out_aim_random = 1'b0;
+    out_aim_percent = 0;
+    out_aim_lead = 0;
+    out_aim_lead_span = 1;
+    out_aim_low_min = 1;
+    out_aim_low_span = 1;
+    out_aim_mark = -1;
+    out_aim_ptr = -1;
+    out_aim_beat = 0;
+    out_aim_delay = 0;
+    out_aim_wait = 0;
+    out_aim_armed = 1'b0;
+    out_aim_stalls = 0;
+    out_aim_cycle = -1;
     exp_ptr = 0;
     out_beat = 0;
     count_out = 0;
     out_pending = 1'b0;
     latency_report = 1'b1;
+    latency_window = 1'b0;
     axil_random_timing = 1'b0;
     axil_hold_response = 1'b0;
     peers_follow_port = 1'b0;
