@@ -955,8 +955,8 @@ and 3.
    * - directed
      - 19
      - 19
-   * - window, latency, registers, boundaries, core reset, cfg reset, both
-       resets
+   * - window (tiles back to back and with ingress gaps), latency,
+       registers, boundaries, core reset, cfg reset, both resets
      - 19
      - 19
    * - errors
