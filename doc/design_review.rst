@@ -139,10 +139,11 @@ its findings are added here.
        offered, so a beat that ends a tile can be held alone. Two registered
        permits, for beats that end a tile and for the others, are selected by
        ``s_axis_tlast`` in one gate, and the last beat is paced by the
-       previous tiles' owed column reads and egress beats. A bitmap tile that
-       ends late cannot be told at the port, and is held only while the ring
-       holds six beats.
-     - every bench run asserts the bound on every tile (all pass); a late
+       previous tiles' owed column reads, records and egress beats. A bitmap
+       tile that ends late cannot be told at the port, and is held only while
+       the ring holds six beats.
+     - every bench run asserts the bound on every tile inside the latency
+       window, the window run also right after sink stalls (all pass); a late
        bitmap tile whose last beat arrives while the ring holds fewer than six
        beats stays a known weakness
 

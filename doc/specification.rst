@@ -802,7 +802,8 @@ handshake of its first egress beat, in ``core_clk`` cycles, while
 ``m_axis_tready`` is high from four ``core_clk`` cycles before that last beat
 until the first egress beat. It is at most 20 cycles for every tile with a
 correct or an early ``s_axis_tlast``. The testbench asserts the bound on every
-tile and reports each tile's figure. For a tile with an early
+tile that has ``m_axis_tready`` high over that window and reports each tile's
+figure. For a tile with an early
 ``s_axis_tlast`` the last ingress beat is the beat with ``s_axis_tlast``. For a
 late one it is the beat that ends record 31 (section Pacing guard).
 
@@ -959,6 +960,10 @@ and 3.
        registers, boundaries, core reset, cfg reset, both resets
      - 19
      - 19
+   * - window, tiles of both formats between sink stalls and 2:4 tiles held
+       across a stall (2,724 tiles in the window)
+     - 19
+     - 19
    * - errors
      - 20
      - 20
@@ -1017,10 +1022,9 @@ above. While it may be held, the landed register also loads it from the port,
 and a beat 1 that is not all zero, which cannot end the tile, is then taken
 without these conditions.
 
-``pace_ok`` compares two sums kept by ``tile_ctrl`` for the tiles whose
-``s_axis_tlast`` beat was taken and whose trailer is not yet sent. Both sums
-are taken one cycle late from registered handshakes, which only makes them
-larger.
+``pace_ok`` compares three sums kept by ``tile_ctrl`` for the tiles whose
+``s_axis_tlast`` beat was taken and whose trailer is not yet sent. Every sum
+is taken one cycle late from registered events, which only makes it larger.
 
 .. list-table::
    :header-rows: 1
@@ -1035,6 +1039,14 @@ larger.
      - ``READ_LIMIT`` (11). The first egress beat follows about 9 cycles
        after the last read of the tiles before, 4 reads of column group 0
        and 5 pipeline stages.
+   * - records owed
+     - 32 for every such tile, less the records that the packer has taken
+       from its buffer (``record_popped``), counted up to three cycles before
+       the handshake at W.
+     - ``RECORD_LIMIT`` (18). The packer takes at most one record a cycle.
+       If it takes one in every cycle, record 31 of the newest older tile is
+       taken at W + 15, that tile's trailer at W + 18 and the first egress
+       beat at W + 19 (derived below).
    * - egress beats due
      - for every such tile a bound on its egress beats (below), less the
        beats already sent of the oldest tile. A tile that leaves before its
@@ -1063,15 +1075,48 @@ ending at halfword 6) is bounded by 31 beats when column 0 holds 4 or more
 elements, which is exactly what it sends. The bound is exact for an all-zero
 tile (2 ingress and 4 egress beats) and for a dense tile (34 and 35).
 
-Two parts of this derivation rest on the testbench rather than on a proof.
+The records term is what bounds the stream's idle cycles after the decision.
+The stream idles only in a cycle in which the beat queue is empty. The
+accumulator then holds less than a beat, since a queue with room takes two
+beats a cycle, so it has room for any record, and the packer takes the record
+at the head of its buffer if one has arrived. An idle cycle is therefore one
+in which the packer takes a record of an older tile, or waits for one to
+arrive, or waits at a tile boundary for the trailer of the tile before. The
+egress limit leaves 3 cycles for the last two kinds. The first kind needs no
+such allowance. With m records owed in the deciding cycle, the packer takes
+the last of them, record 31 of the newest older tile, at W + m - 3 at the
+latest while it takes a record in every cycle. The tile's last payload beat
+leaves alone and its trailer follows, taken at W + m, and the first egress
+beat follows at W + m + 1, however many of those cycles the stream idled. With
+the limit at 18 this is W + 19, one cycle inside the bound.
+
+A cycle in which the packer holds a record but does not take it is a cycle in
+which its accumulator lacks room. It then holds a beat that the queue had no
+room for, so the stream sends an older beat in that cycle and does not idle,
+which the egress term bounds. After a stall of the sink, the queue, the
+accumulator and the record buffer are full, and the column reader waits at
+the end of a column group for room for four records. Its reads then come late,
+and the reads and egress terms alone allowed a latency of 21 cycles (the
+stream idled five times behind the queued beats). The records term holds the tlast beat until
+the packer has taken enough of the backlog. The latency window starts four
+cycles before the last beat, so a stall that counts ended by W - 5, and the
+accumulator regains room two cycles after the stream resumes.
+
 A tile with an early ``s_axis_tlast`` can send more beats than its bound (5
 against 3 in the directed run). While it is the oldest tile, the egress sum
 then falls below its sent beats and wraps for a cycle, which holds the next
-tlast beat. No bound is derived on the cycles in which the stream idles after
-the decision, and the 3 cycles above are what the limit leaves for them. The
-testbench asserts the latency bound on every tile of every run.
+tlast beat. That the waits of the three terms do not add up beyond the bound
+rests on the testbench rather than on a proof. The testbench asserts the
+latency bound on every tile that has ``m_axis_tready`` high over the window of
+section Latency. Its window run sends tiles of both formats after sink stalls
+of 2 to 24 cycles, with the last beat of half of them held across a stall.
+A copy of the testbench that also recorded the sums in the deciding cycle
+found 18 records owed for every one of 1,113 tiles that took 19 cycles, in 18
+runs of 600 tiles against such a sink. With the limit at 19 the same runs gave
+20 cycles, and at 17 the directed run's short_rows_16_870 tiles took 32.50
+cycles a tile.
 
-With the limits at 11 and 19, a tile of 16 zero rows right behind one and
+With the limits at 11, 18 and 19, a tile of 16 zero rows right behind one and
 three tiles of 31 egress beats measures 17 cycles after either
 (``test=directed``), and a stream of such long tiles is not slowed, because
 the guard only acts on their last beat. A sparse tile's records are aligned
