@@ -45,11 +45,15 @@ cause. Where it stands (records in `runs/`, table below):
     backpressure seeds, 76,250 random core and cfg resets of one to three cycles, runs that fill the
     tile FIFO) with no mismatch. The bench run `fifo_full` (26d5c4c) fills the tile FIFO from the
     ports, which no other run does.
+  - the pacing guard also bounds the records that the packer still has to take (12b89e7). A tlast
+    beat taken right after a stall of the sink found the packer's buffer full and the column reads
+    waiting for its room, and 11 tiles of the window run's new sink-stall phases took 21 cycles on
+    68af2c3; they take 19 at worst now, with every throughput figure unchanged.
 
   Every bench run passes with `ALIGN_BEATS` at 2 and at 3 (18 runs), `make sweep` passes all
-  4,320 runs on 09411fc, and signoff's lock, design, bench, coverage and mutant checks pass on
-  c532f43 (09411fc's RTL), with 100% of lines and branches and one survivor more than before (see
-  the table). signoff's bench runs the 12 entries of `design.json`, its limit, so it does not run
+  4,320 runs on 12b89e7, and signoff's lock, design, bench, coverage and mutant checks pass on
+  18a6232 (12b89e7's RTL), with 100% of lines and branches and the same four survivors as on
+  c532f43 (see the table). signoff's bench runs the 12 entries of `design.json`, its limit, so it does not run
   `fifo_full`.
 - Area: the ring, the queue and the guard add 2,514 flops, so the starting utilization in the
   outline fixed at freeze is 53.34% against 48% (`starting_utilization`; 09411fc's RTL in r52's
@@ -105,8 +109,8 @@ of 955bf7a.
 | throughput, up to 85% density | <= 32 cycles a tile | workload class 32.00 (85% mixes, all-zero and nearly empty tiles of both formats, short rows and short columns at the start and in mid-tile, record 0 of 33 and 34 halfwords); each of the directed run's 30 figures 32.00, among them dense and all zero alternating (goal 33.5) and six 870-nonzero tiles with short columns or short rows in mid-tile (32.50 to 33.50 on 86b7891); `make sweep`: all 2,160 short-row and short-column arrangements 32.00 (259 over 32 on 86b7891), worst latency 19, in both window settings | signoff bench, `test=workload` and `test=directed`; `make sweep` | d890065 (tested at 77eedc0), both `ALIGN_BEATS` settings; 09411fc's `make bench` logs match 8b648b9's line for line, and `make sweep` passes on 09411fc; on 12b89e7 (the records term of the pacing guard) every throughput figure of `make bench` is unchanged and `make sweep` passes 4,320 of 4,320 | met |
 | throughput, dense | <= 35 cycles a tile | 35.00 | signoff bench, `test=workload` | d890065, both `ALIGN_BEATS` settings; 09411fc's `make bench` logs match 8b648b9's line for line; 12b89e7 unchanged | met |
 | latency, last ingress beat to first egress beat | <= 20 cycles, every tile, with `m_axis_tready` high from four cycles before the last ingress beat | every tile inside the window in all 18 runs of `make bench` within the bound, worst 19 cycles (the errors run 20); the window run's sink-stall phases 2,724 tiles in the window, worst 19 (21 cycles on 11 tiles on 68af2c3, before the records term); early-tlast tiles alone 11 to 14 cycles (24, 24, 21 and 21 on faf45bb) | signoff bench, every run, and `make bench` | 18a6232 (RTL 12b89e7), both `ALIGN_BEATS` settings | met |
-| coverage | 90% of lines and branches | 100% of lines (1,043) and of branches (422) | signoff coverage | c532f43 (09411fc's RTL) | met |
-| mutants | 85% over all modules, 70% in control | 29 of 30 (96.7%), 17 of 20 (85%) on c532f43's RTL: the three survivors of before and one more, the tile FIFO entries' load during reset (`u_core_reset.stage[2]` stuck at 0 in `entry_load`), which no port can show, since the entry at the write pointer loads in every cycle that no tile is open and the others are written before they are read; on d219cc8's RTL 29 of 30 and 18 of 20, whose survivors showed at no port in 148 lockstep runs of about 2.75 million cycles ([r34](runs/r34_density.rst)) | signoff mutants; a scratch lockstep bench outside the repository | c532f43 (09411fc's RTL); d219cc8's RTL (eb516f0) and 51e3805 for the earlier lockstep runs | met |
+| coverage | 90% of lines and branches | 100% of lines (1,048) and of branches (426) | signoff coverage | 18a6232 (12b89e7's RTL) | met |
+| mutants | 85% over all modules, 70% in control | 29 of 30 (96.7%), 17 of 20 (85%) on 18a6232 (12b89e7's RTL), the same survivors as on c532f43's RTL: the three survivors of before and one more, the tile FIFO entries' load during reset (`u_core_reset.stage[2]` stuck at 0 in `entry_load`), which no port can show, since the entry at the write pointer loads in every cycle that no tile is open and the others are written before they are read; on d219cc8's RTL 29 of 30 and 18 of 20, whose survivors showed at no port in 148 lockstep runs of about 2.75 million cycles ([r34](runs/r34_density.rst)) | signoff mutants; a scratch lockstep bench outside the repository | 18a6232 (12b89e7's RTL), c532f43 (09411fc's RTL); d219cc8's RTL (eb516f0) and 51e3805 for the earlier lockstep runs | met |
 | core_clk setup at SS, placed, ideal clocks | WNS >= 0 (placement aim: about -45 ps, 5% of the period) | **r52, the current RTL (09411fc) with the converged placement and the series buffers taken out: -36.4 ps WNS, -0.24 ns TNS, 48 endpoints** (the port path s_axis_tlast to s_axis_tready; then s_axis_tlast into the descriptor queue's read pointer, -26.3 ps; every other endpoint within 8.1 ps); r48 (converged, series buffers left in) -119.9 ps, -5.31 ns; r49 (placement reverted as before) -22.8 ps, -0.17 ns; r43, the current RTL (d890065) at 0.60 with the gates' lead allowed for: -74.4 ps WNS, -12.87 ns TNS (s_axis_tlast into tile control's FIFO entries; the ready path -28.8 ps); r42, the RTL before (614b920) with the same placement flow: -12.71 ps, -0.09 ns (the packer's queue gate enables; the ready path +13.4 ps beside its pins); r44 (r42 with the lead allowed for) -9.25 ps, -0.25 ns; r34 at 0.56: -101.1 ps WNS (11.4%), -0.35 ns TNS, 39 endpoints (the loop step into `permit_body_q`; then -58.1, -52.1 and -40.2 ps into the ingress handshake, every other path within 8.4 ps); r35 at 0.60: -94.3 ps, -0.34 ns; r36 (9e0cdff, shorter permit paths) -161.3 ps, -20.2 ns, 503 endpoints (the record select into the expansion stage, untouched by the change); r37 (9e0cdff at 0.60) -133.6 ps, -2.23 ns, 445 endpoints (the descriptor queue's read data into `permit_body_q`, an estimate); r31 at 0.52: -201.4 ps WNS (22.7%), -382.7 ns TNS, 6,456 endpoints; r30, the reset repair alone, -111.7 ps, -8.25 ns (tile control's pacing sums into the permit); r29: -22.2 ps WNS (2.5%), -0.227 ns TNS (worst the unpacker's read_slot into the length tables); -27.2 ps WNS (3.1%), -0.077 ns TNS (worst the unpacker step into the ingress permits, then -15.5 ps, and -11.6 ps from s_axis_tlast to s_axis_tready); r22c, with the columns off the pin edges: -37.5 ps, -0.186 ns | [r47 to r52](runs/r47_converged_placement.rst), [r43](runs/r43_throughput_repair.rst), [r42, r44](runs/r38_hold_cells.rst), [r34 to r37](runs/r34_density.rst), [r31, r30](runs/r30_port_repairs.rst), [r29](runs/r27_stacked_columns.rst), [r21b](runs/r21_supply_grid.rst), [r22c](runs/r22_clock_gate_copies.rst) | 79adfe6 with 6e952b5's detailed placement stage and `PLACE_REWEIGHT_OVERFLOW="64 35"` (r51, r52), 79adfe6 (r48, r49), 6 threads; cb19bbf (r43), f502a89 (r42), 2468fdd (r44), 6 threads; b5152d5 with flow 51e3805, 6 threads (r34, r35); 9e0cdff, 6 threads (r36, r37); d99dc1b (r31), 6673aa0 with flow 0286adc (r30), no padding; faf45bb, flow e02d3d7 with `DETAIL_PADDING=1` (r29); 7ca5ffb, flow a979cb3 with `SLICE_COLUMN_SHARE=100` (the default from b3e59f2 on), 7 threads; r22c flow b21ac82 | open: the placement aim of about -45 ps is met, WNS >= 0 is not (`placed_setup_wns`) | |
 | same, columns in the middle third of each slice, old outline and grid | WNS >= 0 (placement aim: about -45 ps, 5% of the period) | -46.3 ps WNS (5.2%), -0.17 ns TNS, 49 endpoints (worst the landed beat's zero test into the ingress permits; next -21.0 ps) | [r18](runs/r17_early_selects.rst) | 7ca5ffb, flow 07ebc11 with `CONTROL_SPINE_UNITS="u_tile_ctrl u_egress_pack"` (the default from then on) | superseded |
 | same, zero test by bit slice | same | -54.7 ps WNS (6.2%), -0.18 ns TNS, 28 endpoints (worst tile control's pace_ok into the permits) | [r19](runs/r17_early_selects.rst) | 31133d6 (RTL change taken back) | superseded: the same split is back in faf45bb (r29) |
