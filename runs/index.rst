@@ -619,3 +619,23 @@ every figure that includes a macro arc is an estimate.
      - not run
      - as r51
      - as r51
+   * - `r53 <r53_records_term.rst>`__
+     - 5350e53 (12b89e7's RTL, the records term) with ``SLICE_COLUMN_CLEAR_EAST=2``, 6 threads
+     - global route
+     - -99.5 (placed), -145.4 (after the trees), -188.4 (route estimate)
+     - -0.65 (placed), -5.63 (after the trees), -337.0 (route estimate)
+     - -1.8 after 2,211 hold cells; shift 7.4; -16.9 (route estimate)
+     - 2,388 tracks in 1,389 gcells, center cut 94.7%
+     - not run
+     - 23,300 (placed)
+     - 146,753 (placed)
+   * - `r54 <r53_records_term.rst>`__
+     - 5350e53 with the defaults (columns 4 um clear east of the pin edges), 6 threads
+     - global route
+     - -51.3 (placed), -126.1 (after the trees), -229.2 (route estimate)
+     - -0.21 (placed), -1.77 (after the trees), -340.6 (route estimate)
+     - 3.9 after 2,360 hold cells; shift 8.6; -23.4 (route estimate)
+     - 1,437 tracks in 951 gcells, center cut 95.9%
+     - not run
+     - 23,244 (placed)
+     - 146,143 (placed)
