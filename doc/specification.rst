@@ -1237,7 +1237,8 @@ closest pair 2.5 um apart). With a clear stretch of 2 um east of the edge, a
 column of slice 7 and one of slice 9 stood 3.5 um east of the pin edges of
 banks 3 and 4. Their cells block most M2 tracks of every row across the south
 band, where the nets across the center pass under bank 3, and the global route
-overflowed in those two gcell columns (run r52). Up to r28 such a column moved alone to the nearer
+overflowed in those two gcell columns (run r52). On one netlist the 4 um stretch
+took the overflow from 2,388 to 1,437 tracks (runs r53 and r54). Up to r28 such a column moved alone to the nearer
 end of the stretch, within 1.5 to 3.5 um of another column, and the detailed
 route's markers gathered on those strips (record r27). The placer's own fences are not used, because with
 regions smaller than the fixed area it diverges. The columns are released for repair and
