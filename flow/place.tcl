@@ -16,7 +16,7 @@ repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 # fixed area it diverges (GPL-0305).
 set bands {
     north {
-        {^u_ingress_unpack\.slot_data$} 0
+        {^u_ingress_unpack\.g_slot\\\[[0-9]+\\\]\.data$} 0
         {^u_ingress_unpack\.rec_data$} 0
         {^u_expand\.values$} 0
     }
@@ -58,6 +58,7 @@ set band_range [dict create north [list $bank_top [$core yMax]] middle [list $ba
 set slice_width [expr {[$core dx] / 16}]
 set flops [dict create]
 set found 0
+set matched [dict create]
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
     if {![regexp {^(.+)\\\[([0-9]+)\\\]\$} [$inst getName] -> register bit]} continue
@@ -66,6 +67,7 @@ foreach inst [$block getInsts] {
         foreach {pattern offset} $patterns {
             if {[regexp $pattern $register] && $bit >= $offset} {
                 dict lappend flops [list $band [expr {($bit - $offset) % 16}]] [list $stage $register $bit $inst]
+                dict incr matched $pattern
                 incr found
                 break
             }
@@ -74,6 +76,16 @@ foreach inst [$block getInsts] {
     }
 }
 puts "found $found datapath flops"
+
+# Fail on a register pattern that holds no flop, since its registers would be left to the placer unseen
+foreach {band patterns} $bands {
+    foreach {pattern offset} $patterns {
+        if {![dict exists $matched $pattern]} {
+            error "no flop matches the $band band's register pattern $pattern"
+        }
+        puts "$band band: [dict get $matched $pattern] flops match $pattern"
+    }
+}
 if {$found < 10000} {
     error "only $found datapath flops found for the bit slices"
 }
