@@ -107,12 +107,50 @@ are gone (438 to 7 and 225 to 2 tracks). Slice 7 now lays four columns 2.5 um ap
 
 Neither placement of the new netlist routes as r52's did. The center cut's demand rose from 5,139
 (r52) to 5,312 and 5,379 of 5,611 clear tracks, and the congestion map shows the whole middle of the
-die above 90% rather than a few columns. The 10 flops and one net that 12b89e7 adds lie on the
-control spine, so they do not explain the extra demand by themselves. Global placement of this
-design is sensitive to small changes of the netlist, and a margin of 5% of the clear tracks across
-the center cut is not enough to absorb that. The worst paths of r54's route estimate are the corner
-turn's column counts into the packer's record buffer (-229.2 ps) and, for hold, input ports into the
-unpacker's landed register (-23.4 ps).
+die above 90% rather than a few columns. The route guides of the three databases show where the
+extra demand comes from:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Across the center cut (x 199.26 um)
+     - r52
+     - r53
+     - r54
+   * - nets with pins on both sides
+     - 3,257
+     - 3,447
+     - 3,408
+   * - their demand in tracks (M2, M4, M6)
+     - 4,504
+     - 4,674
+     - 4,687
+   * - demand of nets into the unpacker
+     - 1,249
+     - 1,650
+     - 1,661
+   * - bit clusters of eight slot flops on the far half from their slice (of 512)
+     - 42
+     - 161
+     - 154
+   * - ``wire*`` repair buffers in the design
+     - 4,412
+     - 5,101
+     - 5,180
+
+The north band's first register pattern, ``u_ingress_unpack.slot_data``, matched no instance: the
+ring's slot registers are named ``g_slot[i].data``, so their 4,096 flops were left to the placer.
+r52's placement happened to keep most of each bit's eight slot flops near its slice. In r53 and r54
+a third of the bits stand on the far half of the die, and each crosses the center cut twice, from its
+``s_axis_tdata`` pin to the slot flops and from them to the record select held in the slice. The
+repair buffers on those long nets follow. The 10 flops and one net that 12b89e7 adds lie on the
+control spine and have no route guide across the cut. Synthesis of the new RTL also changed about
+1,000 other cells, which is enough to move a placement that nothing holds. 4326053 corrects the
+pattern and makes the placement stage fail on a pattern that holds no flop (run r55).
+
+The worst paths of r54's route estimate are the corner turn's column counts into the packer's record
+buffer (-229.2 ps) and, for hold, input ports into the unpacker's landed register (-23.4 ps).
 
 .. image:: img/r54_units.png
 
@@ -135,5 +173,6 @@ What was not run
 
 r53 was not checked by ``scan_shift``, ``metrics.tcl`` or ``b0_count.tcl``. No placement was routed
 in detail, and the final stage, GDS, the whole ``signoff run`` and the B0 ECO were not run on this
-RTL. The detailed route waits for the global route to fit, which needs the center cut's demand
-lowered, not only the columns moved.
+RTL. The detailed route waits for the global route to fit. The counts of nets across the center
+cut come from the route guides of the global-routed databases. The unit of an unnamed cell was
+inferred from the nearest named flop, so the per-unit figures are approximate and the totals exact.

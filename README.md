@@ -76,8 +76,10 @@ cause. Where it stands (records in `runs/`, table below):
   netlist with the columns 2 um clear, as r52 had them (r53), overflows by 2,388 tracks with walls of
   register columns at x 192 and 241 um in the south band, which r54 no longer has. r52's placement
   of 09411fc's RTL overflowed by 537 tracks at a center cut of 91.6%. Across the center cut the
-  demand stands within 4 to 9% of the clear tracks, so small changes of the netlist move the
-  overflow by a factor of two to four, and the next step is to lower that demand. No placement of
+  demand stands within 4 to 9% of the clear tracks. Most of the rise comes from the ingress ring's
+  slot registers: the placement stage's pattern for them matched no flop, so the placer laid them
+  out freely, and in r53 and r54 a third of their bits stand on the far half of the die from their
+  slice. 4326053 holds them in their slices and fails on a pattern that holds no flop (run r55). No placement of
   the current RTL has been routed in detail. On earlier RTL, r25 (7ca5ffb) fell from 99,052
   violations after iteration 0 to 1,942 after iteration 12 and was stopped unfinished, and r29
   (faf45bb) read 79,379 after iteration 2 (record [r27](runs/r27_stacked_columns.rst)). The detailed
@@ -177,6 +179,7 @@ seen to fail once on a bad input:
 | `flow/scan_tree.tcl` (in the detailed placement stage) | every `scan_en` load reached exactly once, at most 100 ps of slew on the tree | leaves of 400 loads (320 ps) |
 | `flow/gate_clone.tcl` (in the detailed placement stage) | every gated flop keeps its gate's clock, enable and test enable after the gates are copied | one flop of the column reader moved onto a copy of the expansion gate (r21b's stitched placement) |
 | `flow/place.tcl` (the placement stage) | the gates held under `s_axis_tready` number 3 to 12 | the permit withdrawal's register cone (31 cells) on r43's first try, before 466c92f |
+| `flow/place.tcl` (the placement stage) | every register pattern of the bit slices holds a flop | the ring's stale pattern `u_ingress_unpack.slot_data`, which matched no flop up to 4326053, on r54's 7_pdn.odb |
 | `flow/restitch.tcl` (in the tree stage) | every chain keeps its length, its first and its last flop, and every scan input is driven | the scan input of `u_egress_pack.acc[0]` disconnected on r34's tree |
 | `flow/cts.tcl` (the tree stage) | every flop, gate and macro clock pin on a driven net, after the tree and after repair | r42's tree database, with 4 gates left off the tree by the tree builder |
 | `flow/detail.tcl` (the detailed placement stage) | `GATE_CLOCK_LEAD` set to a number, and at least one core_clk gate found | the setting missing in r43's first detailed placement |
