@@ -639,3 +639,13 @@ every figure that includes a macro arc is an estimate.
      - not run
      - 23,244 (placed)
      - 146,143 (placed)
+   * - `r55 <r53_records_term.rst>`__
+     - 4326053 (the ring's slot registers held in their slices), 6 threads
+     - global placement, first timing-driven repair unfinished after 80 minutes
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not run
+     - not read
+     - not read

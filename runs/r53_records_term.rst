@@ -156,6 +156,19 @@ buffer (-229.2 ps) and, for hold, input ports into the unpacker's landed registe
 
 .. image:: img/r54_groute_congestion.png
 
+r55
+---
+
+r55 places the same netlist as r54 with 4326053, which holds the ring's slot registers in their
+slices: the placement stage now holds 16,784 datapath flops instead of 12,688 (4,096 slot flops,
+256 a slice, on top of the north band's columns), and lists the flops that each register pattern
+holds. Its global placement reached its first timing-driven repair at iteration 187 (63.4%
+overflow, r54 at iteration 223 and 63.0%) at 19:18. The repair had not printed its first progress
+row, a tenth of the 128,939 nets, 80 minutes later, while r54's whole global placement took about 60
+minutes. A stack sample showed it in ``repair_design``, building Steiner trees for the parasitic
+estimate of one net after another. The run was left going, and its result is not part of this
+record.
+
 Checks
 ------
 
