@@ -641,7 +641,7 @@ every figure that includes a macro arc is an estimate.
      - 146,143 (placed)
    * - `r55 <r53_records_term.rst>`__
      - 4326053 (the ring's slot registers held in their slices), 6 threads
-     - global placement, first timing-driven repair unfinished after 80 minutes
+     - global placement (first timing-driven repair 86 minutes); later stages not recorded
      - not read
      - not read
      - not read

@@ -163,11 +163,20 @@ r55 places the same netlist as r54 with 4326053, which holds the ring's slot reg
 slices: the placement stage now holds 16,784 datapath flops instead of 12,688 (4,096 slot flops,
 256 a slice, on top of the north band's columns), and lists the flops that each register pattern
 holds. Its global placement reached its first timing-driven repair at iteration 187 (63.4%
-overflow, r54 at iteration 223 and 63.0%) at 19:18. The repair had not printed its first progress
-row, a tenth of the 128,939 nets, 80 minutes later, while r54's whole global placement took about 60
-minutes. A stack sample showed it in ``repair_design``, building Steiner trees for the parasitic
-estimate of one net after another. The run was left going, and its result is not part of this
-record.
+overflow, r54 at iteration 223 and 63.0%) at 19:18. The repair printed no progress row, a tenth of
+the 128,939 nets, for 80 minutes, and a stack sample showed it in ``repair_design``, building
+Steiner trees for the parasitic estimate of one net after another. It ended after 86 minutes, while
+r54's whole global placement took about 60:
+
+.. code-block:: text
+
+    first timing-driven repair        r54       r55
+    slew violations                 8,813    11,084
+    long wires                      4,017     3,001
+    buffers inserted               22,223    25,667
+    cell area                      +19.7%    +21.1%
+
+The run was left going, and its later stages are not part of this record.
 
 Checks
 ------

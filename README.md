@@ -80,8 +80,8 @@ cause. Where it stands (records in `runs/`, table below):
   slot registers: the placement stage's pattern for them matched no flop, so the placer laid them
   out freely, and in r53 and r54 a third of their bits stand on the far half of the die from their
   slice. 4326053 holds them in their slices and fails on a pattern that holds no flop. r55, which
-  places with them held, had not finished the first timing-driven repair of its global placement
-  after 80 minutes, where r54's whole global placement took about 60, so the fix is not yet judged.
+  places with them held, took 86 minutes for the first timing-driven repair of its global placement,
+  where r54's whole global placement took about 60, and the fix is not yet judged.
   No placement of the current RTL has been routed in detail. On earlier RTL, r25 (7ca5ffb) fell from 99,052
   violations after iteration 0 to 1,942 after iteration 12 and was stopped unfinished, and r29
   (faf45bb) read 79,379 after iteration 2 (record [r27](runs/r27_stacked_columns.rst)). The detailed
