@@ -641,11 +641,11 @@ every figure that includes a macro arc is an estimate.
      - 146,143 (placed)
    * - `r55 <r53_records_term.rst>`__
      - 4326053 (the ring's slot registers held in their slices), 6 threads
-     - global placement (first timing-driven repair 86 minutes); later stages not recorded
-     - not read
-     - not read
+     - detailed placement (later stages not recorded)
+     - -26.3 (placed)
+     - -0.16 (placed)
      - not read
      - not routed
      - not run
-     - not read
-     - not read
+     - 22,857 (placed)
+     - 143,061 (placed)

@@ -176,7 +176,26 @@ r54's whole global placement took about 60:
     buffers inserted               22,223    25,667
     cell area                      +19.7%    +21.1%
 
-The run was left going, and its later stages are not part of this record.
+The placement then converged at iteration 381 (10.0% overflow) with 8.1% more cell area from
+its repairs (r54: 9.3%), and the detailed placement stage followed:
+
+.. code-block:: text
+
+                                          r54          r55
+    final HPWL of global placement       1.154e6 um   1.038e6 um
+    cells after detailed placement       146,143      143,061
+    buffers                              29,960       26,889
+    design area                          23,244 um2   22,857 um2
+    placed setup WNS, TNS                -51.3 ps,    -26.3 ps,
+                                         -0.21 ns     -0.16 ns
+
+r55's worst placed paths are ``s_axis_tlast`` to ``s_axis_tready`` (-26.3 ps) and into the
+descriptor queue's read pointer (-19.6 ps), then the packer's ``egress_tile_pop`` into the ingress
+permits (-11.8 ps). The bank read paths that led r54 are no longer among them. This is the best
+placement of any RTL so far. Its tree stage, shift stage and global route were still running when
+this record was written, so its routability is not yet known.
+
+.. image:: img/r55_units.png
 
 Checks
 ------

@@ -7,9 +7,9 @@ reads them back by columns and sends the columns, compacted to bitmap records wi
 record offsets, on a second 512-bit AXI4-Stream. Descriptors and control sit behind AXI4-Lite.
 The block is one flat level, `tsunami_sre`, on ASAP7 at 889 ps (SS, 0.63 V, 100 C).
 
-![placed layout, registers colored by unit](runs/img/r54_units.png)
+![placed layout, registers colored by unit](runs/img/r55_units.png)
 
-The picture shows run r54's placement of the current RTL: the datapath registers stand on five
+The picture shows run r55's placement of the current RTL: the datapath registers stand on five
 columns in each of the 16 bit slices, clear of the banks' pin edges in the north and south bands
 (north band: unpacker ring in blue and expanded row in cyan; between the banks: column reader in
 yellow and corner turn in orange; south band: packer in red, its beat queue on the columns), tile
@@ -80,8 +80,8 @@ cause. Where it stands (records in `runs/`, table below):
   slot registers: the placement stage's pattern for them matched no flop, so the placer laid them
   out freely, and in r53 and r54 a third of their bits stand on the far half of the die from their
   slice. 4326053 holds them in their slices and fails on a pattern that holds no flop. r55, which
-  places with them held, took 86 minutes for the first timing-driven repair of its global placement,
-  where r54's whole global placement took about 60, and the fix is not yet judged.
+  places with them held, places at -26.3 ps and -0.16 ns with 10% less wirelength than r54, the best
+  placement of any RTL so far. Its global route has not been read.
   No placement of the current RTL has been routed in detail. On earlier RTL, r25 (7ca5ffb) fell from 99,052
   violations after iteration 0 to 1,942 after iteration 12 and was stopped unfinished, and r29
   (faf45bb) read 79,379 after iteration 2 (record [r27](runs/r27_stacked_columns.rst)). The detailed
@@ -118,7 +118,7 @@ of 955bf7a.
 | latency, last ingress beat to first egress beat | <= 20 cycles, every tile, with `m_axis_tready` high from four cycles before the last ingress beat | every tile inside the window in all 18 runs of `make bench` within the bound, worst 19 cycles (the errors run 20); the window run's sink-stall phases 2,724 tiles in the window, worst 19 (21 cycles on 11 tiles on 68af2c3, before the records term); early-tlast tiles alone 11 to 14 cycles (24, 24, 21 and 21 on faf45bb) | signoff bench, every run, and `make bench` | 18a6232 (RTL 12b89e7), both `ALIGN_BEATS` settings | met |
 | coverage | 90% of lines and branches | 100% of lines (1,048) and of branches (426) | signoff coverage | 18a6232 (12b89e7's RTL) | met |
 | mutants | 85% over all modules, 70% in control | 29 of 30 (96.7%), 17 of 20 (85%) on 18a6232 (12b89e7's RTL), the same survivors as on c532f43's RTL: the three survivors of before and one more, the tile FIFO entries' load during reset (`u_core_reset.stage[2]` stuck at 0 in `entry_load`), which no port can show, since the entry at the write pointer loads in every cycle that no tile is open and the others are written before they are read; on d219cc8's RTL 29 of 30 and 18 of 20, whose survivors showed at no port in 148 lockstep runs of about 2.75 million cycles ([r34](runs/r34_density.rst)) | signoff mutants; a scratch lockstep bench outside the repository | 18a6232 (12b89e7's RTL), c532f43 (09411fc's RTL); d219cc8's RTL (eb516f0) and 51e3805 for the earlier lockstep runs | met |
-| core_clk setup at SS, placed, ideal clocks | WNS >= 0 (placement aim: about -45 ps, 5% of the period) | **r54, the current RTL (12b89e7) with the columns 4 um clear east of the pin edges: -51.3 ps WNS, -0.21 ns TNS** (the bank 0 and bank 7 read data into the column reader, -51.3 and -30.1 ps, macro arcs and so estimates; then s_axis_tlast to s_axis_tready -28.4 ps and into the descriptor queue's read pointer -22.3 ps); r53 (the same RTL, 2 um clear) -99.5 ps, -0.65 ns (s_axis_tlast into the read pointer); r52, 09411fc's RTL with the converged placement and the series buffers taken out: -36.4 ps WNS, -0.24 ns TNS, 48 endpoints (the port path s_axis_tlast to s_axis_tready; then s_axis_tlast into the descriptor queue's read pointer, -26.3 ps; every other endpoint within 8.1 ps); r48 (converged, series buffers left in) -119.9 ps, -5.31 ns; r49 (placement reverted as before) -22.8 ps, -0.17 ns; r43, d890065's RTL at 0.60 with the gates' lead allowed for: -74.4 ps WNS, -12.87 ns TNS (s_axis_tlast into tile control's FIFO entries; the ready path -28.8 ps); r42, the RTL before (614b920) with the same placement flow: -12.71 ps, -0.09 ns (the packer's queue gate enables; the ready path +13.4 ps beside its pins); r44 (r42 with the lead allowed for) -9.25 ps, -0.25 ns; r34 at 0.56: -101.1 ps WNS (11.4%), -0.35 ns TNS, 39 endpoints (the loop step into `permit_body_q`; then -58.1, -52.1 and -40.2 ps into the ingress handshake, every other path within 8.4 ps); r35 at 0.60: -94.3 ps, -0.34 ns; r36 (9e0cdff, shorter permit paths) -161.3 ps, -20.2 ns, 503 endpoints (the record select into the expansion stage, untouched by the change); r37 (9e0cdff at 0.60) -133.6 ps, -2.23 ns, 445 endpoints (the descriptor queue's read data into `permit_body_q`, an estimate); r31 at 0.52: -201.4 ps WNS (22.7%), -382.7 ns TNS, 6,456 endpoints; r30, the reset repair alone, -111.7 ps, -8.25 ns (tile control's pacing sums into the permit); r29: -22.2 ps WNS (2.5%), -0.227 ns TNS (worst the unpacker's read_slot into the length tables); -27.2 ps WNS (3.1%), -0.077 ns TNS (worst the unpacker step into the ingress permits, then -15.5 ps, and -11.6 ps from s_axis_tlast to s_axis_tready); r22c, with the columns off the pin edges: -37.5 ps, -0.186 ns | [r53, r54](runs/r53_records_term.rst), [r47 to r52](runs/r47_converged_placement.rst), [r43](runs/r43_throughput_repair.rst), [r42, r44](runs/r38_hold_cells.rst), [r34 to r37](runs/r34_density.rst), [r31, r30](runs/r30_port_repairs.rst), [r29](runs/r27_stacked_columns.rst), [r21b](runs/r21_supply_grid.rst), [r22c](runs/r22_clock_gate_copies.rst) | 5350e53 (12b89e7's RTL), with `SLICE_COLUMN_CLEAR_EAST=2` (r53) and the defaults (r54), 6 threads; 79adfe6 with 6e952b5's detailed placement stage and `PLACE_REWEIGHT_OVERFLOW="64 35"` (r51, r52), 79adfe6 (r48, r49), 6 threads; cb19bbf (r43), f502a89 (r42), 2468fdd (r44), 6 threads; b5152d5 with flow 51e3805, 6 threads (r34, r35); 9e0cdff, 6 threads (r36, r37); d99dc1b (r31), 6673aa0 with flow 0286adc (r30), no padding; faf45bb, flow e02d3d7 with `DETAIL_PADDING=1` (r29); 7ca5ffb, flow a979cb3 with `SLICE_COLUMN_SHARE=100` (the default from b3e59f2 on), 7 threads; r22c flow b21ac82 | open: the placement aim of about -45 ps is met, WNS >= 0 is not (`placed_setup_wns`) | |
+| core_clk setup at SS, placed, ideal clocks | WNS >= 0 (placement aim: about -45 ps, 5% of the period) | **r55, the current RTL (12b89e7) with the ring's slot registers held in their slices (4326053): -26.3 ps WNS, -0.16 ns TNS** (s_axis_tlast to s_axis_tready, 109 ps between the ports' budgets; then into the descriptor queue's read pointer -19.6 ps); r54, the same RTL with the slots left to the placer: -51.3 ps WNS, -0.21 ns TNS (the bank 0 and bank 7 read data into the column reader, -51.3 and -30.1 ps, macro arcs and so estimates; then s_axis_tlast to s_axis_tready -28.4 ps and into the descriptor queue's read pointer -22.3 ps); r53 (the same RTL, 2 um clear) -99.5 ps, -0.65 ns (s_axis_tlast into the read pointer); r52, 09411fc's RTL with the converged placement and the series buffers taken out: -36.4 ps WNS, -0.24 ns TNS, 48 endpoints (the port path s_axis_tlast to s_axis_tready; then s_axis_tlast into the descriptor queue's read pointer, -26.3 ps; every other endpoint within 8.1 ps); r48 (converged, series buffers left in) -119.9 ps, -5.31 ns; r49 (placement reverted as before) -22.8 ps, -0.17 ns; r43, d890065's RTL at 0.60 with the gates' lead allowed for: -74.4 ps WNS, -12.87 ns TNS (s_axis_tlast into tile control's FIFO entries; the ready path -28.8 ps); r42, the RTL before (614b920) with the same placement flow: -12.71 ps, -0.09 ns (the packer's queue gate enables; the ready path +13.4 ps beside its pins); r44 (r42 with the lead allowed for) -9.25 ps, -0.25 ns; r34 at 0.56: -101.1 ps WNS (11.4%), -0.35 ns TNS, 39 endpoints (the loop step into `permit_body_q`; then -58.1, -52.1 and -40.2 ps into the ingress handshake, every other path within 8.4 ps); r35 at 0.60: -94.3 ps, -0.34 ns; r36 (9e0cdff, shorter permit paths) -161.3 ps, -20.2 ns, 503 endpoints (the record select into the expansion stage, untouched by the change); r37 (9e0cdff at 0.60) -133.6 ps, -2.23 ns, 445 endpoints (the descriptor queue's read data into `permit_body_q`, an estimate); r31 at 0.52: -201.4 ps WNS (22.7%), -382.7 ns TNS, 6,456 endpoints; r30, the reset repair alone, -111.7 ps, -8.25 ns (tile control's pacing sums into the permit); r29: -22.2 ps WNS (2.5%), -0.227 ns TNS (worst the unpacker's read_slot into the length tables); -27.2 ps WNS (3.1%), -0.077 ns TNS (worst the unpacker step into the ingress permits, then -15.5 ps, and -11.6 ps from s_axis_tlast to s_axis_tready); r22c, with the columns off the pin edges: -37.5 ps, -0.186 ns | [r53 to r55](runs/r53_records_term.rst), [r47 to r52](runs/r47_converged_placement.rst), [r43](runs/r43_throughput_repair.rst), [r42, r44](runs/r38_hold_cells.rst), [r34 to r37](runs/r34_density.rst), [r31, r30](runs/r30_port_repairs.rst), [r29](runs/r27_stacked_columns.rst), [r21b](runs/r21_supply_grid.rst), [r22c](runs/r22_clock_gate_copies.rst) | 4326053 (r55); 5350e53 (12b89e7's RTL), with `SLICE_COLUMN_CLEAR_EAST=2` (r53) and the defaults (r54), 6 threads; 79adfe6 with 6e952b5's detailed placement stage and `PLACE_REWEIGHT_OVERFLOW="64 35"` (r51, r52), 79adfe6 (r48, r49), 6 threads; cb19bbf (r43), f502a89 (r42), 2468fdd (r44), 6 threads; b5152d5 with flow 51e3805, 6 threads (r34, r35); 9e0cdff, 6 threads (r36, r37); d99dc1b (r31), 6673aa0 with flow 0286adc (r30), no padding; faf45bb, flow e02d3d7 with `DETAIL_PADDING=1` (r29); 7ca5ffb, flow a979cb3 with `SLICE_COLUMN_SHARE=100` (the default from b3e59f2 on), 7 threads; r22c flow b21ac82 | open: the placement aim of about -45 ps is met, WNS >= 0 is not (`placed_setup_wns`) | |
 | same, columns in the middle third of each slice, old outline and grid | WNS >= 0 (placement aim: about -45 ps, 5% of the period) | -46.3 ps WNS (5.2%), -0.17 ns TNS, 49 endpoints (worst the landed beat's zero test into the ingress permits; next -21.0 ps) | [r18](runs/r17_early_selects.rst) | 7ca5ffb, flow 07ebc11 with `CONTROL_SPINE_UNITS="u_tile_ctrl u_egress_pack"` (the default from then on) | superseded |
 | same, zero test by bit slice | same | -54.7 ps WNS (6.2%), -0.18 ns TNS, 28 endpoints (worst tile control's pace_ok into the permits) | [r19](runs/r17_early_selects.rst) | 31133d6 (RTL change taken back) | superseded: the same split is back in faf45bb (r29) |
 | same, without a control spine | same | -110.6 ps, -2.2 ns, 91 endpoints (r17b); -276.3 ps, -46.4 ns (r18b, RTL of r18) | [r17b, r18b](runs/r17_early_selects.rst) | 955bf7a, 7ca5ffb | open |
