@@ -126,8 +126,8 @@ of 955bf7a.
 | setup after the clock tree | WNS >= 0 | **r54: -126.1 ps WNS, -1.77 ns TNS after the trees and repair** (the bank 7 and bank 0 read data into the column reader, -126.1 and -95.0 ps, estimates; s_axis_tlast into the descriptor queue's read pointer -76.7 ps); r53 -145.4 ps, -5.63 ns; r52 (09411fc's RTL): -61.5 ps WNS, -1.78 ns TNS after the trees and repair (the bank read data into the column reader, an estimate, s_axis_tlast into tile control and the unpacker's record_hot into its offset, all between -60 and -72 ps at the slow corner); r51 -61.9 ps, -3.79 ns; r49 -74.3 ps, -1.53 ns; r48 -172.5 ps, -18.4 ns (series buffers left in); r43 (d890065's RTL): -130.8 ps WNS, -73.2 ns TNS after the trees and repair (s_axis_tlast into tile control's FIFO entries; one gate left unclocked by the tree builder, see r45); r45 (r43 with the tree fix): -130.8 ps, -75.2 ns, the same paths; r42 (RTL before): -152.9 ps, -155.5 ns, the packer's queue gate enables (about 180 ps between the launching leaf and the gate's clock); r44: -146.8 ps, -164.0 ns; r34: -100.7 ps WNS, -57.0 ns TNS (worst the loop step into `permit_body_q`; -194.2 ps at 4,636 endpoints before repair); r31: -393.6 ps before repair, stopped in repair; r29 (faf45bb): -72.0 ps, -39.3 ns (worst m_axis_tready into the packer's accumulator; r27 -69.2 ps, -0.40 ns); -63.4 ps WNS, -4.4 ns TNS after repair on every endpoint (r22a2: gate copies, macro clock buffers, BUFx12f trees; r21b -71.1 ps, -67.2 ns); the worst are input paths from `s_axis_tvalid` into tile control's clock gate, whose enable is captured at the gate's early clock; r22c -104.1 ps, -32.5 ns, on `s_axis_tvalid` and `s_axis_tlast` into tile control | [r53, r54](runs/r53_records_term.rst), [r47 to r52](runs/r47_converged_placement.rst), [r43, r45](runs/r43_throughput_repair.rst), [r42, r44](runs/r38_hold_cells.rst), [r34](runs/r34_density.rst), [r31](runs/r30_port_repairs.rst), [r29](runs/r27_stacked_columns.rst), [r22](runs/r22_clock_gate_copies.rst) | 5350e53 (12b89e7's RTL), with `SLICE_COLUMN_CLEAR_EAST=2` (r53) and the defaults (r54), 6 threads; r51's detailed placement with f9f2413's tree stage (r52), 6 threads; cb19bbf (r43), 7f61809 (r45), f502a89 (r42), 2468fdd (r44), 6 threads; b5152d5 with flow 51e3805, 6 threads (r34); d99dc1b (r31); faf45bb, flow e02d3d7 with `DETAIL_PADDING=1` (r29); 7ca5ffb, flow e27561e on r21b's placement (r22a2); b21ac82 (r22c), 7 threads | open |
 | setup and hold on extracted parasitics, every mode and corner | slack >= 0 | setup -820.9 ps at SS (11,042 of 40,943 endpoints), hold -148.6 ps at SS and -137.9 ps at FF; estimates where a path meets a macro | [r13](runs/r13_first_route.rst), signoff slack | a25e773, flow 592df36 with f473aa0's fill | open |
 | hold at FF after the tree, both modes | slack >= 0 | **r54: 3.9 ps after 2,360 hold cells (2,306 HB4xp67), shift 8.6 ps after 40 more; the scan shift simulation of its shift-mode netlist passes on all 16 chains (23,241 flops)**; r53 -1.8 ps, shift 7.4 ps; r52 (09411fc's RTL): 3.0 ps after 2,288 hold cells (2,225 HB4xp67), shift 8.5 ps after 50 more; the scan shift simulation of its shift-mode netlist passes on all 16 chains (23,231 flops); r49 -0.8 ps, shift 7.2 ps; r43: 1.0 ps after 2,357 hold cells (2,302 HB4xp67), shift -3.9 ps after 71 more; r42: 2.9 ps after 2,512 (2,473 HB4xp67), shift 7.7 ps after 91 more: hold repair may use the delay cells and the chains are linked leaf by leaf, so repair meets its 10 ps margin on the placement estimate; r45: 1.0 ps after 2,362 hold cells, shift -3.9 ps after 71 more, and the scan shift simulation of its netlist passes on all 16 chains; r34: -56.3 ps after 10,274 hold buffers (RSZ-0064); shift 4.9 ps; r36 (9e0cdff): -65.9 ps after 10,328, shift 8.9 ps; r29: func -42.0 ps after 8,911 hold buffers, shift -2.2 ps (r27 -47.7 ps after 9,047); func -59.0 ps after 9,372 hold buffers (r22a2; r21b -83.1 ps after 15,159); r22c -35.3 ps after 9,226, shift -0.3 ps after 678 more | [r53, r54](runs/r53_records_term.rst), [r47 to r52](runs/r47_converged_placement.rst), [r43, r45](runs/r43_throughput_repair.rst), [r42](runs/r38_hold_cells.rst), [r34](runs/r34_density.rst), [r29](runs/r27_stacked_columns.rst), [r22](runs/r22_clock_gate_copies.rst) | 5350e53 (12b89e7's RTL), with `SLICE_COLUMN_CLEAR_EAST=2` (r53) and the defaults (r54), 6 threads; 79adfe6 with f9f2413's scripts for stages 10 to 13 and `PLACE_REWEIGHT_OVERFLOW="64 35"` (r52), 6 threads; cb19bbf (r43), 7f61809 (r45), f502a89 with dff99c4 from the shift mode (r42); b5152d5 with flow 51e3805 (r34); 9e0cdff (r36); faf45bb, flow e02d3d7 with `DETAIL_PADDING=1` (r29); 7ca5ffb, flow e27561e (r22a2), b21ac82 (r22c), 7 threads | met after the trees on the placement estimate (r52); the route estimate reads -10.7 ps (`route_estimate_setup`) |
-| hold buffers | under 8% of cell area | 1.08% for r54 (`scripts/metrics.tcl` on its 13_groute.odb); 1.06% for r52 (09411fc's RTL) (2,338 hold cells; `scripts/metrics.tcl` on its 13_groute.odb); 1.14% for d890065's RTL (2,433 hold cells, 246.3 of 21,635.4 um2; `scripts/metrics.tcl` on r45's 13_groute.odb); 1.22% for r42 (2,603 hold cells); 3.65% (9,904 hold buffers, 725.0 of 19,868.2 um2; `scripts/metrics.tcl` on 13_groute.odb; r21b 5.65%) | [r53, r54](runs/r53_records_term.rst), [r47 to r52](runs/r47_converged_placement.rst), [r45](runs/r43_throughput_repair.rst), [r42](runs/r38_hold_cells.rst), [r22c](runs/r22_clock_gate_copies.rst) | 5350e53 (12b89e7's RTL), with `SLICE_COLUMN_CLEAR_EAST=2` (r53) and the defaults (r54), 6 threads; 79adfe6 with f9f2413's scripts for stages 10 to 13 and `PLACE_REWEIGHT_OVERFLOW="64 35"` (r52), 6 threads; 7f61809 (r45); f502a89 with dff99c4 (r42); 7ca5ffb, flow 2de6781 (r22c), 7 threads | met |
-| SLVT share of cells | <= 25% | 12.99% after the trees for r54 (of 154,189 cells; `scripts/metrics.tcl` on its 13_groute.odb); 10.07% after the trees for r52 (09411fc's RTL) (of 152,096 cells; `scripts/metrics.tcl` on its 13_groute.odb); 8.14% after the trees for d890065's RTL (12,020 of 147,634; `scripts/metrics.tcl` on r45's 13_groute.odb); 10.52% for r42; 6.24% after the trees (8,660 of 138,887; `scripts/metrics.tcl` on 13_groute.odb) | [r53, r54](runs/r53_records_term.rst), [r47 to r52](runs/r47_converged_placement.rst), [r45](runs/r43_throughput_repair.rst), [r42](runs/r38_hold_cells.rst), [r22c](runs/r22_clock_gate_copies.rst) | 5350e53 (12b89e7's RTL), with `SLICE_COLUMN_CLEAR_EAST=2` (r53) and the defaults (r54), 6 threads; 79adfe6 with f9f2413's scripts for stages 10 to 13 and `PLACE_REWEIGHT_OVERFLOW="64 35"` (r52), 6 threads; 7f61809 (r45); f502a89 with dff99c4 (r42); 7ca5ffb, flow 2de6781 (r22c), 7 threads | met |
+| hold buffers | under 8% of cell area | 1.08% for r54 (`scripts/metrics.tcl` on its 13_groute.odb); 1.06% for r52, 09411fc's RTL (2,338 hold cells; `scripts/metrics.tcl` on its 13_groute.odb); 1.14% for d890065's RTL (2,433 hold cells, 246.3 of 21,635.4 um2; `scripts/metrics.tcl` on r45's 13_groute.odb); 1.22% for r42 (2,603 hold cells); 3.65% (9,904 hold buffers, 725.0 of 19,868.2 um2; `scripts/metrics.tcl` on 13_groute.odb; r21b 5.65%) | [r53, r54](runs/r53_records_term.rst), [r47 to r52](runs/r47_converged_placement.rst), [r45](runs/r43_throughput_repair.rst), [r42](runs/r38_hold_cells.rst), [r22c](runs/r22_clock_gate_copies.rst) | 5350e53 (12b89e7's RTL), with `SLICE_COLUMN_CLEAR_EAST=2` (r53) and the defaults (r54), 6 threads; 79adfe6 with f9f2413's scripts for stages 10 to 13 and `PLACE_REWEIGHT_OVERFLOW="64 35"` (r52), 6 threads; 7f61809 (r45); f502a89 with dff99c4 (r42); 7ca5ffb, flow 2de6781 (r22c), 7 threads | met |
+| SLVT share of cells | <= 25% | 12.99% after the trees for r54 (of 154,189 cells; `scripts/metrics.tcl` on its 13_groute.odb); 10.07% after the trees for r52, 09411fc's RTL (of 152,096 cells; `scripts/metrics.tcl` on its 13_groute.odb); 8.14% after the trees for d890065's RTL (12,020 of 147,634; `scripts/metrics.tcl` on r45's 13_groute.odb); 10.52% for r42; 6.24% after the trees (8,660 of 138,887; `scripts/metrics.tcl` on 13_groute.odb) | [r53, r54](runs/r53_records_term.rst), [r47 to r52](runs/r47_converged_placement.rst), [r45](runs/r43_throughput_repair.rst), [r42](runs/r38_hold_cells.rst), [r22c](runs/r22_clock_gate_copies.rst) | 5350e53 (12b89e7's RTL), with `SLICE_COLUMN_CLEAR_EAST=2` (r53) and the defaults (r54), 6 threads; 79adfe6 with f9f2413's scripts for stages 10 to 13 and `PLACE_REWEIGHT_OVERFLOW="64 35"` (r52), 6 threads; 7f61809 (r45); f502a89 with dff99c4 (r42); 7ca5ffb, flow 2de6781 (r22c), 7 threads | met |
 | starting utilization | 48% | 53.62% for 12b89e7's RTL in the outline fixed at freeze (r53 and r54, and CI on 6cfc85e); 53.34% for 09411fc's RTL in the outline fixed at freeze (r52's floorplan; 53.42% for 8e2fc0d, 48.07% at freeze, 48.06% for 6673aa0; 53.34% for 614b920, 53.03% for d99dc1b, 53.44% for 7c12310): the ring, the beat queue and the guard add 2,514 flops | the CI floorplan check; [r30](runs/r30_port_repairs.rst) | 12b89e7 (r54); 8e2fc0d (614b920, 7c12310, d99dc1b) | missed (`starting_utilization`) |
 | size | the plan estimated about 50,000 cells; corrected to the synthesized netlist (not a limit) | 126,479 cells and 23,228 flops for 8e2fc0d (CI's synthesis; 126,394 and 23,211 for 614b920, 126,524 cells for 7c12310); 125,370 cells and 23,202 flops for d219cc8, the repaired RTL before 9e0cdff (111,114 and 20,714 for 6673aa0); 111,952 cells for faf45bb (this machine's tools); 112,614 cells and 20,698 flops after synthesis of 7ca5ffb (111,901 for the frozen RTL); 111,049 cells and 20,698 flops for b83bb82 on this machine's tools (111,732 for 7ca5ffb on the same tools); 124,224 placed, 138,887 after the trees and hold repair (r22c; r21b 144,375); by unit in the specification (Sizing) | [r22c](runs/r22_clock_gate_copies.rst), [r25](runs/r25_supply_mesh.rst) (b83bb82's synthesis), `make unit-size` | 7ca5ffb | corrected |
 | global route | no overflow | **r54: 1,437 tracks in 951 gcells (M4 102.7%, M6 104.4% of the clear tracks across the center cut), center cut 95.9%, -229.2 ps setup (the corner turn's column counts into the packer's record buffer) and -23.4 ps hold on the route estimate; the same netlist with the columns 2 um clear east of the pin edges (r53): 2,388 tracks, center cut 94.7%**; r52 (09411fc's RTL): 537 tracks in 354 gcells (M2 78.2%, M4 99.8%, M6 100.4% of the clear tracks across the center cut), center cut 91.6%, -167.4 ps setup (the packer's fill pointer into the beat queue) and -10.7 ps hold on the route estimate; the same netlist placed as before (r49): 1,036 tracks, center cut 97.3%, -210.8 ps; r42 (614b920's RTL at 0.60 with the delay cells and leaf-ordered chains): 677 tracks in 456 gcells (M2 341, M4 151, M6 172), center cut 90.5%, -192.1 ps setup and -45.9 ps hold on the route estimate; r45 (d890065's RTL, every gate clocked): 994 tracks in 635 gcells (M2 363, M4 229, M6 384), center cut 92.2%, -257.8 ps setup (`m_axis_tready` into the packer's output register) and -12.4 ps hold on the route estimate; r43, its tree with one gate unclocked: 985 tracks, -270.3 ps; r34: 1,310 tracks in 781 gcells (M2 578, M4 331, M6 389), center cut 98.5%, -240.9 ps setup and -110.1 ps hold on the route estimate; 505 tracks on its placement without trees (r35 at 0.60: 345); r36 (9e0cdff): 1,156 tracks (369 without trees; r37 at 0.60: 113), -276.9 ps setup and -62.7 ps hold on the estimate; r29: 131 tracks in 87 gcells, center cut 81.9%, -154.1 ps setup and -52.6 ps hold on the route estimate; r27 (b83bb82, old columns) 2,378 tracks, r28 (r27 with padding) 3,347; 209 tracks in 136 gcells with the trees (M2 60, M4 63, M6 83), 203 of them in two strips at the pin edges of banks 3 and 4; -169.6 ps setup and -78.7 ps hold on the route estimate (r22a2; -160.0 and -51.7 with resistance-aware layers); r21b 420 in 226, r13 1,135 in 598; r22c: 0 (center cut 78.4%), -151.2 ps setup (inputs into tile control; the other groups within -77.5 ps) and -31.5 ps hold on the route estimate; on the same placement and trees with the supply mesh, which the router sees whole: 14 tracks (first mesh, r25) and 50 tracks (strap mesh, r25m), -173.2 ps setup | [r53, r54](runs/r53_records_term.rst), [r47 to r52](runs/r47_converged_placement.rst), [r42](runs/r38_hold_cells.rst), [r43, r45](runs/r43_throughput_repair.rst), [r34](runs/r34_density.rst), [r29](runs/r27_stacked_columns.rst), [r22](runs/r22_clock_gate_copies.rst), [r25](runs/r25_supply_mesh.rst) | 5350e53 (12b89e7's RTL), with `SLICE_COLUMN_CLEAR_EAST=2` (r53) and the defaults (r54), 6 threads; 79adfe6 with f9f2413's scripts for stages 10 to 13 and `PLACE_REWEIGHT_OVERFLOW="64 35"` (r52), 6 threads; 79adfe6 (r49); f502a89 with dff99c4 (r42), cb19bbf (r43), 7f61809 (r45); b5152d5 with flow 51e3805 (r34); 9e0cdff (r36); faf45bb, flow e02d3d7 with `DETAIL_PADDING=1` (r29); 7ca5ffb, flow e27561e (r22a2), b21ac82 with 2de6781's global route (r22c), fb21375 (r25), 766fb4a's grid (r25m), 7 threads | overflow met with the stacks (r22c) on earlier RTL, open with the mesh and on the repaired RTL (`global_route_overflow`); route-estimate setup and hold open (`route_estimate_setup`) |
