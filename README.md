@@ -166,8 +166,8 @@ global placement and chain stitching and places without the timing-driven mode
 (`PLACE_TIMING_DRIVEN=0`), which takes most of an hour with the repairs after it. On supplies, the
 floorplan check fails when a VDD or VSS pin of any cell in the stitched placement is on no net or on
 the other supply net. `make place` and the full flow keep the timing-driven mode. From a clean clone of
-35d5e50 with an empty HOME, `.ci/run` passed in about 11 minutes while a 6-thread placement ran
-beside it, from 6cfc85e in about 12 minutes beside two, and from 7fb44a6 in 13 minutes. The flow runs
+9c1494b with an empty HOME, `.ci/run` passed in 651 s while a 6-thread tree stage ran beside it,
+from 35d5e50 in about 11 minutes, from 6cfc85e in about 12 minutes beside two, and from 7fb44a6 in 13 minutes. The flow runs
 at 7 threads by default (`NUM_CORES`), the count at which r21b was made, and the detailed route at
 14 (`DROUTE_THREADS`), since at 47 GB it runs alone on the machine.
 
