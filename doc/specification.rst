@@ -1354,17 +1354,16 @@ that this netlist with scan flops gives is fixed at RTL freeze:
    * - die
      - 398.520 x 99.630 um, 39,705 um2
 
-In the frozen outline the scan netlist of the current RTL (7ca5ffb) has
-16,320.0 um2 of standard cells and starts at 48.14%. The current RTL
-synthesizes to 112,614 cells and 20,698 flops in the flow's flat synthesis, 2.3 times the planned 50,000 cells, and these
-figures replace the plan's estimate. With tile control's input count and FIFO entries loaded by
-enable (37022a1) the flat synthesis gives 112,201 cells, 20,698 flops and 54 clock gates (run
-r26; the same tools give 111,732 cells for 7ca5ffb, whose 112,614 came from the tools of r22c).
-The table gives the size by unit, from a
-synthesis of 37022a1 that keeps the hierarchy (``make unit-size``,
-``scripts/unit_size.py``). It counts 116,671 cells, because the flat
-synthesis shares logic and equal registers across units. The cell area
-includes the macros.
+The current RTL (12b89e7) synthesizes to 127,203 cells (114,925 without buffers) and 23,241
+flops in the flow's flat synthesis, 2.5 times the planned 50,000 cells, and these figures replace
+the plan's estimate. Its scan netlist has 18,400.9 um2 of standard cells and starts at 53.62% in
+the frozen outline, above the 48% target. The eight-beat ingress ring, the packer's beat queue and
+the pacing guard, which the throughput and latency targets need, hold most of the flops added
+since freeze.
+
+The table gives the size by unit, from a synthesis of 12b89e7 that keeps the hierarchy
+(``make unit-size``, ``scripts/unit_size.py``). It counts 133,336 cells, because the flat
+synthesis shares logic and equal registers across units. The cell area includes the macros.
 
 .. list-table::
    :header-rows: 1
@@ -1376,55 +1375,55 @@ includes the macros.
      - Clock gates
      - Cell area (um2)
    * - ``u_egress_pack``
-     - 36,413
-     - 7,916
-     - 12
-     - 4,845
+     - 48,468
+     - 9,596
+     - 18
+     - 6,160
    * - ``u_ingress_unpack``
-     - 34,108
-     - 8,015
-     - 16
-     - 5,210
+     - 37,461
+     - 8,857
+     - 18
+     - 5,740
    * - ``u_corner_turn``
-     - 15,683
+     - 15,731
      - 2,980
      - 17
-     - 1,970
+     - 1,980
    * - ``u_expand``
-     - 11,638
+     - 12,002
      - 633
      - 1
-     - 1,183
+     - 1,220
    * - ``u_column_read``
-     - 5,998
+     - 6,001
      - 647
      - 2
-     - 661
+     - 666
    * - ``u_stage_write``
      - 5,085
      - 72
      - 2
-     - 524
+     - 558
    * - ``u_compact``
-     - 4,706
+     - 4,717
      - 0
      - 0
-     - 491
+     - 493
    * - ``u_tile_ctrl``
-     - 2,257
-     - 320
+     - 3,073
+     - 341
      - 1
-     - 267
+     - 359
    * - ``u_csr``
-     - 586
+     - 594
      - 129
      - 3
-     - 77
+     - 76
    * - ``u_desc_queue``
-     - 152
+     - 156
      - 30
      - 0
-     - 103
+     - 104
    * - top level (ties)
      - 17
      - 0
@@ -1436,20 +1435,20 @@ includes the macros.
      - 0
      - 1,835
    * - ``u_core_reset``
-     - 7
+     - 9
      - 3
      - 0
      - 1
    * - ``u_cfg_reset``
-     - 5
+     - 6
      - 2
      - 0
      - 1
    * - total
-     - 116,671
-     - 20,747
-     - 54
-     - 17,170
+     - 133,336
+     - 23,290
+     - 62
+     - 19,194
 
 Margins
 -------
