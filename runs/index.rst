@@ -649,3 +649,13 @@ every figure that includes a macro arc is an estimate.
      - not run
      - 22,857 (placed)
      - 143,061 (placed)
+   * - `r56 <r53_records_term.rst>`__
+     - 8fbe798 (flow of 4326053), r55 repeated on a new machine, 6 threads
+     - global route
+     - -26.3 (placed), -60.4 (after the trees), -254.3 (route estimate)
+     - -0.16 (placed), -1.41 (after the trees), -196.1 (route estimate)
+     - -52.8 after 3,185 hold cells (RSZ-0064); shift 10.6; -28.7 (route estimate)
+     - 47 tracks in 41 gcells, center cut 79.0%
+     - not run
+     - as r55
+     - 155,517 (after the trees)

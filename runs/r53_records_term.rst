@@ -197,6 +197,34 @@ this record was written, so its routability is not yet known.
 
 .. image:: img/r55_units.png
 
+r56
+---
+
+r56 repeats r55 (8fbe798, whose flow is 4326053's, 6 threads) on a new machine, since r55's build
+folder was lost with the old one. Its detailed placement is r55's to the figure (-26.28 ps,
+-0.159 ns), so the placement repeats at a fixed thread count across machines. This machine is
+slower: the placement stage took 4 hours 15 minutes, of which the first timing-driven repair took
+most, against 86 minutes for that repair on the old machine.
+
+.. code-block:: text
+
+                                   r54 (slots free)        r56 (slots held)
+    after the trees, setup         -126.1 ps, -1.77 ns     -60.4 ps, -1.41 ns
+    after the trees, hold (FF)     3.9 ps                  -52.8 ps (RSZ-0064), 3,185 hold cells
+    shift mode hold                8.6 ps                  10.6 ps
+    global route overflow          1,437 tracks, 951 gcells   47 tracks, 41 gcells
+    center cut (M2, M4, M6)        95.9%                   79.0% (61.1%, 85.7%, 96.7%)
+    route estimate setup, TNS      -229.2 ps, -340.6 ns    -254.3 ps, -196.1 ns
+    route estimate hold            -23.4 ps                -28.7 ps
+
+Holding the ring's slot registers in their slices takes 949 tracks off the center cut's demand
+(5,379 to 4,430 of 5,611 clear tracks) and the global route's overflow from 1,437 to 47 tracks.
+Hold repair after the trees stopped short of its margin (RSZ-0064) with 6,934 endpoints found and
+-52.8 ps left; the worst path of the route estimate starts at ``u_core_reset.stage[2]``. Neither
+was analysed further in this session, and the stages after the global route did not run.
+
+.. image:: img/r56_groute_congestion.png
+
 Checks
 ------
 

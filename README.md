@@ -38,13 +38,14 @@ RTL is 12b89e7's.
 None of these changes is in a finished layout. The last layout that reached GDS is r13's, of the
 frozen RTL a25e773 (flow 592df36 with f473aa0's fill), after one iteration of detailed routing;
 the layout rows of `signoff/pending` describe it. The layout runs of the current RTL reached these
-stages (records [r53 to r55](runs/r53_records_term.rst)):
+stages (records [r53 to r56](runs/r53_records_term.rst)):
 
 | run | flow | stage reached | result |
 |---|---|---|---|
-| r53 | 5350e53 with `SLICE_COLUMN_CLEAR_EAST=2` | global route | placed -99.5 ps; global route 2,388 tracks over |
+| r53 | 5350e53 with `SLICE_COLUMN_CLEAR_EAST=2` | global route | no overflow | 47 tracks in 41 gcells, center cut 79.0% (M6 96.7% of its clear tracks); -254.3 ps setup and -28.7 ps hold on the route estimate | r56 | 8fbe798 | open (`global_route_overflow`, `route_estimate_setup`) |
 | r54 | 5350e53 | global route | placed -51.3 ps; -126.1 ps after the trees; global route 1,437 tracks over |
 | r55 | 4326053 | detailed placement; its tree stage and global route ran on a machine that was replaced before they were read | placed -26.3 ps |
+| r56 | 8fbe798 (flow of 4326053) | global route | placed -26.3 ps, as r55; -60.4 ps and hold -52.8 ps after the trees; global route 47 tracks over, center cut 79.0% |
 
 The detailed route, route ECO, final stage, GDS, the whole `signoff run`, the B0 ECO and the
 hand-off views have not run on the current RTL. A detailed route of this design needs about 45 GB,
@@ -80,9 +81,9 @@ runs are in their records and in [the run table](runs/index.rst).
 | coverage | 90% of lines and branches | 100% of 1,048 lines and 426 branches | signoff coverage | 18a6232 | met |
 | mutants | 85% over all modules, 70% in control | 29 of 30 (96.7%), 17 of 20 in control (85%). The four survivors show at no port: `closed[pace_read]` stuck at 1 in tile control's `egress_due`, `mask_next != 32'd0` stuck at 1 in the expansion stage, `row_step` stuck at 1 in the bank write enable ([r34](runs/r34_density.rst)), and `u_core_reset.stage[2]` stuck at 0 in tile control's `entry_load`, since the entry at the write pointer loads in every cycle that no tile is open | signoff mutants | 18a6232 | met |
 | core_clk setup at SS, placed, ideal clocks | WNS >= 0 (placement aim: about -45 ps, 5% of the period) | -26.3 ps WNS, -0.16 ns TNS (`s_axis_tlast` to `s_axis_tready`, 109 ps between the ports' budgets; then into the descriptor queue's read pointer, -19.6 ps) | r55 | 4326053 | open (`placed_setup_wns`) |
-| setup after the clock tree | WNS >= 0 | -126.1 ps WNS, -1.77 ns TNS after the trees and repair (the bank 7 and bank 0 read data into the column reader, estimates; `s_axis_tlast` into the descriptor queue's read pointer -76.7 ps) | r54 | 5350e53 | open (`cts_setup_wns`) |
+| setup after the clock tree | WNS >= 0 | -60.4 ps WNS, -1.41 ns TNS after the trees and repair | r56 | 8fbe798 | open (`cts_setup_wns`) |
 | setup and hold on extracted parasitics, every mode and corner | slack >= 0 | not measured on the current RTL. r13, frozen RTL: setup -820.9 ps at SS, hold -148.6 ps at SS and -137.9 ps at FF (estimates where a path meets a macro) | [r13](runs/r13_first_route.rst), signoff slack | a25e773, flow 592df36 | open |
-| hold at FF after the tree, both modes | slack >= 0 | 3.9 ps after 2,360 hold cells, 8.6 ps in shift mode after 40 more; the scan shift simulation of the shift-mode netlist passes on all 16 chains (23,241 flops) | r54 | 5350e53 | met on the placement estimate; the route estimate reads -23.4 ps (`route_estimate_setup`) |
+| hold at FF after the tree, both modes | slack >= 0 | -52.8 ps after 3,185 hold cells (RSZ-0064: repair stopped short of its margin), 10.6 ps in shift mode | r56 | 8fbe798 | open (`cts_hold`) |
 | hold buffers | under 8% of cell area | 1.08% (`scripts/metrics.tcl` on 13_groute.odb) | r54 | 5350e53 | met |
 | SLVT share of cells | <= 25% | 12.99% of 154,189 cells after the trees (`scripts/metrics.tcl`) | r54 | 5350e53 | met |
 | starting utilization | 48% | 53.62% in the outline fixed at freeze: the ring, the beat queue and the guard take the scan netlist from 20,714 flops (6673aa0) to 23,241 | r54, the CI floorplan check | 12b89e7 | missed (`starting_utilization`) |
