@@ -42,7 +42,7 @@ stages (records [r53 to r56](runs/r53_records_term.rst)):
 
 | run | flow | stage reached | result |
 |---|---|---|---|
-| r53 | 5350e53 with `SLICE_COLUMN_CLEAR_EAST=2` | global route | no overflow | 47 tracks in 41 gcells, center cut 79.0% (M6 96.7% of its clear tracks); -254.3 ps setup and -28.7 ps hold on the route estimate | r56 | 8fbe798 | open (`global_route_overflow`, `route_estimate_setup`) |
+| r53 | 5350e53 with `SLICE_COLUMN_CLEAR_EAST=2` | global route | placed -99.5 ps; global route 2,388 tracks over |
 | r54 | 5350e53 | global route | placed -51.3 ps; -126.1 ps after the trees; global route 1,437 tracks over |
 | r55 | 4326053 | detailed placement; its tree stage and global route ran on a machine that was replaced before they were read | placed -26.3 ps |
 | r56 | 8fbe798 (flow of 4326053) | global route | placed -26.3 ps, as r55; -60.4 ps and hold -52.8 ps after the trees; global route 47 tracks over, center cut 79.0% |
@@ -88,7 +88,7 @@ runs are in their records and in [the run table](runs/index.rst).
 | SLVT share of cells | <= 25% | 12.99% of 154,189 cells after the trees (`scripts/metrics.tcl`) | r54 | 5350e53 | met |
 | starting utilization | 48% | 53.62% in the outline fixed at freeze: the ring, the beat queue and the guard take the scan netlist from 20,714 flops (6673aa0) to 23,241 | r54, the CI floorplan check | 12b89e7 | missed (`starting_utilization`) |
 | size | the plan estimated about 50,000 cells; corrected to the synthesized netlist (not a limit) | 127,203 cells (114,925 without buffers) and 23,241 flops in the flow's flat synthesis; by unit in the Specification, section Sizing | r56's synthesis, `make unit-size` | 8fbe798 | corrected |
-| global route | no overflow | 1,437 tracks in 951 gcells, center cut 95.9% (M4 102.7%, M6 104.4% of its clear tracks); -229.2 ps setup and -23.4 ps hold on the route estimate | r54 | 5350e53 | open (`global_route_overflow`, `route_estimate_setup`) |
+| global route | no overflow | 47 tracks in 41 gcells, center cut 79.0% (M6 96.7% of its clear tracks); -254.3 ps setup and -28.7 ps hold on the route estimate | r56 | 8fbe798 | open (`global_route_overflow`, `route_estimate_setup`) |
 | B0 count (nets over 100 ps, hold at 10 ps uncertainty) | within 5% of cells | 2,409 cells against 7,709 (149 hold endpoints, 2,260 nets over 100 ps), a prediction on the global route | r54 | 5350e53 | met (prediction) |
 | max transition | 150 ps signals, 80 ps clocks | not measured on the current RTL. `scan_en` is a designed tree, held to 100 ps by `flow/scan_tree.tcl`. r13, frozen RTL: 5,505 signal pins over at SS (scan-enable buffers, 5.52 ns), clock pins 205 ps at TT | [r13](runs/r13_first_route.rst), signoff electrical and clocks | a25e773, flow 592df36 | open |
 | static IR drop | 2% per rail | not measured by signoff on the current grid. OpenROAD's estimate of the strap mesh on r25's placement, at the worst standard cell (197 mW): 2.02% VDD, 2.25% VSS. r13, frozen RTL on its old grid: 1.61% and 1.51% (signoff, an estimate: the macros have no power view) | [r25](runs/r25_supply_mesh.rst), `scripts/grid_drop.tcl`; [r13](runs/r13_first_route.rst), signoff ir | 766fb4a; a25e773, flow 592df36 | met on r13's grid (estimate); open on the current grid |
