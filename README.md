@@ -124,7 +124,7 @@ global placement and chain stitching and places without the timing-driven mode
 (`PLACE_TIMING_DRIVEN=0`), which takes most of an hour with the repairs after it. On supplies, the
 floorplan check fails when a VDD or VSS pin of any cell in the stitched placement is on no net or on
 the other supply net. `make place` and the full flow keep the timing-driven mode. From a clean clone of
-9c1494b with an empty HOME, `.ci/run` passed in 651 s. The flow runs
+70621e8 with an empty HOME, `.ci/run` passed in 1,167 s on this machine. The flow runs
 at 7 threads by default (`NUM_CORES`), the count at which r21b was made, and the detailed route at
 14 (`DROUTE_THREADS`), since at 47 GB it runs alone on the machine.
 
